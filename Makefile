@@ -1,0 +1,33 @@
+# portumna-raq build: RTL to placed databases, sign-off and the CI set
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR ?= /tmp
+
+# Thread count for every tool run; results repeat exactly only at a fixed count
+THREADS ?= 8
+
+SIGNOFF ?= signoff
+
+-include flow/synth.mk
+-include flow/pnr.mk
+-include tb/bench.mk
+-include murphi/model.mk
+
+.PHONY: help ci ci-function ci-flow ci-early
+
+help:
+	@echo "make ci          the CI set: function sign-off of both levels, slice through placement, early checks"
+	@echo "make synth-slice synth-top   synthesis"
+	@echo "make bench       all bench runs in Verilator"
+	@echo "make model       Murphi protocol models (outside CI)"
+
+# Function checks at both levels; each signoff run gets its own folder
+ci-function:
+	$(SIGNOFF) run signoff/raq_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out build/ci/so_slice_function
+	$(SIGNOFF) run signoff/raq_top.toml -j $(THREADS) --only $(CI_CHECKS) --out build/ci/so_top_function
+
+CI_CHECKS ?= lock,design,bench
+
+ci: ci-function ci-flow ci-early
+	@echo "CI PASS"

@@ -1,0 +1,30 @@
+// Single-port 256x64 SRAM. The macro clock is gated with the chip enable.
+module raq_sram_256x64 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic macro_clk;
+
+  raq_clock_gate u_cg (
+    .clk     (clk),
+    .en      (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
