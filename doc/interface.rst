@@ -5,8 +5,8 @@ portumna-raq interface
 This document gives what is seen at the ports and registers of ``raq_top``,
 the reassembly queue tile, and at the ports of ``raq_slice``, the partition
 that is placed four times inside it. A testbench can be written from it
-alone. Sizes and the reasons behind them are derived in the specification
-(``doc/spec.rst``).
+alone. Sizes and the reasons behind them are derived in the portumna-raq
+specification.
 
 Conventions
 ===========
@@ -71,11 +71,14 @@ port            dir    width description
 A segment's lines are sent back to back or with gaps, never interleaved with
 another segment's lines. A segment whose line count does not match
 ``in_bytes``, or whose byte count lies outside 64 to 256, is a protocol error
-of the sender. Such a segment is dropped and counted as ``DROP_FORMAT``.
+of the sender. Such a segment is dropped and counted in ``CNT_DROP_FMT``.
 
 ``in_ready`` is low while ``rst_core_n`` is asserted, during the flow-context
 initialisation after it (about 140 cycles), and while ``CTRL.ENABLE`` is
-zero.
+zero. It also falls while the slice that the next segment goes to holds its
+input: for an arrival whose {flow, slot} still belongs to a segment that has
+not left, for a flow command, and, near the reserve of line pairs, after a
+segment's first line until its window decision is made.
 
 Egress (east edge, ``clk_core``)
 --------------------------------
@@ -96,7 +99,7 @@ port            dir    width description
 
 Within a flow, segments leave in sequence order, with every sequence number
 that was accepted and not dropped, exactly once. Across flows the order is
-free. Once a segment's first line has left, its further lines follow in the
+free. The only exception is a flow's segments discarded by a re-arm. Once a segment's first line has left, its further lines follow in the
 next cycles in which ``out_ready`` is high, so ``out_valid`` never drops
 inside a segment.
 
@@ -182,20 +185,20 @@ header bits field
 Registers (south edge, ``clk_fab``)
 -----------------------------------
 
-================ ====== ===== ======================================================
-port             dir    width description
-================ ====== ===== ======================================================
-``ahb_hsel``     in     1     slave select
-``ahb_haddr``    in     12    byte address in the 4 KB window
-``ahb_htrans``   in     2     IDLE, BUSY, NONSEQ, SEQ
-``ahb_hwrite``   in     1
-``ahb_hsize``    in     3     only 2 (word) is accepted
-``ahb_hwdata``   in     32
-``ahb_hready``   in     1     previous transfer done on the bus
-``ahb_hreadyout`` out   1
-``ahb_hresp``    out    1     OKAY or ERROR
-``ahb_hrdata``   out    32
-================ ====== ===== ======================================================
+================= ====== ===== ======================================================
+port              dir    width description
+================= ====== ===== ======================================================
+``ahb_hsel``      in     1     slave select
+``ahb_haddr``     in     12    byte address in the 4 KB window
+``ahb_htrans``    in     2     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``    in     1
+``ahb_hsize``     in     3     only 2 (word) is accepted
+``ahb_hwdata``    in     32
+``ahb_hready``    in     1     previous transfer done on the bus
+``ahb_hreadyout`` out    1     low while the slave inserts wait states
+``ahb_hresp``     out    1     OKAY or ERROR
+``ahb_hrdata``    out    32
+================= ====== ===== ======================================================
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are
 high. The slave inserts wait states while the access crosses to
@@ -230,7 +233,7 @@ offset name              access reset        fields
 0x024  ``FLOW_SEQ``      RW     0x00000000   [23:0] sequence number loaded by a re-arm
 0x028  ``FLOW_RESULT``   RO     0x00000000   [23:0] NEXT_SEQ of the flow;
                                              [24] WINDOW_EMPTY; [31] DONE
-0x040  ``CNT_SEG_IN``    RC     0            segments accepted into a slice
+0x040  ``CNT_SEG_IN``    RC     0            segments taken by a slice, dropped ones included
 0x044  ``CNT_SEG_OUT``   RC     0            segments sent on egress, error lines included
 0x048  ``CNT_DROP_LATE`` RC     0            segments behind the head
 0x04C  ``CNT_DROP_DUP``  RC     0            duplicates inside the window
@@ -238,10 +241,14 @@ offset name              access reset        fields
 0x054  ``CNT_DROP_FULL`` RC     0            segments dropped for want of line pairs
 0x058  ``CNT_DROP_FMT``  RC     0            segments with a bad byte count or line count
 0x05C  ``CNT_SPILL``     RC     0            segments written to host memory
-0x060  ``CNT_REFILL``    RC     0            segments read back from host memory
+0x060  ``CNT_REFILL``    RC     0            refills ended, error lines included
 0x064  ``CNT_ERR``       RC     0            error lines sent
-0x068  ``CNT_AXI_ERR``   RC     0            SLVERR or DECERR responses, write and read
+0x068  ``CNT_AXI_ERR``   RC     0            write responses and read bursts with SLVERR
+                                             or DECERR, one count each
 ====== ================= ====== ============ ================================================
+
+At rest, with no re-arm since the counters were cleared, ``CNT_SEG_IN``
+equals ``CNT_SEG_OUT`` plus the five drop counters.
 
 RC counters are read-only and cleared by any write. They wrap at 2^32. A
 write that meets an increment in the same ``clk_core`` cycle clears the
@@ -284,8 +291,10 @@ meeting                                          outcome
 ================================================ =====================================================
 segment and status read on one flow               the read sees the flow as of its place between
                                                   segments in the context pipeline
-segment and re-arm on one flow                    segments accepted before the re-arm leave as before;
-                                                  later ones are judged against ``FLOW_SEQ``
+segment and re-arm on one flow                    segments in drain jobs queued before the re-arm
+                                                  leave; resident ones behind a gap are discarded
+                                                  uncounted; later ones are judged against
+                                                  ``FLOW_SEQ``
 two slices want the merge                         round robin by segment over slices 0 to 3
 refill data and a slice's own drained segment     order within the flow decides; a placeholder waits
                                                   for its staged data, and the merge serves the other

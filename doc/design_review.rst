@@ -1,0 +1,184 @@
+==========================
+portumna-raq design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, timing budgets, clocks and power,
+and the design's own hazards. R1 to R13 are the faults found then. The
+refill look-ahead, the spill acknowledgement and the re-arm were reviewed in
+the same way once they had been worked out, which gave R14 to R16. Every fix
+is part of the portumna-raq specification. A high fault loses or corrupts
+data, deadlocks, or misses a target, a medium one threatens the layout or a
+margin, and a low one leaves a choice open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - An 8-line segment arrives for the slice whose segment the merge has
+       just granted. Its writes take the data macros, the merge cannot switch
+       inside a segment, and ``out_valid`` drops for about 7 cycles. Egress
+       settles near 0.8 line per cycle.
+     - high
+     - The drain reads into a one-segment output buffer in flops, and a slice
+       offers a segment only when it is complete there. The slice flop budget
+       is 7,600.
+     - bench run workload (230 Gb/s in and out), and the bench assertion that
+       ``out_valid`` never drops inside a segment
+   * - R2
+     - Flow A has ``next_seq`` = 100 with 101 to 104 resident. The spill of
+       101 starts, then 100 arrives. Read as resident, 101's pairs are freed
+       twice. Read as in host, its refill overtakes the spill and finds the
+       index bit clear.
+     - high
+     - The change to draining or spilling is made in the cycle that checks
+       the entry is still resident. A drain at a spilling entry waits for the
+       acknowledgement and then refills. Only one path frees a segment's
+       pairs.
+     - Murphi pipeline model, and bench run spill (``next_seq`` sent 0 to 10
+       cycles after the spill of ``next_seq`` + 1 starts)
+   * - R3
+     - A job of nine spilled segments is released. Each placeholder holds the
+       merge for an AXI read round trip (about 450 cycles) with all four
+       slices idle.
+     - high
+     - The merge skips a slice whose staged segment is incomplete and takes
+       nothing else from it. Write-through needs an empty output buffer. The
+       refill rate bound is stated.
+     - bench run refill (10 spilled segments in one job, 450-cycle read
+       latency, order and the other slices' share checked)
+   * - R4
+     - A slice gates its clock after its last refill request, and the credit
+       returned as a pulse is lost. After two such refills the slice waits
+       for credit forever. During reset the gate enable is 0 or unknown, so
+       the slice flops see no edge.
+     - high
+     - Credit is sent as a level. The root gate is open in reset and
+       initialisation, with credit outstanding, and while an event or reply
+       flop is set.
+     - four-state reset simulation with the clock gates in the netlist, and
+       bench run idle_refill (AXI R held 1,000 cycles after the slice goes
+       idle, three times)
+   * - R5
+     - The spill engine and the refill engine read one index word, and the
+       refill's write-back loses the bit that the spill has just set. The
+       later refill of that slot finds its bit clear.
+     - high
+     - ``raq_spill_index`` owns every read-modify-write, locks a word from
+       its read to its write, and bypasses back-to-back updates.
+     - Murphi message model, and bench run spill (spill accepted and a
+       refill's last beat on one word within three cycles)
+   * - R6
+     - Line-rate 64-byte segments of one flow fill every ``u_ctx`` slot, so
+       a status read waits as long as the traffic lasts and holds the AHB
+       bus. A re-arm written between a segment's read and its posted write is
+       overwritten.
+     - high
+     - A pending command drops ``sin_ready`` for one segment slot and passes
+       through the context pipeline as a token.
+     - bench run flow_cmd (status read and re-arm during line-rate traffic
+       of that flow, bound on ``ahb_hreadyout`` low)
+   * - R7
+     - With spill disabled, 64 flows of one slice each receive d = 1 and
+       d = 2 first, which fills all 128 pairs. The gap fillers are dropped and
+       the slice drops everything until reset.
+     - high
+     - Four pairs are kept for d = 0. A d > 0 arrival that would take them
+       waits for a spill or is dropped. A d = 0 arrival that finds them in use
+       holds the input.
+     - bench run full_nospill (that case, then the 64 gap fillers, all 192
+       segments in order), and bench run pressure (spill disabled and
+       enabled)
+   * - R8
+     - An AHB access during ``rst_core_n`` is never acknowledged and hangs the
+       bus. After ``rst_fab_n`` pulsed just after the core acknowledged, the
+       first access sees the stale acknowledge and returns old data.
+     - high
+     - The core reset state crosses into ``clk_fab`` and such an access ends
+       with ERROR. No request is raised until the acknowledge is low, and the
+       acknowledge falls whenever the request is low. The minimum reset
+       lengths cover one round trip.
+     - bench runs reset_core, reset_fab and reset_both (minimum length, in
+       every cycle of a handshake, access in the first cycle after release)
+   * - R9
+     - Two ``fakeram_256x128`` (16.72 x 84 um, pins on one M4 edge, M1 to M4
+       blocked) cannot both stand on a 112 um port edge, and one behind the
+       other faces the inner one's pins into a blockage with no layer to
+       cross it.
+     - medium
+     - Macros only in R0, MY, MX or R180, and no pin edge facing a blockage.
+       The data macros face each other across the line path. The slice
+       outline is derived from that.
+     - slice floorplan, pin placement and global route, with pin access and
+       overflow at ``u_data_lo`` and ``u_data_hi`` in the run record
+   * - R10
+     - The staging macro and both spill index macros stack 89 um tall at the
+       north end of the column, facing the north slices' pins across a few
+       um, while the 744 AXI pins share the same edge.
+     - medium
+     - Only the staging macro stands at the north end, and the spill index
+       moves to the south end. Slices are mirrored with their pins next to
+       the channels. The AXI pins spread over the north slices on M7.
+     - top floorplan with the slice abstract, pin placement and global
+       route, with overflow at both ends of the column in the run record
+   * - R11
+     - Two replaced three-group cells (about 20 ps each) and 10% more
+       capacitance (2 to 3% of a 1 ns path) cost a path 60 to 70 ps, against
+       a 33 ps margin. SLVT cannot recover it at a 28% cap.
+     - medium
+     - A trial ECO on the first routed databases measures the loss, and the
+       frozen design keeps that much setup slack.
+     - trial ECO run, with the WNS change at the slow corner in its run
+       record
+   * - R12
+     - With only the slices and macros gated, about 8,000 top flops at about
+       1.5 uW each draw 11 to 12 mW at idle against 70 to 80 mW at full load,
+       which is 15 to 17%.
+     - medium
+     - Every wide register, at the top and in the slices, is clock-gated on
+       its valid.
+     - the project's idle and full-load power script
+   * - R13
+     - An outline of about 1:1.3 does not say which side is longer.
+     - low
+     - Landscape, because the column cannot be narrower than the staging
+       macro and only landscape then brings the top near 54%.
+     - floorplan check of the outline, and the specification's floorplan
+       derivation
+   * - R14
+     - The refill look-ahead passes resident segment 102, which is then
+       spilled. Its refill request comes after those of 103 onwards, whose
+       staged segments hold the credit while their placeholders wait behind
+       102. The slice's egress deadlocks.
+     - high
+     - The look-ahead changes a resident segment to draining as it passes,
+       and stops at a spilling entry until that spill is acknowledged and its
+       refill requested.
+     - Murphi pipeline model, and bench run refill (spill forced just
+       behind the look-ahead, to be added)
+   * - R15
+     - A spilled segment's pairs and index entry are freed at its last line.
+       A new segment takes the same entry before the acknowledgement, which
+       then lands on the new segment.
+     - high
+     - Pairs and entry are freed only at the acknowledgement. The low
+       watermark allows for the delay.
+     - Murphi pipeline model with the acknowledgement delayed freely, and
+       bench run spill
+   * - R16
+     - A re-arm that only loads ``next_seq`` leaves old segments tagged in
+       the index and their bits in the spill index. New segments of those
+       slots wait forever or are refilled with old data, and an old spill
+       write can land after a new one to the same slot.
+     - high
+     - Re-arm is a flush. Queued jobs finish, other resident segments are
+       freed, spills are acknowledged, and the top clears the index word
+       once no write of the flow is outstanding. Then ``FLOW_SEQ`` is loaded.
+     - bench run flow_cmd (re-arm with resident and spilled segments behind
+       a gap, then traffic on those slots), Murphi model to be added
