@@ -158,7 +158,9 @@ port               dir    width description
 
 The master accepts write responses and read data of different IDs in any
 order, and read beats of different IDs interleaved. Write data follows the
-order of the write addresses. Every ready output is low while
+order of the write addresses, and a burst's write data may be offered before
+its address is accepted. A write that ends in SLVERR or DECERR clears the
+slot's spill index bit again, so its refill gives an error line. Every ready output is low while
 ``rst_core_n`` is asserted.
 
 Host slot layout
@@ -203,7 +205,9 @@ port              dir    width description
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are
 high. The slave inserts wait states while the access crosses to
 ``clk_core`` and back. A read of an unmapped address, a write to a read-only
-or unmapped address, a transfer with ``hsize`` other than 2, and any access
+or unmapped address, a transfer with ``hsize`` other than 2 or an address
+not aligned to 4 bytes, a write to ``FLOW_CMD`` with an OP other than 0 or 1,
+and any access
 while the core domain is in reset end with a two-cycle ERROR response
 (``hreadyout`` low with ``hresp`` high, then both high). Such a write changes
 nothing.
@@ -222,7 +226,7 @@ offset name              access reset        fields
 0x008  ``STATUS``        RO     --           [0] INIT_DONE: all slices initialised;
                                              [1] CMD_BUSY; [7:4] slice s initialised;
                                              [11:8] slice s idle
-0x00C  ``WATERMARK``     RW     0x00200010   [7:0] LOW, in free line pairs;
+0x00C  ``WATERMARK``     RW     0x00002010   [7:0] LOW, in free line pairs;
                                              [15:8] HIGH, in free line pairs
 0x010  ``SPILL_BASE_LO`` RW     0x00000000   [31:9] address bits 31:9; [8:0] read 0
 0x014  ``SPILL_BASE_HI`` RW     0x00000000   address bits 63:32
@@ -241,10 +245,12 @@ offset name              access reset        fields
 0x054  ``CNT_DROP_FULL`` RC     0            segments dropped for want of line pairs
 0x058  ``CNT_DROP_FMT``  RC     0            segments with a bad byte count or line count
 0x05C  ``CNT_SPILL``     RC     0            segments written to host memory
-0x060  ``CNT_REFILL``    RC     0            refills ended, error lines included
+0x060  ``CNT_REFILL``    RC     0            segments read back from host memory and sent
+                                             as data
 0x064  ``CNT_ERR``       RC     0            error lines sent
-0x068  ``CNT_AXI_ERR``   RC     0            write responses and read bursts with SLVERR
-                                             or DECERR, one count each
+0x068  ``CNT_AXI_ERR``   RC     0            SLVERR or DECERR responses, one for each
+                                             write response and each read beat that
+                                             carries one
 ====== ================= ====== ============ ================================================
 
 At rest, with no re-arm since the counters were cleared, ``CNT_SEG_IN``
@@ -302,6 +308,8 @@ refill data and a slice's own drained segment     order within the flow decides;
 spill accepted and refill's last beat on one      both updates take effect; the spill index unit
 index word                                        serialises them
 refill of a slot whose write is outstanding       the read waits for the write response
+spill of a slot whose earlier write is            the spill waits for that write's response,
+outstanding                                       since AXI does not order different IDs
 counter write and increment in one cycle          the write wins
 ``FLOW_CMD`` write while busy                     ERROR response, nothing started
 AHB access while the core is in reset             ERROR response
@@ -310,8 +318,13 @@ AHB access while the core is in reset             ERROR response
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain. Both clocks must run while a reset is asserted.
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain, so the logic behind it leaves reset on the
+second rising edge of its clock after the reset input rises. Both clocks must
+run, for at least two cycles each, while a reset is asserted. In the two
+``clk_fab`` cycles after ``rst_fab_n`` rises ``ahb_hreadyout`` stays high and
+the slave takes no transfer, so a master starts its first transfer no earlier
+than the third rising edge of ``clk_fab`` after the release.
 
 ============== ========================================== ==================================
 reset          clears                                     minimum length
@@ -373,7 +386,8 @@ port                         dir    width description
 ``sout_bytes``               out    9
 ``sout_entry``               out    7     segment index entry of a spill, echoed by its acknowledge
 ``rfl_req_valid``            out    1     refill request for a spilled segment, in drain order
-``rfl_req_ready``            in     1     level: staging space for one more segment of this slice
+``rfl_req_ready``            in     1     level: staging space for one more segment of this slice;
+                                          always high for a slice that holds no staging slot
 ``rfl_req_flow``             out    7
 ``rfl_req_seq``              out    24
 ``rfl_ack_valid``            in     1     one-cycle pulse: the spill of ``rfl_ack_entry`` is in the
@@ -395,7 +409,8 @@ port                         dir    width description
 ``cfg_low_wm``               in     8     free line pairs below which spilling starts
 ``cfg_high_wm``              in     8     free line pairs at which spilling stops
 ``evt_seg_in``               out    1     one-cycle pulses, one per segment
-``evt_seg_out``              out    1
+``evt_seg_out``              out    1     a drained segment or placeholder taken by the top;
+                                          none for a spill
 ``evt_drop_late``            out    1
 ``evt_drop_dup``             out    1
 ``evt_drop_win``             out    1
@@ -410,7 +425,11 @@ Line output
 The slice offers a drained segment only when all its lines are in the output
 buffer, and then sends them in consecutive cycles while ``sout_ready`` is
 high. The top raises ``sout_ready`` for a slice when it grants that slice a
-segment slot and keeps it high to the segment's last line. A spill segment
+segment slot, and the grant lasts to the segment's last line. Inside the
+segment ``sout_ready`` is low only in cycles in which the top's egress
+registers (held by ``out_ready``) or its write data queue (held by
+``m_axi_wready``) are full, and the slice then holds its line until
+``sout_ready`` returns. A spill segment
 is sent in the same way with ``sout_kind`` = 1 and its index entry on
 ``sout_entry``. A refill placeholder is one line with ``sout_sop`` and
 ``sout_eop`` high, ``sout_kind`` = 2, and the segment's flow and sequence
@@ -426,7 +445,9 @@ with ``rfl_req_valid``, flow and sequence number, in drain order. The top
 takes a request when ``rfl_req_ready`` is high, reads the slot into its
 staging memory, and substitutes the staged segment (or an error line) when
 the merge reaches the matching placeholder. ``rfl_req_ready`` is a level, so
-the slice may stop its clock without losing it.
+the slice may stop its clock without losing it. Staging slots beyond one per
+slice go to one slice at a time in rotation, so ``rfl_req_ready`` can fall
+while a request waits.
 
 A spill ends when the top has taken the spill segment's last line and set
 the slot's index bit. The top then pulses ``rfl_ack_valid`` with the

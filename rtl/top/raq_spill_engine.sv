@@ -1,0 +1,468 @@
+// Spill engine: takes spill segments from the slices' output ports, one at a time, and writes each to
+// its host slot as one INCR burst of a header beat and the data lines. Each write holds an entry of the
+// outstanding write table, whose index is its AXI ID, until its response returns, so a refill of the
+// slot can wait for it. Once the last line is taken the slot's index bit is set, and only then is the
+// spill acknowledged to the slice. A failed write clears the bit again, so the slot's later refill
+// ends as an error line.
+module raq_spill_engine
+  import raq_pkg::*;
+#(
+  localparam int KEY_BITS = 2 + LOCAL_FLOW_BITS + SLOT_BITS,
+  localparam int WORD_BITS = 2 + LOCAL_FLOW_BITS,
+  localparam int WRITE_IDS = 16
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // configuration
+  input  logic [63:9]                            spill_base,
+  input  logic [63:9+KEY_BITS]                   spill_base_upper_inc,
+  input  logic [3:0]                             awcache,
+  input  logic [2:0]                             awprot,
+
+  // slice output ports
+  input  logic [SLICES-1:0]                      sout_valid,
+  input  logic [SLICES-1:0]                      sout_ready,
+  input  logic [SLICES-1:0][1:0]                 sout_kind,
+  input  logic [SLICES-1:0][LINE_BITS-1:0]       sout_data,
+  input  logic [SLICES-1:0]                      sout_eop,
+  input  logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] sout_flow,
+  input  logic [SLICES-1:0][SEQ_BITS-1:0]        sout_seq,
+  input  logic [SLICES-1:0][BYTES_BITS-1:0]      sout_bytes,
+  input  logic [SLICES-1:0][PAIR_BITS-1:0]       sout_entry,
+  output logic [SLICES-1:0]                      spill_ready_next,
+
+  // spill acknowledge
+  output logic [SLICES-1:0]                      rfl_ack_valid,
+  output logic [PAIR_BITS-1:0]                   rfl_ack_entry,
+
+  // spill index
+  output logic                                   index_valid,
+  input  logic                                   index_ready,
+  output logic                                   index_clear,
+  output logic [WORD_BITS-1:0]                   index_word,
+  output logic [SLOT_BITS-1:0]                   index_slot,
+  input  logic                                   index_done,
+
+  // outstanding writes
+  output logic [WRITE_IDS-1:0]                   write_busy,
+  output logic [WRITE_IDS-1:0][KEY_BITS-1:0]     write_key,
+
+  // AXI write channels
+  output logic [3:0]                             m_axi_awid,
+  output logic [63:0]                            m_axi_awaddr,
+  output logic [7:0]                             m_axi_awlen,
+  output logic [2:0]                             m_axi_awsize,
+  output logic [1:0]                             m_axi_awburst,
+  output logic [3:0]                             m_axi_awcache,
+  output logic [2:0]                             m_axi_awprot,
+  output logic                                   m_axi_awvalid,
+  input  logic                                   m_axi_awready,
+  output logic [LINE_BITS-1:0]                   m_axi_wdata,
+  output logic [LINE_BITS/8-1:0]                 m_axi_wstrb,
+  output logic                                   m_axi_wlast,
+  output logic                                   m_axi_wvalid,
+  input  logic                                   m_axi_wready,
+  input  logic [3:0]                             m_axi_bid,
+  input  logic [1:0]                             m_axi_bresp,
+  input  logic                                   m_axi_bvalid,
+  output logic                                   m_axi_bready,
+
+  output logic                                   evt_axi_err
+);
+
+  typedef enum logic [2:0] {
+    JOB_IDLE,
+    JOB_CANDIDATE,
+    JOB_STREAM,
+    JOB_SET,
+    JOB_SET_WAIT
+  } job_state_t;
+
+  typedef struct packed {
+    logic                   last;
+    logic [LINE_BITS/8-1:0] strb;
+    logic [LINE_BITS-1:0]   data;
+  } beat_t;
+
+  // Current spill
+  job_state_t                 job;
+  job_state_t                 job_next;
+  logic [1:0]                 job_slice;
+  logic [SLICES-1:0]          job_onehot;
+  logic [LOCAL_FLOW_BITS-1:0] job_flow;
+  logic [SEQ_BITS-1:0]        job_seq;
+  logic [BYTES_BITS-1:0]      job_bytes;
+  logic [PAIR_BITS-1:0]       job_entry;
+  logic [KEY_BITS-1:0]        job_key;
+  logic [1:0]                 pick_pointer;
+  logic [SLICES-1:0]          offer;
+  logic                       offer_any;
+  logic [1:0]                 offer_slice;
+  logic                       take_line;
+  logic                       take_last;
+  logic                       grant;
+
+  // Outstanding write table
+  logic [WRITE_IDS-1:0]                 table_busy;
+  logic [WRITE_IDS-1:0][KEY_BITS-1:0]   table_key;
+  logic [WRITE_IDS-1:0]                 table_match;
+  logic                                 table_full;
+  logic [3:0]                           free_id;
+  logic [WRITE_IDS-1:0]                 table_alloc;
+  logic [WRITE_IDS-1:0]                 table_release;
+
+  // Address
+  logic [KEY_BITS:0]                    slot_offset;
+  logic [63:0]                          slot_address;
+
+  // Write data queue: an output beat and one behind it
+  beat_t                                header_beat;
+  beat_t                                line_beat;
+  beat_t                                push_beat;
+  logic                                 push;
+  beat_t                                beat_out;
+  beat_t                                beat_skid;
+  logic                                 out_valid_q;
+  logic                                 skid_valid;
+  logic                                 out_valid_next;
+  logic                                 skid_valid_next;
+  logic                                 pop;
+  logic                                 out_free;
+  logic [BYTES_BITS-1:0]                line_bytes;
+  logic [4:0]                           last_byte;
+
+  // Gated clocks
+  logic                                 pick;
+  logic                                 job_clk;
+  logic                                 aw_clk;
+  logic                                 out_load;
+  logic                                 skid_load;
+  logic                                 out_clk;
+  logic                                 skid_clk;
+  logic [WRITE_IDS-1:0]                 key_clk;
+
+  // AW register and write response
+  logic                                 m_axi_awvalid_q;
+  logic                                 m_axi_bready_q;
+  logic                                 resp_valid;
+  logic                                 resp_valid_next;
+  logic [3:0]                           resp_id;
+  logic                                 resp_error;
+  logic                                 clear_issue;
+  logic                                 resp_done;
+
+  // Candidate pick, round robin over slices offering a spill
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      offer[s] = sout_valid[s] && sout_kind[s] == KIND_SPILL;
+    end
+    offer_any = |offer;
+    offer_slice = pick_pointer;
+    for (int i = SLICES - 1; i >= 0; i--) begin
+      if (offer[2'(pick_pointer + 2'(i))]) begin
+        offer_slice = 2'(pick_pointer + 2'(i));
+      end
+    end
+  end
+
+  // Key and slot address
+  assign job_key = {job_slice, job_flow, job_seq[SLOT_BITS-1:0]};
+  assign slot_offset = {1'b0, job_key} + {1'b0, spill_base[9+KEY_BITS-1:9]};
+  assign slot_address = {slot_offset[KEY_BITS] ? spill_base_upper_inc : spill_base[63:9+KEY_BITS],
+                         slot_offset[KEY_BITS-1:0], 9'd0};
+
+  // Table lookup for a free ID and for a write still outstanding on the same slot. A spill waits for
+  // such a write, because AXI does not order writes of different IDs and a re-arm can reuse the slot
+  // before the earlier response has returned.
+  always_comb begin
+    for (int e = 0; e < WRITE_IDS; e++) begin
+      table_match[e] = table_busy[e] && table_key[e] == job_key;
+    end
+    table_full = &table_busy;
+    free_id = '0;
+    for (int e = WRITE_IDS - 1; e >= 0; e--) begin
+      if (!table_busy[e]) begin
+        free_id = 4'(e);
+      end
+    end
+  end
+
+  // Grant: the write table, the AW register and the header's place in the queue must be free
+  assign grant = job == JOB_CANDIDATE && !table_full && !(|table_match) && !m_axi_awvalid_q && !skid_valid;
+
+  assign take_line = job == JOB_STREAM && |(job_onehot & sout_valid & sout_ready);
+  assign take_last = take_line && |(job_onehot & sout_eop);
+
+  always_comb begin
+    job_next = job;
+    case (job)
+      JOB_IDLE: begin
+        if (offer_any) begin
+          job_next = JOB_CANDIDATE;
+        end
+      end
+      JOB_CANDIDATE: begin
+        if (grant) begin
+          job_next = JOB_STREAM;
+        end
+      end
+      JOB_STREAM: begin
+        if (take_last) begin
+          job_next = JOB_SET;
+        end
+      end
+      JOB_SET: begin
+        if (index_ready) begin
+          job_next = JOB_SET_WAIT;
+        end
+      end
+      JOB_SET_WAIT: begin
+        if (index_done) begin
+          job_next = JOB_IDLE;
+        end
+      end
+      default: begin
+        job_next = JOB_IDLE;
+      end
+    endcase
+  end
+
+  assign pick = job == JOB_IDLE && offer_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job <= JOB_IDLE;
+      pick_pointer <= '0;
+    end else begin
+      job <= job_next;
+      if (pick) begin
+        pick_pointer <= offer_slice + 2'd1;
+      end
+    end
+  end
+
+  raq_clock_gate u_job_gate (
+    .clk     (clk),
+    .en      (pick),
+    .scan_en (scan_en),
+    .gclk    (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_slice <= offer_slice;
+    job_onehot <= SLICES'(1) << offer_slice;
+    job_flow <= sout_flow[offer_slice];
+    job_seq <= sout_seq[offer_slice];
+    job_bytes <= sout_bytes[offer_slice];
+    job_entry <= sout_entry[offer_slice];
+  end
+
+  // Slice port ready for the next cycle
+  assign spill_ready_next = job_onehot & {SLICES{job_next == JOB_STREAM && !(out_valid_next && skid_valid_next)}};
+
+  // Spill acknowledge once the index bit is set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rfl_ack_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        rfl_ack_valid[s] <= job == JOB_SET_WAIT && index_done && job_slice == 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job == JOB_SET_WAIT && index_done) begin
+      rfl_ack_entry <= job_entry;
+    end
+  end
+
+  // AW register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_awvalid_q <= 1'b0;
+    end else if (grant) begin
+      m_axi_awvalid_q <= 1'b1;
+    end else if (m_axi_awready) begin
+      m_axi_awvalid_q <= 1'b0;
+    end
+  end
+
+  raq_clock_gate u_aw_gate (
+    .clk     (clk),
+    .en      (grant),
+    .scan_en (scan_en),
+    .gclk    (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    m_axi_awid <= free_id;
+    m_axi_awaddr <= slot_address;
+    m_axi_awlen <= 8'((job_bytes + 9'd31) >> 5);
+    m_axi_awcache <= awcache;
+    m_axi_awprot <= awprot;
+  end
+
+  assign m_axi_awvalid = m_axi_awvalid_q && rst_n;
+  assign m_axi_awsize = 3'd5;
+  assign m_axi_awburst = 2'd1;
+
+  // Beats: the header carries flow, sequence number and byte count in its low 16 bytes
+  always_comb begin
+    header_beat = '0;
+    header_beat.data[FLOW_BITS-1:0] = {job_flow, job_slice};
+    header_beat.data[32+SEQ_BITS-1:32] = job_seq;
+    header_beat.data[64+BYTES_BITS-1:64] = job_bytes;
+    header_beat.strb = 32'h0000_ffff;
+    header_beat.last = 1'b0;
+  end
+
+  // The streaming port is selected by and-or on the one-hot slice
+  always_comb begin
+    line_beat.data = '0;
+    line_beat.last = 1'b0;
+    line_bytes = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      line_beat.data = line_beat.data | (sout_data[s] & {LINE_BITS{job_onehot[s]}});
+      line_beat.last = line_beat.last | (sout_eop[s] && job_onehot[s]);
+      line_bytes = line_bytes | (sout_bytes[s] & {BYTES_BITS{job_onehot[s]}});
+    end
+    last_byte = 5'(line_bytes - 9'd1);
+    for (int b = 0; b < LINE_BITS / 8; b++) begin
+      line_beat.strb[b] = !line_beat.last || 5'(b) <= last_byte;
+    end
+  end
+
+  assign push = grant || take_line;
+  assign push_beat = grant ? header_beat : line_beat;
+
+  // Write data queue
+  assign pop = out_valid_q && m_axi_wready;
+  assign out_free = !out_valid_q || pop;
+
+  always_comb begin
+    if (out_free) begin
+      out_valid_next = skid_valid || push;
+      skid_valid_next = skid_valid && push;
+    end else begin
+      out_valid_next = 1'b1;
+      skid_valid_next = skid_valid || push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      out_valid_q <= out_valid_next;
+      skid_valid <= skid_valid_next;
+    end
+  end
+
+  assign out_load = out_free && (skid_valid || push);
+  assign skid_load = push && (skid_valid || !out_free);
+
+  raq_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  raq_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    beat_out <= skid_valid ? beat_skid : push_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    beat_skid <= push_beat;
+  end
+
+  assign m_axi_wvalid = out_valid_q && rst_n;
+  assign m_axi_wdata = beat_out.data;
+  assign m_axi_wstrb = beat_out.strb;
+  assign m_axi_wlast = beat_out.last;
+
+  // Write responses, one at a time
+  assign resp_valid_next = (m_axi_bvalid && m_axi_bready_q) || (resp_valid && !resp_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resp_valid <= 1'b0;
+      m_axi_bready_q <= 1'b0;
+      evt_axi_err <= 1'b0;
+    end else begin
+      resp_valid <= resp_valid_next;
+      m_axi_bready_q <= !resp_valid_next;
+      evt_axi_err <= m_axi_bvalid && m_axi_bready_q && m_axi_bresp[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m_axi_bvalid && m_axi_bready_q) begin
+      resp_id <= m_axi_bid;
+      resp_error <= m_axi_bresp[1];
+    end
+  end
+
+  assign m_axi_bready = m_axi_bready_q && rst_n;
+
+  // A failed write clears its index bit, after its own set has been answered
+  assign clear_issue = resp_valid && resp_error && job != JOB_SET && job != JOB_SET_WAIT;
+  assign resp_done = resp_valid && (!resp_error || (clear_issue && index_ready));
+
+  assign index_valid = job == JOB_SET || clear_issue;
+  assign index_clear = clear_issue;
+  assign index_word = clear_issue ? table_key[resp_id][KEY_BITS-1:SLOT_BITS] : job_key[KEY_BITS-1:SLOT_BITS];
+  assign index_slot = clear_issue ? table_key[resp_id][SLOT_BITS-1:0] : job_key[SLOT_BITS-1:0];
+
+  // Table entries
+  always_comb begin
+    table_alloc = '0;
+    table_release = '0;
+    if (grant) begin
+      table_alloc[free_id] = 1'b1;
+    end
+    if (resp_done) begin
+      table_release[resp_id] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_busy <= '0;
+    end else begin
+      table_busy <= (table_busy & ~table_release) | table_alloc;
+    end
+  end
+
+  for (genvar e = 0; e < WRITE_IDS; e++) begin : g_key
+    raq_clock_gate u_key_gate (
+      .clk     (clk),
+      .en      (table_alloc[e]),
+      .scan_en (scan_en),
+      .gclk    (key_clk[e])
+    );
+
+    logic [KEY_BITS-1:0] key;
+
+    always_ff @(posedge key_clk[e]) begin
+      key <= job_key;
+    end
+
+    assign table_key[e] = key;
+  end
+
+  assign write_busy = table_busy;
+  assign write_key = table_key;
+
+endmodule

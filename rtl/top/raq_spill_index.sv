@@ -1,0 +1,249 @@
+// Spill index: owns every read-modify-write of the two index macros, which hold one 64-bit word per
+// {slice, local flow} with one bit per window slot. An operation reads its word in one cycle, modifies
+// it in the next and writes it in the third. A read may go ahead while the other macro is written, and
+// an operation whose word is in the write stage takes the new word from there instead of the macro.
+module raq_spill_index
+  import raq_pkg::*;
+#(
+  localparam int WORD_BITS = 2 + LOCAL_FLOW_BITS
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   scan_en,
+
+  // spill engine: set on spill acceptance, clear after a failed write
+  input  logic                                   spill_valid,
+  output logic                                   spill_ready,
+  input  logic                                   spill_clear,
+  input  logic [WORD_BITS-1:0]                   spill_word,
+  input  logic [SLOT_BITS-1:0]                   spill_slot,
+  output logic                                   spill_done,
+
+  // refill engine: test and clear at the end of a refill
+  input  logic                                   refill_valid,
+  output logic                                   refill_ready,
+  input  logic [WORD_BITS-1:0]                   refill_word,
+  input  logic [SLOT_BITS-1:0]                   refill_slot,
+  input  logic [2:0]                             refill_tag,
+  output logic                                   refill_done,
+  output logic [2:0]                             refill_done_tag,
+  output logic                                   refill_done_set,
+
+  // slices: word clear at the end of a re-arm
+  input  logic [SLICES-1:0]                      rfl_clear_valid,
+  input  logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] rfl_clear_flow,
+  output logic [SLICES-1:0]                      rfl_clear_done,
+
+  // index macros
+  output logic [1:0]                             ram_ce,
+  output logic [1:0]                             ram_we,
+  output logic [1:0][7:0]                        ram_addr,
+  output logic [63:0]                            ram_wdata,
+  input  logic [1:0][63:0]                       ram_rdata
+);
+
+  typedef enum logic [1:0] {
+    OP_SET,
+    OP_CLEAR,
+    OP_TEST,
+    OP_WIPE
+  } index_op_t;
+
+  // Pending word clears
+  logic [SLICES-1:0]                      wipe_pending;
+  logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] wipe_flow;
+  logic [SLICES-1:0]                      wipe_take;
+  logic                                   wipe_any;
+  logic [1:0]                             wipe_slice;
+
+  // Issue stage
+  logic                 issue_valid;
+  index_op_t            issue_op;
+  logic [WORD_BITS-1:0] issue_word;
+  logic [SLOT_BITS-1:0] issue_slot;
+  logic [2:0]           issue_tag;
+  logic                 issue_fire;
+  logic                 issue_load;
+
+  // Modify stage
+  logic                 modify_valid;
+  index_op_t            modify_op;
+  logic [WORD_BITS-1:0] modify_word;
+  logic [SLOT_BITS-1:0] modify_slot;
+  logic [2:0]           modify_tag;
+  logic                 modify_bypass;
+  logic [63:0]          old_word;
+  logic [63:0]          new_word;
+  logic [63:0]          slot_mask;
+
+  // Write stage
+  logic                 write_valid;
+  logic [WORD_BITS-1:0] write_word;
+  logic [63:0]          write_data;
+  logic                 write_clk;
+
+  // Word clear requests
+  always_comb begin
+    wipe_any = |wipe_pending;
+    wipe_slice = 2'd0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (wipe_pending[s]) begin
+        wipe_slice = 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wipe_pending <= '0;
+    end else begin
+      wipe_pending <= (wipe_pending & ~wipe_take) | rfl_clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (rfl_clear_valid[s]) begin
+        wipe_flow[s] <= rfl_clear_flow[s];
+      end
+    end
+  end
+
+  // Issue: a read waits only while its own macro is being written
+  assign issue_fire = issue_valid && !(write_valid && write_word[WORD_BITS-1] == issue_word[WORD_BITS-1]);
+  assign issue_load = !issue_valid || issue_fire;
+
+  always_comb begin
+    wipe_take = '0;
+    refill_ready = 1'b0;
+    spill_ready = 1'b0;
+    if (issue_load) begin
+      if (wipe_any) begin
+        wipe_take[wipe_slice] = 1'b1;
+      end else if (refill_valid) begin
+        refill_ready = 1'b1;
+      end else begin
+        spill_ready = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else if (issue_load) begin
+      issue_valid <= wipe_any || refill_valid || spill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_load) begin
+      if (wipe_any) begin
+        issue_op <= OP_WIPE;
+        issue_word <= {wipe_slice, wipe_flow[wipe_slice]};
+        issue_slot <= '0;
+        issue_tag <= {1'b0, wipe_slice};
+      end else if (refill_valid) begin
+        issue_op <= OP_TEST;
+        issue_word <= refill_word;
+        issue_slot <= refill_slot;
+        issue_tag <= refill_tag;
+      end else begin
+        issue_op <= spill_clear ? OP_CLEAR : OP_SET;
+        issue_word <= spill_word;
+        issue_slot <= spill_slot;
+        issue_tag <= '0;
+      end
+    end
+  end
+
+  // Macro ports: the write stage has the port, a read takes it otherwise
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      ram_we[m] = write_valid && write_word[WORD_BITS-1] == 1'(m);
+      ram_ce[m] = ram_we[m] || (issue_fire && issue_word[WORD_BITS-1] == 1'(m));
+      ram_addr[m] = ram_we[m] ? write_word[7:0] : issue_word[7:0];
+    end
+  end
+
+  assign ram_wdata = write_data;
+
+  // Modify, with the bypass from the write stage. The operation in the modify stage when this one
+  // fires is the one it will find in the write stage, so the word compare is made here, a cycle
+  // ahead, to keep it off the macro's read path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      modify_valid <= 1'b0;
+    end else begin
+      modify_valid <= issue_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_fire) begin
+      modify_op <= issue_op;
+      modify_word <= issue_word;
+      modify_slot <= issue_slot;
+      modify_tag <= issue_tag;
+      modify_bypass <= modify_valid && modify_word == issue_word;
+    end
+  end
+
+  assign slot_mask = 64'd1 << modify_slot;
+
+  always_comb begin
+    if (modify_bypass) begin
+      old_word = write_data;
+    end else begin
+      old_word = ram_rdata[modify_word[WORD_BITS-1]];
+    end
+    case (modify_op)
+      OP_SET:  new_word = old_word | slot_mask;
+      OP_WIPE: new_word = '0;
+      default: new_word = old_word & ~slot_mask;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= modify_valid;
+    end
+  end
+
+  raq_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (modify_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_word <= modify_word;
+    write_data <= new_word;
+  end
+
+  // Replies
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_done <= 1'b0;
+      refill_done <= 1'b0;
+      rfl_clear_done <= '0;
+    end else begin
+      spill_done <= modify_valid && modify_op == OP_SET;
+      refill_done <= modify_valid && modify_op == OP_TEST;
+      for (int s = 0; s < SLICES; s++) begin
+        rfl_clear_done[s] <= modify_valid && modify_op == OP_WIPE && modify_tag[1:0] == 2'(s);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (modify_valid) begin
+      refill_done_tag <= modify_tag;
+      refill_done_set <= |(old_word & slot_mask);
+    end
+  end
+
+endmodule
