@@ -1,0 +1,2175 @@
+`timescale 1ns/1ps
+
+// Testbench of raq_top. Segments go in on in_, the registers are driven over AHB-Lite and a host memory
+// model answers the AXI master. A scoreboard in raq_tb_pkg follows every segment to out_, and every run
+// prints its trace for the reference model and ends with BENCH PASS or BENCH FAIL.
+module raq_tb;
+
+  import raq_pkg::*;
+  import raq_tb_pkg::*;
+
+  // Clocks and resets
+  real period_ns = 1.111;
+  real fab_period_ns = 2.5;
+  logic clk_core = 0;
+  logic clk_fab = 0;
+  logic rst_core_n = 0;
+  logic rst_fab_n = 0;
+  logic checking = 0;
+  longint watchdog_cycles = 200000;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // clk_fab starts at an odd phase so the two clocks never line up
+  initial begin
+    #0.37;
+    forever begin
+      #(fab_period_ns / 2.0);
+      clk_fab = ~clk_fab;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // Design ports
+  logic         in_valid = 0;
+  logic         in_ready;
+  logic [255:0] in_data = '0;
+  logic         in_sop = 0;
+  logic         in_eop = 0;
+  logic [8:0]   in_flow = '0;
+  logic [23:0]  in_seq = '0;
+  logic [8:0]   in_bytes = '0;
+  logic         out_valid;
+  logic         out_ready = 0;
+  logic [255:0] out_data;
+  logic         out_sop;
+  logic         out_eop;
+  logic [8:0]   out_flow;
+  logic [23:0]  out_seq;
+  logic [8:0]   out_bytes;
+  logic         out_err;
+  logic [3:0]   m_axi_awid;
+  logic [63:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [3:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [3:0]   m_axi_arid;
+  logic [63:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [3:0]   m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic         ahb_hsel = 0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+  logic [39:0]  scan_out;
+
+  // single slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  raq_top dut (
+    .clk_core      (clk_core),
+    .clk_fab       (clk_fab),
+    .rst_core_n    (rst_core_n),
+    .rst_fab_n     (rst_fab_n),
+    .scan_en       (1'b0),
+    .scan_in       (40'd0),
+    .scan_out      (scan_out),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_sop        (in_sop),
+    .in_eop        (in_eop),
+    .in_flow       (in_flow),
+    .in_seq        (in_seq),
+    .in_bytes      (in_bytes),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_sop       (out_sop),
+    .out_eop       (out_eop),
+    .out_flow      (out_flow),
+    .out_seq       (out_seq),
+    .out_bytes     (out_bytes),
+    .out_err       (out_err),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awsize  (m_axi_awsize),
+    .m_axi_awburst (m_axi_awburst),
+    .m_axi_awcache (m_axi_awcache),
+    .m_axi_awprot  (m_axi_awprot),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_arcache (m_axi_arcache),
+    .m_axi_arprot  (m_axi_arprot),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata)
+  );
+
+  raq_tb_axi_slave u_host (
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .checking (checking),
+    .awid     (m_axi_awid),
+    .awaddr   (m_axi_awaddr),
+    .awlen    (m_axi_awlen),
+    .awsize   (m_axi_awsize),
+    .awburst  (m_axi_awburst),
+    .awcache  (m_axi_awcache),
+    .awprot   (m_axi_awprot),
+    .awvalid  (m_axi_awvalid),
+    .awready  (m_axi_awready),
+    .wdata    (m_axi_wdata),
+    .wstrb    (m_axi_wstrb),
+    .wlast    (m_axi_wlast),
+    .wvalid   (m_axi_wvalid),
+    .wready   (m_axi_wready),
+    .bid      (m_axi_bid),
+    .bresp    (m_axi_bresp),
+    .bvalid   (m_axi_bvalid),
+    .bready   (m_axi_bready),
+    .arid     (m_axi_arid),
+    .araddr   (m_axi_araddr),
+    .arlen    (m_axi_arlen),
+    .arsize   (m_axi_arsize),
+    .arburst  (m_axi_arburst),
+    .arcache  (m_axi_arcache),
+    .arprot   (m_axi_arprot),
+    .arvalid  (m_axi_arvalid),
+    .arready  (m_axi_arready),
+    .rid      (m_axi_rid),
+    .rdata    (m_axi_rdata),
+    .rresp    (m_axi_rresp),
+    .rlast    (m_axi_rlast),
+    .rvalid   (m_axi_rvalid),
+    .rready   (m_axi_rready)
+  );
+
+  // Ingress driver
+  send_t current;
+  bit sending = 0;
+  bit offered = 0;
+  int line_index = 0;
+  int gap_left = 0;
+  longint first_line_cycle = 0;
+  bit enable_allowed = 0;
+  int core_reset_cycles = 0;
+
+  function automatic bit driver_idle();
+    return !sending && send_queue.size() == 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      sending = 0;
+      offered = 0;
+      line_index = 0;
+    end else if (offered && in_ready) begin
+      if (line_index == 0) begin
+        first_line_cycle = cycle;
+      end
+      lines_in++;
+      offered = 0;
+      line_index++;
+      if (line_index == current.lines) begin
+        sb_ingress(current);
+        sending = 0;
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (!rst_core_n) begin
+      in_valid <= 0;
+    end else if (!offered) begin
+      if (!sending && send_queue.size() > 0) begin
+        current = send_queue.pop_front();
+        sending = 1;
+        line_index = 0;
+        gap_left = current.gap;
+      end
+      if (sending && gap_left > 0) begin
+        gap_left--;
+      end else if (sending && line_index > 0 && chance(in_gap_pct)) begin
+        gap_left = 0;
+      end else if (sending) begin
+        offered = 1;
+      end
+      in_valid <= offered;
+      in_data <= line_data(current.tag, line_index);
+      in_sop <= line_index == 0;
+      in_eop <= line_index == current.lines - 1;
+      in_flow <= current.flow;
+      in_seq <= current.seq;
+      in_bytes <= current.bytes;
+    end
+  end
+
+  // Egress monitor
+  bit in_segment = 0;
+  bit segment_known = 0;
+  expect_t segment;
+  int out_index = 0;
+  logic [8:0] segment_flow = '0;
+  logic [23:0] segment_seq = '0;
+  logic [8:0] segment_bytes = '0;
+  logic segment_err = 0;
+  bit out_waiting = 0;
+  logic [255:0] held_data = '0;
+  logic [44:0] held_header = '0;
+  logic [8:0] watch_flow = '0;
+  logic [23:0] watch_seq = '0;
+  bit watch_armed = 0;
+  longint watch_cycle = 0;
+  longint last_out_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_reset_cycles++;
+      if (checking && core_reset_cycles > 4 && (out_valid || in_ready)) begin
+        fail("in_ready or out_valid high during rst_core_n");
+      end
+      in_segment = 0;
+      out_waiting = 0;
+    end else if (checking) begin
+      core_reset_cycles = 0;
+
+      if (in_ready && !enable_allowed) begin
+        fail("in_ready high while CTRL.ENABLE is zero");
+      end
+
+      if (out_waiting && (!out_valid || out_data != held_data
+                          || {out_sop, out_eop, out_flow, out_seq, out_bytes, out_err} != held_header)) begin
+        fail("egress: valid or payload changed before out_ready");
+      end
+      if (in_segment && !out_valid) begin
+        fail($sformatf("egress: out_valid dropped inside %s", seg_name(segment_flow, segment_seq)));
+      end
+      if (watch_armed && out_valid && out_sop && out_flow == watch_flow && out_seq == watch_seq) begin
+        watch_armed = 0;
+        watch_cycle = cycle;
+      end
+      out_waiting = out_valid && !out_ready;
+      held_data = out_data;
+      held_header = {out_sop, out_eop, out_flow, out_seq, out_bytes, out_err};
+
+      if (out_valid && out_ready) begin
+        last_out_cycle = cycle;
+        lines_out++;
+        if (out_sop) begin
+          if (in_segment) begin
+            fail($sformatf("egress: sop inside %s", seg_name(segment_flow, segment_seq)));
+          end
+          in_segment = 1;
+          out_index = 0;
+          segment_flow = out_flow;
+          segment_seq = out_seq;
+          segment_bytes = out_bytes;
+          segment_err = out_err;
+          segment_known = sb_egress(out_flow, out_seq, out_bytes, out_err, segment);
+        end else if (!in_segment) begin
+          fail("egress: line without sop");
+        end
+        if (in_segment) begin
+          if (out_flow != segment_flow || out_seq != segment_seq || out_bytes != segment_bytes || out_err != segment_err) begin
+            fail($sformatf("egress: header changed inside %s", seg_name(segment_flow, segment_seq)));
+          end
+          if (segment_err) begin
+            if (!out_sop || !out_eop || out_data != '0) begin
+              fail($sformatf("egress: error line of %s is not one zero line", seg_name(segment_flow, segment_seq)));
+            end
+          end else if (segment_known && out_data != out_line(segment.tag, out_index, int'(segment.bytes))) begin
+            fail($sformatf("egress: line %0d of %s has wrong data", out_index, seg_name(segment_flow, segment_seq)));
+          end
+          out_index++;
+          if (out_eop) begin
+            if (segment_known && !segment_err && out_index != lines_of(int'(segment.bytes))) begin
+              fail($sformatf("egress: %s ended after %0d lines", seg_name(segment_flow, segment_seq), out_index));
+            end
+            in_segment = 0;
+          end else if (segment_err || out_index >= MAX_LINES) begin
+            fail($sformatf("egress: %s runs past its last line", seg_name(segment_flow, segment_seq)));
+            in_segment = 0;
+          end
+        end
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    out_ready <= rst_core_n && !out_hold && !chance(out_stall_pct);
+  end
+
+  // AHB-Lite bus checks outside the master's own transfers
+  int fab_reset_cycles = 0;
+  bit ahb_active = 0;
+
+  always @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      fab_reset_cycles++;
+      if (checking && fab_reset_cycles > 3 && (!ahb_hreadyout || ahb_hresp)) begin
+        fail("AHB: hreadyout low or hresp high during rst_fab_n");
+      end
+    end else begin
+      fab_reset_cycles = 0;
+      if (checking && !ahb_active && (!ahb_hreadyout || ahb_hresp)) begin
+        fail("AHB: hreadyout low or hresp high with the bus idle");
+      end
+    end
+  end
+
+  // AHB-Lite master
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    logic [2:0] size;
+    bit sel;
+    logic [1:0] trans;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    int waits;
+  } ahb_op_t;
+
+  ahb_op_t ahb_ops[$];
+  int ahb_max_waits = 0;
+
+  function automatic ahb_op_t ahb_op(bit write, logic [11:0] addr, logic [31:0] wdata = '0, logic [2:0] size = 3'd2,
+                                     bit sel = 1, logic [1:0] trans = 2'b10);
+    ahb_op_t op;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.size = size;
+    op.sel = sel;
+    op.trans = trans;
+    op.rdata = '0;
+    op.error = 0;
+    op.done = 0;
+    op.waits = 0;
+    return op;
+  endfunction
+
+  task automatic ahb_drive_address(int index);
+    if (index < ahb_ops.size()) begin
+      ahb_hsel = ahb_ops[index].sel;
+      ahb_haddr = ahb_ops[index].addr;
+      ahb_htrans = ahb_ops[index].trans;
+      ahb_hwrite = ahb_ops[index].write;
+      ahb_hsize = ahb_ops[index].size;
+    end else begin
+      ahb_hsel = 0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 0;
+    end
+  endtask
+
+  // Runs ahb_ops as one pipelined sequence: each address phase overlaps the previous data phase
+  task automatic ahb_run();
+    int address_index;
+    int data_index;
+    int waits;
+    bit error_cycle;
+    address_index = 0;
+    data_index = -1;
+    waits = 0;
+    error_cycle = 0;
+    @(negedge clk_fab);
+    if (!rst_fab_n) begin
+      return;
+    end
+    ahb_active = 1;
+    ahb_drive_address(0);
+    forever begin
+      @(posedge clk_fab);
+      if (!rst_fab_n) begin
+        if (data_index >= 0) begin
+          $display("TRACE AHB_CUT %0d %0d %h %0d %h", cycle, ahb_ops[data_index].write, ahb_ops[data_index].addr,
+                   ahb_ops[data_index].size, ahb_ops[data_index].wdata);
+        end
+        break;
+      end
+      if (ahb_hreadyout) begin
+        if (data_index >= 0) begin
+          ahb_ops[data_index].rdata = ahb_hrdata;
+          ahb_ops[data_index].error = ahb_hresp;
+          ahb_ops[data_index].done = 1;
+          ahb_ops[data_index].waits = waits;
+          $display("TRACE AHB %0d %0d %h %0d %h %0d", cycle, ahb_ops[data_index].write, ahb_ops[data_index].addr,
+                   ahb_ops[data_index].size, ahb_ops[data_index].write ? ahb_ops[data_index].wdata : ahb_hrdata, ahb_hresp);
+          if (ahb_hresp && !error_cycle) begin
+            fail("AHB: ERROR response without its first cycle");
+          end
+          if (!ahb_hresp && error_cycle) begin
+            fail("AHB: hresp fell in the second cycle of an ERROR response");
+          end
+        end
+        data_index = -1;
+        if (address_index < ahb_ops.size()) begin
+          if (ahb_ops[address_index].sel && ahb_ops[address_index].trans[1]) begin
+            data_index = address_index;
+          end else begin
+            ahb_ops[address_index].done = 1;
+          end
+          address_index++;
+        end
+        waits = 0;
+        error_cycle = 0;
+        if (data_index < 0 && address_index >= ahb_ops.size()) begin
+          break;
+        end
+      end else begin
+        if (data_index < 0) begin
+          fail("AHB: hreadyout low with no transfer");
+        end
+        if (error_cycle) begin
+          fail("AHB: ERROR response longer than two cycles");
+        end
+        error_cycle = ahb_hresp;
+        waits++;
+        if (waits > ahb_max_waits) begin
+          ahb_max_waits = waits;
+        end
+        if (waits > AHB_WAIT_LIMIT) begin
+          fail($sformatf("AHB: hreadyout low for more than %0d cycles at address %h", AHB_WAIT_LIMIT, ahb_haddr));
+          break;
+        end
+      end
+      @(negedge clk_fab);
+      if (data_index >= 0) begin
+        ahb_hwdata = ahb_ops[data_index].wdata;
+      end
+      ahb_drive_address(address_index);
+    end
+    @(negedge clk_fab);
+    ahb_drive_address(ahb_ops.size());
+    ahb_active = 0;
+  endtask
+
+  // Shadows that the checkers need
+  task automatic note_write(logic [11:0] addr, logic [31:0] data);
+    case (addr)
+      REG_CTRL: begin
+        if (!data[0]) begin
+          enable_allowed = 0;
+        end
+      end
+      REG_SPILL_BASE_LO: spill_base = {spill_base[63:32], data[31:9], 9'd0};
+      REG_SPILL_BASE_HI: spill_base = {data, spill_base[31:0]};
+      REG_AXI_ATTR: axi_attr = data & 32'h0000_77ff;
+      default: ;
+    endcase
+  endtask
+
+  // Every register access runs in this one process. Verilator copies a task into each of its callers, and
+  // a few hundred copies of the AHB master made the bench slow to compile.
+  bit reg_request = 0;
+  bit reg_is_write = 0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [2:0] reg_size = 3'd2;
+  bit reg_check = 0;
+  bit reg_want_error = 0;
+  logic [31:0] reg_rdata = '0;
+  bit reg_error = 0;
+  bit reg_done = 0;
+  bit reg_raw = 0;
+
+  initial begin
+    forever begin
+      wait (reg_request);
+      if (reg_raw) begin
+        ahb_run();
+        reg_raw = 0;
+        reg_request = 0;
+        continue;
+      end
+      if (reg_is_write && reg_addr == REG_CTRL && reg_wdata[0]) begin
+        enable_allowed = 1;
+      end
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(reg_is_write, reg_addr, reg_wdata, reg_size));
+      ahb_run();
+      reg_rdata = ahb_ops[0].rdata;
+      reg_error = ahb_ops[0].error;
+      reg_done = ahb_ops[0].done;
+      if (reg_done && !reg_error && reg_is_write) begin
+        note_write(reg_addr, reg_wdata);
+      end
+      if (reg_check && !reg_done) begin
+        fail($sformatf("AHB: %s of %h did not complete", reg_is_write ? "write" : "read", reg_addr));
+      end else if (reg_check && reg_error != reg_want_error) begin
+        fail($sformatf("AHB: %s of %h gave %s", reg_is_write ? "write" : "read", reg_addr, reg_error ? "ERROR" : "OKAY"));
+      end
+      reg_request = 0;
+    end
+  end
+
+  // Runs the sequence already in ahb_ops
+  task automatic ahb_sequence();
+    reg_raw = 1;
+    reg_request = 1;
+    wait (!reg_request);
+  endtask
+
+  task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error, output bit done, input logic [2:0] size = 3'd2);
+    reg_is_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_size = size;
+    reg_check = 0;
+    reg_request = 1;
+    wait (!reg_request);
+    rdata = reg_rdata;
+    error = reg_error;
+    done = reg_done;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
+    reg_is_write = 1;
+    reg_addr = addr;
+    reg_wdata = data;
+    reg_size = 3'd2;
+    reg_check = 1;
+    reg_want_error = expect_error;
+    reg_request = 1;
+    wait (!reg_request);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data, input bit expect_error = 0);
+    reg_is_write = 0;
+    reg_addr = addr;
+    reg_wdata = '0;
+    reg_size = 3'd2;
+    reg_check = 1;
+    reg_want_error = expect_error;
+    reg_request = 1;
+    wait (!reg_request);
+    data = reg_rdata;
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, value, mask));
+    end
+  endtask
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_sent();
+    while (!driver_idle()) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Wait until every expected segment has left, the host model is quiet and every slice reports idle.
+  // Like the register accesses, this and the counter check run in a process of their own.
+  bit drain_request = 0;
+  int drain_limit = 0;
+  bit drain_idle = 0;
+
+  initial begin
+    forever begin
+      wait (drain_request);
+      drain_body(drain_limit, drain_idle);
+      drain_request = 0;
+    end
+  end
+
+  task automatic drain_body(int limit = 20000, bit expect_idle = 1);
+    longint start;
+    logic [31:0] status;
+    start = cycle;
+    wait_sent();
+    while ((sb_pending() > 0 || axi_outstanding > 0) && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (sb_pending() > 0 || axi_outstanding > 0) begin
+      fail($sformatf("drain: %0d segments and %0d AXI bursts still pending after %0d cycles",
+                     sb_pending(), axi_outstanding, limit));
+      sb_report_pending(8);
+      return;
+    end
+    wait_cycles(40);
+    if (expect_idle) begin
+      reg_read(REG_STATUS, status);
+      if (status[11:8] != 4'hf || status[1]) begin
+        fail($sformatf("drain: STATUS %h does not show every slice idle", status));
+      end
+    end
+  endtask
+
+  task automatic drain(int limit = 20000, bit expect_idle = 1);
+    drain_limit = limit;
+    drain_idle = expect_idle;
+    drain_request = 1;
+    wait (!drain_request);
+  endtask
+
+  // Wait until only the given number of segments is pending and the host model is quiet
+  task automatic wait_quiet_but(int left, int limit = 20000);
+    longint start;
+    start = cycle;
+    wait_sent();
+    while ((sb_pending() > left || axi_outstanding > 0) && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (sb_pending() > left || axi_outstanding > 0) begin
+      fail($sformatf("%0d segments still pending after %0d cycles", sb_pending(), limit));
+    end
+    wait_cycles(40);
+  endtask
+
+  // Wait until egress has been silent for a while
+  task automatic settle(int quiet = 200, int limit = 20000);
+    longint start;
+    wait_sent();
+    start = cycle;
+    while ((cycle - last_out_cycle < quiet || cycle - start < quiet) && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  // Counters: read them all, compare with the scoreboard and clear them
+  bit check_counters_request = 0;
+
+  initial begin
+    forever begin
+      wait (check_counters_request);
+      check_counters_body();
+      check_counters_request = 0;
+    end
+  end
+
+  task automatic check_counters_body();
+    logic [31:0] value;
+    int unsigned want [COUNTERS];
+    string names [COUNTERS];
+    names = '{"SEG_IN", "SEG_OUT", "DROP_LATE", "DROP_DUP", "DROP_WIN", "DROP_FULL", "DROP_FMT",
+              "SPILL", "REFILL", "ERR", "AXI_ERR"};
+    for (int c = 0; c < COUNTERS; c++) begin
+      want[c] = exp_cnt[c];
+    end
+    want[CNT_SPILL] = axi_writes;
+    want[CNT_REFILL] = axi_reads;
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_read(REG_CNT_BASE + 12'(4 * c), value);
+      // a refill that ended as an error line may or may not count as read back
+      if (c == CNT_REFILL && value < want[c] && value + axi_read_errors >= want[c]) begin
+        value = want[c];
+      end
+      if (value != want[c]) begin
+        fail($sformatf("CNT_%s reads %0d, expected %0d", names[c], value, want[c]));
+      end
+    end
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_write(REG_CNT_BASE + 12'(4 * c), 32'hffff_ffff);
+      exp_cnt[c] = 0;
+    end
+    axi_writes = 0;
+    axi_reads = 0;
+    axi_read_errors = 0;
+    $display("TRACE CLEAR %0d", cycle);
+  endtask
+
+  task automatic check_counters();
+    check_counters_request = 1;
+    wait (!check_counters_request);
+  endtask
+
+  // Resets
+  logic [23:0] next_send [FLOWS];
+  logic [8:0] holes_flow[$];
+  logic [23:0] holes_seq[$];
+  int filler_turn [SLICES];
+
+  function automatic void forget_state();
+    sb_reset();
+    send_queue.delete();
+    enable_allowed = 0;
+    spill_base = 0;
+    axi_attr = AXI_ATTR_RESET;
+    axi_writes = 0;
+    axi_reads = 0;
+    axi_read_errors = 0;
+    spill_seen.delete();
+    holes_flow.delete();
+    holes_seq.delete();
+    for (int f = 0; f < FLOWS; f++) begin
+      next_send[f] = '0;
+    end
+    $display("TRACE RESET %0d", cycle);
+  endfunction
+
+  // Assert the chosen resets for their minimum length: 16 clk_core and 8 clk_fab cycles
+  task automatic reset_pulse(bit core, bit fab, int extra_core_cycles = 0);
+    if (core) begin
+      rst_core_n = 0;
+      forget_state();
+    end
+    if (fab) begin
+      rst_fab_n = 0;
+    end
+    fork
+      repeat (16 + extra_core_cycles) @(posedge clk_core);
+      repeat (8) @(posedge clk_fab);
+    join
+    #0.05;
+    if (core) begin
+      rst_core_n = 1;
+    end
+    if (fab) begin
+      rst_fab_n = 1;
+    end
+    $display("TRACE RESET_END %0d %0d %0d", cycle, core, fab);
+  endtask
+
+  bit wait_init_request = 0;
+
+  initial begin
+    forever begin
+      wait (wait_init_request);
+      wait_init_body();
+      wait_init_request = 0;
+    end
+  end
+
+  task automatic wait_init_body();
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    status = '0;
+    while (!status[0] && cycle - start < 3000) begin
+      bit error;
+      bit done;
+      reg_access(0, REG_STATUS, '0, status, error, done);
+      if (error || !done) begin
+        status = '0;
+      end
+    end
+    if (!status[0]) begin
+      fail("STATUS.INIT_DONE did not rise");
+    end else if (status[7:4] != 4'hf) begin
+      fail($sformatf("STATUS %h: INIT_DONE without every slice initialised", status));
+    end
+  endtask
+
+  task automatic wait_init();
+    wait_init_request = 1;
+    wait (!wait_init_request);
+  endtask
+
+  // Open ingress, with spilling to a base above 4 GB when asked
+  task automatic start(bit spill, int low = 16, int high = 32);
+    wait_init();
+    if (spill) begin
+      reg_write(REG_WATERMARK, 32'((high << 8) | low));
+      reg_write(REG_SPILL_BASE_LO, 32'h3400_0000);
+      reg_write(REG_SPILL_BASE_HI, 32'h0000_0012);
+    end
+    reg_write(REG_CTRL, {30'd0, spill, 1'b1});
+    $display("TRACE CFG %0d spill %0d", cycle, spill);
+  endtask
+
+  // Stimulus helpers
+  function automatic logic [8:0] flow_id(int slice, int local_flow);
+    return 9'({local_flow[6:0], slice[1:0]});
+  endfunction
+
+  function automatic void send_next(logic [8:0] flow, int bytes, int gap = 0);
+    send(flow, next_send[flow], bytes, gap);
+    next_send[flow] = next_send[flow] + 24'd1;
+  endfunction
+
+  // A 256-byte segment that stays resident: d = 1 on a filler flow, whose hole is filled later
+  function automatic void send_filler(int slice, int bytes = 256, int gap = 0);
+    logic [8:0] flow;
+    flow = flow_id(slice, 64 + filler_turn[slice]);
+    filler_turn[slice] = (filler_turn[slice] + 1) % 64;
+    holes_flow.push_back(flow);
+    holes_seq.push_back(next_send[flow]);
+    send(flow, next_send[flow] + 24'd1, bytes, gap);
+    next_send[flow] = next_send[flow] + 24'd2;
+  endfunction
+
+  function automatic void fill_holes();
+    while (holes_flow.size() > 0) begin
+      send(holes_flow.pop_front(), holes_seq.pop_front(), 128);
+    end
+  endfunction
+
+  // Add fillers to the segment's slice until its spill has been written to host memory
+  task automatic force_spill(logic [8:0] flow, logic [23:0] seq, int fast = 16, int limit = 80);
+    int count;
+    count = 0;
+    repeat (fast) begin
+      send_filler(slice_of(flow));
+      count++;
+    end
+    wait_sent();
+    while (!spill_seen.exists(key_of(flow, seq)) && count < limit) begin
+      send_filler(slice_of(flow));
+      count++;
+      wait_sent();
+      wait_cycles(30);
+    end
+    if (!spill_seen.exists(key_of(flow, seq))) begin
+      fail($sformatf("%s was not spilled after %0d fillers", seg_name(flow, seq), count));
+    end
+  endtask
+
+  task automatic wait_left(logic [8:0] flow, logic [23:0] seq, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (expected.exists(key_of(flow, seq)) && cycle - start < limit) begin
+      @(posedge clk_core);
+    end
+    if (expected.exists(key_of(flow, seq))) begin
+      fail($sformatf("%s did not leave within %0d cycles", seg_name(flow, seq), limit));
+    end
+  endtask
+
+  // Flow commands
+  bit flow_command_request = 0;
+  int flow_command_op = 0;
+  logic [8:0] flow_command_flow = '0;
+  logic [31:0] flow_command_result = '0;
+  int flow_command_limit = 0;
+
+  initial begin
+    forever begin
+      wait (flow_command_request);
+      flow_command_body(flow_command_op, flow_command_flow, flow_command_result, flow_command_limit);
+      flow_command_request = 0;
+    end
+  end
+
+  task automatic flow_command_body(int op, logic [8:0] flow, output logic [31:0] result, input int limit = 4000);
+    longint start;
+    logic [31:0] status;
+    reg_write(REG_FLOW_CMD, 32'((op << 12) | int'(flow)));
+    start = cycle;
+    result = '0;
+    while (!result[31] && cycle - start < limit) begin
+      reg_read(REG_FLOW_RESULT, result);
+    end
+    if (!result[31]) begin
+      fail($sformatf("flow command %0d on flow %0d did not finish", op, flow));
+      return;
+    end
+    reg_read(REG_STATUS, status);
+    if (status[1]) begin
+      fail("STATUS.CMD_BUSY high after FLOW_RESULT.DONE");
+    end
+  endtask
+
+  task automatic flow_command(int op, logic [8:0] flow, output logic [31:0] result, input int limit = 4000);
+    flow_command_op = op;
+    flow_command_flow = flow;
+    flow_command_limit = limit;
+    flow_command_request = 1;
+    wait (!flow_command_request);
+    result = flow_command_result;
+  endtask
+
+  task automatic flow_status(logic [8:0] flow, logic [23:0] next, bit empty);
+    logic [31:0] result;
+    flow_command(0, flow, result);
+    if (result[23:0] != next || result[24] != empty) begin
+      fail($sformatf("status read of flow %0d: NEXT_SEQ %0d WINDOW_EMPTY %0d, expected %0d and %0d",
+                     flow, result[23:0], result[24], next, empty));
+    end
+  endtask
+
+  // Re-arm of a quiet flow
+  task automatic rearm(logic [8:0] flow, logic [23:0] seq);
+    logic [31:0] result;
+    reg_write(REG_FLOW_SEQ, {8'd0, seq});
+    sb_rearm_begin(int'(flow));
+    flow_command(1, flow, result, 20000);
+    if (result[23:0] != seq || !result[24]) begin
+      fail($sformatf("re-arm of flow %0d: FLOW_RESULT %h", flow, result));
+    end
+    sb_rearm_end(int'(flow), seq);
+    next_send[flow] = seq;
+  endtask
+
+  // Background traffic: in-sequence segments over the chosen slices until stopped
+  bit background_on = 0;
+  bit [SLICES-1:0] background_slices = '0;
+  int background_bytes = 128;
+
+  task automatic background();
+    int turn;
+    turn = 0;
+    while (background_on) begin
+      if (send_queue.size() < 4) begin
+        int slice;
+        slice = turn % SLICES;
+        turn++;
+        if (background_slices[slice]) begin
+          send_next(flow_id(slice, 32 + (turn / SLICES) % 8), background_bytes);
+        end
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  // Tests
+
+  // Sustained load at line rate over four slices, then an idle tail
+  task automatic test_workload();
+    logic [8:0] flows [SLICES][8];
+    bit deferred [FLOWS];
+    send_t held [FLOWS];
+    longint window_start;
+    int lines_in_start;
+    int lines_out_start;
+    longint window = 20000;
+    int turn;
+    real ingress_gbps;
+    real egress_gbps;
+    watchdog_cycles = 40000;
+    start(0);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        flows[s][i] = flow_id(s, 8 * i + s);
+      end
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      deferred[f] = 0;
+    end
+    turn = 0;
+    window_start = 0;
+    lines_in_start = 0;
+    lines_out_start = 0;
+    fork
+      begin
+        wait_cycles(3000);
+        window_start = cycle;
+        lines_in_start = lines_in;
+        lines_out_start = lines_out;
+        $display("FIGURE load_start_ns %0.1f", $realtime);
+        wait_cycles(int'(window));
+        ingress_gbps = 256.0 * real'(lines_in - lines_in_start) / (real'(window) * period_ns);
+        egress_gbps = 256.0 * real'(lines_out - lines_out_start) / (real'(window) * period_ns);
+        $display("FIGURE load_end_ns %0.1f", $realtime);
+      end
+      begin
+        while (window_start == 0 || cycle < window_start + window + 200) begin
+          if (send_queue.size() < 8) begin
+            logic [8:0] flow;
+            flow = flows[turn % SLICES][range(0, 7)];
+            turn++;
+            if (deferred[flow]) begin
+              send_queue.push_back(held[flow]);
+              deferred[flow] = 0;
+            end else if (chance(10)) begin
+              held[flow] = make_segment(flow, next_send[flow], range(64, 256));
+              deferred[flow] = 1;
+              send(flow, next_send[flow] + 24'd1, range(64, 256));
+              next_send[flow] = next_send[flow] + 24'd2;
+            end else begin
+              send_next(flow, range(64, 256));
+            end
+          end else begin
+            @(posedge clk_core);
+          end
+        end
+      end
+    join
+    for (int f = 0; f < FLOWS; f++) begin
+      if (deferred[f]) begin
+        send_queue.push_back(held[f]);
+      end
+    end
+    drain();
+    $display("FIGURE ingress_gbps %0.1f", ingress_gbps);
+    $display("FIGURE egress_gbps %0.1f", egress_gbps);
+    note($sformatf("%0d segments in, %0d out", segments_in, segments_out));
+    check_counters();
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_cycles(1000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+  endtask
+
+  // First-line latency of an in-sequence segment to an empty flow
+  task automatic test_latency();
+    int worst;
+    int sizes [2];
+    watchdog_cycles = 5000;
+    sizes = '{256, 64};
+    worst = 0;
+    start(0);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (sizes[i]) begin
+        logic [8:0] flow;
+        int latency;
+        flow = flow_id(s, 10 + i);
+        watch_flow = flow;
+        watch_seq = next_send[flow];
+        watch_armed = 1;
+        send_next(flow, sizes[i]);
+        drain();
+        latency = int'(watch_cycle - first_line_cycle);
+        note($sformatf("first line latency %0d cycles, %0d bytes, slice %0d", latency, sizes[i], s));
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+    end
+    $display("FIGURE first_line_latency_cycles %0d", worst);
+    check_counters();
+  endtask
+
+  // Window edges, wrap of the sequence space, late, duplicate and format drops
+  task automatic test_window();
+    logic [8:0] a;
+    logic [8:0] b;
+    logic [8:0] c;
+    logic [8:0] d;
+    watchdog_cycles = 8000;
+    start(0);
+    a = flow_id(0, 3);
+    b = flow_id(1, 5);
+    c = flow_id(2, 7);
+    d = flow_id(3, 9);
+
+    // d = WINDOW - 1 accepted, d = WINDOW dropped, then the gap filled
+    send(a, 24'(WINDOW - 1), 64);
+    send(a, 24'(WINDOW), 64);
+    send(a, 24'(HALF_SEQ - 1), 96);
+    send(a, 24'(HALF_SEQ), 96);
+    for (int i = 0; i < WINDOW - 1; i++) begin
+      send(a, 24'(i), range(64, 256));
+    end
+    next_send[a] = 24'(WINDOW);
+
+    // late and duplicate
+    send(a, 24'd10, 64);
+    send(a, 24'(WINDOW - 1), 64);
+    send(a, 24'(WINDOW + 6), 200);
+    send(a, 24'(WINDOW + 6), 200);
+    send(a, 24'(WINDOW + 2), 64);
+    for (int i = 0; i < 6; i++) begin
+      send(a, 24'(WINDOW + i), 160);
+    end
+    send(a, 24'(WINDOW + 2), 64);
+    drain();
+
+    // wrap of 2^24 with reordering across it
+    rearm(b, 24'hfffff0);
+    send(b, 24'h00002f, 64);
+    send(b, 24'h000030, 64);
+    send(b, 24'hffffef, 64);
+    send(b, 24'h000001, 256);
+    send(b, 24'h000000, 128);
+    for (int i = 0; i < 16; i++) begin
+      send(b, 24'hfffff0 + 24'(i), range(64, 256));
+    end
+    for (int i = 2; i < 16'h2f; i++) begin
+      send(b, 24'(i), 64);
+    end
+    send(b, 24'hfffffe, 64);
+    drain();
+
+    // format drops, each followed by a good segment of the same flow
+    begin
+      int bytes_list [8];
+      int lines_list [8];
+      bytes_list = '{63, 257, 0, 511, 100, 100, 64, 256};
+      lines_list = '{2, 9, 1, 16, 3, 5, 1, 9};
+      foreach (bytes_list[i]) begin
+        send_t s;
+        s = make_segment(c, next_send[c], bytes_list[i]);
+        s.lines = lines_list[i];
+        send_queue.push_back(s);
+        send_next(c, range(64, 256));
+      end
+    end
+    drain();
+
+    // a malformed gap filler must not move the window
+    send(d, 24'd1, 96);
+    begin
+      send_t s;
+      s = make_segment(d, 24'd0, 96);
+      s.lines = 4;
+      send_queue.push_back(s);
+    end
+    send(d, 24'd2, 96);
+    wait_sent();
+    wait_cycles(100);
+    flow_status(d, 24'd0, 0);
+    send(d, 24'd0, 96);
+    next_send[d] = 24'd3;
+    drain();
+    flow_status(d, 24'd3, 1);
+    check_counters();
+  endtask
+
+  // Spill races: a gap fill against a spill start, an index set meeting a refill's last beat on one
+  // word, and a spill whose acknowledgement is held back
+  task automatic test_spill();
+    logic [8:0] victim;
+    int calibrated;
+    watchdog_cycles = 60000;
+    start(1, 16, 20);
+    reg_write(REG_AXI_ATTR, 32'h0000_5a6f);
+
+    // gap fill 0 to 10 cycles after the spill of next_seq + 1 starts
+    calibrated = 0;
+    for (int k = -1; k <= 10; k++) begin
+      logic [8:0] b;
+      logic [23:0] n;
+      int count;
+      b = flow_id(1, 2);
+      n = next_send[b];
+      send(b, n + 24'd1, 256);
+      count = 0;
+      if (k < 0) begin
+        while (!spill_seen.exists(key_of(b, n + 24'd1)) && count < 80) begin
+          send_filler(1);
+          count++;
+          wait_sent();
+          wait_cycles(40);
+        end
+        calibrated = count;
+        note($sformatf("spill of flow %0d seq %0d started by filler %0d", b, n + 24'd1, count));
+        if (count >= 80) begin
+          fail("calibration filler count ran out");
+          calibrated = 30;
+        end
+      end else begin
+        repeat (calibrated) begin
+          send_filler(1);
+        end
+      end
+      send(b, n, 256, k < 0 ? 0 : k);
+      next_send[b] = n + 24'd2;
+      fill_holes();
+      drain();
+    end
+    check_counters();
+
+    // spill accepted and refill's last beat on one flow's index word. The gap fill n starts a job whose
+    // look-ahead asks for the refill of n + 5 while n + 1 to n + 4 are read out, and the F-th filler starts
+    // the spill of n + 7, the oldest resident segment. The read latency and the shift between the two
+    // arrivals are tuned until the spill's AW and the refill's last beat land next to each other.
+    begin
+      int fillers;
+      int latency;
+      int shift;
+      int closest;
+      int previous;
+      int offsets [9];
+      offsets = '{0, 0, -2, 2, -1, 1, -3, 3, 0};
+      fillers = 0;
+      latency = 40;
+      shift = 0;
+      closest = 1 << 30;
+      previous = 1 << 30;
+      foreach (offsets[k]) begin
+        logic [8:0] c;
+        logic [23:0] n;
+        longint unsigned slot_refill;
+        longint unsigned slot_spill;
+        int delta;
+        c = flow_id(2, 3);
+        n = next_send[c];
+        slot_refill = slot_address(c, n + 24'd5);
+        slot_spill = slot_address(c, n + 24'd7);
+        send(c, n + 24'd5, 256);
+        force_spill(c, n + 24'd5);
+        fill_holes();
+        wait_quiet_but(1);
+        send(c, n + 24'd7, 256);
+        for (int i = 1; i <= 4; i++) begin
+          send(c, n + 24'(i), 256);
+        end
+        aw_seen.delete(slot_spill);
+        rlast_seen.delete(slot_refill);
+        if (k == 0) begin
+          while (!aw_seen.exists(slot_spill) && fillers < 60) begin
+            send_filler(2);
+            fillers++;
+            wait_sent();
+            wait_cycles(30);
+          end
+          note($sformatf("spill of the oldest segment started by filler %0d", fillers));
+          send(c, n, 64);
+        end else begin
+          repeat (fillers - 2) begin
+            send_filler(2);
+          end
+          wait_sent();
+          axi_r_latency = latency;
+          send_filler(2);
+          if (shift >= 0) begin
+            send_filler(2);
+            send(c, n, 64, shift);
+          end else begin
+            send(c, n, 64);
+            send_filler(2, 256, -shift);
+          end
+        end
+        wait_sent();
+        for (int extra = 0; extra < 20 && !aw_seen.exists(slot_spill); extra++) begin
+          wait_cycles(300);
+          if (!aw_seen.exists(slot_spill)) begin
+            send_filler(2);
+            fillers++;
+          end
+        end
+        while (!(aw_seen.exists(slot_spill) && rlast_seen.exists(slot_refill)) && cycle < watchdog_cycles - 100) begin
+          @(posedge clk_core);
+        end
+        delta = int'(aw_seen[slot_spill] - rlast_seen[slot_refill]);
+        if (k > 0) begin
+          note($sformatf("read latency %0d, shift %0d: spill of seq %0d taken %0d cycles after the last refill beat of seq %0d",
+                         latency, shift, n + 24'd7, delta, n + 24'd5));
+          if ((delta < 0 ? -delta : delta) < (closest < 0 ? -closest : closest)) begin
+            closest = delta;
+          end
+          if (k + 1 < $size(offsets)) begin
+            int miss;
+            miss = delta - offsets[k + 1];
+            while (miss < 0 && latency > 1) begin
+              latency--;
+              miss++;
+            end
+            latency += miss > 0 ? miss : 0;
+            shift += miss < 0 ? miss : 0;
+            // a spill that does not move with the shift was started by an earlier filler
+            if (miss < 0 && delta == previous && fillers > 2) begin
+              fillers--;
+              shift = 0;
+            end
+          end
+          previous = delta;
+        end
+        axi_r_latency = 30;
+        send(c, n + 24'd6, 64);
+        next_send[c] = n + 24'd8;
+        fill_holes();
+        drain();
+      end
+      if (closest < -3 || closest > 3) begin
+        fail($sformatf("spill and refill race: the spill and the refill's last beat came no closer than %0d cycles", closest));
+      end
+    end
+    check_counters();
+
+    // a spilled segment's entry is not reused before its acknowledgement: W is held while arrivals need pairs
+    victim = flow_id(0, 9);
+    axi_hold_w = 0;
+    axi_w_ready_pct = 100;
+    send(victim, 24'd1, 256);
+    repeat (27) begin
+      send_filler(0);
+    end
+    wait_sent();
+    axi_hold_w = 1;
+    for (int i = 0; i < 4; i++) begin
+      send_filler(0);
+    end
+    send(victim, 24'd2, 256);
+    wait_cycles(300);
+    if (!aw_seen.exists(slot_address(victim, 24'd1))) begin
+      fail("entry reuse case: the spill did not start while W was held");
+    end
+    axi_hold_w = 0;
+    wait_sent();
+    send(victim, 24'd0, 64);
+    next_send[victim] = 24'd3;
+    fill_holes();
+    drain();
+    check_counters();
+  endtask
+
+  function automatic longint max3(longint x, longint y, longint z);
+    longint m;
+    m = x > y ? x : y;
+    return m > z ? m : z;
+  endfunction
+
+  // AXI error responses and corrupt headers become error lines in their place
+  task automatic test_axi_faults();
+    logic [8:0] e;
+    watchdog_cycles = 15000;
+    start(1, 16, 20);
+    e = flow_id(1, 4);
+
+    // write response error
+    axi_inject_b = 1;
+    send(e, 24'd1, 256);
+    force_spill(e, 24'd1);
+    send(e, 24'd0, 64);
+    next_send[e] = 24'd2;
+    fill_holes();
+    drain();
+
+    // read errors on a middle beat and on the header beat, and a corrupt header
+    for (int i = 0; i < 3; i++) begin
+      logic [23:0] n;
+      n = next_send[e];
+      send(e, n + 24'd1, 192);
+      force_spill(e, n + 24'd1);
+      if (i < 2) begin
+        axi_inject_r = 1;
+        axi_inject_r_beat = i == 0 ? 3 : 0;
+      end else begin
+        axi_inject_header = 1;
+      end
+      send(e, n, 64);
+      next_send[e] = n + 24'd2;
+      fill_holes();
+      drain();
+    end
+
+    // an error in the middle of a spilled job keeps the order
+    begin
+      logic [23:0] n;
+      n = next_send[e];
+      for (int i = 1; i <= 4; i++) begin
+        send(e, n + 24'(i), 224);
+      end
+      force_spill(e, n + 24'd4);
+      axi_inject_r = 1;
+      axi_inject_r_skip = 2;
+      axi_inject_r_beat = 8;
+      axi_reorder = 1;
+      send(e, n, 64);
+      next_send[e] = n + 24'd5;
+      fill_holes();
+      drain();
+      axi_reorder = 0;
+    end
+    check_counters();
+  endtask
+
+  // Buffer full: 64 flows with d = 1 and d = 2 before their gap fillers, spill disabled, then random
+  // reordering under pressure with spill off and on
+  task automatic retransmit_stuck(int rounds = 20);
+    wait_sent();
+    for (int r = 0; r < rounds && sb_pending() > 0; r++) begin
+      settle(300);
+      for (int f = 0; f < FLOWS; f++) begin
+        logic [23:0] head;
+        if (sb_head(f, head)) begin
+          sb_retransmit(9'(f), head);
+        end
+      end
+      wait_sent();
+    end
+  endtask
+
+  task automatic pressure(int rounds, int flows_per_slice, int block);
+    for (int r = 0; r < rounds; r++) begin
+      logic [23:0] order [$];
+      for (int i = 0; i < flows_per_slice * 2; i++) begin
+        logic [8:0] f;
+        f = flow_id(i % 2, 20 + i / 2);
+        order.delete();
+        for (int j = 0; j < block; j++) begin
+          order.push_back(next_send[f] + 24'(j));
+        end
+        order.shuffle();
+        foreach (order[j]) begin
+          send(f, order[j], range(64, 256));
+        end
+        next_send[f] = next_send[f] + 24'(block);
+      end
+      retransmit_stuck();
+      drain(20000, 0);
+    end
+  endtask
+
+  task automatic test_full();
+    int dropped;
+    watchdog_cycles = 40000;
+    start(0);
+
+    // 64 flows of slice 0 get d = 1 and d = 2, then their gap fillers
+    for (int i = 0; i < 64; i++) begin
+      send(flow_id(0, i), 24'd1, 64);
+      send(flow_id(0, i), 24'd2, 64);
+    end
+    wait_sent();
+    wait_cycles(50);
+    for (int i = 0; i < 64; i++) begin
+      send(flow_id(0, i), 24'd0, 64);
+      next_send[flow_id(0, i)] = 24'd3;
+    end
+    retransmit_stuck();
+    dropped = int'(exp_cnt[CNT_DROP_FULL]);
+    if (dropped != 128 - (PAIRS - RESERVE_PAIRS)) begin
+      fail($sformatf("buffer full case: %0d segments dropped for want of pairs, expected %0d", dropped, 128 - (PAIRS - RESERVE_PAIRS)));
+    end
+    drain();
+    check_counters();
+
+    // random reordering under pressure, spill disabled
+    out_stall_pct = 30;
+    pressure(3, 8, 16);
+    out_stall_pct = 0;
+    drain();
+    check_counters();
+
+    // the same with spill enabled: nothing may be dropped
+    reg_write(REG_WATERMARK, 32'h0000_1410);
+    reg_write(REG_SPILL_BASE_LO, 32'h8000_0000);
+    reg_write(REG_SPILL_BASE_HI, 32'h0000_0000);
+    reg_write(REG_CTRL, 32'h3);
+    $display("TRACE CFG %0d spill 1", cycle);
+    out_stall_pct = 30;
+    axi_reorder = 1;
+    axi_interleave = 1;
+    axi_r_gap_pct = 20;
+    axi_w_ready_pct = 70;
+    axi_aw_ready_pct = 60;
+    axi_b_latency = 40;
+    pressure(3, 8, 16);
+    if (exp_cnt[CNT_DROP_FULL] != 0) begin
+      fail("segments were dropped for want of pairs with spill enabled");
+    end
+    out_stall_pct = 0;
+    drain();
+    check_counters();
+  endtask
+
+  // Registers: reset values, masks, read-only, unmapped and badly sized accesses, back-to-back transfers
+  // and the RC counters
+  bit stream_on = 0;
+  logic [8:0] stream_flow = '0;
+
+  task automatic stream();
+    while (stream_on) begin
+      if (send_queue.size() < 2) begin
+        send_next(stream_flow, 64);
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [11:0] rw_addr [6];
+    logic [31:0] rw_mask [6];
+    logic [31:0] rw_reset [6];
+    logic [31:0] value;
+    logic [8:0] x;
+    watchdog_cycles = 8000;
+
+    // reset values
+    wait_init();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_STATUS, 32'h0000_0ff1);
+    reg_expect(REG_WATERMARK, WATERMARK_RESET);
+    reg_expect(REG_SPILL_BASE_LO, 32'h0);
+    reg_expect(REG_SPILL_BASE_HI, 32'h0);
+    reg_expect(REG_AXI_ATTR, AXI_ATTR_RESET);
+    reg_expect(REG_FLOW_CMD, 32'h0);
+    reg_expect(REG_FLOW_SEQ, 32'h0);
+    reg_expect(REG_FLOW_RESULT, 32'h0);
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_expect(REG_CNT_BASE + 12'(4 * c), 32'h0);
+    end
+
+    // read and write patterns of the RW registers
+    rw_addr = '{REG_CTRL, REG_WATERMARK, REG_SPILL_BASE_LO, REG_SPILL_BASE_HI, REG_AXI_ATTR, REG_FLOW_SEQ};
+    rw_mask = '{32'h0000_0003, 32'h0000_ffff, 32'hffff_fe00, 32'hffff_ffff, 32'h0000_77ff, 32'h00ff_ffff};
+    rw_reset = '{32'h0, WATERMARK_RESET, 32'h0, 32'h0, AXI_ATTR_RESET, 32'h0};
+    foreach (rw_addr[i]) begin
+      logic [31:0] patterns [4];
+      patterns = '{32'hffff_ffff, 32'h0000_0000, 32'ha5a5_5a5a, 32'h5a5a_a5a5};
+      foreach (patterns[p]) begin
+        reg_write(rw_addr[i], patterns[p]);
+        reg_expect(rw_addr[i], patterns[p] & rw_mask[i]);
+      end
+      reg_write(rw_addr[i], rw_reset[i]);
+    end
+
+    // read-only, unmapped and badly sized accesses end with ERROR and change nothing
+    reg_write(REG_ID, 32'h0, 1);
+    reg_write(REG_STATUS, 32'hffff_ffff, 1);
+    reg_write(REG_FLOW_RESULT, 32'hffff_ffff, 1);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_FLOW_RESULT, 32'h0);
+    begin
+      logic [11:0] holes [7];
+      holes = '{12'h01c, 12'h02c, 12'h030, 12'h03c, 12'h06c, 12'h100, 12'hffc};
+      foreach (holes[i]) begin
+        reg_read(holes[i], value, 1);
+        reg_write(holes[i], 32'hffff_ffff, 1);
+      end
+    end
+    begin
+      bit error;
+      bit done;
+      reg_access(0, REG_ID, '0, value, error, done, 3'd0);
+      if (!error) begin
+        fail("byte read of ID did not end with ERROR");
+      end
+      reg_access(1, REG_WATERMARK, 32'h0000_3018, value, error, done, 3'd1);
+      if (!error) begin
+        fail("halfword write of WATERMARK did not end with ERROR");
+      end
+      reg_expect(REG_WATERMARK, WATERMARK_RESET);
+    end
+
+    // transfers that are not selected, idle or busy are ignored
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1, REG_FLOW_SEQ, 32'h0012_3456, 3'd2, 0, 2'b10));
+    ahb_ops.push_back(ahb_op(1, REG_FLOW_SEQ, 32'h0065_4321, 3'd2, 1, 2'b00));
+    ahb_ops.push_back(ahb_op(1, REG_FLOW_SEQ, 32'h0011_1111, 3'd2, 1, 2'b01));
+    ahb_sequence();
+    reg_expect(REG_FLOW_SEQ, 32'h0);
+
+    // back-to-back transfers with an ERROR among them
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1, REG_FLOW_SEQ, 32'h00ab_cdef));
+    ahb_ops.push_back(ahb_op(0, REG_FLOW_SEQ));
+    ahb_ops.push_back(ahb_op(1, REG_SPILL_BASE_HI, 32'h1234_5678));
+    ahb_ops.push_back(ahb_op(0, 12'h030));
+    ahb_ops.push_back(ahb_op(0, REG_SPILL_BASE_HI));
+    ahb_ops.push_back(ahb_op(0, REG_ID));
+    ahb_ops.push_back(ahb_op(1, REG_SPILL_BASE_HI, 32'h0));
+    ahb_ops.push_back(ahb_op(0, REG_SPILL_BASE_HI));
+    ahb_sequence();
+    begin
+      logic [31:0] want [8];
+      bit fails [8];
+      want = '{32'h0, 32'h00ab_cdef, 32'h0, 32'h0, 32'h1234_5678, ID_VALUE, 32'h0, 32'h0};
+      fails = '{0, 0, 0, 1, 0, 0, 0, 0};
+      foreach (want[i]) begin
+        if (!ahb_ops[i].done || ahb_ops[i].error != fails[i] || (!ahb_ops[i].write && !fails[i] && ahb_ops[i].rdata != want[i])) begin
+          fail($sformatf("back-to-back transfer %0d: done %0d error %0d data %h", i, ahb_ops[i].done, ahb_ops[i].error,
+                         ahb_ops[i].rdata));
+        end
+      end
+    end
+    reg_write(REG_FLOW_SEQ, 32'h0);
+
+    // counters count, hold on read and clear on any write
+    start(0);
+    x = flow_id(2, 12);
+    send(x, 24'd0, 64);
+    send(x, 24'd0, 64);
+    send(x, 24'd1, 64);
+    send(x, 24'd1, 64);
+    send(x, 24'd200, 64);
+    next_send[x] = 24'd2;
+    drain();
+    reg_expect(REG_CNT_BASE + 12'(4 * CNT_SEG_IN), 32'd5);
+    reg_expect(REG_CNT_BASE + 12'(4 * CNT_SEG_IN), 32'd5);
+    reg_write(REG_CNT_BASE + 12'(4 * CNT_SEG_IN), 32'h0);
+    reg_expect(REG_CNT_BASE + 12'(4 * CNT_SEG_IN), 32'd0);
+    exp_cnt[CNT_SEG_IN] = 0;
+    check_counters();
+  endtask
+
+  // Flow commands: status reads, a status read and a re-arm under line-rate traffic of the flow, a
+  // command while busy, and a re-arm over resident segments followed by new ones on their slots
+  task automatic test_flow_cmd();
+    logic [8:0] x;
+    logic [8:0] y;
+    logic [8:0] z;
+    logic [8:0] c;
+    watchdog_cycles = 10000;
+    start(1, 16, 32);
+    x = flow_id(2, 12);
+
+    // status reads of a flow with a hole and of an empty one
+    for (int i = 0; i < 5; i++) begin
+      send_next(x, 96);
+    end
+    send(x, next_send[x] + 24'd2, 96);
+    wait_sent();
+    wait_cycles(60);
+    flow_status(x, next_send[x], 0);
+    flow_status(flow_id(3, 100), 24'd0, 1);
+    send_next(x, 96);
+    send_next(x, 96);
+    next_send[x] = next_send[x] + 24'd1;
+    drain();
+    flow_status(x, next_send[x], 1);
+
+    // status read and re-arm of a flow under line-rate 64-byte traffic
+    y = flow_id(1, 40);
+    stream_flow = y;
+    stream_on = 1;
+    fork
+      stream();
+    join_none
+    wait_cycles(300);
+    begin
+      logic [23:0] low;
+      logic [23:0] high;
+      logic [31:0] result;
+      longint issued;
+      low = next_send[y] - 24'd3;
+      issued = cycle;
+      flow_command(0, y, result);
+      high = next_send[y];
+      note($sformatf("status read under load finished %0d cycles after its write", cycle - issued));
+      if (cycle - issued > 150) begin
+        fail("status read under load took over 150 cycles");
+      end
+      if (result[23:0] - low > high - low) begin
+        fail($sformatf("status read under load: NEXT_SEQ %0d outside %0d to %0d", result[23:0], low, high));
+      end
+      if (!result[24]) begin
+        fail("status read under load: in-sequence flow shows a non-empty window");
+      end
+    end
+    begin
+      logic [23:0] fresh;
+      logic [31:0] result;
+      fresh = next_send[y] + 24'h40_0000;
+      reg_write(REG_FLOW_SEQ, {8'd0, fresh});
+      sb_rearm_begin(int'(y));
+      flow_command(1, y, result, 20000);
+      stream_on = 0;
+      wait_sent();
+      if (result[23:0] != fresh) begin
+        fail($sformatf("re-arm under load: FLOW_RESULT %h", result));
+      end
+      sb_rearm_end(int'(y), fresh);
+      next_send[y] = fresh;
+    end
+    stream_on = 1;
+    fork
+      stream();
+    join_none
+    wait_cycles(400);
+    stream_on = 0;
+    drain();
+    check_counters();
+
+    // a command while another is busy ends with ERROR and starts nothing
+    z = flow_id(0, 50);
+    out_hold = 1;
+    for (int i = 0; i < 6; i++) begin
+      send_next(z, 256);
+    end
+    wait_sent();
+    wait_cycles(50);
+    reg_write(REG_FLOW_SEQ, 32'h0000_0100);
+    sb_rearm_begin(int'(z));
+    reg_write(REG_FLOW_CMD, 32'h0000_1000 | 32'(z));
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+    reg_write(REG_FLOW_CMD, 32'h0000_1000 | 32'(x), 1);
+    reg_expect(REG_FLOW_CMD, 32'h0000_1000 | 32'(z), 32'h0000_31ff);
+    out_hold = 0;
+    begin
+      logic [31:0] result;
+      longint start_cycle;
+      start_cycle = cycle;
+      result = '0;
+      while (!result[31] && cycle - start_cycle < 20000) begin
+        reg_read(REG_FLOW_RESULT, result);
+      end
+      if (result[23:0] != 24'h100 || !result[31]) begin
+        fail($sformatf("re-arm after a refused command: FLOW_RESULT %h", result));
+      end
+    end
+    sb_rearm_end(int'(z), 24'h100);
+    next_send[z] = 24'h100;
+    flow_status(x, next_send[x], 1);
+    send_next(z, 64);
+    send_next(x, 64);
+    drain();
+
+    // re-arm of local flow 5 with seq 37 resident and seq 45 in host memory behind a gap, then new
+    // segments on those slots
+    c = flow_id(1, 5);
+    rearm(c, 24'd30);
+    send(c, 24'd45, 256);
+    force_spill(c, 24'd45);
+    send(c, 24'd37, 256);
+    send(c, 24'd40, 96);
+    fill_holes();
+    wait_quiet_but(3);
+    rearm(c, 24'd37);
+    send(c, 24'd37, 160);
+    for (int i = 46; i > 38; i--) begin
+      send(c, 24'(i), range(64, 256));
+    end
+    send(c, 24'd38, 64);
+    next_send[c] = 24'd47;
+    drain();
+    note($sformatf("longest AHB wait %0d clk_fab cycles", ahb_max_waits));
+    check_counters();
+  endtask
+
+  // Resets: each alone in mid-traffic, both together, at minimum length, and in each cycle of a register
+  // transfer
+  bit traffic_on = 0;
+
+  task automatic traffic();
+    while (traffic_on) begin
+      if (send_queue.size() < 4) begin
+        logic [8:0] flow;
+        flow = flow_id(range(0, 3), range(0, 5));
+        if (chance(15) && next_send[flow] > 0) begin
+          send(flow, next_send[flow] - 24'd1, 64);
+        end else begin
+          send_next(flow, range(64, 256));
+        end
+      end else begin
+        @(posedge clk_core);
+      end
+    end
+  endtask
+
+  task automatic first_accesses(bit core_was_reset);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    reg_access(0, REG_ID, '0, rdata, error, done);
+    if (!done) begin
+      fail("first AHB access after reset did not complete");
+    end else if (!error && rdata != ID_VALUE) begin
+      fail($sformatf("first AHB read after reset returned %h", rdata));
+    end else if (error && !core_was_reset) begin
+      fail("first AHB read after rst_fab_n ended with ERROR");
+    end
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    watchdog_cycles = 25000;
+    axi_r_latency = 60;
+    axi_b_latency = 20;
+    start(1, 16, 24);
+
+    // rst_fab_n alone in mid-traffic: the data path carries on
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+    wait_cycles(range(300, 600));
+    #(real'(range(0, 999)) / 1000.0);
+    reset_pulse(0, 1);
+    first_accesses(0);
+    reg_expect(REG_CTRL, 32'h3);
+    wait_cycles(300);
+    traffic_on = 0;
+    drain();
+    check_counters();
+
+    // rst_core_n alone in mid-traffic, then every port in the first cycle after it
+    for (int both = 0; both < 2; both++) begin
+      traffic_on = 1;
+      fork
+        traffic();
+      join_none
+      wait_cycles(range(400, 900));
+      #(real'(range(0, 999)) / 1000.0);
+      traffic_on = 0;
+      reset_pulse(1, both == 1);
+      send_next(flow_id(2, 1), 256);
+      first_accesses(1);
+      wait_init();
+      reg_expect(REG_CTRL, 32'h0);
+      reg_expect(REG_SPILL_BASE_LO, 32'h0);
+      reg_expect(REG_CNT_BASE, 32'h0);
+      start(1, 16, 24);
+      drain();
+      check_counters();
+    end
+
+    // a core reset longer than the crossing: accesses end with ERROR meanwhile
+    rst_core_n = 0;
+    forget_state();
+    repeat (4) @(posedge clk_fab);
+    begin
+      bit error;
+      bit done;
+      reg_access(0, REG_ID, '0, value, error, done);
+      if (!error) begin
+        fail("AHB read during rst_core_n did not end with ERROR");
+      end
+      reg_access(1, REG_FLOW_SEQ, 32'h55, value, error, done);
+      if (!error) begin
+        fail("AHB write during rst_core_n did not end with ERROR");
+      end
+    end
+    repeat (8) @(posedge clk_fab);
+    rst_core_n = 1;
+    $display("TRACE RESET_END %0d 1 0", cycle);
+    wait_init();
+    reg_expect(REG_FLOW_SEQ, 32'h0);
+
+    // each reset asserted in each cycle of a register write
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 14; k++) begin
+        logic [31:0] old;
+        logic [31:0] fresh;
+        bit core;
+        bit fab;
+        core = kind != 0;
+        fab = kind != 1;
+        reg_read(REG_SPILL_BASE_HI, old);
+        fresh = 32'h1000_0000 + 32'(kind * 256 + k);
+        fork
+          begin
+            logic [31:0] rdata;
+            bit error;
+            bit done;
+            reg_access(1, REG_SPILL_BASE_HI, fresh, rdata, error, done);
+          end
+          begin
+            repeat (k) @(posedge clk_fab);
+            #0.6;
+            reset_pulse(core, fab);
+          end
+        join
+        if (core) begin
+          // the first accesses after a core reset may still see the reset crossing
+          logic [31:0] data;
+          bit error;
+          bit done;
+          error = 1;
+          for (int tries = 0; tries < 8 && error; tries++) begin
+            reg_access(1, REG_FLOW_SEQ, 32'(k + 1), data, error, done);
+          end
+          if (error) begin
+            fail("register writes still end with ERROR well after rst_core_n");
+          end
+          reg_expect(REG_SPILL_BASE_HI, 32'h0);
+        end else begin
+          reg_write(REG_FLOW_SEQ, 32'(k + 1), 0);
+          reg_read(REG_SPILL_BASE_HI, value);
+          if (value != old && value != fresh) begin
+            fail($sformatf("write cut by rst_fab_n in cycle %0d left %h (old %h, new %h)", k, value, old, fresh));
+          end
+        end
+        reg_expect(REG_FLOW_SEQ, 32'(k + 1));
+        reg_write(REG_SPILL_BASE_HI, 32'h0);
+      end
+    end
+
+    // resets at minimum length alone and together, then traffic again
+    reset_pulse(1, 0);
+    reset_pulse(0, 1);
+    reset_pulse(1, 1);
+    first_accesses(1);
+    start(0);
+    for (int i = 0; i < 16; i++) begin
+      send_next(flow_id(i % 4, i), range(64, 256));
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Refill: a long spilled job with slow reads while the other slices carry traffic, a job with a
+  // spilled tail under stalled egress, and reads returning long after the slice went idle
+  task automatic test_refill();
+    logic [8:0] a;
+    logic [8:0] d;
+    longint job_start;
+    watchdog_cycles = 40000;
+    start(1, 16, 20);
+    reg_write(REG_AXI_ATTR, 32'h0000_5a6f);
+
+    // ten spilled segments drained with 450-cycle reads while slices 1 to 3 carry traffic
+    a = flow_id(0, 1);
+    for (int i = 1; i <= 10; i++) begin
+      send(a, 24'(i), 256);
+    end
+    next_send[a] = 24'd11;
+    force_spill(a, 24'd10, 20, 120);
+    wait_sent();
+    axi_r_latency = 450;
+    background_slices = 4'b1110;
+    background_bytes = 128;
+    background_on = 1;
+    fork
+      background();
+    join_none
+    wait_cycles(200);
+    for (int s = 0; s < SLICES; s++) begin
+      slice_max_latency[s] = 0;
+      slice_segments_out[s] = 0;
+    end
+    job_start = cycle;
+    send(a, 24'd0, 256);
+    wait_left(a, 24'd10);
+    background_on = 0;
+    note($sformatf("spilled job of ten left after %0d cycles; other slices sent %0d, %0d, %0d segments, worst latency %0d cycles",
+                   cycle - job_start, slice_segments_out[1], slice_segments_out[2], slice_segments_out[3],
+                   max3(slice_max_latency[1], slice_max_latency[2], slice_max_latency[3])));
+    if (cycle - job_start < 450) begin
+      fail("the spilled job left before its reads returned");
+    end
+    for (int s = 1; s < SLICES; s++) begin
+      if (slice_max_latency[s] > 200 || slice_segments_out[s] < (cycle - job_start) / 24) begin
+        fail($sformatf("slice %0d lost its share while slice 0 waited for refills", s));
+      end
+    end
+    axi_r_latency = 30;
+    fill_holes();
+    drain();
+    check_counters();
+
+    // job 10..16 with 12..16 spilled and 11 resident, egress stalled while arrivals cross LOW
+    d = flow_id(3, 5);
+    rearm(d, 24'd10);
+    for (int s = 12; s <= 16; s++) begin
+      send(d, 24'(s), 256);
+    end
+    force_spill(d, 24'd16);
+    send(d, 24'd11, 256);
+    wait_sent();
+    out_hold = 1;
+    send(d, 24'd10, 256);
+    repeat (24) begin
+      send_filler(3);
+    end
+    wait_cycles(600);
+    out_hold = 0;
+    next_send[d] = 24'd17;
+    fill_holes();
+    drain();
+
+    check_counters();
+
+    // refill data 1,000 cycles after the slice went idle, three times
+    for (int round = 0; round < 3; round++) begin
+      logic [8:0] f;
+      logic [23:0] n;
+      logic [31:0] idle_count [COUNTERS];
+      logic [31:0] value;
+      f = flow_id(3, 6);
+      n = next_send[f];
+      send(f, n + 24'd1, 256);
+      force_spill(f, n + 24'd1);
+      fill_holes();
+      wait_quiet_but(1);
+      axi_r_latency = 1000;
+      send(f, n, 64);
+      next_send[f] = n + 24'd2;
+      wait_left(f, n + 24'd1, 5000);
+      axi_r_latency = 30;
+      drain();
+      for (int c = 0; c < COUNTERS; c++) begin
+        reg_read(REG_CNT_BASE + 12'(4 * c), idle_count[c]);
+      end
+      wait_cycles(1000);
+      for (int c = 0; c < COUNTERS; c++) begin
+        reg_read(REG_CNT_BASE + 12'(4 * c), value);
+        if (value != idle_count[c]) begin
+          fail($sformatf("counter %0d moved at idle: %0d then %0d", c, idle_count[c], value));
+        end
+      end
+    end
+
+    // staging credit is whole again: a job of eight spilled segments
+    begin
+      logic [8:0] f;
+      logic [23:0] n;
+      f = flow_id(3, 6);
+      n = next_send[f];
+      for (int i = 1; i <= 8; i++) begin
+        send(f, n + 24'(i), 256);
+      end
+      force_spill(f, n + 24'd8);
+      send(f, n, 64);
+      next_send[f] = n + 24'd9;
+      fill_holes();
+      drain();
+    end
+    check_counters();
+  endtask
+
+  // Random mix of everything, on a seed
+  task automatic test_random();
+    watchdog_cycles = 20000;
+    start(1, 16, range(20, 40));
+    out_stall_pct = range(0, 30);
+    in_gap_pct = range(0, 20);
+    axi_reorder = chance(50);
+    axi_interleave = chance(50);
+    axi_r_gap_pct = range(0, 30);
+    axi_aw_ready_pct = range(50, 100);
+    axi_w_ready_pct = range(50, 100);
+    axi_ar_ready_pct = range(50, 100);
+    axi_r_latency = range(10, 200);
+    axi_b_latency = range(2, 100);
+    for (int round = 0; round < 6; round++) begin
+      logic [23:0] order [$];
+      for (int i = 0; i < 24; i++) begin
+        logic [8:0] f;
+        int block;
+        f = flow_id(range(0, 3), range(0, 11));
+        block = range(1, 12);
+        order.delete();
+        for (int j = 0; j < block; j++) begin
+          order.push_back(next_send[f] + 24'(j));
+        end
+        if (chance(60)) begin
+          order.shuffle();
+        end
+        foreach (order[j]) begin
+          send(f, order[j], range(64, 256));
+          if (chance(3)) begin
+            send(f, order[j], 64);
+          end
+        end
+        if (chance(10)) begin
+          send(f, next_send[f] - 24'd1 - 24'(range(0, 3)), 64);
+        end
+        next_send[f] = next_send[f] + 24'(block);
+      end
+      wait_sent();
+    end
+    drain(40000, 1);
+    check_counters();
+  endtask
+
+  // Watchdog
+  always @(posedge clk_core) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    $display("RESULT %0d errors, %0d segments in, %0d out, %0d cycles", errors, segments_in, segments_out, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    string test;
+    int unsigned seed_value;
+    for (int f = 0; f < FLOWS; f++) begin
+      next_send[f] = '0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      filler_turn[s] = 0;
+      slice_segments_out[s] = 0;
+      slice_max_latency[s] = 0;
+    end
+    sb_reset();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed_value)) begin
+      seed_value = 1;
+    end
+    seed(seed_value);
+    $display("TRACE RUN %s %0d", test, seed_value);
+
+    // power-on reset: both resets from time zero, held past their minimum length
+    rst_core_n = 0;
+    rst_fab_n = 0;
+    repeat (4) @(posedge clk_core);
+    checking = 1;
+    reset_pulse(1, 1);
+
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "window": test_window();
+      "spill": test_spill();
+      "axi_faults": test_axi_faults();
+      "full": test_full();
+      "regs": test_regs();
+      "reset": test_reset();
+      "refill": test_refill();
+      "flow_cmd": test_flow_cmd();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
