@@ -276,8 +276,10 @@ was after the command, with DONE set. A write to ``FLOW_CMD`` while
 
 A status read takes the flow's context through the slice's context pipeline
 between two segments, so it sees every segment accepted before it and none
-accepted after it. It waits at most one 8-line segment and the pipeline
-(under 40 cycles).
+accepted after it. It waits for the slice input to fall quiet, which takes one
+8-line segment and the pipeline (under 40 cycles) unless the segment ahead of
+it is held for slot reuse. A re-arm takes at least 256 ``clk_core`` cycles,
+because the flush makes full passes over the flow's slots.
 
 A re-arm is a flush of the flow followed by a new start at ``FLOW_SEQ``.
 The slice stops accepting the flow's segments, lets every drain job already
@@ -357,7 +359,10 @@ Slice ports (``raq_slice``)
 ===========================
 
 Every slice port is driven by a flop or goes straight into one, at both
-ends. All are on ``clk_core``. ``sin_flow`` and ``sout_flow`` are the local
+ends, except the ready inputs ``sout_ready`` and ``rfl_req_ready``, which the
+top drives from flops and which also feed the slice's transfer logic, as
+valid/ready requires. All are on ``clk_core``. The slice registers
+``rst_core_n`` once more on its ungated clock. ``sin_flow`` and ``sout_flow`` are the local
 flow (global flow bits [8:2]).
 
 ============================ ====== ===== ============================================================
@@ -384,7 +389,8 @@ port                         dir    width description
 ``sout_flow``                out    7
 ``sout_seq``                 out    24
 ``sout_bytes``               out    9
-``sout_entry``               out    7     segment index entry of a spill, echoed by its acknowledge
+``sout_entry``               out    7     segment index entry of a spill, echoed by its acknowledge;
+                                          meaningful on spill lines only
 ``rfl_req_valid``            out    1     refill request for a spilled segment, in drain order
 ``rfl_req_ready``            in     1     level: staging space for one more segment of this slice;
                                           always high for a slice that holds no staging slot
@@ -416,7 +422,7 @@ port                         dir    width description
 ``evt_drop_win``             out    1
 ``evt_drop_full``            out    1
 ``evt_drop_fmt``             out    1
-``evt_spill``                out    1
+``evt_spill``                out    1     an acknowledged spill has been released
 ============================ ====== ===== ============================================================
 
 Line output
@@ -432,8 +438,8 @@ registers (held by ``out_ready``) or its write data queue (held by
 ``sout_ready`` returns. A spill segment
 is sent in the same way with ``sout_kind`` = 1 and its index entry on
 ``sout_entry``. A refill placeholder is one line with ``sout_sop`` and
-``sout_eop`` high, ``sout_kind`` = 2, and the segment's flow and sequence
-number, sent at the place in the drain order where the refilled segment
+``sout_eop`` high, ``sout_kind`` = 2, ``sout_bytes`` zero, and the segment's
+flow and sequence number (its data is don't-care), sent at the place in the drain order where the refilled segment
 belongs. The slice sends nothing more for a flow behind a placeholder until
 the placeholder has been taken.
 
@@ -442,7 +448,9 @@ Refill requests
 
 The slice requests each spilled segment of a drain job ahead of its turn,
 with ``rfl_req_valid``, flow and sequence number, in drain order. The top
-takes a request when ``rfl_req_ready`` is high, reads the slot into its
+takes a request when ``rfl_req_ready`` is high (the slice leaves at least one
+idle cycle after each accepted request, so the top's ready must reflect an
+accepted request by the second cycle after it), reads the slot into its
 staging memory, and substitutes the staged segment (or an error line) when
 the merge reaches the matching placeholder. ``rfl_req_ready`` is a level, so
 the slice may stop its clock without losing it. Staging slots beyond one per
@@ -453,4 +461,7 @@ A spill ends when the top has taken the spill segment's last line and set
 the slot's index bit. The top then pulses ``rfl_ack_valid`` with the
 segment's entry. Only then does the slice free the segment's line pairs and
 its index entry, and a drain that reached the spilling segment turns it into
-a refill request.
+a refill request. The slice counts a spilled segment as gone once its
+placeholder is in its output buffer, so the top keeps a later spill write to
+the same host slot, and a ``rfl_clear``, behind any refill read of that slot
+still in flight.

@@ -1,0 +1,315 @@
+// Segment index with one entry per first line pair, tagged by local flow and window slot, with a state
+// and an arrival stamp. Tags of live entries are unique, so a lookup hits at most one entry. A resident
+// hit can be claimed for the drain in the same cycle, and the result is seen one cycle later.
+// A spill take is made only in a cycle without a lookup and only on a resident entry, so an entry
+// never goes both ways. The victim search scans eight entries a cycle through a three-stage
+// pipeline of age comparisons and keeps the oldest resident entry of each full pass.
+module raq_seg_index
+  import raq_pkg::*;
+  import raq_slice_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+
+  // Insert of a stored segment
+  input  logic                       ins_valid,
+  input  logic [PAIR_BITS-1:0]       ins_entry,
+  input  logic [LOCAL_FLOW_BITS-1:0] ins_flow,
+  input  logic [SLOT_BITS-1:0]       ins_slot,
+
+  // Lookup with a claim of a resident hit for the drain, answered one cycle later
+  input  logic                       lookup_valid,
+  input  logic [LOCAL_FLOW_BITS-1:0] lookup_flow,
+  input  logic [SLOT_BITS-1:0]       lookup_slot,
+  input  logic                       lookup_claim,
+  output logic                       lookup_resident,
+  output logic                       lookup_claimed,
+  output logic                       lookup_spilling,
+  output logic                       lookup_any,
+  output logic [PAIR_BITS-1:0]       lookup_entry,
+
+  // Release of an entry
+  input  logic                       free_valid,
+  input  logic [PAIR_BITS-1:0]       free_entry,
+
+  // Spill victim
+  input  logic                       scan_en,
+  output logic                       victim_valid,
+  input  logic                       take_req,
+  output logic                       take_done,
+  output logic [PAIR_BITS-1:0]       take_entry,
+
+  output logic                       empty,
+  output logic                       active
+);
+
+  logic [1:0]                 state [PAIRS];
+  logic [LOCAL_FLOW_BITS-1:0] tag_flow [PAIRS];
+  logic [SLOT_BITS-1:0]       tag_slot [PAIRS];
+  logic [STAMP_BITS-1:0]      stamp [PAIRS];
+  logic [STAMP_BITS-1:0]      stamp_now;
+  logic [PAIR_BITS-1:0]       victim_entry;
+
+  // Tag match
+  logic [PAIRS-1:0] hit;
+  logic [PAIRS-1:0] hit_resident;
+  logic [PAIRS-1:0] hit_spilling;
+  logic [PAIRS-1:0] resident;
+
+  always_comb begin
+    for (int e = 0; e < PAIRS; e++) begin
+      hit[e] = (state[e] != ENTRY_FREE) & (tag_flow[e] == lookup_flow) & (tag_slot[e] == lookup_slot);
+      resident[e] = state[e] == ENTRY_RESIDENT;
+      hit_resident[e] = hit[e] & resident[e];
+      hit_spilling[e] = hit[e] & (state[e] == ENTRY_SPILLING);
+    end
+  end
+
+  // The hit is one-hot, so its number is an OR of the hit bits
+  logic [PAIR_BITS-1:0] hit_entry;
+
+  always_comb begin
+    hit_entry = '0;
+    for (int e = 0; e < PAIRS; e++) begin
+      if (hit_resident[e]) begin
+        hit_entry = hit_entry | PAIR_BITS'(e);
+      end
+    end
+  end
+
+  // The drain never asks for a take in a cycle with a lookup
+  logic [PAIRS-1:0] claim;
+  logic             take_ok;
+
+  assign claim = hit_resident & {PAIRS{lookup_valid & lookup_claim}};
+  assign take_ok = take_req & victim_valid & resident[victim_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_resident <= 1'b0;
+      lookup_claimed <= 1'b0;
+      lookup_spilling <= 1'b0;
+      lookup_any <= 1'b0;
+      take_done <= 1'b0;
+    end else begin
+      lookup_resident <= lookup_valid & (|hit_resident);
+      lookup_claimed <= |claim;
+      lookup_spilling <= lookup_valid & (|hit_spilling);
+      lookup_any <= lookup_valid & (|hit);
+      take_done <= take_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      lookup_entry <= hit_entry;
+    end
+    if (take_ok) begin
+      take_entry <= victim_entry;
+    end
+  end
+
+  // Entry updates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < PAIRS; e++) begin
+        state[e] <= ENTRY_FREE;
+      end
+      stamp_now <= '0;
+    end else begin
+      for (int e = 0; e < PAIRS; e++) begin
+        if (ins_valid && ins_entry == PAIR_BITS'(e)) begin
+          state[e] <= ENTRY_RESIDENT;
+        end else if (free_valid && free_entry == PAIR_BITS'(e)) begin
+          state[e] <= ENTRY_FREE;
+        end else if (claim[e]) begin
+          state[e] <= ENTRY_DRAINING;
+        end else if (take_req && victim_valid && victim_entry == PAIR_BITS'(e) && resident[e]) begin
+          state[e] <= ENTRY_SPILLING;
+        end
+      end
+      if (ins_valid) begin
+        stamp_now <= stamp_now + STAMP_BITS'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PAIRS; e++) begin
+      if (ins_valid && ins_entry == PAIR_BITS'(e)) begin
+        tag_flow[e] <= ins_flow;
+        tag_slot[e] <= ins_slot;
+        stamp[e] <= stamp_now;
+      end
+    end
+  end
+
+  // Victim search stage 1, ages of one group
+  logic [GROUP_BITS-1:0] scan_group;
+  logic                  s1_valid;
+  logic                  s1_last;
+  logic                  s1_ok [SCAN_WIDTH];
+  logic [STAMP_BITS-1:0] s1_age [SCAN_WIDTH];
+  logic [GROUP_BITS-1:0] s1_group;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_group <= '0;
+      s1_valid <= 1'b0;
+      s1_last <= 1'b0;
+    end else begin
+      s1_valid <= scan_en;
+      s1_last <= scan_en & (scan_group == GROUP_BITS'(SCAN_GROUPS - 1));
+      if (scan_en) begin
+        scan_group <= scan_group + GROUP_BITS'(1);
+      end
+    end
+  end
+
+  // Entries regrouped so that one group is selected by the group number alone
+  logic [SCAN_WIDTH*STAMP_BITS-1:0] group_stamp [SCAN_GROUPS];
+  logic [SCAN_WIDTH-1:0]            group_ok [SCAN_GROUPS];
+  logic [SCAN_WIDTH*STAMP_BITS-1:0] scan_stamp;
+  logic [SCAN_WIDTH-1:0]            scan_ok;
+
+  always_comb begin
+    for (int g = 0; g < SCAN_GROUPS; g++) begin
+      for (int i = 0; i < SCAN_WIDTH; i++) begin
+        group_stamp[g][i*STAMP_BITS +: STAMP_BITS] = stamp[g * SCAN_WIDTH + i];
+        group_ok[g][i] = resident[g * SCAN_WIDTH + i];
+      end
+    end
+  end
+
+  assign scan_stamp = group_stamp[scan_group];
+  assign scan_ok = group_ok[scan_group];
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      s1_group <= scan_group;
+      for (int i = 0; i < SCAN_WIDTH; i++) begin
+        s1_ok[i] <= scan_ok[i];
+        s1_age[i] <= stamp_now - scan_stamp[i*STAMP_BITS +: STAMP_BITS];
+      end
+    end
+  end
+
+  // Stage 2, two winners of four each
+  logic                  s2_valid;
+  logic                  s2_last;
+  logic                  s2_ok [2];
+  logic [STAMP_BITS-1:0] s2_age [2];
+  logic [PAIR_BITS-1:0]  s2_entry [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_last <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_last <= s1_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      for (int h = 0; h < 2; h++) begin
+        logic                  ok_a;
+        logic                  ok_b;
+        logic [STAMP_BITS-1:0] age_a;
+        logic [STAMP_BITS-1:0] age_b;
+        logic [1:0]            pick_a;
+        logic [1:0]            pick_b;
+        pick_a = older(s1_ok[4*h], s1_age[4*h], s1_ok[4*h+1], s1_age[4*h+1]) ? 2'd0 : 2'd1;
+        pick_b = older(s1_ok[4*h+2], s1_age[4*h+2], s1_ok[4*h+3], s1_age[4*h+3]) ? 2'd2 : 2'd3;
+        ok_a = s1_ok[4*h + int'(pick_a)];
+        age_a = s1_age[4*h + int'(pick_a)];
+        ok_b = s1_ok[4*h + int'(pick_b)];
+        age_b = s1_age[4*h + int'(pick_b)];
+        if (older(ok_a, age_a, ok_b, age_b)) begin
+          s2_ok[h] <= ok_a;
+          s2_age[h] <= age_a;
+          s2_entry[h] <= {s1_group, h[0], pick_a};
+        end else begin
+          s2_ok[h] <= ok_b;
+          s2_age[h] <= age_b;
+          s2_entry[h] <= {s1_group, h[0], pick_b};
+        end
+      end
+    end
+  end
+
+  // Stage 3, running oldest of the pass
+  logic                  best_ok;
+  logic [STAMP_BITS-1:0] best_age;
+  logic [PAIR_BITS-1:0]  best_entry;
+  logic                  pair_ok;
+  logic [STAMP_BITS-1:0] pair_age;
+  logic [PAIR_BITS-1:0]  pair_entry;
+  logic                  new_ok;
+  logic [STAMP_BITS-1:0] new_age;
+  logic [PAIR_BITS-1:0]  new_entry;
+
+  always_comb begin
+    if (older(s2_ok[0], s2_age[0], s2_ok[1], s2_age[1])) begin
+      pair_ok = s2_ok[0];
+      pair_age = s2_age[0];
+      pair_entry = s2_entry[0];
+    end else begin
+      pair_ok = s2_ok[1];
+      pair_age = s2_age[1];
+      pair_entry = s2_entry[1];
+    end
+    if (older(pair_ok, pair_age, best_ok, best_age)) begin
+      new_ok = pair_ok;
+      new_age = pair_age;
+      new_entry = pair_entry;
+    end else begin
+      new_ok = best_ok;
+      new_age = best_age;
+      new_entry = best_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_ok <= 1'b0;
+      best_age <= '0;
+      best_entry <= '0;
+      victim_valid <= 1'b0;
+      victim_entry <= '0;
+    end else begin
+      if (s2_valid) begin
+        if (s2_last) begin
+          best_ok <= 1'b0;
+          victim_valid <= new_ok;
+          victim_entry <= new_entry;
+        end else begin
+          best_ok <= new_ok;
+          best_age <= new_age;
+          best_entry <= new_entry;
+        end
+      end else if (take_ok) begin
+        victim_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    empty = 1'b1;
+    for (int e = 0; e < PAIRS; e++) begin
+      if (state[e] != ENTRY_FREE) begin
+        empty = 1'b0;
+      end
+    end
+  end
+
+  assign active = s1_valid | s2_valid;
+
+  // Entry a is the better victim if it is resident and older than b, or b is not resident
+  function automatic logic older(input logic ok_a, input logic [STAMP_BITS-1:0] age_a,
+                                 input logic ok_b, input logic [STAMP_BITS-1:0] age_b);
+    return ok_a & (~ok_b | (age_a >= age_b));
+  endfunction
+
+endmodule
