@@ -3,7 +3,8 @@ portumna-raq integration notes
 ==============================
 
 ``raq_top`` is one reassembly queue tile, hardened as a block of about
-316 x 248 um (planned) with its four slices inside. The chip carries two
+316 x 248 um (planned, to be set at the first placement) with its four
+slices inside. The chip carries two
 tiles, one per 200G port, and each needs its own clocks, resets, register
 window and host memory region. Ports and registers are specified in the
 portumna-raq interface, and the design and its budgets in the portumna-raq
@@ -22,10 +23,16 @@ clock           ``func``   ``shift``  notes
 
 Both resets are active low, asserted asynchronously and released inside the
 tile through its own synchronizers, so the chip needs no reset synchronizer
-of its own for them. Both clocks must run while either reset is asserted. The
-minimum lengths and the port behaviour during each reset are given in the
+of its own for them. Both clocks must run, for at least two cycles each,
+while either reset is asserted. The minimum lengths and the port behaviour during each reset are given in the
 portumna-raq interface, section Resets. The two resets may be asserted and
 released in any order.
+
+Every valid and ready output, ``ahb_hresp`` and ``ahb_hreadyout`` come
+straight from flops and take their reset values at the first edge of their
+clock after the reset is asserted. Payload outputs (``out_data``, the AXI
+addresses and write data, ``ahb_hrdata``) are not reset and must be ignored
+while their valid is low.
 
 The host interconnect must be reset with ``rst_core_n``. The tile forgets
 every outstanding AXI transaction at that reset and reuses its IDs at once,
@@ -72,7 +79,10 @@ ports                           side    layers (planned)
 =============================== ======= ===============================================
 
 Ingress should be driven from the parser next to the west edge, and egress
-taken at the east edge. Signal routing of the tile stays within M1 to M7.
+taken at the east edge. The low two bits of the flow ID select the slice, so
+flow IDs should spread evenly over them. A slice alone sends at most k lines
+in k + 1 cycles with k-line segments, so traffic held to one slice cannot
+reach the line rate. Signal routing of the tile stays within M1 to M7.
 M8 and M9 carry only the tile's power mesh.
 
 Power
@@ -144,7 +154,8 @@ nothing else may write it while the tile is running. Its contents after a
 reset are never read back without being written again.
 
 The master issues only INCR bursts of 32-byte beats, up to nine beats, and has
-at most 16 writes outstanding, one for each write ID. It accepts responses of
+at most 16 writes outstanding, one for each write ID, and at most eight
+reads, with IDs 0 to 7. It accepts responses of
 different IDs in any order and never issues exclusive or locked accesses.
 Cache and protection attributes come from ``AXI_ATTR``.
 
@@ -159,8 +170,9 @@ Software start-up
 #. Write ``WATERMARK`` if the reset values (LOW 16, HIGH 32) do not suit, and
    ``AXI_ATTR`` if the interconnect needs other attributes.
 #. Re-arm every flow whose first sequence number is known and not 0, since
-   every flow starts at ``next_seq`` = 0 after reset. Commands run one at a
-   time, so each waits for ``FLOW_RESULT.DONE``.
+   every flow starts at ``next_seq`` = 0 after reset. Write ``FLOW_SEQ``
+   first, because it is taken when ``FLOW_CMD`` is written. Commands run one
+   at a time, so each waits for ``FLOW_RESULT.DONE``.
 #. Write ``CTRL`` with ENABLE set, and with SPILL_EN set unless spilling is to
    stay off.
 

@@ -77,8 +77,10 @@ of the sender. Such a segment is dropped and counted in ``CNT_DROP_FMT``.
 initialisation after it (about 140 cycles), and while ``CTRL.ENABLE`` is
 zero. It also falls while the slice that the next segment goes to holds its
 input: for an arrival whose {flow, slot} still belongs to a segment that has
-not left, for a flow command, and, near the reserve of line pairs, after a
-segment's first line until its window decision is made.
+not left, for a flow command, while fewer than four line pairs are free beyond
+those already promised to segments under way, while the slice's drain job
+queue is full, and for single cycles inside a segment when its pair credit is
+short.
 
 Egress (east edge, ``clk_core``)
 --------------------------------
@@ -160,7 +162,9 @@ The master accepts write responses and read data of different IDs in any
 order, and read beats of different IDs interleaved. Write data follows the
 order of the write addresses, and a burst's write data may be offered before
 its address is accepted. A write that ends in SLVERR or DECERR clears the
-slot's spill index bit again, so its refill gives an error line. Every ready output is low while
+slot's spill index bit again, so its refill gives an error line. A refill of
+a slot whose spill index bit is clear issues no AXI read and sends the error
+line at once. Every ready output is low while
 ``rst_core_n`` is asserted.
 
 Host slot layout
@@ -204,7 +208,9 @@ port              dir    width description
 
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are
 high. The slave inserts wait states while the access crosses to
-``clk_core`` and back. A read of an unmapped address, a write to a read-only
+``clk_core`` and back, at most 32 ``clk_fab`` cycles of ``ahb_hreadyout`` low
+for one access. A status read by ``FLOW_CMD`` ends within 150 ``clk_core``
+cycles when no segment ahead of it is held for slot reuse. A read of an unmapped address, a write to a read-only
 or unmapped address, a transfer with ``hsize`` other than 2 or an address
 not aligned to 4 bytes, a write to ``FLOW_CMD`` with an OP other than 0 or 1,
 and any access
@@ -234,7 +240,8 @@ offset name              access reset        fields
                                              [10:8] AWPROT; [14:12] ARPROT
 0x020  ``FLOW_CMD``      RW     0x00000000   [8:0] FLOW; [13:12] OP (0 status read,
                                              1 re-arm); writing starts the command
-0x024  ``FLOW_SEQ``      RW     0x00000000   [23:0] sequence number loaded by a re-arm
+0x024  ``FLOW_SEQ``      RW     0x00000000   [23:0] sequence number loaded by a re-arm;
+                                             taken when ``FLOW_CMD`` is written
 0x028  ``FLOW_RESULT``   RO     0x00000000   [23:0] NEXT_SEQ of the flow;
                                              [24] WINDOW_EMPTY; [31] DONE
 0x040  ``CNT_SEG_IN``    RC     0            segments taken by a slice, dropped ones included
@@ -342,7 +349,10 @@ reset          clears                                     minimum length
 ============== ========================================== ==================================
 
 During ``rst_core_n``, ``in_ready``, ``out_valid``, every AXI valid and ready
-output are low, and AHB accesses end with ERROR. A segment in flight on
+output are low from the first ``clk_core`` edge after the reset reaches the
+logic, and AHB accesses end with ERROR. Data outputs (``out_data``, AXI
+addresses and data, ``ahb_hrdata``) are not reset and are meaningful only with
+their valid. A segment in flight on
 ingress or egress is lost and the sender and receiver must restart. The host
 interconnect must be reset with ``rst_core_n``.
 

@@ -15,7 +15,9 @@ and everything below is for one tile.
 What is seen at the ports and registers is given in the portumna-raq
 interface. Here we explain how the design produces it, and we derive the
 sizes and margins behind it. Figures marked *planned* have not been measured
-yet.
+yet. The spill protocol and the context pipeline are model-checked as
+described in Protocol models, which holds the failing cases behind several
+rules below.
 
 Structure
 =========
@@ -38,14 +40,18 @@ line                                       32 bytes (256 bits)
 lines per segment                          2 to 8
 line pairs per slice                       128 (8 KB of data)
 pairs reserved for in-sequence arrivals    4
+drain jobs queued per slice                8
+refill look-ahead entries per slice        8
+unacknowledged spills per slice            4
+AXI writes outstanding                     16, one per ``AWID``
+refill staging                             64 lines, 8 segment slots
 host slot                                  512 bytes per window slot
-refill staging                             64 lines
 ========================================== =================================
 
 ===================== ===== ==========================================================
 unit                  level job
 ===================== ===== ==========================================================
-``raq_slice_in``      slice input register, header decode, format check and drops
+``raq_slice_in``      slice input register, framing, format check and drops
 ``raq_flow_ctx``      slice ``u_ctx`` and ``u_holes`` access, write buffer and bypass
 ``raq_hole_tracker``  slice offset, arrival mark, find-first-zero, shift, drain jobs
 ``raq_line_alloc``    slice free line pairs, pair chains in ``u_link``
@@ -73,13 +79,19 @@ Normal operation
 Steering
 --------
 
-``raq_ingress`` registers every line at the west edge and passes it to the
-steering register in the middle column, which drives the ``sin_`` port of the
-slice that owns the flow. A segment moves as a whole, and ingress is one
-stream, so a slice that holds its input also holds ``in_ready`` for every
-other slice until the segment at the head has gone in. The slices are sized
-so that this happens only under buffer pressure, on slot reuse and during
-flow commands.
+``raq_ingress`` takes each line into a west-edge register. Because
+``in_ready`` comes from a flop, a skid register behind the edge register
+catches the line that arrives in the cycle after the tile stops taking them.
+From there the line moves into one steering register in the middle column,
+which drives the data and header of all four ``sin_`` ports, with a valid
+flop for each slice. Every line is steered by its own ``in_flow[1:0]``, so
+the steering keeps no segment state. The top adds two cycles from ``in_`` to
+``sin_``.
+
+Ingress is one stream, so a slice that holds its input also holds
+``in_ready`` for the other slices until the line at the head has gone in. The
+slices are sized so that this happens only under buffer pressure, on slot
+reuse and during flow commands.
 
 Window
 ------
@@ -107,21 +119,28 @@ bit 0 is bit 2, so ``next_seq`` becomes 102, the bitmap shifts down by two
 bits 0 and 1 are set, ``next_seq`` becomes 104 and the job is {7, 102, 2}.
 
 ``u_ctx`` holds ``next_seq`` and the flow's flags, and ``u_holes`` holds the
-bitmap. Both are read when a segment's first line reaches the slice input
-and written once the decision is made. A slice receives at most one segment
-every second cycle, so this one read and one write per segment books both
-single-port macros completely. The write is posted in a one-entry buffer, and
-the compute stage bypasses from that buffer and from its own output register
-when the flow matches, so back-to-back segments of one flow see each other's
-update. The compute stage holds the 64-bit find-first-zero, the shift and the
-bypass mux in one cycle. It is the slice's hardest path and is designed
-first.
+bitmap. A slice receives at most one segment every second cycle, so one read
+and one write per segment book both single-port macros completely. The
+context pipeline has three stages. The read is issued while the header stands
+in the slice input register. The next stage registers the read data, and the
+bypass from the one-entry write buffer is applied there. The compute stage
+then works from flops only. It holds the 64-bit find-first-zero, the head
+update and the shift, and bypasses from its own output register when the
+previous segment was of the same flow. This is the slice's hardest path.
+
+The result is written in the next cycle in which the macros have no read,
+and waits in the write buffer until then. The output register bypass is
+needed, because the second of two headers of one flow two cycles apart reads
+the old context (Protocol models, case 8). The write buffer bypass never
+changes a result while headers are at least two cycles apart, as the pipeline
+model asserts, and where it stands it costs the compute stage nothing.
 
 The decision is committed when the segment's last line has passed the format
 check in ``raq_slice_in``. Until then the context write and the drain job are
-held, so a malformed segment changes no context. This costs nothing, because
-the next segment's first line cannot reach the slice before this one's last
-line.
+held. A dropped segment writes back the old context, and a segment with a bad
+line count cancels its write, so a malformed segment changes no context. This
+costs nothing, because the next segment's first line cannot reach the slice
+before this one's last line.
 
 Line storage
 ------------
@@ -129,74 +148,116 @@ Line storage
 The data SRAMs ``u_data_lo`` and ``u_data_hi`` hold 256 lines, each split
 across the two macros at one address. The line allocator hands out pairs of
 lines, because every segment has at least two. A segment of k lines takes
-ceil(k/2) pairs, chained in ``u_link``, and its first pair's number (0 to 127)
-is also its entry in the segment index, so the index needs no pointer. At
-most 128 segments are resident in a slice.
+ceil(k/2) pairs, listed in its link words in ``u_link``, and its first pair's
+number (0 to 127) is also its entry in the segment index, so the index needs
+no pointer. At most 128 segments are resident in a slice. A segment's pairs
+are promised at its first line from ``sin_bytes``, before its offset is known,
+and the input takes a header only when four pairs (one 256-byte segment) are
+free beyond those already promised.
+
+Each segment has two link words at its first pair. Word {first pair, 0} holds
+the sequence number and byte count, and word {first pair, 1} holds the other
+three pairs and the local flow. Both are written on arrival and read by the
+drain, the spill, the re-arm flush and the release of an acknowledged spill.
 
 The segment index is a 128-entry content-addressed table in flops, tagged
-with {local flow, slot}, where slot = seq mod ``WINDOW``. Each entry has a
-state (resident, draining or spilling) and an 8-bit arrival stamp. A lookup,
-an insert or a state change takes one cycle. A change from resident to
-draining or to spilling is made in the same cycle as the check that the entry
-is still resident, so a drain and a spill can never both take one segment.
+with {local flow, slot}, where slot = seq mod ``WINDOW`` (the low
+``SLOT_BITS`` of the sequence number). Each entry has a state (resident,
+draining or spilling) and an 8-bit arrival stamp, which advances once for
+every inserted segment. A lookup, an insert or a state change takes one
+cycle. Lookups see the index as it stood at the start of the cycle, and state
+changes take effect at its end. A change from resident to draining or to
+spilling is made in the same cycle as the check that the entry is still
+resident, so a drain and a spill can never both take one segment.
 
 Drain and write-through
 -----------------------
 
-``raq_drain`` takes jobs in order and looks up each sequence number of a job
-in the index. A resident segment, which the refill look-ahead below has
-already changed to draining, is read out pair by pair into the output buffer,
-which holds one whole segment (8 lines) in flops. Its pairs and entry are
-freed as the read completes. The slice offers a segment
-on ``sout_`` only when the segment is complete in the output buffer, and then
-sends its lines in consecutive cycles. A write burst landing on the slice
-while its drain is being sent therefore costs no egress cycle.
+``raq_drain`` takes jobs in order from a queue of eight and looks up each
+sequence number of a job in the index. When the queue is full the slice holds
+its input, which is safe because a drain needs no input to finish. A resident
+segment, which the refill look-ahead below has already changed to draining,
+is read out pair by pair into the output buffer. Its pairs and entry are
+freed as the read completes.
 
-An in-sequence segment that reaches an empty flow, while the drain is idle
-and the output buffer is empty, is also copied into the output buffer as it
-is written (write-through), so it does not wait for its own write burst. The
-copy is kept if the decision finds d = 0 and nothing queued for the slice,
-and discarded otherwise.
+The output buffer holds one whole segment in eight line registers, kept as a
+ring, and an output register that always holds the oldest line (2,048 and
+256 flops). The slice offers a segment on ``sout_`` only when it is complete
+in the buffer, and then sends its lines in consecutive cycles. A write burst
+landing on the slice while its drain is being sent therefore costs no egress
+cycle. ``sout_ready`` moves only the ring pointers and the clock gate
+enables, never a data select, so it stays off the 256-bit paths.
 
-A hit on a spilling entry means the segment is going to host memory, and a
-miss means it is already there, since its entry was freed at the spill's
+An in-sequence segment that reaches an empty flow while the slice is idle is
+also copied into the output buffer as it is written (write-through), so it
+does not wait for its own write burst. The copy starts on any header that
+finds the output buffer empty, the drain idle and no job queued, since the
+flow's state is not known before the context read. It is kept only if the
+decision finds d = 0 with still no job queued and the drain idle, and
+discarded otherwise. A copy kept on a weaker test can let segment 1 of a flow
+leave ahead of its segment 0 (Protocol models, case 10).
+
+A drain that reaches a spilling entry waits for its acknowledgement. A miss
+means the segment is already in host memory, since its entry was freed at the
 acknowledgement. At its turn the slice sends a one-line placeholder
-(``sout_kind`` = 2) in its place.
+(``sout_kind`` = 2) in its place. The job counts a spilled segment as gone
+once its placeholder is in the output buffer.
 
 Refill look-ahead
 -----------------
 
 Refill requests must leave in drain order and ahead of the data, so that the
-AXI read round trip overlaps the drain. A look-ahead pointer runs through the
-queued jobs ahead of the read-out pointer and handles each sequence number it
-passes as follows.
+AXI read round trip overlaps the drain. A look-ahead runs through the queued
+jobs ahead of the reader, one sequence number every second cycle, and hands
+each result to the reader through a queue of eight claimed entries and
+placeholders. For each sequence number it does the following.
 
-* A resident segment is changed to draining, so no spill can take it after
-  the look-ahead has passed it.
+* A resident segment is changed to draining in the cycle of the check, so no
+  spill can take it after the look-ahead has passed it.
 * A segment that is already in host memory gets a refill request on
-  ``rfl_req_``, if staging credit allows, and otherwise the pointer waits.
-* At a spilling segment the pointer stops until that spill is acknowledged,
-  and then requests its refill.
+  ``rfl_req_``, if staging credit allows, and otherwise the look-ahead waits.
+* At a spilling segment the look-ahead stops until that spill is
+  acknowledged, and then requests its refill.
 
-Without the first rule, a segment that the pointer had passed could still be
-spilled, and its refill request would come after those of later segments.
+Without the first rule a segment that the look-ahead had passed could still
+be spilled, and its refill request would come after those of later segments.
 Those later segments would hold the staging credit while their placeholders
-wait behind the earlier one, which could then never get credit.
-
-A placeholder holds the slice output until its staged segment is complete, so
-the slice sends no spill in that time either.
+wait behind the earlier one, which could then never get credit (Protocol
+models, case 1). A placeholder holds the slice output until its staged
+segment has been taken, so the slice sends no spill in that time either.
 
 Merge
 -----
 
 ``raq_egress_merge`` grants the four slices in round robin, one segment per
-grant. A granted slice keeps ``sout_ready`` high to the segment's last line,
-so ``out_valid`` never drops inside a segment. When the head of a slice is a
-placeholder, the merge substitutes the staged segment from ``u_refill_stage``,
-or an error line, once the segment is complete there. It skips a slice whose
-staged segment is not yet complete and takes nothing else from that slice
-meanwhile, so the other slices keep their share. While a staged segment is
-being sent, its reads have priority on the staging macro.
+grant. The merge register, the east-edge register and one skid register hold
+at most three lines, and a source sends only while fewer are held, so
+``out_ready`` can go straight into a flop. A granted slice keeps
+``sout_ready`` high to the segment's last line except while those registers
+are full, so ``out_valid`` never drops inside a segment. The top adds two
+cycles from ``sout_`` to ``out_``, and drives as zero the bytes past the end
+of each last line and the whole of an error line.
+
+The merge cannot grant a slice again in the cycle in which it takes that
+slice's last line. A single busy slice therefore gets one idle cycle between
+its own segments and alone reaches k/(k + 1) of the line rate with k-line
+segments. With flows spread over the four slices this costs nothing.
+
+When the head of a slice is a placeholder, the merge substitutes the staged
+segment from ``u_refill_stage``, or an error line, once the segment is
+complete there. A staged segment is complete when its last beat is in, and
+its index bit has already been cleared, since the refill clears it before
+the read. A clear written after the segment had been taken could wipe the
+bit of the slot's next spill, whose refill would then end as an error line
+(Protocol models, case 7). The merge skips a slice whose staged segment is
+not yet complete and takes nothing else from that slice meanwhile, so the
+other slices keep their share.
+
+A placeholder grant claims the staging macro. ``m_axi_rready`` drops a cycle
+ahead, then the lines are read back to back, and the macro's output serves as
+the merge register for them. The first staged line appears on ``out_`` four
+cycles after the placeholder is granted, and one idle egress cycle follows
+each staged segment.
 
 Spill
 -----
@@ -206,22 +267,34 @@ zero. Clearing SPILL_EN stops new spills only, and segments already in host
 memory are still read back from the same base. When a slice's free pairs fall
 below the low watermark, it spills its oldest resident segment, and it keeps
 spilling until the free pairs reach the high watermark. The victim is the
-resident entry with the oldest stamp. The search runs over several cycles
-ahead of need, and the victim is changed to spilling in the cycle that
-confirms it is still resident.
+resident entry with the oldest stamp. The search looks at eight entries a
+cycle over three pipeline stages and runs ahead of need, and the victim is
+changed to spilling in the cycle that confirms it is still resident. A slice
+has at most four spills that are not yet acknowledged. Spill lines pass
+through the drain's output buffer, and the drain has the buffer first. No
+spill starts while a write-through copy is under way or possible.
 
 Spill lines leave on the slice's own ``sout_`` port with ``sout_kind`` = 1 and
 the index entry on ``sout_entry``, so the top needs no second line port per
-slice. ``raq_spill_engine`` sends the write address, a header beat and the k
-data beats as one INCR burst of 1 + k beats. Once it has taken the last line,
-``raq_spill_index`` sets the slot's bit and the top pulses ``rfl_ack_valid``
-with the entry. The slice frees the segment's pairs and its index entry only
-at that acknowledgement, never at the last line. An entry freed earlier could
-be reused by a new segment, and the acknowledgement would then land on the
-wrong segment.
+slice. ``raq_spill_engine`` handles one spill at a time. It picks a slice in
+round robin, streams the write address, a header beat and the k data beats as
+one INCR burst of 1 + k beats, has the slot's bit set, and then pulses
+``rfl_ack_valid`` with the entry. The write holds an entry of the 16-entry
+outstanding write table, whose number is its ``AWID``, until its response
+returns. A spill whose host slot still has a write outstanding, or a refill
+read in flight, waits for it, because AXI orders neither writes of different
+IDs nor a write against a read.
 
-The watermarks are in free line pairs. The reset values are 16 and 32, and
-the low one is derived as follows.
+The slice frees the segment's pairs and its index entry only at the
+acknowledgement, never at the last line. An entry freed earlier could be
+taken by a new segment, which the acknowledgement would then release, and a
+drain meeting the freed entry would request a refill before the bit is set
+(Protocol models, case 2).
+
+The watermarks are in free line pairs. The slice compares them with its free
+pairs plus the pairs of its unacknowledged spills, so a spill under way
+already counts as freed and does not start another. The reset values are 16
+and 32, and the low one is derived as follows.
 
 ============================================================ =========
 item                                                          pairs
@@ -233,25 +306,35 @@ arrivals during the index update and the acknowledgement      4
 low watermark                                                 16
 ============================================================ =========
 
-The high watermark of 32 gives 16 pairs of hysteresis, four 256-byte
-segments, so spills come in bursts that keep the AXI write channel busy.
+The last row covers the time from a spill's last line to its
+acknowledgement, during which its pairs are counted but not yet free. The
+high watermark of 32 gives 16 pairs of hysteresis, four 256-byte segments,
+so spills come in bursts that keep the AXI write channel busy.
 
 Refill
 ------
 
 ``raq_refill_engine`` takes a slice's request when that slice's credit level
-``rfl_req_ready`` is high. It first checks the outstanding write table, and a
-refill of a slot whose write has no response yet waits for it. It then reads
-all nine beats of the slot, so no length has to stay on chip. Beat 0 is
-checked against the request, beats 1 to 8 go into ``u_refill_stage``, and the
-slot's index bit is cleared when the last beat returns.
+``rfl_req_ready`` is high and gives it one of the eight staging slots. It
+first waits for any write still outstanding on the host slot. One
+test-and-clear of the slot's index bit then both clears the bit and tells
+whether it was set. A clear bit sends the error line at once, without an AXI
+read. Otherwise the engine reads all nine beats of the slot, with the staging
+slot as ``ARID``, so no length has to stay on chip. Beat 0 is checked against
+the request and beats 1 to 8 go into ``u_refill_stage``.
 
-``u_refill_stage`` has 64 lines, which is eight segment places. Each slice is
-sure of one place, and the other four are shared in request order. Credit is
-sent as a level, not as pulses, so a slice that gates its clock loses none.
-Refill is an overflow path and its rate is bounded by the staging, at about
-64 lines per AXI read round trip and at most one line in two cycles, because
-the staging macro is single-port.
+The staged segment becomes an error line when a beat carries SLVERR or
+DECERR, when beat 0 does not match the request's flow and sequence number or
+holds a byte count outside 64 to 256, or when the burst does not have exactly
+nine beats.
+
+A slice that holds no staging slot can always take one, and the slots beyond
+one for every such slice go to one slice at a time by a rotating token.
+Credit is sent as a level, not as pulses, so a slice that gates its clock
+loses none. Staged segments go to the merge, and their slots are freed, in
+each slice's request order. Refill is an overflow path and its rate is
+bounded by the staging, at about 64 lines per AXI read round trip and at most
+one line in two cycles, because the staging macro is single-port.
 
 Host slot layout
 ----------------
@@ -264,13 +347,23 @@ flow 5 of slice 2, and its segment 70 goes to slot 6, at ``SPILL_BASE`` +
 byte count, and beats 1 to 8 its lines. The bit fields are given in the
 portumna-raq interface, section Host slot layout.
 
-The spill index (``u_spill_idx0`` and ``u_spill_idx1``, two
-``fakeram_256x64``) holds one bit for every slot, as one 64-bit word per
-{slice, local flow}. The macros have no write mask, so ``raq_spill_index``
-owns every read-modify-write, locks a word between its read and its write,
-and bypasses back-to-back updates of one word. It serves four kinds of update:
-set on a spill, clear on a refill's last beat, clear on a write error, and the
-word clear of a re-arm.
+The spill index holds one bit for every slot, as one 64-bit word per {slice,
+local flow}, in two ``fakeram_256x64``. ``u_spill_idx0`` holds slices 0 and 1
+and ``u_spill_idx1`` slices 2 and 3, at address {slice[0], local flow}. The
+macros have no write mask, so ``raq_spill_index`` owns every read-modify-write
+and serialises the updates of one word. Each update is a read, a modify and a
+write in a short pipeline. An update of a word that is still in the write
+stage takes the word from there instead of from the macro, and the match is
+made a cycle early to keep it off the macro's output path. This bypass does
+the work of a lock, and a read on one macro may go ahead while the other
+macro writes. The accesses are the set of a spill, the test-and-clear before
+a refill read, the clear after a write error, and the word clear of a
+re-arm.
+
+The slice releases a spilled segment's window slot when the placeholder is
+in its output buffer, which can be before the refill read has returned. That
+is why a later spill to the host slot, and a ``rfl_clear`` of the flow, wait
+for any refill read of the slot still in flight.
 
 SRAM port schedule
 ------------------
@@ -284,17 +377,19 @@ macro                            accesses per segment of k lines    booking at f
 ================================ ================================== ============================
 ``u_data_lo``, ``u_data_hi``     k writes on arrival, k reads on    about half (a quarter of
                                  drain or spill                     the lines in, a quarter out)
-``u_link``                       ceil(k/2) writes, ceil(k/2) reads  about a quarter
+``u_link``                       2 writes on arrival, 2 reads for   at most half (64-byte
+                                 the drain, a spill or a release    segments)
 ``u_ctx``, ``u_holes``           1 read and 1 write                 full at one segment per
                                                                     two cycles
-``u_spill_idx0``, ``_idx1``      2 per spill, 2 per refill          at most 8 cycles in 9
+``u_spill_idx0``, ``_idx1``      2 per spill, 2 per refill          at most about 80%
 ``u_refill_stage``               up to 8 writes and 8 reads         at most one line in two
 ================================ ================================== ============================
 
-The spill index figure holds with spills and refills at the full AXI data rate
-on one macro. A flow command takes one segment slot of ``u_ctx`` and
-``u_holes``, which is why a pending command drops ``sin_ready`` for one
-segment.
+The spill index figure takes 64-byte spills at the full AXI write rate (two
+accesses in three cycles) and refills at the staging bound (two accesses in
+16 cycles), all on one macro. A flow command takes one segment slot of
+``u_ctx`` and ``u_holes``, which is why a pending command holds the slice
+input for one segment.
 
 Clock gating
 ------------
@@ -305,15 +400,21 @@ standard-cell power, so we gate at three levels.
 * Each slice gates its whole clock at its root with ``raq_clock_gate``. The
   gate is open while the slice is in reset or initialisation, or has input, a
   queued job, a spill, a register request, outstanding refill credit, or an
-  event or reply flop still set.
+  event or reply flop still set. It stays open one cycle past the last
+  activity, so the status levels settle before the clock stops.
 * Every macro clock is gated with its chip enable.
 * Every wide register, at the top and in the slices, is gated on its valid:
   line pipelines, the output buffer, the merge and the AXI data registers.
 
-The clock gate is ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its SE pin, so
-every gate is open during shift. At idle (links up, no segments and no
-register traffic) the slice roots and every macro are stopped, and only the
-top's narrow control flops and the ``clk_fab`` domain keep a running clock.
+The top places 55 ``raq_clock_gate`` instances, on the wide registers, the
+counters and the table keys. Narrower registers with an enable are written as
+plain enables, and synthesis infers a gate for every enabled register of
+eight bits or more. The first synthesis gives 182 gates in a slice and 74 at
+the top. The clock gate is ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its SE
+pin, so every gate is open during shift. At idle (links up, no segments and
+no register traffic) the slice roots and every macro are stopped, and only
+the top's narrow control flops and the ``clk_fab`` domain keep a running
+clock.
 
 Special cases
 =============
@@ -323,7 +424,10 @@ Drops and counters
 
 A dropped segment is still taken at ``in_``, and any pairs it took are freed.
 Each drop pulses one ``evt_`` output of the slice, which counts in the
-register block.
+register block. Segment boundaries come from ``sin_eop`` alone. A line with
+``sin_sop`` inside a segment counts as a continuation line, and a segment of
+one line, or a first line without ``sin_sop``, is dropped for format without
+a context access.
 
 ========== ================================================================ ===================
 cause      condition                                                        counter
@@ -332,44 +436,70 @@ format     byte count outside 64 to 256, or line count not ceil(bytes/32)   ``CN
 late       d >= 2^23                                                        ``CNT_DROP_LATE``
 window     ``WINDOW`` <= d < 2^23                                           ``CNT_DROP_WIN``
 duplicate  0 < d < ``WINDOW`` with the bit already set                      ``CNT_DROP_DUP``
-full       0 < d < ``WINDOW``, would take the reserve, spilling not active  ``CNT_DROP_FULL``
+full       0 < d < ``WINDOW``, leaves the reserve short, spilling inactive  ``CNT_DROP_FULL``
 ========== ================================================================ ===================
 
 A segment counts under one cause only. The format check comes first, and the
-other four conditions exclude each other. ``CNT_SEG_IN`` counts every segment
-that a slice takes, dropped or not. At rest after a reset, with no re-arm and
-no counter cleared, ``CNT_SEG_IN`` therefore equals ``CNT_SEG_OUT`` plus the
-five drop counters.
+other four conditions exclude each other. A slice pulses ``evt_seg_in`` once
+for every segment that it takes, dropped or not, and ``evt_seg_out`` for every
+drained segment and every placeholder that the top takes. So ``CNT_SEG_OUT``
+includes refilled segments and error lines but no spill. At rest, with no
+re-arm since the counters were cleared, ``CNT_SEG_IN`` therefore equals
+``CNT_SEG_OUT`` plus the five drop counters. The register block registers each
+increment before the add, so a count lands a few cycles after the slice's
+event, and a counter write meets an increment in the cycle of the add.
 
 Buffer full
 -----------
 
 Four pairs, one 256-byte segment, are kept for arrivals with d = 0, because
 such an arrival starts a drain, and the drain frees pairs without needing any
-input. Whether a segment needs the reserve is known only after its context
-read, so a slice that is close to the reserve holds ``sin_ready`` low after a
-segment's first line until the decision.
+input. A segment's pairs are promised at its first line, but whether it may
+use the reserve is known only at its decision, so the reserve is charged
+there. A segment that leaves fewer than four pairs free is handled as
+follows.
 
-* With spilling active, an arrival with d > 0 that would take the reserve
-  waits until a spill frees pairs.
-* With spilling inactive, that arrival is dropped and counted in
-  ``CNT_DROP_FULL``.
-* In both cases an arrival with d = 0 takes the reserve, and one that finds
-  the reserve in use holds the input until the drain frees pairs.
+* With d = 0 it is kept, and the input is held until the drain that it starts
+  frees pairs.
+* With d > 0 and spilling active it is kept, and the input is held until
+  spills restore the reserve.
+* With d > 0 and spilling inactive it is dropped, its pairs are freed, and it
+  counts in ``CNT_DROP_FULL``.
 
-For example, with spill disabled, let 64 flows of slice 0 each receive d = 1
-and d = 2 before d = 0. Those 128 segments fill every pair, but the 64 gap
-fillers still go in through the reserve, and all 192 segments leave in order.
-Without the reserve, the first gap filler would be dropped and slice 0 would
-drop everything until reset.
+Since a header is taken only with four pairs free beyond those promised, a
+d = 0 arrival always finds room. Because promises are counted a cycle late,
+``sin_ready`` can also drop for one cycle inside a segment when pair or job
+credit is short.
+
+For example, with spill disabled, let 64 flows of slice 0 each receive the
+64-byte segments d = 1 and d = 2 before d = 0. The first 124 of them are
+stored, and the last four find only the reserve and are dropped, so
+``CNT_DROP_FULL`` reads 4. The 64 gap fillers then go in through the reserve,
+and every stored segment leaves in order. Without the reserve the first gap
+filler would find no pair, and slice 0 would drop everything until reset.
 
 Slot reuse
 ----------
 
-A slot is reused only after its previous segment has left. An arrival whose
-{flow, slot} still belongs to a queued or draining segment, or to a spilled one
-that has not been read back, holds the slice input until that segment leaves.
-This happens only when a flow's head has moved a whole window past a segment
+A window slot, and with it an index tag and a host slot, is used again only
+after its previous segment has left the slice. An arrival with sequence
+number s therefore holds the slice input while s - ``WINDOW`` has not left,
+that is while s - ``WINDOW`` belongs to an unfinished drain job of the flow or
+to a segment still in the context pipeline. The index cannot show this for a
+spilled segment, whose entry was freed at its acknowledgement, so the check
+uses the drain's jobs (Protocol models, case 5).
+
+The slice compares the arrival with the oldest sequence number still in the
+slice of every unfinished job of its flow, and with every segment of its flow
+in the context pipeline, and holds it when one of them lies ``WINDOW`` to
+2 x ``WINDOW`` - 1 behind. A job is at most ``WINDOW`` long, so this covers
+s - ``WINDOW`` and at most holds an arrival a little longer than needed. Only
+the low eight bits of the distance are compared, which serves every
+``WINDOW`` from 32 to 64.
+
+A spilled segment has left once its placeholder is in the output buffer,
+although its refill read may still be in flight (see Host slot layout). The
+hold happens only when a flow's head has moved a whole window past a segment
 that has not left yet, because its refill waits on a slow read or because
 ``out_ready`` holds egress back.
 
@@ -381,24 +511,33 @@ as one error line in its place, with ``out_err`` set, its flow and sequence
 number, and a byte count of zero, so order and count still hold.
 
 * A write response of SLVERR or DECERR clears the slot's index bit, so the
-  later refill of that slot finds it clear.
-* A refill of a slot whose bit is clear sends the error line without a read.
-* A read beat with SLVERR or DECERR, or a beat 0 that does not match the
-  request, makes the staged segment an error line. The bit is cleared as
-  usual at the last beat.
+  later refill of that slot finds it clear and sends the error line without
+  a read.
+* A read beat with SLVERR or DECERR, a beat 0 that does not match the
+  request, or a burst of other than nine beats makes the staged segment an
+  error line. The bit was already cleared before the read.
 
-A write counts once in ``CNT_AXI_ERR`` for an error response, and a read
-counts once however many of its beats carry an error. Each error line counts
-in ``CNT_ERR`` and ``CNT_SEG_OUT``.
+``CNT_AXI_ERR`` counts every write response and every read beat that carries
+SLVERR or DECERR, so a read with an error on all nine beats counts nine. Each
+error line counts in ``CNT_ERR`` and ``CNT_SEG_OUT``, and not in
+``CNT_REFILL``, which counts only staged segments sent as data.
 
 Flow commands
 -------------
 
-A register command on a flow travels through the slice's context pipeline as
-a token, between two segments, so the write buffer and the bypass cover it
-just as they cover a segment. A pending command drops ``sin_ready`` for one
-segment slot, which bounds its wait to one 8-line segment and the pipeline.
-A status read returns the context as of its place in the segment stream.
+A register command on a flow travels through the slice's context pipeline as a
+token between two segments, so the write buffer and the bypass cover it just
+as they cover a segment. A re-arm written straight into ``u_ctx`` would be
+lost, because the flow's next segment would take its context from the output
+register bypass instead (Protocol models, case 9). The slice starts a command
+once its input and the context pipeline are quiet, which takes one 8-line
+segment and the pipeline unless the segment ahead is held for slot reuse. A
+status read returns the context as of its place in the segment stream.
+
+The register block latches ``FLOW_SEQ`` when ``FLOW_CMD`` is written, so a
+later write to ``FLOW_SEQ`` does not change a command under way. The slice
+takes ``reg_req_op`` values 2 and 3 as a status read, although the register
+block never sends them, because such a ``FLOW_CMD`` write ends with ERROR.
 
 A re-arm is a flush of the flow followed by a new start, carried out in this
 order.
@@ -406,13 +545,20 @@ order.
 #. The slice holds its input, for every flow, for the whole re-arm.
 #. Every drain job already queued for the flow runs to its end, refills
    included.
-#. Every resident segment of the flow that no job holds is freed.
-#. The slice waits until every spill of the flow has been acknowledged.
-#. The slice asks the top to clear the flow's spill index word. The top does
-   so once no write of that flow is outstanding, and answers on
+#. The flush starts once no stage of the context pipeline holds the flow, no
+   job of the flow is queued or draining, and no entry of the flow is
+   arriving or spilling, so every spill of the flow has been acknowledged.
+#. The flush steps an exact lookup through every slot of the flow and frees
+   each resident entry with its pairs, and repeats until a full pass finds no
+   entry. A spill never starts on an entry that the flush frees in the same
+   cycle, because both would then keep it (Protocol models, case 11).
+#. The slice asks the top on ``rfl_clear_`` to clear the flow's spill index
+   word. The top does so once none of the flow's spill writes waits for its
+   response and no refill read of the flow is in flight, and answers on
    ``rfl_clear_done``.
-#. ``next_seq`` is loaded from ``FLOW_SEQ`` with an empty window, the reply
-   goes out, and the input is released.
+#. ``next_seq`` is loaded from the latched ``FLOW_SEQ`` with an empty window,
+   as a token through the pipeline, the reply goes out, and the input is
+   released.
 
 Segments that were waiting behind a gap are therefore discarded, whether
 resident or in host memory, and are not counted. Segments held at the input
@@ -421,7 +567,8 @@ are judged against the new ``next_seq``. If the re-arm only loaded
 their bits in the spill index, and new segments of those slots would wait on
 them forever or be refilled with the old data. The wait for outstanding writes
 is needed because AXI does not order writes with different IDs, so an old
-spill write could otherwise land after a new one to the same slot.
+spill write could otherwise land after a new one to the same slot (Protocol
+models, case 6).
 
 Resets
 ------
@@ -429,11 +576,20 @@ Resets
 Both resets are asserted asynchronously and released through
 ``raq_reset_sync`` in their own domain. Every other flop uses a synchronous
 active-low reset from that output, because no ASAP7 scan flop has an
-asynchronous reset. The slices get a registered copy on their ``rst_core_n``
-port, and their root clock gate is open during reset, so every slice flop
-sees clock edges. No port of a domain in reset accepts a transfer, and an
-AHB access during ``rst_core_n`` ends with ERROR. The port behaviour in full
-is given in the portumna-raq interface, section Resets.
+asynchronous reset. Each slice gets its own registered copy on its
+``rst_core_n`` port, and the copy flops are kept apart in synthesis so that
+they are not merged. The slice's root clock gate is open during reset, so
+every slice flop sees clock edges. Both clocks must run for at least two
+cycles during each reset, because the synchronizer stages carry no reset and
+must be flushed.
+
+Every valid, ready, ``hresp`` and ``hreadyout`` output is reset. Each comes
+straight from a flop, so it takes its reset value at the first edge of its
+clock after the reset is asserted. Payload outputs (``out_data``, the AXI
+addresses and write data, ``ahb_hrdata``) are not reset, since they mean
+nothing without their valid. No port of a domain in reset accepts a
+transfer, and an AHB access during ``rst_core_n`` ends with ERROR. The port
+behaviour in full is given in the portumna-raq interface, section Resets.
 
 ``rst_core_n`` alone clears every ``clk_core`` flop. Segments in the slices,
 in the merge and in flight on AXI are lost, and so are spilled segments in
@@ -463,23 +619,29 @@ that was spilled after the reset, and that spill, or its write error, has
 already decided the bit.
 
 Each reset's minimum length must cover its own domain and the bridge's
-handshake in the other one. The interface's minima, 16 ``clk_core`` and 8
-``clk_fab`` cycles for each reset, cover the following with room to spare.
+handshake in the other one. The longest cases are these.
 
-============== ============================================================ ============ ===========
-reset          must cover                                                   ``clk_core`` ``clk_fab``
-============== ============================================================ ============ ===========
-``rst_core_n`` reset reaches every core flop (synchronizer, registered      3
-               copy, root gate open, first edge)
-``rst_core_n`` fabric side sees the core in reset and ends a pending                     5
-               access with the two-cycle ERROR
-``rst_fab_n``  reset reaches every fabric flop                                           2
-``rst_fab_n``  core side sees the request low and drops the acknowledge     4
-============== ============================================================ ============ ===========
+============== ============================================================ ======================
+reset          must cover                                                   time
+============== ============================================================ ======================
+``rst_core_n`` the reset reaches every core flop through the synchronizer,  3 ``clk_core`` cycles
+               the slice's registered copy and the open root gate
+``rst_core_n`` a request raised just before the reset is dropped by the     3 ``clk_fab`` and
+               fabric side within three ``clk_fab`` edges, and the core     1 ``clk_core`` cycles,
+               side sees the drop through its synchronizer before it        about 8.6 ns
+               leaves reset
+``rst_fab_n``  the reset reaches every fabric flop                          2 ``clk_fab`` cycles
+``rst_fab_n``  the cleared request reaches the core side, which drops the   1 ``clk_fab`` and
+               acknowledge, and the fall comes back                         3 ``clk_core`` cycles,
+                                                                            about 5.8 ns
+============== ============================================================ ======================
 
-If ``rst_core_n`` were too short for the fabric side to see it, a request
-that was waiting would be acknowledged again after the reset, and a write
-could take effect twice.
+If ``rst_core_n`` ends before the core side has seen the request fall, the
+core leaves reset with the old request still high and acknowledges it, and a
+write that the fabric side has already ended with ERROR takes effect. A
+three-cycle core reset shows this in simulation. The interface's minima, 16
+``clk_core`` and 8 ``clk_fab`` cycles for each reset (17.8 ns and 20 ns), are
+at least twice the longest case.
 
 Initialisation
 --------------
@@ -507,43 +669,49 @@ value is to be recorded here and set in ``raq_pkg``.
 Cells and flops
 ---------------
 
-The estimated cell counts are 24,000 for each slice and 15,000 of the top's
-own, about 111,000 in all. Flops dominate the area. We take the scan
-flop (``SDFHx1``, 1.35 x 0.27 um, 0.36 um²) for every flop and 0.12 um² for
-every other cell, which allows for sizing and buffers. Both figures are
-replaced by the first synthesis.
+We planned 24,000 cells for each slice and 15,000 of the top's own, about
+111,000 in all. Flops dominate the area. For the plan we took the scan flop
+(``SDFHx1``, 1.35 x 0.27 um, 0.36 um²) for every flop and 0.12 um² for every
+other cell, which allows for sizing and buffers. We expected about 7,400
+flops in a slice against its budget of 7,600, mostly the index tags and
+states (2,048), the arrival stamps (1,024) and the output buffer (about
+2,100). At the top we expected about 5,600 flops on ``clk_core`` against a
+budget of 6,650, and about 150 on ``clk_fab`` against 950.
 
-========================================================= ===============
-slice flop group (estimate)                               flops
-========================================================= ===============
-index tags and states, 128 x 16                           2,048
-arrival stamps, 128 x 8                                   1,024
-output buffer, 8 lines and header                         2,100
-input register and write stage                            600
-output port register                                      310
-context pipeline, write buffer and bypass                 400
-free pair map, job queue, look-ahead and spill control    650
-``rfl_``, ``reg_`` and ``evt_`` port flops                230
-total (budget 7,600)                                      about 7,400
-========================================================= ===============
+The first synthesis (``WINDOW`` = 64, slow corner, with buffering) gives these
+counts.
 
-At the top we expect about 5,600 flops on ``clk_core`` (the west and steering
-registers, four ``sout_`` capture registers, merge and east registers, AXI data
-and the write table, registers and counters), against a budget of 6,650, and
-about 150 on ``clk_fab`` against 950.
+============================ ============ ============
+result                       slice        top (own)
+============================ ============ ============
+cells                        31,580       21,598
+buffers and ties             2,096        1,864
+flops                        7,440        4,910
+clock gates                  182          74
+SLVT share                   14.4%        8.1%
+============================ ============ ============
 
-============================== =========== ===========
-area                           slice       top
-============================== =========== ===========
-flops                          2,700 um²   2,040 um²
-other cells                    1,990 um²   1,130 um²
-macros                         3,906 um²   2,961 um²
-total                          8,595 um²   6,130 um²
-============================== =========== ===========
+The tile comes to about 148,000 cells, a third more than planned, but most of
+the difference is small gates. Synthesis maps flops to ``DFFHQNx1``, and the
+table below counts them at the scan flop's size, which scan insertion puts
+in. Macros are counted at their LEF size.
 
-Utilization here means standard cells, taps and macros over the core area,
-which is the figure that sign-off reports. Taps, repair and the clock tree
-will add several points after placement.
+============================== =========== =========== =========== ===========
+area (um²)                     slice,      slice,      top,        top,
+                               planned     synthesis   planned     synthesis
+============================== =========== =========== =========== ===========
+flops                          2,700       2,710       2,040       1,790
+other cells                    1,990       2,320       1,130       1,520
+macros                         3,906       3,906       2,961       2,961
+total                          8,595       8,940       6,130       6,270
+============================== =========== =========== =========== ===========
+
+At 52% a slice now needs about 17,200 um², 4% more than the planned outline
+below, and the top's own region of the planned outline would be at about 51%.
+The outlines are set at the first placement (to be recorded). Utilization
+here means standard cells, taps and macros over the core area, which is the
+figure that sign-off reports. Taps, repair and the clock tree will add
+several points after placement.
 
 Slice outline and macros
 ------------------------
@@ -556,9 +724,9 @@ only in R0, MY, MX or R180, and no macro's pin edge may face another macro's
 blockage. Inside a slice, which routes only up to M5, no horizontal layer can
 cross a macro, so each pin edge needs open space of its own.
 
-At 52% the slice needs 16,530 um², and we plan 140 x 118 um (16,520 um²). The
-height covers the 84 um data macros, the 34 um below them through which the
-line path reaches the ports, and the pin span (see below). In the R0 copy
+At 52% the estimate needs 16,530 um², and we plan 140 x 118 um (16,520 um²).
+The height covers the 84 um data macros, the 34 um below them through which
+the line path reaches the ports, and the pin span (see below). In the R0 copy
 (``u_slice0``) the port edge is east and the pins lie at its south end, next
 to the channel.
 
@@ -667,29 +835,35 @@ Latency
 
 The target is 13 cycles from the acceptance of an in-sequence segment's first
 line at ``in_`` to its first ``out_valid``, for a segment that reaches an
-empty flow with no other traffic and ``out_ready`` high. The table counts the
-cycle of acceptance as 0 and gives the first cycle in which the line, or the
-result, stands in each register.
+empty flow with no other traffic and ``out_ready`` high. The top adds two
+cycles on the way in (west-edge and steering registers) and two on the way
+out (merge and east-edge registers). In the slice a 2-line segment raises
+``sout_valid`` five cycles after its first ``sin_`` handshake, which its
+decision sets, and an 8-line one nine cycles after it, in the cycle in which
+its last line is in the output buffer. A 64-byte segment therefore takes
+2 + 5 + 2 = 9 cycles and a 256-byte one sent back to back 2 + 9 + 2 = 13.
+
+The table counts the cycle of acceptance as 0 and gives the first cycle in
+which the line, or the result, stands in each register.
 
 ============================================== ========================= ==========================
 register                                       first line, 64-byte       last line, 256-byte
 ============================================== ========================= ==========================
 west edge register                             1                         8
-steering register                              2                         9
+steering register, ``sin_`` handshake          2                         9
 slice input register, write-through copy       3                         10
 context read data register                     5
 decision register                              6
-slice output register (first line)             7                         11
+output buffer, ``sout_valid``                  7                         11
 merge register                                 8                         12
 east edge register, ``out_valid``              9                         13
 ============================================== ========================= ==========================
 
-A 64-byte segment leaves in cycle 9, four cycles early. A 256-byte segment
-sent back to back has its last line accepted in cycle 7, and the slice offers
-it in the cycle after that line reaches the slice input, so it leaves in cycle
-13 with no spare cycle. No register can be added on the line path, so the west
-and east runs (about 140 um each) must fit in one cycle with the port budgets.
-Segments sent with gaps leave later by the length of the gaps.
+A 256-byte segment's own lines take seven of its 13 cycles, so it has no
+spare cycle, and no register can be added on the line path. The west and
+east runs (about 140 um each) must therefore fit in one cycle with the port
+budgets. Segments sent with gaps leave later by the length of the gaps. The
+bench run latency measures the 256-byte case.
 
 Scan chains
 -----------
@@ -698,13 +872,16 @@ Each chain holds the flops of one clock only, and no chain is longer than
 1,000 flops. Only the reset and crossing synchronizers stay off the chains.
 The chains are stitched by location after placement.
 
-============== ========= ============ ===================================
-chains         level     clock        flops (planned)
-============== ========= ============ ===================================
-0 to 6         top       ``clk_core`` about 5,600, about 800 a chain
-7              top       ``clk_fab``  about 150
-8+8s to 15+8s  slice s   ``clk_core`` about 7,400, about 925 a chain
-============== ========= ============ ===================================
+============== ========= ============ ===========================================
+chains         level     clock        flops
+============== ========= ============ ===========================================
+0 to 6         top       ``clk_core`` about 4,760, about 680 a chain (planned)
+7              top       ``clk_fab``  about 150 (planned)
+8+8s to 15+8s  slice s   ``clk_core`` 7,440 at first synthesis, 930 a chain
+============== ========= ============ ===========================================
+
+The top's split between the clocks is planned from its 4,910 flops at first
+synthesis.
 
 Power grid and IR drop
 ----------------------
@@ -739,6 +916,20 @@ are 445 ps on ``in_`` and ``out_``, 610 ps on ``m_axi_`` and 1.25 ns on
 ``ahb_``, so every port goes straight into a flop or comes straight out of
 one.
 
+Each side of the slice boundary gets 40% of the period (444 ps) in ``func``
+and 4 ns in ``shift``, which leaves a fifth of the cycle for the wire between
+the two flops. The two clocks meet only in the register bridge and the
+synchronizers. Each crossing, in both directions, has ``set_max_delay`` of one
+``clk_core`` period (1,111 ps) with ``-ignore_clock_latency`` and
+``set_false_path -hold``. The bridge holds its address and data stable for
+the whole handshake, and the bound makes them arrive before the request has
+passed the two synchronizer stages.
+
+Synthesis names LVT cells first, so that SLVT is taken only where a path
+needs it, builds carries as Kogge-Stone trees, and runs its own ABC delay
+script. Flops are mapped to ``DFFHQNx1`` and swapped for scan flops at scan
+insertion.
+
 After sign-off, a kit update bans every SLVT cell of xp33 drive and every AOI,
 OAI, AO and OA cell with three input groups, and raises unit capacitance on M1
 to M7 by 10%. The frozen databases take it by ECO with outlines, macros, pins
@@ -757,16 +948,36 @@ percent of free sites in every region for the larger replacement cells.
 Verification
 ============
 
-The spill, refill and drain protocol is model-checked in Murphi before its
-RTL, with one model of the messages and one of the context and drain pipeline
-cycle by cycle. They check that every segment leaves once with its own data
-and in order, that no pair is freed twice, that no index bit is left set at
-rest, and that nothing deadlocks. What they find is to be recorded here.
+The spill, refill and drain protocol and the slice's context pipeline are
+model-checked in Murphi, as described in Protocol models. Both models pass at
+their sizes, and each of their eleven design rules gives a counterexample
+when it is switched off. Four rules came from the models and are part of the
+sections above: the look-ahead claims every resident segment it passes, an
+arrival holds while s - ``WINDOW`` has not left, a staged segment is complete
+only after its index clear, and a spill never starts on an entry that a flush
+frees in the same cycle. Each counterexample is to become a bench case.
 
 The self-checking top-level testbench is written from this specification and
-the portumna-raq interface, against the Python reference model, and its
-sustained workload run measures throughput and gives the activity for power.
-The slices also have a bench of their own. Scan shift, the four-state reset
-simulation, flat timing, utilization and channel widths, the SLVT share, idle
-against full-load power and clock slew are measured by the project's own
-scripts. None of these has been run yet.
+the portumna-raq interface, against the Python reference model. Its twelve
+runs are workload, latency, window, spill, refill, axi_faults, flow_cmd,
+regs, full, reset, and random with seeds 1 and 2. On the first complete RTL
+the workload run measured 230.4 Gb/s in and 230.3 Gb/s out, and it gives the
+activity for power. The slices are also checked by a bench of their own. The
+bench holds the design to these bounds.
+
+============================ ===================================================
+bound                        value
+============================ ===================================================
+AHB wait                     ``ahb_hreadyout`` low for at most 32 ``clk_fab``
+                             cycles in one access
+status read                  ended within 150 ``clk_core`` cycles
+============================ ===================================================
+
+An access crosses the bridge twice, through two synchronizer stages each way,
+which is far below the first bound. A status read waits for at most one
+8-line segment and the context pipeline, well within the second.
+
+Scan shift, the four-state reset simulation, flat timing, utilization and
+channel widths, the SLVT share, idle against full-load power and clock slew
+are measured by the project's own scripts. None of these has been run on a
+final layout yet.
