@@ -6,8 +6,10 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pins against the floorplan, timing budgets, clocks and power,
 and the design's own hazards. R1 to R13 are the faults found then. The
 refill look-ahead, the spill acknowledgement and the re-arm were reviewed in
-the same way once they had been worked out, which gave R14 to R16. Every fix
-is part of the portumna-raq specification. A high fault loses or corrupts
+the same way once they had been worked out, which gave R14 to R16. R17 to
+R19 are counterexamples of the protocol models, and R20 follows from the
+point at which a slice releases a spilled segment's slot. Every fix is part
+of the portumna-raq specification. A high fault loses or corrupts
 data, deadlocks, or misses a target, a medium one threatens the layout or a
 margin, and a low one leaves a choice open.
 
@@ -29,8 +31,9 @@ margin, and a low one leaves a choice open.
      - The drain reads into a one-segment output buffer in flops, and a slice
        offers a segment only when it is complete there. The slice flop budget
        is 7,600.
-     - bench run workload (230 Gb/s in and out), and the bench assertion that
-       ``out_valid`` never drops inside a segment
+     - bench run test=workload (230 Gb/s in and out), and the bench
+       assertion that ``out_valid`` never drops inside a segment, which
+       every run makes
    * - R2
      - Flow A has ``next_seq`` = 100 with 101 to 104 resident. The spill of
        101 starts, then 100 arrives. Read as resident, 101's pairs are freed
@@ -41,8 +44,8 @@ margin, and a low one leaves a choice open.
        the entry is still resident. A drain at a spilling entry waits for the
        acknowledgement and then refills. Only one path frees a segment's
        pairs.
-     - Murphi pipeline model, and bench run spill (``next_seq`` sent 0 to 10
-       cycles after the spill of ``next_seq`` + 1 starts)
+     - Murphi pipeline model, and bench run test=spill (``next_seq`` sent 0
+       to 10 cycles after the spill of ``next_seq`` + 1 starts)
    * - R3
      - A job of nine spilled segments is released. Each placeholder holds the
        merge for an AXI read round trip (about 450 cycles) with all four
@@ -51,8 +54,8 @@ margin, and a low one leaves a choice open.
      - The merge skips a slice whose staged segment is incomplete and takes
        nothing else from it. Write-through needs an empty output buffer. The
        refill rate bound is stated.
-     - bench run refill (10 spilled segments in one job, 450-cycle read
-       latency, order and the other slices' share checked)
+     - bench run test=refill (10 spilled segments in one job, 450-cycle
+       read latency, order and the other slices' share checked)
    * - R4
      - A slice gates its clock after its last refill request, and the credit
        returned as a pulse is lost. After two such refills the slice waits
@@ -63,16 +66,18 @@ margin, and a low one leaves a choice open.
        initialisation, with credit outstanding, and while an event or reply
        flop is set.
      - four-state reset simulation with the clock gates in the netlist, and
-       bench run idle_refill (AXI R held 1,000 cycles after the slice goes
-       idle, three times)
+       bench run test=refill (AXI R held 1,000 cycles after the slice goes
+       idle, three times, then an eight-segment spilled job on the returned
+       credit)
    * - R5
      - The spill engine and the refill engine read one index word, and the
        refill's write-back loses the bit that the spill has just set. The
        later refill of that slot finds its bit clear.
      - high
-     - ``raq_spill_index`` owns every read-modify-write, locks a word from
-       its read to its write, and bypasses back-to-back updates.
-     - Murphi message model, and bench run spill (spill accepted and a
+     - ``raq_spill_index`` owns every read-modify-write and serialises the
+       updates of one word, taking a word still in its write stage from
+       there instead of from the macro.
+     - Murphi message model, and bench run test=spill (spill accepted and a
        refill's last beat on one word within three cycles)
    * - R6
      - Line-rate 64-byte segments of one flow fill every ``u_ctx`` slot, so
@@ -82,8 +87,8 @@ margin, and a low one leaves a choice open.
      - high
      - A pending command drops ``sin_ready`` for one segment slot and passes
        through the context pipeline as a token.
-     - bench run flow_cmd (status read and re-arm during line-rate traffic
-       of that flow, bound on ``ahb_hreadyout`` low)
+     - bench run test=flow_cmd (status read and re-arm during line-rate
+       64-byte traffic of that flow, bound on ``ahb_hreadyout`` low)
    * - R7
      - With spill disabled, 64 flows of one slice each receive d = 1 and
        d = 2 first, which fills all 128 pairs. The gap fillers are dropped and
@@ -92,9 +97,9 @@ margin, and a low one leaves a choice open.
      - Four pairs are kept for d = 0. A d > 0 arrival that would take them
        waits for a spill or is dropped. A d = 0 arrival that finds them in use
        holds the input.
-     - bench run full_nospill (that case, then the 64 gap fillers, all 192
-       segments in order), and bench run pressure (spill disabled and
-       enabled)
+     - bench run test=full (that case with the four drops it gives, then
+       the 64 gap fillers, then random reordering under pressure with spill
+       disabled and enabled)
    * - R8
      - An AHB access during ``rst_core_n`` is never acknowledged and hangs the
        bus. After ``rst_fab_n`` pulsed just after the core acknowledged, the
@@ -104,8 +109,9 @@ margin, and a low one leaves a choice open.
        with ERROR. No request is raised until the acknowledge is low, and the
        acknowledge falls whenever the request is low. The minimum reset
        lengths cover one round trip.
-     - bench runs reset_core, reset_fab and reset_both (minimum length, in
-       every cycle of a handshake, access in the first cycle after release)
+     - bench run test=reset (each reset alone in mid-traffic and both
+       together at minimum length, each asserted in every cycle of a
+       register write, accesses from the first cycle allowed after release)
    * - R9
      - Two ``fakeram_256x128`` (16.72 x 84 um, pins on one M4 edge, M1 to M4
        blocked) cannot both stand on a 112 um port edge, and one behind the
@@ -143,7 +149,8 @@ margin, and a low one leaves a choice open.
      - medium
      - Every wide register, at the top and in the slices, is clock-gated on
        its valid.
-     - the project's idle and full-load power script
+     - the project's idle and full-load power script, on the load and idle
+       windows that bench run test=workload marks
    * - R13
      - An outline of about 1:1.3 does not say which side is longer.
      - low
@@ -160,8 +167,9 @@ margin, and a low one leaves a choice open.
      - The look-ahead changes a resident segment to draining as it passes,
        and stops at a spilling entry until that spill is acknowledged and its
        refill requested.
-     - Murphi pipeline model, and bench run refill (spill forced just
-       behind the look-ahead, to be added)
+     - Murphi pipeline model, and bench run test=refill (a job of two
+       spilled and six resident segments, with the slice pushed below the
+       low watermark while the refills are on their way)
    * - R15
      - A spilled segment's pairs and index entry are freed at its last line.
        A new segment takes the same entry before the acknowledgement, which
@@ -170,7 +178,8 @@ margin, and a low one leaves a choice open.
      - Pairs and entry are freed only at the acknowledgement. The low
        watermark allows for the delay.
      - Murphi pipeline model with the acknowledgement delayed freely, and
-       bench run spill
+       bench run test=spill (write data held back while arrivals need
+       pairs)
    * - R16
      - A re-arm that only loads ``next_seq`` leaves old segments tagged in
        the index and their bits in the spill index. New segments of those
@@ -180,5 +189,48 @@ margin, and a low one leaves a choice open.
      - Re-arm is a flush. Queued jobs finish, other resident segments are
        freed, spills are acknowledged, and the top clears the index word
        once no write of the flow is outstanding. Then ``FLOW_SEQ`` is loaded.
-     - bench run flow_cmd (re-arm with resident and spilled segments behind
-       a gap, then traffic on those slots), Murphi model to be added
+     - bench run test=flow_cmd (re-arm with resident and spilled segments
+       behind a gap, then traffic on those slots), Murphi model to be added
+   * - R17
+     - Segment n of a queued job is spilled and acknowledged, which frees its
+       index entry. Segment n + ``WINDOW`` (the same slot) is then accepted,
+       and the look-ahead's lookup of n hits it (protocol models, case 5).
+     - high
+     - An arrival s holds the input while s - ``WINDOW`` is in an unfinished
+       drain job or in the context pipeline, checked against the jobs.
+     - bench run test=refill (an arrival one window after a spilled segment
+       of a job that stalled egress holds, offered right behind the gap
+       fill and 100 cycles later)
+   * - R18
+     - The merge takes staged segment n before its index bit clear is
+       written. Segment n + ``WINDOW`` is spilled to the same slot and sets
+       the bit, the late clear wipes it, and its refill ends as an error line
+       (protocol models, case 7).
+     - high
+     - A staged segment is complete only once its clear is written. The
+       refill clears the bit before its read.
+     - bench run test=axi_faults (a slot reused while its refill read is
+       in flight, the new segment spilled to it and read back, with a slow
+       read and with a corrupt header whose other beats are held back). The
+       single-cycle race itself is not forced from the ports.
+   * - R19
+     - A re-arm flush frees a resident entry in the cycle in which a spill
+       starts on it. The entry survives as spilling, and after the re-arm a
+       new segment of that slot gives two entries one tag (protocol models,
+       case 11).
+     - high
+     - A spill never starts on an entry that the flush frees in the same
+       cycle.
+     - bench run test=flow_cmd (a re-arm over resident segments behind a
+       gap while the slice spills, once in each slice at a different point,
+       then new segments on those slots)
+   * - R20
+     - Segment n's placeholder is in the output buffer, so the slice
+       releases its slot while the refill read is still in flight. Segment
+       n + ``WINDOW`` is spilled to the same host slot, its write overtakes
+       the read, and n leaves as an error line.
+     - high
+     - The top keeps a spill write to a host slot, and a ``rfl_clear`` of
+       the flow, behind any refill read of that slot still in flight.
+     - bench run test=axi_faults (the case of R18, with the host memory
+       model failing any write to a slot whose read is outstanding)

@@ -162,9 +162,9 @@ The master accepts write responses and read data of different IDs in any
 order, and read beats of different IDs interleaved. Write data follows the
 order of the write addresses, and a burst's write data may be offered before
 its address is accepted. A write that ends in SLVERR or DECERR clears the
-slot's spill index bit again, so its refill gives an error line. A refill of
-a slot whose spill index bit is clear issues no AXI read and sends the error
-line at once. Every ready output is low while
+slot's spill index bit again, so its refill gives an error line. A refill
+first tests and clears the slot's spill index bit, and a clear bit gives the
+error line at once, without an AXI read. Every ready output is low while
 ``rst_core_n`` is asserted.
 
 Host slot layout
@@ -292,7 +292,8 @@ A re-arm is a flush of the flow followed by a new start at ``FLOW_SEQ``.
 The slice stops accepting the flow's segments, lets every drain job already
 queued for the flow finish, frees every resident segment of the flow that no
 job holds, waits for every spill of the flow to be acknowledged, has the top
-clear the flow's spill index word, and then loads ``next_seq`` from
+clear the flow's spill index word once no spill write of the tile is
+outstanding, and then loads ``next_seq`` from
 ``FLOW_SEQ`` with an empty window. Segments of the flow that arrive while the
 re-arm is under way are held at the input, not dropped, and are judged
 against the new ``next_seq``. Segments of other flows of the same slice are
@@ -317,8 +318,9 @@ refill data and a slice's own drained segment     order within the flow decides;
 spill accepted and refill's last beat on one      both updates take effect; the spill index unit
 index word                                        serialises them
 refill of a slot whose write is outstanding       the read waits for the write response
-spill of a slot whose earlier write is            the spill waits for that write's response,
-outstanding                                       since AXI does not order different IDs
+spill of a slot whose earlier write is            cannot occur: a slot is spilled again only
+outstanding                                       after its refill or a re-arm, and both wait
+                                                  for the write response
 counter write and increment in one cycle          the write wins
 ``FLOW_CMD`` write while busy                     ERROR response, nothing started
 AHB access while the core is in reset             ERROR response
@@ -438,8 +440,10 @@ port                         dir    width description
 Line output
 -----------
 
-The slice offers a drained segment only when all its lines are in the output
-buffer, and then sends them in consecutive cycles while ``sout_ready`` is
+The slice holds ``sout_valid`` from a segment's first line to its last, and
+``ceil(sout_bytes/32)`` is the segment's line count (one for a placeholder);
+the top relies on both. The slice offers a drained segment only when all its
+lines are in the output buffer, and then sends them in consecutive cycles while ``sout_ready`` is
 high. The top raises ``sout_ready`` for a slice when it grants that slice a
 segment slot, and the grant lasts to the segment's last line. Inside the
 segment ``sout_ready`` is low only in cycles in which the top's egress

@@ -11,8 +11,8 @@ import sys
 
 from raq_model import ModelError, RaqModel
 
-FIELDS = {"IN": 7, "OUT": 5, "AW": 3, "AR": 2, "AXIERR": 5, "AHB": 6, "AHB_CUT": 5, "RESET": 1,
-          "RESET_END": 3, "RETX": 3, "REARM": 3, "CFG": 3, "CLEAR": 1, "RUN": 2}
+FIELDS = {"IN": 7, "OUT": 5, "AW": 3, "AR": 2, "AXIERR": 5, "AHB": 6, "AHB_EARLY": 6, "AHB_CUT": 5,
+          "RESET": 1, "RESET_END": 3, "RETX": 3, "REARM": 3, "CFG": 3, "CLEAR": 1, "RUN": 2}
 
 
 def parse(lines):
@@ -67,6 +67,8 @@ def replay(lines):
                 model.mark_error(int(words[1]), int(words[2]), int(words[3]), int(words[4]))
             elif kind == "AHB":
                 model.access(int(words[0]), int(words[1]), int(words[2], 16), int(words[3]), int(words[4], 16), int(words[5]))
+            elif kind == "AHB_EARLY":
+                model.early_access(int(words[1]), int(words[2], 16), int(words[5]))
             elif kind == "AHB_CUT":
                 model.cut(int(words[1]), int(words[2], 16), int(words[3]), int(words[4], 16))
             elif kind == "RESET":

@@ -162,7 +162,7 @@ class RaqModel:
         for flow in range(FLOWS):
             self.settle(flow)
 
-    def mark_error(self, flow, seq, response, read):
+    def mark_error(self, flow, seq, responses, read):
         state = self.flows[flow]
         if read:
             self.read_errors += 1
@@ -170,8 +170,7 @@ class RaqModel:
             if entry[0] == seq:
                 entry[3] = True
         state.errors.add(seq)
-        if response:
-            self.counters["AXI_ERR"] += 1
+        self.counters["AXI_ERR"] += responses
 
     def spill(self):
         self.counters["SPILL"] += 1
@@ -229,7 +228,8 @@ class RaqModel:
         may_fail = self.in_reset or self.reset_window
         if not error and not self.in_reset:
             self.reset_window = False
-        if size != 2 or reg is None or (write and reg[1] == "RO"):
+        bad_op = write and addr == 0x020 and (data >> 12) & 3 > 1
+        if size != 2 or reg is None or (write and reg[1] == "RO") or bad_op:
             if not error:
                 raise ModelError(f"{'write' if write else 'read'} of {addr:03x} size {size} ended OKAY, expected ERROR")
             return
@@ -255,7 +255,7 @@ class RaqModel:
             self.settle_all()
             want = [self.counters[reg[0][4:]]]
             if reg[0] == "CNT_REFILL":
-                want += [want[0] - errors for errors in range(1, self.read_errors + 1)]
+                want = [want[0] - self.read_errors]
         elif addr == 0x028:
             self.check_result(data)
             return
@@ -265,6 +265,12 @@ class RaqModel:
             return
         if data not in want:
             raise ModelError(f"{reg[0]} reads {data:08x}, expected {' or '.join(f'{v:08x}' for v in want)}")
+
+    # A transfer put on the bus in the two clk_fab cycles after rst_fab_n rises is not taken
+    def early_access(self, write, addr, error):
+        if error:
+            raise ModelError(f"{'write' if write else 'read'} of {addr:03x} in the first two cycles after "
+                             "rst_fab_n ended with ERROR, expected OKAY and no effect")
 
     # A write cut short by rst_fab_n took full effect or none
     def cut(self, write, addr, size, data):

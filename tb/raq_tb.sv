@@ -343,7 +343,9 @@ module raq_tb;
         end
         if (in_segment) begin
           if (out_flow != segment_flow || out_seq != segment_seq || out_bytes != segment_bytes || out_err != segment_err) begin
-            fail($sformatf("egress: header changed inside %s", seg_name(segment_flow, segment_seq)));
+            fail($sformatf("egress: header changed inside %s on line %0d: flow %0d seq %0d bytes %0d err %0d, first line bytes %0d err %0d",
+                           seg_name(segment_flow, segment_seq), out_index, out_flow, out_seq, out_bytes, out_err,
+                           segment_bytes, segment_err));
           end
           if (segment_err) begin
             if (!out_sop || !out_eop || out_data != '0) begin
@@ -375,6 +377,20 @@ module raq_tb;
   int fab_reset_cycles = 0;
   bit ahb_active = 0;
 
+  // Rising clk_fab edges since rst_fab_n rose. The slave takes no transfer at the first two, so the master
+  // puts its first address on the bus for the third unless a test asks for an early one.
+  int fab_edges = 0;
+  bit ahb_early = 0;
+  int ahb_first_edge = 0;
+
+  always @(posedge clk_fab) begin
+    if (!rst_fab_n) begin
+      fab_edges <= 0;
+    end else if (fab_edges < 1000) begin
+      fab_edges <= fab_edges + 1;
+    end
+  end
+
   always @(posedge clk_fab) begin
     if (!rst_fab_n) begin
       fab_reset_cycles++;
@@ -401,6 +417,7 @@ module raq_tb;
     bit error;
     bit done;
     int waits;
+    int fab_edge;
   } ahb_op_t;
 
   ahb_op_t ahb_ops[$];
@@ -419,6 +436,7 @@ module raq_tb;
     op.error = 0;
     op.done = 0;
     op.waits = 0;
+    op.fab_edge = 0;
     return op;
   endfunction
 
@@ -447,6 +465,9 @@ module raq_tb;
     waits = 0;
     error_cycle = 0;
     @(negedge clk_fab);
+    while (rst_fab_n && !ahb_early && fab_edges < 2) begin
+      @(negedge clk_fab);
+    end
     if (!rst_fab_n) begin
       return;
     end
@@ -454,6 +475,9 @@ module raq_tb;
     ahb_drive_address(0);
     forever begin
       @(posedge clk_fab);
+      if (address_index == 0) begin
+        ahb_first_edge = fab_edges + 1;
+      end
       if (!rst_fab_n) begin
         if (data_index >= 0) begin
           $display("TRACE AHB_CUT %0d %0d %h %0d %h", cycle, ahb_ops[data_index].write, ahb_ops[data_index].addr,
@@ -467,8 +491,9 @@ module raq_tb;
           ahb_ops[data_index].error = ahb_hresp;
           ahb_ops[data_index].done = 1;
           ahb_ops[data_index].waits = waits;
-          $display("TRACE AHB %0d %0d %h %0d %h %0d", cycle, ahb_ops[data_index].write, ahb_ops[data_index].addr,
-                   ahb_ops[data_index].size, ahb_ops[data_index].write ? ahb_ops[data_index].wdata : ahb_hrdata, ahb_hresp);
+          $display("TRACE %s %0d %0d %h %0d %h %0d", ahb_ops[data_index].fab_edge < 3 ? "AHB_EARLY" : "AHB", cycle,
+                   ahb_ops[data_index].write, ahb_ops[data_index].addr, ahb_ops[data_index].size,
+                   ahb_ops[data_index].write ? ahb_ops[data_index].wdata : ahb_hrdata, ahb_hresp);
           if (ahb_hresp && !error_cycle) begin
             fail("AHB: ERROR response without its first cycle");
           end
@@ -478,6 +503,7 @@ module raq_tb;
         end
         data_index = -1;
         if (address_index < ahb_ops.size()) begin
+          ahb_ops[address_index].fab_edge = fab_edges + 1;
           if (ahb_ops[address_index].sel && ahb_ops[address_index].trans[1]) begin
             data_index = address_index;
           end else begin
@@ -710,6 +736,7 @@ module raq_tb;
 
   // Counters: read them all, compare with the scoreboard and clear them
   bit check_counters_request = 0;
+  bit clear_from_top = 0;
 
   initial begin
     forever begin
@@ -728,16 +755,33 @@ module raq_tb;
     for (int c = 0; c < COUNTERS; c++) begin
       want[c] = exp_cnt[c];
     end
+    // a refill that ends as an error line is not counted as read back
     want[CNT_SPILL] = axi_writes;
-    want[CNT_REFILL] = axi_reads;
+    want[CNT_REFILL] = axi_reads - axi_read_errors;
     for (int c = 0; c < COUNTERS; c++) begin
       reg_read(REG_CNT_BASE + 12'(4 * c), value);
-      // a refill that ended as an error line may or may not count as read back
-      if (c == CNT_REFILL && value < want[c] && value + axi_read_errors >= want[c]) begin
-        value = want[c];
-      end
       if (value != want[c]) begin
         fail($sformatf("CNT_%s reads %0d, expected %0d", names[c], value, want[c]));
+      end
+    end
+    // Clear one counter first, from either end in turn, and read the others back, so that a write which
+    // clears more than its own counter shows. Then clear the rest.
+    begin
+      int first;
+      logic [31:0] seen [COUNTERS];
+      for (int c = 0; c < COUNTERS; c++) begin
+        seen[c] = want[c];
+      end
+      first = clear_from_top ? COUNTERS - 1 : 0;
+      clear_from_top = !clear_from_top;
+      reg_write(REG_CNT_BASE + 12'(4 * first), 32'hffff_ffff);
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (c != first) begin
+          reg_read(REG_CNT_BASE + 12'(4 * c), value);
+          if (value != seen[c]) begin
+            fail($sformatf("CNT_%s went from %0d to %0d on a write to CNT_%s", names[c], seen[c], value, names[first]));
+          end
+        end
       end
     end
     for (int c = 0; c < COUNTERS; c++) begin
@@ -994,6 +1038,16 @@ module raq_tb;
     end
   endtask
 
+  // Nothing may move on any port during the idle tail
+  bit idle_watch = 0;
+
+  always @(posedge clk_core) begin
+    if (idle_watch && (in_valid || !in_ready || out_valid || !out_ready || m_axi_awvalid || m_axi_wvalid
+                       || m_axi_arvalid || m_axi_bvalid || m_axi_rvalid || ahb_htrans[1])) begin
+      fail("activity on a port during the idle tail");
+    end
+  end
+
   // Tests
 
   // Sustained load at line rate over four slices, then an idle tail
@@ -1067,9 +1121,14 @@ module raq_tb;
     $display("FIGURE egress_gbps %0.1f", egress_gbps);
     note($sformatf("%0d segments in, %0d out", segments_in, segments_out));
     check_counters();
+
+    // idle tail for the power comparison: links up, clocks running, no segments and no register traffic
+    wait_cycles(50);
+    idle_watch = 1;
     $display("FIGURE idle_start_ns %0.1f", $realtime);
-    wait_cycles(1000);
+    wait_cycles(2500);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+    idle_watch = 0;
   endtask
 
   // First-line latency of an in-sequence segment to an empty flow
@@ -1107,7 +1166,7 @@ module raq_tb;
     logic [8:0] b;
     logic [8:0] c;
     logic [8:0] d;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 30000;
     start(0);
     a = flow_id(0, 3);
     b = flow_id(1, 5);
@@ -1152,10 +1211,13 @@ module raq_tb;
     send(b, 24'hfffffe, 64);
     drain();
 
-    // format drops, each followed by a good segment of the same flow
-    begin
+    // format drops, each followed by a good segment of the same flow, and a malformed gap filler that must
+    // not move the window, on every slice
+    for (int slice = 0; slice < SLICES; slice++) begin
       int bytes_list [8];
       int lines_list [8];
+      c = flow_id(slice, 7);
+      d = flow_id(slice, 9);
       bytes_list = '{63, 257, 0, 511, 100, 100, 64, 256};
       lines_list = '{2, 9, 1, 16, 3, 5, 1, 9};
       foreach (bytes_list[i]) begin
@@ -1165,25 +1227,39 @@ module raq_tb;
         send_queue.push_back(s);
         send_next(c, range(64, 256));
       end
-    end
-    drain();
+      drain();
 
-    // a malformed gap filler must not move the window
-    send(d, 24'd1, 96);
-    begin
-      send_t s;
-      s = make_segment(d, 24'd0, 96);
-      s.lines = 4;
-      send_queue.push_back(s);
+      send(d, 24'd1, 96);
+      begin
+        send_t s;
+        s = make_segment(d, 24'd0, 96);
+        s.lines = 4;
+        send_queue.push_back(s);
+      end
+      send(d, 24'd2, 96);
+      wait_sent();
+      wait_cycles(100);
+      flow_status(d, 24'd0, 0);
+      send(d, 24'd0, 96);
+      next_send[d] = 24'd3;
+      drain();
+      flow_status(d, 24'd3, 1);
     end
-    send(d, 24'd2, 96);
-    wait_sent();
-    wait_cycles(100);
-    flow_status(d, 24'd0, 0);
-    send(d, 24'd0, 96);
-    next_send[d] = 24'd3;
+
+    // find-first-zero at every position: on one flow of each slice the head's run of set bits grows from
+    // 1 to WINDOW - 1 segments
+    for (int k = 1; k < WINDOW; k++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [8:0] f;
+        f = flow_id(slice, 30);
+        for (int i = k - 1; i >= 1; i--) begin
+          send(f, next_send[f] + 24'(i), 64);
+        end
+        send(f, next_send[f], 64);
+        next_send[f] = next_send[f] + 24'(k);
+      end
+    end
     drain();
-    flow_status(d, 24'd3, 1);
     check_counters();
   endtask
 
@@ -1234,7 +1310,8 @@ module raq_tb;
     // spill accepted and refill's last beat on one flow's index word. The gap fill n starts a job whose
     // look-ahead asks for the refill of n + 5 while n + 1 to n + 4 are read out, and the F-th filler starts
     // the spill of n + 7, the oldest resident segment. The read latency and the shift between the two
-    // arrivals are tuned until the spill's AW and the refill's last beat land next to each other.
+    // arrivals are tuned until the spill's last write beat, which is about when its index bit is set, and
+    // the refill's last read beat land next to each other.
     begin
       int fillers;
       int latency;
@@ -1267,6 +1344,7 @@ module raq_tb;
           send(c, n + 24'(i), 256);
         end
         aw_seen.delete(slot_spill);
+        wlast_seen.delete(slot_spill);
         rlast_seen.delete(slot_refill);
         if (k == 0) begin
           while (!aw_seen.exists(slot_spill) && fillers < 60) begin
@@ -1300,12 +1378,12 @@ module raq_tb;
             fillers++;
           end
         end
-        while (!(aw_seen.exists(slot_spill) && rlast_seen.exists(slot_refill)) && cycle < watchdog_cycles - 100) begin
+        while (!(wlast_seen.exists(slot_spill) && rlast_seen.exists(slot_refill)) && cycle < watchdog_cycles - 100) begin
           @(posedge clk_core);
         end
-        delta = int'(aw_seen[slot_spill] - rlast_seen[slot_refill]);
+        delta = int'(wlast_seen[slot_spill] - rlast_seen[slot_refill]);
         if (k > 0) begin
-          note($sformatf("read latency %0d, shift %0d: spill of seq %0d taken %0d cycles after the last refill beat of seq %0d",
+          note($sformatf("read latency %0d, shift %0d: spill of seq %0d written %0d cycles after the last refill beat of seq %0d",
                          latency, shift, n + 24'd7, delta, n + 24'd5));
           if ((delta < 0 ? -delta : delta) < (closest < 0 ? -closest : closest)) begin
             closest = delta;
@@ -1364,6 +1442,41 @@ module raq_tb;
     fill_holes();
     drain();
     check_counters();
+
+    // spill victims are the oldest resident segments: with nothing draining, the spilled fillers of a
+    // slice must be its earliest arrivals, in arrival order
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint arrivals [$];
+      int spilled;
+      longint last_spill;
+      arrivals.delete();
+      for (int i = 0; i < 40; i++) begin
+        logic [8:0] flow;
+        flow = flow_id(slice, 64 + filler_turn[slice]);
+        arrivals.push_back(key_of(flow, next_send[flow] + 24'd1));
+        send_filler(slice);
+      end
+      wait_sent();
+      wait_cycles(300);
+      spilled = 0;
+      last_spill = 0;
+      foreach (arrivals[i]) begin
+        if (spill_seen.exists(arrivals[i])) begin
+          if (i != spilled || spill_seen[arrivals[i]] < last_spill) begin
+            fail($sformatf("spill victim: %s, filler %0d of slice %0d, was spilled out of arrival order",
+                           seg_name(9'(arrivals[i] >> 24), 24'(arrivals[i])), i, slice));
+          end
+          spilled++;
+          last_spill = spill_seen[arrivals[i]];
+        end
+      end
+      if (spilled == 0) begin
+        fail($sformatf("spill victim: no filler of slice %0d was spilled", slice));
+      end
+      fill_holes();
+      drain();
+    end
+    check_counters();
   endtask
 
   function automatic longint max3(longint x, longint y, longint z);
@@ -1375,7 +1488,7 @@ module raq_tb;
   // AXI error responses and corrupt headers become error lines in their place
   task automatic test_axi_faults();
     logic [8:0] e;
-    watchdog_cycles = 15000;
+    watchdog_cycles = 25000;
     start(1, 16, 20);
     e = flow_id(1, 4);
 
@@ -1388,15 +1501,16 @@ module raq_tb;
     fill_holes();
     drain();
 
-    // read errors on a middle beat and on the header beat, and a corrupt header
-    for (int i = 0; i < 3; i++) begin
+    // read errors on a middle beat, on the header beat and on four beats of one burst, and a corrupt header
+    for (int i = 0; i < 4; i++) begin
       logic [23:0] n;
       n = next_send[e];
       send(e, n + 24'd1, 192);
       force_spill(e, n + 24'd1);
-      if (i < 2) begin
+      if (i < 3) begin
         axi_inject_r = 1;
-        axi_inject_r_beat = i == 0 ? 3 : 0;
+        axi_inject_r_beat = i == 0 ? 3 : i == 1 ? 0 : 2;
+        axi_inject_r_count = i == 2 ? 4 : 1;
       end else begin
         axi_inject_header = 1;
       end
@@ -1404,7 +1518,9 @@ module raq_tb;
       next_send[e] = n + 24'd2;
       fill_holes();
       drain();
+      axi_inject_r_count = 1;
     end
+    check_counters();
 
     // an error in the middle of a spilled job keeps the order
     begin
@@ -1423,6 +1539,46 @@ module raq_tb;
       fill_holes();
       drain();
       axi_reorder = 0;
+    end
+    check_counters();
+
+    // slot reuse while a refill read of the slot is in flight: the segment a window later is taken once
+    // the placeholder is in the output buffer, and spilled to the same host slot. Its write must wait for
+    // the read, and its own refill must find the index bit set. Once with a slow read, once with a corrupt
+    // header whose other beats are held back.
+    for (int corrupt = 0; corrupt < 2; corrupt++) begin
+      logic [8:0] h;
+      logic [23:0] n;
+      h = flow_id(1, 8);
+      n = next_send[h];
+      send(h, n + 24'd1, 256);
+      force_spill(h, n + 24'd1);
+      fill_holes();
+      wait_quiet_but(1);
+      if (corrupt) begin
+        axi_inject_header = 1;
+        axi_header_stall = 800;
+      end else begin
+        axi_r_latency = 800;
+      end
+      send(h, n, 64);
+      wait_cycles(60);
+      send(h, n + 24'(WINDOW + 1), 256);
+      repeat (28) begin
+        send_filler(1);
+      end
+      for (int i = 2; i <= WINDOW; i++) begin
+        send(h, n + 24'(i), 64);
+      end
+      next_send[h] = n + 24'(WINDOW + 2);
+      wait_sent();
+      wait_left(h, n + 24'(WINDOW + 1), 6000);
+      axi_header_stall = 0;
+      axi_r_latency = 20;
+      fill_holes();
+      drain();
+      note($sformatf("slot reuse under a refill read: seq %0d %s spilled", n + 24'(WINDOW + 1),
+                     spill_seen.exists(key_of(h, n + 24'(WINDOW + 1))) ? "was" : "was not"));
     end
     check_counters();
   endtask
@@ -1598,6 +1754,26 @@ module raq_tb;
       reg_expect(REG_WATERMARK, WATERMARK_RESET);
     end
 
+    // word accesses to addresses not aligned to 4 bytes end with ERROR and change nothing
+    begin
+      logic [11:0] unaligned [6];
+      unaligned = '{12'h001, 12'h006, 12'h00d, 12'h00e, 12'h027, 12'h041};
+      foreach (unaligned[i]) begin
+        reg_read(unaligned[i], value, 1);
+        reg_write(unaligned[i], 32'h0000_1234, 1);
+      end
+      reg_expect(REG_CTRL, 32'h0);
+      reg_expect(REG_WATERMARK, WATERMARK_RESET);
+      reg_expect(REG_FLOW_SEQ, 32'h0);
+    end
+
+    // FLOW_CMD with OP 2 or 3 ends with ERROR and starts nothing
+    reg_write(REG_FLOW_CMD, 32'h0000_2000 | 32'(flow_id(1, 3)), 1);
+    reg_write(REG_FLOW_CMD, 32'h0000_3000 | 32'(flow_id(2, 4)), 1);
+    reg_expect(REG_STATUS, 32'h0, 32'h2);
+    reg_expect(REG_FLOW_CMD, 32'h0);
+    reg_expect(REG_FLOW_RESULT, 32'h0);
+
     // transfers that are not selected, idle or busy are ignored
     ahb_ops.delete();
     ahb_ops.push_back(ahb_op(1, REG_FLOW_SEQ, 32'h0012_3456, 3'd2, 0, 2'b10));
@@ -1656,7 +1832,7 @@ module raq_tb;
     logic [8:0] y;
     logic [8:0] z;
     logic [8:0] c;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 20000;
     start(1, 16, 32);
     x = flow_id(2, 12);
 
@@ -1674,6 +1850,14 @@ module raq_tb;
     next_send[x] = next_send[x] + 24'd1;
     drain();
     flow_status(x, next_send[x], 1);
+    begin
+      logic [31:0] result;
+      reg_read(REG_FLOW_RESULT, result);
+      reg_write(REG_FLOW_CMD, 32'h0000_3000 | 32'(x), 1);
+      reg_expect(REG_STATUS, 32'h0, 32'h2);
+      reg_expect(REG_FLOW_RESULT, result);
+      reg_expect(REG_FLOW_CMD, 32'(x), 32'h0000_31ff);
+    end
 
     // status read and re-arm of a flow under line-rate 64-byte traffic
     y = flow_id(1, 40);
@@ -1779,6 +1963,34 @@ module raq_tb;
     send(c, 24'd38, 64);
     next_send[c] = 24'd47;
     drain();
+    check_counters();
+
+    // re-arm while the slice is spilling, once in each slice: six resident segments of the flow behind a
+    // gap, fillers that push the slice below LOW, and the re-arm written at a different point each time,
+    // then new segments on the same slots
+    for (int k = 0; k < 4; k++) begin
+      logic [8:0] r;
+      logic [23:0] n;
+      logic [23:0] fresh;
+      r = flow_id(k, 21);
+      n = next_send[r];
+      for (int i = 1; i <= 6; i++) begin
+        send(r, n + 24'(i), 256);
+      end
+      wait_sent();
+      repeat (24) begin
+        send_filler(k);
+      end
+      wait_cycles(60 + 50 * k);
+      fresh = n + 24'(2 * WINDOW);
+      rearm(r, fresh);
+      for (int i = 0; i <= 6; i++) begin
+        send(r, fresh + 24'(i), range(64, 256));
+      end
+      next_send[r] = fresh + 24'd7;
+      fill_holes();
+      drain();
+    end
     note($sformatf("longest AHB wait %0d clk_fab cycles", ahb_max_waits));
     check_counters();
   endtask
@@ -1803,18 +2015,59 @@ module raq_tb;
     end
   endtask
 
-  task automatic first_accesses(bit core_was_reset);
-    logic [31:0] rdata;
-    bit error;
-    bit done;
-    reg_access(0, REG_ID, '0, rdata, error, done);
-    if (!done) begin
-      fail("first AHB access after reset did not complete");
-    end else if (!error && rdata != ID_VALUE) begin
-      fail($sformatf("first AHB read after reset returned %h", rdata));
-    end else if (error && !core_was_reset) begin
-      fail("first AHB read after rst_fab_n ended with ERROR");
+  // Writes and reads of FLOW_SEQ back to back from the first cycle in which the master may start, checked
+  // in order against the value that every write ending OKAY leaves. A transfer put on the bus in the first
+  // two clk_fab cycles after rst_fab_n must end OKAY and change nothing. After rst_core_n the leading ones
+  // may end with ERROR until the reset state has crossed, and none may after the first OKAY.
+  task automatic first_accesses(bit core_was_reset, logic [31:0] flow_seq_before, bit early = 0);
+    logic [31:0] value;
+    bit seen_okay;
+    bit seen_early;
+    ahb_ops.delete();
+    for (int i = 0; i < 6; i++) begin
+      ahb_ops.push_back(ahb_op(1, REG_FLOW_SEQ, 32'h00a0_0000 + 32'(i)));
+      ahb_ops.push_back(ahb_op(0, REG_FLOW_SEQ));
     end
+    ahb_ops.push_back(ahb_op(0, REG_ID));
+    ahb_early = early;
+    ahb_sequence();
+    ahb_early = 0;
+    value = core_was_reset ? 32'h0 : flow_seq_before;
+    seen_okay = 0;
+    seen_early = 0;
+    foreach (ahb_ops[i]) begin
+      string what;
+      what = $sformatf("access %0d after the reset (%s of %h at clk_fab edge %0d)", i,
+                       ahb_ops[i].write ? "write" : "read", ahb_ops[i].addr, ahb_ops[i].fab_edge);
+      if (!ahb_ops[i].done) begin
+        fail($sformatf("%s did not complete", what));
+      end else if (ahb_ops[i].fab_edge < 3) begin
+        seen_early = 1;
+        if (ahb_ops[i].error || ahb_ops[i].waits != 0) begin
+          fail($sformatf("%s: %0d wait states and hresp %0d, expected none and OKAY", what, ahb_ops[i].waits,
+                         ahb_ops[i].error));
+        end
+      end else if (ahb_ops[i].error) begin
+        if (!core_was_reset || seen_okay) begin
+          fail($sformatf("%s ended with ERROR", what));
+        end
+      end else begin
+        seen_okay = 1;
+        if (ahb_ops[i].write) begin
+          value = ahb_ops[i].wdata & 32'h00ff_ffff;
+        end else if (ahb_ops[i].rdata != (ahb_ops[i].addr == REG_ID ? ID_VALUE : value)) begin
+          fail($sformatf("%s returned %h, expected %h", what, ahb_ops[i].rdata,
+                         ahb_ops[i].addr == REG_ID ? ID_VALUE : value));
+        end
+      end
+    end
+    if (!seen_okay) begin
+      fail($sformatf("no register access ended OKAY in the %0d after the reset", ahb_ops.size()));
+    end
+    if (early && !seen_early) begin
+      fail("bench: no transfer was put on the bus in the first two clk_fab cycles after rst_fab_n");
+    end
+    reg_write(REG_FLOW_SEQ, flow_seq_before);
   endtask
 
   task automatic test_reset();
@@ -1832,7 +2085,7 @@ module raq_tb;
     wait_cycles(range(300, 600));
     #(real'(range(0, 999)) / 1000.0);
     reset_pulse(0, 1);
-    first_accesses(0);
+    first_accesses(0, 32'h0, 1);
     reg_expect(REG_CTRL, 32'h3);
     wait_cycles(300);
     traffic_on = 0;
@@ -1850,7 +2103,7 @@ module raq_tb;
       traffic_on = 0;
       reset_pulse(1, both == 1);
       send_next(flow_id(2, 1), 256);
-      first_accesses(1);
+      first_accesses(1, 32'h0);
       wait_init();
       reg_expect(REG_CTRL, 32'h0);
       reg_expect(REG_SPILL_BASE_LO, 32'h0);
@@ -1933,9 +2186,12 @@ module raq_tb;
 
     // resets at minimum length alone and together, then traffic again
     reset_pulse(1, 0);
+    first_accesses(1, 32'h0);
+    reg_write(REG_FLOW_SEQ, 32'h0000_0077);
     reset_pulse(0, 1);
+    first_accesses(0, 32'h0000_0077);
     reset_pulse(1, 1);
-    first_accesses(1);
+    first_accesses(1, 32'h0);
     start(0);
     for (int i = 0; i < 16; i++) begin
       send_next(flow_id(i % 4, i), range(64, 256));
@@ -1950,7 +2206,7 @@ module raq_tb;
     logic [8:0] a;
     logic [8:0] d;
     longint job_start;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 50000;
     start(1, 16, 20);
     reg_write(REG_AXI_ATTR, 32'h0000_5a6f);
 
@@ -2058,6 +2314,107 @@ module raq_tb;
       force_spill(f, n + 24'd8);
       send(f, n, 64);
       next_send[f] = n + 24'd9;
+      fill_holes();
+      drain();
+    end
+    check_counters();
+
+    // spilled jobs in all four slices released together, so the shared staging places go round the
+    // slices and each slice's credit must fall as soon as its request is taken
+    begin
+      logic [8:0] f [SLICES];
+      logic [23:0] n [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        f[s] = flow_id(s, 9);
+        n[s] = next_send[f[s]];
+        for (int i = 1; i <= 6; i++) begin
+          send(f[s], n[s] + 24'(i), 256);
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        force_spill(f[s], n[s] + 24'd6);
+      end
+      wait_sent();
+      axi_r_latency = 200;
+      axi_reorder = 1;
+      for (int s = 0; s < SLICES; s++) begin
+        send(f[s], n[s], 64);
+        next_send[f[s]] = n[s] + 24'd7;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        wait_left(f[s], n[s] + 24'd6, 8000);
+      end
+      axi_r_latency = 30;
+      axi_reorder = 0;
+      fill_holes();
+      drain();
+    end
+    check_counters();
+
+    // spill pressure just behind the refill look-ahead: a job of two spilled segments and six resident
+    // ones, with the slice pushed below LOW while the refills are still on their way
+    begin
+      logic [8:0] g;
+      logic [23:0] n;
+      g = flow_id(2, 11);
+      n = next_send[g];
+      send(g, n + 24'd1, 256);
+      send(g, n + 24'd2, 256);
+      force_spill(g, n + 24'd2);
+      fill_holes();
+      wait_quiet_but(2);
+      for (int i = 3; i <= 8; i++) begin
+        send(g, n + 24'(i), 256);
+      end
+      wait_sent();
+      axi_r_latency = 300;
+      send(g, n, 64);
+      repeat (26) begin
+        send_filler(2);
+      end
+      next_send[g] = n + 24'd9;
+      wait_left(g, n + 24'd8, 8000);
+      axi_r_latency = 30;
+      fill_holes();
+      drain();
+    end
+    check_counters();
+
+    // an arrival one window after a segment of a queued job waits until that segment has left: job n to
+    // n + 16 held by stalled egress, with n + 12 in host memory, and n + 12 + WINDOW offered right behind
+    // the gap fill and then 100 cycles later
+    for (int spacing = 0; spacing <= 100; spacing += 100) begin
+      logic [8:0] q;
+      logic [23:0] n;
+      logic [23:0] reuse;
+      q = flow_id(3, 12);
+      n = next_send[q];
+      send(q, n + 24'd12, 256);
+      force_spill(q, n + 24'd12);
+      fill_holes();
+      wait_quiet_but(1);
+      for (int i = 1; i <= 16; i++) begin
+        if (i != 12) begin
+          send(q, n + 24'(i), 64);
+        end
+      end
+      wait_sent();
+      out_hold = 1;
+      send(q, n, 64);
+      reuse = n + 24'(WINDOW + 12);
+      send(q, reuse, 64, spacing);
+      wait_cycles(500);
+      if (expected.exists(key_of(q, reuse))) begin
+        fail($sformatf("slot reuse: %s, sent %0d cycles after the gap fill, was taken before seq %0d of its slot had left",
+                       seg_name(q, reuse), spacing, n + 24'd12));
+      end
+      out_hold = 0;
+      for (int i = 17; i < WINDOW + 12; i++) begin
+        send(q, n + 24'(i), 64);
+      end
+      next_send[q] = reuse + 24'd1;
+      wait_sent();
+      wait_left(q, reuse, 8000);
       fill_holes();
       drain();
     end

@@ -67,12 +67,15 @@ module raq_tb_axi_slave
     longint ready;
     int beat;
     int error_beat;
+    int error_count;
     logic [1:0] error_resp;
     bit corrupt;
+    int stall;
   } read_t;
 
   logic [255:0] memory [longint unsigned];
   int unsigned writing [longint unsigned];
+  int unsigned reading [longint unsigned];
   bit failed [longint unsigned];
   address_t aw_queue[$];
   beat_t w_queue[$];
@@ -200,6 +203,7 @@ module raq_tb_axi_slave
       failed[aw.addr] = 1;
     end
     b_queue.push_back(b);
+    wlast_seen[aw.addr] = cycle;
     axi_writes++;
     spill_seen[key_of(flow, seq)] = cycle;
   endfunction
@@ -212,8 +216,10 @@ module raq_tb_axi_slave
     r.ready = cycle + longint'(axi_r_latency);
     r.beat = 0;
     r.error_beat = -1;
+    r.error_count = 0;
     r.error_resp = 2'b00;
     r.corrupt = 0;
+    r.stall = 0;
     if (writing.exists(addr)) begin
       fail($sformatf("AXI AR: read of %h while its write is outstanding", addr));
     end
@@ -231,18 +237,28 @@ module raq_tb_axi_slave
       end else if (axi_inject_r > 0) begin
         axi_inject_r--;
         r.error_beat = axi_inject_r_beat;
+        r.error_count = axi_inject_r_count;
+        if (r.error_beat + r.error_count > 9) begin
+          r.error_count = 9 - r.error_beat;
+        end
         r.error_resp = next_error();
-        exp_cnt[CNT_AXI_ERR]++;
+        exp_cnt[CNT_AXI_ERR] += r.error_count;
         axi_read_errors++;
-        sb_mark_error(header[8:0], header[55:32], 1, 1);
+        sb_mark_error(header[8:0], header[55:32], r.error_count, 1);
       end else if (axi_inject_header) begin
         axi_inject_header = 0;
         r.corrupt = 1;
+        r.stall = axi_header_stall;
         axi_read_errors++;
         sb_mark_error(header[8:0], header[55:32], 0, 1);
       end
     end
     r_queue.push_back(r);
+    if (reading.exists(addr)) begin
+      reading[addr]++;
+    end else begin
+      reading[addr] = 1;
+    end
     axi_reads++;
   endfunction
 
@@ -283,6 +299,7 @@ module raq_tb_axi_slave
       b_queue.delete();
       r_queue.delete();
       writing.delete();
+      reading.delete();
       b_busy = 0;
       r_busy = 0;
       aw_wait = 0;
@@ -331,6 +348,10 @@ module raq_tb_axi_slave
         end
         if (awcache != axi_attr[3:0] || awprot != axi_attr[10:8]) begin
           fail($sformatf("AXI AW: cache %h prot %h, AXI_ATTR %h", awcache, awprot, axi_attr));
+        end
+        // a later spill of a slot waits until the slot's refill read has returned its last beat
+        if (reading.exists(awaddr)) begin
+          fail($sformatf("AXI AW: write of %h while a read of that slot is outstanding", awaddr));
         end
         aw_queue.push_back(aw);
         if (writing.exists(awaddr)) begin
@@ -399,8 +420,16 @@ module raq_tb_axi_slave
       if (rvalid && rready) begin
         r_queue[r_index].beat++;
         r_busy = 0;
+        // the rest of a burst with a corrupt header may be held back
+        if (r_queue[r_index].beat == 1 && r_queue[r_index].stall > 0) begin
+          r_queue[r_index].ready = cycle + longint'(r_queue[r_index].stall);
+        end
         if (r_queue[r_index].beat == 9) begin
           rlast_seen[r_queue[r_index].addr] = cycle;
+          reading[r_queue[r_index].addr]--;
+          if (reading[r_queue[r_index].addr] == 0) begin
+            reading.delete(r_queue[r_index].addr);
+          end
           r_queue.delete(r_index);
           axi_outstanding--;
         end
@@ -485,7 +514,12 @@ module raq_tb_axi_slave
         rvalid <= 1;
         rid <= r.id;
         rdata <= data;
-        rresp <= r.beat == r.error_beat ? r.error_resp : 2'b00;
+        // error beats alternate between the two error codes
+        if (r.beat >= r.error_beat && r.beat < r.error_beat + r.error_count) begin
+          rresp <= (r.beat - r.error_beat) % 2 == 0 ? r.error_resp : r.error_resp ^ 2'b01;
+        end else begin
+          rresp <= 2'b00;
+        end
         rlast <= r.beat == 8;
       end else begin
         rvalid <= 0;

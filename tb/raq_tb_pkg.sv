@@ -102,8 +102,10 @@ package raq_tb_pkg;
   int axi_inject_b = 0;
   int axi_inject_r = 0;
   int axi_inject_r_beat = 0;
+  int axi_inject_r_count = 1;
   int axi_inject_r_skip = 0;
   bit axi_inject_header = 0;
+  int axi_header_stall = 0;
   int axi_writes = 0;
   int axi_reads = 0;
   int axi_read_errors = 0;
@@ -112,6 +114,7 @@ package raq_tb_pkg;
   logic [31:0] axi_attr = AXI_ATTR_RESET;
   longint spill_seen[longint];
   longint aw_seen[longint unsigned];
+  longint wlast_seen[longint unsigned];
   longint rlast_seen[longint unsigned];
 
   function automatic void fail(string message);
@@ -410,8 +413,8 @@ package raq_tb_pkg;
     $display("TRACE RETX %0d %0d %0d", cycle, flow, seq);
   endfunction
 
-  // The AXI slave marks a segment whose host slot saw an error
-  function automatic void sb_mark_error(logic [8:0] flow, logic [23:0] seq, bit response, bit read);
+  // The AXI slave marks a segment whose host slot saw an error, with the number of error responses
+  function automatic void sb_mark_error(logic [8:0] flow, logic [23:0] seq, int responses, bit read);
     longint k;
     k = key_of(flow, seq);
     if (!expected.exists(k)) begin
@@ -419,7 +422,7 @@ package raq_tb_pkg;
       return;
     end
     expected[k].err = 1;
-    $display("TRACE AXIERR %0d %0d %0d %0d %0d", cycle, flow, seq, response, read);
+    $display("TRACE AXIERR %0d %0d %0d %0d %0d", cycle, flow, seq, responses, read);
   endfunction
 
   function automatic bit sb_lookup(logic [8:0] flow, logic [23:0] seq, output expect_t e);

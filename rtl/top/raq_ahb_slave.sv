@@ -34,25 +34,31 @@ module raq_ahb_slave (
   } ahb_state_t;
 
   ahb_state_t state;
+  logic       transfer;
+  logic       accepting;
   logic       take;
+  logic [2:0] size_q;
+  logic [1:0] offset_q;
   logic       refused;
-  logic       hreadyout_q;
-  logic       hresp_q;
 
   // Address phase, accepted whenever the previous transfer has ended
-  assign take = ahb_hsel && ahb_hready && ahb_htrans[1] && (state == AHB_IDLE || state == AHB_ERROR_LAST);
+  assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign accepting = state == AHB_IDLE || state == AHB_ERROR_LAST;
+  assign take = transfer && accepting;
+  assign refused = size_q != 3'd2 || offset_q != 2'd0;
 
+  // The outputs are flops, so in reset they reach ready and OKAY at the next clk_fab edge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= AHB_IDLE;
-      hreadyout_q <= 1'b1;
-      hresp_q <= 1'b0;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
     end else begin
       case (state)
         AHB_DATA: begin
           if (refused) begin
             state <= AHB_ERROR_FIRST;
-            hresp_q <= 1'b1;
+            ahb_hresp <= 1'b1;
           end else begin
             state <= AHB_WAIT;
           end
@@ -60,21 +66,21 @@ module raq_ahb_slave (
         AHB_WAIT: begin
           if (access_done && access_error) begin
             state <= AHB_ERROR_FIRST;
-            hresp_q <= 1'b1;
+            ahb_hresp <= 1'b1;
           end else if (access_done) begin
             state <= AHB_IDLE;
-            hreadyout_q <= 1'b1;
+            ahb_hreadyout <= 1'b1;
           end
         end
         AHB_ERROR_FIRST: begin
           state <= AHB_ERROR_LAST;
-          hreadyout_q <= 1'b1;
+          ahb_hreadyout <= 1'b1;
         end
         default: begin
-          hresp_q <= 1'b0;
+          ahb_hresp <= 1'b0;
           if (take) begin
             state <= AHB_DATA;
-            hreadyout_q <= 1'b0;
+            ahb_hreadyout <= 1'b0;
           end else begin
             state <= AHB_IDLE;
           end
@@ -87,7 +93,8 @@ module raq_ahb_slave (
     if (take) begin
       access_addr <= ahb_haddr[11:2];
       access_write <= ahb_hwrite;
-      refused <= ahb_hsize != 3'd2 || ahb_haddr[1:0] != 2'd0;
+      size_q <= ahb_hsize;
+      offset_q <= ahb_haddr[1:0];
     end
   end
 
@@ -105,8 +112,8 @@ module raq_ahb_slave (
 
   assign access_start = state == AHB_DATA && !refused;
 
-  // During the fabric reset the bus sees a ready, OKAY slave
-  assign ahb_hreadyout = hreadyout_q || !rst_n;
-  assign ahb_hresp = hresp_q && rst_n;
+  // Protocol checks
+  assert property (@(posedge clk) disable iff (!rst_n) ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout);
+  assert property (@(posedge clk) disable iff (!rst_n) (state == AHB_IDLE) |-> ahb_hreadyout && !ahb_hresp);
 
 endmodule

@@ -1,10 +1,8 @@
 // Egress merge: grants the slices' output ports one segment at a time in round robin and sends the lines
-// through the merge register and the east register to out_. A placeholder is granted only once its
-// staged segment is complete, and is replaced by the staged lines or by one error line, while spill
-// segments are left to the spill engine. At most three lines are held from the merge register (or the
-// staging macro's output) to the east register, and a source sends only while fewer are held, so
-// out_valid never falls inside a segment. A slice's ready can fall inside a segment only while out_ready
-// holds the east register.
+// into the east register and its skid register, which drive out_. Grants are made from registered
+// copies of each slice's offer, and the merge counts a segment's lines itself, because a slice holds its
+// offer until every line has been taken. A placeholder is granted only once its staged segment is
+// complete, and is replaced by the staged lines, read from the macro, or by one error line.
 module raq_egress_merge
   import raq_pkg::*;
 (
@@ -22,6 +20,9 @@ module raq_egress_merge
   input  logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] sout_flow,
   input  logic [SLICES-1:0][SEQ_BITS-1:0]        sout_seq,
   input  logic [SLICES-1:0][BYTES_BITS-1:0]      sout_bytes,
+
+  // spill engine
+  output logic [SLICES-1:0]                      spill_offer,
   input  logic [SLICES-1:0]                      spill_ready_next,
 
   // staged segments
@@ -34,7 +35,7 @@ module raq_egress_merge
   output logic                                   stage_release,
   output logic [2:0]                             stage_release_slot,
   output logic [1:0]                             stage_release_slice,
-  output logic                                   stage_claim_next,
+  output logic                                   stage_busy,
   output logic                                   stage_read,
   output logic [5:0]                             stage_read_addr,
   input  logic [LINE_BITS-1:0]                   stage_read_data,
@@ -70,6 +71,13 @@ module raq_egress_merge
     SOURCE_STAGE
   } source_t;
 
+  // Registered offers
+  logic [SLICES-1:0]                  offer_valid;
+  logic [SLICES-1:0][1:0]             offer_kind;
+  logic [SLICES-1:0][BYTES_BITS-1:0]  offer_bytes;
+  logic [SLICES-1:0]                  touched;
+  logic [SLICES-1:0]                  untouched;
+
   // Source of the current segment
   source_t               source;
   source_t               source_next;
@@ -77,6 +85,8 @@ module raq_egress_merge
   logic [1:0]            grant_slice_next;
   logic [SLICES-1:0]     grant_onehot;
   logic [1:0]            grant_pointer;
+  logic [3:0]            lines_left;
+  logic [3:0]            lines_left_next;
   logic                  stage_wait;
   logic                  stage_wait_next;
   logic                  stage_error;
@@ -92,57 +102,79 @@ module raq_egress_merge
   logic [SLICES-1:0]     eligible;
   logic                  eligible_any;
   logic [1:0]            eligible_slice;
-  logic                  finishing;
+  logic [3:0]            eligible_lines;
+  logic                  read_last;
+  logic                  last_issue;
   logic                  grant;
   logic                  grant_stage;
 
-  // Line movement
-  logic                  slice_take;
-  logic                  slice_last;
-  logic                  read_last;
+  // Issue flags of the current cycle and their next values
+  logic                  slice_issue;
   logic                  error_issue;
-  logic                  merge_load;
-  logic                  credit;
-  logic                  credit_next;
+  logic                  want_slice;
+  logic                  want_read;
+  logic                  want_error;
+  logic [1:0]            credit_merge;
+  logic [1:0]            credit_read;
+  logic                  slice_issue_next;
+  logic                  error_issue_next;
+  logic                  stage_read_next;
   logic [SLICES-1:0]     merge_ready_next;
 
-  // Merge register and the staging macro's output
-  line_t                 granted_line;
-  line_t                 merge_line;
-  line_t                 merge_next;
-  logic                  merge_valid;
-  logic                  merge_valid_next;
+  // Line into the east registers: a slice's line, an error line or the staging macro's output
+  logic [BYTES_BITS-1:0] seg_bytes;
+  logic [LINE_BITS/8-1:0] slice_mask;
+  logic [LINE_BITS/8-1:0] read_mask;
   logic                  read_valid;
-  logic                  read_valid_next;
+  logic                  read_move;
   logic                  read_sop;
   logic                  read_eop;
+  line_t                 into_east;
 
   // East register with its skid register
-  line_t                 into_east;
   line_t                 east_line;
   line_t                 skid_line;
   logic                  east_valid;
   logic                  skid_valid;
-  logic                  east_valid_next;
-  logic                  skid_valid_next;
   logic                  pop;
   logic                  east_free;
   logic                  into_valid;
   logic                  into_move;
-  logic [4:0]            last_byte;
-  logic [2:0]            held_next;
   logic                  east_load;
   logic                  skid_load;
-  logic                  merge_clk;
   logic                  east_clk;
   logic                  skid_clk;
 
-  // Grant: round robin over slices that offer a drained segment or a placeholder whose staged segment
-  // is complete. A slice whose line is being taken in this cycle waits for the next.
+  // Registered offers. An offer is only trusted while the port was not served in this cycle or the last.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid <= '0;
+      touched <= '0;
+    end else begin
+      offer_valid <= sout_valid;
+      touched <= sout_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    offer_kind <= sout_kind;
+    offer_bytes <= sout_bytes;
+  end
+
+  assign untouched = ~touched & ~sout_ready;
+
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      eligible[s] = sout_valid[s] && !sout_ready[s]
-                    && (sout_kind[s] == KIND_DRAIN || (sout_kind[s] == KIND_PLACEHOLDER && stage_valid[s]));
+      spill_offer[s] = offer_valid[s] && untouched[s] && offer_kind[s] == KIND_SPILL;
+    end
+  end
+
+  // Grant: round robin over slices that offer a drained segment or a placeholder whose staged segment
+  // is complete
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      eligible[s] = offer_valid[s] && untouched[s]
+                    && (offer_kind[s] == KIND_DRAIN || (offer_kind[s] == KIND_PLACEHOLDER && stage_valid[s]));
     end
     eligible_any = |eligible;
     eligible_slice = grant_pointer;
@@ -151,30 +183,33 @@ module raq_egress_merge
         eligible_slice = 2'(grant_pointer + 2'(i));
       end
     end
+    eligible_lines = offer_bytes[eligible_slice][8:5] + 4'(|offer_bytes[eligible_slice][4:0]);
   end
 
-  assign slice_take = source == SOURCE_SLICE && |(grant_onehot & sout_valid & sout_ready);
-  assign slice_last = slice_take && |(grant_onehot & sout_eop);
   assign read_last = stage_read && stage_line == stage_last_line;
-  assign error_issue = source == SOURCE_STAGE && !stage_wait && stage_error && credit;
+  assign last_issue = (slice_issue && lines_left == 4'd1) || read_last || error_issue;
 
-  // A staged segment's last line must leave the macro's output before the next grant
-  assign finishing = source == SOURCE_IDLE || slice_last || error_issue;
-  assign grant = finishing && !read_valid_next && eligible_any;
-  assign grant_stage = grant && sout_kind[eligible_slice] == KIND_PLACEHOLDER;
+  // A staged segment's lines take their header from the stage registers, so a placeholder is granted
+  // only once the last staged line has left the macro's output
+  assign grant = (source == SOURCE_IDLE || last_issue) && eligible_any
+                 && !(offer_kind[eligible_slice] == KIND_PLACEHOLDER && (read_valid || stage_read));
+  assign grant_stage = grant && offer_kind[eligible_slice] == KIND_PLACEHOLDER;
 
   always_comb begin
     source_next = source;
     grant_slice_next = grant_slice;
-    stage_wait_next = 1'b0;
+    lines_left_next = lines_left - 4'(slice_issue);
     if (grant) begin
       source_next = grant_stage ? SOURCE_STAGE : SOURCE_SLICE;
       grant_slice_next = eligible_slice;
-      stage_wait_next = grant_stage;
-    end else if (finishing || read_last) begin
+      lines_left_next = grant_stage ? 4'd0 : eligible_lines;
+    end else if (last_issue) begin
       source_next = SOURCE_IDLE;
     end
   end
+
+  assign stage_wait_next = grant_stage;
+  assign stage_error_next = stage_wait ? stage_slot_err[stage_slot_q] : stage_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,11 +217,13 @@ module raq_egress_merge
       grant_slice <= '0;
       grant_onehot <= '0;
       grant_pointer <= '0;
+      lines_left <= '0;
       stage_wait <= 1'b0;
     end else begin
       source <= source_next;
       grant_slice <= grant_slice_next;
       grant_onehot <= SLICES'(1) << grant_slice_next;
+      lines_left <= lines_left_next;
       stage_wait <= stage_wait_next;
       if (grant) begin
         grant_pointer <= eligible_slice + 2'd1;
@@ -196,6 +233,9 @@ module raq_egress_merge
 
   // The staged segment's byte count and error mark are looked up in the placeholder's cycle
   always_ff @(posedge clk) begin
+    if (grant) begin
+      seg_bytes <= offer_bytes[eligible_slice];
+    end
     if (grant_stage) begin
       stage_slot_q <= stage_slot[eligible_slice];
       stage_flow <= {sout_flow[eligible_slice], eligible_slice};
@@ -213,13 +253,14 @@ module raq_egress_merge
     end
   end
 
-  // Staging handshakes
+  // Staging handshakes. The macro's write port is kept free while a staged segment is being read or
+  // its last line still waits on the macro's output.
   assign stage_take = grant_stage;
   assign stage_take_slice = eligible_slice;
   assign stage_release = read_last || error_issue;
   assign stage_release_slot = stage_slot_q;
   assign stage_release_slice = grant_slice;
-  assign stage_claim_next = source_next == SOURCE_STAGE || read_valid_next;
+  assign stage_busy = source_next == SOURCE_STAGE || source == SOURCE_STAGE || read_valid || stage_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -231,68 +272,59 @@ module raq_egress_merge
     end
   end
 
-  // Sources send only against credit
+  // Credit. A slice or error line issued in the next cycle goes straight into the east registers at its
+  // end, so at most one of them may be full after this cycle, and a staged line may wait on the macro's
+  // output as a third place. The counts are formed for both values of out_ready, which then only
+  // selects between them. A source also waits while the macro's output holds a line of the other, so
+  // that segments keep their order.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic       free;
+      logic       entering;
+      logic       moving;
+      logic       east_after;
+      logic       skid_after;
+      logic       read_after;
+      free = !east_valid || p == 1;
+      entering = slice_issue || error_issue || read_valid;
+      moving = entering && (free || !skid_valid);
+      east_after = free ? skid_valid || entering : 1'b1;
+      skid_after = free ? skid_valid && entering : skid_valid || entering;
+      read_after = stage_read || (read_valid && !(moving && !slice_issue && !error_issue));
+      credit_merge[p] = !(east_after && skid_after) && !read_after;
+      credit_read[p] = !(east_after && skid_after && read_after);
+    end
+  end
+
+  assign want_slice = source_next == SOURCE_SLICE && lines_left_next != 4'd0;
+  assign want_read = source_next == SOURCE_STAGE && !stage_wait_next && !stage_error_next;
+  assign want_error = source_next == SOURCE_STAGE && !stage_wait_next && stage_error_next;
+
+  assign slice_issue_next = want_slice && credit_merge[out_ready];
+  assign error_issue_next = want_error && credit_merge[out_ready];
+  assign stage_read_next = want_read && credit_read[out_ready];
+
   always_comb begin
     merge_ready_next = '0;
-    merge_ready_next[grant_slice_next] = (source_next == SOURCE_SLICE && credit_next)
-                                         || (source_next == SOURCE_STAGE && stage_wait_next);
+    merge_ready_next[grant_slice_next] = slice_issue_next || stage_wait_next;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sout_ready <= '0;
+      slice_issue <= 1'b0;
+      error_issue <= 1'b0;
       stage_read <= 1'b0;
-      credit <= 1'b0;
     end else begin
       sout_ready <= merge_ready_next | spill_ready_next;
-      stage_read <= source_next == SOURCE_STAGE && !stage_wait_next && !stage_error_next && credit_next;
-      credit <= credit_next;
+      slice_issue <= slice_issue_next;
+      error_issue <= error_issue_next;
+      stage_read <= stage_read_next;
     end
   end
-
-  assign stage_error_next = stage_wait ? stage_slot_err[stage_slot_q] : stage_error;
 
   always_ff @(posedge clk) begin
     stage_read_addr <= {stage_slot_q, stage_line + 3'(stage_read)};
-  end
-
-  // Merge register: slice lines and error lines
-  assign merge_load = slice_take || error_issue;
-
-  // The granted port is selected by and-or on the one-hot grant
-  always_comb begin
-    granted_line = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      granted_line.data = granted_line.data | (sout_data[s] & {LINE_BITS{grant_onehot[s]}});
-      granted_line.sop = granted_line.sop | (sout_sop[s] && grant_onehot[s]);
-      granted_line.eop = granted_line.eop | (sout_eop[s] && grant_onehot[s]);
-      granted_line.flow = granted_line.flow | ({sout_flow[s], 2'(s)} & {FLOW_BITS{grant_onehot[s]}});
-      granted_line.seq = granted_line.seq | (sout_seq[s] & {SEQ_BITS{grant_onehot[s]}});
-      granted_line.bytes = granted_line.bytes | (sout_bytes[s] & {BYTES_BITS{grant_onehot[s]}});
-    end
-  end
-
-  always_comb begin
-    merge_next = granted_line;
-    if (error_issue) begin
-      merge_next.sop = 1'b1;
-      merge_next.eop = 1'b1;
-      merge_next.flow = stage_flow;
-      merge_next.seq = stage_seq;
-      merge_next.bytes = '0;
-      merge_next.err = 1'b1;
-    end
-  end
-
-  raq_clock_gate u_merge_gate (
-    .clk     (clk),
-    .en      (merge_load),
-    .scan_en (scan_en),
-    .gclk    (merge_clk)
-  );
-
-  always_ff @(posedge merge_clk) begin
-    merge_line <= merge_next;
   end
 
   always_ff @(posedge clk) begin
@@ -302,58 +334,69 @@ module raq_egress_merge
     end
   end
 
-  // Into the east registers. Bytes past the segment's end in its last line are zeroed here, and so is
-  // the whole of an error line.
+  // Byte masks. Bytes past a segment's end in its last line are zeroed on the way into the east
+  // registers. The masks come from flops only, so they are ready before the slice's line arrives.
   always_comb begin
-    into_valid = merge_valid || read_valid;
-    if (merge_valid) begin
-      into_east = merge_line;
-    end else begin
-      into_east.data = stage_read_data;
-      into_east.sop = read_sop;
-      into_east.eop = read_eop;
-      into_east.flow = stage_flow;
-      into_east.seq = stage_seq;
-      into_east.bytes = stage_bytes_q;
-      into_east.err = 1'b0;
-    end
-    last_byte = 5'(into_east.bytes - 9'd1);
+    logic [4:0] slice_last_byte;
+    logic [4:0] read_last_byte;
+    slice_last_byte = 5'(seg_bytes - 9'd1);
+    read_last_byte = 5'(stage_bytes_q - 9'd1);
     for (int b = 0; b < LINE_BITS / 8; b++) begin
-      if (into_east.err || (into_east.eop && 5'(b) > last_byte)) begin
-        into_east.data[8*b +: 8] = 8'd0;
-      end
+      slice_mask[b] = slice_issue && !(lines_left == 4'd1 && 5'(b) > slice_last_byte);
+      read_mask[b] = !slice_issue && !error_issue && !(read_eop && 5'(b) > read_last_byte);
     end
   end
 
+  // The line entering the east registers is an and-or over the one-hot sources, so a slice's line and
+  // the macro's output each pass two cells before the east register's select
+  always_comb begin
+    into_east = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int b = 0; b < LINE_BITS / 8; b++) begin
+        into_east.data[8*b +: 8] = into_east.data[8*b +: 8] | (sout_data[s][8*b +: 8] & {8{grant_onehot[s] && slice_mask[b]}});
+      end
+      if (grant_onehot[s] && slice_issue) begin
+        into_east.sop = into_east.sop | sout_sop[s];
+        into_east.eop = into_east.eop | sout_eop[s];
+        into_east.flow = into_east.flow | {sout_flow[s], 2'(s)};
+        into_east.seq = into_east.seq | sout_seq[s];
+        into_east.bytes = into_east.bytes | sout_bytes[s];
+      end
+    end
+    for (int b = 0; b < LINE_BITS / 8; b++) begin
+      into_east.data[8*b +: 8] = into_east.data[8*b +: 8] | (stage_read_data[8*b +: 8] & {8{read_mask[b]}});
+    end
+    if (!slice_issue) begin
+      into_east.sop = error_issue || read_sop;
+      into_east.eop = error_issue || read_eop;
+      into_east.flow = stage_flow;
+      into_east.seq = stage_seq;
+      into_east.bytes = error_issue ? '0 : stage_bytes_q;
+      into_east.err = error_issue;
+    end
+  end
+
+  // out_ready only moves the east side. A slice or error line always finds a place, and the macro's
+  // output waits when both are full.
+  assign into_valid = slice_issue || error_issue || read_valid;
   assign pop = east_valid && out_ready;
   assign east_free = !east_valid || pop;
   assign into_move = into_valid && (east_free || !skid_valid);
-
-  always_comb begin
-    if (east_free) begin
-      east_valid_next = skid_valid || into_valid;
-      skid_valid_next = skid_valid && into_valid;
-    end else begin
-      east_valid_next = 1'b1;
-      skid_valid_next = skid_valid || into_valid;
-    end
-    merge_valid_next = merge_load || (merge_valid && !into_move);
-    read_valid_next = stage_read || (read_valid && !into_move);
-    held_next = 3'(east_valid_next) + 3'(skid_valid_next) + 3'(merge_valid_next) + 3'(read_valid_next);
-    credit_next = held_next < 3'd3;
-  end
+  assign read_move = into_move && !slice_issue && !error_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       east_valid <= 1'b0;
       skid_valid <= 1'b0;
-      merge_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      east_valid <= east_valid_next;
-      skid_valid <= skid_valid_next;
-      merge_valid <= merge_valid_next;
-      read_valid <= read_valid_next;
+      if (east_free) begin
+        east_valid <= skid_valid || into_valid;
+        skid_valid <= skid_valid && into_valid;
+      end else begin
+        skid_valid <= skid_valid || into_valid;
+      end
+      read_valid <= stage_read || (read_valid && !read_move);
     end
   end
 
@@ -382,7 +425,7 @@ module raq_egress_merge
     skid_line <= into_east;
   end
 
-  assign out_valid = east_valid && rst_n;
+  assign out_valid = east_valid;
   assign out_data = east_line.data;
   assign out_sop = east_line.sop;
   assign out_eop = east_line.eop;
@@ -390,5 +433,18 @@ module raq_egress_merge
   assign out_seq = east_line.seq;
   assign out_bytes = east_line.bytes;
   assign out_err = east_line.err;
+
+  // Protocol checks
+  // A line is requested only from a slice that offers one, since the merge counts lines itself
+  assert property (@(posedge clk) disable iff (!rst_n) (sout_ready & ~sout_valid) == '0);
+  // out_valid never falls inside a segment, and a waiting line holds still
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid && !(out_ready && out_eop) |=> out_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid && !out_ready |=> $stable(east_line));
+  // A slice or error line never finds both east registers full
+  assert property (@(posedge clk) disable iff (!rst_n) slice_issue || error_issue |-> east_free || !skid_valid);
+  // The merge and the spill engine never serve one slice at once
+  assert property (@(posedge clk) disable iff (!rst_n) (merge_ready_next & spill_ready_next) == '0);
+  // Only one source enters the east registers in a cycle
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({slice_issue, error_issue, read_valid}));
 
 endmodule

@@ -1,7 +1,8 @@
-// Ingress: the west-edge register with a skid register behind in_ready, then one steering register
+// Ingress: a two-entry west-edge buffer loaded straight from the in_ port, then one steering register
 // across the west channel that offers each line to the slice named by its flow's low two bits.
-// in_ready is a flop, so a line that arrives while the steering register is held waits in the skid
-// register, and in_ready stays low until that is empty.
+// in_ready is a flop, set when an entry will still be free after a line taken in this cycle, so the
+// port inputs only reach load enables and the final select of a few flags. The slice's sin_ready is
+// used the same way: it frees the steering register and selects the next state of the buffer flags.
 module raq_ingress
   import raq_pkg::*;
 (
@@ -38,102 +39,113 @@ module raq_ingress
     logic [LINE_BITS-1:0]  data;
   } line_t;
 
-  line_t in_line;
-  line_t edge_line;
-  line_t skid_line;
-  logic  ready_q;
-  logic  take;
-  logic  edge_valid;
-  logic  skid_valid;
-  logic  edge_free;
-  logic  skid_valid_next;
-  logic  steer_free;
-  logic  edge_load;
-  logic  skid_load;
-  logic  steer_load;
-  logic  edge_clk;
-  logic  skid_clk;
-  logic  steer_clk;
+  line_t             in_line;
+  line_t             entry [2];
+  line_t             head_line;
+  logic [1:0]        entry_valid;
+  logic [1:0]        entry_load;
+  logic [1:0]        entry_clk;
+  logic              write_pointer;
+  logic              read_pointer;
+  logic              take;
+  logic              head_valid;
+  logic              steer_valid;
+  logic              steer_taken;
+  logic              steer_free;
+  logic              move;
+  logic              full_after;
+  logic [SLICES-1:0] head_target;
+  logic              steer_clk;
 
   assign in_line = '{bytes: in_bytes, seq: in_seq, flow: in_flow, eop: in_eop, sop: in_sop, data: in_data};
-  assign take = in_valid && ready_q;
+  assign take = in_valid && in_ready;
+
+  // West-edge buffer
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    assign entry_load[k] = take && write_pointer == 1'(k);
+
+    raq_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (entry_load[k]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[k])
+    );
+
+    line_t stored;
+
+    always_ff @(posedge entry_clk[k]) begin
+      stored <= in_line;
+    end
+
+    assign entry[k] = stored;
+  end
+
+  assign head_line = entry[read_pointer];
+  assign head_valid = entry_valid[read_pointer];
 
   // Steering register moves on when empty or when its slice takes the line
-  assign steer_free = !(|sin_valid) || |(sin_valid & sin_ready);
-  assign edge_free = !edge_valid || steer_free;
+  assign steer_taken = |(sin_valid & sin_ready);
+  assign steer_free = !steer_valid || steer_taken;
+  assign move = head_valid && steer_free;
 
-  // West-edge and skid registers
-  assign skid_valid_next = edge_free ? 1'b0 : skid_valid || take;
+  // Both entries are full after this cycle unless the head moves on
+  assign full_after = (&entry_valid || (|entry_valid && take)) && !move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      edge_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      ready_q <= 1'b0;
+      entry_valid <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      in_ready <= 1'b0;
     end else begin
-      if (edge_free) begin
-        edge_valid <= skid_valid || take;
+      for (int k = 0; k < 2; k++) begin
+        if (entry_load[k]) begin
+          entry_valid[k] <= 1'b1;
+        end else if (move && read_pointer == 1'(k)) begin
+          entry_valid[k] <= 1'b0;
+        end
       end
-      skid_valid <= skid_valid_next;
-      ready_q <= open && !skid_valid_next;
+      write_pointer <= write_pointer ^ take;
+      read_pointer <= read_pointer ^ move;
+      in_ready <= open && !full_after;
     end
   end
-
-  assign edge_load = edge_free && (skid_valid || take);
-  assign skid_load = take && !edge_free;
-
-  raq_clock_gate u_edge_gate (
-    .clk     (clk),
-    .en      (edge_load),
-    .scan_en (scan_en),
-    .gclk    (edge_clk)
-  );
-
-  raq_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
-
-  always_ff @(posedge edge_clk) begin
-    edge_line <= skid_valid ? skid_line : in_line;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_line <= in_line;
-  end
-
-  assign in_ready = ready_q && rst_n;
 
   // Steering register
+  always_comb begin
+    head_target = '0;
+    head_target[head_line.flow[1:0]] = 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sin_valid <= '0;
+      steer_valid <= 1'b0;
     end else if (steer_free) begin
-      sin_valid <= '0;
-      if (edge_valid) begin
-        sin_valid[edge_line.flow[1:0]] <= 1'b1;
-      end
+      sin_valid <= head_valid ? head_target : '0;
+      steer_valid <= head_valid;
     end
   end
-
-  assign steer_load = steer_free && edge_valid;
 
   raq_clock_gate u_steer_gate (
     .clk     (clk),
-    .en      (steer_load),
+    .en      (move),
     .scan_en (scan_en),
     .gclk    (steer_clk)
   );
 
   always_ff @(posedge steer_clk) begin
-    sin_data <= edge_line.data;
-    sin_sop <= edge_line.sop;
-    sin_eop <= edge_line.eop;
-    sin_flow <= edge_line.flow[FLOW_BITS-1:2];
-    sin_seq <= edge_line.seq;
-    sin_bytes <= edge_line.bytes;
+    sin_data <= head_line.data;
+    sin_sop <= head_line.sop;
+    sin_eop <= head_line.eop;
+    sin_flow <= head_line.flow[FLOW_BITS-1:2];
+    sin_seq <= head_line.seq;
+    sin_bytes <= head_line.bytes;
   end
+
+  // Protocol checks
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(sin_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(take && &entry_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) |(sin_valid & ~sin_ready) |=> $stable(sin_valid) && $stable(sin_data));
 
 endmodule

@@ -1,9 +1,8 @@
-// Refill engine: takes the slices' refill requests against staging credit and reads each host slot as
-// a nine-beat burst into one of eight 8-line slots of the staging macro, once any write still
-// outstanding on the slot has completed. Beat 0 is checked against the request, and after the last beat
-// the slot's index bit is tested and cleared. A clear bit, a header mismatch or an AXI error marks the
-// segment, and the merge sends an error line for it. Staged segments go to the merge in each slice's
-// request order.
+// Refill engine: takes the slices' refill requests against staging credit, gives each one of eight
+// 8-line slots of the staging macro, and waits for any write still outstanding on its host slot. It then
+// tests and clears the slot's index bit. A clear bit ends the refill as an error line without a read,
+// otherwise the slot is read as a nine-beat burst, beat 0 is checked against the request and the data
+// beats are written to the macro. Staged segments go to the merge in each slice's request order.
 module raq_refill_engine
   import raq_pkg::*;
 #(
@@ -52,7 +51,7 @@ module raq_refill_engine
   input  logic                                   stage_release,
   input  logic [2:0]                             stage_release_slot,
   input  logic [1:0]                             stage_release_slice,
-  input  logic                                   stage_claim_next,
+  input  logic                                   stage_busy,
   input  logic                                   stage_read,
   input  logic [5:0]                             stage_read_addr,
 
@@ -86,10 +85,10 @@ module raq_refill_engine
     SLOT_FREE,
     SLOT_NEW,
     SLOT_WAIT,
-    SLOT_QUEUED,
-    SLOT_READ,
     SLOT_TEST,
     SLOT_TESTING,
+    SLOT_QUEUED,
+    SLOT_READ,
     SLOT_DONE
   } slot_state_t;
 
@@ -109,7 +108,7 @@ module raq_refill_engine
   logic [SLICES-1:0][SEQ_BITS-1:0]                    intake_seq;
   logic [SLICES-1:0]                                  intake_take;
   logic [SLICES-1:0]                                  intake_done;
-  logic [SLICES-1:0]                                  intake_valid_next;
+  logic [SLICES-1:0]                                  intake_stay;
   logic [1:0]                                         intake_pointer;
   logic                                               intake_any;
   logic [1:0]                                         intake_slice;
@@ -125,9 +124,10 @@ module raq_refill_engine
   // Credit
   logic [SLICES-1:0][3:0]                             held;
   logic [SLICES-1:0][3:0]                             held_next;
-  logic [3:0]                                         held_total_next;
-  logic [2:0]                                         zero_count_next;
-  logic                                               spare_next;
+  logic [SLICES-1:0][3:0]                             claimed;
+  logic [3:0]                                         claimed_total;
+  logic [2:0]                                         zero_count;
+  logic                                               spare;
   logic [1:0]                                         token;
 
   // Per-slice order of staged segments
@@ -138,15 +138,14 @@ module raq_refill_engine
 
   // Read address
   logic                                               pick_valid;
+  logic                                               pick_load;
   logic [2:0]                                         pick_slot;
   logic [KEY_BITS-1:0]                                pick_key;
   logic                                               queued_any;
   logic [2:0]                                         queued_slot;
   logic [KEY_BITS:0]                                  slot_offset;
-  logic                                               m_axi_arvalid_q;
 
   // Read data
-  logic                                               m_axi_rready_q;
   logic                                               beat_valid;
   logic [3:0]                                         beat_id;
   logic [LINE_BITS-1:0]                               beat_data;
@@ -189,7 +188,7 @@ module raq_refill_engine
     end
     intake_done = '0;
     intake_done[intake_slice] = intake_any;
-    intake_valid_next = (intake_valid & ~intake_done) | intake_take;
+    intake_stay = intake_valid & ~intake_done;
     free_slot = '0;
     for (int f = STAGE_SLOTS - 1; f >= 0; f--) begin
       if (slot_state[f] == SLOT_FREE) begin
@@ -203,7 +202,7 @@ module raq_refill_engine
       intake_valid <= '0;
       intake_pointer <= '0;
     end else begin
-      intake_valid <= intake_valid_next;
+      intake_valid <= intake_stay | intake_take;
       if (intake_any) begin
         intake_pointer <= intake_slice + 2'd1;
       end
@@ -257,17 +256,21 @@ module raq_refill_engine
     end
   end
 
-  // Credit: a slice holding no slot may always take one, and the slots beyond one for every such
-  // slice go to one slice at a time, chosen by a rotating token
+  // Credit: a slice claiming no slot may always take one, and the slots beyond one for every such slice
+  // go to one slice at a time, chosen by a rotating token. A request in the intake counts as claimed.
+  // The requests taken in this cycle are not yet known, so a slice whose ready is high counts as having
+  // taken one, which costs no reserved slot: a slice with none claimed stays ready while it has no
+  // request, and the request input only clears ready through the final gate.
   always_comb begin
-    held_total_next = '0;
-    zero_count_next = '0;
+    claimed_total = '0;
+    zero_count = '0;
     for (int s = 0; s < SLICES; s++) begin
-      held_next[s] = held[s] + 4'(intake_take[s]) - 4'(stage_release && stage_release_slice == 2'(s));
-      held_total_next = held_total_next + held_next[s];
-      zero_count_next = zero_count_next + 3'(held_next[s] == 4'd0);
+      held_next[s] = held[s] + 4'(intake_done[s]) - 4'(stage_release && stage_release_slice == 2'(s));
+      claimed[s] = held_next[s] + 4'(intake_stay[s]);
+      claimed_total = claimed_total + claimed[s] + 4'(rfl_req_ready[s]);
+      zero_count = zero_count + 3'(claimed[s] == 4'd0 && !rfl_req_ready[s]);
     end
-    spare_next = 4'(STAGE_SLOTS) - held_total_next > 4'(zero_count_next);
+    spare = 4'(STAGE_SLOTS) - claimed_total > 4'(zero_count);
   end
 
   always_ff @(posedge clk) begin
@@ -279,7 +282,8 @@ module raq_refill_engine
       held <= held_next;
       token <= token + 2'd1;
       for (int s = 0; s < SLICES; s++) begin
-        rfl_req_ready[s] <= !intake_valid_next[s] && (held_next[s] == 4'd0 || (spare_next && token + 2'd1 == 2'(s)));
+        rfl_req_ready[s] <= !intake_take[s] && !intake_stay[s]
+                            && (claimed[s] == 4'd0 || (spare && token + 2'd1 == 2'(s)));
       end
     end
   end
@@ -332,6 +336,37 @@ module raq_refill_engine
   assign stage_slot_bytes = slot_bytes;
   assign stage_slot_err = slot_err;
 
+  // Index test and clear: one slot at a time
+  always_comb begin
+    testing_any = 1'b0;
+    testing_slot = '0;
+    for (int f = STAGE_SLOTS - 1; f >= 0; f--) begin
+      if (slot_state[f] == SLOT_TEST) begin
+        testing_any = 1'b1;
+        testing_slot = 3'(f);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_valid <= 1'b0;
+    end else if (!test_valid || index_ready) begin
+      test_valid <= testing_any && !(test_valid && test_slot == testing_slot);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!test_valid || index_ready) begin
+      test_slot <= testing_slot;
+    end
+  end
+
+  assign index_valid = test_valid;
+  assign index_word = {slot_slice[test_slot], slot_flow[test_slot]};
+  assign index_slot = slot_seq[test_slot][SLOT_BITS-1:0];
+  assign index_tag = test_slot;
+
   // Read address: pick a queued slot, then form its address
   always_comb begin
     queued_any = 1'b0;
@@ -344,32 +379,33 @@ module raq_refill_engine
     end
   end
 
+  assign pick_load = !pick_valid || !m_axi_arvalid;
+  assign ar_load = pick_valid && !m_axi_arvalid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
-      m_axi_arvalid_q <= 1'b0;
+      m_axi_arvalid <= 1'b0;
     end else begin
-      if (!pick_valid || !m_axi_arvalid_q) begin
+      if (pick_load) begin
         pick_valid <= queued_any;
       end
       if (ar_load) begin
-        m_axi_arvalid_q <= 1'b1;
+        m_axi_arvalid <= 1'b1;
       end else if (m_axi_arready) begin
-        m_axi_arvalid_q <= 1'b0;
+        m_axi_arvalid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!pick_valid || !m_axi_arvalid_q) begin
+    if (pick_load) begin
       pick_slot <= queued_slot;
       pick_key <= {slot_slice[queued_slot], slot_flow[queued_slot], slot_seq[queued_slot][SLOT_BITS-1:0]};
     end
   end
 
   assign slot_offset = {1'b0, pick_key} + {1'b0, spill_base[9+KEY_BITS-1:9]};
-
-  assign ar_load = pick_valid && !m_axi_arvalid_q;
 
   raq_clock_gate u_ar_gate (
     .clk     (clk),
@@ -386,28 +422,25 @@ module raq_refill_engine
     m_axi_arprot <= arprot;
   end
 
-  assign m_axi_arvalid = m_axi_arvalid_q && rst_n;
   assign m_axi_arlen = 8'd8;
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'd1;
 
-  // Read data: a beat is taken only when the merge has not claimed the staging macro, so it can be
-  // written in the next cycle without waiting
+  // Read data: a beat is taken only while the merge leaves the staging macro alone, so it is written in
+  // the next cycle without waiting
+  assign beat_take = m_axi_rvalid && m_axi_rready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_rready_q <= 1'b0;
+      m_axi_rready <= 1'b0;
       beat_valid <= 1'b0;
       evt_axi_err <= 1'b0;
     end else begin
-      m_axi_rready_q <= !stage_claim_next;
+      m_axi_rready <= !stage_busy;
       beat_valid <= beat_take;
       evt_axi_err <= beat_take && m_axi_rresp[1];
     end
   end
-
-  assign m_axi_rready = m_axi_rready_q && rst_n;
-
-  assign beat_take = m_axi_rvalid && m_axi_rready_q;
 
   raq_clock_gate u_beat_gate (
     .clk     (clk),
@@ -439,37 +472,6 @@ module raq_refill_engine
   assign ram_addr = beat_store ? {beat_slot, 3'(beat_count - 4'd1)} : stage_read_addr;
   assign ram_wdata = beat_data;
 
-  // Index test: one slot at a time
-  always_comb begin
-    testing_any = 1'b0;
-    testing_slot = '0;
-    for (int f = STAGE_SLOTS - 1; f >= 0; f--) begin
-      if (slot_state[f] == SLOT_TEST) begin
-        testing_any = 1'b1;
-        testing_slot = 3'(f);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      test_valid <= 1'b0;
-    end else if (!test_valid || index_ready) begin
-      test_valid <= testing_any && !(test_valid && test_slot == testing_slot);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!test_valid || index_ready) begin
-      test_slot <= testing_slot;
-    end
-  end
-
-  assign index_valid = test_valid;
-  assign index_word = {slot_slice[test_slot], slot_flow[test_slot]};
-  assign index_slot = slot_seq[test_slot][SLOT_BITS-1:0];
-  assign index_tag = test_slot;
-
   // Slot states
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -486,21 +488,11 @@ module raq_refill_engine
           end
           SLOT_NEW: begin
             if (new_valid && new_slot == 3'(f)) begin
-              slot_state[f] <= |new_match ? SLOT_WAIT : SLOT_QUEUED;
+              slot_state[f] <= |new_match ? SLOT_WAIT : SLOT_TEST;
             end
           end
           SLOT_WAIT: begin
             if (!write_busy[slot_wait_id[f]]) begin
-              slot_state[f] <= SLOT_QUEUED;
-            end
-          end
-          SLOT_QUEUED: begin
-            if ((!pick_valid || !m_axi_arvalid_q) && queued_slot == 3'(f)) begin
-              slot_state[f] <= SLOT_READ;
-            end
-          end
-          SLOT_READ: begin
-            if (beat_active && beat_slot == 3'(f) && beat_last) begin
               slot_state[f] <= SLOT_TEST;
             end
           end
@@ -511,6 +503,16 @@ module raq_refill_engine
           end
           SLOT_TESTING: begin
             if (index_done && index_done_tag == 3'(f)) begin
+              slot_state[f] <= index_done_set ? SLOT_QUEUED : SLOT_DONE;
+            end
+          end
+          SLOT_QUEUED: begin
+            if (pick_load && queued_slot == 3'(f)) begin
+              slot_state[f] <= SLOT_READ;
+            end
+          end
+          SLOT_READ: begin
+            if (beat_active && beat_slot == 3'(f) && beat_last) begin
               slot_state[f] <= SLOT_DONE;
             end
           end
@@ -574,5 +576,26 @@ module raq_refill_engine
       end
     end
   end
+
+  // Protocol checks
+  // Staging is never promised beyond its eight slots
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   32'(held[0]) + 32'(held[1]) + 32'(held[2]) + 32'(held[3]) + 32'($countones(intake_valid)) <= STAGE_SLOTS);
+  // A staged segment is offered only once its index clear has been written (the clear is made before
+  // the read, so a later spill of the slot always finds it done)
+  assert property (@(posedge clk) disable iff (!rst_n) stage_take |-> slot_state[stage_slot[stage_take_slice]] == SLOT_DONE);
+  // No slot is read while a write to it is outstanding
+  logic [WRITE_IDS-1:0] pick_match;
+
+  always_comb begin
+    for (int e = 0; e < WRITE_IDS; e++) begin
+      pick_match[e] = write_busy[e] && write_key[e] == pick_key;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) ar_load |-> pick_match == '0);
+  // The staging macro's port is never wanted by a beat and a merge read at once
+  assert property (@(posedge clk) disable iff (!rst_n) !(beat_store && stage_read));
+  assert property (@(posedge clk) disable iff (!rst_n) m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(m_axi_araddr));
 
 endmodule

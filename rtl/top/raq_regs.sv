@@ -87,7 +87,7 @@ module raq_regs
   logic [SLICES-1:0]                  init_q;
   logic [SLICES-1:0]                  idle_q;
   logic [COUNTERS-1:0][31:0]          count;
-  logic [COUNTERS-1:0][2:0]           count_inc;
+  logic [7:0][SLICES-1:0]             slice_events;
   logic [COUNTERS-1:0][SLICES-1:0]    events;
   logic [COUNTERS-1:0]                count_clear;
   logic [COUNTERS-1:0]                count_load;
@@ -204,8 +204,22 @@ module raq_regs
     end
   end
 
+  // The base above the slot index, plus one, for a slot address whose index add carries. The increment
+  // is split over two cycles to keep it short, so it settles two cycles after a write of SPILL_BASE.
+  // A base that changes while spills are written gives undefined addresses anyway, because its two
+  // halves are written by separate accesses.
+  localparam int UPPER_BITS = 64 - 9 - KEY_BITS;
+  localparam int UPPER_LOW_BITS = UPPER_BITS / 2;
+
+  logic [UPPER_LOW_BITS:0] upper_low_inc;
+
   always_ff @(posedge clk) begin
-    spill_base_upper_inc <= spill_base[63:9+KEY_BITS] + 1'b1;
+    upper_low_inc <= {1'b0, spill_base[9+KEY_BITS +: UPPER_LOW_BITS]} + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    spill_base_upper_inc <= {spill_base[63:9+KEY_BITS+UPPER_LOW_BITS] + (UPPER_BITS-UPPER_LOW_BITS)'(upper_low_inc[UPPER_LOW_BITS]),
+                             upper_low_inc[UPPER_LOW_BITS-1:0]};
   end
 
   // Flow commands
@@ -247,16 +261,18 @@ module raq_regs
     end
   end
 
-  // Counters. Each slice event adds one, so a counter can gain four in a cycle, and the sum is registered
-  // before the add.
-  assign events[0] = evt_seg_in;
-  assign events[1] = evt_seg_out;
-  assign events[2] = evt_drop_late;
-  assign events[3] = evt_drop_dup;
-  assign events[4] = evt_drop_win;
-  assign events[5] = evt_drop_full;
-  assign events[6] = evt_drop_fmt;
-  assign events[7] = evt_spill;
+  // Counters. The slices' event pulses are registered first, and each adds one, so a counter can gain
+  // four in a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_events <= '0;
+    end else begin
+      slice_events <= {evt_spill, evt_drop_fmt, evt_drop_full, evt_drop_win, evt_drop_dup, evt_drop_late,
+                       evt_seg_out, evt_seg_in};
+    end
+  end
+
+  assign events[7:0] = slice_events;
   assign events[8] = {3'd0, evt_refill};
   assign events[9] = {3'd0, evt_err};
   assign events[10] = {2'd0, evt_axi_err_read, evt_axi_err_write};
@@ -267,19 +283,13 @@ module raq_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_inc <= '0;
-    end else begin
-      for (int k = 0; k < COUNTERS; k++) begin
-        count_inc[k] <= 3'(events[k][0]) + 3'(events[k][1]) + 3'(events[k][2]) + 3'(events[k][3]);
-      end
-    end
-  end
-
   // Each counter's clock runs only in a cycle that changes it, and in reset
   for (genvar k = 0; k < COUNTERS; k++) begin : g_count
-    assign count_load[k] = !rst_n || count_clear[k] || count_inc[k] != 3'd0;
+    logic [31:0] value;
+    logic [2:0]  increment;
+
+    assign increment = 3'(events[k][0]) + 3'(events[k][1]) + 3'(events[k][2]) + 3'(events[k][3]);
+    assign count_load[k] = !rst_n || count_clear[k] || |events[k];
 
     raq_clock_gate u_count_gate (
       .clk     (clk),
@@ -288,13 +298,11 @@ module raq_regs
       .gclk    (count_clk[k])
     );
 
-    logic [31:0] value;
-
     always_ff @(posedge count_clk[k]) begin
       if (!rst_n || count_clear[k]) begin
         value <= '0;
       end else begin
-        value <= value + 32'(count_inc[k]);
+        value <= value + 32'(increment);
       end
     end
 

@@ -1,7 +1,7 @@
 // Spill engine: takes spill segments from the slices' output ports, one at a time, and writes each to
 // its host slot as one INCR burst of a header beat and the data lines. Each write holds an entry of the
-// outstanding write table, whose index is its AXI ID, until its response returns, so a refill of the
-// slot can wait for it. Once the last line is taken the slot's index bit is set, and only then is the
+// outstanding write table, whose index is its AXI ID, until its response returns, so a refill or a
+// re-arm can wait for it. Once the last line is taken the slot's index bit is set, and only then is the
 // spill acknowledged to the slice. A failed write clears the bit again, so the slot's later refill
 // ends as an error line.
 module raq_spill_engine
@@ -20,13 +20,11 @@ module raq_spill_engine
   input  logic [63:9+KEY_BITS]                   spill_base_upper_inc,
   input  logic [3:0]                             awcache,
   input  logic [2:0]                             awprot,
+  input  logic                                   hold,
 
   // slice output ports
-  input  logic [SLICES-1:0]                      sout_valid,
-  input  logic [SLICES-1:0]                      sout_ready,
-  input  logic [SLICES-1:0][1:0]                 sout_kind,
+  input  logic [SLICES-1:0]                      spill_offer,
   input  logic [SLICES-1:0][LINE_BITS-1:0]       sout_data,
-  input  logic [SLICES-1:0]                      sout_eop,
   input  logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] sout_flow,
   input  logic [SLICES-1:0][SEQ_BITS-1:0]        sout_seq,
   input  logic [SLICES-1:0][BYTES_BITS-1:0]      sout_bytes,
@@ -96,13 +94,17 @@ module raq_spill_engine
   logic [BYTES_BITS-1:0]      job_bytes;
   logic [PAIR_BITS-1:0]       job_entry;
   logic [KEY_BITS-1:0]        job_key;
+  logic [3:0]                 lines_left;
+  logic [3:0]                 lines_left_next;
   logic [1:0]                 pick_pointer;
-  logic [SLICES-1:0]          offer;
   logic                       offer_any;
   logic [1:0]                 offer_slice;
-  logic                       take_line;
-  logic                       take_last;
+  logic                       pick;
   logic                       grant;
+  logic                       take;
+  logic                       take_next;
+  logic                       take_last;
+  logic [1:0]                 credit;
 
   // Outstanding write table
   logic [WRITE_IDS-1:0]                 table_busy;
@@ -118,23 +120,17 @@ module raq_spill_engine
   logic [63:0]                          slot_address;
 
   // Write data queue: an output beat and one behind it
-  beat_t                                header_beat;
-  beat_t                                line_beat;
   beat_t                                push_beat;
   logic                                 push;
   beat_t                                beat_out;
   beat_t                                beat_skid;
   logic                                 out_valid_q;
   logic                                 skid_valid;
-  logic                                 out_valid_next;
-  logic                                 skid_valid_next;
   logic                                 pop;
   logic                                 out_free;
-  logic [BYTES_BITS-1:0]                line_bytes;
   logic [4:0]                           last_byte;
 
   // Gated clocks
-  logic                                 pick;
   logic                                 job_clk;
   logic                                 aw_clk;
   logic                                 out_load;
@@ -143,11 +139,10 @@ module raq_spill_engine
   logic                                 skid_clk;
   logic [WRITE_IDS-1:0]                 key_clk;
 
-  // AW register and write response
-  logic                                 m_axi_awvalid_q;
-  logic                                 m_axi_bready_q;
+  // Write response
   logic                                 resp_valid;
-  logic                                 resp_valid_next;
+  logic                                 resp_take;
+  logic                                 resp_hold;
   logic [3:0]                           resp_id;
   logic                                 resp_error;
   logic                                 clear_issue;
@@ -155,13 +150,10 @@ module raq_spill_engine
 
   // Candidate pick, round robin over slices offering a spill
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      offer[s] = sout_valid[s] && sout_kind[s] == KIND_SPILL;
-    end
-    offer_any = |offer;
+    offer_any = |spill_offer;
     offer_slice = pick_pointer;
     for (int i = SLICES - 1; i >= 0; i--) begin
-      if (offer[2'(pick_pointer + 2'(i))]) begin
+      if (spill_offer[2'(pick_pointer + 2'(i))]) begin
         offer_slice = 2'(pick_pointer + 2'(i));
       end
     end
@@ -173,9 +165,9 @@ module raq_spill_engine
   assign slot_address = {slot_offset[KEY_BITS] ? spill_base_upper_inc : spill_base[63:9+KEY_BITS],
                          slot_offset[KEY_BITS-1:0], 9'd0};
 
-  // Table lookup for a free ID and for a write still outstanding on the same slot. A spill waits for
-  // such a write, because AXI does not order writes of different IDs and a re-arm can reuse the slot
-  // before the earlier response has returned.
+  // Free ID. A spill never meets a write still outstanding on its own host slot, because the slot is
+  // used again only after a refill or a re-arm, and both wait for that write's response. The check
+  // below holds this.
   always_comb begin
     for (int e = 0; e < WRITE_IDS; e++) begin
       table_match[e] = table_busy[e] && table_key[e] == job_key;
@@ -189,11 +181,11 @@ module raq_spill_engine
     end
   end
 
-  // Grant: the write table, the AW register and the header's place in the queue must be free
-  assign grant = job == JOB_CANDIDATE && !table_full && !(|table_match) && !m_axi_awvalid_q && !skid_valid;
-
-  assign take_line = job == JOB_STREAM && |(job_onehot & sout_valid & sout_ready);
-  assign take_last = take_line && |(job_onehot & sout_eop);
+  // Grant: the write table, the AW register and the header's place in the queue must be free. A word
+  // clear that waits for the table to empty holds new grants.
+  assign pick = job == JOB_IDLE && offer_any;
+  assign grant = job == JOB_CANDIDATE && !table_full && !hold && !m_axi_awvalid && !skid_valid;
+  assign take_last = take && lines_left == 4'd1;
 
   always_comb begin
     job_next = job;
@@ -229,20 +221,23 @@ module raq_spill_engine
     endcase
   end
 
-  assign pick = job == JOB_IDLE && offer_any;
+  assign lines_left_next = grant ? 4'(job_bytes[8:5]) + 4'(|job_bytes[4:0]) : lines_left - 4'(take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job <= JOB_IDLE;
       pick_pointer <= '0;
+      lines_left <= '0;
     end else begin
       job <= job_next;
+      lines_left <= lines_left_next;
       if (pick) begin
         pick_pointer <= offer_slice + 2'd1;
       end
     end
   end
 
+  // The offer stands until its lines are taken, so its header fields are captured at the pick
   raq_clock_gate u_job_gate (
     .clk     (clk),
     .en      (pick),
@@ -259,17 +254,38 @@ module raq_spill_engine
     job_entry <= sout_entry[offer_slice];
   end
 
-  // Slice port ready for the next cycle
-  assign spill_ready_next = job_onehot & {SLICES{job_next == JOB_STREAM && !(out_valid_next && skid_valid_next)}};
+  // Write data credit. A line requested in the next cycle enters the queue at its end, so at most one
+  // beat may be held after this cycle. The count is formed for both values of wready, which then only
+  // selects between them.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic free;
+      logic out_after;
+      logic skid_after;
+      free = !out_valid_q || p == 1;
+      out_after = free ? skid_valid || push : 1'b1;
+      skid_after = free ? skid_valid && push : skid_valid || push;
+      credit[p] = !(out_after && skid_after);
+    end
+  end
+
+  assign take_next = job_next == JOB_STREAM && lines_left_next != 4'd0 && credit[m_axi_wready];
+  assign spill_ready_next = job_onehot & {SLICES{take_next}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+    end else begin
+      take <= take_next;
+    end
+  end
 
   // Spill acknowledge once the index bit is set
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rfl_ack_valid <= '0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        rfl_ack_valid[s] <= job == JOB_SET_WAIT && index_done && job_slice == 2'(s);
-      end
+      rfl_ack_valid <= job_onehot & {SLICES{job == JOB_SET_WAIT && index_done}};
     end
   end
 
@@ -282,11 +298,11 @@ module raq_spill_engine
   // AW register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_awvalid_q <= 1'b0;
+      m_axi_awvalid <= 1'b0;
     end else if (grant) begin
-      m_axi_awvalid_q <= 1'b1;
+      m_axi_awvalid <= 1'b1;
     end else if (m_axi_awready) begin
-      m_axi_awvalid_q <= 1'b0;
+      m_axi_awvalid <= 1'b0;
     end
   end
 
@@ -300,65 +316,50 @@ module raq_spill_engine
   always_ff @(posedge aw_clk) begin
     m_axi_awid <= free_id;
     m_axi_awaddr <= slot_address;
-    m_axi_awlen <= 8'((job_bytes + 9'd31) >> 5);
+    m_axi_awlen <= 8'(lines_left_next);
     m_axi_awcache <= awcache;
     m_axi_awprot <= awprot;
   end
 
-  assign m_axi_awvalid = m_axi_awvalid_q && rst_n;
   assign m_axi_awsize = 3'd5;
   assign m_axi_awburst = 2'd1;
 
-  // Beats: the header carries flow, sequence number and byte count in its low 16 bytes
-  always_comb begin
-    header_beat = '0;
-    header_beat.data[FLOW_BITS-1:0] = {job_flow, job_slice};
-    header_beat.data[32+SEQ_BITS-1:32] = job_seq;
-    header_beat.data[64+BYTES_BITS-1:64] = job_bytes;
-    header_beat.strb = 32'h0000_ffff;
-    header_beat.last = 1'b0;
-  end
+  // Beats. The header carries flow, sequence number and byte count in its low 16 bytes and is pushed
+  // at the grant, when no line is taken, so it joins the line select as one more term.
+  assign push = grant || take;
+  assign last_byte = 5'(job_bytes - 9'd1);
 
-  // The streaming port is selected by and-or on the one-hot slice
   always_comb begin
-    line_beat.data = '0;
-    line_beat.last = 1'b0;
-    line_bytes = '0;
+    push_beat.data = '0;
     for (int s = 0; s < SLICES; s++) begin
-      line_beat.data = line_beat.data | (sout_data[s] & {LINE_BITS{job_onehot[s]}});
-      line_beat.last = line_beat.last | (sout_eop[s] && job_onehot[s]);
-      line_bytes = line_bytes | (sout_bytes[s] & {BYTES_BITS{job_onehot[s]}});
+      push_beat.data = push_beat.data | (sout_data[s] & {LINE_BITS{job_onehot[s] && take}});
     end
-    last_byte = 5'(line_bytes - 9'd1);
+    if (grant) begin
+      push_beat.data[FLOW_BITS-1:0] = {job_flow, job_slice};
+      push_beat.data[32+SEQ_BITS-1:32] = job_seq;
+      push_beat.data[64+BYTES_BITS-1:64] = job_bytes;
+    end
+    push_beat.last = take_last;
     for (int b = 0; b < LINE_BITS / 8; b++) begin
-      line_beat.strb[b] = !line_beat.last || 5'(b) <= last_byte;
+      push_beat.strb[b] = grant ? b < 16 : !take_last || 5'(b) <= last_byte;
     end
   end
 
-  assign push = grant || take_line;
-  assign push_beat = grant ? header_beat : line_beat;
-
-  // Write data queue
+  // Write data queue; wready only moves it
   assign pop = out_valid_q && m_axi_wready;
   assign out_free = !out_valid_q || pop;
-
-  always_comb begin
-    if (out_free) begin
-      out_valid_next = skid_valid || push;
-      skid_valid_next = skid_valid && push;
-    end else begin
-      out_valid_next = 1'b1;
-      skid_valid_next = skid_valid || push;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      out_valid_q <= out_valid_next;
-      skid_valid <= skid_valid_next;
+      if (out_free) begin
+        out_valid_q <= skid_valid || push;
+        skid_valid <= skid_valid && push;
+      end else begin
+        skid_valid <= skid_valid || push;
+      end
     end
   end
 
@@ -387,34 +388,33 @@ module raq_spill_engine
     beat_skid <= push_beat;
   end
 
-  assign m_axi_wvalid = out_valid_q && rst_n;
+  assign m_axi_wvalid = out_valid_q;
   assign m_axi_wdata = beat_out.data;
   assign m_axi_wstrb = beat_out.strb;
   assign m_axi_wlast = beat_out.last;
 
   // Write responses, one at a time
-  assign resp_valid_next = (m_axi_bvalid && m_axi_bready_q) || (resp_valid && !resp_done);
+  assign resp_take = m_axi_bvalid && m_axi_bready;
+  assign resp_hold = resp_valid && !resp_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resp_valid <= 1'b0;
-      m_axi_bready_q <= 1'b0;
+      m_axi_bready <= 1'b0;
       evt_axi_err <= 1'b0;
     end else begin
-      resp_valid <= resp_valid_next;
-      m_axi_bready_q <= !resp_valid_next;
-      evt_axi_err <= m_axi_bvalid && m_axi_bready_q && m_axi_bresp[1];
+      resp_valid <= resp_take || resp_hold;
+      m_axi_bready <= !(resp_take || resp_hold);
+      evt_axi_err <= resp_take && m_axi_bresp[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (m_axi_bvalid && m_axi_bready_q) begin
+    if (resp_take) begin
       resp_id <= m_axi_bid;
       resp_error <= m_axi_bresp[1];
     end
   end
-
-  assign m_axi_bready = m_axi_bready_q && rst_n;
 
   // A failed write clears its index bit, after its own set has been answered
   assign clear_issue = resp_valid && resp_error && job != JOB_SET && job != JOB_SET_WAIT;
@@ -464,5 +464,13 @@ module raq_spill_engine
 
   assign write_busy = table_busy;
   assign write_key = table_key;
+
+  // Protocol checks
+  assert property (@(posedge clk) disable iff (!rst_n) m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr));
+  assert property (@(posedge clk) disable iff (!rst_n) m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(beat_out));
+  // A response only returns for a write in the table
+  assert property (@(posedge clk) disable iff (!rst_n) resp_take |-> table_busy[m_axi_bid]);
+  // No two writes in flight share a host slot
+  assert property (@(posedge clk) disable iff (!rst_n) grant |-> !(|table_match));
 
 endmodule

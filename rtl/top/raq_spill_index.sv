@@ -2,10 +2,12 @@
 // {slice, local flow} with one bit per window slot. An operation reads its word in one cycle, modifies
 // it in the next and writes it in the third. A read may go ahead while the other macro is written, and
 // an operation whose word is in the write stage takes the new word from there instead of the macro.
+// The word clear of a re-arm waits until no spill write is outstanding, and holds new spills meanwhile.
 module raq_spill_index
   import raq_pkg::*;
 #(
-  localparam int WORD_BITS = 2 + LOCAL_FLOW_BITS
+  localparam int WORD_BITS = 2 + LOCAL_FLOW_BITS,
+  localparam int WRITE_IDS = 16
 ) (
   input  logic                                   clk,
   input  logic                                   rst_n,
@@ -29,6 +31,10 @@ module raq_spill_index
   output logic [2:0]                             refill_done_tag,
   output logic                                   refill_done_set,
 
+  // outstanding spill writes
+  input  logic [WRITE_IDS-1:0]                   write_busy,
+  output logic                                   spill_hold,
+
   // slices: word clear at the end of a re-arm
   input  logic [SLICES-1:0]                      rfl_clear_valid,
   input  logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] rfl_clear_flow,
@@ -49,12 +55,16 @@ module raq_spill_index
     OP_WIPE
   } index_op_t;
 
-  // Pending word clears
+  // Pending word clears and the one waiting to issue
   logic [SLICES-1:0]                      wipe_pending;
   logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] wipe_flow;
   logic [SLICES-1:0]                      wipe_take;
-  logic                                   wipe_any;
+  logic [1:0]                             wipe_pick;
+  logic                                   wipe_active;
   logic [1:0]                             wipe_slice;
+  logic [WORD_BITS-1:0]                   wipe_word;
+  logic                                   wipe_blocked;
+  logic                                   wipe_any;
 
   // Issue stage
   logic                 issue_valid;
@@ -82,22 +92,35 @@ module raq_spill_index
   logic [63:0]          write_data;
   logic                 write_clk;
 
-  // Word clear requests
+  // Word clear requests. One at a time is taken into the wait register, and it issues once the spill
+  // engine's write table is empty, because a re-armed flow could otherwise spill to a host slot whose
+  // earlier write has not yet completed. A re-arm is rare, so the clear waits for every write rather than
+  // only its own flow's, and new spills are held meanwhile so that the table does empty.
   always_comb begin
-    wipe_any = |wipe_pending;
-    wipe_slice = 2'd0;
+    wipe_pick = 2'd0;
     for (int s = SLICES - 1; s >= 0; s--) begin
       if (wipe_pending[s]) begin
-        wipe_slice = 2'(s);
+        wipe_pick = 2'(s);
       end
     end
   end
 
+  assign wipe_blocked = |write_busy;
+  assign spill_hold = wipe_active;
+
+  assign wipe_any = wipe_active && !wipe_blocked;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wipe_pending <= '0;
+      wipe_active <= 1'b0;
     end else begin
       wipe_pending <= (wipe_pending & ~wipe_take) | rfl_clear_valid;
+      if (!wipe_active && |wipe_pending) begin
+        wipe_active <= 1'b1;
+      end else if (|wipe_take) begin
+        wipe_active <= 1'b0;
+      end
     end
   end
 
@@ -106,6 +129,10 @@ module raq_spill_index
       if (rfl_clear_valid[s]) begin
         wipe_flow[s] <= rfl_clear_flow[s];
       end
+    end
+    if (!wipe_active) begin
+      wipe_slice <= wipe_pick;
+      wipe_word <= {wipe_pick, wipe_flow[wipe_pick]};
     end
   end
 
@@ -140,7 +167,7 @@ module raq_spill_index
     if (issue_load) begin
       if (wipe_any) begin
         issue_op <= OP_WIPE;
-        issue_word <= {wipe_slice, wipe_flow[wipe_slice]};
+        issue_word <= wipe_word;
         issue_slot <= '0;
         issue_tag <= {1'b0, wipe_slice};
       end else if (refill_valid) begin
@@ -245,5 +272,15 @@ module raq_spill_index
       refill_done_set <= |(old_word & slot_mask);
     end
   end
+
+  // Protocol checks
+  // A read never meets a write of its own macro, and a read of a word still being modified takes the
+  // bypass, so no update is lost between an operation's read and its write
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   issue_fire |-> !(write_valid && write_word[WORD_BITS-1] == issue_word[WORD_BITS-1]));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   issue_fire && modify_valid && modify_word == issue_word |=> modify_bypass);
+  // A word clear issues only with none of its flow's writes outstanding
+  assert property (@(posedge clk) disable iff (!rst_n) |wipe_take |-> !wipe_blocked);
 
 endmodule

@@ -110,6 +110,7 @@ module raq_top
   logic [SLICES-1:0][SEQ_BITS-1:0]        sout_seq;
   logic [SLICES-1:0][BYTES_BITS-1:0]      sout_bytes;
   logic [SLICES-1:0][PAIR_BITS-1:0]       sout_entry;
+  logic [SLICES-1:0]                      spill_offer;
   logic [SLICES-1:0]                      spill_ready_next;
 
   // Slice refill ports
@@ -163,7 +164,7 @@ module raq_top
   logic                                   stage_release;
   logic [2:0]                             stage_release_slot;
   logic [1:0]                             stage_release_slice;
-  logic                                   stage_claim_next;
+  logic                                   stage_busy;
   logic                                   stage_read;
   logic [5:0]                             stage_read_addr;
   logic                                   stage_ce;
@@ -179,6 +180,7 @@ module raq_top
   logic [WORD_BITS-1:0]                   spill_index_word;
   logic [SLOT_BITS-1:0]                   spill_index_slot;
   logic                                   spill_index_done;
+  logic                                   spill_hold;
   logic                                   refill_index_valid;
   logic                                   refill_index_ready;
   logic [WORD_BITS-1:0]                   refill_index_word;
@@ -283,6 +285,7 @@ module raq_top
     .sout_flow           (sout_flow),
     .sout_seq            (sout_seq),
     .sout_bytes          (sout_bytes),
+    .spill_offer         (spill_offer),
     .spill_ready_next    (spill_ready_next),
     .stage_valid         (stage_valid),
     .stage_slot          (stage_slot),
@@ -293,7 +296,7 @@ module raq_top
     .stage_release       (stage_release),
     .stage_release_slot  (stage_release_slot),
     .stage_release_slice (stage_release_slice),
-    .stage_claim_next    (stage_claim_next),
+    .stage_busy          (stage_busy),
     .stage_read          (stage_read),
     .stage_read_addr     (stage_read_addr),
     .stage_read_data     (stage_rdata),
@@ -319,11 +322,9 @@ module raq_top
     .spill_base_upper_inc (spill_base_upper_inc),
     .awcache              (awcache),
     .awprot               (awprot),
-    .sout_valid           (sout_valid),
-    .sout_ready           (sout_ready),
-    .sout_kind            (sout_kind),
+    .hold                 (spill_hold),
+    .spill_offer          (spill_offer),
     .sout_data            (sout_data),
-    .sout_eop             (sout_eop),
     .sout_flow            (sout_flow),
     .sout_seq             (sout_seq),
     .sout_bytes           (sout_bytes),
@@ -392,7 +393,7 @@ module raq_top
     .stage_release        (stage_release),
     .stage_release_slot   (stage_release_slot),
     .stage_release_slice  (stage_release_slice),
-    .stage_claim_next     (stage_claim_next),
+    .stage_busy           (stage_busy),
     .stage_read           (stage_read),
     .stage_read_addr      (stage_read_addr),
     .ram_ce               (stage_ce),
@@ -446,6 +447,8 @@ module raq_top
     .refill_done     (refill_index_done),
     .refill_done_tag (refill_index_done_tag),
     .refill_done_set (refill_index_done_set),
+    .write_busy      (write_busy),
+    .spill_hold      (spill_hold),
     .rfl_clear_valid (rfl_clear_valid),
     .rfl_clear_flow  (rfl_clear_flow),
     .rfl_clear_done  (rfl_clear_done),

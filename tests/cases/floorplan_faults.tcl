@@ -4,27 +4,19 @@
 # fails: pin_sides
 # fails: scan_chains
 
+source flow/pnr/trace.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
 
-proc sram {wrapper} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp "^${wrapper}\[./\]" [$inst getName]]} {
-      return $inst
-    }
-  }
-  error "no SRAM under $wrapper"
-}
-
 # u_data_lo turned on its side
-set lo [sram u_data_lo]
+set lo [$block findInst [find_sram u_data_lo]]
 $lo setPlacementStatus PLACED
 $lo setOrient R90
 $lo setPlacementStatus FIRM
 
 # u_link moved to stand 4 um in front of the pins of u_ctx
-set ctx [sram u_ctx]
-set link [sram u_link]
+set ctx [$block findInst [find_sram u_ctx]]
+set link [$block findInst [find_sram u_link]]
 set box [$ctx getBBox]
 $link setPlacementStatus PLACED
 $link setLocation [expr {[$box xMax] + 4000}] [$box yMin]
