@@ -13,6 +13,7 @@ SIGNOFF ?= signoff
 -include flow/pnr.mk
 -include tb/bench.mk
 -include murphi/model.mk
+-include flow/checks.mk
 
 .PHONY: help ci ci-function ci-flow ci-early
 
