@@ -133,6 +133,9 @@ module raq_egress_merge
 
   // East register with its skid register
   line_t                 east_line;
+  logic                  east_sop;
+  logic                  east_eop;
+  logic                  east_err;
   line_t                 skid_line;
   logic                  east_valid;
   logic                  skid_valid;
@@ -425,14 +428,28 @@ module raq_egress_merge
     skid_line <= into_east;
   end
 
+  // Framing flags of the east register
+  // These are reset, unlike the payload, so that no control output is unknown after reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_sop <= 1'b0;
+      east_eop <= 1'b0;
+      east_err <= 1'b0;
+    end else if (east_load) begin
+      east_sop <= skid_valid ? skid_line.sop : into_east.sop;
+      east_eop <= skid_valid ? skid_line.eop : into_east.eop;
+      east_err <= skid_valid ? skid_line.err : into_east.err;
+    end
+  end
+
   assign out_valid = east_valid;
   assign out_data = east_line.data;
-  assign out_sop = east_line.sop;
-  assign out_eop = east_line.eop;
+  assign out_sop = east_sop;
+  assign out_eop = east_eop;
   assign out_flow = east_line.flow;
   assign out_seq = east_line.seq;
   assign out_bytes = east_line.bytes;
-  assign out_err = east_line.err;
+  assign out_err = east_err;
 
   // Protocol checks
   // A line is requested only from a slice that offers one, since the merge counts lines itself

@@ -134,10 +134,19 @@ module raq_ingress
     .gclk    (steer_clk)
   );
 
+  // Framing flags are reset, unlike the payload, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sin_sop <= 1'b0;
+      sin_eop <= 1'b0;
+    end else if (move) begin
+      sin_sop <= head_line.sop;
+      sin_eop <= head_line.eop;
+    end
+  end
+
   always_ff @(posedge steer_clk) begin
     sin_data <= head_line.data;
-    sin_sop <= head_line.sop;
-    sin_eop <= head_line.eop;
     sin_flow <= head_line.flow[FLOW_BITS-1:2];
     sin_seq <= head_line.seq;
     sin_bytes <= head_line.bytes;
