@@ -30,5 +30,18 @@ ci-function:
 
 CI_CHECKS ?= lock,design,bench
 
+# Early checks: the placed slice database and the top's synthesized netlist
+ci-early: early-slice-place early-top
+
 ci: ci-function ci-flow ci-early
 	@echo "CI PASS"
+
+# Layout picture of the top with the slices drawn from their own database
+PICTURE_STAGE ?= place
+doc/layout_top.png: scripts/layout_picture.py build/raq_top/$(PICTURE_STAGE).odb build/raq_slice/$(PICTURE_STAGE).odb
+	$(OPENROAD) -python scripts/layout_picture.py build/raq_top/$(PICTURE_STAGE).odb build/raq_top/layout.svg build/raq_slice/$(PICTURE_STAGE).odb
+	rsvg-convert -w 800 -b white build/raq_top/layout.svg -o build/raq_top/layout.png
+	convert build/raq_top/layout.png -colors 32 $@
+
+.PHONY: picture
+picture: doc/layout_top.png

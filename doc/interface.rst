@@ -77,7 +77,8 @@ of the sender. Such a segment is dropped and counted in ``CNT_DROP_FMT``.
 initialisation after it (about 140 cycles), and while ``CTRL.ENABLE`` is
 zero. It also falls while the slice that the next segment goes to holds its
 input: for an arrival whose {flow, slot} still belongs to a segment that has
-not left, for a flow command, while fewer than four line pairs are free beyond
+not left (the arrival's lines may already sit in the top's ingress registers,
+but its window decision waits, and ``in_ready`` falls behind it), for a flow command, while fewer than four line pairs are free beyond
 those already promised to segments under way, while the slice's drain job
 queue is full, and for single cycles inside a segment when its pair credit is
 short.
@@ -373,7 +374,9 @@ Slice ports (``raq_slice``)
 Every slice port is driven by a flop or goes straight into one, at both
 ends, except the ready inputs ``sout_ready`` and ``rfl_req_ready``, which the
 top drives from flops and which also feed the slice's transfer logic, as
-valid/ready requires. All are on ``clk_core``. The slice registers
+valid/ready requires, and ``sin_valid`` and ``sin_eop``, which also reach
+``sout_valid`` through a few gates so that a write-through segment is offered
+in the cycle its last line is taken. All are on ``clk_core``. The slice registers
 ``rst_core_n`` once more on its ungated clock. ``sin_flow`` and ``sout_flow`` are the local
 flow (global flow bits [8:2]).
 
@@ -443,7 +446,8 @@ Line output
 The slice holds ``sout_valid`` from a segment's first line to its last, and
 ``ceil(sout_bytes/32)`` is the segment's line count (one for a placeholder);
 the top relies on both. The slice offers a drained segment only when all its
-lines are in the output buffer, and then sends them in consecutive cycles while ``sout_ready`` is
+lines are in the output buffer, or, for a write-through segment, once its
+last line has been taken, and then sends them in consecutive cycles while ``sout_ready`` is
 high. The top raises ``sout_ready`` for a slice when it grants that slice a
 segment slot, and the grant lasts to the segment's last line. Inside the
 segment ``sout_ready`` is low only in cycles in which the top's egress

@@ -61,3 +61,9 @@ reason = "the chains are stitched and the test enables of the synthesized clock 
 what = "constant_output"
 names = ["reg_rsp_data[25]", "reg_rsp_data[26]", "reg_rsp_data[27]", "reg_rsp_data[28]", "reg_rsp_data[29]", "reg_rsp_data[30]", "reg_rsp_data[31]"]
 reason = "bits 25 to 30 of FLOW_RESULT are reserved, and DONE in bit 31 is set by the top's register"
+
+# Activity for power: the workload run at full load
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -138,3 +138,9 @@ reason = "a spill writes at most nine beats, every beat writes its first byte, a
 what = "unread_input"
 names = ["ahb_htrans[0]", "m_axi_bresp[0]", "m_axi_rresp[0]"]
 reason = "a transfer is taken on htrans[1] alone, and only the upper response bit tells an error (SLVERR, DECERR) from a success"
+
+# Activity for power: the workload run at full load
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

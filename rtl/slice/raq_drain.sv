@@ -80,6 +80,7 @@ module raq_drain
   input  logic                       copy_keep,
   input  logic                       copy_cancel,
   input  logic                       copy_possible,
+  input  logic                       copy_last_take,
   input  logic [LINE_BITS-1:0]       in_data,
   input  logic [BYTES_BITS-1:0]      in_bytes,
   output logic                       drain_idle,
@@ -234,7 +235,6 @@ module raq_drain
   logic [SEQ_BITS-1:0]        ahead_seq;
   logic [COUNT_BITS-1:0]      ahead_left;
   logic                       ahead_wait;
-  logic                       ahead_gap;
   logic                       ahead_load;
   logic                       ahead_step;
   logic                       ahead_lookup;
@@ -244,6 +244,7 @@ module raq_drain
   logic                       ahead_spilling;
   logic                       ahead_push_placeholder;
   logic                       ahead_room;
+  logic                       refill_taken;
   logic                       refill_done;
   logic                       entry_freed;
   logic                       entry_freed_before;
@@ -258,11 +259,13 @@ module raq_drain
 
   assign ahead_room = fifo_used != (AHEAD_BITS+1)'(AHEAD_DEPTH);
   assign ahead_load = ~ahead_active & (ahead_todo != '0);
-  assign ahead_lookup = ahead_active & ~ahead_result & ~ahead_wait & ~rfl_req_valid & ~ahead_gap & ahead_room;
+  assign ahead_lookup = ahead_active & ~ahead_result & ~ahead_wait & ~rfl_req_valid & ~refill_done & ahead_room;
   assign ahead_push = ahead_result & lookup_resident;
   assign ahead_spilling = ahead_result & ~lookup_resident & lookup_spilling;
   assign ahead_miss = ahead_result & ~lookup_resident & ~lookup_spilling;
-  assign refill_done = rfl_req_valid & rfl_req_ready;
+  // The request's transfer only clears the request and is acted on in the next cycle, which keeps
+  // the ready input off the look-ahead state
+  assign refill_taken = rfl_req_valid & rfl_req_ready;
   assign ahead_push_placeholder = refill_done;
   assign ahead_step = ahead_push | ahead_push_placeholder;
 
@@ -273,13 +276,13 @@ module raq_drain
       ahead_active <= 1'b0;
       ahead_result <= 1'b0;
       ahead_wait <= 1'b0;
-      ahead_gap <= 1'b0;
+      refill_done <= 1'b0;
       entry_freed_before <= 1'b0;
       rfl_req_valid <= 1'b0;
     end else begin
       ahead_todo <= ahead_todo + (JOB_BITS+1)'(job_push) - (JOB_BITS+1)'(ahead_load);
       ahead_result <= ahead_lookup;
-      ahead_gap <= refill_done;
+      refill_done <= refill_taken;
       entry_freed_before <= entry_freed;
       if (ahead_load) begin
         ahead_active <= 1'b1;
@@ -299,7 +302,7 @@ module raq_drain
       // A miss on a set bit is a segment in host memory
       if (ahead_miss) begin
         rfl_req_valid <= 1'b1;
-      end else if (refill_done) begin
+      end else if (refill_taken) begin
         rfl_req_valid <= 1'b0;
       end
     end
@@ -466,10 +469,22 @@ module raq_drain
   logic                 flush_passed;
   logic                 flush_advance;
 
-  assign flush_lookup = flush_req & ~flush_result & ~ahead_active;
+  // The flush search starts a cycle after the request, so that the key select of the 128 tag
+  // compares comes straight from a register
+  logic flush_mode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_mode <= 1'b0;
+    end else begin
+      flush_mode <= flush_req;
+    end
+  end
+
+  assign flush_lookup = flush_mode & flush_req & ~flush_result & ~ahead_active;
   assign lookup_valid = ahead_lookup | flush_lookup;
-  assign lookup_flow = flush_req ? flush_flow : ahead_flow;
-  assign lookup_slot = flush_req ? flush_slot : ahead_seq[SLOT_BITS-1:0];
+  assign lookup_flow = flush_mode ? flush_flow : ahead_flow;
+  assign lookup_slot = flush_mode ? flush_slot : ahead_seq[SLOT_BITS-1:0];
   assign lookup_claim = ahead_lookup | (flush_lookup & pick);
 
   // The flush steps through every slot of the flow and repeats until a pass finds no entry
@@ -803,145 +818,150 @@ module raq_drain
   assign event_spill = spill_release;
 
   // Output buffer of eight line registers in a ring, with the segments they belong to and an output
-  // register that always holds the oldest line. The ready input only moves the read side, so it
-  // reaches clock gate enables and pointers but no data select.
+  // register that always holds the oldest line. The next state is worked out for both values of the
+  // ready input, and the ready input then picks one, to keep it at the end of the cone.
+
+  typedef struct packed {
+    logic                       valid;
+    logic                       copy;
+    logic [1:0]                 kind;
+    logic [LOCAL_FLOW_BITS-1:0] flow;
+    logic [SEQ_BITS-1:0]        seq;
+    logic [BYTES_BITS-1:0]      bytes;
+    logic [PAIR_BITS-1:0]       entry;
+    logic [3:0]                 lines;
+    logic [3:0]                 filled;
+    logic [3:0]                 sent;
+  } held_t;
+
+  typedef struct packed {
+    held_t [1:0] held;
+    logic [3:0]  count;
+    logic        offer;
+    logic        first;
+    logic        last;
+  } buffer_state_t;
 
   logic [LINE_BITS-1:0]       buffer_line [MAX_LINES];
   logic [2:0]                 buffer_read;
   logic [2:0]                 buffer_write_at;
-  logic                       held_valid [2];
-  logic                       held_copy [2];
-  logic [1:0]                 held_kind [2];
-  logic [LOCAL_FLOW_BITS-1:0] held_flow [2];
-  logic [SEQ_BITS-1:0]        held_seq [2];
-  logic [BYTES_BITS-1:0]      held_bytes [2];
-  logic [PAIR_BITS-1:0]       held_entry [2];
-  logic [3:0]                 held_lines [2];
-  logic [3:0]                 held_filled [2];
-  logic [3:0]                 held_sent [2];
+  held_t [1:0]                held;
+  buffer_state_t              state_hold;
+  buffer_state_t              state_send;
+  buffer_state_t              state_next;
 
   logic                       send;
   logic                       buffer_write;
   logic [LINE_BITS-1:0]       buffer_wdata;
   logic                       push_reader;
+  held_t                      copy_segment;
+  held_t                      reader_segment;
 
   assign send = sout_valid & sout_ready;
   assign buffer_write = data_inflight | copy_line;
   assign buffer_wdata = copy_line ? in_data : data_rdata;
   assign push_reader = data_take & (link_kind != READ_DISCARD);
-  assign held_room = ~held_valid[1];
+  assign held_room = ~held[1].valid;
+
+  // Segments entering the list
+  always_comb begin
+    copy_segment = '0;
+    copy_segment.valid = 1'b1;
+    copy_segment.copy = 1'b1;
+    copy_segment.kind = KIND_DRAIN;
+    copy_segment.flow = in_flow;
+    copy_segment.seq = in_seq;
+    copy_segment.bytes = in_bytes;
+    copy_segment.lines = in_bytes[8:5] + 4'(|in_bytes[4:0]);
+
+    reader_segment = '0;
+    reader_segment.valid = 1'b1;
+    reader_segment.kind = KIND_DRAIN;
+    if (link_kind == READ_SPILL) begin
+      reader_segment.kind = KIND_SPILL;
+    end else if (link_kind == READ_PLACEHOLDER) begin
+      reader_segment.kind = KIND_PLACEHOLDER;
+    end
+    reader_segment.flow = link_flow;
+    reader_segment.seq = link_seq;
+    reader_segment.bytes = link_bytes;
+    reader_segment.entry = link_entry;
+    reader_segment.lines = (link_kind == READ_PLACEHOLDER) ? 4'd1 : link_bytes[8:5] + 4'(|link_bytes[4:0]);
+  end
 
   // Next state of the segment list, in the order send, write a line, add a segment. A write-through
   // segment is added before its first line, which arrives in the same cycle.
-  logic                       new_valid [2];
-  logic                       new_copy [2];
-  logic [1:0]                 new_kind [2];
-  logic [LOCAL_FLOW_BITS-1:0] new_flow [2];
-  logic [SEQ_BITS-1:0]        new_seq [2];
-  logic [BYTES_BITS-1:0]      new_bytes [2];
-  logic [PAIR_BITS-1:0]       new_entry [2];
-  logic [3:0]                 new_lines [2];
-  logic [3:0]                 new_filled [2];
-  logic [3:0]                 new_sent [2];
-  logic [3:0]                 new_count;
-  logic                       youngest;
+  function automatic buffer_state_t buffer_next(input logic sending);
+    buffer_state_t next;
+    logic          youngest;
+    next.held = held;
+    next.count = buffer_count;
 
-  always_comb begin
-    youngest = 1'b0;
-    for (int k = 0; k < 2; k++) begin
-      new_valid[k] = held_valid[k];
-      new_copy[k] = held_copy[k];
-      new_kind[k] = held_kind[k];
-      new_flow[k] = held_flow[k];
-      new_seq[k] = held_seq[k];
-      new_bytes[k] = held_bytes[k];
-      new_entry[k] = held_entry[k];
-      new_lines[k] = held_lines[k];
-      new_filled[k] = held_filled[k];
-      new_sent[k] = held_sent[k];
-    end
-    new_count = buffer_count;
-
-    if (send) begin
-      new_count = new_count - 4'd1;
-      if (held_sent[0] == held_lines[0] - 4'd1) begin
-        new_valid[0] = held_valid[1];
-        new_copy[0] = held_copy[1];
-        new_kind[0] = held_kind[1];
-        new_flow[0] = held_flow[1];
-        new_seq[0] = held_seq[1];
-        new_bytes[0] = held_bytes[1];
-        new_entry[0] = held_entry[1];
-        new_lines[0] = held_lines[1];
-        new_filled[0] = held_filled[1];
-        new_sent[0] = held_sent[1];
-        new_valid[1] = 1'b0;
+    if (sending) begin
+      next.count = next.count - 4'd1;
+      if (held[0].sent == held[0].lines - 4'd1) begin
+        next.held[0] = held[1];
+        next.held[1].valid = 1'b0;
       end else begin
-        new_sent[0] = held_sent[0] + 4'd1;
+        next.held[0].sent = held[0].sent + 4'd1;
       end
     end
 
     if (copy_begin) begin
-      new_valid[0] = 1'b1;
-      new_copy[0] = 1'b1;
-      new_kind[0] = KIND_DRAIN;
-      new_flow[0] = in_flow;
-      new_seq[0] = in_seq;
-      new_bytes[0] = in_bytes;
-      new_entry[0] = '0;
-      new_lines[0] = in_bytes[8:5] + 4'(|in_bytes[4:0]);
-      new_filled[0] = '0;
-      new_sent[0] = '0;
+      next.held[0] = copy_segment;
     end
 
     // A line belongs to the oldest segment that is not yet complete
     if (buffer_write) begin
-      new_count = new_count + 4'd1;
-      if (new_valid[0] && new_filled[0] != new_lines[0]) begin
-        new_filled[0] = new_filled[0] + 4'd1;
+      next.count = next.count + 4'd1;
+      if (next.held[0].valid && next.held[0].filled != next.held[0].lines) begin
+        next.held[0].filled = next.held[0].filled + 4'd1;
       end else begin
-        new_filled[1] = new_filled[1] + 4'd1;
+        next.held[1].filled = next.held[1].filled + 4'd1;
       end
     end
 
     if (push_reader) begin
-      youngest = new_valid[0];
-      new_valid[youngest] = 1'b1;
-      new_copy[youngest] = 1'b0;
-      new_kind[youngest] = KIND_DRAIN;
-      if (link_kind == READ_SPILL) begin
-        new_kind[youngest] = KIND_SPILL;
-      end else if (link_kind == READ_PLACEHOLDER) begin
-        new_kind[youngest] = KIND_PLACEHOLDER;
-      end
-      new_flow[youngest] = link_flow;
-      new_seq[youngest] = link_seq;
-      new_bytes[youngest] = link_bytes;
-      new_entry[youngest] = link_entry;
-      new_lines[youngest] = (link_kind == READ_PLACEHOLDER) ? 4'd1 : link_bytes[8:5] + 4'(|link_bytes[4:0]);
-      new_filled[youngest] = '0;
-      new_sent[youngest] = '0;
+      youngest = next.held[0].valid;
+      next.held[youngest] = reader_segment;
     end
 
     if (copy_keep) begin
-      new_copy[0] = 1'b0;
+      next.held[0].copy = 1'b0;
     end
     if (copy_cancel) begin
-      new_valid[0] = 1'b0;
-      new_valid[1] = 1'b0;
-      new_count = '0;
+      next.held[0].valid = 1'b0;
+      next.held[1].valid = 1'b0;
+      next.count = '0;
     end
-  end
+
+    next.offer = next.held[0].valid & ~next.held[0].copy & (next.held[0].filled == next.held[0].lines);
+    next.first = next.held[0].sent == '0;
+    next.last = next.held[0].sent == next.held[0].lines - 4'd1;
+    return next;
+  endfunction
+
+  assign state_hold = buffer_next(1'b0);
+  assign state_send = buffer_next(sout_valid);
+  assign state_next = sout_ready ? state_send : state_hold;
+
+  // A write-through segment is offered as its last line is taken at the slice input, one cycle
+  // before that line reaches the buffer. The merge cannot take the segment's last line before
+  // seven more cycles, and the copy is known to be kept once its context decision has come and the
+  // end of segment falls on the expected line.
+  logic copy_complete;
+
+  assign copy_complete = copy_last_take & held[0].valid & held[0].copy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int q = 0; q < 2; q++) begin
-        held_valid[q] <= 1'b0;
-        held_copy[q] <= 1'b0;
-        held_kind[q] <= KIND_DRAIN;
-        held_lines[q] <= '0;
-        held_filled[q] <= '0;
-        held_sent[q] <= '0;
+        held[q].valid <= 1'b0;
+        held[q].copy <= 1'b0;
+        held[q].kind <= KIND_DRAIN;
+        held[q].lines <= '0;
+        held[q].filled <= '0;
+        held[q].sent <= '0;
       end
       buffer_count <= '0;
       sout_valid <= 1'b0;
@@ -949,26 +969,26 @@ module raq_drain
       sout_eop <= 1'b0;
     end else begin
       for (int q = 0; q < 2; q++) begin
-        held_valid[q] <= new_valid[q];
-        held_copy[q] <= new_copy[q];
-        held_kind[q] <= new_kind[q];
-        held_lines[q] <= new_lines[q];
-        held_filled[q] <= new_filled[q];
-        held_sent[q] <= new_sent[q];
+        held[q].valid <= state_next.held[q].valid;
+        held[q].copy <= state_next.held[q].copy;
+        held[q].kind <= state_next.held[q].kind;
+        held[q].lines <= state_next.held[q].lines;
+        held[q].filled <= state_next.held[q].filled;
+        held[q].sent <= state_next.held[q].sent;
       end
-      buffer_count <= new_count;
-      sout_valid <= new_valid[0] & ~new_copy[0] & (new_filled[0] == new_lines[0]);
-      sout_sop <= new_sent[0] == '0;
-      sout_eop <= new_sent[0] == new_lines[0] - 4'd1;
+      buffer_count <= state_next.count;
+      sout_valid <= state_next.offer | copy_complete;
+      sout_sop <= state_next.first;
+      sout_eop <= state_next.last;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
-      held_flow[q] <= new_flow[q];
-      held_seq[q] <= new_seq[q];
-      held_bytes[q] <= new_bytes[q];
-      held_entry[q] <= new_entry[q];
+      held[q].flow <= state_next.held[q].flow;
+      held[q].seq <= state_next.held[q].seq;
+      held[q].bytes <= state_next.held[q].bytes;
+      held[q].entry <= state_next.held[q].entry;
     end
   end
 
@@ -1007,13 +1027,13 @@ module raq_drain
     end
   end
 
-  assign sout_kind = held_kind[0];
-  assign sout_flow = held_flow[0];
-  assign sout_seq = held_seq[0];
-  assign sout_bytes = held_bytes[0];
-  assign sout_entry = held_entry[0];
+  assign sout_kind = held[0].kind;
+  assign sout_flow = held[0].flow;
+  assign sout_seq = held[0].seq;
+  assign sout_bytes = held[0].bytes;
+  assign sout_entry = held[0].entry;
 
-  assign event_seg_out = send & sout_eop & (held_kind[0] != KIND_SPILL);
+  assign event_seg_out = send & sout_eop & (held[0].kind != KIND_SPILL);
 
   // Write-through window and status
 
@@ -1031,9 +1051,9 @@ module raq_drain
   logic reader_idle;
   logic buffer_empty;
 
-  assign jobs_empty = (job_used == '0) & ~head_done & ~ahead_active & (fifo_used == '0) & ~rfl_req_valid;
+  assign jobs_empty = (job_used == '0) & ~head_done & ~ahead_active & (fifo_used == '0) & ~rfl_req_valid & ~refill_done;
   assign reader_idle = (link_state == LINK_IDLE) & ~data_valid & ~data_inflight;
-  assign buffer_empty = (buffer_count == '0) & ~held_valid[0];
+  assign buffer_empty = (buffer_count == '0) & ~held[0].valid;
 
   assign drain_idle = jobs_empty & reader_idle & buffer_empty & ~copy_active & ~take_wait & ~flush_req;
   assign jobs_idle = jobs_empty
@@ -1054,6 +1074,22 @@ module raq_drain
   end
 
   assign idle = jobs_empty & reader_idle & buffer_empty & spills_empty & ~free_valid & ~copy_active;
-  assign active = ~idle | (spill_on & spill_en) | ahead_gap;
+  assign active = ~idle | (spill_on & spill_en) | refill_done;
+
+  // Assertions
+  // The output buffer holds at most eight lines and two segments, a write-through copy only
+  // starts in an empty buffer, and an offer stays unchanged until the top takes it
+  logic [LINE_BITS+2+2+LOCAL_FLOW_BITS+SEQ_BITS+BYTES_BITS-1:0] offer_line;
+
+  assign offer_line = {sout_kind, sout_sop, sout_eop, sout_flow, sout_seq, sout_bytes, sout_data};
+
+  a_buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+    (buffer_count <= 4'(MAX_LINES)) && !(buffer_write && !send && (buffer_count == 4'(MAX_LINES))));
+  a_buffer_segments: assert property (@(posedge clk) disable iff (!rst_n) !push_reader || !held[1].valid);
+  a_copy_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    !copy_begin || (!held[0].valid && (buffer_count == '0)));
+  a_offer_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(sout_valid && !sout_ready) || (sout_valid && (offer_line == $past(offer_line))));
+  a_copy_offered_kept: assert property (@(posedge clk) disable iff (!rst_n) !copy_cancel || !sout_valid);
 
 endmodule

@@ -12,6 +12,7 @@ module raq_flow_ctx
   input  logic                       rst_n,
 
   // Segment header
+  input  logic                       seg_c1_want,
   input  logic                       seg_c1_req,
   input  logic [LOCAL_FLOW_BITS-1:0] in_flow,
   input  logic [SEQ_BITS-1:0]        in_seq,
@@ -76,15 +77,20 @@ module raq_flow_ctx
   end
 
   // Stage 1
+  logic                       c1_port;
   logic                       c1_read;
   logic [LOCAL_FLOW_BITS-1:0] c1_flow;
   logic                       c2_rearm;
 
   assign ctx_free = init_done & ~c2_valid;
+  // The memory port goes to a waiting header even while the slot reuse check holds it back, and
+  // the read is then not used. This keeps that check off the memory pins and their clock gate, at
+  // the cost of idle reads during a slot reuse wait.
+  assign c1_port = (seg_c1_want | token_req) & init_done & ~c2_valid;
   assign seg_c1_grant = seg_c1_req & init_done & ~c2_valid;
-  assign token_grant = token_req & ~seg_c1_req & init_done & ~c2_valid;
+  assign token_grant = token_req & ~seg_c1_want & init_done & ~c2_valid;
   assign c1_read = seg_c1_grant | token_grant;
-  assign c1_flow = seg_c1_grant ? in_flow : token_flow;
+  assign c1_flow = seg_c1_want ? in_flow : token_flow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,9 +105,9 @@ module raq_flow_ctx
   end
 
   always_ff @(posedge clk) begin
-    if (c1_read) begin
+    if (c1_port) begin
       c2_flow <= c1_flow;
-      c2_seq <= seg_c1_grant ? in_seq : token_seq;
+      c2_seq <= seg_c1_want ? in_seq : token_seq;
     end
   end
 
@@ -116,7 +122,7 @@ module raq_flow_ctx
   logic                       ctx_commit;
   logic                       ctx_cancel;
 
-  assign write_back = write_dirty & ~c1_read & init_done;
+  assign write_back = write_dirty & ~c1_port & init_done;
 
   // Stage 2 registers the read data or the write buffer. Only a cancel can change what the buffer
   // holds in this cycle.
@@ -191,9 +197,9 @@ module raq_flow_ctx
     ctx_wdata = '0;
     holes_wdata = '0;
     if (init_done) begin
-      mem_ce = c1_read | write_back;
-      mem_we = ~c1_read;
-      mem_addr = c1_read ? c1_flow : write_flow;
+      mem_ce = c1_port | write_back;
+      mem_we = ~c1_port;
+      mem_addr = c1_port ? c1_flow : write_flow;
       ctx_wdata[SEQ_BITS-1:0] = write_next_seq;
       holes_wdata[WINDOW-1:0] = write_bitmap;
     end

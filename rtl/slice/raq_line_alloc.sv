@@ -255,4 +255,22 @@ module raq_line_alloc
     return node_index[0];
   endfunction
 
+  // Assertions
+  // A released pair is neither in the free bitmap nor in the prefetch queue, and no pair is
+  // released twice in one cycle. The queue head taken in this cycle already belongs to a segment.
+  logic [PAIRS-1:0] unused_mask;
+
+  always_comb begin
+    unused_mask = free_map;
+    if (prefetch_valid && !take) begin
+      unused_mask[prefetch_pair] = 1'b1;
+    end
+    if (prefetch_next_valid) begin
+      unused_mask[prefetch_next] = 1'b1;
+    end
+  end
+
+  a_free_once: assert property (@(posedge clk) disable iff (!rst_n)
+    !free_valid || (((free_mask & unused_mask) == '0) && ($countones(free_mask) == int'(free_count))));
+
 endmodule

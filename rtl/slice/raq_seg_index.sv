@@ -43,6 +43,30 @@ module raq_seg_index
   output logic                       active
 );
 
+  // Insert register. The decision registers that give the tag also feed the slot reuse check on
+  // the way to the context memory address, so the 128 tag loads are kept off them. An entry is never
+  // looked up or freed within two cycles of its segment's completion.
+  logic                       insert;
+  logic [PAIR_BITS-1:0]       insert_entry;
+  logic [LOCAL_FLOW_BITS-1:0] insert_flow;
+  logic [SLOT_BITS-1:0]       insert_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      insert <= 1'b0;
+    end else begin
+      insert <= ins_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ins_valid) begin
+      insert_entry <= ins_entry;
+      insert_flow <= ins_flow;
+      insert_slot <= ins_slot;
+    end
+  end
+
   logic [1:0]                 state [PAIRS];
   logic [LOCAL_FLOW_BITS-1:0] tag_flow [PAIRS];
   logic [SLOT_BITS-1:0]       tag_slot [PAIRS];
@@ -110,6 +134,23 @@ module raq_seg_index
   end
 
   // Entry updates
+  logic [1:0] state_next [PAIRS];
+
+  always_comb begin
+    for (int e = 0; e < PAIRS; e++) begin
+      state_next[e] = state[e];
+      if (insert && insert_entry == PAIR_BITS'(e)) begin
+        state_next[e] = ENTRY_RESIDENT;
+      end else if (free_valid && free_entry == PAIR_BITS'(e)) begin
+        state_next[e] = ENTRY_FREE;
+      end else if (claim[e]) begin
+        state_next[e] = ENTRY_DRAINING;
+      end else if (take_req && victim_valid && victim_entry == PAIR_BITS'(e) && resident[e]) begin
+        state_next[e] = ENTRY_SPILLING;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < PAIRS; e++) begin
@@ -118,17 +159,9 @@ module raq_seg_index
       stamp_now <= '0;
     end else begin
       for (int e = 0; e < PAIRS; e++) begin
-        if (ins_valid && ins_entry == PAIR_BITS'(e)) begin
-          state[e] <= ENTRY_RESIDENT;
-        end else if (free_valid && free_entry == PAIR_BITS'(e)) begin
-          state[e] <= ENTRY_FREE;
-        end else if (claim[e]) begin
-          state[e] <= ENTRY_DRAINING;
-        end else if (take_req && victim_valid && victim_entry == PAIR_BITS'(e) && resident[e]) begin
-          state[e] <= ENTRY_SPILLING;
-        end
+        state[e] <= state_next[e];
       end
-      if (ins_valid) begin
+      if (insert) begin
         stamp_now <= stamp_now + STAMP_BITS'(1);
       end
     end
@@ -136,9 +169,9 @@ module raq_seg_index
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < PAIRS; e++) begin
-      if (ins_valid && ins_entry == PAIR_BITS'(e)) begin
-        tag_flow[e] <= ins_flow;
-        tag_slot[e] <= ins_slot;
+      if (insert && insert_entry == PAIR_BITS'(e)) begin
+        tag_flow[e] <= insert_flow;
+        tag_slot[e] <= insert_slot;
         stamp[e] <= stamp_now;
       end
     end
@@ -304,12 +337,39 @@ module raq_seg_index
     end
   end
 
-  assign active = s1_valid | s2_valid;
+  assign active = insert | s1_valid | s2_valid;
 
   // Entry a is the better victim if it is resident and older than b, or b is not resident
   function automatic logic older(input logic ok_a, input logic [STAMP_BITS-1:0] age_a,
                                  input logic ok_b, input logic [STAMP_BITS-1:0] age_b);
     return ok_a & (~ok_b | (age_a >= age_b));
   endfunction
+
+  // Assertions
+  // An entry becomes draining or spilling only through a claim or take that finds it resident, a
+  // take never meets a lookup, an insert finds its entry free, and only a draining or spilling entry
+  // is released
+  logic [PAIRS-1:0] entry_free;
+  logic [PAIRS-1:0] entry_taken;
+
+  for (genvar e = 0; e < PAIRS; e++) begin : g_entry_check
+    logic [1:0] entry_state;
+    logic [1:0] entry_next;
+
+    assign entry_state = state[e];
+    assign entry_next = state_next[e];
+    assign entry_free[e] = entry_state == ENTRY_FREE;
+    assign entry_taken[e] = (entry_state == ENTRY_DRAINING) || (entry_state == ENTRY_SPILLING);
+
+    a_to_draining: assert property (@(posedge clk) disable iff (!rst_n)
+      !((entry_next == ENTRY_DRAINING) && (entry_state != ENTRY_DRAINING) && !(resident[e] && claim[e])));
+    a_to_spilling: assert property (@(posedge clk) disable iff (!rst_n)
+      !((entry_next == ENTRY_SPILLING) && (entry_state != ENTRY_SPILLING)
+        && !(take_ok && (victim_entry == PAIR_BITS'(e)))));
+  end
+
+  a_take_alone: assert property (@(posedge clk) disable iff (!rst_n) !(take_req && lookup_valid));
+  a_insert_free: assert property (@(posedge clk) disable iff (!rst_n) !insert || entry_free[insert_entry]);
+  a_free_taken: assert property (@(posedge clk) disable iff (!rst_n) !free_valid || entry_taken[free_entry]);
 
 endmodule

@@ -126,6 +126,7 @@ module raq_slice
   logic [LOCAL_FLOW_BITS-1:0] in_flow;
   logic [SEQ_BITS-1:0]        in_seq;
   logic [BYTES_BITS-1:0]      in_bytes;
+  logic                       seg_c1_want;
   logic                       seg_c1_req;
   logic                       seg_c1_grant;
   logic                       slot_busy;
@@ -160,6 +161,7 @@ module raq_slice
   logic                       copy_line;
   logic                       copy_keep;
   logic                       copy_cancel;
+  logic                       copy_last_take;
   logic                       event_seg_in;
   logic                       event_seg_out;
   logic                       event_drop_late;
@@ -268,6 +270,7 @@ module raq_slice
     .in_flow           (in_flow),
     .in_seq            (in_seq),
     .in_bytes          (in_bytes),
+    .seg_c1_want       (seg_c1_want),
     .seg_c1_req        (seg_c1_req),
     .seg_c1_grant      (seg_c1_grant),
     .slot_busy         (slot_busy),
@@ -303,6 +306,7 @@ module raq_slice
     .copy_keep         (copy_keep),
     .copy_cancel       (copy_cancel),
     .copy_possible     (copy_possible),
+    .copy_last_take    (copy_last_take),
     .event_seg_in      (event_seg_in),
     .event_drop_late   (event_drop_late),
     .event_drop_dup    (event_drop_dup),
@@ -348,6 +352,7 @@ module raq_slice
   raq_flow_ctx u_flow_ctx (
     .clk             (clk),
     .rst_n           (rst_n),
+    .seg_c1_want     (seg_c1_want),
     .seg_c1_req      (seg_c1_req),
     .in_flow         (in_flow),
     .in_seq          (in_seq),
@@ -503,6 +508,7 @@ module raq_slice
     .copy_keep       (copy_keep),
     .copy_cancel     (copy_cancel),
     .copy_possible   (copy_possible),
+    .copy_last_take  (copy_last_take),
     .in_data         (in_data),
     .in_bytes        (in_bytes),
     .drain_idle      (drain_idle),

@@ -32,6 +32,7 @@ module raq_slice_in
   output logic [LOCAL_FLOW_BITS-1:0] in_flow,
   output logic [SEQ_BITS-1:0]        in_seq,
   output logic [BYTES_BITS-1:0]      in_bytes,
+  output logic                       seg_c1_want,
   output logic                       seg_c1_req,
   input  logic                       seg_c1_grant,
   input  logic                       slot_busy,
@@ -77,6 +78,7 @@ module raq_slice_in
   output logic                       copy_keep,
   output logic                       copy_cancel,
   output logic                       copy_possible,
+  output logic                       copy_last_take,
 
   // Events and status
   output logic                       event_seg_in,
@@ -181,6 +183,7 @@ module raq_slice_in
   logic header_wait_next;
 
   assign c1_need = (first & good_start) | header_wait;
+  assign seg_c1_want = c1_need;
   assign seg_c1_req = c1_need & ~slot_busy;
   assign header_wait_next = c1_need & ~seg_c1_grant;
 
@@ -193,6 +196,24 @@ module raq_slice_in
   assign line_copy = first ? copy_start : seg_copy;
   assign copy_begin = copy_start;
   assign copy_line = line_store & line_copy;
+
+  // The line taken at the port in this cycle closes a write-through copy that will be kept: its
+  // decision is an advance, and the line is the segment's expected last line
+  logic       copy_closing;
+  logic       next_mid;
+  logic       next_copy;
+  logic       next_good;
+  logic [3:0] next_count;
+  logic [3:0] next_lines;
+
+  assign next_mid = in_valid ? ~in_eop : mid_seg;
+  assign next_copy = in_valid ? line_copy : seg_copy;
+  assign next_good = in_valid ? good : seg_good;
+  assign next_count = in_valid ? idx + 4'd1 : line_count;
+  assign next_lines = in_valid ? lines : seg_lines;
+  assign copy_closing = sin_ready & next_mid & next_copy & next_good & (next_count == next_lines - 4'd1)
+                      & decision_valid & (decision_kind == DECIDE_ADVANCE);
+  assign copy_last_take = sin_valid & sin_eop & copy_closing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,7 +308,8 @@ module raq_slice_in
   assign format_now = done_now & ~done_format_ok;
   assign format_undecided = close_now & ~close_decided;
 
-  assign event_seg_in = done_now & kept;
+  // Every segment is counted once at its last line, dropped ones included
+  assign event_seg_in = close_now;
   assign event_drop_late = done_now & done_format_ok & (decision_kind == DECIDE_LATE);
   assign event_drop_dup = done_now & done_format_ok & (decision_kind == DECIDE_DUP);
   assign event_drop_win = done_now & done_format_ok & (decision_kind == DECIDE_WIN);
@@ -313,13 +335,11 @@ module raq_slice_in
 
   // Ready for the next line. The line taken in this cycle is not yet decoded, so a new segment is
   // admitted only when it could follow any line now in flight.
-  logic mid_after;
   logic seg_credit;
   logic ready_next;
 
-  assign mid_after = in_valid ? ~in_eop : mid_seg;
   assign seg_credit = init_done & ~hold & pairs_ok & jobs_ok & ~header_wait_next & (format_pending != 2'd3);
-  assign ready_next = sin_ready ? seg_credit : (mid_after | seg_credit);
+  assign ready_next = sin_ready ? seg_credit : (next_mid | seg_credit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
