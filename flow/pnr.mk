@@ -1,0 +1,119 @@
+# Floorplan, power grid, scan, placement and the floorplan check of raq_slice and raq_top
+
+OPENROAD ?= openroad
+
+# Placement runs take the make-wide thread count, at most 8
+PNR_THREADS := $(shell t=$(THREADS); echo $$(( t < 8 ? t : 8 )))
+
+PNR_COMMON := flow/pnr/libs.tcl flow/pnr/trace.tcl flow/pnr/timing.tcl
+
+# One OpenROAD session for a stage: $(1) level, $(2) log name, $(3) script, $(4) extra settings
+define pnr_stage
+	@echo "$(2) of $(1), log in build/$(1)/$(2).log"
+	@LEVEL=$(1) BUILD=build/$(1) NETLIST=build/$(1)/synth.v SDC=constraints/$(1).func.sdc \
+	  THREADS=$(PNR_THREADS) $(4) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) \
+	  -log build/$(1)/$(2).log flow/pnr/$(3).tcl > /dev/null \
+	  || { tail -n 20 build/$(1)/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
+endef
+
+# The top reads the placed slice as a macro
+TOP_VIEWS := SLICE_VIEWS=build/raq_slice
+SLICE_VIEW_FILES := build/raq_slice/raq_slice.lef \
+  $(foreach corner,slow typical fast,build/raq_slice/raq_slice.$(corner).lib)
+
+.PHONY: floorplan-slice pdn-slice scan-slice gplace-slice place-slice abstract-slice
+.PHONY: floorplan-top pdn-top scan-top gplace-top place-top
+.PHONY: check-floorplan-slice check-floorplan-top check-floorplan-case
+.PHONY: pnr-slice pnr-top ci-flow early-slice-place early-top-place
+
+floorplan-slice: build/raq_slice/floorplan.odb
+pdn-slice: build/raq_slice/pdn.odb
+scan-slice: build/raq_slice/scan.odb
+gplace-slice: build/raq_slice/global_place.odb
+place-slice: build/raq_slice/place.odb
+abstract-slice: $(SLICE_VIEW_FILES)
+floorplan-top: build/raq_top/floorplan.odb
+pdn-top: build/raq_top/pdn.odb
+scan-top: build/raq_top/scan.odb
+gplace-top: build/raq_top/global_place.odb
+place-top: build/raq_top/place.odb
+
+# Both levels through placement; the checks are targets of their own
+pnr-slice: place-slice abstract-slice
+pnr-top: place-top
+
+# Slice
+build/raq_slice/floorplan.odb: build/raq_slice/synth.v flow/pnr/floorplan_slice.tcl flow/pnr/raq_slice.tcl $(PNR_COMMON)
+	$(call pnr_stage,raq_slice,floorplan,floorplan_slice)
+
+build/raq_slice/pdn.odb: build/raq_slice/floorplan.odb flow/pnr/pdn_slice.tcl
+	$(call pnr_stage,raq_slice,pdn,pdn_slice)
+
+build/raq_slice/scan.odb: build/raq_slice/pdn.odb flow/pnr/scan.tcl
+	$(call pnr_stage,raq_slice,scan,scan)
+
+build/raq_slice/global_place.odb: build/raq_slice/scan.odb flow/pnr/global_place.tcl flow/pnr/scan_stitch.tcl $(wildcard constraints/raq_slice.*.sdc)
+	$(call pnr_stage,raq_slice,global_place,global_place)
+
+build/raq_slice/place.odb: build/raq_slice/global_place.odb flow/pnr/detail_place.tcl
+	$(call pnr_stage,raq_slice,detail_place,detail_place)
+
+# Each corner's model in its own session; the slow one also writes the LEF
+build/raq_slice/raq_slice.lef build/raq_slice/raq_slice.slow.lib &: build/raq_slice/place.odb flow/pnr/abstract.tcl
+	$(call pnr_stage,raq_slice,abstract_slow,abstract,CORNER=slow)
+
+build/raq_slice/raq_slice.%.lib: build/raq_slice/place.odb flow/pnr/abstract.tcl
+	$(call pnr_stage,raq_slice,abstract_$*,abstract,CORNER=$*)
+
+# Top
+build/raq_top/floorplan.odb: build/raq_top/synth.v $(SLICE_VIEW_FILES) flow/pnr/floorplan_top.tcl flow/pnr/raq_top.tcl $(PNR_COMMON)
+	$(call pnr_stage,raq_top,floorplan,floorplan_top,$(TOP_VIEWS))
+
+build/raq_top/pdn.odb: build/raq_top/floorplan.odb flow/pnr/pdn_top.tcl
+	$(call pnr_stage,raq_top,pdn,pdn_top,$(TOP_VIEWS))
+
+build/raq_top/scan.odb: build/raq_top/pdn.odb flow/pnr/scan.tcl
+	$(call pnr_stage,raq_top,scan,scan,$(TOP_VIEWS))
+
+build/raq_top/global_place.odb: build/raq_top/scan.odb flow/pnr/global_place.tcl flow/pnr/scan_stitch.tcl $(wildcard constraints/raq_top.*.sdc)
+	$(call pnr_stage,raq_top,global_place,global_place,$(TOP_VIEWS))
+
+build/raq_top/place.odb: build/raq_top/global_place.odb flow/pnr/detail_place.tcl
+	$(call pnr_stage,raq_top,detail_place,detail_place,$(TOP_VIEWS))
+
+# Floorplan and scan targets: $(1) level, $(2) database, $(3) report
+define floorplan_check
+	@set -o pipefail; LEVEL=$(1) DB=$(2) $(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl 2>&1 \
+	  | grep -E '^(PASS|FAIL|FLOORPLAN|\[ERROR|Error)' | tee $(3)
+endef
+
+check-floorplan-slice: build/raq_slice/place.odb scripts/check_floorplan.tcl
+	$(call floorplan_check,raq_slice,build/raq_slice/place.odb,build/raq_slice/check_floorplan.txt)
+
+check-floorplan-top: build/raq_top/place.odb scripts/check_floorplan.tcl
+	$(call floorplan_check,raq_top,build/raq_top/place.odb,build/raq_top/check_floorplan.txt)
+
+# The check must fail on the faulted case, with every failure that the case names
+FLOORPLAN_CASE := tests/cases/floorplan_faults.tcl
+check-floorplan-case: build/raq_slice/place.odb scripts/check_floorplan.tcl $(FLOORPLAN_CASE)
+	@LEVEL=raq_slice DB=build/raq_slice/place.odb OUT=build/raq_slice/case_floorplan_faults.odb \
+	  $(OPENROAD) -exit -no_init -threads 1 -log build/raq_slice/case_floorplan_faults.log $(FLOORPLAN_CASE) > /dev/null
+	@LEVEL=raq_slice DB=build/raq_slice/case_floorplan_faults.odb $(OPENROAD) -exit -no_init -threads 1 \
+	  scripts/check_floorplan.tcl > build/raq_slice/check_floorplan_case.txt 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' build/raq_slice/check_floorplan_case.txt; \
+	  if [ $$status -eq 0 ]; then echo "floorplan check passed a faulted database"; exit 1; fi; \
+	  for item in $$(sed -n 's/^# fails: //p' $(FLOORPLAN_CASE)); do \
+	    grep -q "^FAIL $$item:" build/raq_slice/check_floorplan_case.txt \
+	      || { echo "floorplan check missed the fault in $$item"; exit 1; }; \
+	  done; echo "floorplan check failed the faulted case as expected"
+
+# CI: the slice through placement, held to its targets. Detailed placement adds under half a
+# minute to global placement and lets the check judge legal places.
+ci-flow: check-floorplan-slice check-floorplan-case
+
+# Early sign-off on the placed databases
+early-slice-place: build/raq_slice/place.odb
+	$(SIGNOFF) run signoff/raq_slice.toml --early build/raq_slice/place.odb --out build/so_slice_place_early
+
+early-top-place: build/raq_top/place.odb
+	$(SIGNOFF) run signoff/raq_top.toml --early build/raq_top/place.odb --out build/so_top_place_early

@@ -1,0 +1,143 @@
+# raq_top floorplan: mirrored slices, middle column SRAMs, port pins and taps
+
+source flow/pnr/libs.tcl
+source flow/pnr/trace.tcl
+source flow/pnr/raq_top.tcl
+set_thread_count $::env(THREADS)
+
+read_kit_lefs
+read_kit_liberty
+read_verilog $::env(NETLIST)
+link_design raq_top
+set block [ord::get_db_block]
+
+# Outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# Slices: west column u_slice0 over u_slice1, east column u_slice2 over u_slice3. The copies are
+# mirrored so that every slice's pins face the middle column next to the channel between them.
+set copies {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "raq_slice" && [regexp {(\d+)} [$inst getName] -> index]} {
+    dict set copies $index [$inst getName]
+  }
+}
+if {[lsort [dict keys $copies]] ne {0 1 2 3}} {
+  utl::error FLW 50 "expected slices 0 to 3, found [dict keys $copies]"
+}
+set west $core_margin
+set south $core_margin
+set column_left [expr {$west + $slice_width}]
+set column_right [expr {$column_left + $column_width}]
+set north_row [expr {$south + $slice_height + $channel_height}]
+place_macro -macro_name [dict get $copies 0] -location [list $west $north_row] -orientation R0
+place_macro -macro_name [dict get $copies 1] -location [list $west $south] -orientation MX
+place_macro -macro_name [dict get $copies 2] -location [list $column_right $north_row] -orientation MY
+place_macro -macro_name [dict get $copies 3] -location [list $column_right $south] -orientation R180
+
+# Refill staging alone at the north end, above the slices' pins, facing east towards the merge.
+# It leaves the north strip of rows free, as the slices do, for the AXI port buffers.
+set stage_y [expr {floor(($die_height - $core_margin - $north_margin - 46.8) / 0.048) * 0.048}]
+place_macro -macro_name [find_sram u_refill_stage] -location [list [expr {$column_left + $macro_gap}] $stage_y] -orientation MY
+
+# Spill index at the south end, below the south slices' pins, the two facing each other.
+# They sit flush with the core edge, so that no short rows are left under them.
+place_macro -macro_name [find_sram u_spill_idx0] -location [list [expr {$column_left + $macro_gap}] $south] -orientation MY
+place_macro -macro_name [find_sram u_spill_idx1] -location [list [expr {$column_right - $macro_gap - 16.72}] $south] -orientation R0
+
+# Port pins, on tracks, in bus order
+proc ports {patterns} {
+  set keyed {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set base $name
+    set bit 0
+    regexp {^(.*?)\\?\[(\d+)\\?\]$} $name -> base bit
+    foreach pattern $patterns {
+      if {[string match $pattern $base]} {
+        lappend keyed [list $base $bit $name]
+        break
+      }
+    }
+  }
+  set names {}
+  foreach key [lsort -index 1 -integer [lsort -index 0 $keyed]] {
+    lappend names [lindex $key 2]
+  }
+  return $names
+}
+
+# Pins along an edge from a start coordinate, stepping by a number of routing pitches
+proc place_row {names edge layer tracks start} {
+  global die_width die_height
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set step [expr {$tracks * [$tech_layer getPitch] / 1000.0}]
+  set width [expr {[$tech_layer getWidth] / 1000.0}]
+  set position $start
+  foreach name $names {
+    switch $edge {
+      west  { set location [list 0 $position]; set size [list 0.240 $width] }
+      east  { set location [list $die_width $position]; set size [list 0.240 $width] }
+      south { set location [list $position 0]; set size [list $width 0.240] }
+      north { set location [list $position $die_height]; set size [list $width 0.240] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+  return [expr {$position - $step}]
+}
+
+proc span {count layer tracks} {
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  return [expr {($count - 1) * $tracks * [$tech_layer getPitch] / 1000.0}]
+}
+
+# Ingress on the west edge and egress on the east edge, centred on the channels. As many pins
+# as the channel holds go on M4, the rest on M6, which crosses the slice edges.
+set channel_centre [expr {$south + $slice_height + $channel_height / 2}]
+set channel_pins [expr {int(($channel_height - 1.0) / [span 2 M4 $bus_tracks])}]
+foreach {edge patterns} {west {in_*} east {out_*}} {
+  set names [ports $patterns]
+  set low [lrange $names 0 [expr {$channel_pins - 1}]]
+  set high [lrange $names $channel_pins end]
+  place_row $low $edge M4 $bus_tracks [expr {$channel_centre - [span [llength $low] M4 $bus_tracks] / 2}]
+  place_row $high $edge $bus_layer $bus_edge_tracks [expr {$channel_centre - [span [llength $high] $bus_layer $bus_edge_tracks] / 2}]
+}
+
+# AXI on the north edge: read data over the column, next to the staging SRAM; write data over
+# u_slice0 and the address and response channels over u_slice2, each ending at the column
+set column_centre [expr {($column_left + $column_right) / 2}]
+set axi_read [ports {m_axi_r*}]
+set axi_write [ports {m_axi_w*}]
+set axi_other [ports {m_axi_aw* m_axi_ar* m_axi_b*}]
+place_row $axi_read north $axi_column_layer $axi_column_tracks \
+  [expr {$column_centre - [span [llength $axi_read] $axi_column_layer $axi_column_tracks] / 2}]
+place_row $axi_write north $axi_edge_layer $axi_edge_tracks \
+  [expr {$column_left - 1.0 - [span [llength $axi_write] $axi_edge_layer $axi_edge_tracks]}]
+place_row $axi_other north $axi_edge_layer $axi_edge_tracks [expr {$column_right + 1.0}]
+
+# Registers, clocks, resets and scan on the south edge under the column
+set south [ports {clk_* rst_* scan_* ahb_*}]
+place_row $south south $south_layer $south_tracks \
+  [expr {$column_centre - [span [llength $south] $south_layer $south_tracks] / 2}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 52 "[llength $unplaced] ports fit no pin group: [lrange $unplaced 0 5]"
+}
+
+# Taps, with rows cut around the slices and SRAMs
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $row_halo -halo_width_y $row_halo
+
+write_db $::env(BUILD)/floorplan.odb

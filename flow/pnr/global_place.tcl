@@ -1,0 +1,44 @@
+# Global placement, scan stitching and the first timing estimate
+
+source flow/pnr/libs.tcl
+source flow/pnr/trace.tcl
+source flow/pnr/timing.tcl
+source flow/pnr/$::env(LEVEL).tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(BUILD)/scan.odb
+read_kit_liberty
+
+# Constraints: a name that matches nothing stops the flow
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_log [utl::teeStringEnd]
+set misses [regexp -all -line {^\[WARNING STA-\d+\].*not found} $sdc_log]
+if {$misses > 0} {
+  utl::error FLW 40 "$misses names in $::env(SDC) match nothing"
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+setup_parasitics
+# Repair takes no scan flops or clock gates, and none of the weakest drives
+set_dont_use {*x1p*_ASAP7* *xp33*_ASAP7* SDF* ICG*}
+
+global_placement -density $place_density -timing_driven -routability_driven
+
+source flow/pnr/scan_stitch.tcl
+
+# Port buffers, once the scan ports have loads
+buffer_ports
+global_connect
+
+# Unconstrained endpoints stop the flow
+setup_parasitics
+utl::teeStringBegin
+check_setup -unconstrained_endpoints -no_clock
+set setup_log [utl::teeStringEnd]
+if {[string trim $setup_log] ne ""} {
+  utl::error FLW 41 "timing setup is incomplete"
+}
+
+report_worst_paths global_place 10
+write_db $::env(BUILD)/global_place.odb
