@@ -28,7 +28,7 @@ ci-function:
 	$(SIGNOFF) run signoff/raq_slice.toml -j $(THREADS) --only $(CI_CHECKS) --out build/ci/so_slice_function
 	$(SIGNOFF) run signoff/raq_top.toml -j $(THREADS) --only $(CI_CHECKS) --out build/ci/so_top_function
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 # Early checks: the placed slice database and the top's synthesized netlist
 ci-early: early-slice-place early-top

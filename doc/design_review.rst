@@ -200,7 +200,8 @@ margin, and a low one leaves a choice open.
        drain job or in the context pipeline, checked against the jobs.
      - bench run test=refill (an arrival one window after a spilled segment
        of a job that stalled egress holds, offered right behind the gap
-       fill and 100 cycles later)
+       fill and 100 cycles later with more lines queued behind it, checking
+       the lines taken before ``in_ready`` falls and the release)
    * - R18
      - The merge takes staged segment n before its index bit clear is
        written. Segment n + ``WINDOW`` is spilled to the same slot and sets

@@ -77,7 +77,8 @@ of the sender. Such a segment is dropped and counted in ``CNT_DROP_FMT``.
 initialisation after it (about 140 cycles), and while ``CTRL.ENABLE`` is
 zero. It also falls while the slice that the next segment goes to holds its
 input: for an arrival whose {flow, slot} still belongs to a segment that has
-not left (the arrival's lines may already sit in the top's ingress registers,
+not left the slice, where a spilled segment has left once its refill
+placeholder is in the slice's output buffer (the arrival's lines may already sit in the top's ingress registers,
 but its window decision waits, and ``in_ready`` falls behind it), for a flow command, while fewer than four line pairs are free beyond
 those already promised to segments under way, while the slice's drain job
 queue is full, and for single cycles inside a segment when its pair credit is

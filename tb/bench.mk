@@ -18,7 +18,7 @@ bench-build: $(BENCH_BIN)
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CELLS) design.json
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	  --x-initial unique --x-assign unique -O1 -j $(BENCH_JOBS) --top-module raq_tb \
+	  --assert --x-initial unique --x-assign unique -O1 -j $(BENCH_JOBS) --top-module raq_tb \
 	  --Mdir $(BENCH_DIR)/obj -o raq_tb $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (grep -m5 '%Error' $(BENCH_DIR)/build.log; exit 1)
 

@@ -373,6 +373,83 @@ module raq_tb;
     out_ready <= rst_core_n && !out_hold && !chance(out_stall_pct);
   end
 
+  // Slot reuse watch
+  // The arrival on a reused slot may already sit in the top's ingress registers, so after its last line
+  // the tile may take up to INGRESS_LINES more lines before in_ready falls. It then takes no line while the
+  // earlier segment of the slot can still be in the slice. A spilled segment counts as gone once its
+  // placeholder is in the slice's output buffer, which the ports show only by the job ahead of it having
+  // left: at most OUT_BUFFER_LINES - 1 of its lines fit beside the placeholder, and EGRESS_LINES in the top.
+  typedef enum int {REUSE_OFF, REUSE_ARRIVAL, REUSE_FALL, REUSE_HELD, REUSE_DONE} reuse_state_t;
+  reuse_state_t reuse_state = REUSE_OFF;
+  logic [8:0] reuse_flow = '0;
+  logic [23:0] reuse_seq = '0;
+  logic [23:0] reuse_first = '0;
+  logic [23:0] reuse_earlier = '0;
+  int reuse_min_out = 0;
+  int reuse_ahead_out = 0;
+  int reuse_extra_lines = 0;
+  longint reuse_fall_cycle = 0;
+  longint reuse_resume_cycle = 0;
+
+  task automatic reuse_watch(logic [8:0] flow, logic [23:0] seq, logic [23:0] first, logic [23:0] earlier,
+                             int lines_ahead);
+    reuse_flow = flow;
+    reuse_seq = seq;
+    reuse_first = first;
+    reuse_earlier = earlier;
+    reuse_min_out = lines_ahead - (OUT_BUFFER_LINES - 1 + EGRESS_LINES);
+    reuse_ahead_out = 0;
+    reuse_extra_lines = 0;
+    reuse_fall_cycle = 0;
+    reuse_resume_cycle = 0;
+    reuse_state = REUSE_ARRIVAL;
+  endtask
+
+  always @(posedge clk_core) begin
+    bit taken;
+    bit released;
+    taken = in_valid && in_ready;
+    if (out_valid && out_ready && out_flow == reuse_flow && out_seq - reuse_first < reuse_earlier - reuse_first) begin
+      reuse_ahead_out++;
+    end
+    released = reuse_ahead_out >= reuse_min_out;
+    if (!rst_core_n) begin
+      reuse_state = REUSE_OFF;
+    end else begin
+      case (reuse_state)
+        REUSE_ARRIVAL: begin
+          if (taken && in_eop && in_flow == reuse_flow && in_seq == reuse_seq) begin
+            reuse_state = REUSE_FALL;
+          end
+        end
+        REUSE_FALL: begin
+          if (!in_ready) begin
+            reuse_fall_cycle = cycle;
+            reuse_state = REUSE_HELD;
+          end else if (taken) begin
+            reuse_extra_lines++;
+            if (reuse_extra_lines > INGRESS_LINES && !released) begin
+              fail($sformatf("slot reuse: %0d lines taken behind %s while seq %0d of its slot could still be in the slice",
+                             reuse_extra_lines, seg_name(reuse_flow, reuse_seq), reuse_earlier));
+              reuse_state = REUSE_DONE;
+            end
+          end
+        end
+        REUSE_HELD: begin
+          if (taken && !released) begin
+            fail($sformatf("slot reuse: flow %0d seq %0d was taken behind %s when %0d lines ahead of seq %0d had left, %0d needed",
+                           in_flow, in_seq, seg_name(reuse_flow, reuse_seq), reuse_ahead_out, reuse_earlier, reuse_min_out));
+            reuse_state = REUSE_DONE;
+          end else if (taken) begin
+            reuse_resume_cycle = cycle;
+            reuse_state = REUSE_DONE;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
   // AHB-Lite bus checks outside the master's own transfers
   int fab_reset_cycles = 0;
   bit ahb_active = 0;
@@ -2382,7 +2459,7 @@ module raq_tb;
 
     // an arrival one window after a segment of a queued job waits until that segment has left: job n to
     // n + 16 held by stalled egress, with n + 12 in host memory, and n + 12 + WINDOW offered right behind
-    // the gap fill and then 100 cycles later
+    // the gap fill and then 100 cycles later, with the rest of the window queued behind it
     for (int spacing = 0; spacing <= 100; spacing += 100) begin
       logic [8:0] q;
       logic [23:0] n;
@@ -2402,19 +2479,25 @@ module raq_tb;
       out_hold = 1;
       send(q, n, 64);
       reuse = n + 24'(WINDOW + 12);
+      reuse_watch(q, reuse, n, n + 24'd12, 24);
       send(q, reuse, 64, spacing);
-      wait_cycles(500);
-      if (expected.exists(key_of(q, reuse))) begin
-        fail($sformatf("slot reuse: %s, sent %0d cycles after the gap fill, was taken before seq %0d of its slot had left",
-                       seg_name(q, reuse), spacing, n + 24'd12));
-      end
-      out_hold = 0;
       for (int i = 17; i < WINDOW + 12; i++) begin
         send(q, n + 24'(i), 64);
       end
       next_send[q] = reuse + 24'd1;
+      wait_cycles(500 + spacing);
+      out_hold = 0;
       wait_sent();
       wait_left(q, reuse, 8000);
+      if (reuse_state != REUSE_DONE || reuse_fall_cycle == 0) begin
+        fail($sformatf("slot reuse watch: %s ended in state %s, in_ready low from cycle %0d",
+                       seg_name(q, reuse), reuse_state.name(), reuse_fall_cycle));
+      end else if (reuse_resume_cycle != 0) begin
+        note($sformatf("slot reuse: %s sent %0d cycles after the gap fill, %0d lines behind it, in_ready low from cycle %0d to %0d, when %0d lines ahead of seq %0d had left",
+                       seg_name(q, reuse), spacing, reuse_extra_lines, reuse_fall_cycle, reuse_resume_cycle,
+                       reuse_ahead_out, n + 24'd12));
+      end
+      reuse_state = REUSE_OFF;
       fill_holes();
       drain();
     end

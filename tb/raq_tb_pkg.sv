@@ -39,6 +39,12 @@ package raq_tb_pkg;
   // Wait bound for one AHB access, in clk_fab cycles
   localparam int AHB_WAIT_LIMIT = 32;
 
+  // Lines held on the way: the top's two west-edge entries and steering register, a slice's output ring
+  // and output register, and the top's merge, east-edge and skid registers
+  localparam int INGRESS_LINES = 3;
+  localparam int OUT_BUFFER_LINES = 9;
+  localparam int EGRESS_LINES = 3;
+
   // Spill region of one tile: {slice, local flow, slot} << 9
   localparam longint unsigned SPILL_REGION = longint'(1) << (2 + LOCAL_FLOW_BITS + SLOT_BITS + 9);
 
