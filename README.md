@@ -20,19 +20,25 @@ through detailed placement at both levels. Clock tree, routing, GDS and a whole
 `signoff run` have not been made yet, so every layout, timing-after-tree, power,
 IR, DRC and LVS check is open (rows in `signoff/pending`). The RTL is not frozen.
 
-FIGURES_LINE
+The figures below come from commit `cb472f5` and the runs named beside them
+(bench figures from `make bench`, placement figures from the records in
+`runs/`). Timing after placement rests on typical-only SRAM views and
+placement parasitics, so it is an estimate.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 (256-byte segment) | bench run `test=latency` |
-| bench runs pass | 11 of 12 (`test=refill` open) | `make bench` |
+| bench runs pass | 12 of 12, 11 s together | `make bench` |
+| mutants caught, 26 of 30 and 14 of 20 | top 28 and 20; slice 24 and 16 (open) | `signoff run --only mutants` |
 | `clk_core` 900 MHz at SS 0.63 V 100 C, 5% OCV | slice WNS +120.9 ps, top -11.8 ps after placement, before the tree (estimates: typical-only SRAM views) | runs/placement_timing.rst |
 | cells about 24,000 per slice, 15,000 top | 31,484 per slice (7,459 flops), 20,739 top (4,717 flops), first synthesis at WINDOW 64 | `make synth-slice synth-top` |
 | starting utilization 52% slice, 54% top | 51.8% slice, 42.2% top (open) | `make check-floorplan-slice check-floorplan-top` |
 | channels at most 12 um | 10.78 um | `make check-floorplan-top` |
 | SLVT at most 28% of cells | 9.8% slice, 5.5% top (placed) | `make slvt-share` |
-| 8 scan chains per slice and 8 at the top, at most 1,000 flops | 8 x 930 per slice; top 7 x 660 and 91 on `clk_fab` | `make scan-shift` |
+| 8 scan chains per slice and 8 at the top, at most 1,000 flops | 8 x 932 per slice; top 7 x 656 to 660 and 91 on `clk_fab` | `make check-floorplan-slice check-floorplan-top` |
+| no control output unknown after reset | slice and top pass | `make reset-x` |
+| scan shift through every chain | slice: 8 chains pass (placed database); top not rerun since the stitch fix | `make scan-shift-slice` |
 | idle standard-cell power at most 15% of full load | not measured | |
 | static IR drop 1% slice, 2% top | not measured | |
 | setup, hold, DRC, LVS at sign-off | not run | |
@@ -40,11 +46,11 @@ FIGURES_LINE
 ## Open items
 
 The pending list (`signoff/pending`) gives each miss with its figure and cause.
-In short: the slot-reuse check of bench run `test=refill`; the top's
-starting utilization of 42% against 54%; every check after placement (tree,
-routing, power, IR, decks), which has not run; the M9 feed points for IR
-analysis; the scan-out double drivers left by the stitch (found by the
-scan-shift check). WINDOW stays at the planned 64: at 32 the slice synthesizes to
+In short: slice mutants at 24 of 30 (bar 26), with their survivors; the
+top's starting utilization of 42% against 54%; the M9 feed points for IR
+analysis; and every check after placement (clock tree, routing, power, IR,
+DRC, LVS, flat timing, idle power), which has not run yet. The bench's
+coverage is not measured yet. WINDOW stays at the planned 64: at 32 the slice synthesizes to
 29,836 cells, so neither value comes near the estimate of 24,000, and the
 specification now plans about 31,500 cells per slice.
 
@@ -66,7 +72,7 @@ ASAP7 kit in `$FLOW_HOME/platforms/asap7`, Python 3, and, outside CI, Rumur
     make model         # Murphi protocol models, outside CI (about 3 minutes)
     make scan-shift reset-x slvt-share   # the project's own checks
 
-`make ci` runs `signoff run --only lock,design,bench` on both levels, the slice
+`make ci` runs `signoff run --only lock,design,bench,mutants` on both levels, the slice
 from synthesis through placement with the floorplan and scan check (and that
 check's faulted case), and `signoff run --early` on the placed slice and the
 top's synthesized netlist. `build/` is a link to a cache folder outside the
