@@ -161,7 +161,7 @@ var
   out_epoch: array [FlowT] of EpochT;
   expect: array [FlowT] of SeqT;
 
--- Helpers
+-- Functions and procedures
 
 function slot_of(seq: SeqT): SlotT;
 begin

@@ -120,7 +120,7 @@ var
   expect: SeqT;
   host_owned: array [SlotT] of boolean;
 
--- Helpers
+-- Functions and procedures
 
 function slot_of(seq: SeqT): SlotT;
 begin

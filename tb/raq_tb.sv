@@ -970,7 +970,7 @@ module raq_tb;
     $display("TRACE CFG %0d spill %0d", cycle, spill);
   endtask
 
-  // Stimulus helpers
+  // Stimulus tasks
   function automatic logic [8:0] flow_id(int slice, int local_flow);
     return 9'({local_flow[6:0], slice[1:0]});
   endfunction

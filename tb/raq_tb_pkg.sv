@@ -210,7 +210,7 @@ package raq_tb_pkg;
     return spill_base + (longint'({flow[1:0], flow[8:2], slot}) << 9);
   endfunction
 
-  // Stimulus helpers
+  // Stimulus tasks
   function automatic send_t make_segment(logic [8:0] flow, logic [23:0] seq, int bytes);
     send_t s;
     s.flow = flow;
