@@ -26,6 +26,15 @@ module raq_tb;
     rst_fab_n = 0;
   end
 
+  // The design's own assertions judge nothing before reset has acted: a slice's reset passes
+  // the top's register copy and the slice's own register, which hold their power-on state until
+  // clock edges reach them, so the assertions start after eight edges of the power-on reset
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge clk_core);
+    $asserton;
+  end
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.111;
