@@ -1015,16 +1015,60 @@ module raq_drain
     end
   end
 
-  logic                 out_load;
-  logic [LINE_BITS-1:0] out_next;
+  // The output register takes the line after the one it holds, or the line being written when the
+  // buffer holds at most one. Its selects are registered one cycle ahead from the next state of the
+  // count and read pointer, one copy for each group of OUT_GROUP_BITS data bits, so that each copy
+  // can sit beside the registers it selects for instead of one count fanning out across the slice.
+  // The keep attribute stops synthesis from merging the copies. a_out_selects checks them against
+  // the count and pointer they stand for.
+  localparam int OUT_GROUPS = 8;
+  localparam int OUT_GROUP_BITS = LINE_BITS / OUT_GROUPS;
 
-  assign out_load = send | (buffer_write & (buffer_count == '0));
-  assign out_next = (buffer_count <= 4'd1) ? buffer_wdata : buffer_line[buffer_read + 3'd1];
+  logic [2:0] read_next;
+  logic [2:0] read_after_next;
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      sout_data <= out_next;
+  assign read_next = copy_cancel ? 3'd0 : buffer_read + 3'(send);
+  assign read_after_next = read_next + 3'd1;
+
+  for (genvar g = 0; g < OUT_GROUPS; g++) begin : g_out
+    logic                      from_wdata;
+    logic                      count_zero;
+    logic [MAX_LINES-1:0]      pick;
+    logic                      load;
+    logic [OUT_GROUP_BITS-1:0] line_data;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        from_wdata <= 1'b1;
+        count_zero <= 1'b1;
+        pick <= MAX_LINES'(2);
+      end else begin
+        from_wdata <= state_next.count <= 4'd1;
+        count_zero <= state_next.count == '0;
+        pick <= MAX_LINES'(1) << read_after_next;
+      end
     end
+
+    always_comb begin
+      line_data = '0;
+      for (int i = 0; i < MAX_LINES; i++) begin
+        line_data |= buffer_line[i][g*OUT_GROUP_BITS +: OUT_GROUP_BITS] & {OUT_GROUP_BITS{pick[i]}};
+      end
+    end
+
+    assign load = send | (buffer_write & count_zero);
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        sout_data[g*OUT_GROUP_BITS +: OUT_GROUP_BITS] <=
+          from_wdata ? buffer_wdata[g*OUT_GROUP_BITS +: OUT_GROUP_BITS] : line_data;
+      end
+    end
+
+    a_out_selects: assert property (@(posedge clk) disable iff (!rst_n)
+      from_wdata == (buffer_count <= 4'd1) && count_zero == (buffer_count == '0)
+      && pick == MAX_LINES'(MAX_LINES'(1) << (buffer_read + 3'd1)));
   end
 
   assign sout_kind = held[0].kind;
