@@ -45,7 +45,9 @@ read_slang --threads $::env(SYNTH_THREADS) --top $top --ignore-assertions {*}$bl
 hierarchy -check -top $top
 
 # Generic synthesis, flattened within the level
-synth -top $top -flatten -noabc -extra-map +/choices/kogge-stone.v
+# No FSM recoding: registers keep the RTL's encoding and names, which the sign-off RTL
+# comparison pairs by name
+synth -top $top -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Clock gates for wide enabled registers

@@ -390,7 +390,9 @@ module raq_spill_engine
 
   assign m_axi_wvalid = out_valid_q;
   assign m_axi_wdata = beat_out.data;
-  assign m_axi_wstrb = beat_out.strb;
+  // Byte 0 is written in every beat, the header's and each data beat's, so its strobe is a
+  // constant rather than a register that holds a constant
+  assign m_axi_wstrb = {beat_out.strb[LINE_BITS/8-1:1], 1'b1};
   assign m_axi_wlast = beat_out.last;
 
   // Write responses, one at a time
