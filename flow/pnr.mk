@@ -136,6 +136,9 @@ build/raq_slice/global_route.inputs: pnr-fingerprint
 build/raq_slice/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
+build/raq_slice/finish.inputs: pnr-fingerprint
+	$(call stage_inputs,flow/pnr/finish.tcl)
+
 build/raq_top/cts.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/raq_top_backend.tcl)
 
@@ -144,6 +147,9 @@ build/raq_top/global_route.inputs: pnr-fingerprint
 
 build/raq_top/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
+
+build/raq_top/finish.inputs: pnr-fingerprint
+	$(call stage_inputs,flow/pnr/finish.tcl)
 
 # Floorplan and scan targets: $(1) level, $(2) database, $(3) report
 define floorplan_check
@@ -183,17 +189,19 @@ early-top-place: build/raq_top/place.odb
 	$(SIGNOFF) run signoff/raq_top.toml --early build/raq_top/place.odb --out build/so_top_place_early
 
 # Clock tree, routing and GDS: both timing corners are loaded from the tree on
-.PHONY: cts-slice groute-slice route-slice gds-slice final-slice
-.PHONY: cts-top groute-top route-top gds-top final-top
+.PHONY: cts-slice groute-slice route-slice finish-slice gds-slice final-slice
+.PHONY: cts-top groute-top route-top finish-top gds-top final-top
 
 cts-slice: build/raq_slice/cts.odb
 groute-slice: build/raq_slice/global_route.odb
-route-slice: build/raq_slice/final.odb
+route-slice: build/raq_slice/route.odb
+finish-slice: build/raq_slice/final.odb
 gds-slice: build/raq_slice/final.gds
 final-slice: gds-slice
 cts-top: build/raq_top/cts.odb
 groute-top: build/raq_top/global_route.odb
-route-top: build/raq_top/final.odb
+route-top: build/raq_top/route.odb
+finish-top: build/raq_top/final.odb
 gds-top: build/raq_top/final.gds
 final-top: gds-top
 
@@ -203,9 +211,12 @@ build/raq_slice/cts.odb: build/raq_slice/place.odb build/raq_slice/cts.inputs
 build/raq_slice/global_route.odb: build/raq_slice/cts.odb build/raq_slice/global_route.inputs
 	$(call pnr_stage,raq_slice,global_route,global_route)
 
-build/raq_slice/final.odb build/raq_slice/final.def build/raq_slice/final.v build/raq_slice/final.slow.spef &: \
-  build/raq_slice/global_route.odb build/raq_slice/detail_route.inputs
+build/raq_slice/route.odb: build/raq_slice/global_route.odb build/raq_slice/detail_route.inputs
 	$(call pnr_stage,raq_slice,detail_route,detail_route)
+
+build/raq_slice/final.odb build/raq_slice/final.def build/raq_slice/final.v build/raq_slice/final.slow.spef &: \
+  build/raq_slice/route.odb build/raq_slice/finish.inputs
+	$(call pnr_stage,raq_slice,finish,finish)
 
 build/raq_top/cts.odb: build/raq_top/place.odb build/raq_top/cts.inputs $(SLICE_VIEW_FILES)
 	$(call pnr_stage,raq_top,cts,cts,$(TOP_VIEWS))
@@ -213,9 +224,12 @@ build/raq_top/cts.odb: build/raq_top/place.odb build/raq_top/cts.inputs $(SLICE_
 build/raq_top/global_route.odb: build/raq_top/cts.odb build/raq_top/global_route.inputs
 	$(call pnr_stage,raq_top,global_route,global_route,$(TOP_VIEWS))
 
-build/raq_top/final.odb build/raq_top/final.def build/raq_top/final.v build/raq_top/final.slow.spef &: \
-  build/raq_top/global_route.odb build/raq_top/detail_route.inputs
+build/raq_top/route.odb: build/raq_top/global_route.odb build/raq_top/detail_route.inputs
 	$(call pnr_stage,raq_top,detail_route,detail_route,$(TOP_VIEWS))
+
+build/raq_top/final.odb build/raq_top/final.def build/raq_top/final.v build/raq_top/final.slow.spef &: \
+  build/raq_top/route.odb build/raq_top/finish.inputs
+	$(call pnr_stage,raq_top,finish,finish,$(TOP_VIEWS))
 
 # GDS: the DEF streamed with the kit's layer map and its cells' layouts. The SRAMs have no
 # layout in the kit and stay empty cells; the top takes the slice's GDS.

@@ -34,10 +34,53 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -balance_levels {*}$cts_options
 repair_clock_nets
 
+# An SRAM's clock pin loads its wrapper's clock gate with 25 fF, which an ICGx1 drives at about
+# 390 ps of slew at the slow corner. Each pin gets a buffer of its own beside it, behind the gate.
+set clock_buffer [[ord::get_db] findMaster $cts_root_buffer]
+proc buffer_clock_loads {name iterms net location} {
+  global block clock_buffer
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
 foreach {iterm net} $macro_clocks {
   $iterm connect $net
+  lassign [$iterm getAvgXY] ok x y
+  set inst [$iterm getInst]
+  buffer_clock_loads [string map {. _} [$inst getName]]_clkbuf [list $iterm] $net [list $x $y]
 }
-utl::info FLW 51 "SRAM clock pins back on their nets"
+utl::info FLW 51 "SRAM clock pins back on their nets, each behind a buffer"
+
+# The clock ports reach the tree's root across the block: a buffer at each port drives that wire
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [lsearch $clock_ports $bterm] < 0} {
+      lappend clock_ports $bterm
+    }
+  }
+}
+foreach bterm $clock_ports {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
+  buffer_clock_loads [$bterm getName]_portbuf $loads $net [list $x $y]
+  utl::info FLW 52 "[$bterm getName]: a buffer at the port drives [llength $loads] loads"
+}
+global_connect
 
 # Repair with the propagated clock
 set ::clock_tree_built 1

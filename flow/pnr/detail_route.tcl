@@ -1,4 +1,5 @@
-# Detailed route, fill, the final database and its DEF, netlist and parasitics
+# Detailed route of the global route's guides; repair, fill and the final database follow in
+# route_repair.tcl
 
 source flow/pnr/libs.tcl
 source flow/pnr/timing.tcl
@@ -16,38 +17,3 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $::env(BUILD)/route.guide
 detailed_route -output_drc $::env(BUILD)/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 write_db $::env(BUILD)/route.odb
-
-# A net that took a port's name but no longer carries the port would become a second driver
-# of that port in the written netlist
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set bterm [$block findBTerm [$net getName]]
-  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
-    utl::info FLW 60 "net [$net getName] renamed [$net getName]_internal"
-    $net rename "[$net getName]_internal"
-  }
-}
-
-# Filler in every gap, then the supply pins of the new cells. Decaps are left out, because
-# their metal placed after routing can break spacing to the wires.
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $::env(BUILD)/final.odb
-write_def $::env(BUILD)/final.def
-# Fill and taps have no function, so the netlist leaves them out
-write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD)/final.v
-
-# Parasitics for the project's own checks; sign-off extracts its own
-# The kit's extraction rules have one corner, so the fast corner's file is a link to the slow one's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD)/final.slow.spef
-file delete -force $::env(BUILD)/final.fast.spef
-file link -symbolic $::env(BUILD)/final.fast.spef final.slow.spef
-read_spef -corner slow $::env(BUILD)/final.slow.spef
-read_spef -corner fast $::env(BUILD)/final.fast.spef
-report_worst_paths final 10
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area

@@ -3,7 +3,11 @@
 # Clock tree and repair; margins in ps
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_options {-dont_use_dummy_load}
+# The builder hangs the clock gates on a tree of their own and delays the register tree to
+# match its estimate of the gated branches, which overshot: on the first routed slice the
+# ungated registers arrived at 597 ps on average (nine delay buffers) and the gated ones at
+# 533 ps. Seven tenths of the delay chain brings the two means together.
+set cts_options {-dont_use_dummy_load -delay_buffer_derate 0.7}
 set setup_margin 10
 set hold_margin 10
 set max_fanout 24
@@ -17,10 +21,10 @@ set congestion_iterations 5
 # not ended after 40 minutes
 set groute_repair 0
 
-# A bounded first pass: the slice's first full route went from 18,492 violations to 4,144 and
-# 3,373 in its first iterations of 7.5 minutes each, most of them where the global route
-# overflowed over the data macros
-set route_iterations 5
+# The slice's first full route went from 18,492 violations to 4,144, 3,373, 612 and 362 in
+# five iterations, most of them where the global route overflowed over the data macros, and
+# was stopped there. The router stops by itself once none are left.
+set route_iterations 20
 
 # Fill
 # One filler family for each threshold voltage, since a filler must match its neighbours' implant

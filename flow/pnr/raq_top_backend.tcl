@@ -15,9 +15,10 @@ set routing_adjustment 0.25
 set congestion_iterations 15
 set groute_repair 1
 
-# A bounded first pass: the first full route of the top still had 4,649 violations after two
-# iterations of about 20 minutes each
-set route_iterations 3
+# The first full route of the top went from 17,812 violations to 4,814, 4,649 and 748 in four
+# iterations (13 to 19 minutes each) and was stopped there, still falling. The router stops
+# by itself once none are left; ten bound the run to about an hour and a half.
+set route_iterations 10
 
 # Fill
 # One filler family for each threshold voltage, since a filler must match its neighbours' implant

@@ -1,0 +1,58 @@
+# Fill and the final database, its DEF, netlist, parasitics and extracted timing.
+#
+# Repair here, on extracted parasitics with only the changed nets routed again, was tried on the
+# first routed slice: after the incremental global route the detailed router's first iteration
+# counted 505,750 violations at 30% and was stopped (run record "Second routed slice"). Repair
+# therefore ends at global route.
+
+source flow/pnr/libs.tcl
+source flow/pnr/timing.tcl
+source flow/pnr/$::env(LEVEL).tcl
+source flow/pnr/$::env(LEVEL)_backend.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(BUILD)/route.odb
+read_kit_liberty_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+# The kit's extraction rules have one corner, so both timing corners read the same file
+proc extract_both_corners {file} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $file
+  read_spef -corner slow $file
+  read_spef -corner fast $file
+}
+set block [ord::get_db_block]
+
+# A net that took a port's name but no longer carries the port would become a second driver
+# of that port in the written netlist
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    utl::info FLW 60 "net [$net getName] renamed [$net getName]_internal"
+    $net rename "[$net getName]_internal"
+  }
+}
+
+# Filler in every gap, then the supply pins of the new cells. Decaps are left out, because
+# their metal placed after routing can break spacing to the wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+write_db $::env(BUILD)/final.odb
+write_def $::env(BUILD)/final.def
+# Fill and taps have no function, so the netlist leaves them out
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD)/final.v
+
+# Parasitics for the project's own checks; sign-off extracts its own. Fill adds no wires, so
+# these are the routed database's. The fast corner's file is a link to the slow one's.
+extract_both_corners $::env(BUILD)/final.slow.spef
+file delete -force $::env(BUILD)/final.fast.spef
+file link -symbolic $::env(BUILD)/final.fast.spef final.slow.spef
+report_worst_paths final 10
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
