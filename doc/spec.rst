@@ -383,19 +383,29 @@ slice's clock-tree database, replacing its 2,761 three-group instances by two
 levels each cost 28 ps of worst slack, and the higher capacitance another
 27 ps, so the worst slack fell by 55 ps before repair, and the worst single
 endpoint lost 94 ps. Repair then brought the slice back to +12 ps. At the top
-(placed database, global-route estimate) the worst endpoint lost 59 ps. We
-therefore set the setup margin that the frozen design must keep for the ECO
-at 55 ps of worst slack at the slow corner, and at least repair room for
-94 ps on any one path. These figures rest on placement and global-route
-estimates with typical-only SRAM views, and the trial on the routed databases
-is still to be made.
+(placed database, global-route estimate) the worst endpoint lost 59 ps.
+
+The trial was then run on the first routed databases of both levels, with
+placement estimates of the parasitics before and after (the slice's global
+route there overflowed over the data macros, so its routes gave no usable
+estimate). The slice's 2,848 three-group instances cost 1.9 ps of worst slack
+and the capacitance 17.1 ps, 19.0 ps in all before repair, and the worst
+endpoint lost 65.9 ps (``u_index.s1_ok[5]``); the capacitance alone cost one
+endpoint 32.1 ps. The top's 1,761 instances cost 7.0 ps of worst slack before
+repair and 59.0 ps at the worst endpoint (``ahb_access_rdata[19]``), 40.4 ps
+of it from the capacitance. Repair recovered the slice to within 10.5 ps of
+its starting slack and the top beyond it.
+
+We keep the larger of the two trials: the setup margin that the frozen
+design must keep for the ECO is 55 ps of worst slack at the slow corner, with
+repair room for 94 ps on any one path. These figures rest on placement and
+global-route estimates with typical-only SRAM views.
 
 The frozen design keeps, at the slow corner, setup slack at least equal to the
-worst loss that a trial ECO measures. The trial runs on the first routed
-databases of both levels, with the banned cells replaced and the capacitance
-scaled by 1.1, and records the change in WNS (margin to be measured). Our
-estimate is 60 to 70 ps, because a replaced three-group cell costs about
-20 ps, a path may hold two, and the capacitance costs 2 to 3% of a 1 ns path.
+worst loss that a trial ECO measures, with the banned cells replaced and the
+capacitance scaled by 1.1. Before the trials our estimate was 60 to 70 ps,
+because a replaced three-group cell costs about 20 ps, a path may hold two,
+and the capacitance costs 2 to 3% of a 1 ns path.
 This is well above the 33 ps of setup uncertainty. SLVT cannot buy it back,
 because the SLVT share is capped at 28% at each level. Placement keeps a few
 percent of free sites in every region for the larger replacement cells.

@@ -29,6 +29,10 @@ slice-8   raq_slice clock trees       tree        -104.0     -7,873.9   +3.1   -
 slice-9   raq_slice clock trees       tree        4.5        0.0        +2.7   --         --    9,874
 slice-10  raq_slice first routed      groute      -224.5     -123,200.4 -68.8  2,237      --    9,874
 slice-11  raq_slice first routed      routed      -236.4     -130,645.9 -51.5  --         362   9,874
+slice-12  raq_slice slice crossings   placement   48.1       0.0        --     1,602      --    --
+slice-13  raq_slice slice crossings   placement   24.9       0.0        --     1,479      --    --
+slice-14  raq_slice slice crossings   placement   -95.0      -16,238.4  --     2,811      --    --
+slice-15  raq_slice slice crossings   gplace      --         --         --     --         --    --
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287

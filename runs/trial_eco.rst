@@ -110,11 +110,55 @@ the 33 ps of uncertainty. Repair closed setup on both levels, with 207 cells in
 the slice and 816 to 829 at the top, and hold stayed at the 10 ps margin or
 near it.
 
+Runs on the first routed databases
+==================================
+
+The trial then ran on the first routed database of each level (``final.odb``
+of the first routed pass, kept aside before the second pass rebuilt them),
+with ``make trial-eco-slice`` and ``make trial-eco-top``, ``ECO_PARASITICS=
+placement``, four threads. The global-route estimate was tried first on the
+slice and stopped in repair:
+
+.. code-block:: text
+
+   [INFO FLW-0080] global_route parasitics, 39032 nets with guides in the database
+   [INFO FLW-0080] baseline     setup WNS   161.4 ps, TNS       0.0 ps, hold WNS  -76.2 ps, ...
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_43224_/Y' and net
+   '_08248_' at grid (43605, 70965): found route to 1 pins, expected 2
+
+The slice's stored routes overflow over the data macros, and their estimate
+read +161.4 ps where the extracted parasitics read -236.4 ps, so it is no
+baseline. With placement estimates on both levels:
+
+============================== ============ ============
+figure                         slice,       top,
+                               routed       routed
+============================== ============ ============
+banned instances found         2,848        1,761
+remaining after the ECO        0            0
+cells added by repair          248          36
+setup WNS baseline (ps)        4.5          -52.8
+setup WNS, ban (ps)            2.6          -34.2
+setup WNS, ban and RC (ps)     -14.5        -59.8
+setup WNS after repair (ps)    -6.0         -43.2
+WNS loss before repair (ps)    19.0         7.0
+largest endpoint loss (ps)     65.9         59.0
+largest loss from RC alone     32.1         40.4
+hold WNS after repair (ps)     10.0         10.0
+============================== ============ ============
+
+The slice's worst endpoint was ``u_index.s1_ok[5]_reg/D`` and the top's
+``ahb_access_rdata[19]_reg/D``. The losses are smaller than on the tree
+database (55.4 ps of WNS, 93.5 ps at an endpoint), so the specification keeps
+the earlier, larger figures as the margin. Placement estimates do not see the
+detours that the routed slice took, so these runs measure the update's cost,
+not the routed slack.
+
 Failed or not checked
 =====================
 
-* No run was on a routed database, and none was extracted. The changed nets got
-  no detailed route, so the capacitance was scaled in the layer RC only and the
+* No run read extracted parasitics: the runs on the routed databases used
+  placement estimates. The changed nets got no detailed route, so the capacitance was scaled in the layer RC only and the
   extraction path (OpenRCX with scaled capacitance) did not run.
 * The top's hold figures come from ideal clocks and only show that repair can
   add hold buffers. Its SRAMs and the slice views have typical-only or abstract
