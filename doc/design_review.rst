@@ -125,7 +125,8 @@ margin, and a low one leaves a choice open.
        overflow at ``u_data_lo`` and ``u_data_hi`` in the run record; run
        records "Slice data macros and placement density" and "Slice global
        route after the clock tree: pin order" (overflow over both data macros
-       remains, see the routed run)
+       remains, see the routed runs and "Slice crossings over the data macros:
+       fences")
    * - R10
      - The staging macro and both spill index macros stack 89 um tall at the
        north end of the column, facing the north slices' pins across a few
@@ -145,9 +146,12 @@ margin, and a low one leaves a choice open.
      - medium
      - A trial ECO on the first routed databases measures the loss, and the
        frozen design keeps that much setup slack.
-     - trial ECO run, with the WNS change at the slow corner in its run
+     - trial ECO runs, with the WNS change at the slow corner in their run
        record ("Trial ECO of the kit update": 55 ps of worst slack and 94 ps at
-       the worst endpoint on the slice before repair, estimates)
+       the worst endpoint on the slice's tree database before repair; on the
+       first routed databases, section "Runs on the first routed databases",
+       19.0 and 65.9 ps on the slice and 7.0 and 59.0 ps at the top; all
+       placement estimates)
    * - R12
      - With only the slices and macros gated, about 8,000 top flops at about
        1.5 uW each draw 11 to 12 mW at idle against 70 to 80 mW at full load,

@@ -444,5 +444,19 @@ which is far below the first bound. A status read waits for at most one
 
 Scan shift, the four-state reset simulation, flat timing, utilization and
 channel widths, the SLVT share, idle against full-load power and clock slew
-are measured by the project's own scripts. None of these has been run on a
-final layout yet.
+are measured by the project's own scripts, on the placed layout in CI and on
+the routed layout with ``make own-checks-final``.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``8c11745``, after the changes that the first
+routed pass asked for: the drain's output register selects registered ahead
+and copied by group of output bits, the top's constant byte-0 write strobe,
+and, before them, the slice's root clock gate following configuration
+changes. From here an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message. Known reasons that
+stand open at the freeze: the slice's RTL comparison (registers that lost
+their names in synthesis, see the pending list), the slice's setup on the
+write-through select into the output register, and the first spill after a
+pause, which may take a younger segment than the oldest resident one.

@@ -33,6 +33,9 @@ slice-12  raq_slice slice crossings   placement   48.1       0.0        --     1
 slice-13  raq_slice slice crossings   placement   24.9       0.0        --     1,479      --    --
 slice-14  raq_slice slice crossings   placement   -95.0      -16,238.4  --     2,811      --    --
 slice-15  raq_slice slice crossings   gplace      --         --         --     --         --    --
+slice-16  raq_slice second routed     tree        8.7        0.0        +6.8   --         --    9,745
+slice-17  raq_slice second routed     groute      -98.3      -20,901.2  -31.6  1,543      --    9,745
+slice-18  raq_slice second routed     routed      -131.4     -35,617.9  -27.1  --         315   9,745
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -43,12 +46,19 @@ top-7     raq_top   clock trees       placement   19.1       0.0        --     -
 top-8     raq_top   clock trees       tree        -27.7      -174.9     -53.6  --         --    77,861
 top-9     raq_top   clock trees       groute      -82.7      -297.9     -2.9   0          --    77,908
 top-10    raq_top   clock trees       routed      -107.7     -621.9     -13.7  --         748   77,908
+top-11    raq_top   second routed     placement   93.3       0.0        --     --         --    77,213
+top-12    raq_top   second routed     tree        -44.2      -158.3     -81.2  --         --    77,896
+top-13    raq_top   second routed     groute      -44.8      -98.5      -75.7  0          --    77,930
+top-14    raq_top   second routed     routed      -63.4      -165.7     -81.8  --         151   77,930
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
-Stage gplace is global placement and groute global route. Rows slice-5 and
+Stage gplace is global placement and groute global route. Rows slice-12 to
+slice-15 are the crossing trials E0, E2, F1 and F2 (slice-15 stopped in global
+placement), each with a short route of its placed database outside the flow. Rows slice-5 and
 slice-6 are the short global routes of the floorplan
 comparison (v0 and v3) at global placement. Slice-7 used the first outline
 of the output control pins, with its overflow from a short route of the tree
 database. The routed rows read extracted parasitics in the flow's own report
 (slice) and sign-off's (top, hold at SS); DRC is the router's marker count.
-The top's rows rest on views of the slice from its clock-tree database.
+Rows top-1 to top-10 rest on views of the slice from its clock-tree database,
+rows top-11 to top-14 on the second routed slice's.
