@@ -230,15 +230,15 @@ def main():
                         for window in ("load", "idle")}
             for window in ("load", "idle"):
                 groups = windows[window]["groups"]
-                activity = windows[window]["activity"]
+                counts = windows[window]["activity"]
                 span = marks[f"{window}_end"] - marks[f"{window}_start"]
                 notes.append(f"{window}: {marks[f'{window}_start']:.1f} to {marks[f'{window}_end']:.1f} ns "
                              f"({span / 1.111:.0f} cycles); standard cells {standard[window] * 1e3:.3f} mW "
                              f"(sequential {groups['Sequential'] * 1e3:.3f}, combinational "
                              f"{groups['Combinational'] * 1e3:.3f}, clock {groups['Clock'] * 1e3:.3f}); "
                              f"macros left out ({groups.get('Macro', 0.0) * 1e3:.3f} mW in their Liberty)")
-                annotated = activity.get("saif", 0)
-                propagated = sum(count for kind, count in activity.items() if kind != "saif")
+                annotated = counts.get("saif", 0)
+                propagated = sum(count for kind, count in counts.items() if kind != "saif")
                 notes.append(f"  {annotated} pins take their activity from the simulation and {propagated} "
                              f"from the timer's propagation")
             if standard["load"] <= 0:

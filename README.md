@@ -14,64 +14,81 @@ SRAMs in grey, cells coloured by unit where synthesis kept their names.*
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through clock
-tree, global and detailed routing, fill and GDS once, and each has had a whole
-`signoff run`. Both runs ended in SIGNOFF FAIL; every item that failed now
-has a row in `signoff/pending`, so the next whole run should read OPEN (not
-rerun yet). The
-RTL is **not frozen**: the routed slice asks for an RTL change in the drain's
-output select, and the floorplan over the data macros must change first.
+The design is **not signed off**. The RTL is **frozen** at commit `8c11745`
+(specification, section RTL freeze); later RTL changes need a reason from a
+report, a review finding or a failing test.
 
-The figures below come from commit `9eb58df` and the runs named beside
-them. Timing rests on typical-only SRAM views. The top was placed and routed on
-views of the slice written from the slice's clock-tree database, and was judged
-with the routed slice's views, so its figures are estimates of this first pass.
+Both levels have been taken through clock tree, global and detailed routing,
+fill and GDS. The slice has had a second pass with the RTL and flow changes
+that the first routed pass asked for, and a whole `signoff run` on it ended
+SIGNOFF FAIL on the `rtl` comparison alone, with routing, DRC, LVS, slack,
+clocks, electrical and the record open. The `rtl` miss now has a pending row
+too, so the next whole run should read OPEN. The top's second pass, on the
+routed slice's views, ended SIGNOFF FAIL on three items: `rtl` and `macros`
+now pass, so their pending rows went, and the static IR drop, which counts the
+slices' own power for the first time, has a new row; routing, DRC, LVS,
+slack, clocks, electrical, levels and the record are open.
+
+The figures below come from commit `fa6c4e2` and the runs named beside
+them. Timing rests on typical-only SRAM views.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, about 10 s together | `make bench` |
-| bench on the synthesized and final netlists | slice 24 of 24; top 0 of 24 (open) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | slice 27 and 17, top 29 and 20 | `signoff run --only mutants` |
-| coverage, 90% of lines and branches | slice 100% and 99.1%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice -236.4 ps, top -107.7 ps (open) | whole `signoff run` of each level |
-| hold at every corner | slice -51.5 ps (FF), top -13.7 ps (SS) (open) | whole `signoff run` of each level |
-| flat timing across the hierarchy | setup -236.4 ps, hold -71.8 ps (open) | `make flat-timing CHECK_STAGE=final` |
-| routed DRC-clean | slice 362 router markers (shorts over `u_data_hi`), top 748 (open) | runs/slice_routed.rst, run table |
-| utilization | slice 56.7% of the core, top 46.3% of column and channels (open) | `make utilization CHECK_STAGE=final` |
+| bench on the synthesized and final netlists | slice 24 of 24; top 24 of 24 (second pass) | `signoff run --only gatesim` |
+| mutants, 26 of 30 and 14 of 20 | slice 27 and 17, top 29 and 19 | `signoff run --only mutants` |
+| coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice -131.4 ps (691 endpoints); top -60.6 ps (12 endpoints) (open) | whole `signoff run` of each level |
+| hold at every corner | slice -27.1 ps (FF); top -81.8 ps (SS, one scan path) (open) | whole `signoff run` of each level |
+| clock-pin slew at most 60 ps | slice 46.6 ps at TT (sign-off); 349 pins over at SS in the flat check, worst 195.1 ps on a slice tree wire (open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| flat timing across the hierarchy | setup -131.4 ps; hold -104.7 ps at SS and -66.9 ps at FF on input budgets, -81.8 ps in shift (open) | `make flat-timing CHECK_STAGE=final` |
+| routed DRC-clean | slice 315 router markers (236 shorts over the data macros and at the port corner), 8 DRC markers; top 151 router markers, 1,008 DRC markers (open) | run record "Second routed slice", run table |
+| utilization | slice 55.9% of the core; top 46.4% of column and channels (open) | `make utilization CHECK_STAGE=final` |
 | channels at most 12 um | 10.78 um | `make utilization CHECK_STAGE=final` |
-| SLVT at most 28% of cells | slice 10.0%, top 4.4% (routed) | `make slvt-share CHECK_STAGE=final` |
-| static IR drop 1% slice, 2% top | slice 0.26%; top 1.78% at 15 + 15 bump feed points (estimate: slice power not in its view) | whole `signoff run` |
-| power at full load (TT) | slice 19.2 mW; top 17.0 mW (its own cells and three SRAMs, the slices' views carry no power) | whole `signoff run` of each level |
-| no control output unknown after reset | slice and top pass on the synthesized netlists | `make reset-x` |
-| trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice, estimates) | runs/trial_eco.rst |
-| idle standard-cell power at most 15% of full load | not measured on the routed layout | |
-| scan shift through every chain | not rerun on the routed netlists | |
+| SLVT at most 28% of cells | slice 9.0%; top 4.6% | `make slvt-share CHECK_STAGE=final` |
+| static IR drop 1% slice, 2% top | slice 0.24%; top 5.02% with each slice's own 19.3 mW, at 15 + 15 bump feed points (open) | whole `signoff run` |
+| power at full load (TT) | slice 19.3 mW; top 94.6 mW with the four slices (its own standard cells 11.9 mW) | whole `signoff run` of each level |
+| no control output unknown after reset | slice passes on the final netlist; top passes | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains on the final netlist; top 40 of 40 chains (its 8 and the slices' 32) | `make scan-shift CHECK_STAGE=final` |
+| trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); on the first routed databases 19.0 and 65.9 ps (slice), 7.0 and 59.0 ps (top); estimates | run record "Trial ECO of the kit update" |
+| idle standard-cell power at most 15% of full load | 13.6% (4.685 mW idle against 34.536 mW at full load, both levels flat) | `make idle-power CHECK_STAGE=final` |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Routing and layout (slice): shorts, LVS shorts and three DRC markers over
-  `u_data_hi`, where the global route crosses the macro. The fix is in the
-  floorplan (room for the drain's select and the channel in front of
-  `u_data_lo` to pass the data macros).
-- Timing: slice setup from the drain's output select to `sout_data`, hold
-  after a pass without repair at global route, clock port skew and SRAM clock
-  slew; top setup on `take_reg` to `m_axi_wdata` and the clock tree's delay
-  chains, which match the slices' 480 ps insertion.
-- Electrical: slew over 320 ps on detoured nets at both levels.
-- Gate-level simulation: the whole runs stopped every netlist run in its
-  first cycle, because the resets had no edge at time zero. With the bench's
-  power-on edge the slice's gatesim passes 24 of 24 (`signoff run --only
-  gatesim`). The top's still stops at the first clock edge, on a slice assertion
-  that its registered reset copy does not yet disable there.
-- The top's utilization of 46% against 54%, and the own checks on the routed
-  layout (flat timing, clock slew, idle power, scan shift) are open or not run.
+- Routing and layout (slice): shorts over the data macros, where the global
+  route still crosses them (1,543 overflows), and at the port corner, where
+  the control pins stand one M4 track apart; LVS shorts and DRC markers follow
+  from them. Fences and other macro places were tried at placement and none
+  helped (run record "Slice crossings over the data macros: fences").
+- Timing (slice): setup from the write-through select into the output
+  register's input multiplexers (-131.4 ps), hold on scan paths (-27.1 ps),
+  port registers on the register tree up to 95 ps after the mean arrival;
+  no repair after global route yet. Repair on the routed database was tried
+  and dropped.
+- The slice's RTL comparison: registers that lost their names in synthesis
+  (the line buffer and some index rows); equivalence to the synthesized
+  netlist and gate-level simulation pass.
+- Electrical: slew over 320 ps on detoured nets and the scan enable's tree.
+- Top: setup from `m_axi_wready` into the spill engine's clock gate
+  enables (-60.6 ps), one scan hold path (-81.8 ps) and port registers up to
+  108 ps from the mean arrival, because the gated branches do not follow the
+  register tree's delay chain; 151 router markers and 1,008 DRC markers at
+  the north and east pins and an undiagnosed M6 width rule over the middle
+  column; static IR 5.0% once the slices' own power counts; utilization 46%
+  against 54%. Flat timing adds hold misses on the SDC's input budgets.
 - The first spill after a pause may take a younger segment than the oldest,
   because the stored victim is not refreshed when its entry is reused (found
   by a bench probe, not yet fixed).
+- Mutants that survive the bench: slice 2, 15 and 16 (all), 102 and 105
+  (control); top 9 (all) and 110 (control, the drain's look-ahead wait held
+  low), listed by `signoff run --only mutants`. No new test has been written
+  for them yet.
+- Not run: `make signoff` from a clean checkout end to end; `runs/signoff.csv`
+  has no recorded row, since the figures are not settled.
 
 ## Tools
 
@@ -88,11 +105,16 @@ ASAP7 kit in `$FLOW_HOME/platforms/asap7`, Python 3, and, outside CI, Rumur
     make bench         # all twelve bench runs in Verilator, with the reference model's trace check
     make synth-slice synth-top
     make place-slice place-top check-floorplan-slice check-floorplan-top
-    make final-slice final-top            # clock tree, routing, fill and GDS
+    make final-slice final-top            # clock tree, routing, finishing (fill) and GDS
     make signoff       # both levels to GDS, whole sign-off and own checks (hours, outside CI)
     make trial-eco-slice trial-eco-top    # the kit update's trial ECO
     make model         # Murphi protocol models, outside CI (about 3 minutes)
     make own-checks-final                 # the project's own checks on the routed layout
+
+Make runs each flow stage again when its scripts' content or the thread
+count changes (the count is part of each stage's fingerprint, since results
+repeat only at a fixed one): run the own checks and `make signoff` with the
+flow's `THREADS=8`.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice
 from synthesis through placement with the floorplan and scan check (and that
