@@ -83,9 +83,19 @@ detailed route). Repair reported +10.7 ps, on wire-load estimates for every
 net it touched (EST-0027), and 2,802 nets lost their wires. The detailed
 router's first iteration then counted 812,238 violations at 60%, and with the
 global route's guides read back first, 505,750 at 30%. Both runs were stopped.
-The stage now only fills and writes the final database. A second trial, with
-repair at global route on this pass's tree database, was started and stopped
-after seven minutes to free the cores for the top.
+The stage now only fills and writes the final database.
+
+Repair at global route was then tried on this pass's tree database, in a
+folder of its own with ``groute_repair 1``: repair_design ran, and the
+incremental global route that follows stopped the run.
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The flow's first global route runs with ``-allow_congestion``; the incremental
+one in ``global_route.tcl`` does not, and the overflow over the data macros
+stops it.
 
 Not done
 ========
