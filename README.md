@@ -83,7 +83,7 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
 - The first spill after a pause may take a younger segment than the oldest,
   because the stored victim is not refreshed when its entry is reused (found
   by a bench probe, not yet fixed).
-- Mutants that survive the bench: slice 2, 15 and 16 (all), 102 and 105
+- Mutants that survive the bench: slice 2, 15 and 16 (all), 102, 105 and 109
   (control); top 9 (all) and 110 (control, the drain's look-ahead wait held
   low), listed by `signoff run --only mutants`. No new test has been written
   for them yet.
