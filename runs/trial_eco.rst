@@ -147,7 +147,14 @@ largest loss from RC alone     32.1         40.4
 hold WNS after repair (ps)     10.0         10.0
 ============================== ============ ============
 
-The slice's worst endpoint was ``u_index.s1_ok[5]_reg/D`` and the top's
+The same trial on the second routed slice (record "Second routed slice"),
+``make trial-eco-slice ECO_PARASITICS=placement``, found 1,812 banned
+instances; the worst slack fell from 8.7 to -19.5 ps (28.2 ps, all of it from
+the capacitance), the worst endpoint lost 46.0 ps
+(``u_flow_ctx.write_bitmap[56]_reg/D``), and repair ended at +12.8 ps with
+hold at 10.0 ps.
+
+The first routed slice's worst endpoint was ``u_index.s1_ok[5]_reg/D`` and the top's
 ``ahb_access_rdata[19]_reg/D``. The losses are smaller than on the tree
 database (55.4 ps of WNS, 93.5 ps at an endpoint), so the specification keeps
 the earlier, larger figures as the margin. Placement estimates do not see the
