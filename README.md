@@ -19,15 +19,16 @@ The design is **not signed off**. The RTL is **frozen** at commit `8c11745`
 report, a review finding or a failing test.
 
 Both levels have been taken through clock tree, global and detailed routing,
-fill and GDS. The slice has had a second pass with the RTL and flow changes
-that the first routed pass asked for, and a whole `signoff run` on it ended
-SIGNOFF FAIL on the `rtl` comparison alone, with routing, DRC, LVS, slack,
-clocks, electrical and the record open. The `rtl` miss now has a pending row
-too, so the next whole run should read OPEN. The top's second pass, on the
-routed slice's views, ended SIGNOFF FAIL on three items: `rtl` and `macros`
-now pass, so their pending rows went, and the static IR drop, which counts the
-slices' own power for the first time, has a new row; routing, DRC, LVS,
-slack, clocks, electrical, levels and the record are open.
+fill and GDS twice, the second time with the RTL and flow changes that the
+first routed pass asked for. On the second pass, the slice's whole `signoff
+run` first ended SIGNOFF FAIL on the `rtl` comparison alone, and the top's on
+`rtl` and `macros`, which passed under pending rows that were then removed,
+and on the static IR drop, which counts the
+slices' own power for the first time. With the pending list brought up to
+date, whole runs of both levels read **SIGNOFF OPEN**: slice 20 checks passed,
+open rtl, routing, drc, lvs, slack, clocks, electrical and record; top 21
+passed, open routing, ir, drc, lvs, slack, clocks, electrical, levels and
+record.
 
 The figures below come from commit `fa6c4e2` and the runs named beside
 them. Timing rests on typical-only SRAM views.
