@@ -842,7 +842,6 @@ module raq_drain
     logic        last;
   } buffer_state_t;
 
-  logic [LINE_BITS-1:0]       buffer_line [MAX_LINES];
   logic [2:0]                 buffer_read;
   logic [2:0]                 buffer_write_at;
   held_t [1:0]                held;
@@ -1007,10 +1006,15 @@ module raq_drain
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < MAX_LINES; i++) begin
+  // One register of its own for each line, so that synthesis keeps eight 256-bit registers and
+  // cannot take them for a memory and widen it (an array written here and read by constant index
+  // came out as two words of 1,024 bits, whose flops the RTL comparison could not pair)
+  for (genvar i = 0; i < MAX_LINES; i++) begin : g_line
+    logic [LINE_BITS-1:0] line_q;
+
+    always_ff @(posedge clk) begin
       if (buffer_write && buffer_write_at == 3'(i)) begin
-        buffer_line[i] <= buffer_wdata;
+        line_q <= buffer_wdata;
       end
     end
   end
@@ -1035,6 +1039,7 @@ module raq_drain
     logic                      count_zero;
     logic [MAX_LINES-1:0]      pick;
     logic                      load;
+    logic [OUT_GROUP_BITS-1:0] line_part [MAX_LINES];
     logic [OUT_GROUP_BITS-1:0] line_data;
 
     (* keep *)
@@ -1050,10 +1055,14 @@ module raq_drain
       end
     end
 
+    for (genvar i = 0; i < MAX_LINES; i++) begin : g_part
+      assign line_part[i] = g_line[i].line_q[g*OUT_GROUP_BITS +: OUT_GROUP_BITS] & {OUT_GROUP_BITS{pick[i]}};
+    end
+
     always_comb begin
       line_data = '0;
       for (int i = 0; i < MAX_LINES; i++) begin
-        line_data |= buffer_line[i][g*OUT_GROUP_BITS +: OUT_GROUP_BITS] & {OUT_GROUP_BITS{pick[i]}};
+        line_data |= line_part[i];
       end
     end
 
