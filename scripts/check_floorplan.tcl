@@ -46,7 +46,7 @@ proc layer_index {name} {
 
 # Targets of the specification
 set targets [dict create \
-  raq_slice {utilization 52.0 signal_top M5 supply_layers {M5} chains {clk_core 8} pin_span 70.0} \
+  raq_slice {utilization 52.0 signal_top M5 supply_layers {M5} chains {clk_core 8} pin_span 60.0} \
   raq_top {utilization 54.0 signal_top M7 supply_layers {M8 M9} chains {clk_core 7 clk_fab 1}}]
 if {![dict exists $targets $level]} {
   puts "FAIL level: no targets for $level"
@@ -210,9 +210,11 @@ foreach inst $macros {
 }
 result keep_out [expr {$intruders == 0}] "$intruders cells inside the $keep_out um halo of an SRAM"
 
-# Pin edges: the strip in front of every macro's signal pins is inside the core and clear of other macros
+# Pin edges: the strip in front of every SRAM's signal pins is inside the core and clear of other
+# macros. A slice's pin corner faces the column and the channel, which the slices check holds.
 set blocked {}
 foreach inst $macros {
+  if {[lsearch -exact $slices $inst] >= 0} continue
   set pins {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -250,6 +252,63 @@ foreach inst $macros {
     }
   }
 }
+# Slice data pair: the two data macros face each other across the line strip, which opens south
+# onto the port corner with nothing between
+if {$level eq "raq_slice"} {
+  set pair {}
+  foreach inst $macros {
+    foreach unit {u_data_lo u_data_hi} {
+      if {[string match "${unit}*" [$inst getName]]} {
+        dict set pair $unit $inst
+      }
+    }
+  }
+  set faults {}
+  if {[dict size $pair] != 2} {
+    lappend faults "[dict size $pair] data macros found"
+  } else {
+    lassign [box [dict get $pair u_data_lo]] lx0 ly0 lx1 ly1
+    lassign [box [dict get $pair u_data_hi]] hx0 hy0 hx1 hy1
+    if {[[dict get $pair u_data_lo] getOrient] ne "MY" || [[dict get $pair u_data_hi] getOrient] ne "R0"} {
+      lappend faults "orientations [[dict get $pair u_data_lo] getOrient] and [[dict get $pair u_data_hi] getOrient], not MY and R0"
+    }
+    if {$lx1 >= $hx0 || abs($ly0 - $hy0) > 0.01} {
+      lappend faults "u_data_lo not level with and west of u_data_hi"
+    }
+    set mouth [list $lx1 [lindex $core 1] $hx0 $ly0]
+    foreach other $macros {
+      if {[overlap $mouth [box $other]] > 0} {
+        lappend faults "[$other getName] stands between the line strip and the south edge"
+      }
+    }
+  }
+  result data_pair [expr {[llength $faults] == 0}] "data macros face each other across the line strip; [join [concat [llength $faults] $faults] {; }]"
+}
+
+# Macro and slice pins on the level's tracks: M4 pins centred 12 nm above a multiple of the
+# 48 nm pitch in y, M5 pins likewise in x
+set off_track {}
+set dbu_per_um [[$block getTech] getDbUnitsPerMicron]
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set mpins [[$iterm getMTerm] getMPins]
+    if {$mpins eq ""} continue
+    set layer [[[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer] getName]
+    set b [$iterm getBBox]
+    switch $layer {
+      M4 { set centre [expr {([$b yMin] + [$b yMax]) / 2}] }
+      M5 { set centre [expr {([$b xMin] + [$b xMax]) / 2}] }
+      default { continue }
+    }
+    if {($centre - 12 * $dbu_per_um / 1000) % (48 * $dbu_per_um / 1000) != 0} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result macro_tracks [expr {[llength $off_track] == 0}] \
+  "[llength $off_track] macro and slice pins off the M4 and M5 tracks [lrange $off_track 0 3]"
+
 result pin_edges [expr {[llength $blocked] == 0}] \
   "$pin_channel um clear in front of every macro's pins; [join [concat [llength $blocked] $blocked] {; }]"
 
@@ -291,8 +350,14 @@ foreach bterm [$block getBTerms] {
     lappend high_pins $name
   }
   if {$level eq "raq_slice"} {
-    set expected east
-    dict lappend span slice $y
+    if {[string match s*_data* $name]} {
+      set expected south
+      dict lappend span south [expr {[lindex $die 2] - $x}]
+    } else {
+      set expected east
+      dict lappend span east [expr {$y - [lindex $die 1]}]
+    }
+    dict lappend pitch "$expected $layer" [expr {$expected eq "south" ? $x : $y}]
   } else {
     switch -glob $name {
       in_* { set expected west; dict lappend span in $y }
@@ -310,12 +375,28 @@ result pin_sides [expr {[llength $wrong_side] == 0}] \
 result pin_layers [expr {[llength $high_pins] == 0}] \
   "[llength $high_pins] signal pins above [dict get $target signal_top] [lrange $high_pins 0 4]"
 
-# Slice pins lie next to the channel edge, the south edge in the slice's own orientation
+# Slice pins lie in the south-east corner, control up the east edge and line data along the
+# south edge, at least two tracks apart on their layer
 if {$level eq "raq_slice"} {
-  set top_pin [tcl::mathfunc::max {*}[dict get $span slice]]
   set limit [dict get $target pin_span]
-  result pin_span [expr {$top_pin - $dy0 <= $limit}] \
-    [format "pins up to %.1f um from the south edge (at most %.0f)" [expr {$top_pin - $dy0}] $limit]
+  set east_span [tcl::mathfunc::max {*}[dict get $span east]]
+  set south_span [tcl::mathfunc::max {*}[dict get $span south]]
+  result pin_span [expr {$east_span <= $limit && $south_span <= $limit}] \
+    [format "pins up to %.1f um up the east edge and %.1f um along the south edge from the corner (at most %.0f)" \
+      $east_span $south_span $limit]
+  set close {}
+  dict for {edge_layer positions} $pitch {
+    set layer [lindex $edge_layer 1]
+    set least [expr {2 * [[[[ord::get_db] getTech] findLayer $layer] getPitch] / 1000.0 - 0.001}]
+    set sorted [lsort -real $positions]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      if {[lindex $sorted $i] - [lindex $sorted [expr {$i - 1}]] < $least} {
+        lappend close [format "%s %.3f" $edge_layer [lindex $sorted $i]]
+      }
+    }
+  }
+  result pin_spacing [expr {[llength $close] == 0}] \
+    "[llength $close] signal pins closer than two tracks to the next on their edge and layer [lrange $close 0 3]"
 }
 
 # Slices at the top: mirrored copies, channels, middle column and centred buses

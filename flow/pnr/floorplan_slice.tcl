@@ -19,24 +19,33 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# Data macros: pins face east. u_data_hi faces the datapath strip along the port edge, and
-# u_data_lo stands behind it with an open channel in front of its pins. Their origins sit on
-# the M4 pitch, so that the pins stay on track.
-set hi_x [expr {$core_right - $datapath_width - 16.72}]
-set lo_x [expr {$hi_x - $data_channel - 16.72}]
+# Data macros at the north end of the port side, facing each other across the line strip. Their
+# read and write data pins open onto the strip, which opens south onto the port corner, so the
+# 256-bit buses run straight between the strip and the pins and only addresses and enables cross
+# to the west logic, through the band under the pair. Origins sit on the M4 pitch, so that the
+# macro pins stay on track.
 set data_y [expr {floor(($core_top - 84.0) / 0.048) * 0.048}]
-place_macro -macro_name [find_sram u_data_hi] -location [list $hi_x $data_y] -orientation MY
+set hi_x [expr {$core_right - 16.72}]
+set lo_x [expr {$hi_x - $line_strip - 16.72}]
+place_macro -macro_name [find_sram u_data_hi] -location [list $hi_x $data_y] -orientation R0
 place_macro -macro_name [find_sram u_data_lo] -location [list $lo_x $data_y] -orientation MY
 
-# Context, hole and link macros on the west edge, pins facing the index and hole tracker
-place_macro -macro_name [find_sram u_ctx] -location [list $core_margin $core_margin] -orientation MY
-place_macro -macro_name [find_sram u_holes] -location [list $core_margin [expr {$core_margin + 21.6}]] -orientation MY
-place_macro -macro_name [find_sram u_link] -location [list $core_margin [expr {$core_margin + 43.2}]] -orientation MY
+# Context, hole and link macros on the west edge, pins facing the index and hole tracker. A
+# fakeram's pin centres lie 0.06 um above a multiple of the M4 pitch from its lower edge, so each
+# lower edge sits on a multiple of the pitch.
+proc on_m4_pitch {y} {
+  return [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
+}
+set y [on_m4_pitch $core_margin]
+foreach unit {u_ctx u_holes u_link} height {21.6 21.6 42.0} {
+  place_macro -macro_name [find_sram $unit] -location [list $core_margin $y] -orientation MY
+  set y [on_m4_pitch [expr {$y + $height}]]
+}
 
-# Port pins on the east edge, from the south end up. Control, the output's included, comes
-# first so that it faces the open band under the data macros, since its logic lies west of
-# them; line data faces the datapath strip.
-proc port_order {bterms} {
+# Port pins in the south-east corner, under the pair. Control stands on the east edge (M4) from
+# the corner up, and the line data on the south edge (M5) from the corner west, one bit of input
+# and output side by side, the high half under u_data_hi.
+proc bus_order {bterms} {
   set keyed {}
   foreach bterm $bterms {
     set name [$bterm getName]
@@ -53,24 +62,13 @@ proc port_order {bterms} {
   return $names
 }
 
-set groups {
-  {clk_core rst_core_n scan_en}
-  {scan_*}
-  {cfg_* evt_* reg_*}
-  {rfl_*}
-  {sin_valid sin_ready sin_sop sin_eop sin_flow* sin_seq* sin_bytes*}
-  {sout_valid sout_ready sout_sop sout_eop sout_flow* sout_seq* sout_bytes* sout_entry* sout_kind*}
-  {sin_data*}
-  {sout_data*}
-}
-set placed {}
-set pins {}
-foreach group $groups {
+proc port_group {patterns} {
+  global block placed
   set members {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[dict exists $placed $name]} continue
-    foreach pattern $group {
+    if {[dict exists $placed $name] || [$bterm getSigType] in {POWER GROUND}} continue
+    foreach pattern $patterns {
       if {[string match $pattern $name] || [string match "$pattern\\\[*" $name]} {
         lappend members $bterm
         dict set placed $name 1
@@ -78,20 +76,77 @@ foreach group $groups {
       }
     }
   }
-  lappend pins {*}[port_order $members]
-}
-if {[llength $pins] != [llength [$block getBTerms]]} {
-  utl::error FLW 2 "[expr {[llength [$block getBTerms]] - [llength $pins]}] ports fit no pin group"
+  return [bus_order $members]
 }
 
-# Line data pins take two tracks each and the rest one, which keeps the span near the channel
-set y $pin_start
-foreach name $pins {
-  place_pin -pin_name $name -layer $pin_layer -location [list $die_width $y] -pin_size {0.240 0.024} -force_to_die_boundary
-  set last_y $y
-  set y [expr {$y + ([string match s*_data* $name] ? $data_pin_pitch : $pin_pitch)}]
+set placed {}
+set control {}
+foreach group {
+  {clk_core rst_core_n scan_en}
+  {scan_*}
+  {sin_valid sin_ready sin_sop sin_eop sin_flow* sin_seq* sin_bytes*}
+  {sout_valid sout_ready sout_sop sout_eop sout_flow* sout_seq* sout_bytes* sout_entry* sout_kind*}
+  {rfl_*}
+  {cfg_* evt_* reg_*}
+} {
+  lappend control {*}[port_group $group]
 }
-utl::info FLW 3 "[llength $pins] pins on the east edge from y $pin_start to [format %.2f $last_y]"
+set data_in [port_group {sin_data*}]
+set data_out [port_group {sout_data*}]
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {[llength $control] + [llength $data_in] + [llength $data_out] != $signal_ports} {
+  utl::error FLW 2 "[expr {$signal_ports - [dict size $placed]}] ports fit no pin group"
+}
+
+# Pins on tracks, pin_tracks apart
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+set m4_pitch [expr {[$m4 getPitch] / 1000.0}]
+set m5_pitch [expr {[$m5 getPitch] / 1000.0}]
+set m4_width [expr {[$m4 getWidth] / 1000.0}]
+set m5_width [expr {[$m5 getWidth] / 1000.0}]
+
+set track [expr {ceil(($corner_gap - 0.012) / $m4_pitch)}]
+foreach name $control {
+  set y [expr {0.012 + $track * $m4_pitch}]
+  place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size [list 0.240 $m4_width] -force_to_die_boundary
+  set track [expr {$track + $control_pin_tracks}]
+}
+utl::info FLW 3 "[llength $control] control pins on the east edge up to y [format %.2f $y]"
+
+# The M5 supply straps start at the core edge, and a wire beside them must keep the 72 nm that
+# the kit asks next to wide metal, so a data pin takes no track within that of a strap pair
+set strap_pair [expr {2 * 0.120 + 0.072}]
+set strap_clearance [expr {0.072 + $m5_width / 2}]
+proc clear_of_straps {x} {
+  global core_margin strap_offset strap_pitch strap_pair strap_clearance
+  set first [expr {$core_margin + $strap_offset - 0.060}]
+  set below [expr {$first + floor(($x - $first) / $strap_pitch) * $strap_pitch}]
+  foreach from [list $below [expr {$below + $strap_pitch}]] {
+    if {$x > $from - $strap_clearance && $x < $from + $strap_pair + $strap_clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set track [expr {floor(($die_width - $corner_gap - 0.012) / $m5_pitch)}]
+for {set bit [expr {[llength $data_in] - 1}]} {$bit >= 0} {incr bit -1} {
+  foreach name [list [lindex $data_out $bit] [lindex $data_in $bit]] {
+    while {![clear_of_straps [expr {0.012 + $track * $m5_pitch}]]} {
+      set track [expr {$track - 1}]
+    }
+    set x [expr {0.012 + $track * $m5_pitch}]
+    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size [list $m5_width 0.240] -force_to_die_boundary
+    set track [expr {$track - $data_pin_tracks}]
+  }
+}
+utl::info FLW 4 "[expr {2 * [llength $data_in]}] line data pins on the south edge from x [format %.2f $x]"
 
 # Ties
 split_tie_cells 5

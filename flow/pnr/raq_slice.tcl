@@ -4,14 +4,15 @@
 set die_width 145.80
 set die_height 121.50
 set core_margin 0.54
-set pin_layer M4
-set pin_pitch 0.048
-set data_pin_pitch 0.096
-set pin_start 0.60
 
-# SRAM places: data macros north by the port edge, the rest on the west edge
-set datapath_width 24.0
-set data_channel 11.0
+# Pins in the south-east corner: control on M4 up the east edge, line data on M5 along the south
+# edge, with a gap at the corner itself; pitches in tracks
+set corner_gap 1.0
+set control_pin_tracks 2
+set data_pin_tracks 2
+
+# SRAM places: the data pair facing across the line strip, the rest on the west edge
+set line_strip 24.0
 set row_halo 2.0
 
 # Power grid

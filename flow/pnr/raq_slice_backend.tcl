@@ -1,6 +1,8 @@
 # raq_slice settings from the clock tree on
 
 # Clock tree and repair; margins in ps
+set root_gate u_root_cg.u_icg
+set root_gate_cell ICGx4_ASAP7_75t_R
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The builder hangs the clock gates on a tree of their own and delays the register tree to
@@ -14,12 +16,11 @@ set max_fanout 24
 
 # Routing
 set routing_adjustment 0.25
-set congestion_iterations 5
 
-# No repair at global route: with the overflow over the data macros left to the detailed
-# router, the route's estimate read -619 ps of setup and -360 ps of hold, and repair on it had
-# not ended after 40 minutes
-set groute_repair 0
+# The router needs the extra rounds to take the few nets between the west logic and the line
+# strip round u_data_lo through the band (214 overflows after five rounds, none after 40)
+set congestion_iterations 40
+set groute_repair 1
 
 # The slice's first full route went from 18,492 violations to 4,144, 3,373, 612 and 362 in
 # five iterations, most of them where the global route overflowed over the data macros, and

@@ -3,6 +3,7 @@
 # fails: pin_edges
 # fails: pin_sides
 # fails: scan_chains
+# fails: pin_spacing
 
 source flow/pnr/trace.tcl
 read_db $::env(DB)
@@ -31,6 +32,17 @@ foreach bpin [$bterm getBPins] {
 set bpin [odb::dbBPin_create $bterm]
 set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer M5] $x [expr {[$die yMax] - 240}] [expr {$x + 24}] [$die yMax]
+$bpin setPlacementStatus PLACED
+
+# One control pin moved to one M4 track above its neighbour on the east edge
+set moved [$block findBTerm sout_valid]
+set neighbour [lindex [[$block findBTerm sin_valid] getBPins] 0]
+set box [lindex [$neighbour getBoxes] 0]
+foreach bpin [$moved getBPins] {
+  odb::dbBPin_destroy $bpin
+}
+set bpin [odb::dbBPin_create $moved]
+odb::dbBox_create $bpin [$box getTechLayer] [$box xMin] [expr {[$box yMin] + 48}] [$box xMax] [expr {[$box yMax] + 48}]
 $bpin setPlacementStatus PLACED
 
 # One scan chain cut in the middle
