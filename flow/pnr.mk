@@ -140,7 +140,7 @@ build/raq_slice/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl)
 
 build/raq_top/cts.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/raq_top_backend.tcl)
+	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/slice_trunk.tcl flow/pnr/raq_top_backend.tcl)
 
 build/raq_top/global_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/global_route.tcl)

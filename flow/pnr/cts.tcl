@@ -14,10 +14,24 @@ setup_parasitics
 set_repair_dont_use
 set block [ord::get_db_block]
 
+# A level's root clock gate takes a strong drive and stands at the clock port, so that the wire
+# from the port to the tree is driven by the tree's root buffer and the gate's own enable, which
+# the input ports at that corner drive, stays short
+if {$root_gate ne ""} {
+  set gate [$block findInst $root_gate]
+  $gate swapMaster [[ord::get_db] findMaster $root_gate_cell]
+  set port [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$port xMin], [$core xMin]), [$core xMax] - 3000)}]
+  set y [expr {min(max([$port yMin], [$core yMin]), [$core yMax] - 1000) + 270}]
+  $gate setLocation $x $y
+  detailed_placement
+  utl::info FLW 49 "$root_gate as $root_gate_cell at the clock port"
+}
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the
 # registers. Their clock pins are taken off before the tree and put back after it, so that
-# each SRAM hangs on its wrapper's clock gate, a sink of the register tree. The slices at
-# the top stay on the tree, whose builder reads their own insertion delay from their views.
+# each SRAM hangs on its wrapper's clock gate, a sink of the register tree.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -28,6 +42,15 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 utl::info FLW 50 "[expr {[llength $macro_clocks] / 2}] SRAM clock pins off the tree builder"
+
+# The slices' clock pins are taken off as well and get a trunk of their own after the tree
+set slice_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "raq_slice"} continue
+  set iterm [$inst findITerm clk_core]
+  lappend slice_clocks $iterm
+  $iterm disconnect
+}
 
 # Tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -58,6 +81,11 @@ foreach {iterm net} $macro_clocks {
   buffer_clock_loads [string map {. _} [$inst getName]]_clkbuf [list $iterm] $net [list $x $y]
 }
 utl::info FLW 51 "SRAM clock pins back on their nets, each behind a buffer"
+
+# Slice trunk
+if {[llength $slice_clocks] > 0} {
+  source flow/pnr/slice_trunk.tcl
+}
 
 # The clock ports reach the tree's root across the block: a buffer at each port drives that wire
 set clock_ports {}

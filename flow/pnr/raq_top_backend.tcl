@@ -1,6 +1,8 @@
 # raq_top settings from the clock tree on
 
 # Clock tree and repair; margins in ps
+set root_gate ""
+set trunk_buffer BUFx4_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_options {-dont_use_dummy_load}

@@ -1,0 +1,103 @@
+# Slice trunk at the top, sourced by cts.tcl once the tree is built
+
+# Slice trunk: a buffer beside the slices' clock pins takes the clock from the port and drives
+# them and a chain of buffers into the root of the top's own tree. The chain makes the top's
+# registers, gated or not, as late as the slices' registers behind their own trees (the mean of
+# the views' clock tree paths), and the wire from the port to that buffer is common to both.
+set port_net [[$block findBTerm clk_core] getNet]
+set tree_roots [$port_net getITerms]
+set x 0
+set y 0
+foreach iterm $slice_clocks {
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set x [expr {$x + $pin_x / [llength $slice_clocks]}]
+  set y [expr {$y + $pin_y / [llength $slice_clocks]}]
+}
+set x [expr {round($x)}]
+set y [expr {round($y)}]
+set split [odb::dbInst_create $block $clock_buffer clk_core_slices]
+set split_net [odb::dbNet_create $block clk_core_slices_net]
+$split_net setSigType CLOCK
+[$split findITerm A] connect $port_net
+[$split findITerm Y] connect $split_net
+$split setLocation $x $y
+$split setPlacementStatus PLACED
+foreach iterm $slice_clocks {
+  $iterm connect $split_net
+}
+
+set views [open $::env(SLICE_VIEWS)/raq_slice.slow.lib]
+set paths {}
+foreach line [split [read $views] "\n"] {
+  if {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line]} {
+    set want 1
+  } elseif {[info exists want] && [regexp {cell_rise.*} $line]} {
+    set rise 1
+  } elseif {[info exists rise] && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+    lappend paths $value
+    unset want rise
+  }
+}
+close $views
+if {[llength $paths] != 2} {
+  utl::error FLW 54 "slice view: [llength $paths] clock tree path values, expected min and max"
+}
+set slice_latency [expr {([lindex $paths 0] + [lindex $paths 1]) / 2}]
+
+set chain_buffer [[ord::get_db] findMaster $trunk_buffer]
+foreach iterm $tree_roots {
+  $iterm disconnect
+  $iterm connect $split_net
+}
+set chain_end $split_net
+set chain {}
+set slice_pin [get_pins "[[[lindex $slice_clocks 0] getInst] getName]/clk_core"]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+proc chain_arrivals {} {
+  global slice_pin
+  setup_parasitics
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  return [list [expr {$sum / $count}] [get_property $slice_pin arrival_max_rise]]
+}
+
+# Each stage goes in front of the tree's roots
+proc add_stage {} {
+  global block chain chain_buffer chain_end tree_roots split
+  set name clk_core_chain_[expr {[llength $chain] + 1}]
+  set stage [odb::dbInst_create $block $chain_buffer $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$stage findITerm A] connect $chain_end
+  [$stage findITerm Y] connect $net
+  foreach iterm $tree_roots {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set chain_end $net
+  lassign [$split getLocation] x y
+  $stage setLocation [expr {$x + 1500 * ([llength $chain] % 4)}] [expr {$y + 540 * ([llength $chain] / 4 + 1)}]
+  $stage setPlacementStatus PLACED
+  lappend chain $stage
+}
+
+# A first stage, then as many more as the measured gap takes at the first stage's delay
+lassign [chain_arrivals] top_before slice_arrival
+add_stage
+lassign [chain_arrivals] top_after slice_arrival
+set stage_delay [expr {max($top_after - $top_before, 1.0)}]
+set gap [expr {$slice_arrival + $slice_latency - $top_after}]
+set stages [expr {max(0, int(round($gap / $stage_delay)))}]
+for {set i 0} {$i < $stages} {incr i} {
+  add_stage
+}
+lassign [chain_arrivals] top_mean slice_arrival
+utl::info FLW 55 [format "slice trunk: %d chain stages of %.1f ps; top registers at %.1f ps, slices at %.1f + %.1f ps" \
+  [llength $chain] $stage_delay $top_mean $slice_arrival $slice_latency]
