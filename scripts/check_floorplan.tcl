@@ -125,12 +125,12 @@ if {$level eq "raq_top" && [llength $slices] == 4} {
   set high_bottom 1e9
   foreach inst $slices {
     lassign [box $inst] x0 y0 x1 y1
-    if {$x0 < ([lindex $core 0] + [lindex $core 2]) / 2} {
+    if {$x0 + $x1 < [lindex $core 0] + [lindex $core 2]} {
       set west_edge [expr {max($west_edge, $x1)}]
     } else {
       set east_edge [expr {min($east_edge, $x0)}]
     }
-    if {$y0 < ([lindex $core 1] + [lindex $core 3]) / 2} {
+    if {$y0 + $y1 < [lindex $core 1] + [lindex $core 3]} {
       set low_top [expr {max($low_top, $y1)}]
     } else {
       set high_bottom [expr {min($high_bottom, $y0)}]

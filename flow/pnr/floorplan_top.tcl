@@ -28,25 +28,22 @@ foreach inst [$block getInsts] {
 if {[lsort [dict keys $copies]] ne {0 1 2 3}} {
   utl::error FLW 50 "expected slices 0 to 3, found [dict keys $copies]"
 }
-set west $core_margin
-set south $core_margin
-set column_left [expr {$west + $slice_width}]
-set column_right [expr {$column_left + $column_width}]
-set north_row [expr {$south + $slice_height + $channel_height}]
 place_macro -macro_name [dict get $copies 0] -location [list $west $north_row] -orientation R0
 place_macro -macro_name [dict get $copies 1] -location [list $west $south] -orientation MX
 place_macro -macro_name [dict get $copies 2] -location [list $column_right $north_row] -orientation MY
 place_macro -macro_name [dict get $copies 3] -location [list $column_right $south] -orientation R180
 
-# Refill staging alone at the north end, above the slices' pins, facing east towards the merge.
-# It leaves the north strip of rows free, as the slices do, for the AXI port buffers.
-set stage_y [expr {floor(($die_height - $core_margin - $north_margin - 46.8) / 0.048) * 0.048}]
+# Refill staging alone at the north end of the column, facing east towards the merge
+set stage_y [expr {floor(($die_height - $core_margin - $north_strip - 46.8) / 0.048) * 0.048}]
 place_macro -macro_name [find_sram u_refill_stage] -location [list [expr {$column_left + $macro_gap}] $stage_y] -orientation MY
 
-# Spill index at the south end, below the south slices' pins, the two facing each other.
-# They sit flush with the core edge, so that no short rows are left under them.
-place_macro -macro_name [find_sram u_spill_idx0] -location [list [expr {$column_left + $macro_gap}] $south] -orientation MY
-place_macro -macro_name [find_sram u_spill_idx1] -location [list [expr {$column_right - $macro_gap - 16.72}] $south] -orientation R0
+# Spill index at the south end, one above the other, both facing east into the column. The lower
+# one sits flush with the core edge, so that no short rows are left under it. Both lower edges lie
+# on the M4 pitch, which puts the macros' pins on the top's tracks.
+set lower_y [track_origin $core_margin 0]
+set upper_y [track_origin [expr {$lower_y + 42.0 + 2 * $row_halo}] 0]
+place_macro -macro_name [find_sram u_spill_idx0] -location [list [expr {$column_left + $macro_gap}] $lower_y] -orientation MY
+place_macro -macro_name [find_sram u_spill_idx1] -location [list [expr {$column_left + $macro_gap}] $upper_y] -orientation MY
 
 # Port pins, on tracks, in bus order
 proc ports {patterns} {
@@ -98,8 +95,8 @@ proc span {count layer tracks} {
 
 # Ingress on the west edge and egress on the east edge, centred on the channels. As many pins
 # as the channel holds go on M4, the rest on M6, which crosses the slice edges.
-set channel_centre [expr {$south + $slice_height + $channel_height / 2}]
-set channel_pins [expr {int(($channel_height - 1.0) / [span 2 M4 $bus_tracks])}]
+set channel_centre [expr {($south + $slice_height + $north_row) / 2}]
+set channel_pins [expr {int(($north_row - $south - $slice_height - 1.0) / [span 2 M4 $bus_tracks])}]
 foreach {edge patterns} {west {in_*} east {out_*}} {
   set names [ports $patterns]
   set low [lrange $names 0 [expr {$channel_pins - 1}]]
@@ -138,7 +135,11 @@ if {[llength $unplaced] > 0} {
 # Ties
 split_tie_cells 5
 
-# Taps, with rows cut around the slices and SRAMs
+# Taps, with rows cut around the slices and SRAMs. The slices keep their own core margin inside
+# their outline, so rows run up to their edges and fill the channel; the SRAMs keep the halo.
+foreach inst [dict values $copies] {
+  odb::dbBox_create [$block findInst $inst] 0 0 0 0
+}
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $row_halo -halo_width_y $row_halo

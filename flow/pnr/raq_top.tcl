@@ -1,14 +1,36 @@
 # raq_top settings, by stage
 
-# Floorplan: two columns of mirrored slices, the middle column between them
+# Floorplan: two columns of mirrored slices, the middle column between them. The column holds
+# the staging macro and the 10 um channel in front of its pins. The channel between the slice
+# rows and the strip along the north edge hold the port registers and buffers of the ingress,
+# egress and AXI pins, since the placer does not converge when those cells have no rows near
+# their pins. Column, channel and strip are the least sizes; the outline rounds them up so that
+# every slice's pins land on the top's tracks.
 set slice_width 145.80
 set slice_height 121.50
-set column_width 46.44
-set channel_height 10.80
-set north_margin 6.48
+set column_width 44.25
+set channel_height 5.40
+set north_strip 6.48
 set core_margin 0.27
-set die_width [expr {2 * $slice_width + $column_width + 2 * $core_margin}]
-set die_height [expr {2 * $slice_height + $channel_height + $north_margin + 2 * $core_margin}]
+
+# Slice origins on the top's M4 and M5 tracks, which start 12 nm above a multiple of the 48 nm
+# pitch: in the copies mirrored about the x axis (MX and R180) the slice's tracks run the other
+# way, so their origin sits 12 nm above a multiple, and the slice width (3,037.5 pitches) does
+# the same for the copies mirrored about the y axis
+proc track_origin {least offset} {
+  return [expr {(ceil(($least - $offset) / 0.048 - 1e-6) * 0.048) + $offset}]
+}
+set west [track_origin $core_margin 0]
+set south [track_origin $core_margin 0.012]
+set column_left [expr {$west + $slice_width}]
+set column_right [track_origin [expr {$column_left + $column_width}] 0]
+set north_row [track_origin [expr {$south + $slice_height + $channel_height}] 0]
+
+# Outline: the core in whole sites and rows round the slices
+set core_width [expr {ceil(($column_right + $slice_width - $core_margin) / 0.054 - 1e-6) * 0.054}]
+set core_height [expr {ceil(($north_row + $slice_height + $north_strip - $core_margin) / 0.27 - 1e-6) * 0.27}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 set macro_gap 1.0
 set row_halo 2.0
 
