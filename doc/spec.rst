@@ -172,32 +172,58 @@ only in R0, MY, MX or R180, and no macro's pin edge may face another macro's
 blockage. Inside a slice, which routes only up to M5, no horizontal layer can
 cross a macro, so each pin edge needs open space of its own.
 
-The outline is 145.80 x 121.50 um, set from the measured area (5,044 um² of
-cells after the scan swap, 82 um² of taps and 3,906 um² of macros) at 51.8%
-starting utilization. The height covers the 84 um data macros, the band below
-them through which the line path reaches the ports, and the pin span. In the
-R0 copy (``u_slice0``) the port edge is east and the pins lie at its south
-end, next to the channel.
+The outline is 145.80 x 121.50 um (17,715 um², within the outline goal of
+17,800 um²), set from the measured area (5,044 um² of cells after the scan
+swap, 82 um² of taps and 3,906 um² of macros) at 51.8% starting utilization.
+The height covers the 84 um data macros and the band below them, which holds
+the port registers and the pin corner. In the R0 copy (``u_slice0``) the
+port edge is east and the channel edge is south.
 
 ============== ================= ============ ==========================
 instance       macro             orientation  lower-left (um)
 ============== ================= ============ ==========================
-``u_data_hi``  fakeram_256x128   MY           (104.54, 36.91)
-``u_data_lo``  fakeram_256x128   MY           (76.82, 36.91)
-``u_ctx``      fakeram7_128x64   MY           (0, 0.58)
-``u_holes``    fakeram7_128x64   MY           (0, 22.18)
-``u_link``     fakeram7_256x34   MY           (0, 43.78)
+``u_data_lo``  fakeram_256x128   MY           (87.82, 36.91)
+``u_data_hi``  fakeram_256x128   R0           (128.54, 36.91)
+``u_ctx``      fakeram7_128x64   MY           (0.54, 0.58)
+``u_holes``    fakeram7_128x64   MY           (0.54, 22.18)
+``u_link``     fakeram7_256x34   MY           (0.54, 43.78)
 ============== ================= ============ ==========================
 
-Both data macros face east. ``u_data_hi`` stands next to a 24 um strip at the
-port edge that holds the line path, the output buffer and the port flops, and
-``u_data_lo`` stands behind it with an 11 um open channel in front of its
-pins, so no pin edge faces a blockage. We first planned the two to face each
-other across the line path, but that placed ``u_data_hi`` between the port
-pins and the datapath and gave the most global-route overflow of the four
-arrangements tried (the run record "Slice data macros and placement
-density"). ``u_ctx``, ``u_holes`` and ``u_link`` stand at the west edge with
-their pins facing east, next to the hole tracker and the index.
+The two data macros stand at the north end of the port side and face each
+other across a 24 um line strip, with ``u_data_hi``'s back on the port edge.
+Each macro has its read data on the lower part of its pin edge, its write
+data above that, and its address and enables at the top. The strip opens
+south onto the band and the pin corner, so the 256-bit buses (``sin_data`` to
+the write pins and the line registers, the read pins to the line registers,
+the line registers to ``sout_data``) run straight up and down between the
+strip and the south edge, and no wide bus passes a macro. Only the macros'
+addresses and enables, the line path's selects and the control ports cross
+to the west logic, through the band. ``u_ctx``, ``u_holes`` and ``u_link``
+stand at the west edge with their pins facing east, next to the hole tracker
+and the index.
+
+Every pin stands in the south-east corner, at least two tracks from the next
+on its layer. The 260 control, scan, clock and reset pins go up the east edge
+on M4 from 1 um above the corner to 26 um, and the 512 line data pins go
+along the south edge on M5 from 1 um west of the corner to 58 um, one bit of
+``sout_data`` and ``sin_data`` side by side, bit 255 at the corner and the
+high half under ``u_data_hi``. A data pin keeps 72 nm, the kit's spacing
+beside wide metal, plus half its width from each pair of M5 supply straps,
+which start at the core edge, so its wire can leave northwards. Every SRAM's
+lower edge lies on a multiple of the M4 pitch, which puts its pins on the
+slice's tracks.
+
+We compared three arrangements at global route, each from the same netlist to
+a global route after the tree with five congestion iterations (run record
+"Slice floorplan: the data pair across the line strip"). The pair facing
+across a 30 um strip at the port side overflowed on 214 gcells, all from
+seven nets that crossed ``u_data_lo``, and 40 congestion iterations took
+them round through the band to zero. A 40 um strip pushed ``u_data_lo`` into
+the west logic (5,606 overflows). The pair at the west edge with all other
+logic between it and the pins overflowed on 2,220 gcells, because the 256-bit
+buses then cross the whole slice. With the final RTL a 30 um strip left room
+that the placer gave to the index's victim search, whose nets then went round
+``u_data_lo``. The strip is therefore 24 um, which the line path fills.
 
 Top outline, channels and pins
 ------------------------------
@@ -209,61 +235,62 @@ south. Mirroring turns every slice's pins toward the middle column and next
 to the channels.
 
 The column must hold the refill staging macro (``fakeram7_64x256``,
-33.25 x 46.8 um) and a 10 um channel in front of its pins, which makes it
-46.44 um wide. The channels between the slices are 10.78 um, within the 12 um
-limit, and a strip of rows 6.48 um tall runs along the north edge. The die is
-338.58 x 260.82 um, landscape at 1.30:1. A portrait outline at 1:1.3 with the
-same slice area would make the column about 330 um tall and leave the top
-even emptier, which is why we chose landscape.
+33.25 x 46.8 um), 1 um from the west slices, and the 10 um channel in front
+of its pins, which takes 44.25 um. The channel between the slice rows and a
+strip of rows along the north edge hold the port registers and buffers of
+the ingress, egress and AXI pins. The wide buses leave the slices' pins over
+the slices on M6 and M7. Each slice's origin lies on the top's M4 and M5
+tracks for its orientation (a multiple of 48 nm, or 12 nm above one for the
+copies mirrored about the x axis), because the slice outline is not a whole
+number of pitches. Rounding up to those origins and to whole sites and rows
+makes the column 44.28 um, the channel 5.40 um and the north strip 6.72 um,
+and the die 336.47 x 255.69 um (86,033 um²), landscape at 1.32:1.
 
-The top's starting utilization of its own region (column and channels) is
-42.2% against the 54% planned. The top's own cells came to 6,211 um², less
-than the plan's flop-based estimate, while the column width is held by the
-staging macro and the die height by the slices. Narrower channels would only
-reach about 47%, so this target stays open.
+That outline misses the goal of 83,000 um², and the top's own cells, taps
+and macros fill 49.3% of the column and channels at placement against the
+54% planned. An outline of 82,944 um² with a 2.7 um channel and no north
+strip met both on paper, but the placer diverged on it, as it did with rows
+in that channel, with the staging macro lowered to give the AXI logic rows
+at the north end, and with all top cells fenced into the column (run record
+"Top outline on the corner pins"). With no rows near the edge pins, the
+ingress, egress and AXI port logic is first placed over the slices, and the
+placer does not recover. Both misses stay in the pending list.
 
 .. code-block:: text
 
                  m_axi_ pins (M7 over the slices, M5 over the column)
-   261 +-------------------+---------+-------------------+
+   247 +-------------------+---------+-------------------+
        |                   | staging |                   |
        |                   |  macro  |                   |
        |   u_slice0 (R0)   |---------|   u_slice2 (MY)   |
-       |                   | spill,  |                   |
-       |             pins >| refill  |< pins             |
-       +-------------------+ ingress +-------------------+
-  in_ >     west channel     merge      east channel     > out_
-       +-------------------+ regs    +-------------------+
-       |             pins >|         |< pins             |
+       |                   |  spill, |                   |
+       |        control pins> refill  <control pins      |
+       +-------data pins---+ ingress +---data pins-------+
+  in_ >        channel       merge        channel        > out_
+       +-------data pins---+  regs   +---data pins-------+
+       |        control pins>        <control pins      |
        |   u_slice1 (MX)   |---------|   u_slice3 (R180) |
        |                   |  spill  |                   |
        |                   |  index  |                   |
      0 +-------------------+---------+-------------------+
-       0                 146       192                 339
+       0                 146       190                 336
                  ahb_, clk_, rst_ and scan_ pins
 
-The staging macro stands alone at the north end (MY, lower left at 147.07,
-207.26), 12.5 um above the north slices' pins, next to the AXI pins. The two
-spill index macros stand at the south end facing each other across an 11 um
-channel (``u_spill_idx0`` in MY, ``u_spill_idx1`` in R0), where no slice pin
-faces them. The ingress steering sits at mid-height on the west side of the
-column, the merge at mid-height on the east side, the spill and refill engines
-below the staging macro, and the register block at the south end next to the
-AHB pins.
-
-Each slice has 772 pins, all on M4 of its inner edge. At two tracks (0.096 um)
-each, they would span 74 um, which would leave the north slices only 44 um
-above the span for the 46.8 um staging macro. The 512 data pins therefore
-take two tracks and the other 260 one track (0.048 um), for a span of about
-62 um, which leaves 56 um.
+The staging macro stands alone at the north end (MY, lower left at 147.09,
+199.44). The two spill index macros stand at the south end one above the
+other, both in MY with their pins facing east into the column (lower left at
+147.09, 0.29 and 147.09, 46.32). Every slice's pin corner lies at the centre
+of the die, where the channel meets the column, so the ingress steering, the
+merge and the engines sit in the column's middle, between the macros.
 
 =============================== ===== ===== =================================================
 port                            pins  edge  placement
 =============================== ===== ===== =================================================
-slice inner edge                772   east  M4, about 62 um from the channel corner (R0 copy)
-``in_``                         302   west  M4 in the channel, M6 over the channel and the
-                                            slice edges, about 24 um centred on the channel
-``out_``                        303   east  as ``in_``, centred on the east channel
+slice control                   260   east  M4, 1 to 26 um from the channel corner (R0 copy)
+slice line data                 512   south M5, 1 to 58 um from the column corner (R0 copy)
+``in_``                         302   west  20 on M4 in the channel, the rest on M6 over the
+                                            slice edges, about 54 um centred on the channel
+``out_``                        303   east  as ``in_``
 ``m_axi_``                      744   north read channel on M5 over the column, write
                                             channel on M7 over ``u_slice0``, address and
                                             response channels on M7 over ``u_slice2``
