@@ -71,14 +71,57 @@ proc ports {patterns} {
   return $names
 }
 
-# Pins along an edge from a start coordinate, stepping by a number of routing pitches
-proc place_row {names edge layer tracks start} {
-  global die_width die_height
+# Pin positions along an edge from a start coordinate, stepping by a number of routing pitches.
+# On the north and south edges no pin stands within the clearance of the top's M5 straps, which
+# run up to the edge rows: a pin there could not be left on M5, and its neighbours' via stacks
+# would crowd its track.
+proc row_positions {count edge layer tracks start} {
+  global core_margin strap_offset strap_pitch strap_width strap_pair pin_strap_clearance
   set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  set step [expr {$tracks * [$tech_layer getPitch] / 1000.0}]
-  set width [expr {[$tech_layer getWidth] / 1000.0}]
+  set pitch [expr {[$tech_layer getPitch] / 1000.0}]
+  set keep [expr {$pin_strap_clearance + [$tech_layer getWidth] / 2000.0}]
+  set first_strap [expr {$core_margin + $strap_offset - $strap_width / 2}]
+  set positions {}
   set position $start
-  foreach name $names {
+  while {[llength $positions] < $count} {
+    set into [expr {fmod($position - $first_strap + $keep, $strap_pitch)}]
+    if {$into < 0} {
+      set into [expr {$into + $strap_pitch}]
+    }
+    if {$edge in {north south} && $into < $strap_pair + 2 * $keep} {
+      set position [expr {$position + $pitch}]
+      continue
+    }
+    lappend positions $position
+    set position [expr {$position + $tracks * $pitch}]
+  }
+  return $positions
+}
+
+proc span {count layer tracks} {
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  return [expr {($count - 1) * $tracks * [$tech_layer getPitch] / 1000.0}]
+}
+
+# A row of pins starting from, centred on or ending at a coordinate
+proc place_row {names edge layer tracks anchor at} {
+  global die_width die_height
+  set count [llength $names]
+
+  # Skipped tracks lengthen a row, so it is laid out a second time from its first length
+  set length [span $count $layer $tracks]
+  foreach pass {1 2} {
+    switch $anchor {
+      from   { set start $at }
+      centre { set start [expr {$at - $length / 2}] }
+      to     { set start [expr {$at - $length}] }
+    }
+    set positions [row_positions $count $edge $layer $tracks $start]
+    set length [expr {[lindex $positions end] - [lindex $positions 0]}]
+  }
+
+  set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / 1000.0}]
+  foreach name $names position $positions {
     switch $edge {
       west  { set location [list 0 $position]; set size [list 0.240 $width] }
       east  { set location [list $die_width $position]; set size [list 0.240 $width] }
@@ -86,14 +129,7 @@ proc place_row {names edge layer tracks start} {
       north { set location [list $position $die_height]; set size [list $width 0.240] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    set position [expr {$position + $step}]
   }
-  return [expr {$position - $step}]
-}
-
-proc span {count layer tracks} {
-  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
-  return [expr {($count - 1) * $tracks * [$tech_layer getPitch] / 1000.0}]
 }
 
 # Ingress on the west edge and egress on the east edge, centred on the channels. As many pins
@@ -104,26 +140,19 @@ foreach {edge patterns} {west {in_*} east {out_*}} {
   set names [ports $patterns]
   set low [lrange $names 0 [expr {$channel_pins - 1}]]
   set high [lrange $names $channel_pins end]
-  place_row $low $edge M4 $bus_tracks [expr {$channel_centre - [span [llength $low] M4 $bus_tracks] / 2}]
-  place_row $high $edge $bus_layer $bus_edge_tracks [expr {$channel_centre - [span [llength $high] $bus_layer $bus_edge_tracks] / 2}]
+  place_row $low $edge M4 $bus_tracks centre $channel_centre
+  place_row $high $edge $bus_layer $bus_edge_tracks centre $channel_centre
 }
 
 # AXI on the north edge: read data over the column, next to the staging SRAM; write data over
 # u_slice0 and the address and response channels over u_slice2, each ending at the column
 set column_centre [expr {($column_left + $column_right) / 2}]
-set axi_read [ports {m_axi_r*}]
-set axi_write [ports {m_axi_w*}]
-set axi_other [ports {m_axi_aw* m_axi_ar* m_axi_b*}]
-place_row $axi_read north $axi_column_layer $axi_column_tracks \
-  [expr {$column_centre - [span [llength $axi_read] $axi_column_layer $axi_column_tracks] / 2}]
-place_row $axi_write north $axi_edge_layer $axi_edge_tracks \
-  [expr {$column_left - 1.0 - [span [llength $axi_write] $axi_edge_layer $axi_edge_tracks]}]
-place_row $axi_other north $axi_edge_layer $axi_edge_tracks [expr {$column_right + 1.0}]
+place_row [ports {m_axi_r*}] north $axi_column_layer $axi_column_tracks centre $column_centre
+place_row [ports {m_axi_w*}] north $axi_edge_layer $axi_edge_tracks to [expr {$column_left - 1.0}]
+place_row [ports {m_axi_aw* m_axi_ar* m_axi_b*}] north $axi_edge_layer $axi_edge_tracks from [expr {$column_right + 1.0}]
 
 # Registers, clocks, resets and scan on the south edge under the column
-set south [ports {clk_* rst_* scan_* ahb_*}]
-place_row $south south $south_layer $south_tracks \
-  [expr {$column_centre - [span [llength $south] $south_layer $south_tracks] / 2}]
+place_row [ports {clk_* rst_* scan_* ahb_*}] south $south_layer $south_tracks centre $column_centre
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
