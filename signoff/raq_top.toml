@@ -145,7 +145,9 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# Bumps on a 50 um grid over the tile, VDD and VSS alternating, each feeding its nearest M9
-# strap; written by scripts/bump_sources.py from the power grid's database
-sources.VDD = [["M9", 34.72, 30.41], ["M9", 134.72, 30.41], ["M9", 234.72, 30.41], ["M9", 84.72, 80.41], ["M9", 184.72, 80.41], ["M9", 284.72, 80.41], ["M9", 34.72, 130.41], ["M9", 134.72, 130.41], ["M9", 234.72, 130.41], ["M9", 84.72, 180.41], ["M9", 184.72, 180.41], ["M9", 284.72, 180.41], ["M9", 34.72, 230.41], ["M9", 134.72, 230.41], ["M9", 234.72, 230.41]]
-sources.VSS = [["M9", 106.52, 30.41], ["M9", 206.52, 30.41], ["M9", 306.52, 30.41], ["M9", 56.52, 80.41], ["M9", 156.52, 80.41], ["M9", 256.52, 80.41], ["M9", 106.52, 130.41], ["M9", 206.52, 130.41], ["M9", 306.52, 130.41], ["M9", 56.52, 180.41], ["M9", 156.52, 180.41], ["M9", 256.52, 180.41], ["M9", 106.52, 230.41], ["M9", 206.52, 230.41], ["M9", 306.52, 230.41]]
+# Bumps on a 50 um grid over the tile, VDD and VSS alternating, each a 16 um pad that feeds the
+# M9 straps of its net under it at 2 um steps; written by
+# "openroad -python scripts/bump_sources.py build/raq_top/pdn.odb 50 16" from the power grid's
+# database, and written again whenever the outline or the mesh changes
+sources.VDD = [["M9", 45.77, 23.41], ["M9", 45.77, 25.41], ["M9", 45.77, 27.41], ["M9", 45.77, 29.41], ["M9", 45.77, 31.41], ["M9", 45.77, 33.41], ["M9", 45.77, 35.41], ["M9", 45.77, 37.41], ["M9", 145.77, 23.41], ["M9", 145.77, 25.41], ["M9", 145.77, 27.41], ["M9", 145.77, 29.41], ["M9", 145.77, 31.41], ["M9", 145.77, 33.41], ["M9", 145.77, 35.41], ["M9", 145.77, 37.41], ["M9", 245.77, 23.41], ["M9", 245.77, 25.41], ["M9", 245.77, 27.41], ["M9", 245.77, 29.41], ["M9", 245.77, 31.41], ["M9", 245.77, 33.41], ["M9", 245.77, 35.41], ["M9", 245.77, 37.41], ["M9", 95.77, 73.41], ["M9", 95.77, 75.41], ["M9", 95.77, 77.41], ["M9", 95.77, 79.41], ["M9", 95.77, 81.41], ["M9", 95.77, 83.41], ["M9", 95.77, 85.41], ["M9", 95.77, 87.41], ["M9", 195.77, 73.41], ["M9", 195.77, 75.41], ["M9", 195.77, 77.41], ["M9", 195.77, 79.41], ["M9", 195.77, 81.41], ["M9", 195.77, 83.41], ["M9", 195.77, 85.41], ["M9", 195.77, 87.41], ["M9", 295.77, 73.41], ["M9", 295.77, 75.41], ["M9", 295.77, 77.41], ["M9", 295.77, 79.41], ["M9", 295.77, 81.41], ["M9", 295.77, 83.41], ["M9", 295.77, 85.41], ["M9", 295.77, 87.41], ["M9", 45.77, 123.41], ["M9", 45.77, 125.41], ["M9", 45.77, 127.41], ["M9", 45.77, 129.41], ["M9", 45.77, 131.41], ["M9", 45.77, 133.41], ["M9", 45.77, 135.41], ["M9", 45.77, 137.41], ["M9", 145.77, 123.41], ["M9", 145.77, 125.41], ["M9", 145.77, 127.41], ["M9", 145.77, 129.41], ["M9", 145.77, 131.41], ["M9", 145.77, 133.41], ["M9", 145.77, 135.41], ["M9", 145.77, 137.41], ["M9", 245.77, 123.41], ["M9", 245.77, 125.41], ["M9", 245.77, 127.41], ["M9", 245.77, 129.41], ["M9", 245.77, 131.41], ["M9", 245.77, 133.41], ["M9", 245.77, 135.41], ["M9", 245.77, 137.41], ["M9", 95.77, 173.41], ["M9", 95.77, 175.41], ["M9", 95.77, 177.41], ["M9", 95.77, 179.41], ["M9", 95.77, 181.41], ["M9", 95.77, 183.41], ["M9", 95.77, 185.41], ["M9", 95.77, 187.41], ["M9", 195.77, 173.41], ["M9", 195.77, 175.41], ["M9", 195.77, 177.41], ["M9", 195.77, 179.41], ["M9", 195.77, 181.41], ["M9", 195.77, 183.41], ["M9", 195.77, 185.41], ["M9", 195.77, 187.41], ["M9", 295.77, 173.41], ["M9", 295.77, 175.41], ["M9", 295.77, 177.41], ["M9", 295.77, 179.41], ["M9", 295.77, 181.41], ["M9", 295.77, 183.41], ["M9", 295.77, 185.41], ["M9", 295.77, 187.41], ["M9", 45.77, 223.41], ["M9", 45.77, 225.41], ["M9", 45.77, 227.41], ["M9", 45.77, 229.41], ["M9", 45.77, 231.41], ["M9", 45.77, 233.41], ["M9", 45.77, 235.41], ["M9", 45.77, 237.41], ["M9", 145.77, 223.41], ["M9", 145.77, 225.41], ["M9", 145.77, 227.41], ["M9", 145.77, 229.41], ["M9", 145.77, 231.41], ["M9", 145.77, 233.41], ["M9", 145.77, 235.41], ["M9", 145.77, 237.41], ["M9", 245.77, 223.41], ["M9", 245.77, 225.41], ["M9", 245.77, 227.41], ["M9", 245.77, 229.41], ["M9", 245.77, 231.41], ["M9", 245.77, 233.41], ["M9", 245.77, 235.41], ["M9", 245.77, 237.41]]
+sources.VSS = [["M9", 92.77, 23.41], ["M9", 92.77, 25.41], ["M9", 92.77, 27.41], ["M9", 92.77, 29.41], ["M9", 92.77, 31.41], ["M9", 92.77, 33.41], ["M9", 92.77, 35.41], ["M9", 92.77, 37.41], ["M9", 192.77, 23.41], ["M9", 192.77, 25.41], ["M9", 192.77, 27.41], ["M9", 192.77, 29.41], ["M9", 192.77, 31.41], ["M9", 192.77, 33.41], ["M9", 192.77, 35.41], ["M9", 192.77, 37.41], ["M9", 292.77, 23.41], ["M9", 292.77, 25.41], ["M9", 292.77, 27.41], ["M9", 292.77, 29.41], ["M9", 292.77, 31.41], ["M9", 292.77, 33.41], ["M9", 292.77, 35.41], ["M9", 292.77, 37.41], ["M9", 42.77, 73.41], ["M9", 42.77, 75.41], ["M9", 42.77, 77.41], ["M9", 42.77, 79.41], ["M9", 42.77, 81.41], ["M9", 42.77, 83.41], ["M9", 42.77, 85.41], ["M9", 42.77, 87.41], ["M9", 142.77, 73.41], ["M9", 142.77, 75.41], ["M9", 142.77, 77.41], ["M9", 142.77, 79.41], ["M9", 142.77, 81.41], ["M9", 142.77, 83.41], ["M9", 142.77, 85.41], ["M9", 142.77, 87.41], ["M9", 242.77, 73.41], ["M9", 242.77, 75.41], ["M9", 242.77, 77.41], ["M9", 242.77, 79.41], ["M9", 242.77, 81.41], ["M9", 242.77, 83.41], ["M9", 242.77, 85.41], ["M9", 242.77, 87.41], ["M9", 92.77, 123.41], ["M9", 92.77, 125.41], ["M9", 92.77, 127.41], ["M9", 92.77, 129.41], ["M9", 92.77, 131.41], ["M9", 92.77, 133.41], ["M9", 92.77, 135.41], ["M9", 92.77, 137.41], ["M9", 192.77, 123.41], ["M9", 192.77, 125.41], ["M9", 192.77, 127.41], ["M9", 192.77, 129.41], ["M9", 192.77, 131.41], ["M9", 192.77, 133.41], ["M9", 192.77, 135.41], ["M9", 192.77, 137.41], ["M9", 292.77, 123.41], ["M9", 292.77, 125.41], ["M9", 292.77, 127.41], ["M9", 292.77, 129.41], ["M9", 292.77, 131.41], ["M9", 292.77, 133.41], ["M9", 292.77, 135.41], ["M9", 292.77, 137.41], ["M9", 42.77, 173.41], ["M9", 42.77, 175.41], ["M9", 42.77, 177.41], ["M9", 42.77, 179.41], ["M9", 42.77, 181.41], ["M9", 42.77, 183.41], ["M9", 42.77, 185.41], ["M9", 42.77, 187.41], ["M9", 142.77, 173.41], ["M9", 142.77, 175.41], ["M9", 142.77, 177.41], ["M9", 142.77, 179.41], ["M9", 142.77, 181.41], ["M9", 142.77, 183.41], ["M9", 142.77, 185.41], ["M9", 142.77, 187.41], ["M9", 242.77, 173.41], ["M9", 242.77, 175.41], ["M9", 242.77, 177.41], ["M9", 242.77, 179.41], ["M9", 242.77, 181.41], ["M9", 242.77, 183.41], ["M9", 242.77, 185.41], ["M9", 242.77, 187.41], ["M9", 92.77, 223.41], ["M9", 92.77, 225.41], ["M9", 92.77, 227.41], ["M9", 92.77, 229.41], ["M9", 92.77, 231.41], ["M9", 92.77, 233.41], ["M9", 92.77, 235.41], ["M9", 92.77, 237.41], ["M9", 192.77, 223.41], ["M9", 192.77, 225.41], ["M9", 192.77, 227.41], ["M9", 192.77, 229.41], ["M9", 192.77, 231.41], ["M9", 192.77, 233.41], ["M9", 192.77, 235.41], ["M9", 192.77, 237.41], ["M9", 292.77, 223.41], ["M9", 292.77, 225.41], ["M9", 292.77, 227.41], ["M9", 292.77, 229.41], ["M9", 292.77, 231.41], ["M9", 292.77, 233.41], ["M9", 292.77, 235.41], ["M9", 292.77, 237.41]]
