@@ -92,10 +92,13 @@ The tile has one supply, VDD and VSS. Its M8 and M9 mesh is fed from the
 chip's bumps on M9, and it drops onto the slices' M5 straps and the top's
 own grid. Static IR analysis of the tile assumes bumps on a 50 um square grid over
 the tile, centred on the die, with VDD and VSS alternating like a chess board
-(15 of each over the tile). Each bump feeds the M9 strap of its net nearest
-to it, and the feed points are listed in the top's sign-off configuration.
-This pattern is an assumption of ours, and the chip must confirm it or give
-the real one, since the tile's drop depends on it.
+(15 of each over the tile). Each bump is a 16 um square pad that joins every
+M9 strap of its net under it along the pad's whole length, and the feed
+points (2 um apart on those straps) are listed in the top's sign-off
+configuration. The M9 straps are 2 um wide on a 10 um pitch for each net, so
+a pad always covers at least one strap of its net. This pattern is an
+assumption of ours, and the chip must confirm it or give the real one, since
+the tile's drop depends on it.
 
 The tile keeps its static drop within 3% of the supply from the bumps to any
 cell, 2% in the top's grid and 1% inside a slice. The chip's own drop above

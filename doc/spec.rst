@@ -330,10 +330,26 @@ Power grid and IR drop
 ----------------------
 
 Every level has M1 and M2 rails. A slice has M5 straps, which are also its
-supply pins. The top has its own straps over the column and channels and an
-M8 and M9 mesh that drops onto the slices' M5 straps and its own grid. The top
-is fed at the chip's bumps on M9, as stated in the portumna-raq integration
-notes.
+supply pins. The top has M5 straps of its own over the column and channels,
+centred in the core so that the outermost pair stands 2.2 um inside the
+core's east and west edges, and an M8 and M9 mesh that drops onto the slices' straps and
+its own. Both mesh layers carry VDD and VSS straps 2 um wide in pairs, 1 um
+apart. M9 runs north to south on a 10 um pitch. M8 runs east to west and is
+laid from the floorplan: one pair is centred on the middle of each slice row,
+an even number of pitches of about 10 um apart (9.45 um on the present
+outline), so that one more pair falls in the middle of the channel, and a
+last pair covers the rows between the north slices and the north edge. The
+stacks from M5 to M8 have eight via rows at a 78 nm pitch, which keeps their
+M6 pads 0.6 um tall, under the kit's 640 nm. Pins on the north and south
+edges skip the tracks within 0.1 um of a top M5 strap.
+
+The middle of the slice rows matters because the top's analysis sees a slice
+as a block whose current enters at the middle of each of its M5 straps. With
+a pair there, each strap reaches the mesh within about 1.5 um.
+
+The top is fed at the chip's bumps on M9, as stated in the portumna-raq
+integration notes: a bump every 50 um, VDD and VSS alternating like a chess
+board, each a 16 um pad over the M9 straps of its net.
 
 The 3% limit on static drop is shared between the levels, because the drop
 from a bump to a slice cell is the top's drop to the slice strap plus the
@@ -344,7 +360,22 @@ slice 1% and the top 2%, which is 7 mV and 14 mV at 0.7 V.
 For IR analysis each ``fakeram_256x128`` or ``fakeram7_64x256`` counts 2.5 mW
 and each smaller macro 1.5 mW. That is 9.5 mW of macros in a slice, 5.5 mW at
 the top and 43.5 mW in the tile. Standard-cell power comes from the workload
-run on the final netlist (to be measured).
+run on the final netlist: 19.3 mW for each slice in its own whole run, and
+94.6 mW for the tile with the slices counted.
+
+============================== ========== ========== ===========
+drop                           VDD        VSS        limit
+============================== ========== ========== ===========
+slice, own whole run           0.24%      0.24%      1%
+top, grid rebuilt on the       1.39%      1.52%      2%
+second routed top
+sum                            1.63%      1.76%      3%
+============================== ========== ========== ===========
+
+The slice's figure is the worst of its nets in its own whole sign-off run.
+The top's comes from ``signoff run --only ir`` on the second routed top with
+this grid rebuilt over it (record "Top power grid"); the routed top itself
+still carries the earlier grid and read 5.02% and 4.63%.
 
 Timing margins and the kit-update ECO
 -------------------------------------

@@ -50,6 +50,7 @@ top-11    raq_top   second routed     placement   93.3       0.0        --     -
 top-12    raq_top   second routed     tree        -44.2      -158.3     -81.2  --         --    77,896
 top-13    raq_top   second routed     groute      -44.8      -98.5      -75.7  0          --    77,930
 top-14    raq_top   second routed     routed      -63.4      -165.7     -81.8  --         151   77,930
+top-15    raq_top   top power grid    grid        --         --         --     --         --    --
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-12 to
@@ -61,4 +62,7 @@ of the output control pins, with its overflow from a short route of the tree
 database. The routed rows read extracted parasitics in the flow's own report
 (slice) and sign-off's (top, hold at SS); DRC is the router's marker count.
 Rows top-1 to top-10 rest on views of the slice from its clock-tree database,
-rows top-11 to top-14 on the second routed slice's.
+rows top-11 to top-14 on the second routed slice's. Row top-15 is the grid alone,
+rebuilt over the second routed top and over its floorplan and judged for
+static IR (1.39% VDD, 1.52% VSS) and the grid's own DRC classes, with no new
+route.
