@@ -1358,8 +1358,8 @@ module raq_tb;
   endtask
 
   // Spill races: a gap fill against a spill start, an index set meeting a refill's index test on one
-  // word, a spill whose acknowledgement is held back, victim order, and look-ahead reaching spills that
-  // wait for the spill engine
+  // word, a spill whose acknowledgement is held back, victim order, look-ahead reaching spills that
+  // wait for the spill engine, and a stored victim whose entry is reused while the search is held
   task automatic test_spill();
     logic [8:0] victim;
     int calibrated;
@@ -1594,6 +1594,9 @@ module raq_tb;
     spill_behind_held_write(83);
     spill_behind_held_write(95);
     check_counters();
+
+    stale_victim();
+    check_counters();
   endtask
 
   // A spill of slice 1 holds the spill engine while W is held. Slice 0 is then pushed below LOW, so its
@@ -1658,6 +1661,76 @@ module raq_tb;
     wait_cycles(300);
     axi_hold_w = 0;
     axi_r_latency = 30;
+    fill_holes();
+    drain();
+  endtask
+
+  // Slice 0 is taken below HIGH, so the victim search stores its oldest filler and stops while the
+  // level stays above LOW. That filler is then drained and its first pair reused by the third of six
+  // younger one-pair fillers, since the allocator hands out the lowest free pair behind its two-entry
+  // queue. The slice is then pushed below LOW, and every spill that follows must still take the oldest
+  // resident segments in arrival order, never the younger segment on the stored victim's entry.
+  task automatic stale_victim();
+    logic [8:0] oldest_flow;
+    logic [23:0] oldest_seq;
+    longint arrivals [$];
+    int spilled;
+    longint last_spill;
+    reset_pulse(1, 1);
+    start(1, 16, 40);
+
+    // victim stored below HIGH
+    arrivals.delete();
+    repeat (23) begin
+      logic [8:0] flow;
+      flow = flow_id(0, 64 + filler_turn[0]);
+      arrivals.push_back(key_of(flow, next_send[flow] + 24'd1));
+      send_filler(0);
+    end
+    wait_sent();
+    wait_cycles(100);
+
+    // the stored victim drained and its entry reused
+    oldest_flow = holes_flow.pop_front();
+    oldest_seq = holes_seq.pop_front();
+    send(oldest_flow, oldest_seq, 64);
+    wait_left(oldest_flow, oldest_seq + 24'd1);
+    void'(arrivals.pop_front());
+    wait_cycles(40);
+    repeat (6) begin
+      logic [8:0] flow;
+      flow = flow_id(0, 64 + filler_turn[0]);
+      arrivals.push_back(key_of(flow, next_send[flow] + 24'd1));
+      send_filler(0, 64);
+    end
+    wait_sent();
+    wait_cycles(100);
+
+    // below LOW
+    repeat (6) begin
+      logic [8:0] flow;
+      flow = flow_id(0, 64 + filler_turn[0]);
+      arrivals.push_back(key_of(flow, next_send[flow] + 24'd1));
+      send_filler(0);
+    end
+    wait_sent();
+    wait_cycles(400);
+    spilled = 0;
+    last_spill = 0;
+    foreach (arrivals[i]) begin
+      if (spill_seen.exists(arrivals[i])) begin
+        if (i != spilled || spill_seen[arrivals[i]] < last_spill) begin
+          fail($sformatf("stale victim: %s, resident segment %0d of slice 0 in arrival order, was spilled after the pause ahead of older ones",
+                         seg_name(9'(arrivals[i] >> 24), 24'(arrivals[i])), i));
+        end
+        spilled++;
+        last_spill = spill_seen[arrivals[i]];
+      end
+    end
+    if (spilled == 0) begin
+      fail("stale victim: nothing was spilled below LOW");
+    end
+    note($sformatf("stale victim case: %0d segments spilled after the pause", spilled));
     fill_holes();
     drain();
   endtask
