@@ -195,6 +195,8 @@ module raq_seg_index
       s1_last <= scan_en & (scan_group == GROUP_BITS'(SCAN_GROUPS - 1));
       if (scan_en) begin
         scan_group <= scan_group + GROUP_BITS'(1);
+      end else begin
+        scan_group <= '0;
       end
     end
   end
@@ -283,22 +285,40 @@ module raq_seg_index
   logic [STAMP_BITS-1:0] new_age;
   logic [PAIR_BITS-1:0]  new_entry;
 
+  // A candidate counts only while its entry is still resident: an entry claimed or taken after it
+  // was sampled, and perhaps freed and given to a younger segment since, drops out. A pass that
+  // dropped a candidate has lost the runners-up behind it, so it names no victim and the next
+  // pass decides. A held search keeps nothing and starts again from the first group, because the
+  // ages it kept were taken before the hold and every later arrival has aged the other entries
+  // since. A stored victim whose entry has left the resident state is given up, so that the scan
+  // starts again and the next take is the oldest segment still resident.
+  logic s2_live [2];
+  logic best_live;
+  logic drop;
+  logic pass_void;
+
+  assign drop = (s2_valid & ((s2_ok[0] & ~s2_live[0]) | (s2_ok[1] & ~s2_live[1])))
+              | (best_ok & ~best_live);
+
   always_comb begin
-    if (older(s2_ok[0], s2_age[0], s2_ok[1], s2_age[1])) begin
-      pair_ok = s2_ok[0];
+    s2_live[0] = s2_ok[0] & resident[s2_entry[0]];
+    s2_live[1] = s2_ok[1] & resident[s2_entry[1]];
+    best_live = best_ok & resident[best_entry];
+    if (older(s2_live[0], s2_age[0], s2_live[1], s2_age[1])) begin
+      pair_ok = s2_live[0];
       pair_age = s2_age[0];
       pair_entry = s2_entry[0];
     end else begin
-      pair_ok = s2_ok[1];
+      pair_ok = s2_live[1];
       pair_age = s2_age[1];
       pair_entry = s2_entry[1];
     end
-    if (older(pair_ok, pair_age, best_ok, best_age)) begin
+    if (older(pair_ok, pair_age, best_live, best_age)) begin
       new_ok = pair_ok;
       new_age = pair_age;
       new_entry = pair_entry;
     end else begin
-      new_ok = best_ok;
+      new_ok = best_live;
       new_age = best_age;
       new_entry = best_entry;
     end
@@ -311,18 +331,24 @@ module raq_seg_index
       best_entry <= '0;
       victim_valid <= 1'b0;
       victim_entry <= '0;
+      pass_void <= 1'b0;
     end else begin
+      pass_void <= ((s2_valid && s2_last) || (!s2_valid && !scan_en)) ? 1'b0 : (pass_void | drop);
       if (s2_valid) begin
         if (s2_last) begin
           best_ok <= 1'b0;
-          victim_valid <= new_ok;
-          victim_entry <= new_entry;
         end else begin
           best_ok <= new_ok;
           best_age <= new_age;
           best_entry <= new_entry;
         end
-      end else if (take_ok) begin
+      end else if (!best_live || !scan_en) begin
+        best_ok <= 1'b0;
+      end
+      if (s2_valid && s2_last) begin
+        victim_valid <= new_ok & ~(pass_void | drop);
+        victim_entry <= new_entry;
+      end else if (take_ok || !resident[victim_entry]) begin
         victim_valid <= 1'b0;
       end
     end
