@@ -98,9 +98,12 @@ Window
 
 ``WINDOW`` sets the bitmap width, the slot field of every index tag, the width
 of the find-first-zero path and the size of the host region. It is planned at
-64 and allowed from 32 to 64, and throughput does not depend on it. We set it
-from the slice's cell count at the first synthesis, to come nearest the
-planned 24,000 cells.
+64 and allowed from 32 to 64, and throughput does not depend on it. We keep
+64, because the requirements (section Function) ask for a window of 64
+segments per flow, the hole bitmap macro holds one 64-bit word per flow, and
+the requirements name the 64-bit find-first-zero of the context
+read-modify-write as a known risk, which we close at its full width rather
+than avoid. The slice synthesizes to these counts at both ends of the range.
 
 =========== ============ ===========
 ``WINDOW``  slice cells  slice flops
@@ -109,11 +112,12 @@ planned 24,000 cells.
 32          29,836       7,256
 =========== ============ ===========
 
-Neither value comes near 24,000, since most of the slice is the segment index,
+A window of 32 would save about 5% of the slice and still leave it a quarter
+above the planned 24,000 cells, since most of the slice is the segment index,
 the output buffer and the line path, which do not depend on the window. We
-keep ``WINDOW`` = 64 and correct the planned size of a slice to about 31,500
-cells (counts from the project synthesis at the slow corner, with buffers and
-ties, after the second pass on the slice RTL).
+correct the planned size of a slice to about 31,500 cells instead (counts from
+the project synthesis at the slow corner, with buffers and ties, after the
+second pass on the slice RTL).
 
 Cells and flops
 ---------------
