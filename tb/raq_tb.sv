@@ -2268,6 +2268,51 @@ module raq_tb;
     send_next(x, 64);
     drain();
 
+    // a status read that waits behind an arrival held for slot reuse keeps CMD_BUSY through rst_fab_n
+    // at its minimum length, a FLOW_CMD written after the reset ends with ERROR, and once egress moves
+    // the read ends with the result of its own flow
+    begin
+      logic [8:0] held;
+      logic [8:0] quiet;
+      logic [23:0] first;
+      logic [31:0] result;
+      longint start_cycle;
+      held = flow_id(0, 51);
+      quiet = flow_id(0, 52);
+      first = next_send[held];
+      out_hold = 1;
+      for (int i = 0; i < 6; i++) begin
+        send_next(held, 256);
+      end
+      send(held, first + 24'd5 + 24'(WINDOW), 64);
+      wait_cycles(150);
+      reg_write(REG_FLOW_CMD, 32'(quiet));
+      wait_cycles(100);
+      reg_expect(REG_STATUS, 32'h2, 32'h2);
+      reset_pulse(0, 1);
+      reg_write(REG_FLOW_CMD, 32'(held), 1);
+      reg_expect(REG_STATUS, 32'h2, 32'h2);
+      reg_expect(REG_FLOW_RESULT, 32'h0, 32'h8000_0000);
+      reg_expect(REG_FLOW_CMD, 32'(quiet), 32'h0000_31ff);
+      out_hold = 0;
+      start_cycle = cycle;
+      result = '0;
+      while (!result[31] && cycle - start_cycle < 4000) begin
+        reg_read(REG_FLOW_RESULT, result);
+      end
+      if (result != 32'h8100_0000) begin
+        fail($sformatf("status read held across rst_fab_n: FLOW_RESULT %h, expected 81000000", result));
+      end
+      reg_expect(REG_STATUS, 32'h0, 32'h2);
+      next_send[held] = first + 24'd6;
+      for (int i = 6; i < 5 + WINDOW; i++) begin
+        send_next(held, 64);
+      end
+      next_send[held] = first + 24'd6 + 24'(WINDOW);
+      drain();
+      flow_status(held, next_send[held], 1);
+    end
+
     // re-arm of local flow 5 with seq 37 resident and seq 45 in host memory behind a gap, then new
     // segments on those slots
     c = flow_id(1, 5);
