@@ -243,6 +243,10 @@ module raq_tb;
   bit enable_allowed = 0;
   int core_reset_cycles = 0;
 
+  // One gap of split_cycles inside the next segment sent, before its line split_line
+  int split_line = 0;
+  int split_cycles = 0;
+
   function automatic bit driver_idle();
     return !sending && send_queue.size() == 0;
   endfunction
@@ -275,6 +279,10 @@ module raq_tb;
         sending = 1;
         line_index = 0;
         gap_left = current.gap;
+      end
+      if (sending && split_cycles > 0 && line_index == split_line) begin
+        gap_left = split_cycles;
+        split_cycles = 0;
       end
       if (sending && gap_left > 0) begin
         gap_left--;
@@ -1225,12 +1233,16 @@ module raq_tb;
     idle_watch = 0;
   endtask
 
-  // First-line latency of an in-sequence segment to an empty flow
+  // First-line latency of an in-sequence segment to an empty flow, back to back and with one gap in
+  // in_valid inside the segment
   task automatic test_latency();
     int worst;
     int sizes [2];
+    int back_to_back [2];
+    int gaps [3];
     watchdog_cycles = 5000;
     sizes = '{256, 64};
+    gaps = '{1, 2, 3};
     worst = 0;
     start(0);
     for (int s = 0; s < SLICES; s++) begin
@@ -1248,9 +1260,35 @@ module raq_tb;
         if (latency > worst) begin
           worst = latency;
         end
+        if (s == 0) begin
+          back_to_back[i] = latency;
+        end
       end
     end
     $display("FIGURE first_line_latency_cycles %0d", worst);
+
+    // gaps before the last line of each size on slice 0
+    foreach (sizes[i]) begin
+      foreach (gaps[g]) begin
+        logic [8:0] flow;
+        int latency;
+        flow = flow_id(0, 10 + i);
+        watch_flow = flow;
+        watch_seq = next_send[flow];
+        watch_armed = 1;
+        split_line = sizes[i] / 32 - 1;
+        split_cycles = gaps[g];
+        send_next(flow, sizes[i]);
+        drain();
+        latency = int'(watch_cycle - first_line_cycle);
+        note($sformatf("first line latency %0d cycles, %0d bytes with a gap of %0d cycles before line %0d",
+                       latency, sizes[i], gaps[g], split_line));
+        if (latency > back_to_back[i] + gaps[g] || (sizes[i] == 256 && latency != back_to_back[i] + gaps[g])) begin
+          fail($sformatf("first line latency %0d cycles with a gap of %0d cycles in a %0d-byte segment, %0d back to back",
+                         latency, gaps[g], sizes[i], back_to_back[i]));
+        end
+      end
+    end
     check_counters();
   endtask
 
