@@ -8,7 +8,10 @@ and the design's own hazards. R1 to R13 are the faults found then. The
 refill look-ahead, the spill acknowledgement and the re-arm were reviewed in
 the same way once they had been worked out, which gave R14 to R16. R17 to
 R19 are counterexamples of the protocol models, and R20 follows from the
-point at which a slice releases a spilled segment's slot. Every fix is part
+point at which a slice releases a spilled segment's slot. R21 and R22 are two
+further cases of the second review, a flow command across a fabric reset and
+the latency target that leaves no spare cycle, and neither needed a change to
+the design. Every fix is part
 of the portumna-raq specification. A high fault loses or corrupts
 data, deadlocks, or misses a target, a medium one threatens the layout or a
 margin, and a low one leaves a choice open.
@@ -245,3 +248,35 @@ margin, and a low one leaves a choice open.
        the flow, behind any refill read of that slot still in flight.
      - bench run test=axi_faults (the case of R18, with the host memory
        model failing any write to a slot whose read is outstanding)
+   * - R21
+     - A status read waits behind an arrival held for slot reuse,
+       ``rst_fab_n`` alone is asserted for its minimum length, and a new
+       ``FLOW_CMD`` is written after the release. If the fabric reset cleared
+       the command's state, the new command would start beside the old one
+       or the old one's result would be lost.
+     - low
+     - None needed. ``FLOW_CMD``, ``FLOW_RESULT`` and ``STATUS.CMD_BUSY``
+       are ``clk_core`` state, which ``rst_fab_n`` does not reset. So
+       ``CMD_BUSY`` stays high across the fabric reset, the new ``FLOW_CMD``
+       ends with ERROR and starts nothing, and the read later ends with DONE
+       and its own flow's result.
+     - bench run test=flow_cmd (the read behind an arrival held with egress
+       stopped, ``rst_fab_n`` for 8 ``clk_fab`` and 16 ``clk_core`` cycles,
+       the ``FLOW_CMD`` write, reads of ``STATUS``, ``FLOW_RESULT`` and
+       ``FLOW_CMD``, then the read's result once egress moves)
+   * - R22
+     - A 256-byte segment takes all of the 13 cycles from its first line at
+       ``in_`` to ``out_valid``, because the slice offers a segment only once
+       its last line is in the output buffer. A register added on the line
+       path misses the target, and so does a gap in ``in_valid`` inside the
+       segment.
+     - medium
+     - No register may be added on the line path, so the west and east runs
+       must each fit in one cycle with the port budgets. The target holds for
+       segments sent back to back. A gap of n cycles inside a 256-byte
+       segment delays its first line by exactly n cycles. A 64-byte segment
+       takes 10 cycles, and a gap of up to 3 cycles before its second line
+       costs it nothing.
+     - bench run test=latency (13 cycles for 256 bytes back to back on every
+       slice, and 14, 15 and 16 cycles with a gap of 1, 2 and 3 cycles
+       before the last line, checked against back to back plus the gap)
