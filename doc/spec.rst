@@ -464,3 +464,10 @@ stand open at the freeze: the slice's RTL comparison (registers that lost
 their names in synthesis, see the pending list), the slice's setup on the
 write-through select into the output register, and the first spill after a
 pause, which may take a younger segment than the oldest resident one.
+
+The last of these has since been fixed in the segment index, on the failing
+case of bench run spill. A victim candidate now counts only while its entry
+is resident, a pass that lost a candidate names no victim, a stored victim
+whose entry leaves the resident state is given up, and a held search keeps
+nothing and starts again from its first group, so the ages it compares are
+always taken within one pass.
