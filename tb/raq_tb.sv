@@ -243,6 +243,10 @@ module raq_tb;
   bit enable_allowed = 0;
   int core_reset_cycles = 0;
 
+  // One gap of split_cycles inside the next segment sent, before its line split_line
+  int split_line = 0;
+  int split_cycles = 0;
+
   function automatic bit driver_idle();
     return !sending && send_queue.size() == 0;
   endfunction
@@ -275,6 +279,10 @@ module raq_tb;
         sending = 1;
         line_index = 0;
         gap_left = current.gap;
+      end
+      if (sending && split_cycles > 0 && line_index == split_line) begin
+        gap_left = split_cycles;
+        split_cycles = 0;
       end
       if (sending && gap_left > 0) begin
         gap_left--;
@@ -1225,12 +1233,16 @@ module raq_tb;
     idle_watch = 0;
   endtask
 
-  // First-line latency of an in-sequence segment to an empty flow
+  // First-line latency of an in-sequence segment to an empty flow, back to back and with one gap in
+  // in_valid inside the segment
   task automatic test_latency();
     int worst;
     int sizes [2];
+    int back_to_back [2];
+    int gaps [3];
     watchdog_cycles = 5000;
     sizes = '{256, 64};
+    gaps = '{1, 2, 3};
     worst = 0;
     start(0);
     for (int s = 0; s < SLICES; s++) begin
@@ -1248,9 +1260,35 @@ module raq_tb;
         if (latency > worst) begin
           worst = latency;
         end
+        if (s == 0) begin
+          back_to_back[i] = latency;
+        end
       end
     end
     $display("FIGURE first_line_latency_cycles %0d", worst);
+
+    // gaps before the last line of each size on slice 0
+    foreach (sizes[i]) begin
+      foreach (gaps[g]) begin
+        logic [8:0] flow;
+        int latency;
+        flow = flow_id(0, 10 + i);
+        watch_flow = flow;
+        watch_seq = next_send[flow];
+        watch_armed = 1;
+        split_line = sizes[i] / 32 - 1;
+        split_cycles = gaps[g];
+        send_next(flow, sizes[i]);
+        drain();
+        latency = int'(watch_cycle - first_line_cycle);
+        note($sformatf("first line latency %0d cycles, %0d bytes with a gap of %0d cycles before line %0d",
+                       latency, sizes[i], gaps[g], split_line));
+        if (latency > back_to_back[i] + gaps[g] || (sizes[i] == 256 && latency != back_to_back[i] + gaps[g])) begin
+          fail($sformatf("first line latency %0d cycles with a gap of %0d cycles in a %0d-byte segment, %0d back to back",
+                         latency, gaps[g], sizes[i], back_to_back[i]));
+        end
+      end
+    end
     check_counters();
   endtask
 
@@ -1358,8 +1396,8 @@ module raq_tb;
   endtask
 
   // Spill races: a gap fill against a spill start, an index set meeting a refill's index test on one
-  // word, a spill whose acknowledgement is held back, victim order, and look-ahead reaching spills that
-  // wait for the spill engine
+  // word, a spill whose acknowledgement is held back, victim order, look-ahead reaching spills that
+  // wait for the spill engine, and a stored victim whose entry is reused while the search is held
   task automatic test_spill();
     logic [8:0] victim;
     int calibrated;
@@ -1594,6 +1632,9 @@ module raq_tb;
     spill_behind_held_write(83);
     spill_behind_held_write(95);
     check_counters();
+
+    stale_victim();
+    check_counters();
   endtask
 
   // A spill of slice 1 holds the spill engine while W is held. Slice 0 is then pushed below LOW, so its
@@ -1658,6 +1699,76 @@ module raq_tb;
     wait_cycles(300);
     axi_hold_w = 0;
     axi_r_latency = 30;
+    fill_holes();
+    drain();
+  endtask
+
+  // Slice 0 is taken below HIGH, so the victim search stores its oldest filler and stops while the
+  // level stays above LOW. That filler is then drained and its first pair reused by the third of six
+  // younger one-pair fillers, since the allocator hands out the lowest free pair behind its two-entry
+  // queue. The slice is then pushed below LOW, and every spill that follows must still take the oldest
+  // resident segments in arrival order, never the younger segment on the stored victim's entry.
+  task automatic stale_victim();
+    logic [8:0] oldest_flow;
+    logic [23:0] oldest_seq;
+    longint arrivals [$];
+    int spilled;
+    longint last_spill;
+    reset_pulse(1, 1);
+    start(1, 16, 40);
+
+    // victim stored below HIGH
+    arrivals.delete();
+    repeat (23) begin
+      logic [8:0] flow;
+      flow = flow_id(0, 64 + filler_turn[0]);
+      arrivals.push_back(key_of(flow, next_send[flow] + 24'd1));
+      send_filler(0);
+    end
+    wait_sent();
+    wait_cycles(100);
+
+    // the stored victim drained and its entry reused
+    oldest_flow = holes_flow.pop_front();
+    oldest_seq = holes_seq.pop_front();
+    send(oldest_flow, oldest_seq, 64);
+    wait_left(oldest_flow, oldest_seq + 24'd1);
+    void'(arrivals.pop_front());
+    wait_cycles(40);
+    repeat (6) begin
+      logic [8:0] flow;
+      flow = flow_id(0, 64 + filler_turn[0]);
+      arrivals.push_back(key_of(flow, next_send[flow] + 24'd1));
+      send_filler(0, 64);
+    end
+    wait_sent();
+    wait_cycles(100);
+
+    // below LOW
+    repeat (6) begin
+      logic [8:0] flow;
+      flow = flow_id(0, 64 + filler_turn[0]);
+      arrivals.push_back(key_of(flow, next_send[flow] + 24'd1));
+      send_filler(0);
+    end
+    wait_sent();
+    wait_cycles(400);
+    spilled = 0;
+    last_spill = 0;
+    foreach (arrivals[i]) begin
+      if (spill_seen.exists(arrivals[i])) begin
+        if (i != spilled || spill_seen[arrivals[i]] < last_spill) begin
+          fail($sformatf("stale victim: %s, resident segment %0d of slice 0 in arrival order, was spilled after the pause ahead of older ones",
+                         seg_name(9'(arrivals[i] >> 24), 24'(arrivals[i])), i));
+        end
+        spilled++;
+        last_spill = spill_seen[arrivals[i]];
+      end
+    end
+    if (spilled == 0) begin
+      fail("stale victim: nothing was spilled below LOW");
+    end
+    note($sformatf("stale victim case: %0d segments spilled after the pause", spilled));
     fill_holes();
     drain();
   endtask
@@ -2194,6 +2305,51 @@ module raq_tb;
     send_next(z, 64);
     send_next(x, 64);
     drain();
+
+    // a status read that waits behind an arrival held for slot reuse keeps CMD_BUSY through rst_fab_n
+    // at its minimum length, a FLOW_CMD written after the reset ends with ERROR, and once egress moves
+    // the read ends with the result of its own flow
+    begin
+      logic [8:0] held;
+      logic [8:0] quiet;
+      logic [23:0] first;
+      logic [31:0] result;
+      longint start_cycle;
+      held = flow_id(0, 51);
+      quiet = flow_id(0, 52);
+      first = next_send[held];
+      out_hold = 1;
+      for (int i = 0; i < 6; i++) begin
+        send_next(held, 256);
+      end
+      send(held, first + 24'd5 + 24'(WINDOW), 64);
+      wait_cycles(150);
+      reg_write(REG_FLOW_CMD, 32'(quiet));
+      wait_cycles(100);
+      reg_expect(REG_STATUS, 32'h2, 32'h2);
+      reset_pulse(0, 1);
+      reg_write(REG_FLOW_CMD, 32'(held), 1);
+      reg_expect(REG_STATUS, 32'h2, 32'h2);
+      reg_expect(REG_FLOW_RESULT, 32'h0, 32'h8000_0000);
+      reg_expect(REG_FLOW_CMD, 32'(quiet), 32'h0000_31ff);
+      out_hold = 0;
+      start_cycle = cycle;
+      result = '0;
+      while (!result[31] && cycle - start_cycle < 4000) begin
+        reg_read(REG_FLOW_RESULT, result);
+      end
+      if (result != 32'h8100_0000) begin
+        fail($sformatf("status read held across rst_fab_n: FLOW_RESULT %h, expected 81000000", result));
+      end
+      reg_expect(REG_STATUS, 32'h0, 32'h2);
+      next_send[held] = first + 24'd6;
+      for (int i = 6; i < 5 + WINDOW; i++) begin
+        send_next(held, 64);
+      end
+      next_send[held] = first + 24'd6 + 24'(WINDOW);
+      drain();
+      flow_status(held, next_send[held], 1);
+    end
 
     // re-arm of local flow 5 with seq 37 resident and seq 45 in host memory behind a gap, then new
     // segments on those slots
