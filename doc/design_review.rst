@@ -11,7 +11,9 @@ R19 are counterexamples of the protocol models, and R20 follows from the
 point at which a slice releases a spilled segment's slot. R21 and R22 are two
 further cases of the second review, a flow command across a fabric reset and
 the latency target that leaves no spare cycle, and neither needed a change to
-the design. Every fix is part
+the design. R23 to R27 come from the review of the changed floorplan, in
+which the slice's data macros face each other across the line strip and
+every slice pin stands in one corner. Every fix is part
 of the portumna-raq specification. A high fault loses or corrupts
 data, deadlocks, or misses a target, a medium one threatens the layout or a
 margin, and a low one leaves a choice open.
@@ -280,3 +282,49 @@ margin, and a low one leaves a choice open.
      - bench run test=latency (13 cycles for 256 bytes back to back on every
        slice, and 14, 15 and 16 cycles with a gap of 1, 2 and 3 cycles
        before the last line, checked against back to back plus the gap)
+   * - R23
+     - The slice outline is not a whole number of routing pitches (145.80 um
+       is 3,037.5 M5 pitches, 121.50 um is 2,531.25 M4 pitches), and the
+       copies stood at 0.27 um. Every slice pin then lies 12 to 30 nm off
+       the top's M4 and M5 tracks, where the top's router cannot reach it
+       with an on-grid wire (second floorplan review, case 1).
+     - high
+     - Each copy's origin sits on the top's tracks for its orientation (a
+       multiple of 48 nm, or 12 nm above one in the copies mirrored about
+       the x axis), and the outline rounds the column and channel up to
+       those origins.
+     - floorplan check item macro_tracks on the top; the top's router
+       markers in its whole sign-off run
+   * - R24
+     - A fakeram's pin centres lie 60 nm above a multiple of the M4 pitch
+       from its lower edge. ``u_ctx``, ``u_holes`` and ``u_link`` stood at
+       0.54, 22.14 and 43.74 um and the spill index at 0.27 um, so their
+       pins were 12 to 24 nm off the tracks (case 2).
+     - medium
+     - Every SRAM's lower edge lies on a multiple of the M4 pitch.
+     - floorplan check item macro_tracks on both levels
+   * - R25
+     - A line data pin one track from an M5 strap pair leaves 48 nm to the
+       0.12 um strap, where the kit asks 72 nm beside wide metal, and the
+       pin placement looked only at the pair below each pin, so the corner
+       pin stood 36 nm from the pair above it (case 3).
+     - medium
+     - A data pin keeps 72 nm plus half its width from both neighbouring
+       pairs. The 512 pins then reach 58 um from the corner.
+     - floorplan check item pin_span; the slice's DRC in its whole sign-off
+       run
+   * - R26
+     - The top's cells of about 3,400 um² fill only 38.6% of the free area
+       of a 44.34 um column and 2.97 um channels (case 4).
+     - low
+     - No change. The specification's 54% counts cells, taps and macros
+       over the column and channels, which the outline meets at about 54%.
+     - floorplan check item utilization on the top
+   * - R27
+     - Four slices of about 29,100 cells and the top's own cells exceed the
+       requirement's estimate of about 111,000 cells (case 5).
+     - low
+     - No change. The window stays at 64 segments (specification, section
+       Window), and the README gives the cells as placed against the
+       estimate.
+     - README figures of the whole sign-off runs
