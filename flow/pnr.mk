@@ -77,6 +77,22 @@ build/raq_slice/raq_slice.lef build/raq_slice/raq_slice.slow.lib &: build/raq_sl
 build/raq_slice/raq_slice.%.lib: build/raq_slice/final.odb build/raq_slice/abstract.inputs
 	$(call pnr_stage,raq_slice,abstract_$*,abstract,CORNER=$*)
 
+# Views of the placed slice, for the top's early check in CI
+SLICE_PLACE_VIEWS := build/ci/slice_views
+SLICE_PLACE_VIEW_FILES := $(SLICE_PLACE_VIEWS)/raq_slice.lef \
+  $(foreach corner,slow typical fast,$(SLICE_PLACE_VIEWS)/raq_slice.$(corner).lib)
+
+$(SLICE_PLACE_VIEWS)/raq_slice.lef $(SLICE_PLACE_VIEWS)/raq_slice.slow.lib &: build/raq_slice/place.odb build/raq_slice/abstract.inputs
+	$(call pnr_stage,raq_slice,place_views_slow,abstract,CORNER=slow VIEW_SOURCE=place VIEW_DIR=$(SLICE_PLACE_VIEWS))
+
+$(SLICE_PLACE_VIEWS)/raq_slice.%.lib: build/raq_slice/place.odb build/raq_slice/abstract.inputs
+	$(call pnr_stage,raq_slice,place_views_$*,abstract,CORNER=$* VIEW_SOURCE=place VIEW_DIR=$(SLICE_PLACE_VIEWS))
+
+# The top's early check reads them, so that paths into the slices are judged
+early-top: build/raq_top/synth.v $(SLICE_PLACE_VIEW_FILES)
+	$(SIGNOFF) run signoff/raq_top.toml -j $(SYNTH_THREADS) --early build/raq_top/synth.v \
+	  -D slice_views=$(SLICE_PLACE_VIEWS) --out build/so_top_early
+
 # Top
 build/raq_top/floorplan.odb: build/raq_top/synth.v build/raq_top/floorplan.inputs
 	$(call pnr_stage,raq_top,floorplan,floorplan_top,$(TOP_VIEWS))
@@ -125,7 +141,7 @@ build/raq_top/place.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_place.tcl)
 
 build/raq_slice/abstract.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/abstract.tcl)
+	$(call stage_inputs,flow/pnr/abstract.tcl flow/pnr/timing.tcl)
 
 build/raq_slice/cts.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/raq_slice_backend.tcl)

@@ -66,5 +66,4 @@ build/raq_top/synth.v: build/raq_top/synth.inputs
 early-slice: build/raq_slice/synth.v
 	$(SIGNOFF) run signoff/raq_slice.toml -j $(SYNTH_THREADS) --early build/raq_slice/synth.v --out build/so_slice_early
 
-early-top: build/raq_top/synth.v
-	$(SIGNOFF) run signoff/raq_top.toml -j $(SYNTH_THREADS) --early build/raq_top/synth.v --out build/so_top_early
+# early-top is in flow/pnr.mk, since it reads views of the placed slice
