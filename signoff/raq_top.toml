@@ -149,5 +149,5 @@ to_ns = "load_end_ns"
 # M9 straps of its net under it at 2 um steps; written by
 # "openroad -python scripts/bump_sources.py build/raq_top/pdn.odb 50 16" from the power grid's
 # database, and written again whenever the outline or the mesh changes
-sources.VDD = [["M9", 45.77, 23.41], ["M9", 45.77, 25.41], ["M9", 45.77, 27.41], ["M9", 45.77, 29.41], ["M9", 45.77, 31.41], ["M9", 45.77, 33.41], ["M9", 45.77, 35.41], ["M9", 45.77, 37.41], ["M9", 145.77, 23.41], ["M9", 145.77, 25.41], ["M9", 145.77, 27.41], ["M9", 145.77, 29.41], ["M9", 145.77, 31.41], ["M9", 145.77, 33.41], ["M9", 145.77, 35.41], ["M9", 145.77, 37.41], ["M9", 245.77, 23.41], ["M9", 245.77, 25.41], ["M9", 245.77, 27.41], ["M9", 245.77, 29.41], ["M9", 245.77, 31.41], ["M9", 245.77, 33.41], ["M9", 245.77, 35.41], ["M9", 245.77, 37.41], ["M9", 95.77, 73.41], ["M9", 95.77, 75.41], ["M9", 95.77, 77.41], ["M9", 95.77, 79.41], ["M9", 95.77, 81.41], ["M9", 95.77, 83.41], ["M9", 95.77, 85.41], ["M9", 95.77, 87.41], ["M9", 195.77, 73.41], ["M9", 195.77, 75.41], ["M9", 195.77, 77.41], ["M9", 195.77, 79.41], ["M9", 195.77, 81.41], ["M9", 195.77, 83.41], ["M9", 195.77, 85.41], ["M9", 195.77, 87.41], ["M9", 295.77, 73.41], ["M9", 295.77, 75.41], ["M9", 295.77, 77.41], ["M9", 295.77, 79.41], ["M9", 295.77, 81.41], ["M9", 295.77, 83.41], ["M9", 295.77, 85.41], ["M9", 295.77, 87.41], ["M9", 45.77, 123.41], ["M9", 45.77, 125.41], ["M9", 45.77, 127.41], ["M9", 45.77, 129.41], ["M9", 45.77, 131.41], ["M9", 45.77, 133.41], ["M9", 45.77, 135.41], ["M9", 45.77, 137.41], ["M9", 145.77, 123.41], ["M9", 145.77, 125.41], ["M9", 145.77, 127.41], ["M9", 145.77, 129.41], ["M9", 145.77, 131.41], ["M9", 145.77, 133.41], ["M9", 145.77, 135.41], ["M9", 145.77, 137.41], ["M9", 245.77, 123.41], ["M9", 245.77, 125.41], ["M9", 245.77, 127.41], ["M9", 245.77, 129.41], ["M9", 245.77, 131.41], ["M9", 245.77, 133.41], ["M9", 245.77, 135.41], ["M9", 245.77, 137.41], ["M9", 95.77, 173.41], ["M9", 95.77, 175.41], ["M9", 95.77, 177.41], ["M9", 95.77, 179.41], ["M9", 95.77, 181.41], ["M9", 95.77, 183.41], ["M9", 95.77, 185.41], ["M9", 95.77, 187.41], ["M9", 195.77, 173.41], ["M9", 195.77, 175.41], ["M9", 195.77, 177.41], ["M9", 195.77, 179.41], ["M9", 195.77, 181.41], ["M9", 195.77, 183.41], ["M9", 195.77, 185.41], ["M9", 195.77, 187.41], ["M9", 295.77, 173.41], ["M9", 295.77, 175.41], ["M9", 295.77, 177.41], ["M9", 295.77, 179.41], ["M9", 295.77, 181.41], ["M9", 295.77, 183.41], ["M9", 295.77, 185.41], ["M9", 295.77, 187.41], ["M9", 45.77, 223.41], ["M9", 45.77, 225.41], ["M9", 45.77, 227.41], ["M9", 45.77, 229.41], ["M9", 45.77, 231.41], ["M9", 45.77, 233.41], ["M9", 45.77, 235.41], ["M9", 45.77, 237.41], ["M9", 145.77, 223.41], ["M9", 145.77, 225.41], ["M9", 145.77, 227.41], ["M9", 145.77, 229.41], ["M9", 145.77, 231.41], ["M9", 145.77, 233.41], ["M9", 145.77, 235.41], ["M9", 145.77, 237.41], ["M9", 245.77, 223.41], ["M9", 245.77, 225.41], ["M9", 245.77, 227.41], ["M9", 245.77, 229.41], ["M9", 245.77, 231.41], ["M9", 245.77, 233.41], ["M9", 245.77, 235.41], ["M9", 245.77, 237.41]]
-sources.VSS = [["M9", 92.77, 23.41], ["M9", 92.77, 25.41], ["M9", 92.77, 27.41], ["M9", 92.77, 29.41], ["M9", 92.77, 31.41], ["M9", 92.77, 33.41], ["M9", 92.77, 35.41], ["M9", 92.77, 37.41], ["M9", 192.77, 23.41], ["M9", 192.77, 25.41], ["M9", 192.77, 27.41], ["M9", 192.77, 29.41], ["M9", 192.77, 31.41], ["M9", 192.77, 33.41], ["M9", 192.77, 35.41], ["M9", 192.77, 37.41], ["M9", 292.77, 23.41], ["M9", 292.77, 25.41], ["M9", 292.77, 27.41], ["M9", 292.77, 29.41], ["M9", 292.77, 31.41], ["M9", 292.77, 33.41], ["M9", 292.77, 35.41], ["M9", 292.77, 37.41], ["M9", 42.77, 73.41], ["M9", 42.77, 75.41], ["M9", 42.77, 77.41], ["M9", 42.77, 79.41], ["M9", 42.77, 81.41], ["M9", 42.77, 83.41], ["M9", 42.77, 85.41], ["M9", 42.77, 87.41], ["M9", 142.77, 73.41], ["M9", 142.77, 75.41], ["M9", 142.77, 77.41], ["M9", 142.77, 79.41], ["M9", 142.77, 81.41], ["M9", 142.77, 83.41], ["M9", 142.77, 85.41], ["M9", 142.77, 87.41], ["M9", 242.77, 73.41], ["M9", 242.77, 75.41], ["M9", 242.77, 77.41], ["M9", 242.77, 79.41], ["M9", 242.77, 81.41], ["M9", 242.77, 83.41], ["M9", 242.77, 85.41], ["M9", 242.77, 87.41], ["M9", 92.77, 123.41], ["M9", 92.77, 125.41], ["M9", 92.77, 127.41], ["M9", 92.77, 129.41], ["M9", 92.77, 131.41], ["M9", 92.77, 133.41], ["M9", 92.77, 135.41], ["M9", 92.77, 137.41], ["M9", 192.77, 123.41], ["M9", 192.77, 125.41], ["M9", 192.77, 127.41], ["M9", 192.77, 129.41], ["M9", 192.77, 131.41], ["M9", 192.77, 133.41], ["M9", 192.77, 135.41], ["M9", 192.77, 137.41], ["M9", 292.77, 123.41], ["M9", 292.77, 125.41], ["M9", 292.77, 127.41], ["M9", 292.77, 129.41], ["M9", 292.77, 131.41], ["M9", 292.77, 133.41], ["M9", 292.77, 135.41], ["M9", 292.77, 137.41], ["M9", 42.77, 173.41], ["M9", 42.77, 175.41], ["M9", 42.77, 177.41], ["M9", 42.77, 179.41], ["M9", 42.77, 181.41], ["M9", 42.77, 183.41], ["M9", 42.77, 185.41], ["M9", 42.77, 187.41], ["M9", 142.77, 173.41], ["M9", 142.77, 175.41], ["M9", 142.77, 177.41], ["M9", 142.77, 179.41], ["M9", 142.77, 181.41], ["M9", 142.77, 183.41], ["M9", 142.77, 185.41], ["M9", 142.77, 187.41], ["M9", 242.77, 173.41], ["M9", 242.77, 175.41], ["M9", 242.77, 177.41], ["M9", 242.77, 179.41], ["M9", 242.77, 181.41], ["M9", 242.77, 183.41], ["M9", 242.77, 185.41], ["M9", 242.77, 187.41], ["M9", 92.77, 223.41], ["M9", 92.77, 225.41], ["M9", 92.77, 227.41], ["M9", 92.77, 229.41], ["M9", 92.77, 231.41], ["M9", 92.77, 233.41], ["M9", 92.77, 235.41], ["M9", 92.77, 237.41], ["M9", 192.77, 223.41], ["M9", 192.77, 225.41], ["M9", 192.77, 227.41], ["M9", 192.77, 229.41], ["M9", 192.77, 231.41], ["M9", 192.77, 233.41], ["M9", 192.77, 235.41], ["M9", 192.77, 237.41], ["M9", 292.77, 223.41], ["M9", 292.77, 225.41], ["M9", 292.77, 227.41], ["M9", 292.77, 229.41], ["M9", 292.77, 231.41], ["M9", 292.77, 233.41], ["M9", 292.77, 235.41], ["M9", 292.77, 237.41]]
+sources.VDD = [["M9", 35.77, 20.845], ["M9", 35.77, 22.845], ["M9", 35.77, 24.845], ["M9", 35.77, 26.845], ["M9", 35.77, 28.845], ["M9", 35.77, 30.845], ["M9", 35.77, 32.845], ["M9", 35.77, 34.845], ["M9", 45.77, 20.845], ["M9", 45.77, 22.845], ["M9", 45.77, 24.845], ["M9", 45.77, 26.845], ["M9", 45.77, 28.845], ["M9", 45.77, 30.845], ["M9", 45.77, 32.845], ["M9", 45.77, 34.845], ["M9", 135.77, 20.845], ["M9", 135.77, 22.845], ["M9", 135.77, 24.845], ["M9", 135.77, 26.845], ["M9", 135.77, 28.845], ["M9", 135.77, 30.845], ["M9", 135.77, 32.845], ["M9", 135.77, 34.845], ["M9", 145.77, 20.845], ["M9", 145.77, 22.845], ["M9", 145.77, 24.845], ["M9", 145.77, 26.845], ["M9", 145.77, 28.845], ["M9", 145.77, 30.845], ["M9", 145.77, 32.845], ["M9", 145.77, 34.845], ["M9", 235.77, 20.845], ["M9", 235.77, 22.845], ["M9", 235.77, 24.845], ["M9", 235.77, 26.845], ["M9", 235.77, 28.845], ["M9", 235.77, 30.845], ["M9", 235.77, 32.845], ["M9", 235.77, 34.845], ["M9", 245.77, 20.845], ["M9", 245.77, 22.845], ["M9", 245.77, 24.845], ["M9", 245.77, 26.845], ["M9", 245.77, 28.845], ["M9", 245.77, 30.845], ["M9", 245.77, 32.845], ["M9", 245.77, 34.845], ["M9", 85.77, 70.845], ["M9", 85.77, 72.845], ["M9", 85.77, 74.845], ["M9", 85.77, 76.845], ["M9", 85.77, 78.845], ["M9", 85.77, 80.845], ["M9", 85.77, 82.845], ["M9", 85.77, 84.845], ["M9", 95.77, 70.845], ["M9", 95.77, 72.845], ["M9", 95.77, 74.845], ["M9", 95.77, 76.845], ["M9", 95.77, 78.845], ["M9", 95.77, 80.845], ["M9", 95.77, 82.845], ["M9", 95.77, 84.845], ["M9", 185.77, 70.845], ["M9", 185.77, 72.845], ["M9", 185.77, 74.845], ["M9", 185.77, 76.845], ["M9", 185.77, 78.845], ["M9", 185.77, 80.845], ["M9", 185.77, 82.845], ["M9", 185.77, 84.845], ["M9", 195.77, 70.845], ["M9", 195.77, 72.845], ["M9", 195.77, 74.845], ["M9", 195.77, 76.845], ["M9", 195.77, 78.845], ["M9", 195.77, 80.845], ["M9", 195.77, 82.845], ["M9", 195.77, 84.845], ["M9", 285.77, 70.845], ["M9", 285.77, 72.845], ["M9", 285.77, 74.845], ["M9", 285.77, 76.845], ["M9", 285.77, 78.845], ["M9", 285.77, 80.845], ["M9", 285.77, 82.845], ["M9", 285.77, 84.845], ["M9", 295.77, 70.845], ["M9", 295.77, 72.845], ["M9", 295.77, 74.845], ["M9", 295.77, 76.845], ["M9", 295.77, 78.845], ["M9", 295.77, 80.845], ["M9", 295.77, 82.845], ["M9", 295.77, 84.845], ["M9", 35.77, 120.845], ["M9", 35.77, 122.845], ["M9", 35.77, 124.845], ["M9", 35.77, 126.845], ["M9", 35.77, 128.845], ["M9", 35.77, 130.845], ["M9", 35.77, 132.845], ["M9", 35.77, 134.845], ["M9", 45.77, 120.845], ["M9", 45.77, 122.845], ["M9", 45.77, 124.845], ["M9", 45.77, 126.845], ["M9", 45.77, 128.845], ["M9", 45.77, 130.845], ["M9", 45.77, 132.845], ["M9", 45.77, 134.845], ["M9", 135.77, 120.845], ["M9", 135.77, 122.845], ["M9", 135.77, 124.845], ["M9", 135.77, 126.845], ["M9", 135.77, 128.845], ["M9", 135.77, 130.845], ["M9", 135.77, 132.845], ["M9", 135.77, 134.845], ["M9", 145.77, 120.845], ["M9", 145.77, 122.845], ["M9", 145.77, 124.845], ["M9", 145.77, 126.845], ["M9", 145.77, 128.845], ["M9", 145.77, 130.845], ["M9", 145.77, 132.845], ["M9", 145.77, 134.845], ["M9", 235.77, 120.845], ["M9", 235.77, 122.845], ["M9", 235.77, 124.845], ["M9", 235.77, 126.845], ["M9", 235.77, 128.845], ["M9", 235.77, 130.845], ["M9", 235.77, 132.845], ["M9", 235.77, 134.845], ["M9", 245.77, 120.845], ["M9", 245.77, 122.845], ["M9", 245.77, 124.845], ["M9", 245.77, 126.845], ["M9", 245.77, 128.845], ["M9", 245.77, 130.845], ["M9", 245.77, 132.845], ["M9", 245.77, 134.845], ["M9", 85.77, 170.845], ["M9", 85.77, 172.845], ["M9", 85.77, 174.845], ["M9", 85.77, 176.845], ["M9", 85.77, 178.845], ["M9", 85.77, 180.845], ["M9", 85.77, 182.845], ["M9", 85.77, 184.845], ["M9", 95.77, 170.845], ["M9", 95.77, 172.845], ["M9", 95.77, 174.845], ["M9", 95.77, 176.845], ["M9", 95.77, 178.845], ["M9", 95.77, 180.845], ["M9", 95.77, 182.845], ["M9", 95.77, 184.845], ["M9", 185.77, 170.845], ["M9", 185.77, 172.845], ["M9", 185.77, 174.845], ["M9", 185.77, 176.845], ["M9", 185.77, 178.845], ["M9", 185.77, 180.845], ["M9", 185.77, 182.845], ["M9", 185.77, 184.845], ["M9", 195.77, 170.845], ["M9", 195.77, 172.845], ["M9", 195.77, 174.845], ["M9", 195.77, 176.845], ["M9", 195.77, 178.845], ["M9", 195.77, 180.845], ["M9", 195.77, 182.845], ["M9", 195.77, 184.845], ["M9", 285.77, 170.845], ["M9", 285.77, 172.845], ["M9", 285.77, 174.845], ["M9", 285.77, 176.845], ["M9", 285.77, 178.845], ["M9", 285.77, 180.845], ["M9", 285.77, 182.845], ["M9", 285.77, 184.845], ["M9", 295.77, 170.845], ["M9", 295.77, 172.845], ["M9", 295.77, 174.845], ["M9", 295.77, 176.845], ["M9", 295.77, 178.845], ["M9", 295.77, 180.845], ["M9", 295.77, 182.845], ["M9", 295.77, 184.845], ["M9", 35.77, 220.845], ["M9", 35.77, 222.845], ["M9", 35.77, 224.845], ["M9", 35.77, 226.845], ["M9", 35.77, 228.845], ["M9", 35.77, 230.845], ["M9", 35.77, 232.845], ["M9", 35.77, 234.845], ["M9", 45.77, 220.845], ["M9", 45.77, 222.845], ["M9", 45.77, 224.845], ["M9", 45.77, 226.845], ["M9", 45.77, 228.845], ["M9", 45.77, 230.845], ["M9", 45.77, 232.845], ["M9", 45.77, 234.845], ["M9", 135.77, 220.845], ["M9", 135.77, 222.845], ["M9", 135.77, 224.845], ["M9", 135.77, 226.845], ["M9", 135.77, 228.845], ["M9", 135.77, 230.845], ["M9", 135.77, 232.845], ["M9", 135.77, 234.845], ["M9", 145.77, 220.845], ["M9", 145.77, 222.845], ["M9", 145.77, 224.845], ["M9", 145.77, 226.845], ["M9", 145.77, 228.845], ["M9", 145.77, 230.845], ["M9", 145.77, 232.845], ["M9", 145.77, 234.845], ["M9", 235.77, 220.845], ["M9", 235.77, 222.845], ["M9", 235.77, 224.845], ["M9", 235.77, 226.845], ["M9", 235.77, 228.845], ["M9", 235.77, 230.845], ["M9", 235.77, 232.845], ["M9", 235.77, 234.845], ["M9", 245.77, 220.845], ["M9", 245.77, 222.845], ["M9", 245.77, 224.845], ["M9", 245.77, 226.845], ["M9", 245.77, 228.845], ["M9", 245.77, 230.845], ["M9", 245.77, 232.845], ["M9", 245.77, 234.845]]
+sources.VSS = [["M9", 92.77, 20.845], ["M9", 92.77, 22.845], ["M9", 92.77, 24.845], ["M9", 92.77, 26.845], ["M9", 92.77, 28.845], ["M9", 92.77, 30.845], ["M9", 92.77, 32.845], ["M9", 92.77, 34.845], ["M9", 192.77, 20.845], ["M9", 192.77, 22.845], ["M9", 192.77, 24.845], ["M9", 192.77, 26.845], ["M9", 192.77, 28.845], ["M9", 192.77, 30.845], ["M9", 192.77, 32.845], ["M9", 192.77, 34.845], ["M9", 292.77, 20.845], ["M9", 292.77, 22.845], ["M9", 292.77, 24.845], ["M9", 292.77, 26.845], ["M9", 292.77, 28.845], ["M9", 292.77, 30.845], ["M9", 292.77, 32.845], ["M9", 292.77, 34.845], ["M9", 42.77, 70.845], ["M9", 42.77, 72.845], ["M9", 42.77, 74.845], ["M9", 42.77, 76.845], ["M9", 42.77, 78.845], ["M9", 42.77, 80.845], ["M9", 42.77, 82.845], ["M9", 42.77, 84.845], ["M9", 142.77, 70.845], ["M9", 142.77, 72.845], ["M9", 142.77, 74.845], ["M9", 142.77, 76.845], ["M9", 142.77, 78.845], ["M9", 142.77, 80.845], ["M9", 142.77, 82.845], ["M9", 142.77, 84.845], ["M9", 242.77, 70.845], ["M9", 242.77, 72.845], ["M9", 242.77, 74.845], ["M9", 242.77, 76.845], ["M9", 242.77, 78.845], ["M9", 242.77, 80.845], ["M9", 242.77, 82.845], ["M9", 242.77, 84.845], ["M9", 92.77, 120.845], ["M9", 92.77, 122.845], ["M9", 92.77, 124.845], ["M9", 92.77, 126.845], ["M9", 92.77, 128.845], ["M9", 92.77, 130.845], ["M9", 92.77, 132.845], ["M9", 92.77, 134.845], ["M9", 192.77, 120.845], ["M9", 192.77, 122.845], ["M9", 192.77, 124.845], ["M9", 192.77, 126.845], ["M9", 192.77, 128.845], ["M9", 192.77, 130.845], ["M9", 192.77, 132.845], ["M9", 192.77, 134.845], ["M9", 292.77, 120.845], ["M9", 292.77, 122.845], ["M9", 292.77, 124.845], ["M9", 292.77, 126.845], ["M9", 292.77, 128.845], ["M9", 292.77, 130.845], ["M9", 292.77, 132.845], ["M9", 292.77, 134.845], ["M9", 42.77, 170.845], ["M9", 42.77, 172.845], ["M9", 42.77, 174.845], ["M9", 42.77, 176.845], ["M9", 42.77, 178.845], ["M9", 42.77, 180.845], ["M9", 42.77, 182.845], ["M9", 42.77, 184.845], ["M9", 142.77, 170.845], ["M9", 142.77, 172.845], ["M9", 142.77, 174.845], ["M9", 142.77, 176.845], ["M9", 142.77, 178.845], ["M9", 142.77, 180.845], ["M9", 142.77, 182.845], ["M9", 142.77, 184.845], ["M9", 242.77, 170.845], ["M9", 242.77, 172.845], ["M9", 242.77, 174.845], ["M9", 242.77, 176.845], ["M9", 242.77, 178.845], ["M9", 242.77, 180.845], ["M9", 242.77, 182.845], ["M9", 242.77, 184.845], ["M9", 92.77, 220.845], ["M9", 92.77, 222.845], ["M9", 92.77, 224.845], ["M9", 92.77, 226.845], ["M9", 92.77, 228.845], ["M9", 92.77, 230.845], ["M9", 92.77, 232.845], ["M9", 92.77, 234.845], ["M9", 192.77, 220.845], ["M9", 192.77, 222.845], ["M9", 192.77, 224.845], ["M9", 192.77, 226.845], ["M9", 192.77, 228.845], ["M9", 192.77, 230.845], ["M9", 192.77, 232.845], ["M9", 192.77, 234.845], ["M9", 292.77, 220.845], ["M9", 292.77, 222.845], ["M9", 292.77, 224.845], ["M9", 292.77, 226.845], ["M9", 292.77, 228.845], ["M9", 292.77, 230.845], ["M9", 292.77, 232.845], ["M9", 292.77, 234.845]]
