@@ -357,6 +357,45 @@ chains         level     clock        flops
 The top's split between the clocks is planned from its 4,910 flops at first
 synthesis.
 
+Clock trees
+-----------
+
+In the slice, ``clk_core`` enters at the pin corner and goes straight into
+the root clock gate (``u_root_cg``, an ``ICGx4`` placed beside the port),
+whose enable comes from the input ports at the same corner. Behind it the
+tree builder drives two kinds of sinks: the 190 group clock gates that
+synthesis put in front of wide enabled registers, each with a small tree of
+its own, and the ungated registers, which it delays to match the gated
+branches. The SRAMs hang on their wrappers' clock gates behind a buffer each,
+since the builder would otherwise clock them on a tree of their own well
+ahead of the registers. Clock nets are estimated and routed on M4 and M5.
+
+At the top, the slices' clock pins and the top's own sinks are taken apart.
+The builder makes the top's tree alone (its own gated and ungated registers,
+balanced against each other), and a buffer beside the four slice clock pins,
+at the centre of the die, then takes the clock from the port and drives
+both the slices and the root of the top's tree. A chain of buffers in front
+of the earlier of the two makes the top's registers arrive when the slices'
+registers do, the slice's latency being the mean of its views' clock tree
+paths. The wire from the port to that buffer is common to both, so only the
+trees behind it see the 5% derates apart.
+
+=========================================== ========= ========= ========= ===============================
+figure                                      SS        TT        FF        run
+=========================================== ========= ========= ========= ===============================
+slice, mean register arrival (ps)           370.7     277.5     225.4     slice's whole sign-off run
+slice, registers on port paths from mean    21.3 ps at the worst corner (limit 55.6)  slice's whole run
+slice, clock-pin slew at TT (ps)                      35.7                slice's whole run (limit 60)
+=========================================== ========= ========= ========= ===============================
+
+We aimed at about 250 ps of slice insertion at SS. The slice reaches 371 ps,
+because a gated register sits behind the root gate, three to four levels of
+tree, its group's gate and one or two levels of its own, and the builder
+then delays the ungated registers to the same depth. A strong root gate at
+the port took 33 ps off the mean at the tree (run record "Clock structure",
+trial C1); group gates of twice the
+drive took another 8 ps and were not kept.
+
 Power grid and IR drop
 ----------------------
 
