@@ -1634,6 +1634,7 @@ module raq_tb;
     check_counters();
 
     stale_victim();
+    neighbour_victims();
     check_counters();
   endtask
 
@@ -1769,6 +1770,65 @@ module raq_tb;
       fail("stale victim: nothing was spilled below LOW");
     end
     note($sformatf("stale victim case: %0d segments spilled after the pause", spilled));
+    fill_holes();
+    drain();
+  endtask
+
+  // Two segments one arrival apart whose first pairs share a group of four in reverse order. After a
+  // reset a 256-byte filler takes pairs 0 to 3 and an in-sequence segment passes through pair 4, so
+  // that a 128-byte segment then takes pairs 5 and 6 and the next one-pair segment takes pair 4.
+  // Odd-numbered fillers follow, and a watermark write puts every slice below LOW with no arrival
+  // during the search, so the 128-byte segment's age is odd when it is compared with its neighbour's.
+  // The spills must take the 256-byte filler, the 128-byte segment, its neighbour and then the
+  // fillers, in arrival order.
+  task automatic neighbour_victims();
+    longint arrivals [SLICES][$];
+    reset_pulse(1, 1);
+    start(1, 16, 20);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [8:0] flow;
+      flow = flow_id(slice, 64 + filler_turn[slice]);
+      arrivals[slice].delete();
+      arrivals[slice].push_back(key_of(flow, next_send[flow] + 24'd1));
+      send_filler(slice);
+    end
+    wait_quiet_but(SLICES);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      send_next(flow_id(slice, 20), 64);
+    end
+    wait_quiet_but(SLICES);
+    for (int i = 0; i < 25; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [8:0] flow;
+        flow = flow_id(slice, 64 + filler_turn[slice]);
+        arrivals[slice].push_back(key_of(flow, next_send[flow] + 24'd1));
+        send_filler(slice, i == 0 ? 128 : (i == 1 ? 64 : 256));
+      end
+    end
+    wait_sent();
+    wait_cycles(100);
+    reg_write(REG_WATERMARK, 32'h0000_3028);
+    wait_cycles(600);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int spilled;
+      longint last_spill;
+      spilled = 0;
+      last_spill = 0;
+      foreach (arrivals[slice][i]) begin
+        if (spill_seen.exists(arrivals[slice][i])) begin
+          if (i != spilled || spill_seen[arrivals[slice][i]] < last_spill) begin
+            fail($sformatf("neighbour victims: %s, resident segment %0d of slice %0d in arrival order, was spilled ahead of older ones",
+                           seg_name(9'(arrivals[slice][i] >> 24), 24'(arrivals[slice][i])), i, slice));
+          end
+          spilled++;
+          last_spill = spill_seen[arrivals[slice][i]];
+        end
+      end
+      if (spilled < 3) begin
+        fail($sformatf("neighbour victims: %0d segments of slice %0d spilled below LOW", spilled, slice));
+      end
+    end
+    reg_write(REG_WATERMARK, 32'h0000_1410);
     fill_holes();
     drain();
   endtask
