@@ -451,6 +451,80 @@ channel widths, the SLVT share, idle against full-load power and clock slew
 are measured by the project's own scripts, on the placed layout in CI and on
 the routed layout with ``make own-checks-final``.
 
+Surviving mutants
+-----------------
+
+The mutant runs of ``signoff`` leave a few survivors that no bench run
+catches. Four of them change nothing at the tile's ports. ``signoff`` tries
+a proof of that for each, but on the whole tile the proof does not finish
+in its time, so they stay listed as survivors, and we keep the argument for
+each here. Mutants are named by their place and change, since their numbers
+move with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no port changes
+   * - ``raq_flow_ctx``: ``write_pending`` inverted in ``active``
+     - ``active`` only feeds the enable of the slice's root clock gate. With
+       no write pending the mutant holds the clock on, which gives the idle
+       slice more of the edges that the gate already lets through in the
+       cycle after activity ends. In such a cycle every flop either holds or
+       loads data that nothing reads without a valid that is low. A write is
+       pending only while its segment's last line has not passed the format
+       check, and ``raq_slice_in`` holds its own ``active`` high (its segment
+       is still open) for all of that time, so dropping the term never closes
+       the gate.
+   * - ``raq_slice_regs``: ``evt_drop_win`` stuck at 1 in ``events``
+     - ``events`` only feeds ``active`` and so the root clock gate. The
+       mutant holds the clock on, with the argument above.
+   * - ``raq_drain``: bit 0 of the ``READ_SPILL`` label inverted in the
+       logic of ``data_re``
+     - In the netlist the mutant sets ``data_re`` whenever the reader's data
+       stage holds a placeholder or a discard. ``data_re`` only enables a
+       read of the data macros, and a line store still takes the address
+       and write enable. The extra read changes only the macros' read
+       register. A line enters the output buffer in the cycle after its own
+       read, which the mutant leaves as it is, so the only line that can
+       carry the extra read's data is a placeholder's, and the top's merge
+       puts the staged refill data in its place.
+   * - ``raq_drain``: ``link_state != LINK_IDLE`` stuck at 0 in
+       ``jobs_idle``
+     - The term is implied by ``jobs_empty``. A drained segment or a
+       placeholder enters the reader only from a queued job, and that job
+       stays counted in ``job_used`` (and then ``head_done``) until the
+       segment's data stage has finished, so ``jobs_empty`` is low for all
+       the time that the link stage holds such a segment.
+
+Two more survivors do change the ports, but no bench run reaches the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no bench run catches it
+   * - ``raq_drain``: address bit 1 inverted in ``spill_acked[s]`` for
+       ``release_any`` (the term of table entry 3 reads entry 1)
+     - Entry 3 of the table of unacknowledged spills is used only while
+       four spills of one slice wait for their acknowledgement. The top
+       takes one spill at a time and acknowledges it a few cycles after its
+       last line, and the slice's output buffer holds two segments, so this
+       needs two acknowledgements held back for longer than a spill's nine
+       beats. No bench run gets there, and a case that holds back the spill
+       index update has not been written.
+   * - ``raq_drain``: ``ahead_wait`` stuck at 0 (top mutants, in
+       ``u_slice1``)
+     - The look-ahead then looks a spilling segment up again every second
+       cycle instead of waiting for an acknowledgement. Each lookup only
+       finds the same spilling entry until the acknowledgement frees it, so
+       the segments, their order and their data stay the same. What moves
+       is the cycle in which the reader starts a spill, because a take
+       never shares a cycle with a lookup, and the bench holds no spill to
+       an exact cycle.
+
 RTL freeze
 ==========
 
