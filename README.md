@@ -37,9 +37,9 @@ them. Timing rests on typical-only SRAM views.
 |---|---|---|
 | throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
-| bench runs pass | 12 of 12, about 10 s together | `make bench` |
+| bench runs pass | 12 of 12, about 9 s together (with the victim search fix) | `make bench` |
 | bench on the synthesized and final netlists | slice 24 of 24; top 24 of 24 (second pass) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | slice 27 and 17, top 29 and 19 | `signoff run --only mutants` |
+| mutants, 26 of 30 and 14 of 20 | slice 28 and 17, top 30 and 19 (with the victim search fix) | `signoff run --only mutants` |
 | coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
 | `clk_core` 900 MHz at SS, 5% OCV, setup | slice -131.4 ps (691 endpoints); top -60.6 ps (12 endpoints) (open) | whole `signoff run` of each level |
 | hold at every corner | slice -27.1 ps (FF); top -81.8 ps (SS, one scan path) (open) | whole `signoff run` of each level |
@@ -81,13 +81,11 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
   the north and east pins and an undiagnosed M6 width rule over the middle
   column; static IR 5.0% once the slices' own power counts; utilization 46%
   against 54%. Flat timing adds hold misses on the SDC's input budgets.
-- The first spill after a pause may take a younger segment than the oldest,
-  because the stored victim is not refreshed when its entry is reused (found
-  by a bench probe, not yet fixed).
-- Mutants that survive the bench: slice 2, 15 and 16 (all), 102, 105 and 109
-  (control); top 9 (all) and 110 (control, the drain's look-ahead wait held
-  low), listed by `signoff run --only mutants`. No new test has been written
-  for them yet.
+- Mutants that survive the bench: slice 2 and 15 (all), 102, 105 and 109
+  (control); top 109 (control, the drain's look-ahead wait held low), listed
+  by `signoff run --only mutants`. The specification (section Surviving
+  mutants) argues that four of the slice's change no port of the tile, and
+  gives the cases no bench run reaches for slice 15 and top 109.
 - Not run: `make signoff` from a clean checkout end to end; `runs/signoff.csv`
   has no recorded row, since the figures are not settled.
 
