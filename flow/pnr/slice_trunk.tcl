@@ -1,9 +1,10 @@
 # Slice trunk at the top, sourced by cts.tcl once the tree is built
 
 # Slice trunk: a buffer beside the slices' clock pins takes the clock from the port and drives
-# them and a chain of buffers into the root of the top's own tree. The chain makes the top's
-# registers, gated or not, as late as the slices' registers behind their own trees (the mean of
-# the views' clock tree paths), and the wire from the port to that buffer is common to both.
+# the slices and the root of the top's own tree, one of the two through a chain of buffers. The
+# chain makes the top's registers, gated or not, as late as the slices' registers behind their
+# own trees (the mean of the views' clock tree paths), and the wire from the port to that buffer
+# is common to both.
 set port_net [[$block findBTerm clk_core] getNet]
 set tree_roots [$port_net getITerms]
 set x 0
@@ -68,16 +69,16 @@ proc chain_arrivals {} {
   return [list [expr {$sum / $count}] [get_property $slice_pin arrival_max_rise]]
 }
 
-# Each stage goes in front of the tree's roots
-proc add_stage {} {
-  global block chain chain_buffer chain_end tree_roots split
+# Each stage goes in front of the loads of the early branch: the top's tree, or the slices
+proc add_stage {loads} {
+  global block chain chain_buffer chain_end split
   set name clk_core_chain_[expr {[llength $chain] + 1}]
   set stage [odb::dbInst_create $block $chain_buffer $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$stage findITerm A] connect $chain_end
   [$stage findITerm Y] connect $net
-  foreach iterm $tree_roots {
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
@@ -88,16 +89,24 @@ proc add_stage {} {
   lappend chain $stage
 }
 
-# A first stage, then as many more as the measured gap takes at the first stage's delay
-lassign [chain_arrivals] top_before slice_arrival
-add_stage
-lassign [chain_arrivals] top_after slice_arrival
-set stage_delay [expr {max($top_after - $top_before, 1.0)}]
-set gap [expr {$slice_arrival + $slice_latency - $top_after}]
-set stages [expr {max(0, int(round($gap / $stage_delay)))}]
+# A first stage on the early branch, then as many more as the gap takes at that stage's delay
+lassign [chain_arrivals] top_before slice_before
+set gap [expr {$slice_before + $slice_latency - $top_before}]
+if {$gap >= 0} {
+  set early top
+  set loads $tree_roots
+} else {
+  set early slices
+  set loads $slice_clocks
+}
+add_stage $loads
+lassign [chain_arrivals] top_after slice_after
+set stage_delay [expr {$gap >= 0 ? $top_after - $top_before : $slice_after - $slice_before}]
+set stage_delay [expr {max($stage_delay, 1.0)}]
+set stages [expr {max(0, int(round(abs($gap) / $stage_delay)) - 1)}]
 for {set i 0} {$i < $stages} {incr i} {
-  add_stage
+  add_stage $loads
 }
 lassign [chain_arrivals] top_mean slice_arrival
-utl::info FLW 55 [format "slice trunk: %d chain stages of %.1f ps; top registers at %.1f ps, slices at %.1f + %.1f ps" \
-  [llength $chain] $stage_delay $top_mean $slice_arrival $slice_latency]
+utl::info FLW 55 [format "slice trunk: %d chain stages of %.1f ps before the %s; top registers at %.1f ps, slices at %.1f + %.1f ps" \
+  [llength $chain] $stage_delay $early $top_mean $slice_arrival $slice_latency]
