@@ -36,6 +36,20 @@ slice-15  raq_slice slice crossings   gplace      --         --         --     -
 slice-16  raq_slice second routed     tree        8.7        0.0        +6.8   --         --    9,745
 slice-17  raq_slice second routed     groute      -98.3      -20,901.2  -31.6  1,543      --    9,745
 slice-18  raq_slice second routed     routed      -131.4     -35,617.9  -27.1  --         315   9,745
+slice-19  raq_slice slice floorplan   groute      -33.4      -349.3     -0.1   214        --    9,739
+slice-20  raq_slice slice floorplan   groute      -148.0     -1,926.8   -316.5 5,606      --    9,735
+slice-21  raq_slice slice floorplan   groute      -49.0      -1,531.3   -1.6   2,220      --    9,771
+slice-22  raq_slice slice floorplan   groute      -44.9      -213.4     -15.1  262        --    9,701
+slice-23  raq_slice slice floorplan   groute      -35.0      -296.9     +0.7   0          --    --
+slice-24  raq_slice slice floorplan   groute      +3.9       0.0        +4.9   0          --    9,750
+slice-25  raq_slice slice floorplan   groute      -672.9     -18,992.5  -253.1 0          --    --
+slice-26  raq_slice slice floorplan   groute      +3.9       0.0        -5.8   0          --    9,726
+slice-27  raq_slice clock structure   tree        9.4        0.0        +6.6   --         --    9,749
+slice-28  raq_slice clock structure   tree        7.7        0.0        +7.1   --         --    9,729
+slice-29  raq_slice clock structure   tree        9.4        0.0        +7.0   --         --    9,746
+slice-30  raq_slice slice floorplan   tree        13.3       0.0        +8.2   --         --    9,729
+slice-31  raq_slice slice floorplan   groute      8.1        0.0        -0.5   0          --    9,749
+slice-32  raq_slice slice floorplan   routed      7.9        0.0        -9.6   --         2     9,749
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -50,10 +64,24 @@ top-11    raq_top   second routed     placement   93.3       0.0        --     -
 top-12    raq_top   second routed     tree        -44.2      -158.3     -81.2  --         --    77,896
 top-13    raq_top   second routed     groute      -44.8      -98.5      -75.7  0          --    77,930
 top-14    raq_top   second routed     routed      -63.4      -165.7     -81.8  --         151   77,930
+top-15    raq_top   top outline       gplace      --         --         --     --         --    --
+top-16    raq_top   top outline       gplace      --         --         --     --         --    --
+top-17    raq_top   top outline       gplace      --         --         --     --         --    --
+top-18    raq_top   top outline       gplace      --         --         --     --         --    --
+top-19    raq_top   top outline       gplace      --         --         --     --         --    --
+top-20    raq_top   top outline       placement   -4,371.1   -5,384,224 --     --         --    --
+top-21    raq_top   top outline       placement   55.4       0.0        --     --         --    --
+top-22    raq_top   top outline       placement   74.7       0.0        --     --         --    --
 top-15    raq_top   top power grid    grid        --         --         --     --         --    --
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
-Stage gplace is global placement and groute global route. Rows slice-12 to
+Stage gplace is global placement and groute global route. Rows slice-19 to
+slice-26 are the trials of the record "Slice floorplan: the data pair across
+the line strip" (A30, A40, B30, A30G, A30i, A30r, A30 with the final RTL, V6),
+slice-27 to slice-29 the trials C1 to C3 of "Clock structure", and slice-30 to
+slice-32 the flow's third pass (routed: sign-off's slack, the router's
+markers). Rows top-15 to top-22 are the trials T1 to T5, T7, T8 and T9 of "Top
+outline on the corner pins"; the first five diverged in global placement. Rows slice-12 to
 slice-15 are the crossing trials E0, E2, F1 and F2 (slice-15 stopped in global
 placement), each with a short route of its placed database outside the flow. Rows slice-5 and
 slice-6 are the short global routes of the floorplan
