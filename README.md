@@ -4,90 +4,100 @@ portumna-raq is the packet reassembly queue of a SmartNIC receive tile. Segments
 of 64 to 256 bytes arrive out of order per flow on a 256-bit stream, four slice
 partitions put each flow back in sequence, and a spill engine parks overflow in
 host memory over an AXI4 master and reads it back in turn. Registers sit behind
-an AHB-Lite slave on a separate fabric clock. The design is closed on ASAP7 at
-900 MHz with our own Yosys and OpenROAD Tcl flow, driven by make.
+an AHB-Lite slave on a separate fabric clock. It is implemented on ASAP7 for a
+900 MHz core clock with our own Yosys and OpenROAD Tcl flow, driven by make.
 
 ![Routed top level with the four slices drawn from their own database](doc/layout_top.png)
 
-*Routed top (338.6 x 260.8 um) with the four mirrored slices, from `make picture PICTURE_STAGE=final`:
-SRAMs in grey, cells coloured by unit where synthesis kept their names.*
+*Routed top of the second pass (338.6 x 260.8 um) with the four mirrored slices of that pass, from
+`make picture PICTURE_STAGE=final`: SRAMs in grey, cells coloured by unit where synthesis kept
+their names. The third pass changed the slice floorplan and the top's outline.*
 
 ## Status
 
-The design is **not signed off**. The RTL is **frozen** at commit `8c11745`
-(specification, section RTL freeze); later RTL changes need a reason from a
-report, a review finding or a failing test.
+The design is **not signed off**: no whole `signoff run` of either level has
+read SIGNOFF PASS. The RTL was frozen at commit `8c11745` (specification,
+section RTL freeze); since then it has changed twice, each time for a reason
+from a report or a failing test: the slice's line buffer as one register per
+line (the `rtl` comparison) and the spill victim search (bench case "stale
+victim").
 
-Both levels have been taken through clock tree, global and detailed routing,
-fill and GDS twice, the second time with the RTL and flow changes that the
-first routed pass asked for. On the second pass, the slice's whole `signoff
-run` first ended SIGNOFF FAIL on the `rtl` comparison alone, and the top's on
-`rtl` and `macros`, which passed under pending rows that were then removed,
-and on the static IR drop, which counts the
-slices' own power for the first time. With the pending list brought up to
-date, whole runs of both levels read **SIGNOFF OPEN**: slice 20 checks passed,
-open rtl, routing, drc, lvs, slack, clocks, electrical and record; top 21
-passed, open routing, ir, drc, lvs, slack, clocks, electrical, levels and
-record.
+The slice has been routed a third time, on a new floorplan in which its two
+data macros face each other across the line strip and every pin stands in one
+corner. Its whole `signoff run --record` reads SIGNOFF FAIL only because a
+pending row (record) had become obsolete; with that row removed, what fails
+is all under pending rows: `rtl` (registers that synthesis renamed), `routing`
+(2 router markers) and `slack` (hold -9.6 ps at FF on two scan endpoints).
+Setup, clocks, electrical, DRC, LVS and IR pass.
 
-The figures below come from commit `fa6c4e2` and the runs named beside
-them. Timing rests on typical-only SRAM views.
+The top has not been routed on the new slice. Its third pass reached
+placement, the tree and a global route, which overflowed on 27,197 gcells at
+the centre, where the four slices' pin corners meet and the ingress and
+egress buses cross the same M6 tracks over the slices (run record "Top
+outline on the corner pins"). The top's figures below are still those of the
+second pass, on the second pass's slice, and are marked so.
+
+The slice's figures come from its third pass, built with the flow of commit
+`c1b9307` and recorded at commit `7c10273`; the top's from commit `fa6c4e2`.
+Timing rests on typical-only SRAM views.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
-| bench runs pass | 12 of 12, about 9 s together (with the victim search fix) | `make bench` |
-| bench on the synthesized and final netlists | slice 24 of 24; top 24 of 24 (second pass) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | slice 28 and 17, top 30 and 19 (with the victim search fix) | `signoff run --only mutants` |
+| bench runs pass | 12 of 12, about 9 s together | `make bench` |
+| bench on the synthesized and final netlists | slice 24 of 24 (third pass); top 24 of 24 (second pass) | `signoff run --only gatesim` |
+| mutants, 26 of 30 and 14 of 20 | slice 28 and 17, top 30 and 19 | `signoff run --only mutants` |
 | coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice -131.4 ps (691 endpoints); top -60.6 ps (12 endpoints) (open) | whole `signoff run` of each level |
-| hold at every corner | slice -27.1 ps (FF); top -81.8 ps (SS, one scan path) (open) | whole `signoff run` of each level |
-| clock-pin slew at most 60 ps | slice 46.6 ps at TT (sign-off); 349 pins over at SS in the flat check, worst 195.1 ps on a slice tree wire (open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
-| flat timing across the hierarchy | setup -131.4 ps; hold -104.7 ps at SS and -66.9 ps at FF on input budgets, -81.8 ps in shift (open) | `make flat-timing CHECK_STAGE=final` |
-| routed DRC-clean | slice 315 router markers (236 shorts over the data macros and at the port corner), 8 DRC markers; top 151 router markers, 1,008 DRC markers (open) | run record "Second routed slice", run table |
-| utilization | slice 55.9% of the core; top 46.4% of column and channels (open) | `make utilization CHECK_STAGE=final` |
-| channels at most 12 um | 10.78 um | `make utilization CHECK_STAGE=final` |
-| SLVT at most 28% of cells | slice 9.0%; top 4.6% | `make slvt-share CHECK_STAGE=final` |
-| static IR drop 1% slice, 2% top | slice 0.24%; top 5.02% with each slice's own 19.3 mW, at 15 + 15 bump feed points (open) | whole `signoff run` |
-| power at full load (TT) | slice 19.3 mW; top 94.6 mW with the four slices (its own standard cells 11.9 mW) | whole `signoff run` of each level |
-| no control output unknown after reset | slice passes on the final netlist; top passes | `make reset-x CHECK_STAGE=final` |
-| scan shift through every chain | slice 8 of 8 chains on the final netlist; top 40 of 40 chains (its 8 and the slices' 32) | `make scan-shift CHECK_STAGE=final` |
-| trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); on the first routed databases 19.0 and 65.9 ps (slice), 7.0 and 59.0 ps (top); estimates | run record "Trial ECO of the kit update" |
-| idle standard-cell power at most 15% of full load | 13.6% (4.685 mW idle against 34.536 mW at full load, both levels flat) | `make idle-power CHECK_STAGE=final` |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +7.9 ps (third pass); top -60.6 ps, 12 endpoints (second pass, open) | whole `signoff run` of each level |
+| hold at every corner | slice -9.6 ps at FF on 2 scan endpoints (third pass, open); top -81.8 ps at SS, one scan path (second pass, open) | whole `signoff run` of each level |
+| registers on port paths within 55.6 ps of their mean | slice 21.3 ps (third pass); top 107.7 ps (second pass, open) | whole `signoff run` |
+| clock-pin slew at most 60 ps | slice 35.7 ps at TT (third pass); in the flat check of the second pass 349 pins over at SS (open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| flat timing across the hierarchy | second pass: setup -131.4 ps; hold -104.7 ps at SS and -66.9 ps at FF on input budgets (open, not run on the third slice) | `make flat-timing CHECK_STAGE=final` |
+| routed DRC-clean | slice 2 router markers, deck DRC and LVS pass (third pass); top 151 router markers, 1,008 DRC markers (second pass, open) | whole `signoff run`, run record "Third routed slice" |
+| utilization, 52% slice and 54% top at start | slice 51.2% at placement, 55.9% routed; top 49.2% at placement of the third pass (open) | `make check-floorplan-slice`, floorplan check of the top |
+| die area, goals 17,800 and 83,000 um² | slice 17,715 um²; top 86,033 um² in the third pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
+| cells and SRAMs as placed, about 111,000 and 23 | slice 35,875 standard cells and 5 SRAMs (third pass); tile not placed in full on the third slice | whole `signoff run` of the slice |
+| channels at most 12 um | 5.40 um in the third pass's outline | floorplan check of the top |
+| SLVT at most 28% of cells | slice 9.3% (third pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
+| static IR drop 1% slice, 2% top, 3% in all | slice 0.14% (third pass); top 1.39% VDD and 1.52% VSS with the new grid on the second pass's database (open until routed) | whole `signoff run`; run record "Top power grid" |
+| power at full load (TT) | slice 18.95 mW (third pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
+| no control output unknown after reset | slice passes (third pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains (third pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
+| trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
+| idle standard-cell power at most 15% of full load | 13.6% (second pass, both levels flat) | `make idle-power CHECK_STAGE=final` |
 
 ## Open items
 
 Each miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Routing and layout (slice): shorts over the data macros, where the global
-  route still crosses them (1,543 overflows), and at the port corner, where
-  the control pins stand one M4 track apart; LVS shorts and DRC markers follow
-  from them. Fences and other macro places were tried at placement and none
-  helped (run record "Slice crossings over the data macros: fences").
-- Timing (slice): setup from the write-through select into the output
-  register's input multiplexers (-131.4 ps), hold on scan paths (-27.1 ps),
-  port registers on the register tree up to 95 ps after the mean arrival;
-  no repair after global route yet. Repair on the routed database was tried
-  and dropped.
-- The slice's RTL comparison: registers that lost their names in synthesis
-  (the line buffer and some index rows); equivalence to the synthesized
-  netlist and gate-level simulation pass.
-- Electrical: slew over 320 ps on detoured nets and the scan enable's tree.
-- Top: setup from `m_axi_wready` into the spill engine's clock gate
-  enables (-60.6 ps), one scan hold path (-81.8 ps) and port registers up to
-  108 ps from the mean arrival, because the gated branches do not follow the
-  register tree's delay chain; 151 router markers and 1,008 DRC markers at
-  the north and east pins and an undiagnosed M6 width rule over the middle
-  column; static IR 5.0% once the slices' own power counts; utilization 46%
-  against 54%. Flat timing adds hold misses on the SDC's input budgets.
+- Top, not routed on the new slice: the third pass's global route overflows at
+  the centre of the die, where the four pin corners meet. The ingress and
+  egress buses, centred on the channel, take the same M6 tracks over the
+  slices that the slices' line data needs to reach the column. A trial with
+  the buses' M6 pins moved away from the channel is the next step (run record
+  "Top outline on the corner pins"). Every top row in the pending list still
+  gives the second pass's figure.
+- Top outline and utilization: 86,033 um² against 83,000 and 49.2% against
+  54%, because smaller outlines without rows near the edge pins made the
+  placer diverge in five trials.
+- Slice: two scan hold paths at FF (-9.6 ps) and two router markers where the
+  stacked west SRAMs meet; both need a slice pass (a gap between the SRAMs,
+  and repair on the routed database, whose stage was written but is not yet
+  switched on). The `rtl` comparison misses the index's entry states, which
+  synthesis takes for a memory, as it did the line buffer.
+- Clock insertion in the slice is 371 ps at SS against an aim of about
+  250 ps (specification, section Clock trees).
 - Mutants that survive the bench: slice 2 and 15 (all), 102, 105 and 109
   (control); top 109 (control, the drain's look-ahead wait held low), listed
   by `signoff run --only mutants`. The specification (section Surviving
   mutants) argues that four of the slice's change no port of the tile, and
   gives the cases no bench run reaches for slice 15 and top 109.
-- Not run: `make signoff` from a clean checkout end to end; `runs/signoff.csv`
-  has no recorded row, since the figures are not settled.
+- The specification's latency table gives 9 cycles for a 64-byte segment,
+  and bench run `test=latency` measures 10; not yet reconciled.
+- Not run: `make signoff` from a clean checkout end to end, the flat timing,
+  clock slew and idle power checks on the third slice, and the kit-update ECO
+  on a frozen database.
 
 ## Tools
 
@@ -117,8 +127,9 @@ flow's `THREADS=8`.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the slice
 from synthesis through placement with the floorplan and scan check (and that
-check's faulted case), and `signoff run --early` on the placed slice and the
-top's synthesized netlist. `build/` is a link to a cache folder outside the
+check's faulted case), and `signoff run --early` on the placed slice and on
+the top's synthesized netlist, the latter with timing views written from the
+placed slice so that paths into the slices are judged. `build/` is a link to a cache folder outside the
 checkout; every result is rebuilt from committed files.
 
 ## Layout of the repository
