@@ -1,12 +1,8 @@
-# Fill and the final database, its DEF, netlist, parasitics and extracted timing.
-#
-# Repair here, on extracted parasitics with only the changed nets routed again, was tried on the
-# first routed slice: after the incremental global route the detailed router's first iteration
-# counted 505,750 violations at 30% and was stopped (run record "Second routed slice"). Repair
-# therefore ends at global route.
+# Fill and the final database, its DEF, netlist, parasitics and extracted timing
 
 source flow/pnr/libs.tcl
 source flow/pnr/timing.tcl
+source flow/pnr/corners.tcl
 source flow/pnr/$::env(LEVEL).tcl
 source flow/pnr/$::env(LEVEL)_backend.tcl
 set_thread_count $::env(THREADS)
@@ -16,15 +12,6 @@ read_kit_liberty_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
-# The kit's extraction rules have one corner, so both timing corners read the same file
-proc extract_both_corners {file} {
-  global platform
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $file
-  read_spef -corner slow $file
-  read_spef -corner fast $file
-}
 set block [ord::get_db_block]
 
 # A net that took a port's name but no longer carries the port would become a second driver
@@ -49,6 +36,8 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $::env(BUILD)/final.v
 
 # Parasitics for the project's own checks; sign-off extracts its own. Fill adds no wires, so
 # these are the routed database's. The fast corner's file is a link to the slow one's.
+# Extraction rewrites the database's wires in memory, in a form that the detailed router and
+# the DRC later read as shorts, so it runs only after the database and DEF are written.
 extract_both_corners $::env(BUILD)/final.slow.spef
 file delete -force $::env(BUILD)/final.fast.spef
 file link -symbolic $::env(BUILD)/final.fast.spef final.slow.spef

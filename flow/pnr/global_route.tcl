@@ -2,6 +2,7 @@
 
 source flow/pnr/libs.tcl
 source flow/pnr/timing.tcl
+source flow/pnr/corners.tcl
 source flow/pnr/$::env(LEVEL).tcl
 source flow/pnr/$::env(LEVEL)_backend.tcl
 set_thread_count $::env(THREADS)
@@ -35,23 +36,29 @@ global_route -guide_file $::env(BUILD)/route.guide \
   -congestion_report_file $::env(BUILD)/congestion.rpt \
   -allow_congestion -verbose
 
-# Repair on the routed estimate; moved cells are routed again in place
+# Repair on the routed estimate; moved cells are routed again in place. Hold is repaired at
+# both corners, which are both loaded. The incremental route accepts the overflow that the
+# first route left. Without -allow_congestion it tries to clear that overflow again at each
+# net that repair changes, which kept repair_design busy for over 20 minutes, and at the end
+# it stops with GRT-0232. Its congestion report replaces the first one in congestion.rpt.
 estimate_parasitics -global_routing
 report_worst_paths global_route_unrepaired 10
 report_worst_slack -min -digits 1
+report_corner_slack global_route_unrepaired
 if {$groute_repair} {
-  global_route -start_incremental
+  global_route -start_incremental -allow_congestion
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_hold $hold_margin
   detailed_placement
-  global_route -end_incremental -guide_file $::env(BUILD)/route.guide \
-    -congestion_report_file $::env(BUILD)/congestion_repaired.rpt
+  global_route -end_incremental -allow_congestion -verbose \
+    -guide_file $::env(BUILD)/route.guide
   estimate_parasitics -global_routing
 }
 
 report_worst_paths global_route 10
 report_worst_slack -min -digits 1
+report_corner_slack global_route
 report_tns -digits 1
 report_design_area
 check_antennas -report_file $::env(BUILD)/antenna.rpt

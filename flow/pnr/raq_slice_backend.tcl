@@ -16,10 +16,10 @@ set max_fanout 24
 set routing_adjustment 0.25
 set congestion_iterations 5
 
-# No repair at global route: with the overflow over the data macros left to the detailed
-# router, the route's estimate read -619 ps of setup and -360 ps of hold, and repair on it had
-# not ended after 40 minutes
-set groute_repair 0
+# Repair at global route took the second slice from -98.3 to +4.2 ps of setup at the route's
+# estimate. Its new cells raised the overflow from 1,543 to 3,911, most of the rise at the port
+# corner (x 130 to 146 um, y 0 to 30 um), where the hold buffers stand thickest.
+set groute_repair 1
 
 # The slice's first full route went from 18,492 violations to 4,144, 3,373, 612 and 362 in
 # five iterations, most of them where the global route overflowed over the data macros, and
