@@ -26,6 +26,9 @@ set groute_repair 1
 # was stopped there. The router stops by itself once none are left.
 set route_iterations 20
 
+# Setup and hold repair on the extracted parasitics of the routed database
+set route_repair 1
+
 # Fill
 # One filler family for each threshold voltage, since a filler must match its neighbours' implant
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

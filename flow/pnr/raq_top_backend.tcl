@@ -20,6 +20,10 @@ set groute_repair 1
 # by itself once none are left; ten bound the run to about an hour and a half.
 set route_iterations 10
 
+# Repair on the routed database has not been run on the top yet, so the stage passes the
+# routed database on unchanged
+set route_repair 0
+
 # Fill
 # One filler family for each threshold voltage, since a filler must match its neighbours' implant
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
