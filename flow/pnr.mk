@@ -131,25 +131,31 @@ build/raq_slice/cts.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/raq_slice_backend.tcl)
 
 build/raq_slice/global_route.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/global_route.tcl)
+	$(call stage_inputs,flow/pnr/global_route.tcl flow/pnr/corners.tcl)
 
 build/raq_slice/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
+build/raq_slice/route_repair.inputs: pnr-fingerprint
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/corners.tcl)
+
 build/raq_slice/finish.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/finish.tcl)
+	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)
 
 build/raq_top/cts.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/raq_top_backend.tcl)
 
 build/raq_top/global_route.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/global_route.tcl)
+	$(call stage_inputs,flow/pnr/global_route.tcl flow/pnr/corners.tcl)
 
 build/raq_top/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
+build/raq_top/route_repair.inputs: pnr-fingerprint
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/corners.tcl)
+
 build/raq_top/finish.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/finish.tcl)
+	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)
 
 # Floorplan and scan targets: $(1) level, $(2) database, $(3) report
 define floorplan_check
@@ -189,18 +195,20 @@ early-top-place: build/raq_top/place.odb
 	$(SIGNOFF) run signoff/raq_top.toml --early build/raq_top/place.odb --out build/so_top_place_early
 
 # Clock tree, routing and GDS: both timing corners are loaded from the tree on
-.PHONY: cts-slice groute-slice route-slice finish-slice gds-slice final-slice
-.PHONY: cts-top groute-top route-top finish-top gds-top final-top
+.PHONY: cts-slice groute-slice route-slice route-repair-slice finish-slice gds-slice final-slice
+.PHONY: cts-top groute-top route-top route-repair-top finish-top gds-top final-top
 
 cts-slice: build/raq_slice/cts.odb
 groute-slice: build/raq_slice/global_route.odb
 route-slice: build/raq_slice/route.odb
+route-repair-slice: build/raq_slice/route_repaired.odb
 finish-slice: build/raq_slice/final.odb
 gds-slice: build/raq_slice/final.gds
 final-slice: gds-slice
 cts-top: build/raq_top/cts.odb
 groute-top: build/raq_top/global_route.odb
 route-top: build/raq_top/route.odb
+route-repair-top: build/raq_top/route_repaired.odb
 finish-top: build/raq_top/final.odb
 gds-top: build/raq_top/final.gds
 final-top: gds-top
@@ -214,8 +222,14 @@ build/raq_slice/global_route.odb: build/raq_slice/cts.odb build/raq_slice/global
 build/raq_slice/route.odb: build/raq_slice/global_route.odb build/raq_slice/detail_route.inputs
 	$(call pnr_stage,raq_slice,detail_route,detail_route)
 
+# Parasitics of the routed database come from a session of their own, because the extraction
+# rewrites the database's wires in a form that the detailed router then reads as violations
+build/raq_slice/route_repaired.odb: build/raq_slice/route.odb build/raq_slice/route_repair.inputs
+	$(call pnr_stage,raq_slice,route_extract,extract,DB=route)
+	$(call pnr_stage,raq_slice,route_repair,route_repair)
+
 build/raq_slice/final.odb build/raq_slice/final.def build/raq_slice/final.v build/raq_slice/final.slow.spef &: \
-  build/raq_slice/route.odb build/raq_slice/finish.inputs
+  build/raq_slice/route_repaired.odb build/raq_slice/finish.inputs
 	$(call pnr_stage,raq_slice,finish,finish)
 
 build/raq_top/cts.odb: build/raq_top/place.odb build/raq_top/cts.inputs $(SLICE_VIEW_FILES)
@@ -227,8 +241,12 @@ build/raq_top/global_route.odb: build/raq_top/cts.odb build/raq_top/global_route
 build/raq_top/route.odb: build/raq_top/global_route.odb build/raq_top/detail_route.inputs
 	$(call pnr_stage,raq_top,detail_route,detail_route,$(TOP_VIEWS))
 
+build/raq_top/route_repaired.odb: build/raq_top/route.odb build/raq_top/route_repair.inputs
+	$(call pnr_stage,raq_top,route_extract,extract,DB=route $(TOP_VIEWS))
+	$(call pnr_stage,raq_top,route_repair,route_repair,$(TOP_VIEWS))
+
 build/raq_top/final.odb build/raq_top/final.def build/raq_top/final.v build/raq_top/final.slow.spef &: \
-  build/raq_top/route.odb build/raq_top/finish.inputs
+  build/raq_top/route_repaired.odb build/raq_top/finish.inputs
 	$(call pnr_stage,raq_top,finish,finish,$(TOP_VIEWS))
 
 # GDS: the DEF streamed with the kit's layer map and its cells' layouts. The SRAMs have no

@@ -1,5 +1,4 @@
-# Detailed route of the global route's guides; repair, fill and the final database follow in
-# route_repair.tcl
+# Detailed route of the global route's guides
 
 source flow/pnr/libs.tcl
 source flow/pnr/timing.tcl

@@ -7,7 +7,7 @@ source flow/pnr/$::env(LEVEL).tcl
 source flow/pnr/$::env(LEVEL)_backend.tcl
 set_thread_count $::env(THREADS)
 
-read_db $::env(BUILD)/route.odb
+read_db $::env(BUILD)/route_repaired.odb
 read_kit_liberty_corners
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
