@@ -114,10 +114,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 91 "[dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
 
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -verbose \
   -congestion_iterations $congestion_iterations \
-  -guide_file $::env(BUILD)/route_repair.guide \
-  -congestion_report_file $::env(BUILD)/congestion_route_repair.rpt
+  -guide_file $::env(BUILD)/route_repair.guide
 
 # Nets that keep their wires lose their guides, so that track assignment and the router's first
 # passes take only the nets that are routed again (21,000 track wires instead of 311,000)
