@@ -26,8 +26,10 @@ set groute_repair 1
 # was stopped there. The router stops by itself once none are left.
 set route_iterations 20
 
-# Setup and hold repair on the extracted parasitics of the routed database
-set route_repair 1
+# Repair on the routed database stays off. On the second routed slice its 1,545 rerouted nets,
+# about half with guides in the port corner, still had 9,114 router violations after four
+# iterations, against the 315 markers that the route had before the repair.
+set route_repair 0
 
 # Fill
 # One filler family for each threshold voltage, since a filler must match its neighbours' implant

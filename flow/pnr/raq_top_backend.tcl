@@ -20,8 +20,7 @@ set groute_repair 1
 # by itself once none are left; ten bound the run to about an hour and a half.
 set route_iterations 10
 
-# Repair on the routed database has not been run on the top yet, so the stage passes the
-# routed database on unchanged
+# Repair on the routed database has not been run on the top
 set route_repair 0
 
 # Fill
