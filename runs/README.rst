@@ -36,6 +36,8 @@ slice-15  raq_slice slice crossings   gplace      --         --         --     -
 slice-16  raq_slice second routed     tree        8.7        0.0        +6.8   --         --    9,745
 slice-17  raq_slice second routed     groute      -98.3      -20,901.2  -31.6  1,543      --    9,745
 slice-18  raq_slice second routed     routed      -131.4     -35,617.9  -27.1  --         315   9,745
+slice-19  raq_slice repair at global  groute      4.2        0.0        -5.7   3,911      --    9,828
+slice-20  raq_slice repair at global  routed      --         --         --     --         9,114 --
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -61,4 +63,7 @@ of the output control pins, with its overflow from a short route of the tree
 database. The routed rows read extracted parasitics in the flow's own report
 (slice) and sign-off's (top, hold at SS); DRC is the router's marker count.
 Rows top-1 to top-10 rest on views of the slice from its clock-tree database,
-rows top-11 to top-14 on the second routed slice's.
+rows top-11 to top-14 on the second routed slice's. Slice-19 is the global-route
+stage with repair, run by hand on a copy of slice-16's database, and slice-20
+the repair of slice-18's routed database, stopped in its detailed route (DRC is
+the router's count after iteration 3, and no slack was extracted).
