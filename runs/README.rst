@@ -50,6 +50,8 @@ slice-29  raq_slice clock structure   tree        9.4        0.0        +7.0   -
 slice-30  raq_slice slice floorplan   tree        13.3       0.0        +8.2   --         --    9,729
 slice-31  raq_slice slice floorplan   groute      8.1        0.0        -0.5   0          --    9,749
 slice-32  raq_slice slice floorplan   routed      7.9        0.0        -9.6   --         2     9,749
+slice-33  raq_slice repair at global  groute      4.2        0.0        -5.7   3,911      --    9,828
+slice-34  raq_slice repair at global  routed      --         --         --     --         9,114 --
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -64,15 +66,15 @@ top-11    raq_top   second routed     placement   93.3       0.0        --     -
 top-12    raq_top   second routed     tree        -44.2      -158.3     -81.2  --         --    77,896
 top-13    raq_top   second routed     groute      -44.8      -98.5      -75.7  0          --    77,930
 top-14    raq_top   second routed     routed      -63.4      -165.7     -81.8  --         151   77,930
-top-15    raq_top   top outline       gplace      --         --         --     --         --    --
+top-15    raq_top   top power grid    grid        --         --         --     --         --    --
 top-16    raq_top   top outline       gplace      --         --         --     --         --    --
 top-17    raq_top   top outline       gplace      --         --         --     --         --    --
 top-18    raq_top   top outline       gplace      --         --         --     --         --    --
 top-19    raq_top   top outline       gplace      --         --         --     --         --    --
-top-20    raq_top   top outline       placement   -4,371.1   -5,384,224 --     --         --    --
-top-21    raq_top   top outline       placement   55.4       0.0        --     --         --    --
-top-22    raq_top   top outline       placement   74.7       0.0        --     --         --    --
-top-15    raq_top   top power grid    grid        --         --         --     --         --    --
+top-20    raq_top   top outline       gplace      --         --         --     --         --    --
+top-21    raq_top   top outline       placement   -4,371.1   -5,384,224 --     --         --    --
+top-22    raq_top   top outline       placement   55.4       0.0        --     --         --    --
+top-23    raq_top   top outline       placement   74.7       0.0        --     --         --    --
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -80,7 +82,7 @@ slice-26 are the trials of the record "Slice floorplan: the data pair across
 the line strip" (A30, A40, B30, A30G, A30i, A30r, A30 with the final RTL, V6),
 slice-27 to slice-29 the trials C1 to C3 of "Clock structure", and slice-30 to
 slice-32 the flow's third pass (routed: sign-off's slack, the router's
-markers). Rows top-15 to top-22 are the trials T1 to T5, T7, T8 and T9 of "Top
+markers). Rows top-16 to top-23 are the trials T1 to T5, T7, T8 and T9 of "Top
 outline on the corner pins"; the first five diverged in global placement. Rows slice-12 to
 slice-15 are the crossing trials E0, E2, F1 and F2 (slice-15 stopped in global
 placement), each with a short route of its placed database outside the flow. Rows slice-5 and
@@ -93,4 +95,7 @@ Rows top-1 to top-10 rest on views of the slice from its clock-tree database,
 rows top-11 to top-14 on the second routed slice's. Row top-15 is the grid alone,
 rebuilt over the second routed top and over its floorplan and judged for
 static IR (1.39% VDD, 1.52% VSS) and the grid's own DRC classes, with no new
-route.
+route. Slice-33 is the global-route
+stage with repair, run by hand on a copy of slice-16's database, and slice-34
+the repair of slice-18's routed database, stopped in its detailed route (DRC is
+the router's count after iteration 3, and no slack was extracted).

@@ -20,12 +20,20 @@ set routing_adjustment 0.25
 # The router needs the extra rounds to take the few nets between the west logic and the line
 # strip round u_data_lo through the band (214 overflows after five rounds, none after 40)
 set congestion_iterations 40
+
+# Repair at global route: on the third slice +8.1 ps of setup and -0.5 ps of hold at the route's
+# estimate, from -36.9 and -13.9 ps
 set groute_repair 1
 
 # The slice's first full route went from 18,492 violations to 4,144, 3,373, 612 and 362 in
 # five iterations, most of them where the global route overflowed over the data macros, and
 # was stopped there. The router stops by itself once none are left.
 set route_iterations 20
+
+# Repair on the routed database stays off. On the second routed slice its 1,545 rerouted nets,
+# about half with guides in the port corner, still had 9,114 router violations after four
+# iterations, against the 315 markers that the route had before the repair.
+set route_repair 0
 
 # Fill
 # One filler family for each threshold voltage, since a filler must match its neighbours' implant
