@@ -48,3 +48,44 @@ by 3.7% and the utilization by 4.7 points; both stand in the pending list
 with this record. Not tried: port registers of the ingress and egress moved
 into the column by hand, which would lengthen the unbuffered wires from the
 edge pins to about 146 um.
+
+Global route on the corner pins
+===============================
+
+The flow's third pass of the top, on T9's outline and the third slice's
+views, went through placement (+58.5 ps), the tree (setup +4.5 ps, hold
+-7.7 ps after repair) and into global route, whose extra congestion
+iterations had not ended after 25 minutes, when we stopped it. A short
+global route of the same tree database (two congestion iterations, outside
+the flow) shows the cause:
+
+.. code-block:: text
+
+   M4              318739        114410           35.89%             6 /  0 / 2754
+   M6              904707        220884           24.41%             6 /  0 / 21703
+   Total          3859478        843351           21.85%            23 / 15 / 27197
+
+Of the overflowed gcells, the most lie in x 100 to 220 um and y 80 to 160 um,
+at the four slices' pin corners and the column between them, and the nets
+behind them are ``sout_data`` (996), ``sin_data`` (256), ``in_data`` (208) and
+``out_data`` (197). Each slice's 512 line data pins stand along its channel
+edge, so all 1,024 wires of the two slices on one side of the column must
+cross the column's edge on horizontal layers within a few tens of microns of
+the channel, on M6 over the slices and on M2 and M4 in the channel.
+
+========= ================================================================ ==========
+trial     change                                                           overflow
+========= ================================================================ ==========
+(flow)    T9's outline, ``in_`` and ``out_`` M6 pins centred on the channel   27,197
+T12       as the flow, those M6 pins in two rows 45 um above and below        25,626
+          the channel, away from the slices' pin bands
+T12b      as T12, global-route layer adjustment 0.05 on M6 and M7             22,231
+          instead of 0.25
+========= ================================================================ ==========
+
+Neither moving the edge buses' pins nor more capacity on M6 and M7 removes
+the overflow, so its cause is the slices' pin arrangement as the top sees it,
+not the top's own buses. Not tried yet: line data pins shared between the
+channel edge and the port edge under the pair, a channel wide enough (up to
+the 12 um allowed) to carry the buses on M2, M4 and M6, and a longer route
+of T12 with the flow's fifteen congestion iterations.

@@ -32,9 +32,8 @@ Setup, clocks, electrical, DRC, LVS and IR pass.
 
 The top has not been routed on the new slice. Its third pass reached
 placement, the tree and a global route, which overflowed on 27,197 gcells at
-the centre, where the four slices' pin corners meet and the ingress and
-egress buses cross the same M6 tracks over the slices (run record "Top
-outline on the corner pins"). The top's figures below are still those of the
+the centre, where the four slices' pin corners meet and their line data has
+to cross into the column (run record "Top outline on the corner pins"). The top's figures below are still those of the
 second pass, on the second pass's slice, and are marked so.
 
 The slice's figures come from its third pass, built with the flow of commit
@@ -72,12 +71,12 @@ Timing rests on typical-only SRAM views.
 Each miss stands in `signoff/pending` with its figure and cause. In short:
 
 - Top, not routed on the new slice: the third pass's global route overflows at
-  the centre of the die, where the four pin corners meet. The ingress and
-  egress buses, centred on the channel, take the same M6 tracks over the
-  slices that the slices' line data needs to reach the column. A trial with
-  the buses' M6 pins moved away from the channel is the next step (run record
-  "Top outline on the corner pins"). Every top row in the pending list still
-  gives the second pass's figure.
+  the centre of the die, where the four pin corners meet, because the 1,024
+  line data wires of the two slices on each side of the column must cross the
+  column's edge within a few tens of microns of the channel. Moving the edge
+  buses' pins away from the channel and more capacity on M6 and M7 changed
+  little (run record "Top outline on the corner pins"). Every top row in the
+  pending list still gives the second pass's figure.
 - Top outline and utilization: 86,033 um² against 83,000 and 49.2% against
   54%, because smaller outlines without rows near the edge pins made the
   placer diverge in five trials.
