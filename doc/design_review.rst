@@ -13,7 +13,8 @@ further cases of the second review, a flow command across a fabric reset and
 the latency target that leaves no spare cycle, and neither needed a change to
 the design. R23 to R27 come from the review of the changed floorplan, in
 which the slice's data macros face each other across the line strip and
-every slice pin stands in one corner. Every fix is part
+every slice pin stands in one corner, and R28 from the top's global route
+on it. Every fix is part
 of the portumna-raq specification. A high fault loses or corrupts
 data, deadlocks, or misses a target, a medium one threatens the layout or a
 margin, and a low one leaves a choice open.
@@ -328,3 +329,17 @@ margin, and a low one leaves a choice open.
        Window), and the README gives the cells as placed against the
        estimate.
      - README figures of the whole sign-off runs
+   * - R28
+     - With every slice pin in one corner, the 512 line data pins of each
+       slice stand along its channel edge, and the 1,024 wires of the two
+       slices on one side of the column must cross the column's edge on
+       horizontal layers within a few tens of microns of the channel. The
+       top's global route overflowed on 27,197 gcells there, 21,703 of them
+       on M6.
+     - high
+     - Open. Moving the edge buses' M6 pins away from the channel and more
+       M6 and M7 capacity changed little; sharing the data pins between the
+       channel edge and the port edge, or a wider channel, is still to be
+       tried.
+     - run record "Top outline on the corner pins", section Global route on
+       the corner pins
