@@ -57,5 +57,12 @@ doc/layout_top.png: scripts/layout_picture.py build/raq_top/$(PICTURE_STAGE).odb
 	rsvg-convert -w 800 -b white build/raq_top/layout.svg -o build/raq_top/layout.png
 	convert build/raq_top/layout.png -colors 32 $@
 
-.PHONY: picture
+# Layout picture of the slice alone
+doc/layout_slice.png: scripts/layout_picture.py build/raq_slice/$(PICTURE_STAGE).odb
+	$(OPENROAD) -python scripts/layout_picture.py build/raq_slice/$(PICTURE_STAGE).odb build/raq_slice/layout.svg
+	rsvg-convert -w 800 -b white build/raq_slice/layout.svg -o build/raq_slice/layout.png
+	convert build/raq_slice/layout.png -colors 32 $@
+
+.PHONY: picture picture-slice
 picture: doc/layout_top.png
+picture-slice: doc/layout_slice.png

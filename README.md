@@ -7,11 +7,11 @@ host memory over an AXI4 master and reads it back in turn. Registers sit behind
 an AHB-Lite slave on a separate fabric clock. It is implemented on ASAP7 for a
 900 MHz core clock with our own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed top level with the four slices drawn from their own database](doc/layout_top.png)
+![Routed slice of the third pass](doc/layout_slice.png)
 
-*Routed top of the second pass (338.6 x 260.8 um) with the four mirrored slices of that pass, from
-`make picture PICTURE_STAGE=final`: SRAMs in grey, cells coloured by unit where synthesis kept
-their names. The third pass changed the slice floorplan and the top's outline.*
+*The third routed slice (145.8 x 121.5 um) from `make picture-slice PICTURE_STAGE=final`: the two
+data macros face each other across the line strip at the north end of the port side, every pin
+stands in the south-east corner, and cells are coloured by unit where synthesis kept their names.*
 
 ## Status
 
