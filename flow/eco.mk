@@ -1,4 +1,4 @@
-# Kit update and the trial ECO of each level
+# Kit update, the trial ECO, the ECO of each level and the hand-off views
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -19,10 +19,26 @@ ECO_PARASITICS ?= global_route
 
 .PHONY: kit-update trial-eco-slice trial-eco-top trial-eco-case
 
-kit-update: $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/layer_rc.tcl
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,banned_cells.txt layer_rc.tcl rcx_patterns.rules)
 
-$(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/layer_rc.tcl &: scripts/kit_update.py
+kit-update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE_FILES) &: scripts/kit_update.py
 	$(PYTHON) scripts/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(KIT_UPDATE)
+
+# The derivation must fail on a platform with no cell to ban and no layer to scale
+KIT_CASE := tests/cases/own_kit_update_empty_kit.py
+.PHONY: kit-update-case
+kit-update-case:
+	@rm -rf $(KIT_UPDATE)_case
+	@$(PYTHON) $(KIT_CASE) $(KIT_UPDATE)_case/platform > /dev/null
+	@$(PYTHON) scripts/kit_update.py --platform $(KIT_UPDATE)_case/platform --out $(KIT_UPDATE)_case/out \
+	  > $(KIT_UPDATE)_case/kit_update.txt 2>&1; status=$$?; cat $(KIT_UPDATE)_case/kit_update.txt; \
+	  if [ $$status -eq 0 ] || [ -e $(KIT_UPDATE)_case/out ]; then echo "the kit update passed $(KIT_CASE)"; exit 1; fi; \
+	  sed -n 's/^# fails: //p' $(KIT_CASE) | { missed=0; while read -r item; do \
+	    grep -q "^FAIL $$item: " $(KIT_UPDATE)_case/kit_update.txt || { echo "the kit update missed $$item"; missed=1; }; \
+	  done; exit $$missed; } || exit 1; \
+	  echo "the kit update failed the faulted case $(KIT_CASE) as expected"
 
 # One trial: $(1) level, $(2) database, $(3) output folder, $(4) extra settings
 define trial_eco

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Banned cells and scaled layer RC of the kit update, from the installed ASAP7 platform."""
+"""Banned cells, scaled layer RC and scaled extraction rules of the kit update, from the installed ASAP7 platform."""
 
 import argparse
 import gzip
@@ -24,8 +24,8 @@ CELL_ITEM = re.compile(
     r"|\b(direction|function)\s*:\s*\"?([^\";]*)\"?\s*;")
 
 
-def fail(message):
-    print(f"FAIL kit_update: {message}")
+def fail(message, item="kit_update"):
+    print(f"FAIL {item}: {message}")
     sys.exit(1)
 
 
@@ -214,10 +214,39 @@ def scaled_rc(set_rc):
                 words[at] = f"{float(words[at]) * CAPACITANCE_FACTOR:.6E}"
                 scaled.add(layer or words[1])
         lines.append(" ".join(words))
-    missing = SCALED_LAYERS - scaled
-    if missing:
-        fail(f"no capacitance in {set_rc} for {sorted(missing)}")
-    return lines
+    return lines, sorted(SCALED_LAYERS - scaled)
+
+
+# OpenRCX tables: a 'Metal N KIND' header, then rows of distance, coupling, fringe and
+# resistance per unit length. RESOVER tables hold resistance only and stay as they are.
+RULES_HEADER = re.compile(r"^Metal (\d+) (OVER|UNDER|DIAGUNDER|OVERUNDER|RESOVER)\b")
+
+
+def scaled_rules(rules):
+    lines = []
+    scaled = set()
+    layer = None
+    for line in rules.read_text().splitlines():
+        header = RULES_HEADER.match(line)
+        if header:
+            number, kind = header.groups()
+            layer = f"M{number}" if kind != "RESOVER" else None
+            lines.append(line)
+            continue
+        if line.startswith("END DIST"):
+            layer = None
+        words = line.split()
+        if layer in SCALED_LAYERS and len(words) == 4 and not line.startswith(("DIST", "WIDTH")):
+            try:
+                distance, coupling, fringe, resistance = (float(word) for word in words)
+            except ValueError:
+                fail(f"unparsed table row in {rules}: {line}", "rcx_rules")
+            line = " ".join((words[0], f"{coupling * CAPACITANCE_FACTOR:g}",
+                             f"{fringe * CAPACITANCE_FACTOR:g}", words[3]))
+            if coupling or fringe:
+                scaled.add(layer)
+        lines.append(line)
+    return lines, sorted(SCALED_LAYERS - scaled)
 
 
 def main():
@@ -226,11 +255,22 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     arguments = parser.parse_args()
 
+    # Every input is judged before the script stops, so that one run names each fault
     files = liberty_files(arguments.platform)
     banned, kept = banned_cells(files)
+    rc_lines, rc_missing = scaled_rc(arguments.platform / "setRC.tcl")
+    rules_lines, rules_missing = scaled_rules(arguments.platform / "rcx_patterns.rules")
+    faults = []
     if not banned:
-        fail("no banned cells found")
-    rc_lines = scaled_rc(arguments.platform / "setRC.tcl")
+        faults.append(("banned_cells", f"no cell to ban in the {len(files)} Liberty files"))
+    if rc_missing:
+        faults.append(("layer_rc", f"no capacitance to scale in setRC.tcl for {', '.join(rc_missing)}"))
+    if rules_missing:
+        faults.append(("rcx_rules", f"no capacitance to scale in rcx_patterns.rules for {', '.join(rules_missing)}"))
+    for item, message in faults:
+        print(f"FAIL {item}: {message}")
+    if faults:
+        sys.exit(1)
 
     arguments.out.mkdir(parents=True, exist_ok=True)
     with open(arguments.out / "banned_cells.txt", "w") as handle:
@@ -241,6 +281,8 @@ def main():
     with open(arguments.out / "layer_rc.tcl", "w") as handle:
         handle.write(f"# {arguments.platform}/setRC.tcl with {CAPACITANCE_FACTOR}x capacitance on M1 to M7\n")
         handle.write("\n".join(rc_lines) + "\n")
+    with open(arguments.out / "rcx_patterns.rules", "w") as handle:
+        handle.write("\n".join(rules_lines) + "\n")
 
     counts = {}
     for rule, family, _ in banned.values():
@@ -251,7 +293,8 @@ def main():
           f"{len(kept)} AO/AOI/OA/OAI cells of one or two groups kept")
     for key in sorted(counts):
         print(f"kit_update: {counts[key]:4d} {key}")
-    print(f"kit_update: wrote {arguments.out}/banned_cells.txt and {arguments.out}/layer_rc.tcl")
+    print(f"kit_update: M1 to M7 capacitance times {CAPACITANCE_FACTOR} in layer_rc.tcl and rcx_patterns.rules")
+    print(f"PASS kit_update: wrote banned_cells.txt, layer_rc.tcl and rcx_patterns.rules in {arguments.out}")
 
 
 if __name__ == "__main__":
