@@ -378,6 +378,29 @@ OAI, AO and OA cell with three input groups, and raises unit capacitance on M1
 to M7 by 10%. The frozen databases take it by ECO with outlines, macros, pins
 and the power grid unchanged.
 
+A cell belongs to one of the four families when its name starts with AO, AOI,
+OA or OAI followed by one digit for each input group and then the drive (for
+example ``OA211x2``). Its input groups are its input pins grouped by letter,
+so A1 and A2 form one group and B and C one each. The name's digits must give
+the size of each group in that order, and the cell's Liberty function must be
+the family's two-level function of exactly those groups for every input value
+(for AO, an OR of one AND per group, inverted for AOI; for OA, an AND of one
+OR per group, inverted for OAI). A cell has three input groups when it has
+three such letters, as AO211, AOI221, OA222 and OAI331 have. Compound cells
+such as A2O1A1I and O2A1O1I belong to no family and are banned only as SLVT
+xp33. A family cell whose pins or function do not fit its name stops the
+derivation, so that no cell is banned or kept by its name alone.
+
+The ECO bans the cells in every threshold voltage. A banned three-group
+instance becomes two cells of its own threshold voltage in its place: the
+non-inverting two-group cell of the two groups whose inputs arrive first,
+then the family's cell of the group with the latest input and the first
+cell's output (for example OA211 becomes OA21 followed by AND2, or AND2
+followed by OA21, whichever puts the latest input on the second cell).
+Each pattern is proved against the Liberty functions over every input value
+before it is used. An SLVT xp33 instance takes the nearest larger SLVT drive
+of the same function, or else the same drive in LVT or RVT.
+
 The trial ECO measured what the update costs before the design froze. On the
 slice's clock-tree database, replacing its 2,761 three-group instances by two
 levels each cost 28 ps of worst slack, and the higher capacitance another
