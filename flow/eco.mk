@@ -83,3 +83,118 @@ trial-eco-case: kit-update
 	    || { echo "the trial ECO missed $$item in $(ECO_CASE)"; exit 1; }; \
 	done
 	@echo "the trial ECO failed the case $(ECO_CASE) as expected"
+
+# ECO of the frozen databases. ECO_FROZEN names the folder that holds each level's frozen final
+# database and its SPEF; the ECO never rebuilds them.
+ECO_FROZEN ?= build
+ECO_OUT ?= build
+ECO_SLICE := $(ECO_OUT)/raq_slice_eco
+ECO_TOP := $(ECO_OUT)/raq_top_eco
+# The slice's ECO route counted 37,354 violations after one iteration and 15,150 after two
+# (run record "Kit-update ECO of the second routed slice"), so it gets the flow's iterations
+ECO_ROUTE_ITERATIONS ?= 20
+ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
+
+.PHONY: eco eco-slice eco-slice-views eco-top eco-gds
+
+eco: eco-slice eco-slice-views eco-top eco-gds
+eco-slice: $(ECO_SLICE)/final.odb
+eco-slice-views: $(ECO_SLICE)/raq_slice.lef $(foreach corner,slow typical fast,$(ECO_SLICE)/raq_slice.$(corner).lib)
+eco-top: $(ECO_TOP)/final.odb
+eco-gds: $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds
+
+# One ECO session: $(1) level, $(2) output folder, $(3) extra settings
+define eco_level
+	@test -f $(ECO_FROZEN)/$(1)/final.odb || { echo "FAIL eco: no frozen database $(ECO_FROZEN)/$(1)/final.odb"; exit 1; }
+	@mkdir -p $(2)
+	@echo "ECO of $(1) on $(ECO_FROZEN)/$(1)/final.odb, log in $(2)/eco.log"
+	@LEVEL=$(1) DB=$(ECO_FROZEN)/$(1)/final.odb FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef OUT=$(2) \
+	  SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  BANNED=$(KIT_UPDATE)/banned_cells.txt LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RCX=$(KIT_UPDATE)/rcx_patterns.rules \
+	  RC_SPEF=$(2)/frozen_new_rc.spef $(3) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/eco.log flow/eco/eco.tcl > $(2)/eco.out 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(2)/eco.out; \
+	  if [ $$status -ne 0 ] || [ ! -f $(2)/final.odb ]; then tail -n 5 $(2)/eco.out; echo "ECO of $(1) failed"; exit 1; fi
+	@cat $(2)/eco.rpt
+endef
+
+# The frozen wires with the derived rules: $(1) level, $(2) output folder
+define eco_extract
+	@test -f $(ECO_FROZEN)/$(1)/final.odb || { echo "FAIL eco: no frozen database $(ECO_FROZEN)/$(1)/final.odb"; exit 1; }
+	@mkdir -p $(2)
+	@echo "frozen $(1) extracted with the derived rules, log in $(2)/extract.log"
+	@DB=$(ECO_FROZEN)/$(1)/final.odb RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(2)/frozen_new_rc.spef \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/extract.log flow/eco/extract.tcl > /dev/null \
+	  || { tail -n 5 $(2)/extract.log; echo "extraction of $(1) failed"; exit 1; }
+endef
+
+$(ECO_SLICE)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES)
+	$(call eco_extract,raq_slice,$(ECO_SLICE))
+
+$(ECO_TOP)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES)
+	$(call eco_extract,raq_top,$(ECO_TOP))
+
+$(ECO_SLICE)/final.odb: $(ECO_SCRIPTS) flow/pnr/raq_slice.tcl flow/pnr/raq_slice_backend.tcl $(ECO_SLICE)/frozen_new_rc.spef
+	$(call eco_level,raq_slice,$(ECO_SLICE))
+
+# The top's ECO times the slices by the ECO'd slice's views
+$(ECO_TOP)/final.odb: $(ECO_SCRIPTS) flow/pnr/raq_top.tcl flow/pnr/raq_top_backend.tcl $(ECO_TOP)/frozen_new_rc.spef \
+  $(foreach corner,slow fast,$(ECO_SLICE)/raq_slice.$(corner).lib)
+	$(call eco_level,raq_top,$(ECO_TOP),SLICE_VIEWS=$(ECO_SLICE))
+
+# The ECO'd slice's views, each corner in its own session as in the flow; the slow one writes the LEF
+define eco_abstract
+	@echo "$(1) view of the ECO'd slice, log in $(ECO_SLICE)/abstract_$(1).log"
+	@LEVEL=raq_slice BUILD=$(ECO_SLICE) SDC=constraints/raq_slice.func.sdc CORNER=$(1) THREADS=$(ECO_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_SLICE)/abstract_$(1).log flow/pnr/abstract.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_SLICE)/abstract_$(1).log; echo "$(1) view of the ECO'd slice failed"; exit 1; }
+endef
+
+$(ECO_SLICE)/raq_slice.lef $(ECO_SLICE)/raq_slice.slow.lib &: $(ECO_SLICE)/final.odb flow/pnr/abstract.tcl
+	$(call eco_abstract,slow)
+
+$(ECO_SLICE)/raq_slice.%.lib: $(ECO_SLICE)/final.odb flow/pnr/abstract.tcl
+	$(call eco_abstract,$*)
+
+# GDS of each ECO'd level, streamed as in the flow; the top takes the ECO'd slice's layout
+# $(1) design, $(2) folder, $(3) extra LEFs, $(4) extra GDS
+define eco_gds
+	@echo "GDS of $(2), log in $(2)/gds.log"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(2)
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(2)/final.gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
+	  || { tail -n 20 $(2)/gds.log; echo "GDS of $(2) failed"; exit 1; }
+endef
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb
+	$(call eco_gds,raq_slice,$(ECO_SLICE),,)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds $(ECO_SLICE)/raq_slice.lef
+	$(call eco_gds,raq_top,$(ECO_TOP),$(ECO_SLICE)/raq_slice.lef,$(ECO_SLICE)/final.gds)
+
+# No banned instance in an ECO'd netlist. The targets read the files as they stand, so that
+# sign-off's fault can run them in its copy of the build.
+.PHONY: banned-cells banned-cells-slice-eco banned-cells-top-eco banned-cells-case
+banned-cells: banned-cells-slice-eco banned-cells-top-eco
+
+banned-cells-slice-eco:
+	@mkdir -p $(CHECKS)/raq_slice_eco
+	@set -o pipefail; $(PYTHON) scripts/banned_cells.py --netlist $(ECO_SLICE)/final.v \
+	  --banned $(KIT_UPDATE)/banned_cells.txt 2>&1 | tee $(CHECKS)/raq_slice_eco/banned_cells.txt
+
+banned-cells-top-eco:
+	@mkdir -p $(CHECKS)/raq_top_eco
+	@set -o pipefail; $(PYTHON) scripts/banned_cells.py --netlist $(ECO_TOP)/final.v \
+	  --banned $(KIT_UPDATE)/banned_cells.txt 2>&1 | tee $(CHECKS)/raq_top_eco/banned_cells.txt
+
+BANNED_CASE := tests/cases/own_banned_cells_one_cell.py
+BANNED_CASE_NETLIST ?= $(ECO_SLICE)/final.v
+banned-cells-case:
+	@mkdir -p $(CHECKS)/cases
+	@$(PYTHON) $(BANNED_CASE) $(BANNED_CASE_NETLIST) $(CHECKS)/cases/banned_one_cell.v > /dev/null
+	$(call expect_failure,$(PYTHON) scripts/banned_cells.py --netlist $(CHECKS)/cases/banned_one_cell.v \
+	  --banned $(KIT_UPDATE)/banned_cells.txt,$(CHECKS)/cases/banned_cells.txt,$(BANNED_CASE))
+

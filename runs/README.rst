@@ -36,6 +36,7 @@ slice-15  raq_slice slice crossings   gplace      --         --         --     -
 slice-16  raq_slice second routed     tree        8.7        0.0        +6.8   --         --    9,745
 slice-17  raq_slice second routed     groute      -98.3      -20,901.2  -31.6  1,543      --    9,745
 slice-18  raq_slice second routed     routed      -131.4     -35,617.9  -27.1  --         315   9,745
+slice-19  raq_slice kit-update ECO    eco repair  -14.3      -23.2      -15.3  --         --    --
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -62,3 +63,6 @@ database. The routed rows read extracted parasitics in the flow's own report
 (slice) and sign-off's (top, hold at SS); DRC is the router's marker count.
 Rows top-1 to top-10 rest on views of the slice from its clock-tree database,
 rows top-11 to top-14 on the second routed slice's.
+Row slice-19 is the kit-update ECO on the second routed slice after repair,
+on the frozen wires extracted with the derived rules and the changed nets
+unannotated; its detailed route stopped in the third iteration (DRT-1231).

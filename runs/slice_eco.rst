@@ -1,0 +1,130 @@
+=========================================
+Kit-update ECO of the second routed slice
+=========================================
+
+We ran the ECO stage (``make eco-slice``, two threads) on the slice's final
+database of the second routed pass (commit ``fa6c4e2``). That database is not
+yet the frozen one, because the closure pass is still changing both levels.
+The stage replaced every banned instance and repaired with the new
+capacitance, and its detailed route then stopped in the third iteration with
+DRT-1231, so no ECO'd database, GDS or view was written. The top's ECO, which
+needs the ECO'd slice's views, did not run.
+
+Derived kit
+===========
+
+``make kit-update`` read the 46 Liberty files that the flow reads and the
+kit's layer RC and extraction rules. It bans 137 cells and keeps 96 AO, AOI,
+OA and OAI cells of one or two groups.
+
+================================== ======
+banned by                           cells
+================================== ======
+three groups, AO                       33
+three groups, AOI                      33
+three groups, OA                       27
+three groups, OAI                      27
+SLVT xp33                              30
+all, counting 13 cells once            137
+================================== ======
+
+The 13 cells under both rules are the SLVT xp33 cells of AOI and OAI with
+three groups. The derived layer RC and extraction rules carry 1.1 times the
+kit's capacitance on M1 to M7 (coupling and fringe in every OVER, UNDER,
+DIAGUNDER and OVERUNDER table of those layers), with resistance unchanged.
+On a platform folder with no cell to ban and no capacitance on M1 to M7
+(``make kit-update-case``) the script prints ``FAIL banned_cells``, ``FAIL
+layer_rc`` and ``FAIL rcx_rules`` and writes nothing.
+
+Banned instances
+================
+
+The banned-cell check (``scripts/banned_cells.py``) counted 1,812 banned
+instances in the slice's final netlist before the ECO, all of three groups,
+and none of SLVT xp33, which neither synthesis nor repair uses.
+
+=========== ======= ======= ======= =======
+family      RVT     LVT     SLVT    all
+=========== ======= ======= ======= =======
+OA211       1,083   16      115     1,214
+OA221       1       2       2       5
+OA222       36      3       33      72
+AO211       7       0       9       16
+AO221       64      60      273     397
+AO222       8       0       15      23
+AOI211      44      0       10      54
+AOI221      27      0       4       31
+=========== ======= ======= ======= =======
+
+Each became two cells of its own threshold voltage, most often OA21 followed
+by AND2 (934 of the RVT OA211) and AO21 followed by AO21 (363 of the AO221).
+
+Run
+===
+
+The stage reads the frozen final database with the frozen SPEF for the
+baseline, then the frozen wires extracted with the derived rules in a session
+of their own. The ban and repair are timed on those parasitics, with the
+changed nets unannotated (EST-0027, wire load models) until they are routed,
+so the rows after "new RC" are estimates. Setup is read at SS and hold at FF
+and SS, with the func SDC and ``scan_en`` left free, so that scan paths get
+hold repair.
+
+=============== ========== ========== ======== ======== ====== ======= ======
+stage           setup WNS  setup TNS  hold FF  hold SS  slew   cells   SLVT
+                (ps)       (ps)       (ps)     (ps)     pins
+=============== ========== ========== ======== ======== ====== ======= ======
+frozen          -131.4     -35,617.9  -27.1    -8.1     166    35,655  9.0%
+new RC          -176.6     -66,192.5  -31.2    -13.5    221    35,655  9.0%
+ban             -173.0     -61,940.4  -31.2    -13.5    218    37,467  9.8%
+repair_design   -156.9     -2,279.6   -31.2    -13.5    62     37,510  9.8%
+repair          -14.3      -23.2      -15.3    +12.0    61     38,252  9.7%
+=============== ========== ========== ======== ======== ====== ======= ======
+
+The new capacitance alone, on the frozen wires as extracted, cost 45.2 ps of
+worst slack and 30.6 ns of TNS, more than any trial measured (27.1 ps on the
+tree database with placement estimates). The split cells show no loss here,
+because their new nets carry no parasitics yet. Repair took the estimate to
+-14.3 ps (one endpoint, ``u_root_cg.u_icg/ENA``) with 43 buffers for slew,
+one buffer and 37 resized cells for setup (31 of them a threshold-voltage
+swap), and hold buffers (236 as RSZ-0032 counts them, 742 cells by our count),
+and left hold at -15.3 ps (RSZ-0064). Legalization with the 33,858 unchanged
+cells locked moved the 4,442 new and resized ones by 0.1 um on average and
+14.3 um at most, and the wires of 6,527 nets on them were destroyed.
+
+The detailed route then took 9 minutes for pin access and about 30 minutes
+an iteration. It counted 37,354 violations after the first iteration (a full
+route of the slice counts 17,404) and 15,150 after the second, and stopped
+in the third:
+
+.. code-block:: text
+
+       Completing 30% with 14281 violations.
+   [ERROR DRT-1231] Pin u_alloc.list_pair\[1\]\[2\]_reg/SI does not have access point
+   Error: eco.tcl, 249 DRT-1231
+
+The register itself is not an ECO cell. The stage now writes
+``repaired.odb`` before the route, and on DRT-1231 it destroys the wires of
+the named cell's nets and routes again, at most three times. That path has
+not run yet.
+
+Two earlier attempts were stopped. The first had its route bounded to ten
+iterations, which at two threads would have run about five hours. The second
+extracted the new RC in the ECO's own session, and its first route iteration
+counted 323,750 violations at 30%: extraction drops the router's patches from
+the database, so the stage now extracts the frozen wires in a separate
+session and the final layout only after writing it.
+
+Failed or not checked
+=====================
+
+* No ECO'd database exists yet, so there are no figures after routing, no
+  extracted timing with the new RC on the ECO'd layout, and no frozen,
+  banned-cell, DRC or sign-off result on it.
+* The route left many more violations after two iterations than a full
+  route of the slice does (15,150 against 4,050), and we have not found why.
+  The make default is now the flow's 20 iterations, which at two threads
+  would take about ten hours.
+* The top's ECO, the ECO'd slice's views and the ECO parts of ``make
+  handoff`` did not run.
+* The timing rests on typical-only SRAM views.
