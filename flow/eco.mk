@@ -198,3 +198,16 @@ banned-cells-case:
 	$(call expect_failure,$(PYTHON) scripts/banned_cells.py --netlist $(CHECKS)/cases/banned_one_cell.v \
 	  --banned $(KIT_UPDATE)/banned_cells.txt,$(CHECKS)/cases/banned_cells.txt,$(BANNED_CASE))
 
+# Sign-off of both ECOs, after the frozen levels in make signoff. The slice's run comes first,
+# since the top's levels check reads its report.
+.PHONY: signoff-eco signoff-slice-eco signoff-top-eco
+signoff: signoff-eco
+signoff-eco: signoff-slice-eco signoff-top-eco banned-cells
+
+signoff-slice-eco: signoff-slice eco-slice $(ECO_SLICE)/final.gds
+	$(SIGNOFF) run signoff/raq_slice_eco.toml -j $(THREADS) -D frozen=$(ECO_FROZEN)/raq_slice \
+	  -D eco=$(ECO_SLICE) -D kit_update=$(KIT_UPDATE)
+
+signoff-top-eco: signoff-top signoff-slice-eco eco-top $(ECO_TOP)/final.gds
+	$(SIGNOFF) run signoff/raq_top_eco.toml -j $(THREADS) -D frozen=$(ECO_FROZEN)/raq_top \
+	  -D eco=$(ECO_TOP) -D slice_views=$(ECO_SLICE) -D kit_update=$(KIT_UPDATE)
