@@ -2,13 +2,93 @@
 portumna-raq integration notes
 ==============================
 
-``raq_top`` is one reassembly queue tile, hardened as a block of about
-316 x 248 um (planned, to be set at the first placement) with its four
-slices inside. The chip carries two
-tiles, one per 200G port, and each needs its own clocks, resets, register
-window and host memory region. Ports and registers are specified in the
-portumna-raq interface, and the design and its budgets in the portumna-raq
-specification. These notes give what the chip needs around the tile.
+``raq_top`` is one reassembly queue tile, hardened as a block with its four
+slices inside. The chip carries two tiles, one per 200G port, and each needs
+its own clocks, resets, register window and host memory region. Ports and
+registers are specified in the portumna-raq interface, and the design and its
+budgets in the portumna-raq specification. These notes give what the chip
+needs around the tile and which views it receives.
+
+Every figure below names the run that gave it. Unless a row says otherwise,
+the figures come from the second routed pass of both levels (commit
+``fa6c4e2``) and from sign-off's whole run of each level on it. The closure
+pass that follows redoes the floorplan, the pins and the clock tree, so the
+outline, the pin places and every clock and timing figure will change with
+it. Timing and power figures rest on the fakeram macros' typical-only views
+and abstracts, and are estimates.
+
+Outline
+=======
+
+=================== ======================= ============================================
+item                size (um)               source
+=================== ======================= ============================================
+``raq_top`` die     338.58 x 260.82         sign-off figures ``die_width_um``,
+                                            ``die_height_um``
+``raq_top`` core    338.04 x 260.28         sign-off figures ``core_width_um``,
+                                            ``core_height_um``
+``raq_slice`` die   145.80 x 121.50         sign-off figures of the slice's run
+=================== ======================= ============================================
+
+The die area is 88,308 um², against the specification's outline goal of
+83,000 um², which stands open in the pending list. The four slices are placed
+as mirrored copies, ``u_slice0`` (R0) north-west, ``u_slice1`` (MX)
+south-west, ``u_slice2`` (MY) north-east and ``u_slice3`` (R180) south-east,
+with the top's own logic and SRAMs in the middle column (46.44 um) and in
+the channels (10.78 um) between the slice rows. The tile is a rectangular
+block with every pin on its edge. Signal routing stays within M1 to M7, and
+M8 and M9 carry only the tile's power mesh, which the chip's grid lands on.
+
+Pins
+====
+
+Every signal pin of the tile lies on the die's edge, as the project's pin map
+script read them from the frozen top's final database
+(``DB=build/raq_top/final.odb openroad scripts/pin_map.tcl``). Places are
+centres along the edge, from the die's lower-left corner: y on the west and
+east edges, x on the north and south edges.
+
+=================================== ====== ===== ====== ====================
+ports                               pins   edge  layer  along the edge (um)
+=================================== ====== ===== ====== ====================
+``in_data``, 56 of its bits         56     west  M4     122.4 to 132.0
+``in_data``, the other 200 bits     200    west  M6     108.1 to 146.3
+``in_valid``, ``in_ready``,         46     west  M4     122.3 to 129.0
+``in_sop``, ``in_eop``,
+``in_flow``, ``in_seq``,
+``in_bytes``
+``out_data``, 55 of its bits        55     east  M4     122.4 to 132.0
+``out_data``, the other 201 bits    201    east  M6     108.0 to 146.4
+``out_valid``, ``out_ready``,       47     east  M4     122.3 to 129.0
+``out_sop``, ``out_eop``,
+``out_err``, ``out_flow``,
+``out_seq``, ``out_bytes``
+AXI write data (``m_axi_w*``)       291    north M7     89.4 to 145.0
+AXI read data (``m_axi_r*``)        265    north M5     150.3 to 188.3
+AXI addresses and write response    188    north M7     193.5 to 229.4
+(``m_axi_aw*``, ``m_axi_ar*``,
+``m_axi_b*``)
+``ahb_``                            86     south M5     153.0 to 182.2
+``clk_core``, ``clk_fab``,          5      south M5     154.9 to 155.7
+``rst_core_n``, ``rst_fab_n``,
+``scan_en``
+``scan_in``, ``scan_out``           80     south M5     155.9 to 185.6
+=================================== ====== ===== ====== ====================
+
+The middle column runs from x = 146.3 to 192.8 um, so the AXI write data
+pins stand over the north-west slice, the read data over the column and the
+addresses over the north-east slice. The supply pins are the M9 straps of
+the mesh (see Power).
+
+Inside the tile, each slice has all its signal pins on one edge on M4 (its east
+edge in R0, from y = 0.6 to 62.1 um of the slice), facing the middle column
+next to the horizontal channel.
+
+Ingress should be driven from the parser next to the west edge, and egress
+taken at the east edge. The low two bits of the flow ID select the slice, so
+flow IDs should spread evenly over them. A slice alone sends at most k lines
+in k + 1 cycles with k-line segments, so traffic held to one slice cannot
+reach the line rate.
 
 Clocks and resets
 =================
@@ -21,12 +101,32 @@ clock           ``func``   ``shift``  notes
                                       ``clk_core``
 =============== ========== ========== ===========================================
 
+Both clocks enter on the south edge (see Pins) and each drives its own tree
+inside the tile. The chip delivers them with no latency of its own counted by
+the tile, and balances the tile against its neighbours with the insertion
+delays below. They are the mean clock arrival at the registers, from the
+clock pin, as sign-off measured them in ``func`` (``shift`` reads the same).
+
+=============== ============== ============== ============== ==================
+clock           SS (ns)        TT (ns)        FF (ns)        measured at
+=============== ============== ============== ============== ==================
+``clk_core``    0.764          0.575          0.469          tile's registers
+``clk_fab``     0.192          0.142          0.114          tile's registers
+``clk_core``    0.444          0.335          0.274          inside a slice,
+                                                             from its own pin
+=============== ============== ============== ============== ==================
+
+Clock skew at the tile's registers was 172 ps and the worst clock-pin slew at
+TT 57.1 ps (limit 60 ps). The Liberty view of the tile carries these delays
+in its arcs.
+
 Both resets are active low, asserted asynchronously and released inside the
 tile through its own synchronizers, so the chip needs no reset synchronizer
 of its own for them. Both clocks must run, for at least two cycles each,
-while either reset is asserted. The minimum lengths and the port behaviour during each reset are given in the
-portumna-raq interface, section Resets. The two resets may be asserted and
-released in any order.
+while either reset is asserted. The minimum lengths are 16 ``clk_core`` and
+8 ``clk_fab`` cycles for either reset, and the port behaviour during each
+reset is given in the portumna-raq interface, section Resets. The two resets
+may be asserted and released in any order.
 
 Every valid and ready output, ``ahb_hresp`` and ``ahb_hreadyout`` come
 straight from flops and take their reset values at the first edge of their
@@ -48,100 +148,113 @@ Boundary timing
 ===============
 
 The tile's constraints assume the outside of each port uses the following
-share of the cycle, at the slow corner, measured from the mean clock arrival
-at the tile's port registers. Every port goes straight into a flop or comes
-straight out of one inside the tile.
+share of the cycle, at the slow corner (SS, 0.63 V, 100 C, 5% OCV), measured
+from the mean clock arrival at the tile's port registers. Every port goes
+straight into a flop or comes straight out of one inside the tile.
 
-=================== ========== ==========================================
-ports               clock      external input and output delay
-=================== ========== ==========================================
-``in_``, ``out_``   clk_core   445 ps of 1,111 ps
-``m_axi_``          clk_core   610 ps of 1,111 ps
-``ahb_``            clk_fab    1.25 ns of 2.5 ns
-=================== ========== ==========================================
+=================== ========== ============================= ==================================
+ports               clock      outside delay, ``func``       outside delay, ``shift``
+=================== ========== ============================= ==================================
+``in_``, ``out_``   clk_core   445 ps of 1,111 ps            445 ps
+``m_axi_``          clk_core   610 ps of 1,111 ps            610 ps
+``ahb_``            clk_fab    1.25 ns of 2.5 ns             1.25 ns
+``scan_in``,        clk_core   40% of the period (444 ps)    3 ns of 10 ns
+``scan_out``        (chain 7
+                    clk_fab)
+``rst_core_n``,     own clock  bounded to 1,111 ps, no hold  the same
+``rst_fab_n``                  check
+=================== ========== ============================= ==================================
 
-The tile's own clock insertion delay is in its Liberty view. Hold is checked
-with 8 ps of uncertainty at the fast corner.
-
-Pins
-====
-
-=============================== ======= ===============================================
-ports                           side    layers (planned)
-=============================== ======= ===============================================
-``in_``                         west    M4 and M6, centred on the west channel
-                                        between ``u_slice0`` and ``u_slice1``
-``out_``                        east    M4 and M6, centred on the east channel
-                                        between ``u_slice2`` and ``u_slice3``
-``m_axi_``                      north   M5 and M7, centred on the middle column
-``ahb_``, ``clk_``, ``rst_``,   south   M5, over the middle column
-``scan_``
-=============================== ======= ===============================================
-
-Ingress should be driven from the parser next to the west edge, and egress
-taken at the east edge. The low two bits of the flow ID select the slice, so
-flow IDs should spread evenly over them. A slice alone sends at most k lines
-in k + 1 cycles with k-line segments, so traffic held to one slice cannot
-reach the line rate. Signal routing of the tile stays within M1 to M7.
-M8 and M9 carry only the tile's power mesh.
+The budgets assume that the chip drives every input through the equivalent
+of a ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF, that its own
+flops at the other end are clocked at the same mean arrival as the tile's
+port registers (the insertion delays above), and that the minimum outside
+delay is 0, so hold is met inside the tile alone. Hold is checked with 8 ps
+of uncertainty and setup with 33 ps on ``clk_core`` and 75 ps on
+``clk_fab``. The tile's port registers arrived up to 108 ps from their mean
+(sign-off's ``port_skew_ns``), which the closure pass must bring within
+55.6 ps. The SDC written for each mode (see Views) holds these budgets with
+their reference pins.
 
 Power
 =====
 
-The tile has one supply, VDD and VSS. Its M8 and M9 mesh is fed from the
-chip's bumps on M9, and it drops onto the slices' M5 straps and the top's
-own grid. Static IR analysis of the tile assumes bumps on a 50 um square grid over
-the tile, centred on the die, with VDD and VSS alternating like a chess board
-(15 of each over the tile). Each bump feeds the M9 strap of its net nearest
-to it, and the feed points are listed in the top's sign-off configuration.
-This pattern is an assumption of ours, and the chip must confirm it or give
-the real one, since the tile's drop depends on it.
+The tile has one supply, VDD and VSS, with no power domains or switches.
 
-The tile keeps its static drop within 3% of the supply from the bumps to any
-cell, 2% in the top's grid and 1% inside a slice. The chip's own drop above
-the bumps is not included. For the analysis each ``fakeram_256x128`` or
-``fakeram7_64x256`` counts 2.5 mW and each smaller macro 1.5 mW, which is
-43.5 mW of macros in one tile. The standard-cell power at full load and at
-idle comes from the power runs on the final netlist (to be measured). At idle
-(links up, no segments and no register traffic) the slices and all 23 macros
-stop their clocks.
+=============== ====================== ============ ============ =================================
+layer           use                    width (um)   pitch (um)   direction
+=============== ====================== ============ ============ =================================
+M1, M2          rails under every row  0.018        0.54         horizontal, VDD and VSS
+                                                    alternating
+M5              straps                 0.120        2.976 a net  vertical, over the column,
+                                                                 channels and slices
+M8              mesh                   1.6          25 a net     horizontal
+M9              mesh, supply pins      1.6          25 a net     vertical
+=============== ====================== ============ ============ =================================
 
-Hand-off views
-==============
+The figures are the pin map script's reading of the frozen top's grid. The
+mesh has 12 VDD and 11 VSS straps on M8 and 14 of each on M9, with VSS 3.2 um
+beside VDD. It is fed from the chip's bumps on M9 and drops onto the slices'
+M5 straps and the top's own M5 straps through via stacks at a cut pitch of
+0.114 um, whose landings are the short M3 and M6 shapes of the grid. A slice
+has M1 and M2 rails and 49 M5 straps of each net, which are also its supply
+pins. Static IR analysis of the tile assumes bumps on a 50 um
+square grid over the tile, centred on the die, with VDD and VSS alternating
+like a chess board (15 of each over the tile). Each bump feeds the M9 strap
+of its net nearest to it, and the 30 feed points (x, y in um) are listed in
+the top's sign-off configuration under ``power.sources``. This pattern is an
+assumption of ours, and the chip must confirm it or give the real one, since
+the tile's drop depends on it.
 
-Views are built by make from the final databases of the frozen design and
-again after the kit-update ECO. Each timing view is written in a session that
-holds one corner only.
+The specification's 3% of static drop is shared between the levels: 1%
+inside a slice and 2% in the top's grid, from the bumps down to the slice
+straps and the top's rails. The chip's own drop above the bumps is not
+included.
 
-================ ==================================================================
-view             contents
-================ ==================================================================
-GDS              layout of ``raq_top`` with the slices and macros merged
-LEF              abstract with pins, obstructions on M1 to M7 and the M8 and M9
-                 power pins
-Liberty          timing model of ``raq_top``, one file per corner, slow (SS,
-                 0.63 V, 100 C) and fast (FF, 0.77 V)
-netlist          Verilog of the top and of ``raq_slice``, after scan stitching
-SPEF             parasitics of the top and of ``raq_slice``, one file per corner
-SDC              one file per mode, ``func`` and ``shift``
-================ ==================================================================
+=========== ======= ================= =========================================
+level       limit   measured          run
+=========== ======= ================= =========================================
+slice       1%      0.24% (1.69 mV)   sign-off's whole run of the slice
+top         2%      5.02% on VDD,     sign-off's whole run of the top, each
+                    4.63% on VSS      slice at its own run's 19.3 mW (open)
+=========== ======= ================= =========================================
 
-Figures that rest on the fakeram macros' abstract or typical-only views are
-estimates, and the Liberty view inherits that.
+For the analysis each ``fakeram_256x128`` or ``fakeram7_64x256`` counts
+2.5 mW and each smaller macro 1.5 mW, which is 43.5 mW of macros in one tile.
+Sign-off's power run on the workload gave 94.6 mW for the tile at TT, of
+which 83.1 mW is the macros' and the slices' own and 11.9 mW the top's
+standard cells. At idle (links up, no segments and no register traffic) the
+slices and all 23 macros stop their clocks, and the standard cells of the
+whole tile took 4.685 mW against 34.536 mW at full load, 13.6%, in the
+project's idle power check (``make idle-power CHECK_STAGE=final``). These
+power figures rest on the macros' typical views.
 
 Scan
 ====
 
 The tile has 40 chains, each holding the flops of one clock only and no more
-than 1,000 of them. Chains 0 to 6 are the top's ``clk_core`` flops, chain 7
-its ``clk_fab`` flops, and chains 8 + 8s to 15 + 8s belong to slice s. Shift
-runs at 100 MHz on both clocks with ``scan_en`` high, and every clock gate in
-the tile is open while ``scan_en`` is high. The reset and crossing
-synchronizers are not on any chain.
+than 1,000 of them. Shift runs at 100 MHz on both clocks with ``scan_en``
+high, and every clock gate in the tile is open while ``scan_en`` is high. The
+reset and crossing synchronizers are not on any chain.
 
-The kit's scan flop has only an inverted output, so data can be inverted
-between flops along a chain. The chain description written with the netlist
-gives each chain's order and its inversions, and ATPG must use it.
+=============== =================== ============ ======== ===================
+chains          ports               clock        flops    inverted
+=============== =================== ============ ======== ===================
+0 to 6          ``scan_in[0:6]``,   ``clk_core`` 658 each no
+                ``scan_out[0:6]``
+7               ``scan_in[7]``,     ``clk_fab``  88       no
+                ``scan_out[7]``
+8 + 8s to       ``scan_in``,        ``clk_core`` 945 each yes
+14 + 8s         ``scan_out``
+                (slice s)
+15 + 8s         (slice s)           ``clk_core`` 938      no
+=============== =================== ============ ======== ===================
+
+The counts come from the project's scan shift check on the final netlists
+(``make scan-shift CHECK_STAGE=final``), which shifted every chain through and
+passed. The kit's scan flop has only an inverted output, so data can be
+inverted between flops along a chain. The chain description written with the
+netlist gives each chain's order and its inversions, and ATPG must use it.
 
 Host memory region
 ==================
@@ -181,3 +294,61 @@ Ingress opens with the write to ``CTRL``. ``SPILL_BASE`` may be changed only
 while SPILL_EN is zero and every slice reports idle in ``STATUS``, because
 segments already in host memory are read back from the base in force.
 Clearing SPILL_EN stops new spills only.
+
+Views
+=====
+
+``make handoff`` builds the views of both levels, before and after the
+kit-update ECO, into ``build/handoff`` with a folder for each: ``raq_slice``
+and ``raq_top`` from the frozen final databases, ``raq_slice_eco`` and
+``raq_top_eco`` from the ECO. It reads the frozen databases as they stand
+(``make final-slice final-top`` builds them) and runs the ECO first where its
+outputs are missing. ``build/handoff/MANIFEST`` lists every file with its
+SHA-256.
+
+================== ================================= ============================================
+view               file in each folder               notes
+================== ================================= ============================================
+GDS                ``LEVEL.gds``                     the top's holds the slices' layout; the
+                                                     fakeram cells are empty, as in the kit
+LEF                ``LEVEL.lef``                     abstract with pins and obstructions on
+                                                     every layer the level uses, and its supply
+                                                     pins (M5 for the slice, M9 for the top)
+Liberty            ``LEVEL.slow.lib``,               timing model at SS, TT and FF, each written
+                   ``LEVEL.typical.lib``,            in a session with that corner alone, from
+                   ``LEVEL.fast.lib``                an SDC without ``set_driving_cell``
+netlist            ``LEVEL.v``, ``LEVEL.pg.v``       final netlist without and with supply pins,
+                                                     fill and taps left out, after scan
+                                                     stitching
+SPEF               ``LEVEL.slow.spef``,              the final layout extracted; the kit has one
+                   ``LEVEL.typical.spef``,           set of rules, so the three are the same
+                   ``LEVEL.fast.spef``               extraction
+SDC                ``LEVEL.func.sdc``,               each mode as the timer reads it after the
+                   ``LEVEL.shift.sdc``               clock tree, with port delays on their
+                                                     reference pins
+================== ================================= ============================================
+
+The ECO's views are extracted with the derived kit's rules, whose M1 to M7
+capacitance is 1.1 times the kit's (``make kit-update``). ``make
+banned-cells`` checks that its netlists hold no banned cell, every cell that
+the ECO adds, replaces or resizes carries the prefix ``eco_``, and the ECO
+stops if the outline, a pin, a macro or the power grid differs from the
+frozen database. The ECO's views have not been built yet: its first run on
+the slice stopped in detailed routing (run record "Kit-update ECO of the
+second routed slice"). The frozen views of both levels were built with
+``make handoff-raq_slice handoff-raq_top``.
+
+============================== ===================================================
+make target                    builds
+============================== ===================================================
+``make final-slice final-top`` frozen databases, GDS, netlists and SPEF
+``make abstract-slice``        the slice's LEF and Liberty, one corner a session
+``make kit-update``            the derived kit in ``build/kit_update``
+``make eco``                   ECO of the slice, its views, ECO of the top, GDS
+``make handoff``               every view above into ``build/handoff``
+``make banned-cells``          the check that no banned cell is left
+============================== ===================================================
+
+Figures that rest on the fakeram macros' abstract or typical-only views are
+estimates, and the Liberty views inherit that: every macro takes 10% of
+derate each way in the SDC.

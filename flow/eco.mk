@@ -198,6 +198,65 @@ banned-cells-case:
 	$(call expect_failure,$(PYTHON) scripts/banned_cells.py --netlist $(CHECKS)/cases/banned_one_cell.v \
 	  --banned $(KIT_UPDATE)/banned_cells.txt,$(CHECKS)/cases/banned_cells.txt,$(BANNED_CASE))
 
+# Hand-off views of both levels, before and after the ECO, into build/handoff. Each reads its
+# level's final database as it stands: make final-slice final-top builds the frozen ones.
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+.PHONY: handoff handoff-raq_slice handoff-raq_top handoff-raq_slice_eco handoff-raq_top_eco
+handoff: handoff-raq_slice handoff-raq_top handoff-raq_slice_eco handoff-raq_top_eco
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+
+# One view session: $(1) level, $(2) source folder, $(3) output folder, $(4) settings
+define handoff_session
+	@LEVEL=$(1) DB=$(2)/final.odb SPEF=$(2)/final.slow.spef OUT=$(3) THREADS=$(ECO_THREADS) $(4) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(3)/$(subst =,_,$(word 1,$(4))).log \
+	  flow/eco/handoff.tcl > /dev/null \
+	  || { tail -n 20 $(3)/$(subst =,_,$(word 1,$(4))).log; echo "hand-off view $(4) of $(2) failed"; exit 1; }
+
+endef
+
+# Files common to every level: $(1) level, $(2) source folder, $(3) output folder. The kit has one
+# set of extraction rules, so every corner's SPEF is the same extraction.
+define handoff_files
+	@for file in $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.slow.spef; do \
+	  test -f $$file || { echo "FAIL handoff: no $$file"; exit 1; }; done
+	@rm -rf $(3) && mkdir -p $(3)/logs
+	@echo "hand-off views of $(1) from $(2) into $(3)"
+	@cp $(2)/final.gds $(3)/$(1).gds
+	@cp $(2)/final.v $(3)/$(1).v
+	@for corner in $(HANDOFF_CORNERS); do cp $(2)/final.slow.spef $(3)/$(1).$$corner.spef; done
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(1),$(2),$(3)/logs,MODE=$(mode) $(4)))
+	@mv $(3)/logs/$(1).*.sdc $(3)/logs/$(1).pg.v $(3)/
+endef
+
+# A slice's LEF and models come from its abstract sessions; the top's are written here
+define handoff_slice
+	$(call handoff_files,raq_slice,$(1),$(2))
+	@for file in raq_slice.lef $(foreach corner,$(HANDOFF_CORNERS),raq_slice.$(corner).lib); do \
+	  cp $(1)/$$file $(2)/ || exit 1; done
+endef
+
+define handoff_top
+	$(call handoff_files,raq_top,$(1),$(2),SLICE_VIEWS=$(3))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,raq_top,$(1),$(2)/logs,CORNER=$(corner) SLICE_VIEWS=$(3)))
+	@mv $(2)/logs/raq_top.*.lib $(2)/logs/raq_top.lef $(2)/
+endef
+
+handoff-raq_slice:
+	$(call handoff_slice,$(ECO_FROZEN)/raq_slice,$(HANDOFF)/raq_slice)
+
+handoff-raq_top:
+	$(call handoff_top,$(ECO_FROZEN)/raq_top,$(HANDOFF)/raq_top,$(ECO_FROZEN)/raq_slice)
+
+handoff-raq_slice_eco: eco-slice eco-slice-views eco-gds
+	$(call handoff_slice,$(ECO_SLICE),$(HANDOFF)/raq_slice_eco)
+
+handoff-raq_top_eco: eco-top eco-gds
+	$(call handoff_top,$(ECO_TOP),$(HANDOFF)/raq_top_eco,$(ECO_SLICE))
+
 # Sign-off of both ECOs, after the frozen levels in make signoff. The slice's run comes first,
 # since the top's levels check reads its report.
 .PHONY: signoff-eco signoff-slice-eco signoff-top-eco
