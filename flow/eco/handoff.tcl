@@ -1,5 +1,4 @@
-# Hand-off views of one level's final database: with CORNER, its timing model (and at the slow
-# corner its LEF); with MODE, the mode's SDC (and in func the netlist with power pins)
+# Hand-off views of one level's final database, one corner or one mode a session
 
 source flow/pnr/libs.tcl
 set_thread_count $::env(THREADS)

@@ -13,9 +13,9 @@ CORNERS = ("SS", "TT", "FF")
 
 # Only cells that the update keeps: two-group AO and OA cells, and xp33 outside SLVT
 CELLS = {
-    "AO21x1": ({"A1": None, "A2": None, "B": None}, "((A1 * A2) + B)"),
-    "OA21x2": ({"A1": None, "A2": None, "B": None}, "((A1 + A2) * B)"),
-    "INVx1": ({"A": None}, "(!A)"),
+    "AO21x1": (("A1", "A2", "B"), "((A1 * A2) + B)"),
+    "OA21x2": (("A1", "A2", "B"), "((A1 + A2) * B)"),
+    "INVx1": (("A",), "(!A)"),
 }
 
 
@@ -28,7 +28,7 @@ def cell(name, inputs, function):
 def liberty(flavour, suffix):
     cells = [cell(f"{base}_ASAP7_75t_{suffix}", inputs, function) for base, (inputs, function) in CELLS.items()]
     if flavour != "SLVT":
-        cells.append(cell(f"INVxp33_ASAP7_75t_{suffix}", {"A": None}, "(!A)"))
+        cells.append(cell(f"INVxp33_ASAP7_75t_{suffix}", ("A",), "(!A)"))
     return "library (case) {\n" + "".join(cells) + "}\n"
 
 
