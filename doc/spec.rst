@@ -424,6 +424,14 @@ design must keep for the ECO is 55 ps of worst slack at the slow corner, with
 repair room for 94 ps on any one path. These figures rest on placement and
 global-route estimates with typical-only SRAM views.
 
+The ECO stage's first run read extracted wires instead. On the second routed
+slice, the capacitance alone cost 45.2 ps of worst slack (from -131.4 to
+-176.6 ps) before any cell was split, against 27.1 ps in the trial on the
+tree database (run record "Kit-update ECO of the second routed slice"). The
+split cells' own cost could not be measured there, because the run stopped
+in detailed routing. The margin is therefore to be checked again against the
+ECO of the frozen databases.
+
 The frozen design keeps, at the slow corner, setup slack at least equal to the
 worst loss that a trial ECO measures, with the banned cells replaced and the
 capacitance scaled by 1.1. Before the trials our estimate was 60 to 70 ps,
