@@ -75,7 +75,7 @@ AXI addresses and write response    188    north M7     193.5 to 229.4
 ``scan_in``, ``scan_out``           80     south M5     155.9 to 185.6
 =================================== ====== ===== ====== ====================
 
-The middle column runs from x = 146.3 to 192.8 um, so the AXI write data
+The middle column runs from x = 146.07 to 192.51 um, so the AXI write data
 pins stand over the north-west slice, the read data over the column and the
 addresses over the north-east slice. The supply pins are the M9 straps of
 the mesh (see Power).
@@ -102,10 +102,11 @@ clock           ``func``   ``shift``  notes
 =============== ========== ========== ===========================================
 
 Both clocks enter on the south edge (see Pins) and each drives its own tree
-inside the tile. The chip delivers them with no latency of its own counted by
-the tile, and balances the tile against its neighbours with the insertion
-delays below. They are the mean clock arrival at the registers, from the
-clock pin, as sign-off measured them in ``func`` (``shift`` reads the same).
+inside the tile. The tile's constraints count no clock latency outside its
+pins, so the chip balances the tile against its neighbours with the
+insertion delays below. They are the mean clock arrival at the registers,
+from the clock pin, as sign-off measured them in ``func`` (``shift`` reads
+the same).
 
 =============== ============== ============== ============== ==================
 clock           SS (ns)        TT (ns)        FF (ns)        measured at
