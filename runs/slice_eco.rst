@@ -7,8 +7,10 @@ database of the second routed pass (commit ``fa6c4e2``). That database is not
 yet the frozen one, because the closure pass is still changing both levels.
 The stage replaced every banned instance and repaired with the new
 capacitance, and its detailed route then stopped in the third iteration with
-DRT-1231, so no ECO'd database, GDS or view was written. The top's ECO, which
-needs the ECO'd slice's views, did not run.
+DRT-1231. A second run with the route cut to its first iteration
+(``ECO_ROUTE_ITERATIONS=0``, into a scratch folder) went to the end, with
+37,354 router violations left. The top's ECO, which needs the ECO'd slice's
+views, did not run.
 
 Derived kit
 ===========
@@ -115,12 +117,33 @@ counted 323,750 violations at 30%: extraction drops the router's patches from
 the database, so the stage now extracts the frozen wires in a separate
 session and the final layout only after writing it.
 
+Run to the end with one route iteration
+=======================================
+
+``make eco-slice ECO_ROUTE_ITERATIONS=0 ECO_OUT=build/eco_one_iteration``
+repeated every figure above up to the route, then routed one iteration
+(37,354 violations), renamed the 4,442 new and resized cells ``eco_*`` (no
+register was resized), placed fill and extracted the result with the
+derived rules. It took 50 minutes at two threads.
+
+.. code-block:: text
+
+   final  setup WNS -214.1 ps (FF 198.9), TNS -84076.7 ps, hold WNS -82.5 ps FF -46.7 ps SS, 90 slew 0 cap, 38252 cells, 9.7% SLVT
+   largest endpoint loss, RC alone: 46.8 ps at u_drain.buffer_line[1][254]_reg/D
+   largest endpoint loss, after the ECO: 240.3 ps at u_data_lo.u_macro/wd_in[127]
+   PASS frozen_views: outline, 774 pins, macros and power grid as frozen
+   PASS banned_instances: none of 137 banned cells left in raq_slice
+
+With the route far from clean, the extracted timing after the ECO is worse
+than before repair (-214.1 against -176.6 ps), so the repair's estimate of
+-14.3 ps did not hold on these wires. The figure says nothing about a clean
+ECO route yet.
+
 Failed or not checked
 =====================
 
-* No ECO'd database exists yet, so there are no figures after routing, no
-  extracted timing with the new RC on the ECO'd layout, and no frozen,
-  banned-cell, DRC or sign-off result on it.
+* No ECO'd database with a finished route exists yet. The one-iteration
+  database is not a result, and no sign-off check, GDS or view was run on it.
 * The route left many more violations after two iterations than a full
   route of the slice does (15,150 against 4,050), and we have not found why.
   The make default is now the flow's 20 iterations, which at two threads
