@@ -1,4 +1,4 @@
-# Kit update and the trial ECO of each level
+# Kit update, the trial ECO, the ECO of each level and the hand-off views
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -19,10 +19,26 @@ ECO_PARASITICS ?= global_route
 
 .PHONY: kit-update trial-eco-slice trial-eco-top trial-eco-case
 
-kit-update: $(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/layer_rc.tcl
+KIT_UPDATE_FILES := $(addprefix $(KIT_UPDATE)/,banned_cells.txt layer_rc.tcl rcx_patterns.rules)
 
-$(KIT_UPDATE)/banned_cells.txt $(KIT_UPDATE)/layer_rc.tcl &: scripts/kit_update.py
+kit-update: $(KIT_UPDATE_FILES)
+
+$(KIT_UPDATE_FILES) &: scripts/kit_update.py
 	$(PYTHON) scripts/kit_update.py --platform $(FLOW_HOME)/platforms/asap7 --out $(KIT_UPDATE)
+
+# The derivation must fail on a platform with no cell to ban and no layer to scale
+KIT_CASE := tests/cases/own_kit_update_empty_kit.py
+.PHONY: kit-update-case
+kit-update-case:
+	@rm -rf $(KIT_UPDATE)_case
+	@$(PYTHON) $(KIT_CASE) $(KIT_UPDATE)_case/platform > /dev/null
+	@$(PYTHON) scripts/kit_update.py --platform $(KIT_UPDATE)_case/platform --out $(KIT_UPDATE)_case/out \
+	  > $(KIT_UPDATE)_case/kit_update.txt 2>&1; status=$$?; cat $(KIT_UPDATE)_case/kit_update.txt; \
+	  if [ $$status -eq 0 ] || [ -e $(KIT_UPDATE)_case/out ]; then echo "the kit update passed $(KIT_CASE)"; exit 1; fi; \
+	  sed -n 's/^# fails: //p' $(KIT_CASE) | { missed=0; while read -r item; do \
+	    grep -q "^FAIL $$item: " $(KIT_UPDATE)_case/kit_update.txt || { echo "the kit update missed $$item"; missed=1; }; \
+	  done; exit $$missed; } || exit 1; \
+	  echo "the kit update failed the faulted case $(KIT_CASE) as expected"
 
 # One trial: $(1) level, $(2) database, $(3) output folder, $(4) extra settings
 define trial_eco
@@ -67,3 +83,190 @@ trial-eco-case: kit-update
 	    || { echo "the trial ECO missed $$item in $(ECO_CASE)"; exit 1; }; \
 	done
 	@echo "the trial ECO failed the case $(ECO_CASE) as expected"
+
+# ECO of the frozen databases. ECO_FROZEN names the folder that holds each level's frozen final
+# database and its SPEF; the ECO never rebuilds them.
+ECO_FROZEN ?= build
+ECO_OUT ?= build
+ECO_SLICE := $(ECO_OUT)/raq_slice_eco
+ECO_TOP := $(ECO_OUT)/raq_top_eco
+# The slice's ECO route counted 37,354 violations after one iteration and 15,150 after two
+# (run record "Kit-update ECO of the second routed slice"), so it gets the flow's iterations
+ECO_ROUTE_ITERATIONS ?= 20
+ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
+
+.PHONY: eco eco-slice eco-slice-views eco-top eco-gds
+
+eco: eco-slice eco-slice-views eco-top eco-gds
+eco-slice: $(ECO_SLICE)/final.odb
+eco-slice-views: $(ECO_SLICE)/raq_slice.lef $(foreach corner,slow typical fast,$(ECO_SLICE)/raq_slice.$(corner).lib)
+eco-top: $(ECO_TOP)/final.odb
+eco-gds: $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds
+
+# One ECO session: $(1) level, $(2) output folder, $(3) extra settings
+define eco_level
+	@test -f $(ECO_FROZEN)/$(1)/final.odb || { echo "FAIL eco: no frozen database $(ECO_FROZEN)/$(1)/final.odb"; exit 1; }
+	@mkdir -p $(2)
+	@echo "ECO of $(1) on $(ECO_FROZEN)/$(1)/final.odb, log in $(2)/eco.log"
+	@LEVEL=$(1) DB=$(ECO_FROZEN)/$(1)/final.odb FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef OUT=$(2) \
+	  SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  BANNED=$(KIT_UPDATE)/banned_cells.txt LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RCX=$(KIT_UPDATE)/rcx_patterns.rules \
+	  RC_SPEF=$(2)/frozen_new_rc.spef $(3) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/eco.log flow/eco/eco.tcl > $(2)/eco.out 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(2)/eco.out; \
+	  if [ $$status -ne 0 ] || [ ! -f $(2)/final.odb ]; then tail -n 5 $(2)/eco.out; echo "ECO of $(1) failed"; exit 1; fi
+	@cat $(2)/eco.rpt
+endef
+
+# The frozen wires with the derived rules: $(1) level, $(2) output folder
+define eco_extract
+	@test -f $(ECO_FROZEN)/$(1)/final.odb || { echo "FAIL eco: no frozen database $(ECO_FROZEN)/$(1)/final.odb"; exit 1; }
+	@mkdir -p $(2)
+	@echo "frozen $(1) extracted with the derived rules, log in $(2)/extract.log"
+	@DB=$(ECO_FROZEN)/$(1)/final.odb RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(2)/frozen_new_rc.spef \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/extract.log flow/eco/extract.tcl > /dev/null \
+	  || { tail -n 5 $(2)/extract.log; echo "extraction of $(1) failed"; exit 1; }
+endef
+
+$(ECO_SLICE)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES)
+	$(call eco_extract,raq_slice,$(ECO_SLICE))
+
+$(ECO_TOP)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES)
+	$(call eco_extract,raq_top,$(ECO_TOP))
+
+$(ECO_SLICE)/final.odb: $(ECO_SCRIPTS) flow/pnr/raq_slice.tcl flow/pnr/raq_slice_backend.tcl $(ECO_SLICE)/frozen_new_rc.spef
+	$(call eco_level,raq_slice,$(ECO_SLICE))
+
+# The top's ECO times the slices by the ECO'd slice's views
+$(ECO_TOP)/final.odb: $(ECO_SCRIPTS) flow/pnr/raq_top.tcl flow/pnr/raq_top_backend.tcl $(ECO_TOP)/frozen_new_rc.spef \
+  $(foreach corner,slow fast,$(ECO_SLICE)/raq_slice.$(corner).lib)
+	$(call eco_level,raq_top,$(ECO_TOP),SLICE_VIEWS=$(ECO_SLICE))
+
+# The ECO'd slice's views, each corner in its own session as in the flow; the slow one writes the LEF
+define eco_abstract
+	@echo "$(1) view of the ECO'd slice, log in $(ECO_SLICE)/abstract_$(1).log"
+	@LEVEL=raq_slice BUILD=$(ECO_SLICE) SDC=constraints/raq_slice.func.sdc CORNER=$(1) THREADS=$(ECO_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(ECO_SLICE)/abstract_$(1).log flow/pnr/abstract.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_SLICE)/abstract_$(1).log; echo "$(1) view of the ECO'd slice failed"; exit 1; }
+endef
+
+$(ECO_SLICE)/raq_slice.lef $(ECO_SLICE)/raq_slice.slow.lib &: $(ECO_SLICE)/final.odb flow/pnr/abstract.tcl
+	$(call eco_abstract,slow)
+
+$(ECO_SLICE)/raq_slice.%.lib: $(ECO_SLICE)/final.odb flow/pnr/abstract.tcl
+	$(call eco_abstract,$*)
+
+# GDS of each ECO'd level, streamed as in the flow; the top takes the ECO'd slice's layout
+# $(1) design, $(2) folder, $(3) extra LEFs, $(4) extra GDS
+define eco_gds
+	@echo "GDS of $(2), log in $(2)/gds.log"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(2)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(2)
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+	  -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(2)/final.gds \
+	  -rd tech_file=$(2)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2)/gds.log 2>&1 \
+	  || { tail -n 20 $(2)/gds.log; echo "GDS of $(2) failed"; exit 1; }
+endef
+
+$(ECO_SLICE)/final.gds: $(ECO_SLICE)/final.odb
+	$(call eco_gds,raq_slice,$(ECO_SLICE),,)
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_SLICE)/final.gds $(ECO_SLICE)/raq_slice.lef
+	$(call eco_gds,raq_top,$(ECO_TOP),$(ECO_SLICE)/raq_slice.lef,$(ECO_SLICE)/final.gds)
+
+# No banned instance in an ECO'd netlist. The targets read the files as they stand, so that
+# sign-off's fault can run them in its copy of the build.
+.PHONY: banned-cells banned-cells-slice-eco banned-cells-top-eco banned-cells-case
+banned-cells: banned-cells-slice-eco banned-cells-top-eco
+
+banned-cells-slice-eco:
+	@mkdir -p $(CHECKS)/raq_slice_eco
+	@set -o pipefail; $(PYTHON) scripts/banned_cells.py --netlist $(ECO_SLICE)/final.v \
+	  --banned $(KIT_UPDATE)/banned_cells.txt 2>&1 | tee $(CHECKS)/raq_slice_eco/banned_cells.txt
+
+banned-cells-top-eco:
+	@mkdir -p $(CHECKS)/raq_top_eco
+	@set -o pipefail; $(PYTHON) scripts/banned_cells.py --netlist $(ECO_TOP)/final.v \
+	  --banned $(KIT_UPDATE)/banned_cells.txt 2>&1 | tee $(CHECKS)/raq_top_eco/banned_cells.txt
+
+BANNED_CASE := tests/cases/own_banned_cells_one_cell.py
+BANNED_CASE_NETLIST ?= $(ECO_SLICE)/final.v
+banned-cells-case:
+	@mkdir -p $(CHECKS)/cases
+	@$(PYTHON) $(BANNED_CASE) $(BANNED_CASE_NETLIST) $(CHECKS)/cases/banned_one_cell.v > /dev/null
+	$(call expect_failure,$(PYTHON) scripts/banned_cells.py --netlist $(CHECKS)/cases/banned_one_cell.v \
+	  --banned $(KIT_UPDATE)/banned_cells.txt,$(CHECKS)/cases/banned_cells.txt,$(BANNED_CASE))
+
+# Hand-off views of both levels, before and after the ECO, into build/handoff. Each reads its
+# level's final database as it stands: make final-slice final-top builds the frozen ones.
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+.PHONY: handoff handoff-raq_slice handoff-raq_top handoff-raq_slice_eco handoff-raq_top_eco
+handoff: handoff-raq_slice handoff-raq_top handoff-raq_slice_eco handoff-raq_top_eco
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off views in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
+
+# One view session: $(1) level, $(2) source folder, $(3) output folder, $(4) settings
+define handoff_session
+	@LEVEL=$(1) DB=$(2)/final.odb SPEF=$(2)/final.slow.spef OUT=$(3) THREADS=$(ECO_THREADS) $(4) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(3)/$(subst =,_,$(word 1,$(4))).log \
+	  flow/eco/handoff.tcl > /dev/null \
+	  || { tail -n 20 $(3)/$(subst =,_,$(word 1,$(4))).log; echo "hand-off view $(4) of $(2) failed"; exit 1; }
+
+endef
+
+# Files common to every level: $(1) level, $(2) source folder, $(3) output folder. The kit has one
+# set of extraction rules, so every corner's SPEF is the same extraction.
+define handoff_files
+	@for file in $(2)/final.odb $(2)/final.gds $(2)/final.v $(2)/final.slow.spef; do \
+	  test -f $$file || { echo "FAIL handoff: no $$file"; exit 1; }; done
+	@rm -rf $(3) && mkdir -p $(3)/logs
+	@echo "hand-off views of $(1) from $(2) into $(3)"
+	@cp $(2)/final.gds $(3)/$(1).gds
+	@cp $(2)/final.v $(3)/$(1).v
+	@for corner in $(HANDOFF_CORNERS); do cp $(2)/final.slow.spef $(3)/$(1).$$corner.spef; done
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(1),$(2),$(3)/logs,MODE=$(mode) $(4)))
+	@mv $(3)/logs/$(1).*.sdc $(3)/logs/$(1).pg.v $(3)/
+endef
+
+# A slice's LEF and models come from its abstract sessions; the top's are written here
+define handoff_slice
+	$(call handoff_files,raq_slice,$(1),$(2))
+	@for file in raq_slice.lef $(foreach corner,$(HANDOFF_CORNERS),raq_slice.$(corner).lib); do \
+	  cp $(1)/$$file $(2)/ || exit 1; done
+endef
+
+define handoff_top
+	$(call handoff_files,raq_top,$(1),$(2),SLICE_VIEWS=$(3))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,raq_top,$(1),$(2)/logs,CORNER=$(corner) SLICE_VIEWS=$(3)))
+	@mv $(2)/logs/raq_top.*.lib $(2)/logs/raq_top.lef $(2)/
+endef
+
+handoff-raq_slice:
+	$(call handoff_slice,$(ECO_FROZEN)/raq_slice,$(HANDOFF)/raq_slice)
+
+handoff-raq_top:
+	$(call handoff_top,$(ECO_FROZEN)/raq_top,$(HANDOFF)/raq_top,$(ECO_FROZEN)/raq_slice)
+
+handoff-raq_slice_eco: eco-slice eco-slice-views eco-gds
+	$(call handoff_slice,$(ECO_SLICE),$(HANDOFF)/raq_slice_eco)
+
+handoff-raq_top_eco: eco-top eco-gds
+	$(call handoff_top,$(ECO_TOP),$(HANDOFF)/raq_top_eco,$(ECO_SLICE))
+
+# Sign-off of both ECOs, after the frozen levels in make signoff. The slice's run comes first,
+# since the top's levels check reads its report.
+.PHONY: signoff-eco signoff-slice-eco signoff-top-eco
+signoff: signoff-eco
+signoff-eco: signoff-slice-eco signoff-top-eco banned-cells
+
+signoff-slice-eco: signoff-slice eco-slice $(ECO_SLICE)/final.gds
+	$(SIGNOFF) run signoff/raq_slice_eco.toml -j $(THREADS) -D frozen=$(ECO_FROZEN)/raq_slice \
+	  -D eco=$(ECO_SLICE) -D kit_update=$(KIT_UPDATE)
+
+signoff-top-eco: signoff-top signoff-slice-eco eco-top $(ECO_TOP)/final.gds
+	$(SIGNOFF) run signoff/raq_top_eco.toml -j $(THREADS) -D frozen=$(ECO_FROZEN)/raq_top \
+	  -D eco=$(ECO_TOP) -D slice_views=$(ECO_SLICE) -D kit_update=$(KIT_UPDATE)
