@@ -338,8 +338,8 @@ margin, and a low one leaves a choice open.
        on M6.
      - high
      - Open. Moving the edge buses' M6 pins away from the channel and more
-       M6 and M7 capacity changed little; sharing the data pins between the
-       channel edge and the port edge, or a wider channel, is still to be
-       tried.
+       M6 and M7 capacity changed little, and a channel of 11.88 um only
+       halved the overflow; sharing the data pins between the channel edge
+       and the port edge is still to be tried.
      - run record "Top outline on the corner pins", section Global route on
        the corner pins

@@ -81,11 +81,13 @@ T12       as the flow, those M6 pins in two rows 45 um above and below        25
           the channel, away from the slices' pin bands
 T12b      as T12, global-route layer adjustment 0.05 on M6 and M7             22,231
           instead of 0.25
+T13       as the flow, with the channel at 11.88 um, the most under the       13,840
+          12 um allowed (M6 9,399, M4 2,911)
 ========= ================================================================ ==========
 
 Neither moving the edge buses' pins nor more capacity on M6 and M7 removes
-the overflow, so its cause is the slices' pin arrangement as the top sees it,
-not the top's own buses. Not tried yet: line data pins shared between the
-channel edge and the port edge under the pair, a channel wide enough (up to
-the 12 um allowed) to carry the buses on M2, M4 and M6, and a longer route
-of T12 with the flow's fifteen congestion iterations.
+the overflow, and the widest channel allowed only halves it, so its cause is
+the slices' pin arrangement as the top sees it, not the top's own buses. Not
+tried yet: line data pins shared between the channel edge and the port edge
+under the pair, and a longer route with the flow's fifteen congestion
+iterations.
