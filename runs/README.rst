@@ -76,6 +76,10 @@ top-20    raq_top   top outline       gplace      --         --         --     -
 top-21    raq_top   top outline       placement   -4,371.1   -5,384,224 --     --         --    --
 top-22    raq_top   top outline       placement   55.4       0.0        --     --         --    --
 top-23    raq_top   top outline       placement   74.7       0.0        --     --         --    --
+top-24    raq_top   top outline       groute      -18.0      --         -15.4  27,197     --    --
+top-25    raq_top   top outline       groute      -20.5      --         -104.6 25,626     --    --
+top-26    raq_top   top outline       groute      --         --         --     22,231     --    --
+top-27    raq_top   top outline       groute      --         --         --     13,840     --    --
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -84,7 +88,9 @@ the line strip" (A30, A40, B30, A30G, A30i, A30r, A30 with the final RTL, V6),
 slice-27 to slice-29 the trials C1 to C3 of "Clock structure", and slice-30 to
 slice-32 the flow's third pass (routed: sign-off's slack, the router's
 markers). Rows top-16 to top-23 are the trials T1 to T5, T7, T8 and T9 of "Top
-outline on the corner pins"; the first five diverged in global placement. Rows slice-12 to
+outline on the corner pins"; the first five diverged in global placement.
+Rows top-24 to top-27 are short global routes (two congestion iterations) of
+the flow's third top, T12, T12b and T13 after the tree, from the same record. Rows slice-12 to
 slice-15 are the crossing trials E0, E2, F1 and F2 (slice-15 stopped in global
 placement), each with a short route of its placed database outside the flow. Rows slice-5 and
 slice-6 are the short global routes of the floorplan

@@ -94,9 +94,12 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
   gives the cases no bench run reaches for slice 15 and top 109.
 - The specification's latency table gives 9 cycles for a 64-byte segment,
   and bench run `test=latency` measures 10; not yet reconciled.
-- Not run: `make signoff` from a clean checkout end to end, the flat timing,
-  clock slew and idle power checks on the third slice, and the kit-update ECO
-  on a frozen database.
+- Kit-update ECO: the derived kit, the ECO stage, its sign-off
+  configurations and `make handoff` are written; the slice's ECO on the
+  second routed slice did not route clean (run record "Kit-update ECO of the
+  second routed slice"), and the top's ECO has not run.
+- Not run: `make signoff` from a clean checkout end to end, and the flat
+  timing, clock slew and idle power checks on the third slice.
 
 ## Tools
 
@@ -116,6 +119,8 @@ ASAP7 kit in `$FLOW_HOME/platforms/asap7`, Python 3, and, outside CI, Rumur
     make final-slice final-top            # clock tree, routing, finishing (fill) and GDS
     make signoff       # both levels to GDS, whole sign-off and own checks (hours, outside CI)
     make trial-eco-slice trial-eco-top    # the kit update's trial ECO
+    make eco-slice eco-top                # the kit-update ECO on the frozen routed databases
+    make handoff                          # hand-off views of both levels, before and after the ECO
     make model         # Murphi protocol models, outside CI (about 3 minutes)
     make own-checks-final                 # the project's own checks on the routed layout
 
