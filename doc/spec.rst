@@ -436,13 +436,15 @@ run on the final netlist: 19.3 mW for each slice in its own whole run, and
 ============================== ========== ========== ===========
 drop                           VDD        VSS        limit
 ============================== ========== ========== ===========
-slice, own whole run           0.24%      0.24%      1%
+slice, own whole run (third    0.14%      0.14%      1%
+pass)
 top, grid rebuilt on the       1.39%      1.52%      2%
 second routed top
-sum                            1.63%      1.76%      3%
+sum                            1.53%      1.66%      3%
 ============================== ========== ========== ===========
 
-The slice's figure is the worst of its nets in its own whole sign-off run.
+The slice's figure is the worst of its nets in its own whole sign-off run of
+the third pass (0.24% on the second).
 The top's comes from ``signoff run --only ir`` on the second routed top with
 this grid rebuilt over it (record "Top power grid"); the routed top itself
 still carries the earlier grid and read 5.02% and 4.63%.
