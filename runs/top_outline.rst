@@ -85,9 +85,13 @@ T13       as the flow, with the channel at 11.88 um, the most under the       13
           12 um allowed (M6 9,399, M4 2,911)
 ========= ================================================================ ==========
 
+The flow's own global route of T12, with its fifteen congestion iterations,
+took 26 minutes and left 5,531 overflows (M6 4,089), with -405.9 ps of setup
+and -210.6 ps of hold on the route's estimate from the detours, before
+repair; it was stopped there.
+
 Neither moving the edge buses' pins nor more capacity on M6 and M7 removes
 the overflow, and the widest channel allowed only halves it, so its cause is
 the slices' pin arrangement as the top sees it, not the top's own buses. Not
 tried yet: line data pins shared between the channel edge and the port edge
-under the pair, and a longer route with the flow's fifteen congestion
-iterations.
+under the pair.
