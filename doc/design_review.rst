@@ -339,7 +339,8 @@ margin, and a low one leaves a choice open.
      - high
      - Open. Moving the edge buses' M6 pins away from the channel and more
        M6 and M7 capacity changed little, and a channel of 11.88 um only
-       halved the overflow; sharing the data pins between the channel edge
-       and the port edge is still to be tried.
+       halved the overflow. With ``sout_data`` on the port edge and only
+       ``sin_data`` on the channel edge, and the 11.88 um channel, a short
+       route left 2,619 overflows; that arrangement is for the next pass.
      - run record "Top outline on the corner pins", section Global route on
        the corner pins

@@ -81,6 +81,8 @@ top-25    raq_top   top outline       groute      -20.5      --         -104.6 2
 top-26    raq_top   top outline       groute      --         --         --     22,231     --    --
 top-27    raq_top   top outline       groute      --         --         --     13,840     --    --
 top-28    raq_top   top outline       groute      -405.9     -10,973.9  -210.6 5,531      --    --
+top-29    raq_top   top outline       groute      -5.5       --         -58.4  12,704     --    --
+top-30    raq_top   top outline       groute      -13.7      --         -9.1   2,619      --    --
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -91,8 +93,9 @@ slice-32 the flow's third pass (routed: sign-off's slack, the router's
 markers). Rows top-16 to top-23 are the trials T1 to T5, T7, T8 and T9 of "Top
 outline on the corner pins"; the first five diverged in global placement.
 Rows top-24 to top-27 are short global routes (two congestion iterations) of
-the flow's third top, T12, T12b and T13 after the tree, and top-28 the flow's
-global route of T12 before repair, from the same record. Rows slice-12 to
+the flow's third top, T12, T12b and T13 after the tree, top-28 the flow's
+global route of T12 before repair, and top-29 and top-30 short routes of T14
+and T15, from the same record. Rows slice-12 to
 slice-15 are the crossing trials E0, E2, F1 and F2 (slice-15 stopped in global
 placement), each with a short route of its placed database outside the flow. Rows slice-5 and
 slice-6 are the short global routes of the floorplan

@@ -83,6 +83,10 @@ T12b      as T12, global-route layer adjustment 0.05 on M6 and M7             22
           instead of 0.25
 T13       as the flow, with the channel at 11.88 um, the most under the       13,840
           12 um allowed (M6 9,399, M4 2,911)
+T14       a slice placed with ``sout_data`` and 110 control pins up the east  12,704
+          edge (to y 36.1 um) and ``sin_data`` with the other control pins
+          along the south edge (from x 98.7 um), the flow's 5.4 um channel
+T15       as T14, with the 11.88 um channel                                   2,619
 ========= ================================================================ ==========
 
 The flow's own global route of T12, with its fifteen congestion iterations,
@@ -92,6 +96,12 @@ repair; it was stopped there.
 
 Neither moving the edge buses' pins nor more capacity on M6 and M7 removes
 the overflow, and the widest channel allowed only halves it, so its cause is
-the slices' pin arrangement as the top sees it, not the top's own buses. Not
-tried yet: line data pins shared between the channel edge and the port edge
-under the pair.
+the slices' pin arrangement as the top sees it, not the top's own buses. In
+T14 and T15 the slice's output data leaves on the port edge, where each wire
+enters the column on a track of its own, and only the input data stands on
+the channel edge; the slice for these two was taken only to placement, with
+its abstract written from the placed database. T15's 2,619 overflows after two
+congestion iterations, against 13,840 for the same channel with the flow's
+slice, make this the arrangement for the next pass of both levels. Its slice
+has not been routed, and the output data pins then take the east edge up to
+1 um under ``u_data_hi``.

@@ -75,7 +75,9 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
   line data wires of the two slices on each side of the column must cross the
   column's edge within a few tens of microns of the channel. Moving the edge
   buses' pins away from the channel and more capacity on M6 and M7 changed
-  little (run record "Top outline on the corner pins"). Every top row in the
+  little; the slice's output data on its port edge and an 11.88 um channel
+  brought a short route from 27,197 to 2,619 overflows, which is the next
+  pass (run record "Top outline on the corner pins"). Every top row in the
   pending list still gives the second pass's figure.
 - Top outline and utilization: 86,033 um² against 83,000 and 49.2% against
   54%, because smaller outlines without rows near the edge pins made the
