@@ -153,28 +153,41 @@ module raq_seg_index
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int e = 0; e < PAIRS; e++) begin
-        state[e] <= ENTRY_FREE;
-      end
       stamp_now <= '0;
-    end else begin
-      for (int e = 0; e < PAIRS; e++) begin
-        state[e] <= state_next[e];
-      end
-      if (insert) begin
-        stamp_now <= stamp_now + STAMP_BITS'(1);
-      end
+    end else if (insert) begin
+      stamp_now <= stamp_now + STAMP_BITS'(1);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < PAIRS; e++) begin
-      if (insert && insert_entry == PAIR_BITS'(e)) begin
-        tag_flow[e] <= insert_flow;
-        tag_slot[e] <= insert_slot;
-        stamp[e] <= stamp_now;
+  // One set of registers of its own for each entry, so that synthesis keeps 128 entries and
+  // cannot take the arrays for memories and widen them (the two-bit states came out as two
+  // words of 128 bits, whose flops the RTL comparison could not pair)
+  for (genvar e = 0; e < PAIRS; e++) begin : g_entry
+    logic [1:0]                 state_q;
+    logic [LOCAL_FLOW_BITS-1:0] flow_q;
+    logic [SLOT_BITS-1:0]       slot_q;
+    logic [STAMP_BITS-1:0]      stamp_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state_q <= ENTRY_FREE;
+      end else begin
+        state_q <= state_next[e];
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (insert && insert_entry == PAIR_BITS'(e)) begin
+        flow_q <= insert_flow;
+        slot_q <= insert_slot;
+        stamp_q <= stamp_now;
+      end
+    end
+
+    assign state[e] = state_q;
+    assign tag_flow[e] = flow_q;
+    assign tag_slot[e] = slot_q;
+    assign stamp[e] = stamp_q;
   end
 
   // Victim search stage 1, ages of one group
