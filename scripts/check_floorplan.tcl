@@ -350,7 +350,9 @@ foreach bterm [$block getBTerms] {
     lappend high_pins $name
   }
   if {$level eq "raq_slice"} {
-    if {[string match s*_data* $name]} {
+    # Output line data and the segment interfaces' control up the east edge; input line data,
+    # refill, configuration, event and register pins along the south edge
+    if {[string match sin_data* $name] || [regexp {^(rfl|cfg|evt|reg)_} $name]} {
       set expected south
       dict lappend span south [expr {[lindex $die 2] - $x}]
     } else {
@@ -375,8 +377,7 @@ result pin_sides [expr {[llength $wrong_side] == 0}] \
 result pin_layers [expr {[llength $high_pins] == 0}] \
   "[llength $high_pins] signal pins above [dict get $target signal_top] [lrange $high_pins 0 4]"
 
-# Slice pins lie in the south-east corner, control up the east edge and line data along the
-# south edge, at least two tracks apart on their layer
+# Slice pins lie in the south-east corner, at least two tracks apart on their layer
 if {$level eq "raq_slice"} {
   set limit [dict get $target pin_span]
   set east_span [tcl::mathfunc::max {*}[dict get $span east]]

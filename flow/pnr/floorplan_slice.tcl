@@ -36,15 +36,20 @@ place_macro -macro_name [find_sram u_data_lo] -location [list $lo_x $data_y] -or
 proc on_m4_pitch {y} {
   return [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
 }
+# The three stand macro_gap apart: flush, a pin at one macro's lower edge had no M4 spacing from
+# the macro below (two router markers on the third routed slice).
 set y [on_m4_pitch $core_margin]
 foreach unit {u_ctx u_holes u_link} height {21.6 21.6 42.0} {
   place_macro -macro_name [find_sram $unit] -location [list $core_margin $y] -orientation MY
-  set y [on_m4_pitch [expr {$y + $height}]]
+  set y [on_m4_pitch [expr {$y + $height + $macro_gap}]]
 }
 
-# Port pins in the south-east corner, under the pair. Control stands on the east edge (M4) from
-# the corner up, and the line data on the south edge (M5) from the corner west, one bit of input
-# and output side by side, the high half under u_data_hi.
+# Port pins in the south-east corner, under the pair. The output line data and the first control
+# groups stand on the east edge (M4) from the corner up, so that sout_data leaves towards the
+# top's middle column; the input line data and the other control groups lie on the south edge
+# (M5) from the corner west, the high half under u_data_hi. With both data buses on the south
+# edge, the top's global route overflowed where the slices' output wires turned from the channels
+# into the column (run record "Top outline on the corner pins", trials T14 and T15).
 proc bus_order {bterms} {
   set keyed {}
   foreach bterm $bterms {
@@ -111,13 +116,16 @@ set m5_pitch [expr {[$m5 getPitch] / 1000.0}]
 set m4_width [expr {[$m4 getWidth] / 1000.0}]
 set m5_width [expr {[$m5 getWidth] / 1000.0}]
 
+set east_names [concat [lreverse $data_out] [lrange $control 0 [expr {$east_control - 1}]]]
+set south_names [concat [lreverse $data_in] [lrange $control $east_control end]]
+
 set track [expr {ceil(($corner_gap - 0.012) / $m4_pitch)}]
-foreach name $control {
+foreach name $east_names {
   set y [expr {0.012 + $track * $m4_pitch}]
   place_pin -pin_name $name -layer M4 -location [list $die_width $y] -pin_size [list 0.240 $m4_width] -force_to_die_boundary
   set track [expr {$track + $control_pin_tracks}]
 }
-utl::info FLW 3 "[llength $control] control pins on the east edge up to y [format %.2f $y]"
+utl::info FLW 3 "[llength $east_names] pins on the east edge up to y [format %.2f $y]"
 
 # The M5 supply straps start at the core edge, and a wire beside them must keep the 72 nm that
 # the kit asks next to wide metal, so a data pin takes no track within that of a strap pair
@@ -136,17 +144,15 @@ proc clear_of_straps {x} {
 }
 
 set track [expr {floor(($die_width - $corner_gap - 0.012) / $m5_pitch)}]
-for {set bit [expr {[llength $data_in] - 1}]} {$bit >= 0} {incr bit -1} {
-  foreach name [list [lindex $data_out $bit] [lindex $data_in $bit]] {
-    while {![clear_of_straps [expr {0.012 + $track * $m5_pitch}]]} {
-      set track [expr {$track - 1}]
-    }
-    set x [expr {0.012 + $track * $m5_pitch}]
-    place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size [list $m5_width 0.240] -force_to_die_boundary
-    set track [expr {$track - $data_pin_tracks}]
+foreach name $south_names {
+  while {![clear_of_straps [expr {0.012 + $track * $m5_pitch}]]} {
+    set track [expr {$track - 1}]
   }
+  set x [expr {0.012 + $track * $m5_pitch}]
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size [list $m5_width 0.240] -force_to_die_boundary
+  set track [expr {$track - $data_pin_tracks}]
 }
-utl::info FLW 4 "[expr {2 * [llength $data_in]}] line data pins on the south edge from x [format %.2f $x]"
+utl::info FLW 4 "[llength $south_names] pins on the south edge from x [format %.2f $x]"
 
 # Ties
 split_tie_cells 5

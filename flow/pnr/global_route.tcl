@@ -49,7 +49,7 @@ if {$groute_repair} {
   global_route -start_incremental -allow_congestion
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_hold $hold_margin
+  repair_hold $groute_hold_margin
   detailed_placement
   global_route -end_incremental -allow_congestion -verbose \
     -guide_file $::env(BUILD)/route.guide

@@ -10,10 +10,14 @@ set core_margin 0.54
 set corner_gap 1.0
 set control_pin_tracks 2
 set data_pin_tracks 2
+# Control pins on the east edge, above sout_data: the clock, reset, scan and both segment
+# interfaces' control (110 pins); the refill, configuration, event and register groups go south
+set east_control 110
 
 # SRAM places: the data pair facing across the line strip, the rest on the west edge
 set line_strip 24.0
 set row_halo 2.0
+set macro_gap 0.96
 
 # Power grid
 set strap_pitch 2.976

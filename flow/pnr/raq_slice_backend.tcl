@@ -24,6 +24,10 @@ set congestion_iterations 40
 # Repair at global route: on the third slice +8.1 ps of setup and -0.5 ps of hold at the route's
 # estimate, from -36.9 and -13.9 ps
 set groute_repair 1
+# Hold margin of that repair: on the third slice, repaired to +10.0 ps at its estimate, hold
+# read -0.5 ps after detailed placement and the incremental route, and -9.6 ps routed (scan
+# paths into the line buffer at FF), so 20 ps were lost between repair and sign-off
+set groute_hold_margin 25
 
 # The slice's first full route went from 18,492 violations to 4,144, 3,373, 612 and 362 in
 # five iterations, most of them where the global route overflowed over the data macros, and
