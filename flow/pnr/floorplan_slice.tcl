@@ -44,10 +44,11 @@ foreach unit {u_ctx u_holes u_link} height {21.6 21.6 42.0} {
   set y [on_m4_pitch [expr {$y + $height + $macro_gap}]]
 }
 
-# Port pins in the south-east corner, under the pair. The output line data and the first control
-# groups stand on the east edge (M4) from the corner up, so that sout_data leaves towards the
-# top's middle column; the input line data and the other control groups lie on the south edge
-# (M5) from the corner west, the high half under u_data_hi. With both data buses on the south
+# Port pins in the south-east corner, under the pair. The output line data and the clock, reset,
+# scan and segment interfaces' control stand on the east edge (M4) from the corner up, so that
+# sout_data leaves towards the top's middle column; the input line data and the refill,
+# configuration, event and register pins lie on the south edge (M5) from the corner west, the
+# high half under u_data_hi. With both data buses on the south
 # edge, the top's global route overflowed where the slices' output wires turned from the channels
 # into the column (run record "Top outline on the corner pins", trials T14 and T15).
 proc bus_order {bterms} {
@@ -85,17 +86,23 @@ proc port_group {patterns} {
 }
 
 set placed {}
-set control {}
+set control_east {}
 foreach group {
   {clk_core rst_core_n scan_en}
   {scan_*}
   {sin_valid sin_ready sin_sop sin_eop sin_flow* sin_seq* sin_bytes*}
   {sout_valid sout_ready sout_sop sout_eop sout_flow* sout_seq* sout_bytes* sout_entry* sout_kind*}
+} {
+  lappend control_east {*}[port_group $group]
+}
+set control_south {}
+foreach group {
   {rfl_*}
   {cfg_* evt_* reg_*}
 } {
-  lappend control {*}[port_group $group]
+  lappend control_south {*}[port_group $group]
 }
+set control [concat $control_east $control_south]
 set data_in [port_group {sin_data*}]
 set data_out [port_group {sout_data*}]
 set signal_ports 0
@@ -116,8 +123,8 @@ set m5_pitch [expr {[$m5 getPitch] / 1000.0}]
 set m4_width [expr {[$m4 getWidth] / 1000.0}]
 set m5_width [expr {[$m5 getWidth] / 1000.0}]
 
-set east_names [concat [lreverse $data_out] [lrange $control 0 [expr {$east_control - 1}]]]
-set south_names [concat [lreverse $data_in] [lrange $control $east_control end]]
+set east_names [concat [lreverse $data_out] $control_east]
+set south_names [concat [lreverse $data_in] $control_south]
 
 set track [expr {ceil(($corner_gap - 0.012) / $m4_pitch)}]
 foreach name $east_names {

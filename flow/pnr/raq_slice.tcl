@@ -10,9 +10,6 @@ set core_margin 0.54
 set corner_gap 1.0
 set control_pin_tracks 2
 set data_pin_tracks 2
-# Control pins on the east edge, above sout_data: the clock, reset, scan and both segment
-# interfaces' control (110 pins); the refill, configuration, event and register groups go south
-set east_control 110
 
 # SRAM places: the data pair facing across the line strip, the rest on the west edge
 set line_strip 24.0
