@@ -119,11 +119,12 @@ module raq_spill_engine
   logic [KEY_BITS:0]                    slot_offset;
   logic [63:0]                          slot_address;
 
-  // Write data queue: an output beat and one behind it
+  // Write data queue: two beats, the output one and one behind it
   beat_t                                push_beat;
   logic                                 push;
   beat_t                                beat_out;
-  beat_t                                beat_skid;
+  logic                                 write_at;
+  logic                                 read_at;
   logic                                 out_valid_q;
   logic                                 skid_valid;
   logic                                 pop;
@@ -133,10 +134,8 @@ module raq_spill_engine
   // Gated clocks
   logic                                 job_clk;
   logic                                 aw_clk;
-  logic                                 out_load;
-  logic                                 skid_load;
-  logic                                 out_clk;
-  logic                                 skid_clk;
+  logic [1:0]                           beat_load;
+  logic [1:0]                           beat_clk;
   logic [WRITE_IDS-1:0]                 key_clk;
 
   // Write response
@@ -345,7 +344,10 @@ module raq_spill_engine
     end
   end
 
-  // Write data queue; wready only moves it
+  // Write data queue. A beat is written into the free one of two registers and stays there until
+  // it is sent, so wready only moves the read side and reaches no clock gate: as the enable of the
+  // output register's gate, it missed setup by 60.6 ps, since a gate is clocked ahead of its
+  // registers.
   assign pop = out_valid_q && m_axi_wready;
   assign out_free = !out_valid_q || pop;
 
@@ -353,6 +355,8 @@ module raq_spill_engine
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       skid_valid <= 1'b0;
+      write_at <= 1'b0;
+      read_at <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid_q <= skid_valid || push;
@@ -360,33 +364,33 @@ module raq_spill_engine
       end else begin
         skid_valid <= skid_valid || push;
       end
+      if (push) begin
+        write_at <= !write_at;
+      end
+      if (pop) begin
+        read_at <= !read_at;
+      end
     end
   end
 
-  assign out_load = out_free && (skid_valid || push);
-  assign skid_load = push && (skid_valid || !out_free);
+  for (genvar i = 0; i < 2; i++) begin : g_beat
+    assign beat_load[i] = push && write_at == 1'(i);
 
-  raq_clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (out_load),
-    .scan_en (scan_en),
-    .gclk    (out_clk)
-  );
+    raq_clock_gate u_gate (
+      .clk     (clk),
+      .en      (beat_load[i]),
+      .scan_en (scan_en),
+      .gclk    (beat_clk[i])
+    );
 
-  raq_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
+    beat_t beat_q;
 
-  always_ff @(posedge out_clk) begin
-    beat_out <= skid_valid ? beat_skid : push_beat;
+    always_ff @(posedge beat_clk[i]) begin
+      beat_q <= push_beat;
+    end
   end
 
-  always_ff @(posedge skid_clk) begin
-    beat_skid <= push_beat;
-  end
+  assign beat_out = read_at ? g_beat[1].beat_q : g_beat[0].beat_q;
 
   assign m_axi_wvalid = out_valid_q;
   assign m_axi_wdata = beat_out.data;
