@@ -6,6 +6,7 @@ source flow/pnr/timing.tcl
 source flow/pnr/corners.tcl
 source flow/pnr/$::env(LEVEL).tcl
 source flow/pnr/$::env(LEVEL)_backend.tcl
+source flow/pnr/$::env(LEVEL)_route_repair.tcl
 set_thread_count $::env(THREADS)
 
 read_db $::env(BUILD)/route.odb
@@ -60,12 +61,18 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# Repair
+# Repair, by the steps that the level names
 remove_fillers
 global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_hold $hold_margin
+if {"design" in $route_repair_steps} {
+  repair_design
+}
+if {"setup" in $route_repair_steps} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+if {"hold" in $route_repair_steps} {
+  repair_hold $route_hold_margin
+}
 
 # Only new and resized cells are legalized; the rest are locked in place meanwhile
 set locked {}

@@ -1,0 +1,7 @@
+# raq_slice repair on the routed database, which replaces the setting in raq_slice_backend.tcl
+
+# Only the last hold misses are mended there, so that few nets are routed again. A full repair
+# on the second routed slice rerouted 1,545 nets and its detailed route did not converge.
+set route_repair 1
+set route_repair_steps {hold}
+set route_hold_margin 10
