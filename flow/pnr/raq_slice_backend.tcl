@@ -24,10 +24,11 @@ set congestion_iterations 40
 # Repair at global route: on the third slice +8.1 ps of setup and -0.5 ps of hold at the route's
 # estimate, from -36.9 and -13.9 ps
 set groute_repair 1
-# Hold margin of that repair: on the third slice, repaired to +10.0 ps at its estimate, hold
-# read -0.5 ps after detailed placement and the incremental route, and -9.6 ps routed (scan
-# paths into the line buffer at FF), so 20 ps were lost between repair and sign-off
-set groute_hold_margin 25
+# Hold margin of that repair. A margin of 25 ps took 3,260 more hold buffers than the tree's
+# 4,558 (scan paths), and the detailed route then stalled at 2,478 violations after eight
+# iterations, so the margin stays at the tree's 10 ps and the last misses are mended on the
+# routed database (raq_slice_route_repair.tcl)
+set groute_hold_margin 10
 
 # The slice's first full route went from 18,492 violations to 4,144, 3,373, 612 and 362 in
 # five iterations, most of them where the global route overflowed over the data macros, and

@@ -16,8 +16,8 @@ set max_fanout {}
 set routing_adjustment 0.25
 set congestion_iterations 15
 set groute_repair 1
-# Hold margin of that repair, as the slice's, which lost 20 ps between it and sign-off
-set groute_hold_margin 25
+# Hold margin of that repair, as the tree's
+set groute_hold_margin 10
 
 # The first full route of the top went from 17,812 violations to 4,814, 4,649 and 748 in four
 # iterations (13 to 19 minutes each) and was stopped there, still falling. The router stops
