@@ -189,8 +189,8 @@ instance       macro             orientation  lower-left (um)
 ``u_data_lo``  fakeram_256x128   MY           (87.82, 36.91)
 ``u_data_hi``  fakeram_256x128   R0           (128.54, 36.91)
 ``u_ctx``      fakeram7_128x64   MY           (0.54, 0.58)
-``u_holes``    fakeram7_128x64   MY           (0.54, 22.18)
-``u_link``     fakeram7_256x34   MY           (0.54, 43.78)
+``u_holes``    fakeram7_128x64   MY           (0.54, 23.14)
+``u_link``     fakeram7_256x34   MY           (0.54, 45.70)
 ============== ================= ============ ==========================
 
 The two data macros stand at the north end of the port side and face each
@@ -207,15 +207,22 @@ stand at the west edge with their pins facing east, next to the hole tracker
 and the index.
 
 Every pin stands in the south-east corner, at least two tracks from the next
-on its layer. The 260 control, scan, clock and reset pins go up the east edge
-on M4 from 1 um above the corner to 26 um, and the 512 line data pins go
-along the south edge on M5 from 1 um west of the corner to 58 um, one bit of
-``sout_data`` and ``sin_data`` side by side, bit 255 at the corner and the
-high half under ``u_data_hi``. A data pin keeps 72 nm, the kit's spacing
-beside wide metal, plus half its width from each pair of M5 supply straps,
-which start at the core edge, so its wire can leave northwards. Every SRAM's
-lower edge lies on a multiple of the M4 pitch, which puts its pins on the
-slice's tracks.
+on its layer. The 256 ``sout_data`` pins, bit 255 at the corner, and above
+them the clock, reset, scan and both segment interfaces' control (116 pins)
+go up the east edge on M4 from 1 um above the corner to 36.6 um. The 256
+``sin_data`` pins, bit 255 at the corner and the high half under
+``u_data_hi``, and west of them the refill, configuration, event and register
+pins (144) go along the south edge on M5 from 1 um west of the corner to
+46.6 um. ``sout_data`` leaves on the port edge, straight towards the top's
+middle column: with both data buses on the south edge, the top's global route
+overflowed where the output wires of the slices turned from the channels into
+the column (run record "Top outline on the corner pins", trials T14 and T15).
+A south pin keeps 72 nm, the kit's spacing beside wide metal, plus half its
+width from each pair of M5 supply straps, which start at the core edge, so its
+wire can leave northwards. Every SRAM's lower edge lies on a multiple of the
+M4 pitch, which puts its pins on the slice's tracks, and the three west SRAMs
+stand 0.96 um apart, since a pin at one macro's lower edge needs M4 spacing
+from the macro below.
 
 We compared three arrangements at global route, each from the same netlist to
 a global route after the tree with five congestion iterations (run record
@@ -247,12 +254,19 @@ the slices on M6 and M7. Each slice's origin lies on the top's M4 and M5
 tracks for its orientation (a multiple of 48 nm, or 12 nm above one for the
 copies mirrored about the x axis), because the slice outline is not a whole
 number of pitches. Rounding up to those origins and to whole sites and rows
-makes the column 44.28 um, the channel 5.40 um and the north strip 6.72 um,
-and the die 336.47 x 255.69 um (86,033 um²), landscape at 1.32:1.
+makes the column 44.28 um and the north strip 6.72 um. The channel is 11.88
+um, the widest that the requirements allow: with 5.40 um the top's global
+route overflowed on 27,197 gcells at the centre, where the slices' line data
+wires turned from the channels into the column, and neither moving the edge
+buses' pins nor more M6 and M7 capacity cured it. With ``sout_data`` on each
+slice's port edge and the wide channel, a short global route of a trial
+overflowed on 2,619 gcells (run record "Top outline on the corner pins",
+trials T12 to T15). The die is 336.47 x 262.17 um (88,213 um²), landscape at
+1.28:1.
 
 That outline misses the goal of 83,000 um², and the top's own cells, taps
-and macros fill 49.3% of the column and channels at placement against the
-54% planned. An outline of 82,944 um² with a 2.7 um channel and no north
+and macros fill less of the column and channels at placement than the 54%
+planned. An outline of 82,944 um² with a 2.7 um channel and no north
 strip met both on paper, but the placer diverged on it, as it did with rows
 in that channel, with the staging macro lowered to give the AXI logic rows
 at the north end, and with all top cells fenced into the column (run record
@@ -263,7 +277,7 @@ placer does not recover. Both misses stay in the pending list.
 .. code-block:: text
 
                  m_axi_ pins (M7 over the slices, M5 over the column)
-   247 +-------------------+---------+-------------------+
+   262 +-------------------+---------+-------------------+
        |                   | staging |                   |
        |                   |  macro  |                   |
        |   u_slice0 (R0)   |---------|   u_slice2 (MY)   |
@@ -290,8 +304,10 @@ merge and the engines sit in the column's middle, between the macros.
 =============================== ===== ===== =================================================
 port                            pins  edge  placement
 =============================== ===== ===== =================================================
-slice control                   260   east  M4, 1 to 26 um from the channel corner (R0 copy)
-slice line data                 512   south M5, 1 to 58 um from the column corner (R0 copy)
+slice ``sout_data``, segment    372   east  M4, 1 to 36.6 um from the channel corner (R0 copy)
+control, clock, reset, scan
+slice ``sin_data``, refill,     400   south M5, 1 to 46.6 um from the column corner (R0 copy)
+configuration, registers
 ``in_``                         302   west  20 on M4 in the channel, the rest on M6 over the
                                             slice edges, about 54 um centred on the channel
 ``out_``                        303   east  as ``in_``

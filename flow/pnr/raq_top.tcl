@@ -9,7 +9,9 @@
 set slice_width 145.80
 set slice_height 121.50
 set column_width 44.25
-set channel_height 5.40
+# The channel is the widest that the specification allows: at 5.40 um the slices' line data
+# wires overflowed 27,197 gcells where they turned into the column (trials T12 to T15)
+set channel_height 11.88
 set north_strip 6.48
 set core_margin 0.27
 
