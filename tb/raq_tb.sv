@@ -1976,7 +1976,7 @@ module raq_tb;
 
   task automatic test_full();
     int dropped;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 80000;
     start(0);
 
     // 64 flows of slice 0 get d = 1 and d = 2, then their gap fillers
@@ -2033,6 +2033,103 @@ module raq_tb;
     out_stall_pct = 0;
     drain();
     check_counters();
+
+    top_entries();
+    check_counters();
+  endtask
+
+  // With spilling off, 256-byte fillers hold pairs 0 to 119 of every slice, four one-pair segments
+  // take pairs 120 to 123 behind them, and the fillers are drained again. Spilling is then switched
+  // on and one-pair fillers take each slice below LOW, so the four segments on the top entries are
+  // the oldest and must each be spilled first and exactly once. The forty fillers sent ahead of all
+  // this move the arrival stamps on, so that the filler on pair 77 gets a stamp with bit 7 set, fewer
+  // than 128 arrivals after the oldest segment.
+  task automatic top_entries();
+    longint arrivals [SLICES][$];
+    logic [8:0] early_flow [$];
+    logic [23:0] early_seq [$];
+    int writes;
+    int spilled_all;
+    reset_pulse(1, 1);
+    start(0);
+
+    // arrival stamps moved on
+    repeat (40) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send_filler(slice, 64);
+      end
+    end
+    fill_holes();
+    drain();
+
+    // pairs 0 to 119, then the four segments on the top entries
+    repeat (30) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        send_filler(slice);
+      end
+    end
+    early_flow = holes_flow;
+    early_seq = holes_seq;
+    holes_flow.delete();
+    holes_seq.delete();
+    for (int i = 0; i < 4; i++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [8:0] flow;
+        flow = flow_id(slice, 64 + filler_turn[slice]);
+        arrivals[slice].push_back(key_of(flow, next_send[flow] + 24'd1));
+        send_filler(slice, 64);
+      end
+    end
+    while (early_flow.size() > 0) begin
+      send(early_flow.pop_front(), early_seq.pop_front(), 128);
+    end
+    wait_quiet_but(4 * SLICES);
+
+    // spilling on, and each slice below LOW
+    reg_write(REG_WATERMARK, 32'h0000_1410);
+    reg_write(REG_SPILL_BASE_LO, 32'h3400_0000);
+    reg_write(REG_SPILL_BASE_HI, 32'h0000_0012);
+    reg_write(REG_CTRL, 32'h3);
+    $display("TRACE CFG %0d spill 1", cycle);
+    writes = axi_writes;
+    repeat (112) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [8:0] flow;
+        flow = flow_id(slice, 64 + filler_turn[slice]);
+        arrivals[slice].push_back(key_of(flow, next_send[flow] + 24'd1));
+        send_filler(slice, 64);
+      end
+    end
+    wait_sent();
+    wait_cycles(600);
+
+    spilled_all = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int spilled;
+      longint last_spill;
+      spilled = 0;
+      last_spill = 0;
+      foreach (arrivals[slice][i]) begin
+        if (spill_seen.exists(arrivals[slice][i])) begin
+          if (i != spilled || spill_seen[arrivals[slice][i]] < last_spill) begin
+            fail($sformatf("top entries: %s, resident segment %0d of slice %0d in arrival order, was spilled ahead of older ones",
+                           seg_name(9'(arrivals[slice][i] >> 24), 24'(arrivals[slice][i])), i, slice));
+          end
+          spilled++;
+          last_spill = spill_seen[arrivals[slice][i]];
+        end
+      end
+      if (spilled < 4) begin
+        fail($sformatf("top entries: %0d segments of slice %0d spilled below LOW, expected the four on pairs 120 to 123 and more",
+                       spilled, slice));
+      end
+      spilled_all += spilled;
+    end
+    if (axi_writes - writes != spilled_all) begin
+      fail($sformatf("top entries: %0d spill writes for %0d spilled segments", axi_writes - writes, spilled_all));
+    end
+    fill_holes();
+    drain(40000);
   endtask
 
   // Slice 0 is given its fillers, which leave it below the LOW that the write sets or with spilling off
