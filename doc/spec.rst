@@ -584,12 +584,74 @@ the routed layout with ``make own-checks-final``.
 Surviving mutants
 -----------------
 
-The mutant runs of ``signoff`` leave a few survivors that no bench run
-catches. Four of them change nothing at the tile's ports. ``signoff`` tries
-a proof of that for each, but on the whole tile the proof does not finish
-in its time, so they stay listed as survivors, and we keep the argument for
-each here. Mutants are named by their place and change, since their numbers
-move with the RTL.
+The mutant checks of ``signoff`` leave a few survivors that no bench run
+catches. Mutants are named by their place and change, since their numbers
+move with the RTL. The figures here come from the runs ``signoff run
+signoff/raq_slice.toml --only lock,design,bench,mutants,coverage`` and the
+same for ``signoff/raq_top.toml``, at commit ``c0bc46e``. Both pass the bars
+of 26 of 30 mutants over all modules and 14 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 28 40
+
+   * - level
+     - all modules caught
+     - control logic caught
+     - survivors
+   * - slice
+     - 28 of 30
+     - 18 of 20, and 2 proved equivalent
+     - ``write_pending`` and ``spill_acked`` (all), ``READ_SPILL`` and
+       ``link_state != LINK_IDLE`` (control)
+   * - top
+     - 30 of 30, and 2 set aside
+     - 19 of 20, and 1 proved equivalent
+     - ``ahead_wait`` in ``u_slice1`` (control)
+
+Since the index keeps the registers of each entry apart (``g_entry``), a
+mutant can sit on one entry of one slice. The first draws on that RTL gave
+three such mutants that every bench run passed. No run made the segments on
+the index's top entries the oldest ones when spilling starts, and none let
+a young segment with bit 7 of its stamp set meet an older one at the victim
+choice. The full run's top-entries case catches all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - how the top-entries case catches it
+   * - ``raq_seg_index``: ``g_entry[77].stamp_q[7]`` stuck at 0 (top
+       mutants, in ``u_slice1``)
+     - The filler on pair 77 gets a stamp with bit 7 set, fewer than 128
+       arrivals after the oldest resident segment. Without the bit its age
+       reads 128 higher, so it is spilled ahead of older segments.
+   * - ``raq_seg_index``: ``g_entry[121].state_q[1]`` stuck at 0 (top
+       mutants, in ``u_slice3``)
+     - A spilling entry then reads as resident. The victim search takes the
+       segment on pair 121 a second time, and the slice writes it to host
+       memory twice.
+   * - ``raq_seg_index``: the take term of ``state_next`` stuck at 0 for
+       entry 120 (slice mutants)
+     - The entry stays resident after its take, with the same result on
+       pair 120.
+
+In the case, 256-byte fillers hold pairs 0 to 119 of every slice with
+spilling off, four one-pair segments take pairs 120 to 123, and the fillers
+are then drained. Spilling is switched on and one-pair fillers take each
+slice below LOW, so the four segments on the top entries are the oldest
+resident ones. The spills must take them first and in arrival order, and
+no segment may be written to host memory twice. Forty fillers sent ahead of
+all this move the arrival stamps on, so that the filler on pair 77 has bit
+7 of its stamp set. We also applied each of the three mutants by hand to a
+copy of the RTL, with the design's assertions off as in the mutant runs.
+The full run failed with each of them and passed without them.
+
+Three survivors of the slice's draw change nothing at the tile's ports.
+``signoff`` tries a proof of that for each, but the proof stops undecided
+at its bound of eight cycles, so they stay listed as survivors, and we keep
+the argument for each here.
 
 .. list-table::
    :header-rows: 1
@@ -597,7 +659,8 @@ move with the RTL.
 
    * - mutant
      - why no port changes
-   * - ``raq_flow_ctx``: ``write_pending`` inverted in ``active``
+   * - ``raq_flow_ctx``: ``write_pending`` inverted in ``active`` (slice
+       mutants)
      - ``active`` only feeds the enable of the slice's root clock gate. With
        no write pending the mutant holds the clock on, which gives the idle
        slice more of the edges that the gate already lets through in the
@@ -607,11 +670,8 @@ move with the RTL.
        check, and ``raq_slice_in`` holds its own ``active`` high (its segment
        is still open) for all of that time, so dropping the term never closes
        the gate.
-   * - ``raq_slice_regs``: ``evt_drop_win`` stuck at 1 in ``events``
-     - ``events`` only feeds ``active`` and so the root clock gate. The
-       mutant holds the clock on, with the argument above.
    * - ``raq_drain``: bit 0 of the ``READ_SPILL`` label inverted in the
-       logic of ``data_re``
+       logic of ``data_re`` (slice mutants)
      - In the netlist the mutant sets ``data_re`` whenever the reader's data
        stage holds a placeholder or a discard. ``data_re`` only enables a
        read of the data macros, and a line store still takes the address
@@ -621,7 +681,7 @@ move with the RTL.
        carry the extra read's data is a placeholder's, and the top's merge
        puts the staged refill data in its place.
    * - ``raq_drain``: ``link_state != LINK_IDLE`` stuck at 0 in
-       ``jobs_idle``
+       ``jobs_idle`` (slice mutants)
      - The term is implied by ``jobs_empty``. A drained segment or a
        placeholder enters the reader only from a queued job, and that job
        stays counted in ``job_used`` (and then ``head_done``) until the
@@ -637,7 +697,8 @@ Two more survivors do change the ports, but no bench run reaches the case.
    * - mutant
      - why no bench run catches it
    * - ``raq_drain``: address bit 1 inverted in ``spill_acked[s]`` for
-       ``release_any`` (the term of table entry 3 reads entry 1)
+       ``release_any``, so that the term of table entry 3 reads entry 1
+       (slice mutants)
      - Entry 3 of the table of unacknowledged spills is used only while
        four spills of one slice wait for their acknowledgement. The top
        takes one spill at a time and acknowledges it a few cycles after its
@@ -650,10 +711,17 @@ Two more survivors do change the ports, but no bench run reaches the case.
      - The look-ahead then looks a spilling segment up again every second
        cycle instead of waiting for an acknowledgement. Each lookup only
        finds the same spilling entry until the acknowledgement frees it, so
-       the segments, their order and their data stay the same. What moves
-       is the cycle in which the reader starts a spill, because a take
-       never shares a cycle with a lookup, and the bench holds no spill to
-       an exact cycle.
+       the segments, their order and their data stay the same. What can
+       move is the cycle in which the reader starts a spill, by one cycle,
+       because a take never shares a cycle with a lookup. The bench's one
+       case of a look-ahead meeting a spill (in slice 0) holds the spill
+       engine on a write at that time, so the take's cycle does not reach
+       the ports. We
+       applied the mutant by hand in ``u_slice0`` and in ``u_slice1`` of a
+       copy of the RTL: every bench run passed, and the traces of the spill,
+       refill, full, reset and first random runs were the same to the cycle.
+       A case would have to hold a spill's first write to an exact cycle,
+       which this specification does not fix.
 
 RTL freeze
 ==========
