@@ -46,7 +46,7 @@ Timing rests on typical-only SRAM views.
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, about 9 s together | `make bench` |
 | bench on the synthesized and final netlists | slice 24 of 24 (third pass); top 24 of 24 (second pass) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | slice 28 and 17, top 30 and 19 | `signoff run --only mutants` |
+| mutants, 26 of 30 and 14 of 20 | slice 28 and 18, top 30 and 19 (commit `c0bc46e`) | `signoff run --only mutants` |
 | coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
 | `clk_core` 900 MHz at SS, 5% OCV, setup | slice +7.9 ps (third pass); top -60.6 ps, 12 endpoints (second pass, open) | whole `signoff run` of each level |
 | hold at every corner | slice -9.6 ps at FF on 2 scan endpoints (third pass, open); top -81.8 ps at SS, one scan path (second pass, open) | whole `signoff run` of each level |
@@ -89,11 +89,11 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
   synthesis takes for a memory, as it did the line buffer.
 - Clock insertion in the slice is 371 ps at SS against an aim of about
   250 ps (specification, section Clock trees).
-- Mutants that survive the bench: slice 2 and 15 (all), 102, 105 and 109
-  (control); top 109 (control, the drain's look-ahead wait held low), listed
+- Mutants that survive the bench: slice 2 and 15 (all), 104 and 108
+  (control); top 110 (control, the drain's look-ahead wait held low), listed
   by `signoff run --only mutants`. The specification (section Surviving
-  mutants) argues that four of the slice's change no port of the tile, and
-  gives the cases no bench run reaches for slice 15 and top 109.
+  mutants) argues that three of the slice's change no port of the tile, and
+  gives the cases no bench run reaches for slice 15 and top 110.
 - The specification's latency table gives 9 cycles for a 64-byte segment,
   and bench run `test=latency` measures 10; not yet reconciled.
 - Kit-update ECO: the derived kit, the ECO stage, its sign-off
