@@ -93,6 +93,8 @@ ECO_TOP := $(ECO_OUT)/raq_top_eco
 # The slice's ECO route counted 37,354 violations after one iteration and 15,150 after two
 # (run record "Kit-update ECO of the second routed slice"), so it gets the flow's iterations
 ECO_ROUTE_ITERATIONS ?= 20
+# changed routes only the nets that the ECO changed, all every signal net from the guides
+ECO_REROUTE ?= changed
 ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
 
 .PHONY: eco eco-slice eco-slice-views eco-top eco-gds
@@ -109,7 +111,7 @@ define eco_level
 	@mkdir -p $(2)
 	@echo "ECO of $(1) on $(ECO_FROZEN)/$(1)/final.odb, log in $(2)/eco.log"
 	@LEVEL=$(1) DB=$(ECO_FROZEN)/$(1)/final.odb FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef OUT=$(2) \
-	  SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) REROUTE=$(ECO_REROUTE) \
 	  BANNED=$(KIT_UPDATE)/banned_cells.txt LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RCX=$(KIT_UPDATE)/rcx_patterns.rules \
 	  RC_SPEF=$(2)/frozen_new_rc.spef $(3) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/eco.log flow/eco/eco.tcl > $(2)/eco.out 2>&1; \

@@ -150,6 +150,21 @@ foreach inst [$block getInsts] {
   dict set frozen_places [$inst getName] [$inst getOrigin]
 }
 
+# Pins of every signal net, to find nets whose connections change on unchanged cells (a pin swap
+# or a removed buffer)
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set frozen_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set frozen_pins [$net getName] [net_pins $net]
+}
+
 # Only new and resized cells move; every other cell is locked around legalization
 proc place_changed_cells {} {
   set locked {}
@@ -183,7 +198,10 @@ dict for {master insts} $found {
 }
 note "ban: [tcl::mathop::+ 0 {*}[lmap insts [dict values $found] {llength $insts}]] banned instances"
 
-global_route -start_incremental
+# The incremental route must accept the overflow that it finds. Without -allow_congestion it
+# also reroutes nets that cross congested cells and removes their wires: on the third slice
+# 1,164 nets of unchanged cells lost their wires so, on top of the 8,006 that the ECO changed.
+global_route -start_incremental -allow_congestion
 dict for {master insts} $found {
   dict set replaced $master 0
   set rules [dict get $banned $master rules]
@@ -227,7 +245,7 @@ check_banned repair
 set after_repair [measure "repair"]
 place_changed_cells
 
-# Every net on a new, resized or moved cell is routed again
+# Every net on a new, resized or moved cell, and every net whose pins changed, is routed again
 set rerouted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -242,37 +260,70 @@ foreach inst [$block getInsts] {
     }
   }
 }
-note "$rerouted net wires destroyed for rerouting"
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  if {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne [net_pins $net]} {
+    odb::dbWire_destroy [$net getWire]
+    incr repinned
+  }
+}
+note "$rerouted net wires on changed cells and $repinned on changed pins destroyed for rerouting"
+
+proc unrouted_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set unrouted_before [unrouted_nets]
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+set lost [expr {[llength [unrouted_nets]] - [llength $unrouted_before]}]
+note "[llength $unrouted_before] nets to route, $lost more lost their wires in the global route"
+
+# ECO_REROUTE=all routes every signal net again from the guides, the frozen nets from their
+# frozen guides. Supply nets keep their special wires.
+set reroute [expr {[info exists ::env(REROUTE)] ? $::env(REROUTE) : "changed"}]
+if {$reroute eq "all"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  note "reroute all: $cleared more net wires destroyed"
+} elseif {$reroute ne "changed"} {
+  error "REROUTE is $reroute, not changed or all"
+}
 
 # Checkpoint ahead of the long step
 write_db $out/repaired.odb
 
 # The router can stop with DRT-1231 on a pin of an untouched cell beside a new one. The
-# cell's nets then lose their wires too, and the route starts again, at most three times.
-proc pins_without_access {} {
-  set pins {}
-  set file [open $::out/eco.log]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  close $file
-  return [lsort -unique $pins]
-}
-
+# cell's nets then lose their wires too, and the route starts again, at most three times. The
+# pins come from the router's own output, because the log file is written in blocks.
 set route_attempts 0
 set retried_pins {}
-while {[catch {detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
   incr route_attempts
   set new_pins {}
-  foreach pin [pins_without_access] {
-    if {$pin ni $retried_pins} {
+  foreach line [split $output "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin] && $pin ni $retried_pins} {
       lappend new_pins $pin
     }
   }
-  if {[string first DRT-1231 $message] < 0 || [llength $new_pins] == 0 || $route_attempts > 3} {
+  if {[llength $new_pins] == 0 || $route_attempts > 3} {
     error $message
   }
   foreach pin $new_pins {
@@ -384,7 +435,8 @@ foreach channel [list stdout $report] {
   }
   puts $channel "cells added by the ban $cells_split, by repair\
     [expr {[lindex $after_repair 7] - [lindex $after_ban 7]}], cells renamed eco_* $renamed"
-  puts $channel "net wires destroyed and routed again $rerouted"
+  puts $channel "net wires destroyed and routed again: $rerouted on changed cells, $repinned on changed pins,\
+    $lost in the global route, reroute $reroute"
   puts $channel [format "%-14s %9s %10s %9s %9s %9s %6s %5s %7s %6s" stage setup_wns setup_tns \
     setup_ff hold_ff hold_ss slew cap cells slvt_%]
   foreach {stage figures} [list frozen $baseline "new RC" $after_rc ban $after_ban \
