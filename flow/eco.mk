@@ -90,11 +90,14 @@ ECO_FROZEN ?= build
 ECO_OUT ?= build
 ECO_SLICE := $(ECO_OUT)/raq_slice_eco
 ECO_TOP := $(ECO_OUT)/raq_top_eco
-# The slice's ECO route counted 37,354 violations after one iteration and 15,150 after two
-# (run record "Kit-update ECO of the second routed slice"), so it gets the flow's iterations
+# The ECO's detailed route gets the flow's iterations
 ECO_ROUTE_ITERATIONS ?= 20
-# changed routes only the nets that the ECO changed, all every signal net from the guides
-ECO_REROUTE ?= changed
+# ECO_REROUTE=changed routes only the nets that the ECO changed, all routes every signal net
+# after a global route of the whole block. On the third slice an iteration of the incremental
+# route cost as much as one of a full route and the first stopped with DRT-1231, while the full
+# route ended at the frozen route's two markers in 45 minutes at four threads (run record
+# "Kit-update ECO of the second routed slice", section "ECO route on the third routed slice").
+ECO_REROUTE ?= all
 ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
 
 .PHONY: eco eco-slice eco-slice-views eco-top eco-gds

@@ -198,10 +198,17 @@ dict for {master insts} $found {
 }
 note "ban: [tcl::mathop::+ 0 {*}[lmap insts [dict values $found] {llength $insts}]] banned instances"
 
-# The incremental route must accept the overflow that it finds. Without -allow_congestion it
-# also reroutes nets that cross congested cells and removes their wires: on the third slice
+# ECO_REROUTE=changed routes only the nets that the ECO changes, from an incremental global
+# route. The incremental route must accept the overflow that it finds. Without -allow_congestion
+# it also reroutes nets that cross congested cells and removes their wires: on the third slice
 # 1,164 nets of unchanged cells lost their wires so, on top of the 8,006 that the ECO changed.
-global_route -start_incremental -allow_congestion
+set reroute [expr {[info exists ::env(REROUTE)] ? $::env(REROUTE) : "changed"}]
+if {$reroute ni {changed all}} {
+  error "REROUTE is $reroute, not changed or all"
+}
+if {$reroute eq "changed"} {
+  global_route -start_incremental -allow_congestion
+}
 dict for {master insts} $found {
   dict set replaced $master 0
   set rules [dict get $banned $master rules]
@@ -282,23 +289,26 @@ proc unrouted_nets {} {
   return $names
 }
 set unrouted_before [unrouted_nets]
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
-set lost [expr {[llength [unrouted_nets]] - [llength $unrouted_before]}]
-note "[llength $unrouted_before] nets to route, $lost more lost their wires in the global route"
-
-# ECO_REROUTE=all routes every signal net again from the guides, the frozen nets from their
-# frozen guides. Supply nets keep their special wires.
-set reroute [expr {[info exists ::env(REROUTE)] ? $::env(REROUTE) : "changed"}]
-if {$reroute eq "all"} {
+set lost 0
+if {$reroute eq "changed"} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+  set lost [expr {[llength [unrouted_nets]] - [llength $unrouted_before]}]
+  note "[llength $unrouted_before] nets to route, $lost more lost their wires in the global route"
+} else {
+  # ECO_REROUTE=all routes every signal net again after a global route of the whole block with
+  # the flow's settings. The incremental route's guides for the changed nets took long detours:
+  # routed from them, the third slice read -443.4 ps of setup with 741 slew violations.
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
-  note "reroute all: $cleared more net wires destroyed"
-} elseif {$reroute ne "changed"} {
-  error "REROUTE is $reroute, not changed or all"
+  note "[llength $unrouted_before] nets to route, $cleared more net wires destroyed to route all"
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  global_route -critical_nets_percentage 0 -congestion_iterations $congestion_iterations \
+    -congestion_report_file $out/congestion_eco.rpt -allow_congestion -verbose
+  note "global route of every net done"
 }
 
 # Checkpoint ahead of the long step
