@@ -95,8 +95,9 @@ ECO_ROUTE_ITERATIONS ?= 20
 # ECO_REROUTE=changed routes only the nets that the ECO changed, all routes every signal net
 # after a global route of the whole block. On the third slice an iteration of the incremental
 # route cost as much as one of a full route and the first stopped with DRT-1231, while the full
-# route ended at the frozen route's two markers in 45 minutes at four threads (run record
-# "Kit-update ECO of the second routed slice", section "ECO route on the third routed slice").
+# route ended at four markers in 47 minutes at four threads, setup +0.1 ps and hold +3.1 ps
+# (run record "Kit-update ECO of the second routed slice", section "ECO route on the third
+# routed slice").
 ECO_REROUTE ?= all
 ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
 

@@ -53,6 +53,7 @@ slice-32  raq_slice slice floorplan   routed      7.9        0.0        -9.6   -
 slice-33  raq_slice repair at global  groute      4.2        0.0        -5.7   3,911      --    9,828
 slice-34  raq_slice repair at global  routed      --         --         --     --         9,114 --
 slice-35  raq_slice kit-update ECO    eco repair  -14.3      -23.2      -15.3  --         --    --
+slice-36  raq_slice kit-update ECO    eco routed  0.1        0.0        +3.1   --         4     --
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -112,4 +113,7 @@ stage with repair, run by hand on a copy of slice-16's database, and slice-34
 the repair of slice-18's routed database, stopped in its detailed route (DRC is
 the router's count after iteration 3, and no slack was extracted). Row slice-35 is the kit-update ECO on the second routed slice after repair,
 on the frozen wires extracted with the derived rules and the changed nets
-unannotated; its detailed route stopped in the third iteration (DRT-1231).
+unannotated; its detailed route stopped in the third iteration (DRT-1231). Row slice-36 is the kit-update ECO of the frozen
+third routed slice with every signal net routed again (run 4 of "ECO route on
+the third routed slice" in the same record), with the extracted parasitics of
+its final layout and the derived rules; DRC is the router's marker count.
