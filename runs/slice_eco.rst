@@ -258,8 +258,7 @@ slew violations were not looked at.
 Failed or not checked
 =====================
 
-The items below up to the top's ECO concern the second slice. For the third
-slice:
+For the third slice:
 
 * The incremental route (``ECO_REROUTE=changed``) was not run to the end.
   Its per-iteration cost and the DRT-1231 stop decided the default.
@@ -270,6 +269,8 @@ slice:
   not comparable with runs 3 and 4.
 * The global route's removal of wires is inferred from the count of nets
   without wires before and after it, because it prints nothing.
+
+For the second slice:
 
 * No ECO'd database with a finished route exists yet. The one-iteration
   database is not a result, and no sign-off check, GDS or view was run on it.
