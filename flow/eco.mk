@@ -90,9 +90,15 @@ ECO_FROZEN ?= build
 ECO_OUT ?= build
 ECO_SLICE := $(ECO_OUT)/raq_slice_eco
 ECO_TOP := $(ECO_OUT)/raq_top_eco
-# The slice's ECO route counted 37,354 violations after one iteration and 15,150 after two
-# (run record "Kit-update ECO of the second routed slice"), so it gets the flow's iterations
+# The ECO's detailed route gets the flow's iterations
 ECO_ROUTE_ITERATIONS ?= 20
+# ECO_REROUTE=changed routes only the nets that the ECO changed, all routes every signal net
+# after a global route of the whole block. On the third slice an iteration of the incremental
+# route cost as much as one of a full route and the first stopped with DRT-1231, while the full
+# route ended at four markers in 47 minutes at four threads, setup +0.1 ps and hold +3.1 ps
+# (run record "Kit-update ECO of the second routed slice", section "ECO route on the third
+# routed slice").
+ECO_REROUTE ?= all
 ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
 
 .PHONY: eco eco-slice eco-slice-views eco-top eco-gds
@@ -109,7 +115,7 @@ define eco_level
 	@mkdir -p $(2)
 	@echo "ECO of $(1) on $(ECO_FROZEN)/$(1)/final.odb, log in $(2)/eco.log"
 	@LEVEL=$(1) DB=$(ECO_FROZEN)/$(1)/final.odb FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef OUT=$(2) \
-	  SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) REROUTE=$(ECO_REROUTE) \
 	  BANNED=$(KIT_UPDATE)/banned_cells.txt LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RCX=$(KIT_UPDATE)/rcx_patterns.rules \
 	  RC_SPEF=$(2)/frozen_new_rc.spef $(3) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/eco.log flow/eco/eco.tcl > $(2)/eco.out 2>&1; \
