@@ -178,6 +178,38 @@ for {set attempt 1} {1} {incr attempt} {
   guide_unrouted_nets
 }
 
+# Nets at the router's last markers lose their wires and are routed again, at most twice. On the
+# fourth slice the repair's route of 157 nets ended at three end-of-line markers between two nets.
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "*srcs:*" $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set nets [marker_nets $::env(BUILD)/route_repair_drc.rpt]
+  if {[llength $nets] == 0} break
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::warn FLW 93 "[llength $nets] nets at the router's markers lose their wires: [lrange $nets 0 9]"
+  guide_unrouted_nets
+  detailed_route -output_drc $::env(BUILD)/route_repair_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
 write_db $::env(BUILD)/route_repaired.odb
 
 # Repaired timing with the SDC as read
