@@ -14,7 +14,9 @@ set max_fanout {}
 
 # Routing
 set routing_adjustment 0.25
-set congestion_iterations 15
+# On the fourth pass's first global route, 15 rounds left 342 overflows: the AXI write data
+# turning from the north edge into the column, and the slices' pin corners at the channel
+set congestion_iterations 40
 set groute_repair 1
 # Hold margin of that repair, as the tree's
 set groute_hold_margin 10
