@@ -1,5 +1,6 @@
 # raq_top repair on the routed database, which replaces the setting in raq_top_backend.tcl
 
-set route_repair 0
-set route_repair_steps {hold}
+# As in the slice, only the last setup and hold misses, so that few nets are routed again
+set route_repair 1
+set route_repair_steps {setup hold}
 set route_hold_margin 10
