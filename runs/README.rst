@@ -54,6 +54,11 @@ slice-33  raq_slice repair at global  groute      4.2        0.0        -5.7   3
 slice-34  raq_slice repair at global  routed      --         --         --     --         9,114 --
 slice-35  raq_slice kit-update ECO    eco repair  -14.3      -23.2      -15.3  --         --    --
 slice-36  raq_slice kit-update ECO    eco routed  0.1        0.0        +3.1   --         4     --
+slice-37  raq_slice fourth routed      groute      -5.8       -25.1      +2.5   0          --    --
+slice-38  raq_slice fourth routed      routed      --         --         --     --         2,478 --
+slice-39  raq_slice fourth routed      groute      -18.1      -101.8     +4.1   0          --    9,790
+slice-40  raq_slice fourth routed      routed      -0.5       -0.6       +0.2   --         0     9,790
+slice-41  raq_slice fourth routed      route rep.  14.1       0.0        +5.8   --         3     9,796
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -84,6 +89,7 @@ top-27    raq_top   top outline       groute      --         --         --     1
 top-28    raq_top   top outline       groute      -405.9     -10,973.9  -210.6 5,531      --    --
 top-29    raq_top   top outline       groute      -5.5       --         -58.4  12,704     --    --
 top-30    raq_top   top outline       groute      -13.7      --         -9.1   2,619      --    --
+top-31    raq_top   fourth routed     groute      -12.4      -30.8      +5.2   342        --    --
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -117,3 +123,14 @@ unannotated; its detailed route stopped in the third iteration (DRT-1231). Row s
 third routed slice with every signal net routed again (run 4 of "ECO route on
 the third routed slice" in the same record), with the extracted parasitics of
 its final layout and the derived rules; DRC is the router's marker count.
+
+Rows slice-37 to slice-41 are the fourth pass (record "Fourth routed slice"):
+slice-37 and slice-38 the run with a 25 ps hold margin at global route,
+whose detailed route was stopped after eight iterations (DRC is the router's
+count then), slice-39 and slice-40 the run with 10 ps (routed: the flow's own
+extraction), and slice-41 the repair of setup and hold on that routed
+database (the flow's extraction; DRC is the router's count after the repair's
+route). Row top-31 is the top's first global route on the fourth slice's
+views, with 15 congestion rounds, before the flow took 40; that run was
+stopped in detailed routing so that the top could start again on the slice's
+final views.
