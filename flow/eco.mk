@@ -85,7 +85,7 @@ trial-eco-case: kit-update
 	@echo "the trial ECO failed the case $(ECO_CASE) as expected"
 
 # ECO of the frozen databases. ECO_FROZEN names the folder that holds each level's frozen final
-# database and its SPEF; the ECO never rebuilds them.
+# database and its SPEF. The ECO follows that database: a newer one is extracted and taken again.
 ECO_FROZEN ?= build
 ECO_OUT ?= build
 ECO_SLICE := $(ECO_OUT)/raq_slice_eco
@@ -134,10 +134,10 @@ define eco_extract
 	  || { tail -n 5 $(2)/extract.log; echo "extraction of $(1) failed"; exit 1; }
 endef
 
-$(ECO_SLICE)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES)
+$(ECO_SLICE)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES) $(ECO_FROZEN)/raq_slice/final.odb
 	$(call eco_extract,raq_slice,$(ECO_SLICE))
 
-$(ECO_TOP)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES)
+$(ECO_TOP)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES) $(ECO_FROZEN)/raq_top/final.odb
 	$(call eco_extract,raq_top,$(ECO_TOP))
 
 $(ECO_SLICE)/final.odb: $(ECO_SCRIPTS) flow/pnr/raq_slice.tcl flow/pnr/raq_slice_backend.tcl $(ECO_SLICE)/frozen_new_rc.spef
