@@ -80,9 +80,12 @@ pins stand over the north-west slice, the read data over the column and the
 addresses over the north-east slice. The supply pins are the M9 straps of
 the mesh (see Power).
 
-Inside the tile, each slice has all its signal pins on one edge on M4 (its east
-edge in R0, from y = 0.6 to 62.1 um of the slice), facing the middle column
-next to the horizontal channel.
+Inside the tile, each slice has all its signal pins in the corner where the
+middle column meets the horizontal channel. In the R0 copy, ``sout_data`` and
+the clock, reset, scan and segment control stand on M4 up the east edge from
+1 to 36.6 um, and ``sin_data`` with the refill, configuration and register
+pins on M5 along the south edge from 1 to 46.6 um west of the corner (fourth
+slice pass; specification, section on the slice floorplan).
 
 Ingress should be driven from the parser next to the west edge, and egress
 taken at the east edge. The low two bits of the flow ID select the slice, so
@@ -221,7 +224,7 @@ included.
 =========== ======= ================= =========================================
 level       limit   measured          run
 =========== ======= ================= =========================================
-slice       1%      0.14% (0.98 mV)   sign-off's whole run of the third slice
+slice       1%      0.31% (2.17 mV)   sign-off's whole run of the fourth slice
 top         2%      1.39% on VDD,     ``--only ir`` on the second routed top with
                     1.52% on VSS      the committed grid, each slice at 19.3 mW
                                       (record "Top power grid"); no routed top

@@ -396,13 +396,18 @@ registers do, the slice's latency being the mean of its views' clock tree
 paths. The wire from the port to that buffer is common to both, so only the
 trees behind it see the 5% derates apart.
 
-=========================================== ========= ========= ========= ===============================
-figure                                      SS        TT        FF        run
-=========================================== ========= ========= ========= ===============================
-slice, mean register arrival (ps)           370.7     277.5     225.4     slice's whole sign-off run
-slice, registers on port paths from mean    21.3 ps at the worst corner (limit 55.6)  slice's whole run
-slice, clock-pin slew at TT (ps)                      35.7                slice's whole run (limit 60)
-=========================================== ========= ========= ========= ===============================
+==================================================== ======= ======= ======= ==========
+figure (slice, fourth pass, whole sign-off run)      SS      TT      FF      limit
+==================================================== ======= ======= ======= ==========
+mean register arrival (ps)                           370.8   276.4   223.5   --
+registers on port paths, farthest from the mean (ps) 38.8    38.3    37.7    55.6
+worst clock-pin slew (ps)                            --      67.7    --      60
+==================================================== ======= ======= ======= ==========
+
+The one clock pin over 60 ps (``ack_entry[2]_reg``, 1 of 7,554) stands in
+the line strip and hangs on a leaf buffer west of ``u_data_lo``, so its wire
+goes round the macro. The third pass's worst clock-pin slew was 35.7 ps at
+TT.
 
 We aimed at about 250 ps of slice insertion at SS. The slice reaches 371 ps,
 because a gated register sits behind the root gate, three to four levels of
@@ -452,15 +457,17 @@ run on the final netlist: 19.3 mW for each slice in its own whole run, and
 ============================== ========== ========== ===========
 drop                           VDD        VSS        limit
 ============================== ========== ========== ===========
-slice, own whole run (third    0.14%      0.14%      1%
+slice, own whole run (fourth   0.31%      0.29%      1%
 pass)
 top, grid rebuilt on the       1.39%      1.52%      2%
 second routed top
-sum                            1.53%      1.66%      3%
+sum                            1.70%      1.81%      3%
 ============================== ========== ========== ===========
 
-The slice's figure is the worst of its nets in its own whole sign-off run of
-the third pass (0.24% on the second).
+The slice's figure is the worst of each net in its own whole sign-off run of
+the fourth pass (0.14% on the third, 0.24% on the second); the worst point
+is a clock delay buffer in the line strip (``delaybuf_13_clk_core``, 107.1,
+48.9 um).
 The top's comes from ``signoff run --only ir`` on the second routed top with
 this grid rebuilt over it (record "Top power grid"); the routed top itself
 still carries the earlier grid and read 5.02% and 4.63%.

@@ -59,6 +59,7 @@ slice-38  raq_slice fourth routed      routed      --         --         --     
 slice-39  raq_slice fourth routed      groute      -18.1      -101.8     +4.1   0          --    9,790
 slice-40  raq_slice fourth routed      routed      -0.5       -0.6       +0.2   --         0     9,790
 slice-41  raq_slice fourth routed      route rep.  14.1       0.0        +5.8   --         3     9,796
+slice-42  raq_slice fourth routed      route rep.  0.4        0.0        +10.0  --         3     9,796
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -128,9 +129,11 @@ Rows slice-37 to slice-41 are the fourth pass (record "Fourth routed slice"):
 slice-37 and slice-38 the run with a 25 ps hold margin at global route,
 whose detailed route was stopped after eight iterations (DRC is the router's
 count then), slice-39 and slice-40 the run with 10 ps (routed: the flow's own
-extraction), and slice-41 the repair of setup and hold on that routed
+extraction), slice-41 the repair of setup and hold on that routed
+database and slice-42 the repair of slew, setup and hold, the pass's final
 database (the flow's extraction; DRC is the router's count after the repair's
-route). Row top-31 is the top's first global route on the fourth slice's
+route, which sign-off does not count; sign-off reads setup +12.2 ps and hold
++4.2 ps on slice-42). Row top-31 is the top's first global route on the fourth slice's
 views, with 15 congestion rounds, before the flow took 40; that run was
 stopped in detailed routing so that the top could start again on the slice's
 final views.

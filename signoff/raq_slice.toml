@@ -56,12 +56,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched and the test enables of the synthesized clock gates are joined to scan_en after placement; the RTL ties scan_out low"
 
-# A register that synthesis replaces by the constant it is loaded with: bit 2 of the victim search's
-# second candidate is always 1 (the candidate's half of the group)
-[[retimed]]
-registers = ["u_index.s2_entry[1][2]"]
-reason = "synthesis removes the register, since every load writes 1 into it; what it feeds rests on the random runs"
-
 # Reply bits that the top fills
 [[allow]]
 what = "constant_output"

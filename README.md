@@ -7,60 +7,70 @@ host memory over an AXI4 master and reads it back in turn. Registers sit behind
 an AHB-Lite slave on a separate fabric clock. It is implemented on ASAP7 for a
 900 MHz core clock with our own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed slice of the third pass](doc/layout_slice.png)
+![Routed slice of the fourth pass](doc/layout_slice.png)
 
-*The third routed slice (145.8 x 121.5 um) from `make picture-slice PICTURE_STAGE=final`: the two
-data macros face each other across the line strip at the north end of the port side, every pin
-stands in the south-east corner, and cells are coloured by unit where synthesis kept their names.*
+*The fourth routed slice (145.8 x 121.5 um) from `make picture-slice PICTURE_STAGE=final`: the two
+data macros face each other across the line strip at the north end of the port side, the three
+west SRAMs stand 0.96 um apart, every pin stands in the south-east corner, and cells are coloured
+by unit where synthesis kept their names.*
 
 ## Status
 
 The design is **not signed off**: no whole `signoff run` of either level has
 read SIGNOFF PASS. The RTL was frozen at commit `8c11745` (specification,
-section RTL freeze); since then it has changed twice, each time for a reason
-from a report or a failing test: the slice's line buffer as one register per
-line (the `rtl` comparison) and the spill victim search (bench case "stale
-victim").
+section RTL freeze); since then it has changed four times, each for a reason
+from a report or a failing test: the slice's line buffer and the index's
+entries as registers of their own (the `rtl` comparison), the spill victim
+search (bench case "stale victim"), and the spill engine's write data queue
+(the top's setup miss on `m_axi_wready` into a clock gate's enable).
 
-The slice has been routed a third time, on a new floorplan in which its two
-data macros face each other across the line strip and every pin stands in one
-corner. Its whole `signoff run --record` reads SIGNOFF FAIL only because a
-pending row (record) had become obsolete; with that row removed, what fails
-is all under pending rows: `rtl` (registers that synthesis renamed), `routing`
-(2 router markers) and `slack` (hold -9.6 ps at FF on two scan endpoints).
-Setup, clocks, electrical, DRC, LVS and IR pass.
+The slice has been routed a fourth time (run record "Fourth routed slice"),
+with its output data on the port edge, a gap between the stacked west SRAMs
+and a repair of the last slew, setup and hold misses on the routed database.
+Its whole `signoff run --record` passes 26 checks, among them slack (setup
++12.2 ps at SS, hold +4.2 ps at FF), electrical, routing (no router marker
+left that sign-off counts), DRC, LVS and IR. Two remain: `clocks`, open on
+one register's clock-pin slew (67.7 ps at TT against 60), and `rtl`, which
+stopped undecided because a `[[retimed]]` entry tried for a register that
+synthesis removes (a constant candidate bit of the victim search) is never
+reached by the random cycles. The entry is gone again, the miss stands in
+the pending list, and a run of `rtl` alone with the pending row was started
+for the record.
 
-The top has not been routed on the new slice. Its third pass reached
-placement, the tree and a global route, which overflowed on 27,197 gcells at
-the centre, where the four slices' pin corners meet and their line data has
-to cross into the column (run record "Top outline on the corner pins"). The top's figures below are still those of the
-second pass, on the second pass's slice, and are marked so.
+The top has not yet been routed on the fourth slice. Its first global route
+on the fourth slice's views left 342 overflows after 15 rounds (from 27,197
+on the third slice), setup -12.4 ps and hold +5.2 ps at the estimate (run
+table top-31). It was stopped in detailed routing and started again on the
+slice's final views with 40 rounds. The top's timing, DRC, LVS and IR figures
+below are still those of the second pass, on the second pass's slice, and are
+marked so; its outline and utilization are the fourth pass's placement.
 
-The slice's figures come from its third pass, built with the flow of commit
-`c1b9307` and recorded at commit `7c10273`; the top's from commit `fa6c4e2`.
-Timing rests on typical-only SRAM views.
+The slice's figures come from its fourth pass, built with the flow of commit
+`6956d15` and signed off with `--record` at the commit that carries this
+README; the top's timing from commit `fa6c4e2`. Timing rests on typical-only
+SRAM views.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, about 9 s together | `make bench` |
-| bench on the synthesized and final netlists | slice 24 of 24 (third pass); top 24 of 24 (second pass) | `signoff run --only gatesim` |
+| bench on the synthesized and final netlists | slice 24 of 24 (fourth pass); top 24 of 24 (second pass) | `signoff run --only gatesim` |
 | mutants, 26 of 30 and 14 of 20 | slice 28 and 18, top 30 and 19 (commit `c0bc46e`) | `signoff run --only mutants` |
 | coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +7.9 ps (third pass); top -60.6 ps, 12 endpoints (second pass, open) | whole `signoff run` of each level |
-| hold at every corner | slice -9.6 ps at FF on 2 scan endpoints (third pass, open); top -81.8 ps at SS, one scan path (second pass, open) | whole `signoff run` of each level |
-| registers on port paths within 55.6 ps of their mean | slice 21.3 ps (third pass); top 107.7 ps (second pass, open) | whole `signoff run` |
-| clock-pin slew at most 60 ps | slice 35.7 ps at TT (third pass); in the flat check of the second pass 349 pins over at SS (open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
-| flat timing across the hierarchy | second pass: setup -131.4 ps; hold -104.7 ps at SS and -66.9 ps at FF on input budgets (open, not run on the third slice) | `make flat-timing CHECK_STAGE=final` |
-| routed DRC-clean | slice 2 router markers, deck DRC and LVS pass (third pass); top 151 router markers, 1,008 DRC markers (second pass, open) | whole `signoff run`, run record "Third routed slice" |
-| utilization, 52% slice and 54% top at start | slice 51.2% at placement, 55.9% routed; top 49.2% at placement of the third pass (open) | `make check-floorplan-slice`, floorplan check of the top |
-| die area, goals 17,800 and 83,000 um² | slice 17,715 um²; top 86,033 um² in the third pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
-| cells and SRAMs as placed, about 111,000 and 23 | slice 35,875 standard cells and 5 SRAMs (third pass); tile not placed in full on the third slice | whole `signoff run` of the slice |
-| channels at most 12 um | 5.40 um in the third pass's outline | floorplan check of the top |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +12.2 ps (fourth pass); top -60.6 ps, 12 endpoints (second pass, open) | whole `signoff run` of each level |
+| hold at every corner | slice +4.2 ps at FF, +8.5 ps at TT, +13.5 ps at SS (fourth pass); top -81.8 ps at SS, one scan path (second pass, open) | whole `signoff run` of each level |
+| registers on port paths within 55.6 ps of their mean | slice 38.8 ps (fourth pass); top 107.7 ps (second pass, open) | whole `signoff run` |
+| clock-pin slew at most 60 ps | slice 67.7 ps at TT on 1 of 7,554 clock pins (fourth pass, open); in the flat check of the second pass 349 pins over at SS (open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| flat timing across the hierarchy | second pass: setup -131.4 ps; hold -104.7 ps at SS and -66.9 ps at FF on input budgets (open, not run since) | `make flat-timing CHECK_STAGE=final` |
+| routed DRC-clean | slice: routing, deck DRC and LVS pass (fourth pass; the router's own count ends at 3 end-of-line markers that sign-off does not count); top 151 router markers, 1,008 DRC markers (second pass, open) | whole `signoff run`, run record "Fourth routed slice" |
+| utilization, 52% slice and 54% top at start | slice 51.3% at placement, 56.2% routed (fourth pass); top 42.2% at placement of the fourth pass (open) | `make check-floorplan-slice`, floorplan check of the top |
+| die area, goals 17,800 and 83,000 um² | slice 17,715 um²; top 88,213 um² in the fourth pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
+| cells and SRAMs as placed, about 111,000 and 23 | slice 36,260 standard cells and 5 SRAMs (fourth pass); tile not yet signed off on the fourth slice | whole `signoff run` of the slice |
+| channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
 | SLVT at most 28% of cells | slice 9.3% (third pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
-| static IR drop 1% slice, 2% top, 3% in all | slice 0.14% (third pass); top 1.39% VDD and 1.52% VSS with the new grid on the second pass's database (open until routed) | whole `signoff run`; run record "Top power grid" |
-| power at full load (TT) | slice 18.95 mW (third pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
+| static IR drop 1% slice, 2% top, 3% in all | slice 0.31% VDD, 0.29% VSS (fourth pass); top 1.39% VDD and 1.52% VSS with the new grid on the second pass's database (open until routed) | whole `signoff run`; run record "Top power grid" |
+| power at full load (TT) | slice 19.25 mW (fourth pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
 | no control output unknown after reset | slice passes (third pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
 | scan shift through every chain | slice 8 of 8 chains (third pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
@@ -70,23 +80,21 @@ Timing rests on typical-only SRAM views.
 
 Each miss stands in `signoff/pending` with its figure and cause. In short:
 
-- Top, not routed on the new slice: the third pass's global route overflows at
-  the centre of the die, where the four pin corners meet, because the 1,024
-  line data wires of the two slices on each side of the column must cross the
-  column's edge within a few tens of microns of the channel. Moving the edge
-  buses' pins away from the channel and more capacity on M6 and M7 changed
-  little; the slice's output data on its port edge and an 11.88 um channel
-  brought a short route from 27,197 to 2,619 overflows, which is the next
-  pass (run record "Top outline on the corner pins"). Every top row in the
-  pending list still gives the second pass's figure.
-- Top outline and utilization: 86,033 um² against 83,000 and 49.2% against
-  54%, because smaller outlines without rows near the edge pins made the
-  placer diverge in five trials.
-- Slice: two scan hold paths at FF (-9.6 ps) and two router markers where the
-  stacked west SRAMs meet; both need a slice pass (a gap between the SRAMs,
-  and repair on the routed database, whose stage was written but is not yet
-  switched on). The `rtl` comparison misses the index's entry states, which
-  synthesis takes for a memory, as it did the line buffer.
+- Top, not yet routed on the fourth slice: its run (40 global-route rounds,
+  repair of the last setup and hold misses on the routed database) was
+  started on the slice's final views and had not finished at this commit.
+  Every top row in the pending list gives the second pass's figure, with the
+  third and fourth passes' global routes.
+- Top outline and utilization: 88,213 um² against 83,000 and 42.2% against
+  54%. The channels are 11.88 um, the widest allowed, because at 5.40 um the
+  slices' line data overflowed at the centre (trials T12 to T15), and smaller
+  outlines without rows near the edge pins made the placer diverge in five
+  trials.
+- Slice `rtl`: 25 registers' next states differ through one register that
+  synthesis removes, bit 2 of the victim search's second candidate, which is
+  loaded with 1 on every write. The fix is the RTL's form, in the next pass.
+- Slice `clocks`: one register in the line strip hangs on a leaf buffer west
+  of `u_data_lo`, so its clock wire goes round the macro (67.7 ps at TT).
 - Clock insertion in the slice is 371 ps at SS against an aim of about
   250 ps (specification, section Clock trees).
 - Mutants that survive the bench: slice 2 and 15 (all), 104 and 108
@@ -96,12 +104,15 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
   gives the cases no bench run reaches for slice 15 and top 110.
 - The specification's latency table gives 9 cycles for a 64-byte segment,
   and bench run `test=latency` measures 10; not yet reconciled.
-- Kit-update ECO: the derived kit, the ECO stage, its sign-off
-  configurations and `make handoff` are written; the slice's ECO on the
-  second routed slice did not route clean (run record "Kit-update ECO of the
-  second routed slice"), and the top's ECO has not run.
-- Not run: `make signoff` from a clean checkout end to end, and the flat
-  timing, clock slew and idle power checks on the third slice.
+- Kit-update ECO: the ECO now routes every signal net again after a global
+  route of the whole block, which on the frozen third slice ended at 4 router
+  markers with extracted setup +0.1 ps and hold +3.1 ps (run record
+  "Kit-update ECO of the second routed slice", section on the third slice).
+  Its run on the fourth slice was started at this commit and had not
+  finished; the top's ECO has not run.
+- Not run: `make signoff` from a clean checkout end to end; the flat timing,
+  clock slew and idle power checks since the second pass; the own scan
+  shift, reset-x and SLVT checks on the fourth slice.
 
 ## Tools
 
