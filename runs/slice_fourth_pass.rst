@@ -115,11 +115,16 @@ loaded with 1 on every write, so synthesis removes it. Listed under
 random cycles never reach the victim search. The entry was taken out again,
 and the fix is the RTL's form in the next pass.
 
+Own checks on the final slice (``make scan-shift-slice slvt-share-slice
+utilization-slice reset-x-slice CHECK_STAGE=final``): scan shift through 8 of
+8 chains, no control output unknown after reset, SLVT 10.5% of 36,260 cells,
+utilization 56.2% of the core; all pass.
+
 Not done
 ========
 
 * The router's three end-of-line markers stay; sign-off's routing and deck
   DRC do not count them.
 * The clock-pin slew and the removed candidate bit need another pass.
-* The own scan shift, reset-x and SLVT checks were started on this pass at
-  the end of the session; the figures in this record do not include them.
+* The flat timing, clock slew and idle power checks need the routed top and
+  were not run.

@@ -68,11 +68,11 @@ SRAM views.
 | die area, goals 17,800 and 83,000 um² | slice 17,715 um²; top 88,213 um² in the fourth pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
 | cells and SRAMs as placed, about 111,000 and 23 | slice 36,260 standard cells and 5 SRAMs (fourth pass); tile not yet signed off on the fourth slice | whole `signoff run` of the slice |
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
-| SLVT at most 28% of cells | slice 9.3% (third pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
+| SLVT at most 28% of cells | slice 10.5% (fourth pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
 | static IR drop 1% slice, 2% top, 3% in all | slice 0.31% VDD, 0.29% VSS (fourth pass); top 1.39% VDD and 1.52% VSS with the new grid on the second pass's database (open until routed) | whole `signoff run`; run record "Top power grid" |
 | power at full load (TT) | slice 19.25 mW (fourth pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
-| no control output unknown after reset | slice passes (third pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
-| scan shift through every chain | slice 8 of 8 chains (third pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
+| no control output unknown after reset | slice passes (fourth pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains (fourth pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
 | idle standard-cell power at most 15% of full load | 13.6% (second pass, both levels flat) | `make idle-power CHECK_STAGE=final` |
 
@@ -111,8 +111,8 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
   Its run on the fourth slice was started at this commit and had not
   finished; the top's ECO has not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
-  clock slew and idle power checks since the second pass; the own scan
-  shift, reset-x and SLVT checks on the fourth slice.
+  clock slew and idle power checks since the second pass (they need the
+  routed top).
 
 ## Tools
 
