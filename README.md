@@ -34,8 +34,9 @@ one register's clock-pin slew (67.7 ps at TT against 60), and `rtl`, which
 stopped undecided because a `[[retimed]]` entry tried for a register that
 synthesis removes (a constant candidate bit of the victim search) is never
 reached by the random cycles. The entry is gone again, the miss stands in
-the pending list, and a run of `rtl` alone with the pending row was started
-for the record.
+the pending list, and a run of `rtl` alone (`--only rtl`) then read it open
+under that row: 25 registers' next states differ, all through that one
+register. No whole run reads SIGNOFF OPEN or PASS yet.
 
 The top has not yet been routed on the fourth slice. Its first global route
 on the fourth slice's views left 342 overflows after 15 rounds (from 27,197
