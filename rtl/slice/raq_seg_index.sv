@@ -247,7 +247,14 @@ module raq_seg_index
   logic                  s2_last;
   logic                  s2_ok [2];
   logic [STAMP_BITS-1:0] s2_age [2];
+  logic [GROUP_BITS-1:0] s2_group;
+  logic [1:0]            s2_pick [2];
   logic [PAIR_BITS-1:0]  s2_entry [2];
+
+  // A candidate's entry number: its group, its half and its place in the half. The half is
+  // fixed by the candidate's position, so it is not stored.
+  assign s2_entry[0] = {s2_group, 1'b0, s2_pick[0]};
+  assign s2_entry[1] = {s2_group, 1'b1, s2_pick[1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,6 +268,7 @@ module raq_seg_index
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
+      s2_group <= s1_group;
       for (int h = 0; h < 2; h++) begin
         logic                  ok_a;
         logic                  ok_b;
@@ -277,11 +285,11 @@ module raq_seg_index
         if (older(ok_a, age_a, ok_b, age_b)) begin
           s2_ok[h] <= ok_a;
           s2_age[h] <= age_a;
-          s2_entry[h] <= {s1_group, h[0], pick_a};
+          s2_pick[h] <= pick_a;
         end else begin
           s2_ok[h] <= ok_b;
           s2_age[h] <= age_b;
-          s2_entry[h] <= {s1_group, h[0], pick_b};
+          s2_pick[h] <= pick_b;
         end
       end
     end
