@@ -55,6 +55,8 @@ foreach inst [$block getInsts] {
 # Tree
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -balance_levels {*}$cts_options
+source flow/pnr/clock_sides.tcl
+clock_sides_fix $block
 repair_clock_nets
 
 # An SRAM's clock pin loads its wrapper's clock gate with 25 fF, which an ICGx1 drives at about
