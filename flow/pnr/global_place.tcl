@@ -27,7 +27,7 @@ global_placement -density $place_density -timing_driven -routability_driven
 source flow/pnr/scan_stitch.tcl
 
 # Port buffers, once the scan ports have loads
-buffer_ports
+buffer_ports {*}$port_buffers
 global_connect
 
 # Unconstrained endpoints stop the flow

@@ -28,4 +28,9 @@ set max_chain_length 1000
 set signal_layers M2-M5
 set clock_layers M4-M5
 set place_density 0.60
+
+# Input ports only get a buffer. Every output comes straight from a port register in the pin
+# corner, and on the fifth pass 285 of the 393 output buffers stood in the last 5 um of the east
+# edge, where the route and its repair ended with 3 and 33 markers.
+set port_buffers {-inputs}
 set tap_distance 25

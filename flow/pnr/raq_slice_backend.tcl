@@ -32,8 +32,9 @@ set groute_hold_margin 10
 
 # The slice's first full route went from 18,492 violations to 4,144, 3,373, 612 and 362 in
 # five iterations, most of them where the global route overflowed over the data macros, and
-# was stopped there. The router stops by itself once none are left.
-set route_iterations 20
+# was stopped there. The fifth pass's route still fell from 20 to 10 and 8 in its last three
+# of 20 iterations, all in the pin corner. The router stops by itself once none are left.
+set route_iterations 40
 
 # Repair on the routed database stays off. On the second routed slice its 1,545 rerouted nets,
 # about half with guides in the port corner, still had 9,114 router violations after four

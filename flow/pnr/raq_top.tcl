@@ -75,4 +75,5 @@ set max_chain_length 1000
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
+set port_buffers {}
 set tap_distance 25
