@@ -1,5 +1,5 @@
 // Egress merge: grants the slices' output ports one segment at a time in round robin and sends the lines
-// into the east register and its skid register, which drive out_. Grants are made from registered
+// into two output slots written in turn, which drive out_. Grants are made from registered
 // copies of each slice's offer, and the merge counts a segment's lines itself, because a slice holds its
 // offer until every line has been taken. A placeholder is granted only once its staged segment is
 // complete, and is replaced by the staged lines, read from the macro, or by one error line.
@@ -121,7 +121,7 @@ module raq_egress_merge
   logic                  stage_read_next;
   logic [SLICES-1:0]     merge_ready_next;
 
-  // Line into the east registers: a slice's line, an error line or the staging macro's output
+  // Line into the output slots: a slice's line, an error line or the staging macro's output
   logic [BYTES_BITS-1:0] seg_bytes;
   logic [LINE_BITS/8-1:0] slice_mask;
   logic [LINE_BITS/8-1:0] read_mask;
@@ -131,22 +131,19 @@ module raq_egress_merge
   logic                  read_eop;
   line_t                 into_east;
 
-  // East register with its skid register
-  line_t                 east_line;
-  logic                  east_sop;
-  logic                  east_eop;
-  logic                  east_err;
-  line_t                 skid_line;
-  logic                  east_valid;
-  logic                  skid_valid;
+  // Output slots
+  line_t                 slot_line [2];
+  logic [1:0]            slot_sop;
+  logic [1:0]            slot_eop;
+  logic [1:0]            slot_err;
+  logic [1:0]            slot_full;
+  logic [1:0]            slot_load;
+  logic [1:0]            slot_clk;
+  logic                  write_slot;
+  logic                  read_slot;
   logic                  pop;
-  logic                  east_free;
   logic                  into_valid;
   logic                  into_move;
-  logic                  east_load;
-  logic                  skid_load;
-  logic                  east_clk;
-  logic                  skid_clk;
 
   // Registered offers. An offer is only trusted while the port was not served in this cycle or the last.
   always_ff @(posedge clk) begin
@@ -275,27 +272,21 @@ module raq_egress_merge
     end
   end
 
-  // Credit. A slice or error line issued in the next cycle goes straight into the east registers at its
-  // end, so at most one of them may be full after this cycle, and a staged line may wait on the macro's
+  // Credit. A slice or error line issued in the next cycle goes straight into an output slot at its
+  // end, so at most one slot may be full after this cycle, and a staged line may wait on the macro's
   // output as a third place. The counts are formed for both values of out_ready, which then only
   // selects between them. A source also waits while the macro's output holds a line of the other, so
   // that segments keep their order.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic       free;
-      logic       entering;
-      logic       moving;
-      logic       east_after;
-      logic       skid_after;
+      logic       leaving;
+      logic       both_after;
       logic       read_after;
-      free = !east_valid || p == 1;
-      entering = slice_issue || error_issue || read_valid;
-      moving = entering && (free || !skid_valid);
-      east_after = free ? skid_valid || entering : 1'b1;
-      skid_after = free ? skid_valid && entering : skid_valid || entering;
-      read_after = stage_read || (read_valid && !(moving && !slice_issue && !error_issue));
-      credit_merge[p] = !(east_after && skid_after) && !read_after;
-      credit_read[p] = !(east_after && skid_after && read_after);
+      leaving = slot_full[read_slot] && p == 1;
+      both_after = into_move ? (slot_full != 2'b00) && !leaving : (slot_full == 2'b11) && !leaving;
+      read_after = stage_read || (read_valid && !read_move);
+      credit_merge[p] = !both_after && !read_after;
+      credit_read[p] = !(both_after && read_after);
     end
   end
 
@@ -337,8 +328,8 @@ module raq_egress_merge
     end
   end
 
-  // Byte masks. Bytes past a segment's end in its last line are zeroed on the way into the east
-  // registers. The masks come from flops only, so they are ready before the slice's line arrives.
+  // Byte masks. Bytes past a segment's end in its last line are zeroed on the way into the output
+  // slots. The masks come from flops only, so they are ready before the slice's line arrives.
   always_comb begin
     logic [4:0] slice_last_byte;
     logic [4:0] read_last_byte;
@@ -350,8 +341,8 @@ module raq_egress_merge
     end
   end
 
-  // The line entering the east registers is an and-or over the one-hot sources, so a slice's line and
-  // the macro's output each pass two cells before the east register's select
+  // The line entering the output slots is an and-or over the one-hot sources, so a slice's line and
+  // the macro's output each pass two cells before a slot's register
   always_comb begin
     into_east = '0;
     for (int s = 0; s < SLICES; s++) begin
@@ -379,89 +370,82 @@ module raq_egress_merge
     end
   end
 
-  // out_ready only moves the east side. A slice or error line always finds a place, and the macro's
-  // output waits when both are full.
+  // out_ready only moves the read side. A line enters the slot behind the one on the port, and only
+  // while that slot is empty, so the slots' clock gates see flops alone and out_ready reaches only
+  // the pointers and flags. A slice or error line always finds a place, and the macro's output waits
+  // when both slots are full.
   assign into_valid = slice_issue || error_issue || read_valid;
-  assign pop = east_valid && out_ready;
-  assign east_free = !east_valid || pop;
-  assign into_move = into_valid && (east_free || !skid_valid);
+  assign pop = slot_full[read_slot] && out_ready;
+  assign into_move = into_valid && !slot_full[write_slot];
   assign read_move = into_move && !slice_issue && !error_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      east_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_full <= '0;
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      if (east_free) begin
-        east_valid <= skid_valid || into_valid;
-        skid_valid <= skid_valid && into_valid;
-      end else begin
-        skid_valid <= skid_valid || into_valid;
+      if (into_move) begin
+        slot_full[write_slot] <= 1'b1;
+        write_slot <= !write_slot;
+      end
+      if (pop) begin
+        slot_full[read_slot] <= 1'b0;
+        read_slot <= !read_slot;
       end
       read_valid <= stage_read || (read_valid && !read_move);
     end
   end
 
-  assign east_load = east_free && (skid_valid || into_valid);
-  assign skid_load = into_move && (skid_valid || !east_free);
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    assign slot_load[k] = into_move && write_slot == 1'(k);
 
-  raq_clock_gate u_east_gate (
-    .clk     (clk),
-    .en      (east_load),
-    .scan_en (scan_en),
-    .gclk    (east_clk)
-  );
+    raq_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_load[k]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk[k])
+    );
 
-  raq_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (skid_load),
-    .scan_en (scan_en),
-    .gclk    (skid_clk)
-  );
+    always_ff @(posedge slot_clk[k]) begin
+      slot_line[k] <= into_east;
+    end
 
-  always_ff @(posedge east_clk) begin
-    east_line <= skid_valid ? skid_line : into_east;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_line <= into_east;
-  end
-
-  // Framing flags of the east register
-  // These are reset, unlike the payload, so that no control output is unknown after reset.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      east_sop <= 1'b0;
-      east_eop <= 1'b0;
-      east_err <= 1'b0;
-    end else if (east_load) begin
-      east_sop <= skid_valid ? skid_line.sop : into_east.sop;
-      east_eop <= skid_valid ? skid_line.eop : into_east.eop;
-      east_err <= skid_valid ? skid_line.err : into_east.err;
+    // Framing flags are reset, unlike the payload, so that no control output is unknown after reset
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_sop[k] <= 1'b0;
+        slot_eop[k] <= 1'b0;
+        slot_err[k] <= 1'b0;
+      end else if (slot_load[k]) begin
+        slot_sop[k] <= into_east.sop;
+        slot_eop[k] <= into_east.eop;
+        slot_err[k] <= into_east.err;
+      end
     end
   end
 
-  assign out_valid = east_valid;
-  assign out_data = east_line.data;
-  assign out_sop = east_sop;
-  assign out_eop = east_eop;
-  assign out_flow = east_line.flow;
-  assign out_seq = east_line.seq;
-  assign out_bytes = east_line.bytes;
-  assign out_err = east_err;
+  assign out_valid = slot_full[read_slot];
+  assign out_data = slot_line[read_slot].data;
+  assign out_sop = slot_sop[read_slot];
+  assign out_eop = slot_eop[read_slot];
+  assign out_flow = slot_line[read_slot].flow;
+  assign out_seq = slot_line[read_slot].seq;
+  assign out_bytes = slot_line[read_slot].bytes;
+  assign out_err = slot_err[read_slot];
 
   // Protocol checks
   // A line is requested only from a slice that offers one, since the merge counts lines itself
   assert property (@(posedge clk) disable iff (!rst_n) (sout_ready & ~sout_valid) == '0);
   // out_valid never falls inside a segment, and a waiting line holds still
   assert property (@(posedge clk) disable iff (!rst_n) out_valid && !(out_ready && out_eop) |=> out_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) out_valid && !out_ready |=> $stable(east_line));
-  // A slice or error line never finds both east registers full
-  assert property (@(posedge clk) disable iff (!rst_n) slice_issue || error_issue |-> east_free || !skid_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) out_valid && !out_ready |=> $stable({out_data, out_flow, out_seq, out_bytes, out_sop, out_eop, out_err}));
+  // A slice or error line always finds the write slot empty
+  assert property (@(posedge clk) disable iff (!rst_n) slice_issue || error_issue |-> !slot_full[write_slot]);
   // The merge and the spill engine never serve one slice at once
   assert property (@(posedge clk) disable iff (!rst_n) (merge_ready_next & spill_ready_next) == '0);
-  // Only one source enters the east registers in a cycle
+  // Only one source enters the output slots in a cycle
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0({slice_issue, error_issue, read_valid}));
 
 endmodule
