@@ -59,7 +59,7 @@ unit                  level job
 ``raq_drain``         slice job queue, refill look-ahead, output buffer, spill reads
 ``raq_slice_regs``    slice flow commands, status, event pulses
 ``raq_ingress``       top   west-edge register, steering to the slices
-``raq_egress_merge``  top   round robin, refill substitution, east-edge register
+``raq_egress_merge``  top   round robin, refill substitution, east output slots
 ``raq_spill_engine``  top   AXI AW, W and B, outstanding write table
 ``raq_refill_engine`` top   AXI AR and R, staging credit, header check
 ``raq_spill_index``   top   every read-modify-write of the spill index
@@ -327,7 +327,7 @@ The target is 13 cycles from the acceptance of an in-sequence segment's first
 line at ``in_`` to its first ``out_valid``, for a segment that reaches an
 empty flow with no other traffic and ``out_ready`` high. The top adds two
 cycles on the way in (west-edge and steering registers) and two on the way
-out (merge and east-edge registers). In the slice a 2-line segment raises
+out (merge register and east output slot). In the slice a 2-line segment raises
 ``sout_valid`` five cycles after its first ``sin_`` handshake, which its
 decision sets, and an 8-line one nine cycles after it, in the cycle in which
 its last line is in the output buffer. A 64-byte segment therefore takes
@@ -346,7 +346,7 @@ context read data register                     5
 decision register                              6
 output buffer, ``sout_valid``                  7                         11
 merge register                                 8                         12
-east edge register, ``out_valid``              9                         13
+east output slot, ``out_valid``                9                         13
 ============================================== ========================= ==========================
 
 A 256-byte segment's own lines take seven of its 13 cycles, so it has no
