@@ -132,7 +132,7 @@ module raq_egress_merge
   line_t                 into_east;
 
   // Output slots
-  line_t                 slot_line [2];
+  line_t [1:0]           slot_line;
   logic [1:0]            slot_sop;
   logic [1:0]            slot_eop;
   logic [1:0]            slot_err;
