@@ -93,6 +93,13 @@ Ingress is one stream, so a slice that holds its input also holds
 slices are sized so that this happens only under buffer pressure, on slot
 reuse and during flow commands.
 
+On the way out, ``raq_egress_merge`` writes the lines into two output slots
+in turn, and the slot on the port drives ``out_``. A line enters the slot
+behind the one on the port, and only while that slot is empty, so
+``out_ready`` moves only the slots' pointers and flags and never reaches a
+clock gate's enable. The two slots hold as many lines as an edge register and
+its skid register would, and the merge's credit counts them the same way.
+
 Window
 ------
 
