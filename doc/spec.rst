@@ -231,6 +231,13 @@ M4 pitch, which puts its pins on the slice's tracks, and the three west SRAMs
 stand 0.96 um apart, since a pin at one macro's lower edge needs M4 spacing
 from the macro below.
 
+The pin corner is the slice's most crowded place, with the wires of all 772
+pins, the port registers and the input ports' hold buffers. Only the input
+ports get a buffer at the pin, and each output comes straight from its port
+register. On the fifth pass's first route, 285 of the 393 output buffers
+stood in the last 5 um of the east edge, and the route ended there with eight
+markers; without them it converged (run record "Fifth routed slice").
+
 We compared three arrangements at global route, each from the same netlist to
 a global route after the tree with five congestion iterations (run record
 "Slice floorplan: the data pair across the line strip"). The pair facing
@@ -411,10 +418,12 @@ registers on port paths, farthest from the mean (ps) 38.8    38.3    37.7    55.
 worst clock-pin slew (ps)                            --      67.7    --      60
 ==================================================== ======= ======= ======= ==========
 
-The one clock pin over 60 ps (``ack_entry[2]_reg``, 1 of 7,554) stands in
-the line strip and hangs on a leaf buffer west of ``u_data_lo``, so its wire
-goes round the macro. The third pass's worst clock-pin slew was 35.7 ps at
-TT.
+The builder clusters sinks by place alone, so a cluster can straddle a
+macro. On the fourth pass ``ack_entry[2]_reg`` in the line strip hung on a
+leaf buffer west of ``u_data_lo``, and its wire went round the macro (67.7 ps
+of slew at TT). After the builder, each sink whose leaf buffer stands across
+a macro from it moves to the nearest leaf of the same tree on its own side.
+The step reads the builder's places before legalization.
 
 We aimed at about 250 ps of slice insertion at SS. The slice reaches 371 ps,
 because a gated register sits behind the root gate, three to four levels of

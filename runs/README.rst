@@ -54,12 +54,21 @@ slice-33  raq_slice repair at global  groute      4.2        0.0        -5.7   3
 slice-34  raq_slice repair at global  routed      --         --         --     --         9,114 --
 slice-35  raq_slice kit-update ECO    eco repair  -14.3      -23.2      -15.3  --         --    --
 slice-36  raq_slice kit-update ECO    eco routed  0.1        0.0        +3.1   --         4     --
-slice-37  raq_slice fourth routed      groute      -5.8       -25.1      +2.5   0          --    --
-slice-38  raq_slice fourth routed      routed      --         --         --     --         2,478 --
-slice-39  raq_slice fourth routed      groute      -18.1      -101.8     +4.1   0          --    9,790
-slice-40  raq_slice fourth routed      routed      -0.5       -0.6       +0.2   --         0     9,790
-slice-41  raq_slice fourth routed      route rep.  14.1       0.0        +5.8   --         3     9,796
-slice-42  raq_slice fourth routed      route rep.  0.4        0.0        +10.0  --         3     9,796
+slice-37  raq_slice fourth routed     groute      -5.8       -25.1      +2.5   0          --    --
+slice-38  raq_slice fourth routed     routed      --         --         --     --         2,478 --
+slice-39  raq_slice fourth routed     groute      -18.1      -101.8     +4.1   0          --    9,790
+slice-40  raq_slice fourth routed     routed      -0.5       -0.6       +0.2   --         0     9,790
+slice-41  raq_slice fourth routed     route rep.  14.1       0.0        +5.8   --         3     9,796
+slice-42  raq_slice fourth routed     route rep.  0.4        0.0        +10.0  --         3     9,796
+slice-43  raq_slice fifth routed      groute      -11.4      -17.7      +6.4   0          --    --
+slice-44  raq_slice fifth routed      routed      -16.3      -19.6      -3.0   --         8     --
+slice-45  raq_slice fifth routed      route rep.  --         --         --     --         608   --
+slice-46  raq_slice fifth routed      groute      -176.2     -2,281.2   -5.2   903        --    --
+slice-47  raq_slice fifth routed      routed      -16.3      -19.6      -3.0   --         3     --
+slice-48  raq_slice fifth routed      route rep.  --         --         --     --         33    --
+slice-49  raq_slice fifth routed      groute      -27.4      -564.3     -5.1   0          --    9,780
+slice-50  raq_slice fifth routed      routed      -26.7      -399.7     -10.2  --         0     9,780
+slice-51  raq_slice fifth routed      route rep.  -8.4       -70.5      +5.1   --         0     9,783
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -91,6 +100,9 @@ top-28    raq_top   top outline       groute      -405.9     -10,973.9  -210.6 5
 top-29    raq_top   top outline       groute      -5.5       --         -58.4  12,704     --    --
 top-30    raq_top   top outline       groute      -13.7      --         -9.1   2,619      --    --
 top-31    raq_top   fourth routed     groute      -12.4      -30.8      +5.2   342        --    --
+top-32    raq_top   top on the egress groute      -63.9      -3,833.7   --     2          --    --
+top-33    raq_top   top on the egress tree        5.7        --         +0.2   --         --    --
+top-34    raq_top   top on the egress groute      -157.7     -4,910.2   -55.3  0          --    --
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -137,3 +149,17 @@ route, which sign-off does not count; sign-off reads setup +12.2 ps and hold
 views, with 15 congestion rounds, before the flow took 40; that run was
 stopped in detailed routing so that the top could start again on the slice's
 final views.
+
+Rows slice-43 to slice-51 are the fifth pass (record "Fifth routed slice"):
+slice-43 to slice-45 attempt 1, whose repair on the routed database was
+stopped with 608 router markers after 20 iterations; slice-46 attempt 3, the
+blocked site columns in the pin corner, with the overflow after repair at the
+global route; slice-47 and slice-48 attempt 4, whose repair's route was
+stopped at 33 markers; slice-49 to slice-51 attempt 5, without output
+buffers, the pass's final database (the flow's extraction; DRC is the
+router's count). Attempt 2 stopped in detailed placement and has no row.
+Rows top-32 to top-34 are in the record "Top on the egress output slots":
+top-32 the fourth top's global route with 40 rounds, after repair, and
+top-33 and top-34 the top on the output slots at its tree and after repair at
+the global route (hold at FF); both on the fourth slice's views, neither
+routed in detail.
