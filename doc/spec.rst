@@ -411,12 +411,17 @@ paths. The wire from the port to that buffer is common to both, so only the
 trees behind it see the 5% derates apart.
 
 ==================================================== ======= ======= ======= ==========
-figure (slice, fourth pass, whole sign-off run)      SS      TT      FF      limit
+figure (slice, fifth pass, whole sign-off run)       SS      TT      FF      limit
 ==================================================== ======= ======= ======= ==========
-mean register arrival (ps)                           370.8   276.4   223.5   --
-registers on port paths, farthest from the mean (ps) 38.8    38.3    37.7    55.6
-worst clock-pin slew (ps)                            --      67.7    --      60
+mean register arrival (ps)                           382.8   286.0   231.9   --
+registers on port paths, farthest from the mean (ps) 55.7    46.1    43.7    55.6
+worst clock-pin slew (ps)                            --      43.4    --      60
 ==================================================== ======= ======= ======= ==========
+
+The one port register over the limit (``in_seq[23]_reg``, 1 of 902) is
+clocked 55.7 ps ahead of the mean at SS. The tree builder puts the input
+registers on leaves of different depth, and the flow does not yet hold the
+port registers near the mean.
 
 The builder clusters sinks by place alone, so a cluster can straddle a
 macro. On the fourth pass ``ack_entry[2]_reg`` in the line strip hung on a
@@ -425,7 +430,7 @@ of slew at TT). After the builder, each sink whose leaf buffer stands across
 a macro from it moves to the nearest leaf of the same tree on its own side.
 The step reads the builder's places before legalization.
 
-We aimed at about 250 ps of slice insertion at SS. The slice reaches 371 ps,
+We aimed at about 250 ps of slice insertion at SS. The slice reaches 383 ps,
 because a gated register sits behind the root gate, three to four levels of
 tree, its group's gate and one or two levels of its own, and the builder
 then delays the ungated registers to the same depth. A strong root gate at
@@ -628,7 +633,10 @@ catches. Mutants are named by their place and change, since their numbers
 move with the RTL. The figures here come from the runs ``signoff run
 signoff/raq_slice.toml --only lock,design,bench,mutants,coverage`` and the
 same for ``signoff/raq_top.toml``, at commit ``c0bc46e``. Both pass the bars
-of 26 of 30 mutants over all modules and 14 of 20 in control logic.
+of 26 of 30 mutants over all modules and 14 of 20 in control logic. The
+draws on later RTL (the slice's fifth pass, in its whole sign-off run, and
+the top with the egress output slots, ``signoff run --only
+design,mutants,coverage``) give the same counts and the same survivors.
 
 .. list-table::
    :header-rows: 1

@@ -91,3 +91,37 @@ The flow's own extraction leaves 21 endpoints below zero, all from
 ``u_in.in_valid_reg`` into ``sout_data`` port registers (the write-through
 select), the worst at -8.4 ps. Sign-off's extraction read setup about 12 ps
 better than the flow's on the fourth pass.
+
+Sign-off
+========
+
+One whole ``signoff run --record`` was made on attempt 5's final database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL raq_slice (not signed off): 25 passed; failed: slack, electrical; open: clocks
+   fail setup/func/SS: -0.008407 ns (at least 0), u_in.in_valid_reg/QN to sout_data[158]_reg/D; 21 of 15715 endpoints miss
+   fail slew/func/SS: 3 pins over; worst _40889_/Y 0.3446 ns (at most 0.32), _28097_/B 0.3421 ns (at most 0.32)
+   fail port_buffers: 6 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 1 more
+   fail port_skew/func/SS/clk_core: 0.055733 ns (at most 0.05555), in_seq[23]_reg/CLK at 0.327, mean 0.3828; 1 of 902 port registers over
+
+The two misses of the fourth pass are gone. ``rtl`` passes, with every
+register paired, and the clock-pin slew is 43.4 ps at TT at worst (67.7 ps
+on the fourth pass). Routing, DRC, LVS, IR (0.17% VDD, 0.21% VSS), power
+(19.23 mW), gate-level simulation, mutants (28 of 30 and 18 of 20, the same
+four survivors) and the outline (17,715 um²) pass.
+
+Three new misses come from this pass. Sign-off read setup as the flow's
+extraction did (-8.4 ps), not about 12 ps better as on the fourth pass. The
+scan outputs lost their buffers with the other outputs, and sign-off wants a
+buffer between a port and logic; the port registers' outputs are accepted.
+The port skew misses by 0.18 ps at SS: the tree builder puts the input
+registers on leaves of different depth, and nothing in the flow holds the
+port registers near the mean.
+
+``raq_slice:clocks`` was taken off the pending list, since its cause is new
+and no attempt has been made on it. For the next pass: the output buffers
+back on the scan outputs and on every output that logic drives; the
+write-through select (``u_in.in_valid_reg``, which fans out to the 256
+``sout_data`` registers) repaired or duplicated before the route; and the
+port registers held near the mean arrival by the tree step.
