@@ -66,20 +66,20 @@ timing from commit `fa6c4e2`. Timing rests on typical-only SRAM views.
 | slew at most 320 ps, buffers at the ports | slice 344.6 ps on 3 pins, 6 scan outputs without a buffer (fifth pass, fails); top 287 pins over (second pass, open) | whole `signoff run` |
 | flat timing across the hierarchy | second pass: setup -131.4 ps; hold -104.7 ps at SS and -66.9 ps at FF on input budgets (open, not run since) | `make flat-timing CHECK_STAGE=final` |
 | routed DRC-clean | slice: routing (0 markers), deck DRC and LVS pass (fifth pass); top 151 router markers, 1,008 DRC markers (second pass, open) | whole `signoff run` |
-| utilization, 52% slice and 54% top at start | slice 51.3% at placement (fourth pass), 56.1% routed (fifth pass); top 42.2% at placement of the fourth pass (open) | `make check-floorplan-slice`, floorplan check of the top |
+| utilization, 52% slice and 54% top at start | slice 51.3% at placement (fourth pass), 56.1% routed (fifth pass, `make utilization-slice CHECK_STAGE=final`); top 42.2% at placement of the fourth pass (open) | `make check-floorplan-slice`, floorplan check of the top |
 | die area, goals 17,800 and 83,000 um² | slice 17,715 um²; top 88,213 um² in the fourth pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
 | cells and SRAMs as placed, about 111,000 and 23 | slice 36,036 standard cells and 5 SRAMs (fifth pass); tile not yet signed off | whole `signoff run` of the slice |
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
-| SLVT at most 28% of cells | slice 10.5% (fourth pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
+| SLVT at most 28% of cells | slice 10.5% (fifth pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
 | static IR drop 1% slice, 2% top, 3% in all | slice 0.17% VDD, 0.21% VSS (fifth pass); top 1.39% VDD and 1.52% VSS with the new grid on the second pass's database (open until routed) | whole `signoff run`; run record "Top power grid" |
 | power at full load (TT) | slice 19.23 mW (fifth pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
-| no control output unknown after reset | slice passes (fourth pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
-| scan shift through every chain | slice 8 of 8 chains (fourth pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
+| no control output unknown after reset | slice passes (fifth pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains (fifth pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
 | idle standard-cell power at most 15% of full load | 13.6% (second pass, both levels flat) | `make idle-power CHECK_STAGE=final` |
 
-The own checks (scan shift, reset-x, SLVT share) were not run on the fifth
-slice; their rows give the fourth pass.
+The slice's own checks (scan shift, reset-x, SLVT share, utilization) pass
+on the fifth pass's final database.
 
 ## Open items
 
