@@ -99,7 +99,7 @@ ECO_ROUTE_ITERATIONS ?= 20
 # (run record "Kit-update ECO of the second routed slice", section "ECO route on the third
 # routed slice").
 ECO_REROUTE ?= all
-ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
+ECO_SCRIPTS := flow/eco/eco.tcl flow/eco/stages.tcl flow/pnr/repair_routed.tcl flow/eco/ban.tcl flow/eco/extract.tcl $(PNR_COMMON) $(KIT_UPDATE_FILES)
 
 .PHONY: eco eco-slice eco-slice-views eco-top eco-gds
 
@@ -109,44 +109,69 @@ eco-slice-views: $(ECO_SLICE)/raq_slice.lef $(foreach corner,slow typical fast,$
 eco-top: $(ECO_TOP)/final.odb
 eco-gds: $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds
 
-# One ECO session: $(1) level, $(2) output folder, $(3) extra settings
-define eco_level
-	@test -f $(ECO_FROZEN)/$(1)/final.odb || { echo "FAIL eco: no frozen database $(ECO_FROZEN)/$(1)/final.odb"; exit 1; }
+# One session of a level's ECO, which writes the rule's target: $(1) level, $(2) output folder,
+# $(3) script and log name, $(4) database, $(5) extra settings
+define eco_session
 	@mkdir -p $(2)
-	@echo "ECO of $(1) on $(ECO_FROZEN)/$(1)/final.odb, log in $(2)/eco.log"
-	@LEVEL=$(1) DB=$(ECO_FROZEN)/$(1)/final.odb FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef OUT=$(2) \
-	  SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) REROUTE=$(ECO_REROUTE) \
-	  BANNED=$(KIT_UPDATE)/banned_cells.txt LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RCX=$(KIT_UPDATE)/rcx_patterns.rules \
-	  RC_SPEF=$(2)/frozen_new_rc.spef $(3) \
-	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/eco.log flow/eco/eco.tcl > $(2)/eco.out 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) ' $(2)/eco.out; \
-	  if [ $$status -ne 0 ] || [ ! -f $(2)/final.odb ]; then tail -n 5 $(2)/eco.out; echo "ECO of $(1) failed"; exit 1; fi
-	@cat $(2)/eco.rpt
+	@echo "$(3) of $(1) on $(4), log in $(2)/$(3).log"
+	@LEVEL=$(1) DB=$(4) OUT=$(2) SDC=constraints/$(1).func.sdc THREADS=$(ECO_THREADS) \
+	  ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) BANNED=$(KIT_UPDATE)/banned_cells.txt \
+	  LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RCX=$(KIT_UPDATE)/rcx_patterns.rules $(5) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/$(3).log flow/eco/$(3).tcl > $(2)/$(3).out 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(2)/$(3).out; \
+	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -n 5 $(2)/$(3).out; echo "$(3) of $(1) failed"; exit 1; fi
 endef
 
-# The frozen wires with the derived rules: $(1) level, $(2) output folder
+# A level's wires with the derived rules: $(1) database, $(2) SPEF, $(3) log
 define eco_extract
-	@test -f $(ECO_FROZEN)/$(1)/final.odb || { echo "FAIL eco: no frozen database $(ECO_FROZEN)/$(1)/final.odb"; exit 1; }
-	@mkdir -p $(2)
-	@echo "frozen $(1) extracted with the derived rules, log in $(2)/extract.log"
-	@DB=$(ECO_FROZEN)/$(1)/final.odb RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(2)/frozen_new_rc.spef \
-	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/extract.log flow/eco/extract.tcl > /dev/null \
-	  || { tail -n 5 $(2)/extract.log; echo "extraction of $(1) failed"; exit 1; }
+	@test -f $(1) || { echo "FAIL eco: no database $(1)"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@echo "$(1) extracted with the derived rules, log in $(3)"
+	@DB=$(1) RULES=$(KIT_UPDATE)/rcx_patterns.rules SPEF=$(2) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(3) flow/eco/extract.tcl > /dev/null \
+	  || { tail -n 5 $(3); echo "extraction of $(1) failed"; exit 1; }
 endef
+
+# The ECO of each level runs as four sessions: ban, repair and route of the frozen database
+# (eco.tcl, to routed.odb), extraction of the routed wires, repair on the routed database
+# (route_repair.tcl, to route_repaired.odb), and fill with the final views and report (finish.tcl)
+ECO_SETTINGS = FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef RC_SPEF=$(2)/frozen_new_rc.spef REROUTE=$(ECO_REROUTE)
 
 $(ECO_SLICE)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES) $(ECO_FROZEN)/raq_slice/final.odb
-	$(call eco_extract,raq_slice,$(ECO_SLICE))
+	$(call eco_extract,$(ECO_FROZEN)/raq_slice/final.odb,$@,$(ECO_SLICE)/extract.log)
 
 $(ECO_TOP)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES) $(ECO_FROZEN)/raq_top/final.odb
-	$(call eco_extract,raq_top,$(ECO_TOP))
+	$(call eco_extract,$(ECO_FROZEN)/raq_top/final.odb,$@,$(ECO_TOP)/extract.log)
 
-$(ECO_SLICE)/final.odb: $(ECO_SCRIPTS) flow/pnr/raq_slice.tcl flow/pnr/raq_slice_backend.tcl $(ECO_SLICE)/frozen_new_rc.spef
-	$(call eco_level,raq_slice,$(ECO_SLICE))
+$(ECO_SLICE)/routed.odb: $(ECO_SCRIPTS) flow/pnr/raq_slice.tcl flow/pnr/raq_slice_backend.tcl $(ECO_SLICE)/frozen_new_rc.spef
+	$(call eco_session,raq_slice,$(ECO_SLICE),eco,$(ECO_FROZEN)/raq_slice/final.odb,$(call ECO_SETTINGS,raq_slice,$(ECO_SLICE)))
+
+$(ECO_SLICE)/routed.slow.spef: $(ECO_SLICE)/routed.odb
+	$(call eco_extract,$<,$@,$(ECO_SLICE)/routed_extract.log)
+
+$(ECO_SLICE)/route_repaired.odb: $(ECO_SLICE)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/raq_slice_route_repair.tcl
+	$(call eco_session,raq_slice,$(ECO_SLICE),route_repair,$(ECO_SLICE)/routed.odb,SPEF=$<)
+
+$(ECO_SLICE)/final.odb: $(ECO_SLICE)/route_repaired.odb flow/eco/finish.tcl
+	$(call eco_session,raq_slice,$(ECO_SLICE),finish,$<)
+	@cat $(ECO_SLICE)/eco.rpt
 
 # The top's ECO times the slices by the ECO'd slice's views
-$(ECO_TOP)/final.odb: $(ECO_SCRIPTS) flow/pnr/raq_top.tcl flow/pnr/raq_top_backend.tcl $(ECO_TOP)/frozen_new_rc.spef \
+ECO_TOP_VIEWS := SLICE_VIEWS=$(ECO_SLICE)
+
+$(ECO_TOP)/routed.odb: $(ECO_SCRIPTS) flow/pnr/raq_top.tcl flow/pnr/raq_top_backend.tcl $(ECO_TOP)/frozen_new_rc.spef \
   $(foreach corner,slow fast,$(ECO_SLICE)/raq_slice.$(corner).lib)
-	$(call eco_level,raq_top,$(ECO_TOP),SLICE_VIEWS=$(ECO_SLICE))
+	$(call eco_session,raq_top,$(ECO_TOP),eco,$(ECO_FROZEN)/raq_top/final.odb,$(call ECO_SETTINGS,raq_top,$(ECO_TOP)) $(ECO_TOP_VIEWS))
+
+$(ECO_TOP)/routed.slow.spef: $(ECO_TOP)/routed.odb
+	$(call eco_extract,$<,$@,$(ECO_TOP)/routed_extract.log)
+
+$(ECO_TOP)/route_repaired.odb: $(ECO_TOP)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/raq_top_route_repair.tcl
+	$(call eco_session,raq_top,$(ECO_TOP),route_repair,$(ECO_TOP)/routed.odb,SPEF=$< $(ECO_TOP_VIEWS))
+
+$(ECO_TOP)/final.odb: $(ECO_TOP)/route_repaired.odb flow/eco/finish.tcl
+	$(call eco_session,raq_top,$(ECO_TOP),finish,$<,$(ECO_TOP_VIEWS))
+	@cat $(ECO_TOP)/eco.rpt
 
 # The ECO'd slice's views, each corner in its own session as in the flow; the slow one writes the LEF
 define eco_abstract

@@ -1,133 +1,17 @@
-# Kit-update ECO of a level's frozen routed database, written as a new final database
+# Kit-update ECO of a level's frozen routed database, up to the detailed route of its changes
 
-source flow/pnr/libs.tcl
-source flow/pnr/timing.tcl
-source flow/pnr/$::env(LEVEL).tcl
-source flow/pnr/$::env(LEVEL)_backend.tcl
-set_thread_count $::env(THREADS)
-set out $::env(OUT)
-file mkdir $out
-file delete $out/stages.txt $out/eco.rpt $out/final.odb
-
-# Progress with the time of day, also in a file of its own, because the log is written in blocks
-proc note {text} {
-  utl::info FLW 90 $text
-  set file [open $::out/stages.txt a]
-  puts $file "[clock format [clock seconds] -format %H:%M:%S] $text"
-  close $file
-}
+source flow/eco/stages.tcl
+source flow/pnr/repair_routed.tcl
+set figures $out/eco_figures.tcl
+file delete $out/stages.txt $out/eco.rpt $out/routed.odb $out/final.odb $figures
 
 note "start on $::env(DB)"
-read_db $::env(DB)
-read_kit_liberty_corners
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
-# Scan paths get hold repair in the same session, as in the flow
-unset_case_analysis [get_ports scan_en]
-if {$max_fanout ne ""} {
-  set_max_fanout $max_fanout [current_design]
-}
-set slow [sta::find_scene slow]
-set fast [sta::find_scene fast]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Outline, pins, macros and power grid as frozen, to compare at the end
-proc frozen_views {} {
-  set views [dict create]
-  dict set views outline [list [[$::block getDieArea] ll] [[$::block getDieArea] ur] \
-    [[$::block getCoreArea] ll] [[$::block getCoreArea] ur]]
-  foreach bterm [$::block getBTerms] {
-    set shapes {}
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    dict set views pin,[$bterm getName] [lsort $shapes]
-  }
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      dict set views macro,[$inst getName] [list [$inst getOrigin] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-  }
-  foreach net [$::block getNets] {
-    if {![$net isSpecial]} continue
-    set shapes 0
-    set hash 0
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        incr shapes
-        set hash [expr {($hash * 31 + [$box xMin] + 7 * [$box yMin] + 13 * [$box xMax] + 17 * [$box yMax]) % 1000000007}]
-      }
-    }
-    dict set views grid,[$net getName] [list $shapes $hash]
-  }
-  return $views
-}
-set views_before [frozen_views]
-
-# Timing of one stage at both corners, from whatever parasitics the session holds
-proc measure {stage} {
-  set setup [sta::time_sta_ui [sta::worst_slack_scene $::slow max]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $::slow max]]
-  set fast_setup [sta::time_sta_ui [sta::worst_slack_scene $::fast max]]
-  set hold_fast [sta::time_sta_ui [sta::worst_slack_scene $::fast min]]
-  set hold_slow [sta::time_sta_ui [sta::worst_slack_scene $::slow min]]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set cells 0
-  set slvt 0
-  foreach inst [$::block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
-    incr cells
-    if {[string match *_ASAP7_75t_SL [$master getName]]} {
-      incr slvt
-    }
-  }
-  set slvt_share [expr {100.0 * $slvt / $cells}]
-  note [format "%-12s setup WNS %7.1f ps (FF %6.1f), TNS %9.1f ps, hold WNS %6.1f ps FF %6.1f ps SS,\
-    %d slew %d cap, %d cells, %.1f%% SLVT" \
-    $stage $setup $fast_setup $tns $hold_fast $hold_slow $slew $capacitance $cells $slvt_share]
-  return [list $setup $tns $fast_setup $hold_fast $hold_slow $slew $capacitance $cells $slvt_share]
-}
-
-# Setup slack of every constrained endpoint
-proc endpoint_slacks {} {
-  set slacks [dict create]
-  foreach pin [sta::endpoints] {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && abs($slack) < 1e6} {
-      dict set slacks [get_full_name $pin] $slack
-    }
-  }
-  return $slacks
-}
-
-proc largest_loss {before after} {
-  set worst {0 ""}
-  dict for {pin slack} $after {
-    if {![dict exists $before $pin]} continue
-    set loss [expr {[dict get $before $pin] - $slack}]
-    if {$loss > [lindex $worst 0]} {
-      set worst [list $loss $pin]
-    }
-  }
-  return $worst
-}
-
-# The kit's extraction rules have one corner, so both timing corners read the same file
-proc read_corners {file} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $file
-  }
-}
+open_database $::env(DB)
+keep set ::frozen_views [frozen_views]
 
 # Baseline: the frozen database with its own parasitics, extracted with the kit's rules
 read_corners $::env(FROZEN_SPEF)
-set baseline [measure frozen]
+measure frozen
 set baseline_endpoints [endpoint_slacks]
 
 # New RC: the frozen wires extracted with the derived rules in a session of their own, and
@@ -135,7 +19,7 @@ set baseline_endpoints [endpoint_slacks]
 source $::env(LAYER_RC)
 set_wire_rc -clock -layer M5
 read_corners $::env(RC_SPEF)
-set after_rc [measure "new RC"]
+measure "new RC"
 set rc_endpoints [endpoint_slacks]
 
 # Ban, with the flow's repair dont-use list and every banned cell
@@ -152,18 +36,7 @@ foreach inst [$block getInsts] {
 
 # Pins of every signal net, to find nets whose connections change on unchanged cells (a pin swap
 # or a removed buffer)
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set frozen_pins [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set frozen_pins [$net getName] [net_pins $net]
-}
+set frozen_pins [net_pin_lists]
 
 # Only new and resized cells move; every other cell is locked around legalization
 proc place_changed_cells {} {
@@ -245,7 +118,7 @@ set ban_endpoints [endpoint_slacks]
 # Repair with the flow's margins. Nets that repair touches are estimated from the new layer
 # RC; every other net keeps its extracted parasitics.
 repair_design
-set after_design [measure "repair_design"]
+measure repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin
 check_banned repair
@@ -357,118 +230,30 @@ while {1} {
 }
 note "detailed route done"
 
-# ECO cells carry a prefix, so that the netlist and the frozen comparison can tell them. Registers
-# keep their names for the equivalence check.
-set renamed 0
-set registers_changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $frozen $name] && [dict get $frozen $name] eq $master} continue
-  if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
-  if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
-    lappend registers_changed "$name $master"
-    continue
-  }
-  if {![string match eco_* $name] && [$inst rename eco_$name]} {
-    incr renamed
-  }
-}
-note "$renamed changed cells renamed eco_*, [llength $registers_changed] registers resized"
-foreach entry $registers_changed {
-  utl::info FLW 95 "register resized: $entry"
-}
+set renamed [rename_changed_cells $frozen]
 
-# Fill, supply pins, and a port net that lost its port, as in the flow's finishing stage
-foreach net [$block getNets] {
-  set bterm [$block findBTerm [$net getName]]
-  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
-    $net rename "[$net getName]_internal"
-  }
+# Figures for the report, which the last session writes
+set lines [list "Kit-update ECO of $::env(LEVEL) on $::env(DB)"]
+lappend lines "Parasitics: frozen SPEF, then the frozen, the routed and the final wires extracted with\
+  $::env(RCX); repaired nets estimated from $::env(LAYER_RC) until routed"
+lappend lines [format "%-32s %6s %6s %8s" banned_cell found replaced rule]
+set total 0
+dict for {master insts} $found {
+  lappend lines [format "%-32s %6d %6d %8s" $master [llength $insts] [dict get $replaced $master] \
+    [join [dict get $banned $master rules] ,]]
+  incr total [llength $insts]
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Outline, pins, macros and grid must be exactly as frozen
-set views_after [frozen_views]
-set frozen_failures {}
-dict for {key value} $views_before {
-  if {![dict exists $views_after $key] || [dict get $views_after $key] ne $value} {
-    lappend frozen_failures $key
-  }
+lappend lines "banned instances found $total, remaining 0"
+dict for {pair count} $split_by_pair {
+  lappend lines "split $count: $pair"
 }
-foreach key [dict keys $views_after] {
-  if {![dict exists $views_before $key]} {
-    lappend frozen_failures $key
-  }
+lappend lines "cells added by the ban $cells_split, by repair\
+  [expr {[lindex $after_repair 7] - [lindex $after_ban 7]}], cells renamed eco_* $renamed"
+lappend lines "net wires destroyed and routed again: $rerouted on changed cells, $repinned on changed pins,\
+  $lost in the global route, reroute $reroute"
+keep set ::report_lines $lines
+keep set ::baseline_endpoints $baseline_endpoints
+foreach {label later} [list "RC alone" $rc_endpoints "RC and ban" $ban_endpoints] {
+  keep lappend ::endpoint_losses [list $label {*}[largest_loss $baseline_endpoints $later]]
 }
-
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
-write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $out/final.pg.v
-
-# Extracted with the derived rules, after the database is written; the fast corner's file is a
-# link to the slow one's
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX)
-write_spef $out/final.slow.spef
-read_corners $out/final.slow.spef
-file delete -force $out/final.fast.spef
-file link -symbolic $out/final.fast.spef final.slow.spef
-set final [measure "final"]
-set final_endpoints [endpoint_slacks]
-set ::env(BUILD) $out
-report_worst_paths final 10
-check_banned final
-
-# Figures
-lassign $baseline base_setup base_tns
-lassign $after_rc rc_setup
-lassign $after_ban ban_setup
-set report [open $out/eco.rpt w]
-foreach channel [list stdout $report] {
-  puts $channel "Kit-update ECO of $::env(LEVEL) on $::env(DB)"
-  puts $channel "Parasitics: frozen SPEF, then the frozen and the final wires extracted with $::env(RCX);\
-    repaired nets estimated from $::env(LAYER_RC) until routed"
-  puts $channel [format "%-32s %6s %6s %8s" banned_cell found replaced rule]
-  set total 0
-  dict for {master insts} $found {
-    puts $channel [format "%-32s %6d %6d %8s" $master [llength $insts] [dict get $replaced $master] \
-      [join [dict get $banned $master rules] ,]]
-    incr total [llength $insts]
-  }
-  puts $channel "banned instances found $total, remaining 0"
-  dict for {pair count} $split_by_pair {
-    puts $channel "split $count: $pair"
-  }
-  puts $channel "cells added by the ban $cells_split, by repair\
-    [expr {[lindex $after_repair 7] - [lindex $after_ban 7]}], cells renamed eco_* $renamed"
-  puts $channel "net wires destroyed and routed again: $rerouted on changed cells, $repinned on changed pins,\
-    $lost in the global route, reroute $reroute"
-  puts $channel [format "%-14s %9s %10s %9s %9s %9s %6s %5s %7s %6s" stage setup_wns setup_tns \
-    setup_ff hold_ff hold_ss slew cap cells slvt_%]
-  foreach {stage figures} [list frozen $baseline "new RC" $after_rc ban $after_ban \
-    repair_design $after_design repair $after_repair final $final] {
-    puts $channel [format "%-14s %9.1f %10.1f %9.1f %9.1f %9.1f %6d %5d %7d %6.1f" $stage {*}$figures]
-  }
-  puts $channel [format "setup WNS loss before repair %.1f ps (RC %.1f, ban %.1f), after the ECO %.1f ps" \
-    [expr {$base_setup - $ban_setup}] [expr {$base_setup - $rc_setup}] [expr {$rc_setup - $ban_setup}] \
-    [expr {$base_setup - [lindex $final 0]}]]
-  foreach {label earlier later} [list "RC alone" $baseline_endpoints $rc_endpoints \
-    "RC and ban" $baseline_endpoints $ban_endpoints "after the ECO" $baseline_endpoints $final_endpoints] {
-    lassign [largest_loss $earlier $later] loss pin
-    puts $channel [format "largest endpoint loss, %s: %.1f ps at %s" $label $loss $pin]
-  }
-  if {[llength $frozen_failures] > 0} {
-    puts $channel "FAIL frozen_views: changed [join [lrange $frozen_failures 0 9] {, }]"
-  } else {
-    puts $channel "PASS frozen_views: outline, [llength [$block getBTerms]] pins, macros and power grid as frozen"
-  }
-}
-close $report
-if {[llength $frozen_failures] > 0} {
-  exit 1
-}
-puts "PASS banned_instances: none of [dict size $banned] banned cells left in $::env(LEVEL)"
+write_db $out/routed.odb

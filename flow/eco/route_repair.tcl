@@ -1,0 +1,78 @@
+# Repair of the ECO's routed database with the derived kit, and a detailed route of the nets
+# that it changed
+
+source flow/eco/stages.tcl
+source flow/pnr/repair_routed.tcl
+source flow/pnr/$::env(LEVEL)_route_repair.tcl
+set figures $out/route_repair_figures.tcl
+file delete $out/route_repaired.odb $out/final.odb $figures
+
+note "route repair on $::env(DB)"
+open_database $::env(DB)
+remove_fillers
+
+# Derived layer RC for the nets that repair changes. They are estimated from placement, and the
+# derived rules' extraction replaces that estimate on every net until repair changes it. Without
+# an estimate, repair times its nets by wire load models (EST-0027), which carry no wire: on the
+# fourth slice's ECO a hold buffer chosen that way drove u_in.in_eop_reg/D at 429 ps of slew
+# once routed.
+source $::env(LAYER_RC)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The extraction ran in a session of its own, because it rewrites the wires that the router later
+# reads
+read_corners $::env(SPEF)
+measure routed
+set ::env(BUILD) $out
+report_worst_paths routed 10
+
+if {!$route_repair} {
+  note "no repair on the routed database of $::env(LEVEL)"
+  keep lappend ::report_lines "route repair: none for $::env(LEVEL)"
+  write_db $out/route_repaired.odb
+  exit
+}
+
+# The flow's dont-use list and every banned cell
+set_repair_dont_use
+source flow/eco/ban.tcl
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+set cells_before [cell_states]
+set pins_before [net_pin_lists]
+
+# Repair, by the steps and margins of the level's own repair on the routed database
+global_route -start_incremental -allow_congestion
+repair_steps $route_repair_steps $setup_margin $route_hold_margin
+check_banned "route repair"
+measure route_repair
+
+# New cells keep a site from their neighbours. On the fourth slice's ECO both router markers
+# that outlasted two reroutes were shorts at the pins of new cells abutting others.
+legalize_changed_cells $cells_before 1
+lassign [destroy_changed_wires $cells_before $pins_before] changed rerouted
+note "$changed cells new, resized or moved, $rerouted nets to route again"
+
+set guide $out/route_repair.guide
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_iterations $congestion_iterations -guide_file $guide
+guide_unrouted_nets $guide
+
+set drc $out/route_repair_drc.rpt
+set retries [route_with_retry $guide $drc $::env(ROUTE_ITERATIONS)]
+note "detailed route done, $retries routes again after DRT-1231, [marker_count $drc] router markers"
+
+# Changed cells at the router's markers move first, and the nets at any marker left are routed
+# again. On the fourth slice's ECO the reroutes alone ended twice at the same marker on the pin of
+# a new buffer.
+set moved [move_cells_at_markers [changed_cells $cells_before] $guide $drc $::env(ROUTE_ITERATIONS)]
+reroute_marker_nets $guide $drc $::env(ROUTE_ITERATIONS)
+set markers [marker_count $drc]
+note "$moved changed cells moved off the router's markers, $markers router markers"
+
+set renamed [rename_changed_cells [dict map {name state} $cells_before {lindex $state 0}]]
+keep lappend ::report_lines "route repair ([join $route_repair_steps {, }]): $changed cells new, resized\
+  or moved, $rerouted nets routed again, $moved moved off router markers, cells renamed eco_* $renamed,\
+  router markers $markers"
+write_db $out/route_repaired.odb

@@ -1,0 +1,166 @@
+# Shared by the sessions of the ECO: the level's settings, progress, timing figures and the
+# frozen views
+
+source flow/pnr/libs.tcl
+source flow/pnr/timing.tcl
+source flow/pnr/$::env(LEVEL).tcl
+source flow/pnr/$::env(LEVEL)_backend.tcl
+set_thread_count $::env(THREADS)
+set out $::env(OUT)
+file mkdir $out
+
+# Progress with the time of day, also in a file of its own, because the log is written in blocks
+proc note {text} {
+  utl::info FLW 90 $text
+  set file [open $::out/stages.txt a]
+  puts $file "[clock format [clock seconds] -format %H:%M:%S] $text"
+  close $file
+}
+
+# Figures for the later sessions, as Tcl commands in a file of each session's own
+proc keep {args} {
+  set file [open $::figures a]
+  puts $file [list {*}$args]
+  close $file
+}
+
+proc open_database {db} {
+  read_db $db
+  read_kit_liberty_corners
+  set ::block [ord::get_db_block]
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+
+  # Scan paths get hold repair in the same session, as in the flow
+  unset_case_analysis [get_ports scan_en]
+  if {$::max_fanout ne ""} {
+    set_max_fanout $::max_fanout [current_design]
+  }
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Outline, pins, macros and power grid as frozen, to compare at the end
+proc frozen_views {} {
+  set views [dict create]
+  dict set views outline [list [[$::block getDieArea] ll] [[$::block getDieArea] ur] \
+    [[$::block getCoreArea] ll] [[$::block getCoreArea] ur]]
+  foreach bterm [$::block getBTerms] {
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set views pin,[$bterm getName] [lsort $shapes]
+  }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set views macro,[$inst getName] [list [$inst getOrigin] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} continue
+    set shapes 0
+    set hash 0
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        incr shapes
+        set hash [expr {($hash * 31 + [$box xMin] + 7 * [$box yMin] + 13 * [$box xMax] + 17 * [$box yMax]) % 1000000007}]
+      }
+    }
+    dict set views grid,[$net getName] [list $shapes $hash]
+  }
+  return $views
+}
+
+# Timing of one stage at both corners, from whatever parasitics the session holds
+proc measure {stage} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  set setup [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]
+  set fast_setup [sta::time_sta_ui [sta::worst_slack_scene $fast max]]
+  set hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
+  set hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set cells 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set slvt_share [expr {100.0 * $slvt / $cells}]
+  note [format "%-12s setup WNS %7.1f ps (FF %6.1f), TNS %9.1f ps, hold WNS %6.1f ps FF %6.1f ps SS,\
+    %d slew %d cap, %d cells, %.1f%% SLVT" \
+    $stage $setup $fast_setup $tns $hold_fast $hold_slow $slew $capacitance $cells $slvt_share]
+  set row [list $setup $tns $fast_setup $hold_fast $hold_slow $slew $capacitance $cells $slvt_share]
+  keep lappend ::stage_rows [list $stage $row]
+  return $row
+}
+
+# ECO cells carry a prefix, so that the netlist and the frozen comparison can tell them. Registers
+# keep their names for the equivalence check. A later session's repair can make a cell whose
+# prefixed name is taken, so such a name gets a number.
+proc rename_changed_cells {masters} {
+  set renamed 0
+  set registers {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
+    if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+      lappend registers "$name $master"
+      continue
+    }
+    if {[string match eco_* $name]} continue
+    set new_name eco_$name
+    for {set n 1} {[$::block findInst $new_name] ne "NULL"} {incr n} {
+      set new_name eco_${name}_$n
+    }
+    if {[$inst rename $new_name]} {
+      incr renamed
+    }
+  }
+  note "$renamed changed cells renamed eco_*, [llength $registers] registers resized"
+  foreach entry $registers {
+    utl::info FLW 95 "register resized: $entry"
+  }
+  return $renamed
+}
+
+# Setup slack of every constrained endpoint
+proc endpoint_slacks {} {
+  set slacks [dict create]
+  foreach pin [sta::endpoints] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  return $slacks
+}
+
+proc largest_loss {before after} {
+  set worst {0 ""}
+  dict for {pin slack} $after {
+    if {![dict exists $before $pin]} continue
+    set loss [expr {[dict get $before $pin] - $slack}]
+    if {$loss > [lindex $worst 0]} {
+      set worst [list $loss $pin]
+    }
+  }
+  return $worst
+}
+
+# The kit's extraction rules have one corner, so both timing corners read the same file
+proc read_corners {file} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $file
+  }
+}

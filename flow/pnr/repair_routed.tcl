@@ -1,0 +1,286 @@
+# Repair of a routed database and the route of the nets that it changed
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [cell_state $inst]
+  }
+  return $states
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_pin_lists {} {
+  set lists [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set lists [$net getName] [net_pins $net]
+  }
+  return $lists
+}
+
+proc repair_steps {steps setup_margin hold_margin} {
+  if {"design" in $steps} {
+    repair_design
+  }
+  if {"setup" in $steps} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+  if {"hold" in $steps} {
+    repair_hold $hold_margin
+  }
+}
+
+# Only new and resized cells are legalized; the rest are locked in place meanwhile. A padding
+# in sites keeps the new cells that far from their neighbours.
+proc legalize_changed_cells {states {padding 0}} {
+  set locked {}
+  set padded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $states $name] && [dict get $states $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {$padding > 0 && ![dict exists $states $name]} {
+      dpl::set_padding_inst $inst $padding $padding
+      lappend padded $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
+  check_placement -verbose
+  global_connect
+}
+
+proc changed_cells {states} {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $states $name] || [dict get $states $name] ne [cell_state $inst]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Wires of every net whose pins changed or moved are removed, so that the router routes them
+# from new guides. Wires left on a moved pin would count as shorts in the whole neighbourhood.
+proc destroy_changed_wires {states pin_lists} {
+  set changed [changed_cells $states]
+  set rerouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $pin_lists $name] || [dict get $pin_lists $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+    if {!$touched} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [list [dict size $changed] $rerouted]
+}
+
+# Nets that keep their wires lose their guides, so that track assignment and the router's first
+# passes take only the nets that are routed again (21,000 track wires instead of 311,000)
+proc guide_unrouted_nets {guide_file} {
+  read_guides $guide_file
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
+
+# The router can stop in pin access (DRT-1231) on a pin of a net that repair did not touch,
+# next to the new cells. That net's wires are removed too and the route runs again, at most
+# three times.
+proc route_with_retry {guide_file drc_report iterations} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} break
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error $message
+    }
+    set cleared 0
+    foreach line [split $output \n] {
+      if {![string match {*DRT-1231*} $line]} continue
+      foreach word [regexp -all -inline {[^\s(),]+} $line] {
+        set net [$block findNet $word]
+        set slash [string last / $word]
+        if {$net eq "NULL" && $slash > 0} {
+          set inst [$block findInst [string map {\\ ""} [string range $word 0 [expr {$slash - 1}]]]]
+          if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL"} {
+              set net [$iterm getNet]
+            }
+          }
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    if {$cleared == 0} {
+      error "DRT-1231 named no routed net"
+    }
+    utl::warn FLW 92 "detailed route stopped in pin access; $cleared more nets lose their wires"
+    guide_unrouted_nets $guide_file
+  }
+  return [expr {$attempt - 1}]
+}
+
+proc marker_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match "*srcs:*" $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend nets $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+proc marker_count {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# Nets at the router's last markers lose their wires and are routed again, at most twice. On the
+# fourth slice the repair's route of 157 nets ended at three end-of-line markers between two nets.
+proc reroute_marker_nets {guide_file drc_report iterations {rounds 2}} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set nets [marker_nets $drc_report]
+    if {[llength $nets] == 0} break
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 93 "[llength $nets] nets at the router's markers lose their wires: [lrange $nets 0 9]"
+    guide_unrouted_nets $guide_file
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  }
+}
+
+proc marker_boxes {report} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+    }
+  }
+  close $file
+  return $boxes
+}
+
+# A marker that outlasts a reroute on a changed cell is left to placement. Each changed cell
+# within a quarter micron of a marker moves off its site, which a placement blockage holds while
+# the cell is legalized again, and its nets and the marker's are routed again. On the fourth
+# slice's ECO the pin of a new buffer kept one short through two reroutes.
+proc move_cells_at_markers {changed guide_file drc_report iterations} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] / 4}]
+  set moved {}
+  foreach box [marker_boxes $drc_report] {
+    lassign $box x1 y1 x2 y2
+    foreach inst [$block getInsts] {
+      if {![dict exists $changed [$inst getName]] || $inst in $moved} continue
+      set b [$inst getBBox]
+      if {[$b xMax] + $margin >= $x1 && [$b xMin] - $margin <= $x2
+          && [$b yMax] + $margin >= $y1 && [$b yMin] - $margin <= $y2} {
+        lappend moved $inst
+      }
+    }
+  }
+  if {[llength $moved] == 0} {
+    return 0
+  }
+
+  global_route -start_incremental -allow_congestion
+  set blockages {}
+  foreach inst $moved {
+    set b [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  check_placement -verbose
+
+  set nets [marker_nets $drc_report]
+  foreach inst $moved {
+    utl::warn FLW 94 "[$inst getName] at the router's markers moves to [$inst getLocation]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion -guide_file $guide_file
+  guide_unrouted_nets $guide_file
+  route_with_retry $guide_file $drc_report $iterations
+  return [llength $moved]
+}
