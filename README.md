@@ -117,8 +117,12 @@ figure and cause. In short:
   of the whole block; on the frozen third slice it ended at 4 router markers
   with extracted setup +0.1 ps and hold +3.1 ps (run record "Kit-update ECO of
   the second routed slice"). On the fourth slice it ended at setup -10.8 ps,
-  hold +3.3 ps and 39 slew pins before a repair on its routed database,
-  which is being added. The top's ECO has not run.
+  hold +3.3 ps and 39 slew pins. A repair on the ECO's routed database now
+  follows the route (`flow/eco/route_repair.tcl`); on the fourth slice's ECO
+  it read setup +10.1 ps, hold +10.0 ps at FF, 2 pins over the slew limit and
+  2 router markers at the end (`make eco-slice` on the fourth slice's frozen
+  database). The ECO has not run on the fifth slice, and the top's ECO has
+  not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
   routed top).
