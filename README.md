@@ -120,8 +120,8 @@ figure and cause. In short:
   hold +3.3 ps and 39 slew pins. A repair on the ECO's routed database now
   follows the route (`flow/eco/route_repair.tcl`); on the fourth slice's ECO
   it read setup +10.1 ps, hold +10.0 ps at FF, 2 pins over the slew limit and
-  2 router markers at the end (`make eco-slice` on the fourth slice's frozen
-  database). The ECO has not run on the fifth slice, and the top's ECO has
+  2 router markers at the end (the ECO stage's progress log of its run on the
+  fourth slice's frozen database). The ECO has not run on the fifth slice, and the top's ECO has
   not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
