@@ -149,7 +149,8 @@ $(ECO_SLICE)/routed.odb: $(ECO_SCRIPTS) flow/pnr/raq_slice.tcl flow/pnr/raq_slic
 $(ECO_SLICE)/routed.slow.spef: $(ECO_SLICE)/routed.odb
 	$(call eco_extract,$<,$@,$(ECO_SLICE)/routed_extract.log)
 
-$(ECO_SLICE)/route_repaired.odb: $(ECO_SLICE)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/raq_slice_route_repair.tcl
+$(ECO_SLICE)/route_repaired.odb: $(ECO_SLICE)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/repair_routed.tcl \
+  flow/pnr/raq_slice_route_repair.tcl
 	$(call eco_session,raq_slice,$(ECO_SLICE),route_repair,$(ECO_SLICE)/routed.odb,SPEF=$<)
 
 $(ECO_SLICE)/final.odb: $(ECO_SLICE)/route_repaired.odb flow/eco/finish.tcl
@@ -166,7 +167,8 @@ $(ECO_TOP)/routed.odb: $(ECO_SCRIPTS) flow/pnr/raq_top.tcl flow/pnr/raq_top_back
 $(ECO_TOP)/routed.slow.spef: $(ECO_TOP)/routed.odb
 	$(call eco_extract,$<,$@,$(ECO_TOP)/routed_extract.log)
 
-$(ECO_TOP)/route_repaired.odb: $(ECO_TOP)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/raq_top_route_repair.tcl
+$(ECO_TOP)/route_repaired.odb: $(ECO_TOP)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/repair_routed.tcl \
+  flow/pnr/raq_top_route_repair.tcl
 	$(call eco_session,raq_top,$(ECO_TOP),route_repair,$(ECO_TOP)/routed.odb,SPEF=$< $(ECO_TOP_VIEWS))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/route_repaired.odb flow/eco/finish.tcl

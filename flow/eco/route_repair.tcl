@@ -42,9 +42,11 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set cells_before [cell_states]
 set pins_before [net_pin_lists]
 
-# Repair, by the steps and margins of the level's own repair on the routed database
+# Repair, by the steps and margins of the level's own repair on the routed database. Slew is
+# repaired to 10% under the limit: on the fourth slice's ECO two pins at 319.8 ps before repair
+# read 326.4 ps once their neighbours were routed again and the block extracted.
 global_route -start_incremental -allow_congestion
-repair_steps $route_repair_steps $setup_margin $route_hold_margin
+repair_steps $route_repair_steps $setup_margin $route_hold_margin 10
 check_banned "route repair"
 measure route_repair
 

@@ -29,9 +29,9 @@ proc net_pin_lists {} {
   return $lists
 }
 
-proc repair_steps {steps setup_margin hold_margin} {
+proc repair_steps {steps setup_margin hold_margin {slew_margin 0}} {
   if {"design" in $steps} {
-    repair_design
+    repair_design -slew_margin $slew_margin
   }
   if {"setup" in $steps} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
