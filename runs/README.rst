@@ -54,12 +54,15 @@ slice-33  raq_slice repair at global  groute      4.2        0.0        -5.7   3
 slice-34  raq_slice repair at global  routed      --         --         --     --         9,114 --
 slice-35  raq_slice kit-update ECO    eco repair  -14.3      -23.2      -15.3  --         --    --
 slice-36  raq_slice kit-update ECO    eco routed  0.1        0.0        +3.1   --         4     --
-slice-37  raq_slice fourth routed      groute      -5.8       -25.1      +2.5   0          --    --
-slice-38  raq_slice fourth routed      routed      --         --         --     --         2,478 --
-slice-39  raq_slice fourth routed      groute      -18.1      -101.8     +4.1   0          --    9,790
-slice-40  raq_slice fourth routed      routed      -0.5       -0.6       +0.2   --         0     9,790
-slice-41  raq_slice fourth routed      route rep.  14.1       0.0        +5.8   --         3     9,796
-slice-42  raq_slice fourth routed      route rep.  0.4        0.0        +10.0  --         3     9,796
+slice-37  raq_slice fourth routed     groute      -5.8       -25.1      +2.5   0          --    --
+slice-38  raq_slice fourth routed     routed      --         --         --     --         2,478 --
+slice-39  raq_slice fourth routed     groute      -18.1      -101.8     +4.1   0          --    9,790
+slice-40  raq_slice fourth routed     routed      -0.5       -0.6       +0.2   --         0     9,790
+slice-41  raq_slice fourth routed     route rep.  14.1       0.0        +5.8   --         3     9,796
+slice-42  raq_slice fourth routed     route rep.  0.4        0.0        +10.0  --         3     9,796
+slice-43  raq_slice kit-update ECO    eco routed  -10.8      -53.0      +3.3   --         0     --
+slice-44  raq_slice kit-update ECO    route rep.  10.1       0.0        +10.0  --         2     --
+slice-45  raq_slice kit-update ECO    route rep.  11.4       0.0        +9.9   --         8     --
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -133,7 +136,12 @@ extraction), slice-41 the repair of setup and hold on that routed
 database and slice-42 the repair of slew, setup and hold, the pass's final
 database (the flow's extraction; DRC is the router's count after the repair's
 route, which sign-off does not count; sign-off reads setup +12.2 ps and hold
-+4.2 ps on slice-42). Row top-31 is the top's first global route on the fourth slice's
++4.2 ps on slice-42). Rows slice-43 to slice-45 are the kit-update ECO of the
+fourth routed slice (record "Kit-update ECO of the second routed slice",
+section "Repair on the routed database of the fourth slice's ECO"): slice-43
+its route before any repair on the routed database, slice-44 and slice-45
+runs 1 and 2 of that repair, each with the derived rules' extraction of the
+final layout; DRC is the router's marker count. Row top-31 is the top's first global route on the fourth slice's
 views, with 15 congestion rounds, before the flow took 40; that run was
 stopped in detailed routing so that the top could start again on the slice's
 final views.

@@ -255,8 +255,158 @@ Setup and hold are both positive on the stage's own extraction. The nine
 slew violations were not looked at.
 
 
+Repair on the routed database of the fourth slice's ECO
+=======================================================
+
+``make eco-slice eco-slice-views THREADS=8`` (four threads) at ``177f3fd``
+on the fourth routed slice repaired setup to +11.0 ps at the estimate. The
+ECO then routes every signal net again, and the result, extracted with the
+derived rules, lost that gain. Every one of the ten worst paths starts at
+``u_in.line_count[2]_reg/QN``, and the router ended at no marker:
+
+.. code-block:: text
+
+   final        setup WNS   -10.8 ps (FF  278.9), TNS     -53.0 ps, hold WNS    3.3 ps FF    7.7 ps SS, 39 slew 0 cap, 38039 cells, 11.3% SLVT
+
+Fix
+---
+
+The ECO now ends in a repair on its routed database, as the flow's levels
+do. ``eco.tcl`` stops after the route and writes ``routed.odb``. The routed
+wires are extracted with the derived rules in a session of their own
+(``routed.slow.spef``), and ``flow/eco/route_repair.tcl`` repairs with the
+level's route-repair steps (design, setup, hold) and margins (setup 10 ps,
+hold 10 ps), the flow's dont-use list and every banned cell. It legalizes
+only new and resized cells, routes only their nets and the nets whose pins
+changed from an incremental global route, and writes ``route_repaired.odb``.
+New and resized cells take the ``eco_`` prefix. ``flow/eco/finish.tcl`` then
+places fill, compares the frozen views, writes the final files and the
+report. Figures pass from one session to the next in ``*_figures.tcl`` files
+beside the databases. The procedures that the repair shares with the flow's
+own repair stage are in ``flow/pnr/repair_routed.tcl``.
+
+Three things differ from the flow's repair. First, the nets that repair
+changes are estimated from placement with the derived layer RC, and the
+extracted parasitics are read over that estimate. Without it, repair times
+those nets by wire load models (EST-0027). In run A below, a hold
+buffer (``eco_hold9139``) then drove ``u_in.in_eop_reg/D`` at 429 ps once
+routed. Fill must be removed before the estimate, or repair stops with
+EST-0104. Second, new cells are legalized one site from their neighbours,
+and changed cells at the router's markers move off their sites before the
+nets at the markers are routed again. Third, design repair works to 10%
+under the slew limit. Before it, ``place2368/A`` and ``place2369/A`` read
+319.8 ps before repair and 326.4 ps at the end, although their net was not
+routed again.
+
+Runs
+----
+
+All runs used four threads. Runs A and B repaired the ECO's routed database
+of ``177f3fd`` (its ``final.odb`` with fill removed, and its SPEF) outside
+make. Run 1 is ``make eco-slice eco-slice-views`` end to end at ``4355685``.
+Run 2 repeated its repair, fill and views at ``53c8758`` from run 1's
+``routed.odb`` (``make -o build/raq_slice_eco/routed.odb``). Both make runs
+need ``-o build/raq_slice/final.odb`` in this build folder, which holds the
+frozen database without the stages before it, so that make does not rebuild
+the frozen slice.
+
+===== ============================= ========= ======== ======== ======== ====== ===== ========
+run   repair                        setup     TNS      hold FF  hold SS  slew   cells router
+                                    (ps)      (ps)     (ps)     (ps)     pins         markers
+===== ============================= ========= ======== ======== ======== ====== ===== ========
+--    none (ECO at ``177f3fd``)     -10.8     -53.0    +3.3     +7.7     39     --    0
+A     flow's, wire load estimates   +10.1     0.0      +10.0    +22.8    4      43    2
+1     placement estimates, padding, +10.1     0.0      +10.0    +22.8    2      43    2
+      cells moved at markers
+2     as 1, slew 10% under limit    +11.4     0.0      +9.9     +22.8    0      61    8
+===== ============================= ========= ======== ======== ======== ====== ===== ========
+
+Cells are those that the repair added, resized or moved. Run B, with the
+placement estimates and the padding, read +15.7 ps and no slew miss at the
+estimate and ended at one marker after two reroutes. It was not extracted.
+
+Run 1's repair took 73 minutes, of which the detailed route took 19 and
+the three rounds at the markers 52, most of each in pin access and the
+first iteration over the whole block. The ECO's own session took 43 minutes, as
+before, and ended at no marker again. The make run was stopped by a SIGTERM
+from outside just after ``routed.odb`` was written, and went on from there.
+Run 2's repair took 91 minutes.
+
+.. code-block:: text
+
+   route repair (design, setup, hold): 61 cells new, resized or moved, 119 nets routed again, 3 moved off router markers, cells renamed eco_* 61, router markers 8
+   route_repair        15.7        0.0     279.0      10.0      23.2      0     0   38094   11.3
+   final               11.4        0.0     278.2       9.9      22.8      0     0   38094   11.3
+   largest endpoint loss, after the ECO: 146.1 ps at in_data[229]_reg/D
+   PASS frozen_views: outline, 774 pins, macros and power grid as frozen
+   PASS banned_cells: none of 137 banned cells among 38147 instances in build/raq_slice_eco/final.v
+
+The markers did not go. In run A both shorts sat at the pins of new cells
+(``hold9164`` and the buffer ``load_slew9131`` beside ``u_data_hi``), and two
+reroutes ended at the same markers. In runs B and 1 the buffer's short
+stayed through two reroutes. Moved one row down, the buffer took a short at
+its other pin. The DEF of run 1 shows no overlap of the two nets at either
+of its two markers, and sign-off's routing, DRC and LVS passed on it. Run
+2's slew repair changed other nets, and one of its four marker places, an
+M3 spacing between ``sin_data[229]`` and VDD, is real.
+
+Sign-off
+--------
+
+``signoff run signoff/raq_slice_eco.toml -j 4`` ran on both make runs with
+``--out build/so_slice_eco``. Each took about 25 minutes.
+
+.. code-block:: text
+
+   run 2:
+   FAIL  frozen       5 of 8 items passed, 94 s
+           fail placement: 1814 changes: _27651_ (removed), _27669_ (removed), _27690_ (removed), _27691_ (removed), _27698_ (removed) and 1809 more
+           fail logic: 1715 changes: _49164_ (its logic differs from eco__34581__first_level.Y on), ... and 1710 more
+           fail listed: 2 frozen.except names that match no change: eco_*, FILLER*
+   FAIL  routing      5 of 6 items passed, 954 s
+           fail rules/Metal_Spacing/M3: 1 in .../so_slice_eco/routing/violations.txt: VDD and sin_data[229] at 142.156 4.590 um
+   FAIL  clocks       8 of 10 items passed, 1103 s
+           fail slew/func/TT: 90.615 ps (at most 60), ack_entry[2]_reg/CLK; 1 of 7554 pins over
+           fail slew/shift/TT: 90.615 ps (at most 60), ack_entry[2]_reg/CLK; 1 of 7554 pins over
+   FAIL  rtl          5 of 6 items passed, 1481 s
+           fail registers: 25 of 7573 registers' next states differ from the RTL: u_drain.victim_valid, u_index.best_age[0], ... and 20 more
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for raq_slice_eco: run once with --record, and commit it
+   SIGNOFF FAIL raq_slice_eco (not signed off): 26 passed; failed: rtl, frozen, routing, clocks, record
+
+Run 1 failed the same checks except routing, which passed, and failed
+electrical on the two slew pins (``place2369/A`` 0.3264 ns, at most 0.32).
+Its slack was +10.1 ps setup and +8.6 ps hold by sign-off's own extraction,
+run 2's +11.4 ps and +8.6 ps.
+
+Only routing comes from the repair. The frozen check lists the cells that
+the ban removed and split by their frozen names, while its exceptions name
+the new ``eco_`` cells, and splitting a three-group cell is more than the
+logic item allows. The clock-pin slew comes from the ECO's own route: the
+wire of ``clknet_leaf_110_clk_regs``, which clocks ``ack_entry[2]_reg``, has
+242 pieces after the ECO's route against 141 frozen, and the repair left it
+as it was. The rtl failure is the frozen slice's own (25 registers through
+``u_index.s2_entry[1][2]``), and the record item needs a run with
+``--record``, which we did not make.
+
+
 Failed or not checked
 =====================
+
+For the fourth slice's ECO:
+
+* Run 2 ends at 8 router markers in four places, one of them the M3
+  spacing that sign-off's routing check fails. Run 1 ends at 2 markers with
+  routing clean, but 2 pins 6.4 ps over the slew limit. Neither run meets
+  every target; the build folder holds run 2.
+* The frozen, clocks, rtl and record checks fail for the reasons above and
+  were not worked on. No ``--record`` run was made.
+* The repair on the routed database was not run on the top, whose ECO has
+  not run. ``flow/pnr/route_repair.tcl`` still has its own copy of the shared
+  procedures.
+* Hold at FF is +9.9 ps in run 2, under the repair's 10 ps margin, and the
+  largest endpoint loss moved to ``in_data[229]_reg/D`` (146.1 ps), on the
+  net at the M3 marker. Neither was looked into.
 
 For the third slice:
 

@@ -105,12 +105,15 @@ Each miss stands in `signoff/pending` with its figure and cause. In short:
   gives the cases no bench run reaches for slice 15 and top 110.
 - The specification's latency table gives 9 cycles for a 64-byte segment,
   and bench run `test=latency` measures 10; not yet reconciled.
-- Kit-update ECO: the ECO now routes every signal net again after a global
-  route of the whole block, which on the frozen third slice ended at 4 router
-  markers with extracted setup +0.1 ps and hold +3.1 ps (run record
-  "Kit-update ECO of the second routed slice", section on the third slice).
-  Its run on the fourth slice was started at this commit and had not
-  finished; the top's ECO has not run.
+- Kit-update ECO: on the fourth slice the ECO's route and a repair on its
+  routed database give extracted setup +11.4 ps, hold +9.9 ps at FF and no
+  slew miss, with outline, pins, macros and grid as frozen and no banned
+  cell. Its sign-off fails routing (one M3 spacing to VDD at
+  `sin_data[229]`), frozen (the check's exceptions name the new `eco_`
+  cells, not the split ones), clocks (90.6 ps at TT on one clock pin after the
+  ECO's route), rtl (as frozen) and record (run record "Kit-update ECO of
+  the second routed slice", section on the fourth slice's repair). The
+  top's ECO has not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
   routed top).
