@@ -69,6 +69,9 @@ slice-48  raq_slice fifth routed      route rep.  --         --         --     -
 slice-49  raq_slice fifth routed      groute      -27.4      -564.3     -5.1   0          --    9,780
 slice-50  raq_slice fifth routed      routed      -26.7      -399.7     -10.2  --         0     9,780
 slice-51  raq_slice fifth routed      route rep.  -8.4       -70.5      +5.1   --         0     9,783
+slice-52  raq_slice kit-update ECO    eco routed  -10.8      -53.0      +3.3   --         0     --
+slice-53  raq_slice kit-update ECO    route rep.  10.1       0.0        +10.0  --         2     --
+slice-54  raq_slice kit-update ECO    route rep.  11.4       0.0        +9.9   --         8     --
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -145,7 +148,12 @@ extraction), slice-41 the repair of setup and hold on that routed
 database and slice-42 the repair of slew, setup and hold, the pass's final
 database (the flow's extraction; DRC is the router's count after the repair's
 route, which sign-off does not count; sign-off reads setup +12.2 ps and hold
-+4.2 ps on slice-42). Row top-31 is the top's first global route on the fourth slice's
++4.2 ps on slice-42). Rows slice-43 to slice-45 are the kit-update ECO of the
+fourth routed slice (record "Kit-update ECO of the second routed slice",
+section "Repair on the routed database of the fourth slice's ECO"): slice-43
+its route before any repair on the routed database, slice-44 and slice-45
+runs 1 and 2 of that repair, each with the derived rules' extraction of the
+final layout; DRC is the router's marker count. Row top-31 is the top's first global route on the fourth slice's
 views, with 15 congestion rounds, before the flow took 40; that run was
 stopped in detailed routing so that the top could start again on the slice's
 final views.

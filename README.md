@@ -113,16 +113,15 @@ figure and cause. In short:
   gives the cases no bench run reaches for the other two.
 - The specification's latency table gives 9 cycles for a 64-byte segment,
   and bench run `test=latency` measures 10; not yet reconciled.
-- Kit-update ECO: the ECO routes every signal net again after a global route
-  of the whole block; on the frozen third slice it ended at 4 router markers
-  with extracted setup +0.1 ps and hold +3.1 ps (run record "Kit-update ECO of
-  the second routed slice"). On the fourth slice it ended at setup -10.8 ps,
-  hold +3.3 ps and 39 slew pins. A repair on the ECO's routed database now
-  follows the route (`flow/eco/route_repair.tcl`); on the fourth slice's ECO
-  it read setup +10.1 ps, hold +10.0 ps at FF, 2 pins over the slew limit and
-  2 router markers at the end (the ECO stage's progress log of its run on the
-  fourth slice's frozen database). The ECO has not run on the fifth slice, and the top's ECO has
-  not run.
+- Kit-update ECO: on the fourth slice the ECO's route and a repair on its
+  routed database give extracted setup +11.4 ps, hold +9.9 ps at FF and no
+  slew miss, with outline, pins, macros and grid as frozen and no banned
+  cell. Its sign-off fails routing (one M3 spacing to VDD at
+  `sin_data[229]`), frozen (the check's exceptions name the new `eco_`
+  cells, not the split ones), clocks (90.6 ps at TT on one clock pin after the
+  ECO's route), rtl (as frozen) and record (run record "Kit-update ECO of
+  the second routed slice", section on the fourth slice's repair). The ECO has
+  not run on the fifth slice, and the top's ECO has not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
   routed top).
