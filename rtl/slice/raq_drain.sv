@@ -858,7 +858,11 @@ module raq_drain
 
   assign send = sout_valid & sout_ready;
   assign buffer_write = data_inflight | copy_line;
-  assign buffer_wdata = copy_line ? in_data : data_rdata;
+  // The reader's line and a write-through line never arrive in one cycle (a_one_writer), so the
+  // data select is the reader's registered in-flight bit. Selecting on copy_line put the framing
+  // logic behind the input register in front of 256 select loads, and the path from
+  // u_in.in_valid_reg into the sout_data port registers missed setup at SS by 8.4 ps.
+  assign buffer_wdata = data_inflight ? data_rdata : in_data;
   assign push_reader = data_take & (link_kind != READ_DISCARD);
   assign held_room = ~held[1].valid;
 
@@ -1143,6 +1147,7 @@ module raq_drain
     !copy_begin || (!held[0].valid && (buffer_count == '0)));
   a_offer_held: assert property (@(posedge clk) disable iff (!rst_n)
     !$past(sout_valid && !sout_ready) || (sout_valid && (offer_line == $past(offer_line))));
+  a_one_writer: assert property (@(posedge clk) disable iff (!rst_n) !(data_inflight && copy_line));
   a_copy_offered_kept: assert property (@(posedge clk) disable iff (!rst_n) !copy_cancel || !sout_valid);
 
 endmodule
