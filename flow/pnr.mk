@@ -144,7 +144,7 @@ build/raq_slice/abstract.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/abstract.tcl flow/pnr/timing.tcl)
 
 build/raq_slice/cts.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/clock_sides.tcl flow/pnr/raq_slice_backend.tcl)
+	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/clock_sides.tcl flow/pnr/port_clocks.tcl flow/pnr/raq_slice_backend.tcl)
 
 build/raq_slice/global_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/global_route.tcl flow/pnr/corners.tcl)
@@ -153,13 +153,13 @@ build/raq_slice/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_slice/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl)
 
 build/raq_slice/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)
 
 build/raq_top/cts.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/clock_sides.tcl flow/pnr/slice_trunk.tcl flow/pnr/raq_top_backend.tcl)
+	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/clock_sides.tcl flow/pnr/port_clocks.tcl flow/pnr/slice_trunk.tcl flow/pnr/raq_top_backend.tcl)
 
 build/raq_top/global_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/global_route.tcl flow/pnr/corners.tcl)
@@ -168,7 +168,7 @@ build/raq_top/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_top/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl)
 
 build/raq_top/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)

@@ -117,6 +117,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 setup_parasitics
 
+# Port registers far ahead of the mean clock arrival get a clock buffer of their own
+if {$port_clock_early ne ""} {
+  source flow/pnr/port_clocks.tcl
+  balance_port_clocks $port_clock_early $port_clock_buffer
+  setup_parasitics
+}
+
 # The flow leaves the scan enable free, so that its net gets a buffer tree and the shift
 # paths get hold repair. Sign-off holds it in each mode.
 unset_case_analysis [get_ports scan_en]

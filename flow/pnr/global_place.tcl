@@ -28,6 +28,25 @@ source flow/pnr/scan_stitch.tcl
 
 # Port buffers, once the scan ports have loads
 buffer_ports {*}$port_buffers
+
+# An output port whose net also reaches logic inside (a scan chain's last register, a port
+# register that the level reads back) gets a buffer of its own, so that the port's wire and load
+# stay off the inner paths. On the fifth slice six scan outputs met logic with no buffer between.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} continue
+  set name [$bterm getName]
+  insert_buffer -buffer_cell $output_port_buffer -load_pins [get_ports $name] \
+    -buffer_name outbuf_[string map {[ _ ] _} $name]
+  utl::info FLW 125 "output $name shares its net with $loads loads inside: a buffer of its own"
+}
 global_connect
 
 # Unconstrained endpoints stop the flow

@@ -33,4 +33,6 @@ set place_density 0.60
 # corner, and on the fifth pass 285 of the 393 output buffers stood in the last 5 um of the east
 # edge, where the route and its repair ended with 3 and 33 markers.
 set port_buffers {-inputs}
+# Buffer of an output port whose net also reaches logic inside (global_place.tcl)
+set output_port_buffer BUFx4f_ASAP7_75t_R
 set tap_distance 25

@@ -13,6 +13,12 @@ set cts_options {-dont_use_dummy_load -delay_buffer_derate 0.7}
 set setup_margin 10
 set hold_margin 10
 set max_fanout 24
+# A port register clocked more than this many ps ahead of the port registers' mean arrival at
+# the tree gets a clock buffer of its own (port_clocks.tcl). Sign-off allows 55.6 ps from the
+# mean after routing; the fifth slice's estimate at the tree put in_seq[23]_reg 53.6 ps ahead,
+# and the routed slice 55.7 ps.
+set port_clock_early 30
+set port_clock_buffer BUFx2_ASAP7_75t_L
 
 # Routing
 set routing_adjustment 0.25

@@ -76,4 +76,6 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.70
 set port_buffers {}
+# Buffer of an output port whose net also reaches logic inside (global_place.tcl)
+set output_port_buffer BUFx4f_ASAP7_75t_R
 set tap_distance 25

@@ -4,6 +4,7 @@
 source flow/pnr/libs.tcl
 source flow/pnr/timing.tcl
 source flow/pnr/corners.tcl
+source flow/pnr/repair_routed.tcl
 source flow/pnr/$::env(LEVEL).tcl
 source flow/pnr/$::env(LEVEL)_backend.tcl
 source flow/pnr/$::env(LEVEL)_route_repair.tcl
@@ -18,6 +19,61 @@ set block [ord::get_db_block]
 if {!$route_repair} {
   utl::info FLW 90 "no repair on the routed database of $::env(LEVEL)"
   write_db $::env(BUILD)/route_repaired.odb
+  exit
+}
+
+# Routed timing from the parasitics that extract.tcl wrote in a session of its own. Extraction
+# rewrites the database's wires, and after it in the same session the router's first pass
+# counted 606,134 violations at 30%, where it counts about 4,000 without it.
+read_spef -corner slow $::env(BUILD)/route.slow.spef
+read_spef -corner fast $::env(BUILD)/route.slow.spef
+report_worst_paths route 10
+report_worst_slack -min -digits 1
+report_corner_slack route
+report_violating_endpoints route
+
+# Repair settings as at the tree and the global route
+unset_case_analysis [get_ports scan_en]
+if {$max_fanout ne ""} {
+  set_max_fanout $max_fanout [current_design]
+}
+set_repair_dont_use
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+set cells_before [cell_states]
+set pins_before [net_pin_lists]
+
+# Repair, by the steps that the level names. Slew is repaired to 10% under the limit: the resizer
+# times the nets that it changes without their routed wires (EST-0027), and on the fifth slice
+# three pins that it left at or under the limit read up to 344.6 ps once routed and extracted.
+remove_fillers
+global_route -start_incremental -allow_congestion
+repair_steps $route_repair_steps $setup_margin $route_hold_margin 10
+
+# Only new and resized cells are legalized, a site from their neighbours
+legalize_changed_cells $cells_before 1
+lassign [destroy_changed_wires $cells_before $pins_before] changed rerouted
+utl::info FLW 91 "$changed cells new, resized or moved, $rerouted nets to route again"
+
+set guide $::env(BUILD)/route_repair.guide
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_iterations $congestion_iterations -guide_file $guide
+guide_unrouted_nets $guide
+
+set drc $::env(BUILD)/route_repair_drc.rpt
+set retries [route_with_retry $guide $drc $route_iterations]
+utl::info FLW 95 "detailed route done, $retries routes again after DRT-1231, [marker_count $drc] router markers"
+
+# Changed cells at the router's markers move off their sites, and the nets at any marker left are
+# routed again
+set moved [move_cells_at_markers [changed_cells $cells_before] $guide $drc $route_iterations]
+reroute_marker_nets $guide $drc $route_iterations
+utl::info FLW 96 "$moved changed cells moved off the router's markers, [marker_count $drc] router markers"
+
+write_db $::env(BUILD)/route_repaired.odb
   exit
 }
 
