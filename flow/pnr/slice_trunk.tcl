@@ -103,8 +103,24 @@ add_stage $loads
 lassign [chain_arrivals] top_after slice_after
 set stage_delay [expr {$gap >= 0 ? $top_after - $top_before : $slice_after - $slice_before}]
 set stage_delay [expr {max($stage_delay, 1.0)}]
-set stages [expr {max(0, int(round(abs($gap) / $stage_delay)) - 1)}]
-for {set i 0} {$i < $stages} {incr i} {
+set stages [expr {int(round(abs($gap) / $stage_delay))}]
+
+# A gap under half a stage takes no stage. On the top of the output slots the one stage of
+# 71.7 ps went in front of the slices for a gap of about 19 ps, and left them 53 ps behind the
+# top's registers.
+if {$stages == 0} {
+  set stage [lindex $chain 0]
+  set stage_net [[$stage findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $split_net
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $stage_net
+  set chain {}
+  set chain_end $split_net
+}
+for {set i 1} {$i < $stages} {incr i} {
   add_stage $loads
 }
 lassign [chain_arrivals] top_mean slice_arrival
