@@ -133,7 +133,7 @@ if {$max_fanout ne ""} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 

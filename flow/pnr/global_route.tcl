@@ -50,7 +50,7 @@ if {$groute_repair} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_hold $groute_hold_margin
-  detailed_placement
+  detailed_placement -max_displacement $legalize_displacement
   global_route -end_incremental -allow_congestion -verbose \
     -guide_file $::env(BUILD)/route.guide
   estimate_parasitics -global_routing

@@ -19,6 +19,8 @@ set max_fanout 24
 # and the routed slice 55.7 ps.
 set port_clock_early 30
 set port_clock_buffer BUFx2_ASAP7_75t_L
+# Legalization after repair, in um as x and y (the placer's default of 0 is 500 sites and 100 rows)
+set legalize_displacement 0
 
 # Routing
 set routing_adjustment 0.25

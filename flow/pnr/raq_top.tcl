@@ -74,7 +74,9 @@ set max_chain_length 1000
 # Placement and routing
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.70
+# The placer packs the spill engine's beat registers in the north strip to its target density,
+# and repair then found no room there (DPL-0036 on the top of the output slots at 0.70)
+set place_density 0.62
 set port_buffers {}
 # Buffer of an output port whose net also reaches logic inside (global_place.tcl)
 set output_port_buffer BUFx4f_ASAP7_75t_R

@@ -17,6 +17,11 @@ set max_fanout {}
 # and the routed slice 55.7 ps.
 set port_clock_early 30
 set port_clock_buffer BUFx2_ASAP7_75t_L
+# Legalization after repair, in um as x and y. The north strip has no rows under it where it
+# runs over the slices, so a cell there can only move along it: on the top of the output slots
+# five of the spill engine's beat registers and a leaf buffer found no site within the default
+# 500 sites after the global route's repair (DPL-0036).
+set legalize_displacement {100 30}
 
 # Routing
 set routing_adjustment 0.25
