@@ -127,7 +127,7 @@ proc balance_port_clocks {early buffer_cell} {
     set iterm [$inst findITerm CLK]
     set pin [get_pins [string map {[ \[ ] \]} $name]/CLK]
     lassign [$iterm getAvgXY] ok x y
-    set buffer_name portclk_[string map {. _ [ _ ] _ / _} [$inst getName]]
+    set buffer_name portclk_[string map {\\ {} . _ [ _ ] _ / _} [$inst getName]]
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer_name \
       -net_name ${buffer_name}_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr count
