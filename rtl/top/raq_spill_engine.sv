@@ -104,7 +104,7 @@ module raq_spill_engine
   logic                       take;
   logic                       take_next;
   logic                       take_last;
-  logic [1:0]                 credit;
+  logic                       credit;
 
   // Outstanding write table
   logic [WRITE_IDS-1:0]                 table_busy;
@@ -119,23 +119,22 @@ module raq_spill_engine
   logic [KEY_BITS:0]                    slot_offset;
   logic [63:0]                          slot_address;
 
-  // Write data queue: two beats, the output one and one behind it
+  // Write data queue: three beats, the count as a thermometer code
   beat_t                                push_beat;
   logic                                 push;
   beat_t                                beat_out;
-  logic                                 write_at;
-  logic                                 read_at;
-  logic                                 out_valid_q;
-  logic                                 skid_valid;
+  beat_t [2:0]                          beat_held;
+  logic [2:0]                           held;
+  logic [2:0]                           write_at;
+  logic [2:0]                           read_at;
   logic                                 pop;
-  logic                                 out_free;
   logic [4:0]                           last_byte;
 
   // Gated clocks
   logic                                 job_clk;
   logic                                 aw_clk;
-  logic [1:0]                           beat_load;
-  logic [1:0]                           beat_clk;
+  logic [2:0]                           beat_load;
+  logic [2:0]                           beat_clk;
   logic [WRITE_IDS-1:0]                 key_clk;
 
   // Write response
@@ -180,10 +179,10 @@ module raq_spill_engine
     end
   end
 
-  // Grant: the write table, the AW register and the header's place in the queue must be free. A word
-  // clear that waits for the table to empty holds new grants.
+  // Grant: the write table, the AW register and places for the header and the first line in the
+  // queue must be free. A word clear that waits for the table to empty holds new grants.
   assign pick = job == JOB_IDLE && offer_any;
-  assign grant = job == JOB_CANDIDATE && !table_full && !hold && !m_axi_awvalid && !skid_valid;
+  assign grant = job == JOB_CANDIDATE && !table_full && !hold && !m_axi_awvalid && !held[1];
   assign take_last = take && lines_left == 4'd1;
 
   always_comb begin
@@ -253,22 +252,12 @@ module raq_spill_engine
     job_entry <= sout_entry[offer_slice];
   end
 
-  // Write data credit. A line requested in the next cycle enters the queue at its end, so at most one
-  // beat may be held after this cycle. The count is formed for both values of wready, which then only
-  // selects between them.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      logic free;
-      logic out_after;
-      logic skid_after;
-      free = !out_valid_q || p == 1;
-      out_after = free ? skid_valid || push : 1'b1;
-      skid_after = free ? skid_valid && push : skid_valid || push;
-      credit[p] = !(out_after && skid_after);
-    end
-  end
+  // Write data credit. A line requested now enters the queue in the next cycle. The credit counts
+  // this cycle's push but not its pop, so that m_axi_wready stays out of the ready to the slices.
+  // The third beat of depth keeps one line a cycle while wready is high.
+  assign credit = !held[2] && !(held[1] && push);
 
-  assign take_next = job_next == JOB_STREAM && lines_left_next != 4'd0 && credit[m_axi_wready];
+  assign take_next = job_next == JOB_STREAM && lines_left_next != 4'd0 && credit;
   assign spill_ready_next = job_onehot & {SLICES{take_next}};
 
   always_ff @(posedge clk) begin
@@ -344,37 +333,34 @@ module raq_spill_engine
     end
   end
 
-  // Write data queue. A beat is written into the free one of two registers and stays there until
-  // it is sent, so wready only moves the read side and reaches no clock gate: as the enable of the
-  // output register's gate, it missed setup by 60.6 ps, since a gate is clocked ahead of its
-  // registers.
-  assign pop = out_valid_q && m_axi_wready;
-  assign out_free = !out_valid_q || pop;
+  // Write data queue. A beat is written into the next of three registers in turn and stays there
+  // until it is sent, so wready only moves the count and the read pointer and reaches no clock gate:
+  // as the enable of the output register's gate, it missed setup by 60.6 ps, since a gate is clocked
+  // ahead of its registers.
+  assign pop = held[0] && m_axi_wready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q <= 1'b0;
-      skid_valid <= 1'b0;
-      write_at <= 1'b0;
-      read_at <= 1'b0;
+      held <= '0;
+      write_at <= 3'b001;
+      read_at <= 3'b001;
     end else begin
-      if (out_free) begin
-        out_valid_q <= skid_valid || push;
-        skid_valid <= skid_valid && push;
-      end else begin
-        skid_valid <= skid_valid || push;
+      if (push && !pop) begin
+        held <= {held[1:0], 1'b1};
+      end else if (pop && !push) begin
+        held <= {1'b0, held[2:1]};
       end
       if (push) begin
-        write_at <= !write_at;
+        write_at <= {write_at[1:0], write_at[2]};
       end
       if (pop) begin
-        read_at <= !read_at;
+        read_at <= {read_at[1:0], read_at[2]};
       end
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_beat
-    assign beat_load[i] = push && write_at == 1'(i);
+  for (genvar i = 0; i < 3; i++) begin : g_beat
+    assign beat_load[i] = push && write_at[i];
 
     raq_clock_gate u_gate (
       .clk     (clk),
@@ -388,11 +374,18 @@ module raq_spill_engine
     always_ff @(posedge beat_clk[i]) begin
       beat_q <= push_beat;
     end
+
+    assign beat_held[i] = beat_q;
   end
 
-  assign beat_out = read_at ? g_beat[1].beat_q : g_beat[0].beat_q;
+  always_comb begin
+    beat_out = '0;
+    for (int i = 0; i < 3; i++) begin
+      beat_out = beat_out | (beat_held[i] & {$bits(beat_t){read_at[i]}});
+    end
+  end
 
-  assign m_axi_wvalid = out_valid_q;
+  assign m_axi_wvalid = held[0];
   assign m_axi_wdata = beat_out.data;
   // Byte 0 is written in every beat, the header's and each data beat's, so its strobe is a
   // constant rather than a register that holds a constant
@@ -474,6 +467,8 @@ module raq_spill_engine
   // Protocol checks
   assert property (@(posedge clk) disable iff (!rst_n) m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr));
   assert property (@(posedge clk) disable iff (!rst_n) m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(beat_out));
+  // No beat is pushed into a full write data queue
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> !held[2]);
   // A response only returns for a write in the table
   assert property (@(posedge clk) disable iff (!rst_n) resp_take |-> table_busy[m_axi_bid]);
   // No two writes in flight share a host slot
