@@ -3044,6 +3044,7 @@ module raq_tb;
   end
 
   task automatic finish_run();
+    note($sformatf("AXI W: %0d beats followed a burst's beat in the next cycle with wready held high", axi_w_back_to_back));
     $display("RESULT %0d errors, %0d segments in, %0d out, %0d cycles", errors, segments_in, segments_out, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

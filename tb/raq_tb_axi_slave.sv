@@ -99,6 +99,7 @@ module raq_tb_axi_slave
   logic [31:0] w_strb_seen = '0;
   logic w_last_seen = 0;
   logic ar_wait = 0;
+  logic w_streaming = 0;
   logic [3:0] ar_id_seen = '0;
   logic [63:0] ar_addr_seen = '0;
 
@@ -304,6 +305,7 @@ module raq_tb_axi_slave
       r_busy = 0;
       aw_wait = 0;
       w_wait = 0;
+      w_streaming = 0;
       ar_wait = 0;
       axi_outstanding = 0;
     end else begin
@@ -364,6 +366,16 @@ module raq_tb_axi_slave
         aw_count++;
         $display("TRACE AW %0d %h %0d", cycle, awaddr, awlen);
       end
+
+      // full rate: with wready held high, a burst's beats come in consecutive cycles
+      if (w_streaming) begin
+        if (wvalid) begin
+          axi_w_back_to_back++;
+        end else begin
+          fail("AXI W: no beat in the cycle after a beat inside a burst while wready is held high");
+        end
+      end
+      w_streaming = wvalid && wready && !wlast && axi_w_ready_pct == 100 && !axi_hold_w;
 
       // write data, in the order of the addresses
       if (wvalid && wready) begin

@@ -124,6 +124,7 @@ package raq_tb_pkg;
   int axi_reads = 0;
   int axi_read_errors = 0;
   int axi_outstanding = 0;
+  int axi_w_back_to_back = 0;
   longint unsigned spill_base = 0;
   logic [31:0] axi_attr = AXI_ATTR_RESET;
   longint spill_seen[longint];
