@@ -453,8 +453,8 @@ high. The top raises ``sout_ready`` for a slice when it grants that slice a
 segment slot, and the grant lasts to the segment's last line. Inside the
 segment ``sout_ready`` is low only in cycles in which the top's egress
 registers (held by ``out_ready``) or its write data queue (held by
-``m_axi_wready``) are full, and the slice then holds its line until
-``sout_ready`` returns. A spill segment
+``m_axi_wready``) have no room for the next line, and the slice then holds
+its line until ``sout_ready`` returns. A spill segment
 is sent in the same way with ``sout_kind`` = 1 and its index entry on
 ``sout_entry``. A refill placeholder is one line with ``sout_sop`` and
 ``sout_eop`` high, ``sout_kind`` = 2, ``sout_bytes`` zero, and the segment's

@@ -100,6 +100,15 @@ behind the one on the port, and only while that slot is empty, so
 clock gate's enable. The two slots hold as many lines as an edge register and
 its skid register would, and the merge's credit counts them the same way.
 
+The spill engine writes each beat of a spill into a write data queue of three
+registers, filled in turn, each behind a clock gate that only a push opens.
+The credit that grants a slice its next spill line counts the beats held and
+this cycle's push but not this cycle's pop, so ``m_axi_wready`` moves only the
+queue's count and read pointer and reaches neither a clock gate's enable nor
+the registered ``sout_ready``. The third register stands in for the pop that
+the credit leaves out. While ``m_axi_wready`` is held high, the beats of a
+burst leave in consecutive cycles, and the bench checks this.
+
 Window
 ------
 
