@@ -644,8 +644,9 @@ signoff/raq_slice.toml --only lock,design,bench,mutants,coverage`` and the
 same for ``signoff/raq_top.toml``, at commit ``c0bc46e``. Both pass the bars
 of 26 of 30 mutants over all modules and 14 of 20 in control logic. The
 draws on later RTL (the slice's fifth pass, in its whole sign-off run, and
-the top with the egress output slots, ``signoff run --only
-design,mutants,coverage``) give the same counts and the same survivors.
+the top with the egress output slots and again with the spill engine's write
+data queue of three beats, ``signoff run --only design,mutants,coverage``)
+give the same counts and the same survivors.
 
 .. list-table::
    :header-rows: 1
