@@ -16,6 +16,25 @@ define pnr_stage
 	  || { tail -n 20 build/$(1)/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
 endef
 
+# The repair on the routed database, again with each pin that stopped the router in pin access
+# (DRT-1231 ends the session) listed for its net to be routed again, at most three sessions
+define route_repair_stage
+	@rm -f build/$(1)/route_repair_clear.txt
+	@for attempt in 1 2 3; do \
+	  echo "route_repair of $(1), session $$attempt, log in build/$(1)/route_repair.log"; \
+	  LEVEL=$(1) BUILD=build/$(1) NETLIST=build/$(1)/synth.v SDC=constraints/$(1).func.sdc \
+	    THREADS=$(PNR_THREADS) $(2) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) \
+	    -log build/$(1)/route_repair.log flow/pnr/route_repair.tcl > /dev/null && exit 0; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' build/$(1)/route_repair.log); \
+	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then \
+	    tail -n 20 build/$(1)/route_repair.log; echo "route_repair of $(1) failed"; exit 1; \
+	  fi; \
+	  echo "$$pins" >> build/$(1)/route_repair_clear.txt; \
+	  echo "route_repair of $(1): pin access failed at $$pins, again"; \
+	done
+
+endef
+
 # Script fingerprints: a stage runs again when its scripts' content changes or the
 # database before it is rewritten, not when a file is only touched
 define stage_inputs
@@ -242,7 +261,7 @@ build/raq_slice/route.odb: build/raq_slice/global_route.odb build/raq_slice/deta
 # rewrites the database's wires in a form that the detailed router then reads as violations
 build/raq_slice/route_repaired.odb: build/raq_slice/route.odb build/raq_slice/route_repair.inputs
 	$(call pnr_stage,raq_slice,route_extract,extract,DB=route)
-	$(call pnr_stage,raq_slice,route_repair,route_repair)
+	$(call route_repair_stage,raq_slice)
 
 build/raq_slice/final.odb build/raq_slice/final.def build/raq_slice/final.v build/raq_slice/final.slow.spef &: \
   build/raq_slice/route_repaired.odb build/raq_slice/finish.inputs
@@ -259,7 +278,7 @@ build/raq_top/route.odb: build/raq_top/global_route.odb build/raq_top/detail_rou
 
 build/raq_top/route_repaired.odb: build/raq_top/route.odb build/raq_top/route_repair.inputs
 	$(call pnr_stage,raq_top,route_extract,extract,DB=route $(TOP_VIEWS))
-	$(call pnr_stage,raq_top,route_repair,route_repair,$(TOP_VIEWS))
+	$(call route_repair_stage,raq_top,$(TOP_VIEWS))
 
 build/raq_top/final.odb build/raq_top/final.def build/raq_top/final.v build/raq_top/final.slow.spef &: \
   build/raq_top/route_repaired.odb build/raq_top/finish.inputs

@@ -63,6 +63,28 @@ global_route -end_incremental -allow_congestion -verbose \
   -congestion_iterations $congestion_iterations -guide_file $guide
 guide_unrouted_nets $guide
 
+# Pins that stopped an earlier session of this stage in pin access (DRT-1231, which ends the
+# session from inside the router) lose their nets' wires, so that the router takes them again.
+# The session before repeats the same repair, since the thread count is fixed.
+set clear_file $::env(BUILD)/route_repair_clear.txt
+if {[file exists $clear_file]} {
+  set file [open $clear_file]
+  foreach pin [split [string trim [read $file]] \n] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 97 "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 98 "$pin stopped an earlier route in pin access; [$net getName] is routed again"
+  }
+  close $file
+  guide_unrouted_nets $guide
+}
+
 set drc $::env(BUILD)/route_repair_drc.rpt
 set retries [route_with_retry $guide $drc $route_iterations]
 utl::info FLW 95 "detailed route done, $retries routes again after DRT-1231, [marker_count $drc] router markers"
