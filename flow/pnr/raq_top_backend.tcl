@@ -11,11 +11,9 @@ set hold_margin 10
 # No fanout limit: at 24 the top's repair strung fanout buffers in series on the spill
 # engine's 256-bit select (four BUFx2 in a row on take_reg to m_axi_wdata)
 set max_fanout {}
-# A port register clocked more than this many ps ahead of the port registers' mean arrival at
-# the tree gets a clock buffer of its own (port_clocks.tcl). Sign-off allows 55.6 ps from the
-# mean after routing; the fifth slice's estimate at the tree put in_seq[23]_reg 53.6 ps ahead,
-# and the routed slice 55.7 ps.
-set port_clock_early 30
+# No clock buffers for early port registers (port_clocks.tcl): that step takes the registers of
+# every clock into one mean, and the top's port registers on clk_fab would distort it
+set port_clock_early {}
 set port_clock_buffer BUFx2_ASAP7_75t_L
 # Legalization after repair, in um as x and y. The north strip has no rows under it where it
 # runs over the slices, so a cell there can only move along it: on the top of the output slots
