@@ -241,11 +241,14 @@ stand 0.96 um apart, since a pin at one macro's lower edge needs M4 spacing
 from the macro below.
 
 The pin corner is the slice's most crowded place, with the wires of all 772
-pins, the port registers and the input ports' hold buffers. Only the input
-ports get a buffer at the pin, and each output comes straight from its port
-register. On the fifth pass's first route, 285 of the 393 output buffers
-stood in the last 5 um of the east edge, and the route ended there with eight
-markers; without them it converged (run record "Fifth routed slice").
+pins, the port registers and the input ports' hold buffers. Every input
+port gets a buffer at the pin, and each output comes straight from its port
+register, except an output whose net also reaches logic inside (the scan
+outputs, whose chains end on registers with functional loads), which gets a
+buffer of its own. On the fifth pass's first route, 285 of the 393 output
+buffers stood in the last 5 um of the east edge, and the route ended there
+with eight markers; without them it converged (run record "Fifth routed
+slice").
 
 We compared three arrangements at global route, each from the same netlist to
 a global route after the tree with five congestion iterations (run record
@@ -420,17 +423,21 @@ paths. The wire from the port to that buffer is common to both, so only the
 trees behind it see the 5% derates apart.
 
 ==================================================== ======= ======= ======= ==========
-figure (slice, fifth pass, whole sign-off run)       SS      TT      FF      limit
+figure (slice, sixth pass, whole sign-off run)       SS      TT      FF      limit
 ==================================================== ======= ======= ======= ==========
-mean register arrival (ps)                           382.8   286.0   231.9   --
-registers on port paths, farthest from the mean (ps) 55.7    46.1    43.7    55.6
-worst clock-pin slew (ps)                            --      43.4    --      60
+mean arrival at the port registers (ps)              392.6   294.6   239.8   --
+registers on port paths, farthest from the mean (ps) 31.9    27.6    26.7    55.6
+worst clock-pin slew (ps)                            --      43.3    --      60
 ==================================================== ======= ======= ======= ==========
 
-The one port register over the limit (``in_seq[23]_reg``, 1 of 902) is
-clocked 55.7 ps ahead of the mean at SS. The tree builder puts the input
-registers on leaves of different depth, and the flow does not yet hold the
-port registers near the mean.
+The tree builder puts the port registers on leaves of different depth. After
+it, each port register clocked more than 30 ps ahead of the port registers'
+mean arrival (slow corner, placement estimate) gets a clock buffer of its own
+in front of its clock pin. A port register is one that an input port reaches,
+or that reaches an output port, through logic alone. On the sixth pass the
+step buffered 25 of 899, and the spread at the tree went from 374.6 to
+423.0 ps to 379.4 to 423.0 ps. The top does not take the step, since its
+port registers belong to two clocks.
 
 The builder clusters sinks by place alone, so a cluster can straddle a
 macro. On the fourth pass ``ack_entry[2]_reg`` in the line strip hung on a
@@ -439,7 +446,7 @@ of slew at TT). After the builder, each sink whose leaf buffer stands across
 a macro from it moves to the nearest leaf of the same tree on its own side.
 The step reads the builder's places before legalization.
 
-We aimed at about 250 ps of slice insertion at SS. The slice reaches 383 ps,
+We aimed at about 250 ps of slice insertion at SS. The slice reaches 393 ps,
 because a gated register sits behind the root gate, three to four levels of
 tree, its group's gate and one or two levels of its own, and the builder
 then delays the ungated registers to the same depth. A strong root gate at

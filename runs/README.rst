@@ -72,6 +72,9 @@ slice-51  raq_slice fifth routed      route rep.  -8.4       -70.5      +5.1   -
 slice-52  raq_slice kit-update ECO    eco routed  -10.8      -53.0      +3.3   --         0     --
 slice-53  raq_slice kit-update ECO    route rep.  10.1       0.0        +10.0  --         2     --
 slice-54  raq_slice kit-update ECO    route rep.  11.4       0.0        +9.9   --         8     --
+slice-55  raq_slice sixth routed      groute      1.6        0.0        -3.8   0          --    9,768
+slice-56  raq_slice sixth routed      routed      4.7        0.0        -6.4   --         0     9,768
+slice-57  raq_slice sixth routed      route rep.  13.3       0.0        +5.1   --         1     9,745
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -106,6 +109,9 @@ top-31    raq_top   fourth routed     groute      -12.4      -30.8      +5.2   3
 top-32    raq_top   top on the egress groute      -63.9      -3,833.7   --     2          --    --
 top-33    raq_top   top on the egress tree        5.7        --         +0.2   --         --    --
 top-34    raq_top   top on the egress groute      -157.7     -4,910.2   -55.3  0          --    --
+top-35    raq_top   top on the write  placement   -6.5       -6.5       --     --         --    77,431
+top-36    raq_top   top on the write  tree        11.4       0.0        -57.4  --         --    77,995
+top-37    raq_top   top on the write  groute      -199.1     -8,250.1   -43.5  0          --    78,235
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -148,10 +154,10 @@ extraction), slice-41 the repair of setup and hold on that routed
 database and slice-42 the repair of slew, setup and hold, the pass's final
 database (the flow's extraction; DRC is the router's count after the repair's
 route, which sign-off does not count; sign-off reads setup +12.2 ps and hold
-+4.2 ps on slice-42). Rows slice-43 to slice-45 are the kit-update ECO of the
++4.2 ps on slice-42). Rows slice-52 to slice-54 are the kit-update ECO of the
 fourth routed slice (record "Kit-update ECO of the second routed slice",
-section "Repair on the routed database of the fourth slice's ECO"): slice-43
-its route before any repair on the routed database, slice-44 and slice-45
+section "Repair on the routed database of the fourth slice's ECO"): slice-52
+its route before any repair on the routed database, slice-53 and slice-54
 runs 1 and 2 of that repair, each with the derived rules' extraction of the
 final layout; DRC is the router's marker count. Row top-31 is the top's first global route on the fourth slice's
 views, with 15 congestion rounds, before the flow took 40; that run was
@@ -171,3 +177,11 @@ top-32 the fourth top's global route with 40 rounds, after repair, and
 top-33 and top-34 the top on the output slots at its tree and after repair at
 the global route (hold at FF); both on the fourth slice's views, neither
 routed in detail.
+
+Rows slice-55 to slice-57 are the sixth pass (record "Sixth routed slice"),
+its third run, which is the pass's final database: slice-55 after repair at
+the global route, slice-56 the route with the flow's extraction, slice-57 the
+repair on the routed database (DRC is the router's count; sign-off's routing
+check counts none). Rows top-35 to top-37 are in the record "Top on the write
+queue and the sixth slice", on the sixth slice's views; the hold of top-36 is
+the tree stage's report after its repair, and of top-37 at SS.
