@@ -75,6 +75,7 @@ slice-54  raq_slice kit-update ECO    route rep.  11.4       0.0        +9.9   -
 slice-55  raq_slice sixth routed      groute      1.6        0.0        -3.8   0          --    9,768
 slice-56  raq_slice sixth routed      routed      4.7        0.0        -6.4   --         0     9,768
 slice-57  raq_slice sixth routed      route rep.  13.3       0.0        +5.1   --         1     9,745
+slice-58  raq_slice sixth routed      groute      13.2       0.0        +6.4   0          --    9,745
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -182,6 +183,7 @@ Rows slice-55 to slice-57 are the sixth pass (record "Sixth routed slice"),
 its third run, which is the pass's final database: slice-55 after repair at
 the global route, slice-56 the route with the flow's extraction, slice-57 the
 repair on the routed database (DRC is the router's count; sign-off's routing
-check counts none). Rows top-35 to top-37 are in the record "Top on the write
+check counts none). Row slice-58 is the probe with registers kept out of
+memory read ports in synthesis, stopped after its global route. Rows top-35 to top-37 are in the record "Top on the write
 queue and the sixth slice", on the sixth slice's views; the hold of top-36 is
 the tree stage's report after its repair, and of top-37 at SS.

@@ -127,6 +127,7 @@ fifth slice, floorplan database              fifth pass                        5
 this RTL's synthesis, floorplan database     fifth pass's select restored      538 registers differ
 sixth slice, final database                  sixth pass, ``a_one_writer`` out  538 registers differ
 synthesis with ``-nordff``, floorplan        sixth pass                        6 registers differ
+synthesis with ``-nordff``, global route     sixth pass                        6 registers differ
 ============================================ ================================= ==========================
 
 The fifth pass's synthesized netlist is byte for byte that of the third row,
@@ -134,8 +135,12 @@ and the check passes on its final database but not on its floorplan
 database, so the result follows the netlist's structure, not its function.
 With registers kept out of the memories' read ports (Yosys ``-nordff``) every
 register pairs, and six still differ (``sout_eop``, ``sout_valid``,
-``u_drain.held``). A ``[[retimed]]`` entry for ``u_drain.link_entry`` changed
-nothing. The cause is not found; the item stays a failure.
+``u_drain.held``), as counterexamples of the check's SAT step rather than
+undecided points. A run of the flow with that synthesis reached the global
+route (setup +13.2 ps, hold +6.4 ps at FF after repair) and was stopped when
+its database failed the same way; the synthesis change is not on main. A
+``[[retimed]]`` entry for ``u_drain.link_entry`` changed nothing. The cause
+is not found; the item stays a failure.
 
 Not done
 ========

@@ -93,9 +93,11 @@ figure and cause. In short:
   `link_state` and `link_kind`, which the comparison does not pair, and twelve
   registers that synthesis merges into the read ports of the memories
   `u_drain.job_q_count` and `u_drain.fifo_entry`). A synthesis that keeps
-  registers out of read ports pairs every register in a probe on the
-  floorplan database and leaves six differing (`sout_valid`, `sout_eop`,
-  `u_drain.held`); not yet run through the flow.
+  registers out of read ports pairs every register in probes on the
+  floorplan and global-route databases and leaves six differing
+  (`sout_valid`, `sout_eop`, `u_drain.held`), as counterexamples of the
+  check's SAT step; that synthesis is not on main, and the cause is not
+  found.
 - Top, not routed since the second pass: on the write queue of three beats
   and the sixth slice's views its global route reads setup -199.1 ps and hold
   -43.5 ps after repair, where repair's cells were legalized far from their
