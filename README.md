@@ -33,8 +33,8 @@ passed and one failed, `rtl`: 538 registers' next states differ from the
 RTL, behind five link-state registers of the drain that the comparison
 does not pair. The same comparison fails in the same way on the fifth
 slice's own floorplan database, whose final database passes it, so the
-cause lies in how the synthesized netlist's structure is paired, not in this
-pass's RTL change; it is not found yet. Every miss of the fifth pass is
+result follows the netlist's structure rather than this pass's RTL change;
+the cause is not found yet. Every miss of the fifth pass is
 gone: setup +13.3 ps at SS, hold +5.5 ps at FF, port registers within
 31.9 ps of their mean, no slew or capacitance miss, every output that logic
 drives behind a buffer, and routing, DRC, LVS and IR clean.
