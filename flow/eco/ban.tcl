@@ -218,7 +218,9 @@ proc split_cell {inst} {
   lappend second_pins [lindex $second_groups 1 0] ""
   prove_split $old $first $first_pins $second $second_pins
 
-  # Old connections and place, then the new cells in its place
+  # Old connections and place, then the new cells in its place. The second level takes the old
+  # cell's name, place and output net, so that the frozen comparison sees the start cell resized
+  # in place and not removed.
   set name [$inst getName]
   set nets [dict create]
   foreach iterm [$inst getITerms] {
@@ -227,7 +229,7 @@ proc split_cell {inst} {
     }
   }
   set output_net [dict get $nets [master_output $old]]
-  lassign [$inst getOrigin] x y
+  lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
 
@@ -236,7 +238,7 @@ proc split_cell {inst} {
   set second_inst [odb::dbInst_create $::block [$::db findMaster $second] $name]
   foreach new_inst [list $first_inst $second_inst] {
     $new_inst setOrient $orient
-    $new_inst setOrigin $x $y
+    $new_inst setLocation $x $y
     $new_inst setPlacementStatus PLACED
   }
   foreach {new_pin old_pin} $first_pins {

@@ -31,29 +31,12 @@ set frozen [dict create]
 set frozen_places [dict create]
 foreach inst [$block getInsts] {
   dict set frozen [$inst getName] [[$inst getMaster] getName]
-  dict set frozen_places [$inst getName] [$inst getOrigin]
+  dict set frozen_places [$inst getName] [$inst getLocation]
 }
 
 # Pins of every signal net, to find nets whose connections change on unchanged cells (a pin swap
 # or a removed buffer)
 set frozen_pins [net_pin_lists]
-
-# Only new and resized cells move; every other cell is locked around legalization
-proc place_changed_cells {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::frozen $name]} continue
-    if {[dict get $::frozen $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  utl::info FLW 91 "[llength $locked] unchanged cells held in place"
-}
 
 remove_fillers
 set found [banned_instances]
@@ -119,18 +102,19 @@ set ban_endpoints [endpoint_slacks]
 # RC; every other net keeps its extracted parasitics.
 repair_design
 measure repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Buffer removal is off, because a removed start cell breaks the frozen placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_hold $hold_margin
 check_banned repair
 set after_repair [measure "repair"]
-place_changed_cells
+set start_cells_moved [place_new_cells $frozen]
 
 # Every net on a new, resized or moved cell, and every net whose pins changed, is routed again
 set rerouted 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $frozen $name] && [dict get $frozen $name] eq [[$inst getMaster] getName]
-      && [dict get $frozen_places $name] eq [$inst getOrigin]} continue
+      && [dict get $frozen_places $name] eq [$inst getLocation]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -163,6 +147,7 @@ proc unrouted_nets {} {
 }
 set unrouted_before [unrouted_nets]
 set lost 0
+set clock_wires [clock_nets]
 if {$reroute eq "changed"} {
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
   set lost [expr {[llength [unrouted_nets]] - [llength $unrouted_before]}]
@@ -171,18 +156,30 @@ if {$reroute eq "changed"} {
   # ECO_REROUTE=all routes every signal net again after a global route of the whole block with
   # the flow's settings. The incremental route's guides for the changed nets took long detours:
   # routed from them, the third slice read -443.4 ps of setup with 741 slew violations.
+  # Clock nets are frozen with the tree and keep their wires here, unless their pins changed
+  # above. Routed again, the fourth slice's leaf net to ack_entry[2]_reg had 242 wire pieces
+  # against 141 frozen, and that pin's clock slew went to 90.6 ps at TT, over the 60 ps limit.
   set cleared 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $clock_wires [$net getName]]} continue
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
   note "[llength $unrouted_before] nets to route, $cleared more net wires destroyed to route all"
   set_global_routing_layer_adjustment $signal_layers $routing_adjustment
   global_route -critical_nets_percentage 0 -congestion_iterations $congestion_iterations \
-    -congestion_report_file $out/congestion_eco.rpt -allow_congestion -verbose
+    -congestion_report_file $out/congestion_eco.rpt -allow_congestion -verbose -guide_file $out/eco.guide
+  guide_unrouted_nets $out/eco.guide
   note "global route of every net done"
 }
+
+set clock_kept 0
+dict for {name -} $clock_wires {
+  if {[[$block findNet $name] getWire] ne "NULL"} {
+    incr clock_kept
+  }
+}
+note "$clock_kept of [dict size $clock_wires] clock nets keep their frozen wires"
 
 # Checkpoint ahead of the long step
 write_db $out/repaired.odb
@@ -226,11 +223,14 @@ while {1} {
     }
     lappend retried_pins $pin
   }
+  if {$reroute eq "all"} {
+    guide_unrouted_nets $out/eco.guide
+  }
   note "DRT-1231 on [join $new_pins {, }]: their cells' wires destroyed, route again"
 }
 note "detailed route done"
 
-set renamed [rename_changed_cells $frozen]
+set renamed [rename_new_cells $frozen]
 
 # Figures for the report, which the last session writes
 set lines [list "Kit-update ECO of $::env(LEVEL) on $::env(DB)"]
@@ -248,10 +248,12 @@ dict for {pair count} $split_by_pair {
   lappend lines "split $count: $pair"
 }
 lappend lines "cells added by the ban $cells_split, by repair\
-  [expr {[lindex $after_repair 7] - [lindex $after_ban 7]}], cells renamed eco_* $renamed"
+  [expr {[lindex $after_repair 7] - [lindex $after_ban 7]}], new cells renamed eco_* $renamed,\
+  start cells moved [llength $start_cells_moved]"
 lappend lines "net wires destroyed and routed again: $rerouted on changed cells, $repinned on changed pins,\
-  $lost in the global route, reroute $reroute"
+  $lost in the global route, reroute $reroute, clock nets kept $clock_kept"
 keep set ::report_lines $lines
+keep set ::frozen_cells [dict map {name master} $frozen {list $master [dict get $frozen_places $name]}]
 keep set ::baseline_endpoints $baseline_endpoints
 foreach {label later} [list "RC alone" $rc_endpoints "RC and ban" $ban_endpoints] {
   keep lappend ::endpoint_losses [list $label {*}[largest_loss $baseline_endpoints $later]]

@@ -44,15 +44,25 @@ set pins_before [net_pin_lists]
 
 # Repair, by the steps and margins of the level's own repair on the routed database. Slew is
 # repaired to 10% under the limit: on the fourth slice's ECO two pins at 319.8 ps before repair
-# read 326.4 ps once their neighbours were routed again and the block extracted.
+# read 326.4 ps once their neighbours were routed again and the block extracted. Buffer removal
+# is off, because a removed start cell breaks the frozen placement.
 global_route -start_incremental -allow_congestion
-repair_steps $route_repair_steps $setup_margin $route_hold_margin 10
+if {"design" in $route_repair_steps} {
+  repair_design -slew_margin 10
+}
+if {"setup" in $route_repair_steps} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+}
+if {"hold" in $route_repair_steps} {
+  repair_hold $route_hold_margin
+}
 check_banned "route repair"
 measure route_repair
 
 # New cells keep a site from their neighbours. On the fourth slice's ECO both router markers
 # that outlasted two reroutes were shorts at the pins of new cells abutting others.
-legalize_changed_cells $cells_before 1
+set masters_before [dict map {name state} $cells_before {lindex $state 0}]
+set start_cells_moved [place_new_cells $masters_before 1]
 lassign [destroy_changed_wires $cells_before $pins_before] changed rerouted
 note "$changed cells new, resized or moved, $rerouted nets to route again"
 
@@ -65,16 +75,17 @@ set drc $out/route_repair_drc.rpt
 set retries [route_with_retry $guide $drc $::env(ROUTE_ITERATIONS)]
 note "detailed route done, $retries routes again after DRT-1231, [marker_count $drc] router markers"
 
-# Changed cells at the router's markers move first, and the nets at any marker left are routed
-# again. On the fourth slice's ECO the reroutes alone ended twice at the same marker on the pin of
+# New cells at the router's markers move first, and the nets at any marker left are routed
+# again. Start cells stay where they are. On the fourth slice's ECO the reroutes alone ended twice at the same marker on the pin of
 # a new buffer.
-set moved [move_cells_at_markers [changed_cells $cells_before] $guide $drc $::env(ROUTE_ITERATIONS)]
+set new_cells [dict filter [changed_cells $cells_before] script {name -} {expr {![dict exists $cells_before $name]}}]
+set moved [move_cells_at_markers $new_cells $guide $drc $::env(ROUTE_ITERATIONS)]
 reroute_marker_nets $guide $drc $::env(ROUTE_ITERATIONS)
 set markers [marker_count $drc]
-note "$moved changed cells moved off the router's markers, $markers router markers"
+note "$moved new cells moved off the router's markers, $markers router markers"
 
-set renamed [rename_changed_cells [dict map {name state} $cells_before {lindex $state 0}]]
+set renamed [rename_new_cells $masters_before]
 keep lappend ::report_lines "route repair ([join $route_repair_steps {, }]): $changed cells new, resized\
-  or moved, $rerouted nets routed again, $moved moved off router markers, cells renamed eco_* $renamed,\
-  router markers $markers"
+  or moved, $rerouted nets routed again, $moved new cells moved off router markers, new cells renamed\
+  eco_* $renamed, start cells moved [llength $start_cells_moved], router markers $markers"
 write_db $out/route_repaired.odb

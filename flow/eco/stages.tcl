@@ -103,21 +103,23 @@ proc measure {stage} {
   return $row
 }
 
-# ECO cells carry a prefix, so that the netlist and the frozen comparison can tell them. Registers
-# keep their names for the equivalence check. A later session's repair can make a cell whose
-# prefixed name is taken, so such a name gets a number.
-proc rename_changed_cells {masters} {
+# New cells carry a prefix, so that the netlist and the frozen comparison can tell them. A start
+# cell keeps its name when it is resized, and so does the second level of a split cell, which
+# takes the banned cell's name. A later session's repair can make a cell whose prefixed name is
+# taken, so such a name gets a number.
+proc rename_new_cells {start_masters} {
   set renamed 0
   set registers {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
-    if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
-      lappend registers "$name $master"
+    if {[dict exists $start_masters $name]} {
+      if {[dict get $start_masters $name] ne $master && [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        lappend registers "$name $master"
+      }
       continue
     }
+    if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
     if {[string match eco_* $name]} continue
     set new_name eco_$name
     for {set n 1} {[$::block findInst $new_name] ne "NULL"} {incr n} {
@@ -127,11 +129,112 @@ proc rename_changed_cells {masters} {
       incr renamed
     }
   }
-  note "$renamed changed cells renamed eco_*, [llength $registers] registers resized"
+  note "$renamed new cells renamed eco_*, [llength $registers] registers resized"
   foreach entry $registers {
     utl::info FLW 95 "register resized: $entry"
   }
   return $renamed
+}
+
+# Start cells keep their places, also when resized, and new cells are legalized around them. A
+# start cell that repair made wider than its gap overlaps its neighbour, and only such a cell
+# is legalized with the new ones. Padding in sites keeps the new cells that far from their
+# neighbours. Returns the start cells that moved.
+proc place_new_cells {start_masters {padding 0}} {
+  set core [$::block getCoreArea]
+  set rows [dict create]
+  set free {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $start_masters $name]} {
+      lappend free $inst
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+
+  set crowded [dict create]
+  dict for {y cells} $rows {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+      lassign $cell x_min x_max inst
+      if {$x_max > [$core xMax]} {
+        dict set crowded $inst 1
+      }
+      if {$previous ne "" && [lindex $previous 1] > $x_min} {
+        set left [lindex $previous 2]
+        if {[start_cell_resized $inst $start_masters] || ![start_cell_resized $left $start_masters]} {
+          dict set crowded $inst 1
+        } else {
+          dict set crowded $left 1
+        }
+      }
+      if {$previous eq "" || $x_max > [lindex $previous 1]} {
+        set previous $cell
+      }
+    }
+  }
+
+  set locked {}
+  set before [dict create]
+  dict for {y cells} $rows {
+    foreach cell $cells {
+      set inst [lindex $cell 2]
+      if {[dict exists $crowded $inst]} {
+        dict set before $inst [$inst getLocation]
+      } else {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  if {$padding > 0} {
+    foreach inst $free {
+      dpl::set_padding_inst $inst $padding $padding
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$padding > 0} {
+    foreach inst $free {
+      dpl::set_padding_inst $inst 0 0
+    }
+  }
+  check_placement -verbose
+  global_connect
+
+  set moved {}
+  dict for {inst location} $before {
+    if {[$inst getLocation] ne $location} {
+      lappend moved [$inst getName]
+      utl::warn FLW 96 "start cell [$inst getName] ([[$inst getMaster] getName]) no longer fits its gap and moves"
+    }
+  }
+  utl::info FLW 91 "[llength $locked] start cells held in place, [llength $free] new cells placed,\
+    [llength $moved] start cells moved"
+  return $moved
+}
+
+proc start_cell_resized {inst start_masters} {
+  expr {[dict get $start_masters [$inst getName]] ne [[$inst getMaster] getName]}
+}
+
+# Nets of the clock tree: sig type CLOCK, and every net that timing finds on a clock path
+proc clock_nets {} {
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  foreach net [sta::find_all_clk_nets] {
+    dict set nets [$net getName] 1
+  }
+  return $nets
 }
 
 # Setup slack of every constrained endpoint
