@@ -35,7 +35,8 @@ if {!$route_repair} {
 }
 
 # The flow's dont-use list and every banned cell
-set_repair_dont_use
+set flow_dont_use {*x1p*_ASAP7* *xp33*_ASAP7* SDF* ICG* HB*}
+set_dont_use $flow_dont_use
 source flow/eco/ban.tcl
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 

@@ -137,42 +137,36 @@ proc rename_new_cells {start_masters} {
 }
 
 # Start cells keep their places, also when resized, and new cells are legalized around them. A
-# start cell that repair made wider than its gap overlaps its neighbour, and only such a cell
-# is legalized with the new ones. Padding in sites keeps the new cells that far from their
-# neighbours. Returns the start cells that moved.
+# start cell that repair made wider than its gap takes the fastest equivalent legal cell that
+# fits, so that no start cell moves (the frozen placement would count it). Only where none fits
+# is it legalized with the new cells. Padding in sites keeps the new cells that far from their
+# neighbours. Needs ban.tcl. Returns the start cells that moved.
 proc place_new_cells {start_masters {padding 0}} {
   set core [$::block getCoreArea]
   set rows [dict create]
   set free {}
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set name [$inst getName]
-    if {![dict exists $start_masters $name]} {
+    if {![dict exists $start_masters [$inst getName]]} {
       lappend free $inst
       continue
     }
     set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    dict lappend rows [$box yMin] [list [$box xMin] $inst]
   }
 
-  set crowded [dict create]
+  set crowded {}
+  set narrowed 0
   dict for {y cells} $rows {
-    set previous {}
-    foreach cell [lsort -integer -index 0 $cells] {
-      lassign $cell x_min x_max inst
-      if {$x_max > [$core xMax]} {
-        dict set crowded $inst 1
-      }
-      if {$previous ne "" && [lindex $previous 1] > $x_min} {
-        set left [lindex $previous 2]
-        if {[start_cell_resized $inst $start_masters] || ![start_cell_resized $left $start_masters]} {
-          dict set crowded $inst 1
-        } else {
-          dict set crowded $left 1
-        }
-      }
-      if {$previous eq "" || $x_max > [lindex $previous 1]} {
-        set previous $cell
+    set cells [lsort -integer -index 0 $cells]
+    foreach cell $cells next [lrange $cells 1 end] {
+      lassign $cell x_min inst
+      set limit [expr {$next eq "" ? [$core xMax] : [lindex $next 0]}]
+      if {[[$inst getBBox] xMax] <= $limit} continue
+      if {[fit_start_cell $inst [expr {$limit - $x_min}]]} {
+        incr narrowed
+      } else {
+        lappend crowded $inst
       }
     }
   }
@@ -181,8 +175,8 @@ proc place_new_cells {start_masters {padding 0}} {
   set before [dict create]
   dict for {y cells} $rows {
     foreach cell $cells {
-      set inst [lindex $cell 2]
-      if {[dict exists $crowded $inst]} {
+      set inst [lindex $cell 1]
+      if {$inst in $crowded} {
         dict set before $inst [$inst getLocation]
       } else {
         $inst setPlacementStatus LOCKED
@@ -211,16 +205,40 @@ proc place_new_cells {start_masters {padding 0}} {
   dict for {inst location} $before {
     if {[$inst getLocation] ne $location} {
       lappend moved [$inst getName]
-      utl::warn FLW 96 "start cell [$inst getName] ([[$inst getMaster] getName]) no longer fits its gap and moves"
+      utl::warn FLW 96 "start cell [$inst getName] ([[$inst getMaster] getName]) fits no gap and moves"
     }
   }
-  utl::info FLW 91 "[llength $locked] start cells held in place, [llength $free] new cells placed,\
-    [llength $moved] start cells moved"
+  utl::info FLW 91 "[llength $locked] start cells held in place, $narrowed of them narrowed to fit,\
+    [llength $free] new cells placed, [llength $moved] start cells moved"
   return $moved
 }
 
-proc start_cell_resized {inst start_masters} {
-  expr {[dict get $start_masters [$inst getName]] ne [[$inst getMaster] getName]}
+# Largest legal drive of the cell's base at most its present one, at any threshold voltage, that
+# is no wider than the room; faster threshold voltages first
+proc fit_start_cell {inst room} {
+  set present [$inst getMaster]
+  lassign [cell_parts [$present getName]] base drive
+  if {$base eq ""} {
+    return 0
+  }
+  set candidates {}
+  foreach flavour {SL L R} rank {0 1 2} {
+    if {![dict exists $::masters $base,$flavour]} continue
+    foreach candidate [dict get $::masters $base,$flavour] {
+      lassign $candidate size name
+      set master [$::db findMaster $name]
+      if {$size > $drive || ![legal $name] || [$master getWidth] > $room} continue
+      lappend candidates [list $size $rank $master]
+    }
+  }
+  foreach candidate [lsort -real -decreasing -index 0 [lsort -integer -index 1 $candidates]] {
+    if {[$inst swapMaster [lindex $candidate 2]]} {
+      utl::info FLW 97 "start cell [$inst getName] narrowed from [$present getName] to\
+        [[lindex $candidate 2] getName] to keep its place"
+      return 1
+    }
+  }
+  return 0
 }
 
 # Nets of the clock tree: sig type CLOCK, and every net that timing finds on a clock path
