@@ -2,7 +2,7 @@
 
 source flow/eco/stages.tcl
 set figures $out/finish_figures.tcl
-file delete $out/final.odb $out/eco.rpt $figures
+file delete $out/final.odb $out/eco.rpt $out/start_cells_changed.txt $figures
 source $out/eco_figures.tcl
 source $out/route_repair_figures.tcl
 
@@ -34,6 +34,28 @@ foreach key [dict keys $views_after] {
     lappend frozen_failures $key
   }
 }
+
+# Start cells as the frozen comparison sees them. Resized in place is allowed; the list of moved
+# and removed ones is what the sign-off's frozen.except would have to name.
+set resized 0
+set start_changes {}
+dict for {name start} $frozen_cells {
+  lassign $start master location
+  if {[string match FILLER* $master]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend start_changes "$name removed"
+  } elseif {[$inst getLocation] ne $location} {
+    lappend start_changes "$name moved"
+  } elseif {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+set file [open $out/start_cells_changed.txt w]
+foreach change $start_changes {
+  puts $file $change
+}
+close $file
 
 write_db $out/final.odb
 write_def $out/final.def
@@ -79,6 +101,8 @@ foreach channel [list stdout $report] {
   foreach loss $endpoint_losses {
     puts $channel [format "largest endpoint loss, %s: %.1f ps at %s" {*}$loss]
   }
+  puts $channel "start cells: $resized resized in place, [llength $start_changes] moved or removed\
+    (start_cells_changed.txt)"
   if {[llength $frozen_failures] > 0} {
     puts $channel "FAIL frozen_views: changed [join [lrange $frozen_failures 0 9] {, }]"
   } else {
