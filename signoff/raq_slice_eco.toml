@@ -33,13 +33,16 @@ role = "fast"
 rcx = "$kit_update/rcx_patterns.rules"
 
 # Frozen against the final database of the signed design
-# The ECO prefixes every cell that it adds, replaces or resizes with eco_, and only those cells
-# move. Filler is removed before the ECO and placed again after it.
+# No start cell moves or goes, so except names none. The second level of a split three-group
+# cell takes the banned cell's name and place, and a start cell that repair resizes keeps its
+# place, narrower if its gap asks for it; the ECO's report counts any that moved. New cells carry
+# the eco_ prefix and are no start cells. Logic is not kept, because a split is more than a
+# resize; function is judged by equiv and rtl. The slice's grid shares M1, M2 and M5 with the
+# signal wires, so the ECO compares its special wires itself (frozen_views in eco.rpt).
 [frozen]
 start = "$frozen/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["eco_*", "FILLER*"]
-reason = "eco_ cells are the kit update's replacements of banned cells (three-group cells split into two legal cells, SLVT xp33 cells resized) and repair's buffers and resized gates under the new capacitance; filler is placed again around them"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the kit update replaces each banned cell in place: a three-group cell becomes two legal cells, whose second level keeps the start cell's name and place, and an SLVT xp33 cell is resized; repair under the new capacitance resizes start cells in place and adds eco_ buffers. logic is left out because the split changes the start cell's function; equiv and rtl prove the netlist's function"
 
 # Banned cells of the kit update
 # Sign-off has no dont-use list, so the project's check holds the final netlist to the derived
