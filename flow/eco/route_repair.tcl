@@ -4,6 +4,20 @@
 source flow/eco/stages.tcl
 source flow/pnr/repair_routed.tcl
 source flow/pnr/$::env(LEVEL)_route_repair.tcl
+
+# The shared route retry looks up the cell of a DRT-1231 pin with its escapes removed, but the
+# database keeps them in bus-bit names, so the fifth slice's ECO stopped at
+# in_data\[172\]_reg/SE with "named no routed net". Here the name is tried as printed first.
+proc find_printed_inst {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $name]]
+  }
+  return $inst
+}
+set unescaped_lookup {[$block findInst [string map {\\ ""} [string range $word 0 [expr {$slash - 1}]]]]}
+proc route_with_retry [info args route_with_retry] [string map [list $unescaped_lookup \
+  {[find_printed_inst $block [string range $word 0 [expr {$slash - 1}]]]}] [info body route_with_retry]]
 set figures $out/route_repair_figures.tcl
 file delete $out/route_repaired.odb $out/final.odb $figures
 
