@@ -107,7 +107,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 repair_hold $hold_margin
 check_banned repair
 set after_repair [measure "repair"]
-set start_cells_moved [place_new_cells $frozen]
+
+# New cells keep a site from their neighbours, as in the route repair. On the fifth slice's ECO
+# the route ended at a short between a clock leaf net and a signal net where the first level of
+# a split cell abutted the clock buffer clkbuf_1_0__f__27655_, and two reroutes kept it.
+set start_cells_moved [place_new_cells $frozen 1]
 
 # Every net on a new, resized or moved cell, and every net whose pins changed, is routed again
 set rerouted 0
@@ -135,16 +139,6 @@ foreach net [$block getNets] {
 }
 note "$rerouted net wires on changed cells and $repinned on changed pins destroyed for rerouting"
 
-proc unrouted_nets {} {
-  set names {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend names [$net getName]
-    }
-  }
-  return $names
-}
 set unrouted_before [unrouted_nets]
 set lost 0
 set clock_wires [clock_nets]
@@ -229,6 +223,7 @@ while {1} {
   note "DRT-1231 on [join $new_pins {, }]: their cells' wires destroyed, route again"
 }
 note "detailed route done"
+check_routed "the ECO's route"
 
 set renamed [rename_new_cells $frozen]
 

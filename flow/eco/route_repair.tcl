@@ -18,12 +18,26 @@ proc find_printed_inst {block name} {
 set unescaped_lookup {[$block findInst [string map {\\ ""} [string range $word 0 [expr {$slash - 1}]]]]}
 proc route_with_retry [info args route_with_retry] [string map [list $unescaped_lookup \
   {[find_printed_inst $block [string range $word 0 [expr {$slash - 1}]]]}] [info body route_with_retry]]
+
+# Clock nets are frozen with the tree and keep their wires at the router's markers too, where
+# only the other net is routed again. The global route gives no guide to a net that has wires,
+# so a clock net that lost them later stays open: two leaf nets of the fifth slice's ECO did.
+rename marker_nets markers_of_all_nets
+proc marker_nets {report} {
+  lmap name [markers_of_all_nets $report] {
+    if {[dict exists $::clock_wires $name]} continue
+    set name
+  }
+}
+
 set figures $out/route_repair_figures.tcl
 file delete $out/route_repaired.odb $out/final.odb $figures
+source $out/eco_figures.tcl
 
 note "route repair on $::env(DB)"
 open_database $::env(DB)
 remove_fillers
+set clock_wires [clock_nets]
 
 # Derived layer RC for the nets that repair changes. They are estimated from placement, and the
 # derived rules' extraction replaces that estimate on every net until repair changes it. Without
@@ -90,17 +104,24 @@ set drc $out/route_repair_drc.rpt
 set retries [route_with_retry $guide $drc $::env(ROUTE_ITERATIONS)]
 note "detailed route done, $retries routes again after DRT-1231, [marker_count $drc] router markers"
 
-# New cells at the router's markers move first, and the nets at any marker left are routed
-# again. Start cells stay where they are. On the fourth slice's ECO the reroutes alone ended twice at the same marker on the pin of
-# a new buffer.
-set new_cells [dict filter [changed_cells $cells_before] script {name -} {expr {![dict exists $cells_before $name]}}]
+# Cells that the ECO added, in this session or the first, move first where they touch the
+# router's markers, and the nets at any marker left are routed again. Start cells stay where
+# they are. On the fourth slice's ECO the reroutes alone ended twice at the same marker on the
+# pin of a new buffer.
+set new_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $frozen_cells [$inst getName]]} {
+    dict set new_cells [$inst getName] 1
+  }
+}
 set moved [move_cells_at_markers $new_cells $guide $drc $::env(ROUTE_ITERATIONS)]
 reroute_marker_nets $guide $drc $::env(ROUTE_ITERATIONS)
 set markers [marker_count $drc]
-note "$moved new cells moved off the router's markers, $markers router markers"
+note "$moved ECO cells moved off the router's markers, $markers router markers"
+check_routed "the route repair"
 
 set renamed [rename_new_cells $masters_before]
 keep lappend ::report_lines "route repair ([join $route_repair_steps {, }]): $changed cells new, resized\
-  or moved, $rerouted nets routed again, $moved new cells moved off router markers, new cells renamed\
+  or moved, $rerouted nets routed again, $moved ECO cells moved off router markers, new cells renamed\
   eco_* $renamed, start cells moved [llength $start_cells_moved], router markers $markers"
 write_db $out/route_repaired.odb

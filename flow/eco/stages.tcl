@@ -241,6 +241,26 @@ proc fit_start_cell {inst room} {
   return 0
 }
 
+proc unrouted_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# A net that lost its wires after the global route has no guide and stays open
+proc check_routed {stage} {
+  set open [unrouted_nets]
+  if {[llength $open] > 0} {
+    puts "FAIL routed_nets: [llength $open] nets without wires after $stage: [lrange $open 0 9]"
+    exit 1
+  }
+}
+
 # Nets of the clock tree: sig type CLOCK, and every net that timing finds on a clock path
 proc clock_nets {} {
   set nets [dict create]
