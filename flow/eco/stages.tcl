@@ -103,21 +103,23 @@ proc measure {stage} {
   return $row
 }
 
-# ECO cells carry a prefix, so that the netlist and the frozen comparison can tell them. Registers
-# keep their names for the equivalence check. A later session's repair can make a cell whose
-# prefixed name is taken, so such a name gets a number.
-proc rename_changed_cells {masters} {
+# New cells carry a prefix, so that the netlist and the frozen comparison can tell them. A start
+# cell keeps its name when it is resized, and so does the second level of a split cell, which
+# takes the banned cell's name. A later session's repair can make a cell whose prefixed name is
+# taken, so such a name gets a number.
+proc rename_new_cells {start_masters} {
   set renamed 0
   set registers {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq $master} continue
-    if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
-    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
-      lappend registers "$name $master"
+    if {[dict exists $start_masters $name]} {
+      if {[dict get $start_masters $name] ne $master && [regexp {^(DFF|SDF|ICG|DHL|DLL)} $master]} {
+        lappend registers "$name $master"
+      }
       continue
     }
+    if {[string match FILLER* $master] || [string match TAPCELL* $master]} continue
     if {[string match eco_* $name]} continue
     set new_name eco_$name
     for {set n 1} {[$::block findInst $new_name] ne "NULL"} {incr n} {
@@ -127,11 +129,150 @@ proc rename_changed_cells {masters} {
       incr renamed
     }
   }
-  note "$renamed changed cells renamed eco_*, [llength $registers] registers resized"
+  note "$renamed new cells renamed eco_*, [llength $registers] registers resized"
   foreach entry $registers {
     utl::info FLW 95 "register resized: $entry"
   }
   return $renamed
+}
+
+# Start cells keep their places, also when resized, and new cells are legalized around them. A
+# start cell that repair made wider than its gap takes the fastest equivalent legal cell that
+# fits, so that no start cell moves (the frozen placement would count it). Only where none fits
+# is it legalized with the new cells. Padding in sites keeps the new cells that far from their
+# neighbours. Needs ban.tcl. Returns the start cells that moved.
+proc place_new_cells {start_masters {padding 0}} {
+  set core [$::block getCoreArea]
+  set rows [dict create]
+  set free {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $start_masters [$inst getName]]} {
+      lappend free $inst
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] $inst]
+  }
+
+  set crowded {}
+  set narrowed 0
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    foreach cell $cells next [lrange $cells 1 end] {
+      lassign $cell x_min inst
+      set limit [expr {$next eq "" ? [$core xMax] : [lindex $next 0]}]
+      if {[[$inst getBBox] xMax] <= $limit} continue
+      if {[fit_start_cell $inst [expr {$limit - $x_min}]]} {
+        incr narrowed
+      } else {
+        lappend crowded $inst
+      }
+    }
+  }
+
+  set locked {}
+  set before [dict create]
+  dict for {y cells} $rows {
+    foreach cell $cells {
+      set inst [lindex $cell 1]
+      if {$inst in $crowded} {
+        dict set before $inst [$inst getLocation]
+      } else {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  if {$padding > 0} {
+    foreach inst $free {
+      dpl::set_padding_inst $inst $padding $padding
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$padding > 0} {
+    foreach inst $free {
+      dpl::set_padding_inst $inst 0 0
+    }
+  }
+  check_placement -verbose
+  global_connect
+
+  set moved {}
+  dict for {inst location} $before {
+    if {[$inst getLocation] ne $location} {
+      lappend moved [$inst getName]
+      utl::warn FLW 96 "start cell [$inst getName] ([[$inst getMaster] getName]) fits no gap and moves"
+    }
+  }
+  utl::info FLW 91 "[llength $locked] start cells held in place, $narrowed of them narrowed to fit,\
+    [llength $free] new cells placed, [llength $moved] start cells moved"
+  return $moved
+}
+
+# Largest legal drive of the cell's base at most its present one, at any threshold voltage, that
+# is no wider than the room; faster threshold voltages first
+proc fit_start_cell {inst room} {
+  set present [$inst getMaster]
+  lassign [cell_parts [$present getName]] base drive
+  if {$base eq ""} {
+    return 0
+  }
+  set candidates {}
+  foreach flavour {SL L R} rank {0 1 2} {
+    if {![dict exists $::masters $base,$flavour]} continue
+    foreach candidate [dict get $::masters $base,$flavour] {
+      lassign $candidate size name
+      set master [$::db findMaster $name]
+      if {$size > $drive || ![legal $name] || [$master getWidth] > $room} continue
+      lappend candidates [list $size $rank $master]
+    }
+  }
+  foreach candidate [lsort -real -decreasing -index 0 [lsort -integer -index 1 $candidates]] {
+    if {[$inst swapMaster [lindex $candidate 2]]} {
+      utl::info FLW 97 "start cell [$inst getName] narrowed from [$present getName] to\
+        [[lindex $candidate 2] getName] to keep its place"
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unrouted_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# A net that lost its wires after the global route has no guide and stays open
+proc check_routed {stage} {
+  set open [unrouted_nets]
+  if {[llength $open] > 0} {
+    puts "FAIL routed_nets: [llength $open] nets without wires after $stage: [lrange $open 0 9]"
+    exit 1
+  }
+}
+
+# Nets of the clock tree: sig type CLOCK, and every net that timing finds on a clock path
+proc clock_nets {} {
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  foreach net [sta::find_all_clk_nets] {
+    dict set nets [$net getName] 1
+  }
+  return $nets
 }
 
 # Setup slack of every constrained endpoint
