@@ -119,15 +119,19 @@ figure and cause. In short:
   gives the cases no bench run reaches for the other two.
 - The specification's latency table gives 9 cycles for a 64-byte segment,
   and bench run `test=latency` measures 10; not yet reconciled.
-- Kit-update ECO: on the fourth slice the ECO's route and a repair on its
-  routed database give extracted setup +11.4 ps, hold +9.9 ps at FF and no
-  slew miss, with outline, pins, macros and grid as frozen and no banned
-  cell. Its sign-off fails routing (one M3 spacing to VDD at
-  `sin_data[229]`), frozen (the check's exceptions name the new `eco_`
-  cells, not the split ones), clocks (90.6 ps at TT on one clock pin after the
-  ECO's route), rtl (as frozen) and record (run record "Kit-update ECO of
-  the second routed slice", section on the fourth slice's repair). The ECO has
-  not run on the fifth slice, and the top's ECO has not run.
+- Kit-update ECO: it now keeps the frozen clock nets' wires, gives the
+  second cell of a split three-group cell the banned cell's name and place,
+  and keeps resized start cells in place, so its `[frozen]` tables keep
+  ports, pins, pin order, outline, placement and the clock tree with no
+  exceptions. On the fifth slice, the frozen input it was developed on, it
+  replaced all 1,783 banned cells, 1,805 start cells were resized in place
+  and none moved or removed, its route and repair ended at no router marker,
+  and the flow's extraction read setup -40.1 ps at SS on the fifth slice's
+  own miss (`u_in.in_valid_reg` into `sout_data`, -8.4 ps before the ECO)
+  and hold +8.4 ps at FF (the ECO's report, `eco.rpt`, of that run). Its
+  sign-off had passed frozen, LVS, grid and placement and was still running
+  at this stop. The ECO has not run on the sixth slice, and the top's ECO has
+  not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
   routed top).
