@@ -129,8 +129,10 @@ figure and cause. In short:
   and the flow's extraction read setup -40.1 ps at SS on the fifth slice's
   own miss (`u_in.in_valid_reg` into `sout_data`, -8.4 ps before the ECO)
   and hold +8.4 ps at FF (the ECO's report, `eco.rpt`, of that run). Its
-  sign-off had passed frozen, LVS, grid and placement and was still running
-  at this stop. The ECO has not run on the sixth slice, and the top's ECO has
+  sign-off, still running at this stop, had passed frozen, routing, LVS, IR,
+  power and grid, and failed what the fifth slice itself fails (setup
+  -40.1 ps on that path, port skew 56.5 ps against 55.6, the scan outputs
+  without a buffer), which the sixth slice no longer fails. The ECO has not run on the sixth slice, and the top's ECO has
   not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
