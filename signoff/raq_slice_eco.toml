@@ -50,7 +50,7 @@ reason = "the kit update replaces each banned cell in place: a three-group cell 
 [[fault]]
 name = "banned_cell"
 build = "python3 tests/cases/own_banned_cells_one_cell.py $eco/final.v $eco/final.v"
-command = "make banned-cells-slice-eco"
+command = "make banned-cells-slice-eco ECO_SLICE=$eco KIT_UPDATE=$kit_update"
 says = "FAIL banned_cells"
 needs = ["$eco/final.v", "$kit_update/banned_cells.txt"]
 

@@ -52,7 +52,7 @@ reason = "the kit update replaces each banned cell in place: a three-group cell 
 [[fault]]
 name = "banned_cell"
 build = "python3 tests/cases/own_banned_cells_one_cell.py $eco/final.v $eco/final.v"
-command = "make banned-cells-top-eco"
+command = "make banned-cells-top-eco ECO_TOP=$eco KIT_UPDATE=$kit_update"
 says = "FAIL banned_cells"
 needs = ["$eco/final.v", "$kit_update/banned_cells.txt"]
 
