@@ -390,8 +390,190 @@ as it was. The rtl failure is the frozen slice's own (25 registers through
 ``--record``, which we did not make.
 
 
+The ECO's own sign-off items on the fifth routed slice
+======================================================
+
+We ran the ECO on a copy of the fifth routed slice (``make -o
+build/raq_slice/final.odb eco-slice eco-slice-views THREADS=8``, four
+threads) and then its sign-off, to clear the three items of the fourth
+slice's sign-off that the ECO itself caused: frozen, the clock-pin slew and
+routing.
+
+Cause and fix
+-------------
+
+Frozen failed on placement because the ban removed every three-group cell
+and made two new ones, and because every resized start cell was renamed
+``eco_*``. The check prints such a cell as removed under its start name, so
+the exceptions ``eco_*`` and ``FILLER*`` matched nothing. The second level
+of a split cell now keeps the banned cell's name, place and output net, and
+resized start cells keep their names. Start cells are locked while the new
+ones are legalized. Where repair made a start cell wider than its gap, it
+takes the fastest equivalent legal cell that fits (in run 2, three cells
+in the ECO's own repair and two in the route repair, ``_28088_`` from OR3x4
+back to OR3x2 among them). Repair removes no buffer. On the fifth slice no start cell
+moved or went, so the ``[frozen]`` tables of both levels name no exception.
+They keep ports, pins, pin order, outline, placement and the clock tree. The
+logic item is left out, with its reason in the file, because a split cell
+is more than a resize. The equiv check proves the function instead. The
+report now counts start cells resized in place and lists any that moved in
+``start_cells_changed.txt``.
+
+The clock-pin slew came from ``ECO_REROUTE=all``, which routed every clock
+net again. Clock nets (sig type CLOCK and every net that timing finds on a
+clock path, 1,518 on this slice) now keep their wires in both reroute modes
+unless a pin on them changed. The global route gives a net with wires no
+guide, so such a net must also keep its wires after the global route. In
+run 1 the route repair's marker rounds removed the wires of three clock leaf
+nets, and they stayed open. Clock nets now keep their wires at the router's
+markers too, and both routing sessions fail on any net left without wires.
+
+Run 1 ended at two shorts between frozen clock wires and signal nets, one
+of them where the first level of a split cell abutted the clock buffer
+``clkbuf_1_0__f__27655_``. New cells of the ECO's own route now keep a site
+from their neighbours, as in the route repair, and ECO cells of both
+sessions move off the router's markers. The route repair's retry after
+DRT-1231 also failed to find ``in_data\[172\]_reg``, because it removes the
+escapes that the database keeps. The ECO now looks the name up as printed
+first.
+
+Runs
+----
+
+Run 1 is the ECO at ``8712b5d``. Its route repair stopped on DRT-1231 and ran
+again at ``4006c43``. Run 2 is the whole ECO at ``9859cd2`` in a folder of its
+own (``ECO_OUT=build/run2``). Setup, hold and slew are from the ECO's final
+extraction, and the clock nets are those whose wires in the final DEF differ
+from the frozen DEF.
+
+===== ============= ============= ============ ========= ========= ======== ====== ===================
+run   ECO route     route repair  clock nets   setup     TNS       hold FF  slew   sign-off fails
+      markers       markers       changed      (ps)      (ps)      (ps)     pins
+===== ============= ============= ============ ========= ========= ======== ====== ===================
+1     2             4             39, 3 open   -23.6     -526.7    +8.4     2      rtl, routing, lvs,
+                                                                                   parasitics, slack,
+                                                                                   clocks, electrical,
+                                                                                   record
+2     0             0             1            -40.1     -735.7    +8.4     0      rtl, slack, clocks,
+                                                                                   electrical, faults,
+                                                                                   record
+===== ============= ============= ============ ========= ========= ======== ====== ===================
+
+Run 2's ``eco.rpt``:
+
+.. code-block:: text
+
+   cells added by the ban 1783, by repair 73, new cells renamed eco_* 1856, start cells moved 0
+   net wires destroyed and routed again: 5894 on changed cells, 3 on changed pins, 0 in the global route, reroute all, clock nets kept 1518
+   route repair (design, setup, hold): 26 cells new, resized or moved, 49 nets routed again, 0 ECO cells moved off router markers, new cells renamed eco_* 18, start cells moved 0, router markers 0
+   stage          setup_wns  setup_tns  setup_ff   hold_ff   hold_ss   slew   cap   cells slvt_%
+   frozen              -8.4      -70.5     277.6       5.1      20.0      3     0   35988   10.5
+   new RC             -38.1    -1975.3     263.0       5.6      19.8     24     0   35988   10.5
+   ban                -37.3    -1849.5     265.6       5.6      19.8     24     0   37771   11.2
+   repair_design      -44.5    -3046.8     265.6       5.6      19.8      5     0   37777   11.2
+   repair              15.3        0.0     273.7      10.0      19.8      5     0   37844   11.2
+   routed             -27.6     -605.8     264.0       8.5      17.2     13     0   37844   11.2
+   route_repair        11.0        0.0     264.0       8.5      17.2      0     0   37862   11.2
+   final              -40.1     -735.7     264.0       8.4      17.4      0     0   37862   11.2
+   largest endpoint loss, after the ECO: 139.7 ps at in_data[51]_reg/D
+   start cells: 1805 resized in place, 0 moved or removed (start_cells_changed.txt)
+   PASS frozen_views: outline, 774 pins, macros and power grid as frozen
+
+The 1,783 banned instances were all three-group cells, and 1,805 start
+cells were resized in place (the 1,783 second levels and 22 cells of
+repair). The ECO's route took 42 minutes and ended at no marker, and the
+route repair routed 49 nets in 19 minutes, also to no marker. The whole make
+run took 68 minutes.
+
+Sign-off
+--------
+
+``signoff run signoff/raq_slice_eco.toml -j 4`` ran on each run's folder
+(``--out build/so_slice_eco`` and ``build/so_slice_eco_run2``) in about 25
+minutes. The three items of the ECO's own:
+
+=============== ========================================= ==========================
+item            fourth slice's ECO                        fifth slice's ECO, run 2
+=============== ========================================= ==========================
+frozen          fails placement (1814 start cells          passes, 6 of 6 items
+                removed), logic and listed
+clock-pin slew  90.6 ps at TT (limit 60)                  45.8 ps at TT
+routing         one M3 spacing marker                     passes, 6 of 6 items
+=============== ========================================= ==========================
+
+Run 2:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 5 ports meet logic with no buffer or pad between: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4]
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.040087 ns (at least 0), u_in.in_valid_reg/QN to sout_data[4]_reg/D; 51 of 15715 endpoints miss, by 0.7357 ns in all
+   FAIL  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk_core: 0.056544 ns (at most 0.05555), in_seq[23]_reg/CLK at 0.3342, mean 0.3907; 1 of 902 port registers over
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 2304 of 7568 registers' next states differ from the RTL: sout_data[0], sout_data[100], sout_data[101], sout_data[102], sout_data[103] and 2299 more
+   FAIL  faults       0 of 1 items passed
+           fail banned_cell: the command exited with 0 and did not print 'FAIL banned_cells'
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for raq_slice_eco: run once with --record, and commit it
+   SIGNOFF FAIL raq_slice_eco (not signed off): 25 passed; failed: rtl, slack, clocks, electrical, faults, record; not applicable: antenna, rebuilt, levels
+
+The clock-pin slew now passes at 45.8 ps at TT (``u_drain.g_line[7].line_q[68]_reg/CLK``,
+limit 60 ps), against 90.6 ps on the fourth slice's ECO. Frozen, routing and
+LVS pass. Hold is +8.4 ps at FF by sign-off's own extraction.
+
+Four of the failures are the fifth slice's own. Its sign-off failed setup
+on the same path (-8.4 ps, ``u_in.in_valid_reg/QN`` into ``sout_data``),
+port skew at ``in_seq[23]_reg`` and the buffers of the scan outputs. The
+sixth routed slice passes all three (record "Sixth routed slice"), and the
+ECO has not been run on it. The rtl check compares with the present RTL,
+whose drain took a new line buffer data select after the fifth slice, and
+the registers that differ include ``sout_data``. The equiv check proves the
+ECO's netlist equal to the frozen one. The fault failed because its command
+checked the default folder's netlist, not the one that ``-D eco`` names. It
+now passes the folder on, and ``--only faults`` passes on run 2's folder. No
+``--record`` run was made.
+
+The ECO worsens the in_valid path by 31.7 ps. The route repair's estimate
+read +11.0 ps, and the extraction after its route -40.1 ps, on a path
+through the repairs' new buffers on ``u_in.in_valid_reg``'s fanout
+(``eco_wire8786`` and ``eco_wire8859``) and through ``_28088_``, which the
+ECO's own repair made OR3x4 and the placement narrowed back to OR3x2. We
+tried a second setup repair around narrowed cells, with the narrowed cells
+held at their new size, in a third run of run 2's route repair. It narrowed
+two other cells and ended at exactly run 2's figures, so it was not kept.
+
+Run 1 failed routing and LVS on the three open clock nets, for example:
+
+.. code-block:: text
+
+   fail opens: 3 of 38705 signal nets open: clknet_leaf_35__27633_ (u_drain.g_line[3].line_q[135]_reg/CLK on M1 at 118.125 18.502 um does not reach clkbuf_leaf_35__27633_/Y), ...
+   fail slew/func/SS: 2 pins over; worst _28097_/B 0.3396 ns (at most 0.32), place2245/A 0.339 ns (at most 0.32)
+
+Its setup read -23.6 ps, with the same worst path, and its clock-pin slew
+44.6 ps.
+
+
 Failed or not checked
 =====================
+
+For the fifth slice's ECO:
+
+* Setup misses by 40.1 ps on the fifth slice's own in_valid path, and the
+  route repair's estimate was 51 ps better than its extraction there. Why
+  its new buffers on that fanout lose so much once routed was not found.
+* Port skew, the scan outputs' buffers and rtl fail on the fifth slice's
+  own causes and were not worked on. No ``--record`` run was made.
+* The fault's new command ran only in ``--only faults``, not in a whole run.
+* A start cell that no fitting cell can replace still moves. It is then
+  listed in ``start_cells_changed.txt``, and the frozen check fails until
+  the ``[frozen]`` table names it. This did not happen on the fifth slice.
+* The top's ECO and its sign-off were not run, so its ``[frozen]`` table is
+  untried.
 
 For the fourth slice's ECO:
 
