@@ -129,10 +129,13 @@ figure and cause. In short:
   and the flow's extraction read setup -40.1 ps at SS on the fifth slice's
   own miss (`u_in.in_valid_reg` into `sout_data`, -8.4 ps before the ECO)
   and hold +8.4 ps at FF (the ECO's report, `eco.rpt`, of that run). Its
-  sign-off, still running at this stop, had passed frozen, routing, LVS, IR,
-  power and grid, and failed what the fifth slice itself fails (setup
-  -40.1 ps on that path, port skew 56.5 ps against 55.6, the scan outputs
-  without a buffer), which the sixth slice no longer fails. The ECO has not run on the sixth slice, and the top's ECO has
+  sign-off reads SIGNOFF FAIL with 25 passed: frozen, routing, LVS, equiv,
+  IR and power pass, and clock-pin slew is 45.8 ps at TT. It fails what the
+  fifth slice itself fails (setup -40.1 ps on that path, port skew 56.5 ps
+  against 55.6, five scan outputs without a buffer), rtl (the fifth slice
+  against today's RTL), and the banned-cell fault, which looked in the
+  default folder and has been pointed at the ECO's since (record "Kit-update
+  ECO of the second routed slice"). The ECO has not run on the sixth slice, and the top's ECO has
   not run.
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
