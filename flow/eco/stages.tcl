@@ -143,10 +143,26 @@ proc rename_new_cells {start_masters} {
 # neighbours. Needs ban.tcl. Returns the start cells that moved.
 proc place_new_cells {start_masters {padding 0}} {
   set core [$::block getCoreArea]
+  set row_ys [lsort -integer -unique [lmap row [$::block getRows] {lindex [$row getOrigin] 1}]]
+  set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
   set rows [dict create]
   set free {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      # Taps, end caps and macros bound the gaps as well. On the sixth slice's ECO the route repair
+      # widened _29676_ against the end cap of its row, and the placement check failed on the overlap.
+      set box [$inst getBBox]
+      if {[$box getDY] <= $row_height} {
+        dict lappend rows [$box yMin] [list [$box xMin] $inst fixed]
+      } else {
+        foreach y $row_ys {
+          if {$y >= [$box yMin] && $y < [$box yMax]} {
+            dict lappend rows $y [list [$box xMin] $inst fixed]
+          }
+        }
+      }
+      continue
+    }
     if {![dict exists $start_masters [$inst getName]]} {
       lappend free $inst
       continue
@@ -160,7 +176,8 @@ proc place_new_cells {start_masters {padding 0}} {
   dict for {y cells} $rows {
     set cells [lsort -integer -index 0 $cells]
     foreach cell $cells next [lrange $cells 1 end] {
-      lassign $cell x_min inst
+      lassign $cell x_min inst fixed
+      if {$fixed ne ""} continue
       set limit [expr {$next eq "" ? [$core xMax] : [lindex $next 0]}]
       if {[[$inst getBBox] xMax] <= $limit} continue
       if {[fit_start_cell $inst [expr {$limit - $x_min}]]} {
@@ -175,7 +192,8 @@ proc place_new_cells {start_masters {padding 0}} {
   set before [dict create]
   dict for {y cells} $rows {
     foreach cell $cells {
-      set inst [lindex $cell 1]
+      lassign $cell x_min inst fixed
+      if {$fixed ne ""} continue
       if {$inst in $crowded} {
         dict set before $inst [$inst getLocation]
       } else {
