@@ -19,6 +19,34 @@ set unescaped_lookup {[$block findInst [string map {\\ ""} [string range $word 0
 proc route_with_retry [info args route_with_retry] [string map [list $unescaped_lookup \
   {[find_printed_inst $block [string range $word 0 [expr {$slash - 1}]]]}] [info body route_with_retry]]
 
+# Wire capacitance of each net in a SPEF file, in fF, by its name without escapes
+proc spef_wire_caps {file} {
+  set caps [dict create]
+  set names [dict create]
+  set scale 1.0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    switch -glob -- $line {
+      {\*D_NET *} {
+        lassign $line -> name cap
+        if {[dict exists $names $name]} {
+          set name [dict get $names $name]
+        }
+        dict set caps [string map {\\ ""} $name] [expr {$cap * $scale}]
+      }
+      {\*C_UNIT *} {
+        lassign $line -> value unit
+        set scale [expr {$value * [dict get {FF 1.0 PF 1000.0} $unit]}]
+      }
+      {\*[0-9]*} {
+        dict set names {*}$line
+      }
+    }
+  }
+  close $channel
+  return $caps
+}
+
 # Clock nets are frozen with the tree and keep their wires at the router's markers too, where
 # only the other net is routed again. The global route gives no guide to a net that has wires,
 # so a clock net that lost them later stays open: two leaf nets of the fifth slice's ECO did.
@@ -46,7 +74,8 @@ set clock_wires [clock_nets]
 # once routed.
 source $::env(LAYER_RC)
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set estimate_file $out/route_repair_estimate.spef
+estimate_parasitics -placement -spef_file $estimate_file
 
 # The extraction ran in a session of its own, because it rewrites the wires that the router later
 # reads
@@ -79,8 +108,93 @@ global_route -start_incremental -allow_congestion
 if {"design" in $route_repair_steps} {
   repair_design -slew_margin 10
 }
+
+# Any move on a net's driver or loads drops the net's extracted parasitics for a Steiner estimate
+# over its pins, and repair books the difference as gain. Where the route goes round a macro the
+# estimate falls far short: on the fifth slice's ECO a pin swap on _28097_ took _09640_, routed
+# 127 um round u_data_lo at 25.2 fF, to a 35 um estimate of 6.8 fF, and the repair's +11.0 ps read
+# -40.1 ps once routed and extracted. Nets routed more than 25% and 1 fF over their placement
+# estimate, and the cells on them, are therefore held out of the setup repair. Summed over nets of
+# like size, the estimate is within 10% of the extraction on the fifth and sixth slices' ECOs.
+set estimated [spef_wire_caps $out/route_repair_estimate_slow.spef]
+set extracted [spef_wire_caps $::env(SPEF)]
+set held_nets {}
+set held_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set name [string map {\\ ""} [$net getName]]
+  if {![dict exists $estimated $name] || ![dict exists $extracted $name]} continue
+  set routed [dict get $extracted $name]
+  set estimate [dict get $estimated $name]
+  if {$routed <= 1.25 * $estimate || $routed - $estimate <= 1.0} continue
+  lappend held_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      dict set held_cells $inst 1
+    }
+  }
+}
+note "[llength $held_nets] nets routed over 25% above their placement estimate and\
+  [dict size $held_cells] cells on them are kept out of the setup repair"
+
+# Design repair buffers a net by its Steiner tree, so it leaves a slew miss on a net routed round a
+# macro: on the sixth slice's ECO evt_drop_dup_reg/QN reached _27781_/A, 34 um away across
+# u_data_lo, at 322.5 ps. Such a net whose loads come within 10% of the slew limit gets a buffer
+# beside its driver for the loads more than 10 um from it.
+set slew_limit [expr {0.9 * [sta::max_slew_check_limit]}]
+set units [$block getDbUnitsPerMicron]
+set detour_buffers 0
+foreach net $held_nets {
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    lappend loads $iterm $pin
+  }
+  if {$driver eq "" || $worst <= $slew_limit} continue
+  lassign [$driver getAvgXY] -> x y
+  set far {}
+  foreach {iterm pin} $loads {
+    lassign [$iterm getAvgXY] -> load_x load_y
+    if {$pin ne "" && abs($load_x - $x) + abs($load_y - $y) > 10 * $units} {
+      lappend far $pin
+    }
+  }
+  if {[llength $far] == 0} continue
+  set net_option {}
+  if {[llength $far] > 1} {
+    set net_option [list -net [get_nets -of_objects [lindex $far 0]]]
+  }
+  incr detour_buffers
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R {*}$net_option -load_pins $far \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name detour_buffer$detour_buffers -net_name detour_net$detour_buffers
+}
+note "$detour_buffers held nets over the slew margin buffered beside their drivers"
+
 if {"setup" in $route_repair_steps} {
+  foreach net $held_nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst [dict keys $held_cells] {
+    $inst setDoNotTouch 1
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+  foreach inst [dict keys $held_cells] {
+    $inst setDoNotTouch 0
+  }
 }
 if {"hold" in $route_repair_steps} {
   repair_hold $route_hold_margin
@@ -121,7 +235,8 @@ note "$moved ECO cells moved off the router's markers, $markers router markers"
 check_routed "the route repair"
 
 set renamed [rename_new_cells $masters_before]
-keep lappend ::report_lines "route repair ([join $route_repair_steps {, }]): $changed cells new, resized\
-  or moved, $rerouted nets routed again, $moved ECO cells moved off router markers, new cells renamed\
-  eco_* $renamed, start cells moved [llength $start_cells_moved], router markers $markers"
+keep lappend ::report_lines "route repair ([join $route_repair_steps {, }]): [llength $held_nets] nets held\
+  out of setup repair, $detour_buffers of them buffered for slew, $changed cells new, resized or moved,\
+  $rerouted nets routed again, $moved ECO cells moved off router markers, new cells renamed eco_* $renamed,\
+  start cells moved [llength $start_cells_moved], router markers $markers"
 write_db $out/route_repaired.odb
