@@ -352,34 +352,41 @@ Latency
 The target is 13 cycles from the acceptance of an in-sequence segment's first
 line at ``in_`` to its first ``out_valid``, for a segment that reaches an
 empty flow with no other traffic and ``out_ready`` high. The top adds two
-cycles on the way in (west-edge and steering registers) and two on the way
-out (merge register and east output slot). In the slice a 2-line segment raises
+cycles on the way in (west-edge and steering registers) and three on the way
+out: the egress merge grants from a registered copy of each slice's offer, its
+grant on ``sout_ready`` is registered, and the granted line goes into an
+output slot, which drives ``out_``. In the slice a 2-line segment raises
 ``sout_valid`` five cycles after its first ``sin_`` handshake, which its
-decision sets, and an 8-line one nine cycles after it, in the cycle in which
-its last line is in the output buffer. A 64-byte segment therefore takes
-2 + 5 + 2 = 9 cycles and a 256-byte one sent back to back 2 + 9 + 2 = 13.
+decision sets. A write-through segment of more lines is offered as its last
+line is taken at the slice input register, one cycle before that line reaches
+the output buffer. A 64-byte segment therefore takes 2 + 5 + 3 = 10 cycles, and
+a 256-byte one sent back to back 10 + 3 = 13, since its last line reaches the
+slice input register in cycle 10.
 
-The table counts the cycle of acceptance as 0 and gives the first cycle in
-which the line, or the result, stands in each register.
+The table counts the cycle of acceptance as 0 and gives the cycle in which
+each event first holds, as a cycle trace of bench run ``test=latency`` on
+slice 0 shows. The merge's copy of the offer stands one cycle after
+``sout_valid`` (not traced).
 
-============================================== ========================= ==========================
-register                                       first line, 64-byte       last line, 256-byte
-============================================== ========================= ==========================
-west edge register                             1                         8
-steering register, ``sin_`` handshake          2                         9
-slice input register, write-through copy       3                         10
-context read data register                     5
-decision register                              6
-output buffer, ``sout_valid``                  7                         11
-merge register                                 8                         12
-east output slot, ``out_valid``                9                         13
-============================================== ========================= ==========================
+============================================== ============ ============
+event                                          64-byte      256-byte
+============================================== ============ ============
+first line accepted at ``in_``                 0            0
+last line accepted at ``in_``                  1            7
+first ``sin_`` handshake (steering register)   2            2
+last line in the slice input register          4            10
+decision register                              6            6
+``sout_valid``                                 7            10
+``sout_ready``, first line into an output slot 9            12
+``out_valid``                                  10           13
+============================================== ============ ============
 
 A 256-byte segment's own lines take seven of its 13 cycles, so it has no
 spare cycle, and no register can be added on the line path. The west and
 east runs (about 140 um each) must therefore fit in one cycle with the port
-budgets. Segments sent with gaps leave later by the length of the gaps. The
-bench run latency measures the 256-byte case.
+budgets. Segments sent with gaps leave later by the length of the gaps. Bench
+run ``test=latency`` measures both sizes on every slice and reports the worst,
+13 cycles.
 
 Scan chains
 -----------

@@ -117,8 +117,6 @@ figure and cause. In short:
   by `signoff run --only mutants`. The specification (section Surviving
   mutants) argues that three of the slice's change no port of the tile, and
   gives the cases no bench run reaches for the other two.
-- The specification's latency table gives 9 cycles for a 64-byte segment,
-  and bench run `test=latency` measures 10; not yet reconciled.
 - Kit-update ECO: it now keeps the frozen clock nets' wires, gives the
   second cell of a split three-group cell the banned cell's name and place,
   and keeps resized start cells in place, so its `[frozen]` tables keep
