@@ -45,9 +45,11 @@ read_slang --threads $::env(SYNTH_THREADS) --top $top --ignore-assertions {*}$bl
 hierarchy -check -top $top
 
 # Generic synthesis, flattened within the level
-# No FSM recoding: registers keep the RTL's encoding and names, which the sign-off RTL
-# comparison pairs by name
-synth -top $top -flatten -noabc -nofsm -extra-map +/choices/kogge-stone.v
+# No FSM recoding and no registers merged into memory read ports: registers keep the RTL's
+# encoding and names, which the sign-off RTL comparison pairs by name. Merged into the read
+# ports of u_drain.job_q_count and u_drain.fifo_entry, twelve of them became unnamed address
+# registers, and the comparison paired neither them nor the link state registers behind them.
+synth -top $top -flatten -noabc -nofsm -nordff -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
 # Clock gates for wide enabled registers

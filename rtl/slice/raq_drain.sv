@@ -973,12 +973,19 @@ module raq_drain
     end else begin
       for (int q = 0; q < 2; q++) begin
         held[q].valid <= state_next.held[q].valid;
-        held[q].copy <= state_next.held[q].copy;
         held[q].kind <= state_next.held[q].kind;
         held[q].lines <= state_next.held[q].lines;
         held[q].filled <= state_next.held[q].filled;
-        held[q].sent <= state_next.held[q].sent;
       end
+      // Only the first segment counts its lines sent and carries the copy flag. A segment takes
+      // the second place only from the reader, with both zero, and moves to the first place
+      // before either changes, so the second place's count and flag are zero after every reset.
+      // They are written as constants: synthesis removed them as such, and the comparison of the
+      // netlist with the RTL then read a free register in the RTL where the netlist had zero.
+      held[0].copy <= state_next.held[0].copy;
+      held[0].sent <= state_next.held[0].sent;
+      held[1].copy <= 1'b0;
+      held[1].sent <= '0;
       buffer_count <= state_next.count;
       sout_valid <= state_next.offer | copy_complete;
       sout_sop <= state_next.first;
@@ -1149,5 +1156,9 @@ module raq_drain
     !$past(sout_valid && !sout_ready) || (sout_valid && (offer_line == $past(offer_line))));
   a_one_writer: assert property (@(posedge clk) disable iff (!rst_n) !(data_inflight && copy_line));
   a_copy_offered_kept: assert property (@(posedge clk) disable iff (!rst_n) !copy_cancel || !sout_valid);
+  // What the second place's count and flag would take is zero, so writing them as constants
+  // changes nothing
+  a_second_unsent: assert property (@(posedge clk) disable iff (!rst_n)
+    (state_next.held[1].sent == '0) && !state_next.held[1].copy);
 
 endmodule
