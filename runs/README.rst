@@ -76,6 +76,9 @@ slice-55  raq_slice sixth routed      groute      1.6        0.0        -3.8   0
 slice-56  raq_slice sixth routed      routed      4.7        0.0        -6.4   --         0     9,768
 slice-57  raq_slice sixth routed      route rep.  13.3       0.0        +5.1   --         1     9,745
 slice-58  raq_slice sixth routed      groute      13.2       0.0        +6.4   0          --    9,745
+slice-59  raq_slice seventh routed    groute      -38.6      -210.5     +8.6   63         --    9,742
+slice-60  raq_slice seventh routed    routed      -39.7      -202.1     +5.4   --         0     9,742
+slice-61  raq_slice seventh routed    route rep.  18.3       0.0        +5.8   --         0     9,743
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -184,6 +187,9 @@ its third run, which is the pass's final database: slice-55 after repair at
 the global route, slice-56 the route with the flow's extraction, slice-57 the
 repair on the routed database (DRC is the router's count; sign-off's routing
 check counts none). Row slice-58 is the probe with registers kept out of
-memory read ports in synthesis, stopped after its global route. Rows top-35 to top-37 are in the record "Top on the write
+memory read ports in synthesis, stopped after its global route. Rows slice-59 to
+slice-61 are the seventh pass (record "Seventh routed slice"): the overflow of
+slice-59 is that of the repair's incremental route (the first global route had
+none), and its hold the worse corner after repair. Rows top-35 to top-37 are in the record "Top on the write
 queue and the sixth slice", on the sixth slice's views; the hold of top-36 is
 the tree stage's report after its repair, and of top-37 at SS.
