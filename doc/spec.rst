@@ -659,8 +659,9 @@ same for ``signoff/raq_top.toml``, at commit ``c0bc46e``. Both pass the bars
 of 26 of 30 mutants over all modules and 14 of 20 in control logic. The
 draws on later RTL (the slice's fifth pass, in its whole sign-off run, and
 the top with the egress output slots and again with the spill engine's write
-data queue of three beats, ``signoff run --only design,mutants,coverage``)
-give the same counts and the same survivors.
+data queue of three beats, ``signoff run --only design,mutants,coverage``, and
+the slice's seventh pass in its whole sign-off run) give the same counts caught
+and the same survivors.
 
 .. list-table::
    :header-rows: 1

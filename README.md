@@ -7,37 +7,38 @@ host memory over an AXI4 master and reads it back in turn. Registers sit behind
 an AHB-Lite slave on a separate fabric clock. It is implemented on ASAP7 for a
 900 MHz core clock with our own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed slice of the sixth pass](doc/layout_slice.png)
+![Routed slice of the seventh pass](doc/layout_slice.png)
 
-*The sixth routed slice (145.8 x 121.5 um) from `make picture-slice PICTURE_STAGE=final`: the two
+*The seventh routed slice (145.8 x 121.5 um) from `make picture-slice PICTURE_STAGE=final`: the two
 data macros face each other across the line strip at the north end of the port side, the three
 west SRAMs stand at the west edge, every pin stands in the south-east corner, and cells are
 coloured by unit where synthesis kept their names.*
 
 ## Status
 
-The design is **not signed off**: no whole `signoff run` of either level has
-read SIGNOFF PASS. The RTL was frozen at commit `8c11745` (specification,
-section RTL freeze); since then it has changed eight times, each for a reason
-from a report or a failing test: the slice's line buffer and the index's
-entries as registers of their own and the victim search's candidates without
-a constant bit (the `rtl` comparison), the spill victim search (bench case
-"stale victim"), the spill engine's write data queue, first of two and then
-of three beats, and the egress merge's output slots (the top's setup misses
-on `m_axi_wready` and `out_ready`), and the slice's line buffer data select
-(the fifth slice's setup miss into `sout_data`).
+The slice, `raq_slice`, is **signed off**: the whole `signoff run --record`
+of its seventh routed pass reads SIGNOFF PASS with 28 checks passed (run
+record "Seventh routed slice", flow of commit `90eac1d`). The tile,
+`raq_top`, is **not signed off**. The RTL was frozen at commit `8c11745`
+(specification, section RTL freeze); since then it has changed nine times,
+each for a reason from a report or a failing test: the slice's line buffer
+and the index's entries as registers of their own and the victim search's
+candidates without a constant bit (the `rtl` comparison), the spill victim
+search (bench case "stale victim"), the spill engine's write data queue,
+first of two and then of three beats, and the egress merge's output slots
+(the top's setup misses on `m_axi_wready` and `out_ready`), the slice's line
+buffer data select (the fifth slice's setup miss into `sout_data`), and the
+drain's second segment place, whose sent count and copy flag are now written
+as the zeros they always hold (the sixth slice's `rtl` miss).
 
-The slice has been routed a sixth time (run record "Sixth routed slice").
-Its whole `signoff run --record` reads **SIGNOFF FAIL** with 27 checks
-passed and one failed, `rtl`: 538 registers' next states differ from the
-RTL, behind five link-state registers of the drain that the comparison
-does not pair. The same comparison fails in the same way on the fifth
-slice's own floorplan database, whose final database passes it, so the
-result follows the netlist's structure rather than this pass's RTL change;
-the cause is not found yet. Every miss of the fifth pass is
-gone: setup +13.3 ps at SS, hold +5.5 ps at FF, port registers within
-31.9 ps of their mean, no slew or capacitance miss, every output that logic
-drives behind a buffer, and routing, DRC, LVS and IR clean.
+The sixth slice's `rtl` miss had two causes in synthesis: it removed those
+four always-zero registers as constants, which the comparison read as free
+registers of the RTL, and it merged twelve registers into memory read ports,
+where they lost their names and the comparison paired neither them nor the
+drain's link state behind them. The seventh pass writes the registers as
+constants in the RTL and synthesizes with `-nordff`. Its margins are thin:
+setup +4.5 ps at SS on the `sout_ready` input, hold +5.8 ps at FF, and port
+registers 52.7 ps from their mean against 55.6.
 
 The top has not been routed since its second pass. On the spill engine's
 write queue of three beats and the sixth slice's views it reached its global
@@ -48,8 +49,8 @@ where repair's cells were legalized far away) and hold -43.5 ps at SS. The
 top's timing, DRC, LVS and IR figures below are still those of the second
 pass, on the second pass's slice.
 
-The slice's figures come from its sixth pass, built with the flow of commit
-`5097c32` and signed off with `--record` at that commit; the top's global
+The slice's figures come from its seventh pass, built with the flow of commit
+`90eac1d` and signed off with `--record` at that commit; the top's global
 route from commit `cefdfb8` with the sixth slice's views; the top's sign-off
 figures from commit `fa6c4e2`. Timing rests on typical-only SRAM views.
 
@@ -58,46 +59,37 @@ figures from commit `fa6c4e2`. Timing rests on typical-only SRAM views.
 | throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, about 9 s together | `make bench` |
-| bench on the synthesized and final netlists | slice 24 of 24 (sixth pass); top 24 of 24 (second pass) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | slice 28 and 18 (sixth pass), top 30 and 19 (write queue of three beats) | whole slice run; `signoff run --only design,mutants,coverage` (top) |
+| bench on the synthesized and final netlists | slice 24 of 24 (seventh pass); top 24 of 24 (second pass) | `signoff run --only gatesim` |
+| mutants, 26 of 30 and 14 of 20 | slice 28 and 18 (seventh pass), top 30 and 19 (write queue of three beats) | whole slice run; `signoff run --only design,mutants,coverage` (top) |
 | coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
-| RTL and final netlist match | slice fails, 538 registers differ (sixth pass; passed on the fifth); top passed on the second pass | whole `signoff run` |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +13.3 ps (sixth pass); top -60.6 ps, 12 endpoints (second pass, open), -199.1 ps at the global route of the write queue's top | whole `signoff run` of each level |
-| hold at every corner | slice +5.5 ps at FF, +8.4 ps at TT, +14.0 ps at SS (sixth pass); top -81.8 ps at SS, one scan path (second pass, open) | whole `signoff run` of each level |
-| registers on port paths within 55.6 ps of their mean | slice 31.9 ps at SS, 0 of 906 over (sixth pass); top 107.7 ps (second pass, open) | whole `signoff run` |
-| clock-pin slew at most 60 ps | slice 43.3 ps at TT (sixth pass); in the flat check of the second pass 349 pins over at SS (open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
-| slew at most 320 ps, buffers at the ports | slice 0 pins over (worst 314.4 ps), every port behind a buffer (sixth pass); top 287 pins over (second pass, open) | whole `signoff run` |
+| RTL and final netlist match | slice passes, every point proved (seventh pass); top passed on the second pass | whole `signoff run` |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +4.5 ps (seventh pass); top -60.6 ps, 12 endpoints (second pass, open), -199.1 ps at the global route of the write queue's top | whole `signoff run` of each level |
+| hold at every corner | slice +5.8 ps at FF, +9.4 ps at TT, +12.9 ps at SS (seventh pass); top -81.8 ps at SS, one scan path (second pass, open) | whole `signoff run` of each level |
+| registers on port paths within 55.6 ps of their mean | slice 52.7 ps at SS, 0 of 904 over (seventh pass); top 107.7 ps (second pass, open) | whole `signoff run` |
+| clock-pin slew at most 60 ps | slice 43.9 ps at TT (seventh pass); in the flat check of the second pass 349 pins over at SS (open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| slew at most 320 ps, buffers at the ports | slice 0 pins over (worst 311.1 ps), every port behind a buffer (seventh pass); top 287 pins over (second pass, open) | whole `signoff run` |
 | flat timing across the hierarchy | second pass: setup -131.4 ps; hold -104.7 ps at SS and -66.9 ps at FF on input budgets (open, not run since) | `make flat-timing CHECK_STAGE=final` |
-| routed DRC-clean | slice: routing, deck DRC and LVS pass (sixth pass); top 151 router markers, 1,008 DRC markers (second pass, open) | whole `signoff run` |
-| utilization, 52% slice and 54% top at start | slice 51.3% at placement (fourth pass), 56.1% routed (sixth pass, `make utilization-slice CHECK_STAGE=final`); top 42.2% at placement of the fourth pass (open) | `make check-floorplan-slice`, floorplan check of the top |
+| routed DRC-clean | slice: routing, deck DRC and LVS pass (seventh pass); top 151 router markers, 1,008 DRC markers (second pass, open) | whole `signoff run` |
+| utilization, 52% slice and 54% top at start | slice 51.3% at placement (fourth pass), 55.9% routed (seventh pass, `make utilization-slice CHECK_STAGE=final`); top 42.2% at placement of the fourth pass (open) | `make check-floorplan-slice`, floorplan check of the top |
 | die area, goals 17,800 and 83,000 um² | slice 17,715 um²; top 88,213 um² in the fourth pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
-| cells and SRAMs as placed, about 111,000 and 23 | slice 36,065 standard cells and 5 SRAMs (sixth pass); tile not yet signed off | whole `signoff run` of the slice |
+| cells and SRAMs as placed, about 111,000 and 23 | slice 35,658 standard cells and 5 SRAMs (seventh pass); tile not yet signed off | whole `signoff run` of the slice |
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
-| SLVT at most 28% of cells | slice 12.1% (sixth pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
-| static IR drop 1% slice, 2% top, 3% in all | slice 0.14% VDD, 0.15% VSS (sixth pass); top 1.39% VDD and 1.52% VSS with the new grid on the second pass's database (open until routed) | whole `signoff run`; run record "Top power grid" |
-| power at full load (TT) | slice 19.39 mW (sixth pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
-| no control output unknown after reset | slice passes (sixth pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
-| scan shift through every chain | slice 8 of 8 chains (sixth pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
+| SLVT at most 28% of cells | slice 10.3% (seventh pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
+| static IR drop 1% slice, 2% top, 3% in all | slice 0.14% VDD, 0.13% VSS (seventh pass); top 1.39% VDD and 1.52% VSS with the new grid on the second pass's database (open until routed) | whole `signoff run`; run record "Top power grid" |
+| power at full load (TT) | slice 19.35 mW (seventh pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
+| no control output unknown after reset | slice passes (seventh pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains (seventh pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
 | idle standard-cell power at most 15% of full load | 13.6% (second pass, both levels flat) | `make idle-power CHECK_STAGE=final` |
 
 The slice's own checks (scan shift, reset-x, SLVT share, utilization) pass
-on the sixth pass's final database.
+on the seventh pass's final database.
 
 ## Open items
 
 Misses under the three-attempt rule stand in `signoff/pending` with their
 figure and cause. In short:
 
-- Slice, sixth pass: `rtl` fails (538 registers differ, behind the drain's
-  `link_state` and `link_kind`, which the comparison does not pair, and twelve
-  registers that synthesis merges into the read ports of the memories
-  `u_drain.job_q_count` and `u_drain.fifo_entry`). A synthesis that keeps
-  registers out of read ports pairs every register in probes on the
-  floorplan and global-route databases and leaves six differing
-  (`sout_valid`, `sout_eop`, `u_drain.held`), as counterexamples of the
-  check's SAT step; that synthesis is not on main, and the cause is not
-  found.
 - Top, not routed since the second pass: on the write queue of three beats
   and the sixth slice's views its global route reads setup -199.1 ps and hold
   -43.5 ps after repair, where repair's cells were legalized far from their
@@ -109,10 +101,10 @@ figure and cause. In short:
   slices' line data overflowed at the centre (trials T12 to T15), and smaller
   outlines without rows near the edge pins made the placer diverge in five
   trials.
-- Clock insertion in the slice is 393 ps at SS (the port registers' mean,
-  sixth pass) against an aim of about
-  250 ps (specification, section Clock trees).
-- Mutants that survive the bench: slice 2 and 17 (all), 104 and 108
+- Clock insertion in the slice is 381 ps at SS (the port registers' mean,
+  seventh pass) against an aim of about 250 ps (specification, section Clock
+  trees).
+- Mutants that survive the bench: slice 3 and 18 (all), 104 and 108
   (control); top 110 (control, the drain's look-ahead wait held low), listed
   by `signoff run --only mutants`. The specification (section Surviving
   mutants) argues that three of the slice's change no port of the tile, and
