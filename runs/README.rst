@@ -113,6 +113,10 @@ top-34    raq_top   top on the egress groute      -157.7     -4,910.2   -55.3  0
 top-35    raq_top   top on the write  placement   -6.5       -6.5       --     --         --    77,431
 top-36    raq_top   top on the write  tree        11.4       0.0        -57.4  --         --    77,995
 top-37    raq_top   top on the write  groute      -199.1     -8,250.1   -43.5  0          --    78,235
+top-38    raq_top   top on the sevent routed      -165.0     -7,794.9   -33.3  --         0     78,235
+top-39    raq_top   top on the sevent placement   -21.4      -235.6     --     --         --    77,431
+top-40    raq_top   top on the sevent tree        -14.0      -46.7        -84.6  --         --    78,004
+top-41    raq_top   top on the sevent groute      -428.6     -38,285.5  +2.1   54         --    78,471
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -186,4 +190,8 @@ repair on the routed database (DRC is the router's count; sign-off's routing
 check counts none). Row slice-58 is the probe with registers kept out of
 memory read ports in synthesis, stopped after its global route. Rows top-35 to top-37 are in the record "Top on the write
 queue and the sixth slice", on the sixth slice's views; the hold of top-36 is
-the tree stage's report after its repair, and of top-37 at SS.
+the tree stage's report after its repair, and of top-37 at SS. Row top-38 is
+that global route routed in detail, with the flow's extraction (record "Top
+on the seventh slice"). Rows top-39 to top-41 are the top on the seventh
+slice's views in the same record; the overflow of top-41 is that of the
+repair's incremental route (the first had none), and it was not routed.
