@@ -115,7 +115,7 @@ top-36    raq_top   top on the write  tree        11.4       0.0        -57.4  -
 top-37    raq_top   top on the write  groute      -199.1     -8,250.1   -43.5  0          --    78,235
 top-38    raq_top   top on the sevent routed      -165.0     -7,794.9   -33.3  --         0     78,235
 top-39    raq_top   top on the sevent placement   -21.4      -235.6     --     --         --    77,431
-top-40    raq_top   top on the sevent tree        -14.0      -46.7        -84.6  --         --    78,004
+top-40    raq_top   top on the sevent tree        -14.0      -46.7      -84.6  --         --    78,004
 top-41    raq_top   top on the sevent groute      -428.6     -38,285.5  +2.1   54         --    78,471
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
