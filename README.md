@@ -40,14 +40,23 @@ constants in the RTL and synthesizes with `-nordff`. Its margins are thin:
 setup +4.5 ps at SS on the `sout_ready` input, hold +5.8 ps at FF, and port
 registers 52.7 ps from their mean against 55.6.
 
-The top has not been routed since its second pass. On the spill engine's
-write queue of three beats and the sixth slice's views it reached its global
-route without overflow (record "Top on the write queue and the sixth
-slice"): the `m_axi_wready` path is gone, and after repair setup reads
--199.1 ps (the egress output select and the refill engine's slot registers,
-where repair's cells were legalized far away) and hold -43.5 ps at SS. The
-top's timing, DRC, LVS and IR figures below are still those of the second
-pass, on the second pass's slice.
+The top has not been signed off since its second pass. On the spill
+engine's write queue of three beats and the sixth slice's views it was routed
+to no router marker, and the flow's extraction reads setup -165.0 ps at SS
+(the egress output select into `out_data`, the refill engine's intake into
+its slots) and hold -33.3 ps (record "Top on the seventh slice"); the repair
+on that routed database stopped with RSZ-0074. On the seventh slice's views
+its global route's hold repair, for misses of up to 213 ps that the skew
+between the tree's branches makes, put delay cells on long wires, and setup
+fell to -428.6 ps; it was not routed. The top's sign-off figures below are
+still those of the second pass, on the second pass's slice.
+
+The kit-update ECO of the slice reads SIGNOFF PASS under its own
+configuration with 30 checks passed on the sixth slice's frozen database
+(record "Kit-update ECO of the second routed slice", section "The ECO on the
+sixth routed slice"): every banned cell replaced, setup +8.7 ps and hold
++9.1 ps with the derived kit's RC. It has not yet been signed off on the
+seventh slice, which is the slice signed off now; the top's ECO has not run.
 
 The slice's figures come from its seventh pass, built with the flow of commit
 `90eac1d` and signed off with `--record` at that commit; the top's global
@@ -109,24 +118,21 @@ figure and cause. In short:
   by `signoff run --only mutants`. The specification (section Surviving
   mutants) argues that three of the slice's change no port of the tile, and
   gives the cases no bench run reaches for the other two.
-- Kit-update ECO: it now keeps the frozen clock nets' wires, gives the
-  second cell of a split three-group cell the banned cell's name and place,
-  and keeps resized start cells in place, so its `[frozen]` tables keep
-  ports, pins, pin order, outline, placement and the clock tree with no
-  exceptions. On the fifth slice, the frozen input it was developed on, it
-  replaced all 1,783 banned cells, 1,805 start cells were resized in place
-  and none moved or removed, its route and repair ended at no router marker,
-  and the flow's extraction read setup -40.1 ps at SS on the fifth slice's
-  own miss (`u_in.in_valid_reg` into `sout_data`, -8.4 ps before the ECO)
-  and hold +8.4 ps at FF (the ECO's report, `eco.rpt`, of that run). Its
-  sign-off reads SIGNOFF FAIL with 25 passed: frozen, routing, LVS, equiv,
-  IR and power pass, and clock-pin slew is 45.8 ps at TT. It fails what the
-  fifth slice itself fails (setup -40.1 ps on that path, port skew 56.5 ps
-  against 55.6, five scan outputs without a buffer), rtl (the fifth slice
-  against today's RTL), and the banned-cell fault, which looked in the
-  default folder and has been pointed at the ECO's since (record "Kit-update
-  ECO of the second routed slice"). The ECO has not run on the sixth slice, and the top's ECO has
-  not run.
+- Kit-update ECO: its `[frozen]` tables keep ports, pins, pin order,
+  outline, placement and the clock tree with no exceptions. On the sixth
+  slice its sign-off passes (30 checks, `--record`). Its route repair holds
+  the nets whose routes run well over their placement estimate out of setup
+  repair: a touched net loses its extracted parasitics for an estimate that
+  does not see the route round a data macro, and on the fifth slice that
+  turned +11.0 ps at the estimate into -40.1 ps extracted. The ECO of the
+  seventh slice, the one signed off now, is the next run; the top's ECO has
+  not run, so its `[frozen]` table is untried.
+- The top's clock tree: its core registers are clocked from 486 to 734 ps at
+  SS on the latest routed top, with no common path between the register
+  tree and the gated branches, so hold repair meets misses of 200 ps and its
+  delay cells cost setup; the egress output select and the refill engine's
+  intake paths are the setup misses that remain beside it (record "Top on
+  the seventh slice", section "What the next pass needs").
 - Not run: `make signoff` from a clean checkout end to end; the flat timing,
   clock slew and idle power checks since the second pass (they need the
   routed top).
