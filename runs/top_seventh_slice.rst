@@ -112,6 +112,20 @@ which the skew between the tree's branches makes (previous section). The
 detailed route was started and stopped at once, since setup was far from met
 (run table, top-38 to top-41).
 
+A second trial at the tree, on this pass's placement, put delay buffers
+(``BUFx2``, one for each 17 ps of lead) in front of each gate of the core
+clock whose registers stood more than 20 ps ahead of the latest branch, and in
+front of the ungated registers' tree. At the moment of the step the branch
+means went from 492.5 to 572.6 ps to 553.3 to 580.0 ps (86 buffers). After
+the stage's repair and legalization, however, the spill engine's beat banks,
+which had also taken three buffers each, stood at 651 to 661 ps, 85 ps after
+the other registers' mean of 577 ps; hold repair met 4,001 endpoints instead
+of 3,226 and inserted 965 delay cells instead of 473, and hold read -90.1 ps
+against -84.6 ps (setup +0.9 ps against -14.0 ps). The beat gates' own delay
+grew to 105 ps behind the weaker buffer. It was not kept; the step has to
+measure each branch after the cells that follow it are placed, and take the
+gate's own delay into account.
+
 What the next pass needs
 ========================
 
