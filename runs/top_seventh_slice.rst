@@ -118,7 +118,7 @@ clock whose registers stood more than 20 ps ahead of the latest branch, and in
 front of the ungated registers' tree. At the moment of the step the branch
 means went from 492.5 to 572.6 ps to 553.3 to 580.0 ps (86 buffers). After
 the stage's repair and legalization, however, the spill engine's beat banks,
-which had also taken three buffers each, stood at 651 to 661 ps, 85 ps after
+whose gates had taken buffers too (three in front of beat 0's), stood at 651 to 661 ps, 85 ps after
 the other registers' mean of 577 ps; hold repair met 4,001 endpoints instead
 of 3,226 and inserted 965 delay cells instead of 473, and hold read -90.1 ps
 against -84.6 ps (setup +0.9 ps against -14.0 ps). The beat gates' own delay
