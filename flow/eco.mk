@@ -218,6 +218,17 @@ banned-cells-slice-eco:
 	@set -o pipefail; $(PYTHON) scripts/banned_cells.py --netlist $(ECO_SLICE)/final.v \
 	  --banned $(KIT_UPDATE)/banned_cells.txt 2>&1 | tee $(CHECKS)/raq_slice_eco/banned_cells.txt
 
+# The slice's own checks on its ECO's final database, as on the frozen slice. They read the files
+# as they stand, like the banned-cell check.
+.PHONY: own-checks-slice-eco
+own-checks-slice-eco:
+	$(call own_check,raq_slice_eco,scan_shift,$(PYTHON) scripts/scan_shift.py --level raq_slice \
+	  --db $(ECO_SLICE)/final.odb --out $(CHECKS)/raq_slice_eco/scan_shift)
+	$(call own_check,raq_slice_eco,reset_x,$(PYTHON) scripts/reset_x.py --level raq_slice \
+	  --netlist $(ECO_SLICE)/final.v --out $(CHECKS)/raq_slice_eco/reset_x)
+	$(call own_check,raq_slice_eco,slvt_share,DB=$(ECO_SLICE)/final.odb $(OPENROAD) -exit -no_init -threads 1 \
+	  scripts/slvt_share.tcl | grep -E '^(PASS|FAIL|\[ERROR|Error)')
+
 banned-cells-top-eco:
 	@mkdir -p $(CHECKS)/raq_top_eco
 	@set -o pipefail; $(PYTHON) scripts/banned_cells.py --netlist $(ECO_TOP)/final.v \
