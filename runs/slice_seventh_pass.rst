@@ -135,9 +135,16 @@ standard cells               36,065        35,658
 power at TT                  19.39 mW      19.35 mW
 ============================ ============= =============
 
+A second whole run on the same database, without ``--record``, compares its
+figures with the table that the first wrote:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS raq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not done
 ========
 
-No second whole run without ``--record`` was made, so the record check has
-not compared this run's figures with the table it wrote. The thin setup and
-port-skew margins were not widened; the kit-update ECO starts from them.
+The thin setup and port-skew margins were not widened; the kit-update ECO
+starts from them.

@@ -17,8 +17,10 @@ coloured by unit where synthesis kept their names.*
 ## Status
 
 The slice, `raq_slice`, is **signed off**: the whole `signoff run --record`
-of its seventh routed pass reads SIGNOFF PASS with 28 checks passed (run
-record "Seventh routed slice", flow of commit `90eac1d`). The tile,
+of its seventh routed pass reads SIGNOFF PASS with 28 checks passed, and a
+second whole run on the same database, which compares its figures with the
+recorded ones, reads SIGNOFF PASS with 29 (run record "Seventh routed slice",
+flow of commit `90eac1d`). The tile,
 `raq_top`, is **not signed off**. The RTL was frozen at commit `8c11745`
 (specification, section RTL freeze); since then it has changed nine times,
 each for a reason from a report or a failing test: the slice's line buffer
