@@ -36,11 +36,6 @@ proc repair_steps {steps setup_margin hold_margin {slew_margin 0}} {
   if {"setup" in $steps} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
-  # Setup by sizing, threshold swaps and cloning alone: rebuffering builds its trees from the
-  # global routes, which fail for a net whose driver and a load share one routing cell (RSZ-0074)
-  if {"setup_sizing" in $steps} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
-  }
   if {"hold" in $steps} {
     repair_hold $hold_margin
   }
