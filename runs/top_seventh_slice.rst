@@ -33,10 +33,11 @@ The repair on the routed database stopped at its first move:
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_refill_engine.intake_valid\[2\]_reg/QN' and net '_00919_' at grid (158745, 133665): found route to 1 pins, expected 2
 
 The net has three pins. Its driver and the load ``place4315/A`` stand in one
-routing cell, and the rebuffering step builds its tree from the global
-routes, in which that load is not found. The flow now repairs setup on the
-routed top by sizing, threshold swaps and cloning alone (step
-``setup_sizing`` of ``repair_routed.tcl``), then hold.
+routing cell, and the repair builds a tree for the net from the global
+routes, in which that load is not found. A repair without the buffering moves
+(sizing, threshold swaps, pin swaps and cloning alone) stopped with the same
+error on the same net, so the tree is built for more than rebuffering, and
+that step was taken back out. The routed top still has no repair.
 
 What the routed paths show
 ==========================
@@ -88,7 +89,7 @@ The top on the seventh slice
 
 The top was synthesized again (``-nordff`` applies to both levels) and taken
 from its floorplan on the seventh slice's views, with the flow as on the sixth
-slice but for the route repair's ``setup_sizing``. At placement setup read
+slice. At placement setup read
 -21.4 ps (``m_axi_wdata``), after the tree -14.0 ps and hold -84.6 ps (the scan
 paths into the spill engine's beat registers, across gated branches). The
 first global route had no overflow.
@@ -141,4 +142,4 @@ What the next pass needs
   eight levels).
 
 Not done: the top's detailed route, repair and sign-off on the seventh slice.
-The repair step ``setup_sizing`` has not yet run on a routed top.
+The repair on the routed top is blocked by RSZ-0074.
