@@ -61,9 +61,11 @@ sixth routed slice"): every banned cell replaced, setup +8.7 ps and hold
 seventh slice, which is the slice signed off now; the top's ECO has not run.
 
 The slice's figures come from its seventh pass, built with the flow of commit
-`90eac1d` and signed off with `--record` at that commit; the top's global
-route from commit `cefdfb8` with the sixth slice's views; the top's sign-off
-figures from commit `fa6c4e2`. Timing rests on typical-only SRAM views.
+`90eac1d` and signed off with `--record` at that commit; the slice ECO's from
+its run on the sixth slice with the ECO scripts of commit `c82d628`; the top's
+routed figures from commit `cefdfb8` with the sixth slice's views; the top's
+sign-off figures from commit `fa6c4e2`. Timing rests on typical-only SRAM
+views.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -90,6 +92,7 @@ figures from commit `fa6c4e2`. Timing rests on typical-only SRAM views.
 | power at full load (TT) | slice 19.35 mW (seventh pass); top 94.6 mW with four slices (second pass) | whole `signoff run` of each level |
 | no control output unknown after reset | slice passes (seventh pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
 | scan shift through every chain | slice 8 of 8 chains (seventh pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
+| kit-update ECO of the slice signed off, no banned cell left | sixth slice's ECO: SIGNOFF PASS with 30 checks, setup +8.7 ps and hold +9.1 ps with the derived kit's RC, no banned instance; scan shift 8 of 8, reset-x and SLVT 13.1% on its final database (not yet run on the seventh slice) | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
 | idle standard-cell power at most 15% of full load | 13.6% (second pass, both levels flat) | `make idle-power CHECK_STAGE=final` |
 
