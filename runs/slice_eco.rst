@@ -838,3 +838,28 @@ For the second slice:
 * The top's ECO, the ECO'd slice's views and the ECO parts of ``make
   handoff`` did not run.
 * The timing rests on typical-only SRAM views.
+
+The ECO on the seventh routed slice
+===================================
+
+The seventh slice is the one signed off (record "Seventh routed slice"), and
+its ECO was started with the scripts of commit ``9d65d56`` (the same ECO
+scripts as run 3 above) in a build folder of its own. At this record's
+writing it stood in its route repair's detailed route, at 4 router markers
+after the 11th iteration; nothing after that stage, and no sign-off, had run.
+Its stage table so far:
+
+.. code-block:: text
+
+   frozen       setup WNS    18.3 ps (FF  279.1), TNS       0.0 ps, hold WNS    5.8 ps FF   12.9 ps SS, 0 slew 0 cap, 35610 cells, 10.3% SLVT
+   new RC       setup WNS   -12.3 ps (FF  261.3), TNS     -31.0 ps, hold WNS    1.5 ps FF   10.0 ps SS, 10 slew 0 cap, 35610 cells, 10.3% SLVT
+   ban: 1899 banned instances
+   repair       setup WNS    16.0 ps (FF  261.3), TNS       0.0 ps, hold WNS   10.0 ps FF   17.9 ps SS, 3 slew 0 cap, 37540 cells, 11.1% SLVT
+   1529 of 1529 clock nets keep their frozen wires
+   routed       setup WNS    14.2 ps (FF  263.7), TNS       0.0 ps, hold WNS    8.4 ps FF   18.7 ps SS, 27 slew 0 cap, 37540 cells, 11.1% SLVT
+   791 nets routed over 25% above their placement estimate and 3248 cells on them are kept out of the setup repair
+   route_repair setup WNS    14.2 ps (FF  293.6), TNS       0.0 ps, hold WNS    8.4 ps FF   18.7 ps SS, 0 slew 0 cap, 37559 cells, 11.1% SLVT
+
+The new RC takes 30.6 ps of the frozen slice's setup at SS (the trial ECO's
+plan allows 55 ps), and the repair before the route recovers it to +16.0 ps.
+The full route of the ECO took 69 minutes at four threads.
