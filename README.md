@@ -58,7 +58,10 @@ configuration with 30 checks passed on the sixth slice's frozen database
 (record "Kit-update ECO of the second routed slice", section "The ECO on the
 sixth routed slice"): every banned cell replaced, setup +8.7 ps and hold
 +9.1 ps with the derived kit's RC. It has not yet been signed off on the
-seventh slice, which is the slice signed off now; the top's ECO has not run.
+seventh slice, which is the slice signed off now: that run was still in its
+route repair when this was written, at +14.2 ps of setup after its route
+(same record, section "The ECO on the seventh routed slice"). The top's ECO
+has not run.
 
 The slice's figures come from its seventh pass, built with the flow of commit
 `90eac1d` and signed off with `--record` at that commit; the slice ECO's from
