@@ -110,7 +110,8 @@ eco-top: $(ECO_TOP)/final.odb
 eco-gds: $(ECO_SLICE)/final.gds $(ECO_TOP)/final.gds
 
 # One session of a level's ECO, which writes the rule's target: $(1) level, $(2) output folder,
-# $(3) script and log name, $(4) database, $(5) extra settings
+# $(3) script and log name, $(4) database, $(5) extra settings, $(6) the file that the session
+# writes, if not the rule's target
 define eco_session
 	@mkdir -p $(2)
 	@echo "$(3) of $(1) on $(4), log in $(2)/$(3).log"
@@ -119,7 +120,7 @@ define eco_session
 	  LAYER_RC=$(KIT_UPDATE)/layer_rc.tcl RCX=$(KIT_UPDATE)/rcx_patterns.rules $(5) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) -log $(2)/$(3).log flow/eco/$(3).tcl > $(2)/$(3).out 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) ' $(2)/$(3).out; \
-	  if [ $$status -ne 0 ] || [ ! -f $@ ]; then tail -n 5 $(2)/$(3).out; echo "$(3) of $(1) failed"; exit 1; fi
+	  if [ $$status -ne 0 ] || [ ! -f $(or $(6),$@) ]; then tail -n 5 $(2)/$(3).out; echo "$(3) of $(1) failed"; exit 1; fi
 endef
 
 # A level's wires with the derived rules: $(1) database, $(2) SPEF, $(3) log
@@ -132,9 +133,10 @@ define eco_extract
 	  || { tail -n 5 $(3); echo "extraction of $(1) failed"; exit 1; }
 endef
 
-# The ECO of each level runs as four sessions: ban, repair and route of the frozen database
-# (eco.tcl, to routed.odb), extraction of the routed wires, repair on the routed database
-# (route_repair.tcl, to route_repaired.odb), and fill with the final views and report (finish.tcl)
+# The ECO of each level runs as five sessions: ban, repair and route of the frozen database
+# (eco.tcl, to routed.odb), extraction of the routed wires, repair on the routed database and its
+# detailed route (route_repair.tcl, to route_repair_dr.odb), the move off the router's markers
+# (route_markers.tcl, to route_repaired.odb), and fill with the final views and report (finish.tcl)
 ECO_SETTINGS = FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef RC_SPEF=$(2)/frozen_new_rc.spef REROUTE=$(ECO_REROUTE)
 
 $(ECO_SLICE)/frozen_new_rc.spef: flow/eco/extract.tcl $(KIT_UPDATE_FILES) $(ECO_FROZEN)/raq_slice/final.odb
@@ -149,9 +151,10 @@ $(ECO_SLICE)/routed.odb: $(ECO_SCRIPTS) flow/pnr/raq_slice.tcl flow/pnr/raq_slic
 $(ECO_SLICE)/routed.slow.spef: $(ECO_SLICE)/routed.odb
 	$(call eco_extract,$<,$@,$(ECO_SLICE)/routed_extract.log)
 
-$(ECO_SLICE)/route_repaired.odb: $(ECO_SLICE)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/repair_routed.tcl \
-  flow/pnr/raq_slice_route_repair.tcl
-	$(call eco_session,raq_slice,$(ECO_SLICE),route_repair,$(ECO_SLICE)/routed.odb,SPEF=$<)
+$(ECO_SLICE)/route_repaired.odb: $(ECO_SLICE)/routed.slow.spef flow/eco/route_repair.tcl flow/eco/route_markers.tcl \
+  flow/eco/route_procs.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl
+	$(call eco_session,raq_slice,$(ECO_SLICE),route_repair,$(ECO_SLICE)/routed.odb,SPEF=$<,$(ECO_SLICE)/route_repair_dr.odb)
+	$(call eco_session,raq_slice,$(ECO_SLICE),route_markers,$(ECO_SLICE)/route_repair_dr.odb)
 
 $(ECO_SLICE)/final.odb: $(ECO_SLICE)/route_repaired.odb flow/eco/finish.tcl
 	$(call eco_session,raq_slice,$(ECO_SLICE),finish,$<)
@@ -167,9 +170,10 @@ $(ECO_TOP)/routed.odb: $(ECO_SCRIPTS) flow/pnr/raq_top.tcl flow/pnr/raq_top_back
 $(ECO_TOP)/routed.slow.spef: $(ECO_TOP)/routed.odb
 	$(call eco_extract,$<,$@,$(ECO_TOP)/routed_extract.log)
 
-$(ECO_TOP)/route_repaired.odb: $(ECO_TOP)/routed.slow.spef flow/eco/route_repair.tcl flow/pnr/repair_routed.tcl \
-  flow/pnr/raq_top_route_repair.tcl
-	$(call eco_session,raq_top,$(ECO_TOP),route_repair,$(ECO_TOP)/routed.odb,SPEF=$< $(ECO_TOP_VIEWS))
+$(ECO_TOP)/route_repaired.odb: $(ECO_TOP)/routed.slow.spef flow/eco/route_repair.tcl flow/eco/route_markers.tcl \
+  flow/eco/route_procs.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl
+	$(call eco_session,raq_top,$(ECO_TOP),route_repair,$(ECO_TOP)/routed.odb,SPEF=$< $(ECO_TOP_VIEWS),$(ECO_TOP)/route_repair_dr.odb)
+	$(call eco_session,raq_top,$(ECO_TOP),route_markers,$(ECO_TOP)/route_repair_dr.odb,$(ECO_TOP_VIEWS))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/route_repaired.odb flow/eco/finish.tcl
 	$(call eco_session,raq_top,$(ECO_TOP),finish,$<,$(ECO_TOP_VIEWS))

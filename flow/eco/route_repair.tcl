@@ -4,38 +4,7 @@
 source flow/eco/stages.tcl
 source flow/pnr/repair_routed.tcl
 source flow/pnr/$::env(LEVEL)_route_repair.tcl
-
-# The shared route retry looks up the cell of a DRT-1231 pin with its escapes removed, but the
-# database keeps them in bus-bit names, so the fifth slice's ECO stopped at
-# in_data\[172\]_reg/SE with "named no routed net". Here the name is tried as printed first.
-proc find_printed_inst {block name} {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ ""} $name]]
-  }
-  return $inst
-}
-set unescaped_lookup {[$block findInst [string map {\\ ""} [string range $word 0 [expr {$slash - 1}]]]]}
-proc route_with_retry [info args route_with_retry] [string map [list $unescaped_lookup \
-  {[find_printed_inst $block [string range $word 0 [expr {$slash - 1}]]]}] [info body route_with_retry]]
-
-# Cells moved off the router's markers get their nets from a global route of the whole block,
-# not from an incremental one. Once the detailed router has run, it redoes the pin access of a
-# moved cell's neighbours when the incremental route ends, and that route then removes the wires
-# of every net on those neighbours but routes again only the nets whose pins moved. On the
-# seventh slice's ECO both nets of the clock buffer clkbuf_1_0__f__27436_, beside a moved cell,
-# lost their frozen wires that way and had no guide left. The whole route leaves every net that
-# has wires as it is.
-set incremental_move [info body move_cells_at_markers]
-set whole_route_move [string map [list \
-  "  global_route -start_incremental -allow_congestion\n" "" \
-  {global_route -end_incremental -allow_congestion -guide_file $guide_file} \
-  {global_route -allow_congestion -critical_nets_percentage 0 \
-    -congestion_iterations $::congestion_iterations -guide_file $guide_file}] $incremental_move]
-if {[string match *incremental* $whole_route_move]} {
-  error "move_cells_at_markers still runs an incremental global route"
-}
-proc move_cells_at_markers [info args move_cells_at_markers] $whole_route_move
+source flow/eco/route_procs.tcl
 
 # Wire capacitance of each net in a SPEF file, in fF, by its name without escapes
 proc spef_wire_caps {file} {
@@ -65,19 +34,8 @@ proc spef_wire_caps {file} {
   return $caps
 }
 
-# Clock nets are frozen with the tree and keep their wires at the router's markers too, where
-# only the other net is routed again. The global route gives no guide to a net that has wires,
-# so a clock net that lost them later stays open: two leaf nets of the fifth slice's ECO did.
-rename marker_nets markers_of_all_nets
-proc marker_nets {report} {
-  lmap name [markers_of_all_nets $report] {
-    if {[dict exists $::clock_wires $name]} continue
-    set name
-  }
-}
-
 set figures $out/route_repair_figures.tcl
-file delete $out/route_repaired.odb $out/final.odb $figures
+file delete $out/route_repair_dr.odb $out/route_repaired.odb $out/final.odb $figures
 source $out/eco_figures.tcl
 
 note "route repair on $::env(DB)"
@@ -105,7 +63,8 @@ report_worst_paths routed 10
 if {!$route_repair} {
   note "no repair on the routed database of $::env(LEVEL)"
   keep lappend ::report_lines "route repair: none for $::env(LEVEL)"
-  write_db $out/route_repaired.odb
+  keep set ::route_repair_routed 0
+  write_db $out/route_repair_dr.odb
   exit
 }
 
@@ -236,25 +195,13 @@ set drc $out/route_repair_drc.rpt
 set retries [route_with_retry $guide $drc $::env(ROUTE_ITERATIONS)]
 note "detailed route done, $retries routes again after DRT-1231, [marker_count $drc] router markers"
 
-# Cells that the ECO added, in this session or the first, move first where they touch the
-# router's markers, and the nets at any marker left are routed again. Start cells stay where
-# they are. On the fourth slice's ECO the reroutes alone ended twice at the same marker on the
-# pin of a new buffer.
-set new_cells [dict create]
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_cells [$inst getName]]} {
-    dict set new_cells [$inst getName] 1
-  }
-}
-set moved [move_cells_at_markers $new_cells $guide $drc $::env(ROUTE_ITERATIONS)]
-reroute_marker_nets $guide $drc $::env(ROUTE_ITERATIONS)
-set markers [marker_count $drc]
-note "$moved ECO cells moved off the router's markers, $markers router markers"
-check_routed "the route repair"
-
-set renamed [rename_new_cells $masters_before]
-keep lappend ::report_lines "route repair ([join $route_repair_steps {, }]): [llength $held_nets] nets held\
+# The move off the router's markers runs in a session of its own (route_markers.tcl). On the
+# seventh slice's ECO two M2 shorts beside cells that the ban split outlasted the move in every
+# session whose router had routed before, and cleared in one that had only run pin access.
+keep set ::route_repair_routed 1
+keep set ::masters_before $masters_before
+keep set ::route_repair_summary "route repair ([join $route_repair_steps {, }]): [llength $held_nets] nets held\
   out of setup repair, $detour_buffers of them buffered for slew, $changed cells new, resized or moved,\
-  $rerouted nets routed again, $moved ECO cells moved off router markers, new cells renamed eco_* $renamed,\
-  start cells moved [llength $start_cells_moved], router markers $markers"
-write_db $out/route_repaired.odb
+  $rerouted nets routed again"
+keep set ::start_cells_moved_count [llength $start_cells_moved]
+write_db $out/route_repair_dr.odb
