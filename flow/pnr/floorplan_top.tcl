@@ -164,6 +164,33 @@ if {[llength $unplaced] > 0} {
 # Ties
 split_tie_cells 5
 
+# No row right under a north slice. The channel's top row ended 0.03 um below the slices, where
+# the top's M5 straps stop short of a slice's obstruction, so its VSS rail reached the grid only
+# in the column, 146 um away (240 mV of drop at the west edge).
+foreach index {0 2} {
+  set slice [[$block findInst [dict get $copies $index]] getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set height [$site getHeight]
+    if {[$box yMax] > [$slice yMin] || [$box yMax] <= [$slice yMin] - $height} continue
+    if {[$box xMax] <= [$slice xMin] || [$box xMin] >= [$slice xMax]} continue
+    set name [$row getName]
+    set orient [$row getOrient]
+    set width [$site getWidth]
+    odb::dbRow_destroy $row
+    set left [expr {([$slice xMin] - [$box xMin]) / $width}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $left $width
+    }
+    set start [expr {[$box xMin] + int(ceil(double([$slice xMax] - [$box xMin]) / $width)) * $width}]
+    set right [expr {([$box xMax] - $start) / $width}]
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $site $start [$box yMin] $orient HORIZONTAL $right $width
+    }
+  }
+}
+
 # Taps, with rows cut around the slices and SRAMs. The slices keep their own core margin inside
 # their outline, so rows run up to their edges and fill the channel; the SRAMs keep the halo.
 foreach inst [dict values $copies] {
