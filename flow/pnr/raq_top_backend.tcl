@@ -2,7 +2,10 @@
 
 # Clock tree and repair; margins in ps
 set root_gate ""
-set trunk_buffer BUFx4_ASAP7_75t_L
+# The trunk's chain stages take the root buffer's drive: on the top of row top-49 the one BUFx4
+# stage in front of the four slices' clock pins gave them 135 ps of slew at SS against the SDC's
+# 60 ps
+set trunk_buffer BUFx12f_ASAP7_75t_L
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_options {-dont_use_dummy_load}
@@ -19,6 +22,20 @@ set max_fanout {}
 # every clock into one mean, and the top's port registers on clk_fab would distort it
 set port_clock_early {}
 set port_clock_buffer BUFx2_ASAP7_75t_L
+# The top's clock nets are routed on M6 and M7 from the tree on (clock_layers below), so the tree
+# is built and measured on their resistance and capacitance, not on M5's. On M5's, whose
+# resistance is 1.6 times theirs, the tree's estimate put every port register group of the top
+# of row top-49 between 477.9 and 511.1 ps at SS, and once routed the refill staging write data
+# registers, at the end of the longest branches, came at 399.7 to 445.1 ps and the egress slot
+# lines up to 542.9 ps (73.6 ps from the mean against sign-off's 55.6 ps).
+set clock_wire_layers {M6 M7}
+proc setup_parasitics {} {
+  global platform clock_wire_layers
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layers $clock_wire_layers
+  estimate_parasitics -placement
+}
+
 # Legalization after repair, in um as x and y. The north strip has no rows under it where it
 # runs over the slices, so a cell there can only move along it: on the top of the output slots
 # five of the spill engine's beat registers and a leaf buffer found no site within the default
