@@ -25,15 +25,15 @@ raq_slice_eco,bench_idle_start_ns,26959.9
 raq_slice_eco,bench_ingress_gbps,230.4
 raq_slice_eco,bench_load_end_ns,25787.8
 raq_slice_eco,bench_load_start_ns,3547.8
-raq_slice_eco,cell_area_um2,5927.13
+raq_slice_eco,cell_area_um2,5890.83
 raq_slice_eco,core_area_um2,17427.2
 raq_slice_eco,die_area_um2,17714.7
 raq_slice_eco,excepted_endpoints,0
 raq_slice_eco,exceptions,2
-raq_slice_eco,hold_slack_ns,0.009137
+raq_slice_eco,hold_slack_ns,0.008351
 raq_slice_eco,period_ns,1.111
-raq_slice_eco,power_mw,19.5074
-raq_slice_eco,setup_slack_ns,0.008696
-raq_slice_eco,synth_cells,36065
-raq_slice_eco,timed_endpoints,32216
-raq_slice_eco,wire_length_um,278863
+raq_slice_eco,power_mw,19.4587
+raq_slice_eco,setup_slack_ns,0.001924
+raq_slice_eco,synth_cells,35658
+raq_slice_eco,timed_endpoints,32164
+raq_slice_eco,wire_length_um,282976
