@@ -152,7 +152,7 @@ $(ECO_SLICE)/routed.slow.spef: $(ECO_SLICE)/routed.odb
 	$(call eco_extract,$<,$@,$(ECO_SLICE)/routed_extract.log)
 
 $(ECO_SLICE)/route_repaired.odb: $(ECO_SLICE)/routed.slow.spef flow/eco/route_repair.tcl flow/eco/route_markers.tcl \
-  flow/eco/route_procs.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl
+  flow/eco/route_procs.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl
 	$(call eco_session,raq_slice,$(ECO_SLICE),route_repair,$(ECO_SLICE)/routed.odb,SPEF=$<,$(ECO_SLICE)/route_repair_dr.odb)
 	$(call eco_session,raq_slice,$(ECO_SLICE),route_markers,$(ECO_SLICE)/route_repair_dr.odb)
 
@@ -171,7 +171,7 @@ $(ECO_TOP)/routed.slow.spef: $(ECO_TOP)/routed.odb
 	$(call eco_extract,$<,$@,$(ECO_TOP)/routed_extract.log)
 
 $(ECO_TOP)/route_repaired.odb: $(ECO_TOP)/routed.slow.spef flow/eco/route_repair.tcl flow/eco/route_markers.tcl \
-  flow/eco/route_procs.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl
+  flow/eco/route_procs.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl
 	$(call eco_session,raq_top,$(ECO_TOP),route_repair,$(ECO_TOP)/routed.odb,SPEF=$< $(ECO_TOP_VIEWS),$(ECO_TOP)/route_repair_dr.odb)
 	$(call eco_session,raq_top,$(ECO_TOP),route_markers,$(ECO_TOP)/route_repair_dr.odb,$(ECO_TOP_VIEWS))
 

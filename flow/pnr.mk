@@ -16,22 +16,33 @@ define pnr_stage
 	  || { tail -n 20 build/$(1)/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
 endef
 
-# The repair on the routed database, again with each pin that stopped the router in pin access
-# (DRT-1231 ends the session) listed for its net to be routed again, at most three sessions
-define route_repair_stage
-	@rm -f build/$(1)/route_repair_clear.txt
+# Sessions of one script of the repair on the routed database, again with each pin that stopped
+# the router in pin access (DRT-1231 ends the session) listed for its net to be routed again, at
+# most three sessions: $(1) level, $(2) extra settings, $(3) script and log name
+define routed_sessions
+	@rm -f build/$(1)/$(3)_clear.txt
 	@for attempt in 1 2 3; do \
-	  echo "route_repair of $(1), session $$attempt, log in build/$(1)/route_repair.log"; \
+	  echo "$(3) of $(1), session $$attempt, log in build/$(1)/$(3).log"; \
 	  LEVEL=$(1) BUILD=build/$(1) NETLIST=build/$(1)/synth.v SDC=constraints/$(1).func.sdc \
 	    THREADS=$(PNR_THREADS) $(2) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) \
-	    -log build/$(1)/route_repair.log flow/pnr/route_repair.tcl > /dev/null && exit 0; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' build/$(1)/route_repair.log); \
+	    -log build/$(1)/$(3).log flow/pnr/$(3).tcl > /dev/null && exit 0; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' build/$(1)/$(3).log); \
 	  if [ -z "$$pins" ] || [ $$attempt = 3 ]; then \
-	    tail -n 20 build/$(1)/route_repair.log; echo "route_repair of $(1) failed"; exit 1; \
+	    tail -n 20 build/$(1)/$(3).log; echo "$(3) of $(1) failed"; exit 1; \
 	  fi; \
-	  echo "$$pins" >> build/$(1)/route_repair_clear.txt; \
-	  echo "route_repair of $(1): pin access failed at $$pins, again"; \
+	  echo "$$pins" >> build/$(1)/$(3)_clear.txt; \
+	  echo "$(3) of $(1): pin access failed at $$pins, again"; \
 	done
+endef
+
+# The repair on the routed database; where the level moves the changed cells off the router's
+# markers in a session of its own, route_repair.tcl leaves route_repair_dr.odb for
+# route_markers.tcl, which otherwise ends at once
+define route_repair_stage
+	@rm -f build/$(1)/route_repair_dr.odb build/$(1)/route_repaired.odb
+	$(call routed_sessions,$(1),$(2),route_repair)
+	$(call routed_sessions,$(1),$(2),route_markers)
+	@test -f build/$(1)/route_repaired.odb || { echo "route_repair of $(1) wrote no route_repaired.odb"; exit 1; }
 
 endef
 
@@ -172,7 +183,7 @@ build/raq_slice/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_slice/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl)
 
 build/raq_slice/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)
@@ -187,7 +198,7 @@ build/raq_top/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_top/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl)
 
 build/raq_top/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)

@@ -14,3 +14,7 @@ set route_repair_placement_estimate 1
 # routing cell); without global routes in memory the same move crashed in that tree's pin
 # search (GlobalRouter::getPinGridPositions). The ECO's repair runs without it as well.
 set route_repair_setup_options {-skip_buffer_removal -skip_buffering -skip_gate_cloning}
+# The move off the router's markers in a session of its own (route_markers.tcl): on the top of
+# row top-52 the first move in the repair's own session left 41 nets at markers, from 22, where the
+# seventh slice's ECO cleared its two in a fresh session
+set route_markers_session 1

@@ -318,3 +318,36 @@ proc move_cells_at_markers {changed guide_file drc_report iterations {padding 0}
   route_with_retry $guide_file $drc_report $iterations
   return [llength $moved]
 }
+
+# The end of the repair on the routed database, in its own session or the next: changed cells at
+# the router's markers move off their sites and the nets at any marker left are routed again; the
+# database is written, extracted, reported, and fails on any net left open
+proc finish_route_repair {changed guide drc iterations} {
+  set moved [move_cells_at_markers $changed $guide $drc $iterations]
+  reroute_marker_nets $guide $drc $iterations
+
+  # A cell that keeps its markers after the move goes once more, to a place with four free sites
+  # on either side: on the top of row top-49 a hold buffer moved into the dense ingress entries
+  # kept two M2 shorts with its neighbours' wires through both reroutes
+  if {[marker_count $drc] > 0} {
+    incr moved [move_cells_at_markers $changed $guide $drc $iterations 4]
+    reroute_marker_nets $guide $drc $iterations
+  }
+  utl::info FLW 96 "$moved changed cells moved off the router's markers, [marker_count $drc] router markers"
+
+  write_db $::env(BUILD)/route_repaired.odb
+
+  # Repaired timing with the SDC as read
+  set_case_analysis 0 [get_ports scan_en]
+  extract_both_corners $::env(BUILD)/route_repaired.slow.spef
+  report_worst_paths route_repaired 10
+  report_worst_slack -min -digits 1
+  report_corner_slack route_repaired
+  report_violating_endpoints route_repaired
+  set open_after [open_nets]
+  if {[llength $open_after] > 0} {
+    file delete $::env(BUILD)/route_repaired.odb
+    utl::error FLW 102 "[llength $open_after] nets open after the route repair: [lmap net $open_after {$net getName}]"
+  }
+  report_design_area
+}

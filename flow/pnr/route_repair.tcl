@@ -108,32 +108,17 @@ set drc $::env(BUILD)/route_repair_drc.rpt
 set retries [route_with_retry $guide $drc $route_iterations]
 utl::info FLW 95 "detailed route done, $retries routes again after DRT-1231, [marker_count $drc] router markers"
 
-# Changed cells at the router's markers move off their sites, and the nets at any marker left are
-# routed again
-set moved [move_cells_at_markers [changed_cells $cells_before] $guide $drc $route_iterations]
-reroute_marker_nets $guide $drc $route_iterations
-
-# A cell that keeps its markers after the move goes once more, to a place with four free sites
-# on either side: on the top of row top-49 a hold buffer moved into the dense ingress entries
-# kept two M2 shorts with its neighbours' wires through both reroutes
-if {[marker_count $drc] > 0} {
-  incr moved [move_cells_at_markers [changed_cells $cells_before] $guide $drc $route_iterations 4]
-  reroute_marker_nets $guide $drc $route_iterations
+# A level may move the changed cells off the router's markers in a session of its own
+# (route_markers.tcl). On the seventh slice's ECO two shorts beside moved cells outlasted every
+# move in a session whose router had routed before, and cleared in a fresh one; on the top of
+# row top-52 the first move in the same session left 41 nets at markers, from 22.
+set changed [changed_cells $cells_before]
+if {[info exists route_markers_session] && $route_markers_session} {
+  set file [open $::env(BUILD)/route_repair_changed.txt w]
+  puts $file [join [dict keys $changed] \n]
+  close $file
+  write_db $::env(BUILD)/route_repair_dr.odb
+  utl::info FLW 104 "[dict size $changed] changed cells and the routed database kept for the move off the markers"
+  exit
 }
-utl::info FLW 96 "$moved changed cells moved off the router's markers, [marker_count $drc] router markers"
-
-write_db $::env(BUILD)/route_repaired.odb
-
-# Repaired timing with the SDC as read
-set_case_analysis 0 [get_ports scan_en]
-extract_both_corners $::env(BUILD)/route_repaired.slow.spef
-report_worst_paths route_repaired 10
-report_worst_slack -min -digits 1
-report_corner_slack route_repaired
-report_violating_endpoints route_repaired
-set open_after [open_nets]
-if {[llength $open_after] > 0} {
-  file delete $::env(BUILD)/route_repaired.odb
-  utl::error FLW 102 "[llength $open_after] nets open after the route repair: [lmap net $open_after {$net getName}]"
-}
-report_design_area
+finish_route_repair $changed $guide $drc $route_iterations
