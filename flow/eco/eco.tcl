@@ -160,7 +160,7 @@ if {$reroute eq "changed"} {
     incr cleared
   }
   note "[llength $unrouted_before] nets to route, $cleared more net wires destroyed to route all"
-  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  set_routing_adjustments
   global_route -critical_nets_percentage 0 -congestion_iterations $congestion_iterations \
     -congestion_report_file $out/congestion_eco.rpt -allow_congestion -verbose -guide_file $out/eco.guide
   guide_unrouted_nets $out/eco.guide

@@ -30,7 +30,7 @@ foreach name {masters_before route_repair_summary start_cells_moved_count} {
   }
 }
 set clock_wires [clock_nets]
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_adjustments
 set guide $out/route_repair.guide
 set drc $out/route_repair_drc.rpt
 note "[marker_count $drc] router markers after the repair's detailed route"

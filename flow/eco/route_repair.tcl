@@ -72,7 +72,7 @@ if {!$route_repair} {
 set flow_dont_use {*x1p*_ASAP7* *xp33*_ASAP7* SDF* ICG* HB*}
 set_dont_use $flow_dont_use
 source flow/eco/ban.tcl
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_adjustments
 
 set cells_before [cell_states]
 set pins_before [net_pin_lists]

@@ -39,6 +39,17 @@ proc open_database {db} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# The level's global-route adjustments as in its flow: the signal layers', and the upper layers'
+# where the level sets them. The top's flow derates M6 and M7 by 10% only (record "Top routes on
+# the upper layers"), and before this the ECO's route of every net derated them by the signal
+# layers' 25%.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+  if {[info exists ::upper_routing_adjustment]} {
+    set_global_routing_layer_adjustment {*}$::upper_routing_adjustment
+  }
+}
+
 # Outline, pins, macros and power grid as frozen, to compare at the end
 proc frozen_views {} {
   set views [dict create]
