@@ -128,6 +128,9 @@ top-46    raq_top   top clock gates   routed      -127.4     -599.6     -8.1   -
 top-47    raq_top   top routes on the groute      -61.2      -94.5      +8.6   0          --    78,198
 top-48    raq_top   top routes on the routed      -16.5      -16.5      +5.7   --         0     78,198
 top-49    raq_top   top routes on the routed      +12.7      0.0        +10.0  --         2     78,201
+top-50    raq_top   top without the   tree        9.5        0.0        +8.1   --         --    77,996
+top-51    raq_top   top without the   groute      11.2       0.0        +4.0   0          --    78,080
+top-52    raq_top   top without the   routed      8.5        0.0        -3.1   --         0     78,080
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -215,4 +218,9 @@ that of the repair's incremental route (the first had none); top-43 and top-44
 were not routed in detail. Rows top-47 to top-49 are in the record "Top routes on the
 upper layers", from the tree of row top-42; top-49 is the repair on the routed
 database of top-48, and its whole sign-off run read setup +15.1 ps and hold
-+10.0 ps.
++10.0 ps. Rows top-50 to top-53 are in the record "Top without the
+channel row under the north slices", from the floorplan on with the row cut,
+the tree on M6 and M7 wire RC and the trunk at BUFx12f; the hold of top-50 is
+the tree stage's report after its repair, of top-51 and top-52 the fast
+corner, and top-53 is the repair on the routed database of top-52 with the
+move off the markers in a session of its own.

@@ -1,0 +1,119 @@
+=====================================================
+Top without the channel row under the north slices
+=====================================================
+
+This record follows the record "Top routes on the upper layers". Its whole
+sign-off run (run row top-49) left three classes on the top that the route
+repair cannot reach: the VSS rail of one row, the port registers' skew once
+routed, and the clock-path slew at the slices' clock inputs. Each was traced
+to a cause before the tree, and the three fixes went into one run from the
+floorplan on (seventh slice's views, eight threads, rows top-50 to top-53).
+The repair on the routed database of row top-48 with the fixes of commit
+``9668651`` was stopped in its second session to free the memory for this
+run, and has no result.
+
+The channels' top row
+=====================
+
+The channel rows run on the core's 0.27 um row grid, and the north slices
+stand at y = 133.68 um, 0.03 um above the top edge of row 493 (133.38 to
+133.65 um). The top's M5 straps cannot come within the spacing rule of a
+slice's obstruction, and pdngen ends each strap at the last rail that it
+reaches with a via: the VSS straps at 133.133 um, the VDD straps at
+133.403 um. Row 493's VSS rail at 133.65 um therefore had no via to the grid
+outside the column and was fed through up to 146 um of M1 and M2 rail, which
+sign-off's drop analysis read as 240 mV (34.2%) at the west edge. The south
+slices end 0.24 um below the channel's first row, whose rails both reach a
+strap.
+
+The floorplan now cuts every row whose top edge lies less than a row's
+height below a north slice, over the slice's width (``floorplan_top.tcl``).
+In the column, where no slice stands above, row 493 remains, and its rails
+meet the column's straps. On the new power grid database the channel's top
+row is row 492 (133.11 to 133.38 um), whose VSS rail at 133.11 um and VDD
+rail at 133.38 um are the ends of the straps.
+
+The clock tree's wire estimate
+==============================
+
+The top routes its clock on M6 and M7 (``clock_layers`` in the top's backend
+settings, since the record "Top clock gates beside their branches"), but its
+tree was built and measured with ``set_wire_rc -clock -layer M5``, whose
+resistance per micron is 1.6 times M6's (19.3 against 11.9 and 12.5 milliohm
+per um in the platform's ``setRC.tcl``). On that estimate the tree put every
+port register group of the top of row top-49 between 477.9 and 511.1 ps at
+SS. Routed, the groups at the end of the longest wires came earlier than
+the tree assumed and the groups behind short wires and delay buffers later:
+the refill staging write data registers at 399.7 to 445.1 ps, the egress
+slot lines at up to 542.9 ps, 73.6 ps from the mean against sign-off's 55.6
+ps. The top's tree step now estimates clock wires on the average of M6 and
+M7 (``set_wire_rc -clock -layers {M6 M7}``, in a ``setup_parasitics`` of the
+top's backend settings, which only the tree step calls after they are
+read). The slice keeps M5, where it routes its own tree.
+
+The slices' clock inputs
+========================
+
+The slice trunk (``slice_trunk.tcl``) puts chain stages of
+``trunk_buffer`` in front of the early branch. On the top of row top-49 the
+one BUFx4 stage drove the four slices' clock pins, spread over the middle
+column, and the flat clock-slew check read 135 ps at the slices' clock port
+buffers at SS, against 60. The chain stages are now BUFx12f, the tree's root
+buffer.
+
+The run
+=======
+
+The tree step, on the new estimate:
+
+.. code-block:: text
+
+   [INFO FLW-0055] slice trunk: 1 chain stages of 28.6 ps before the slices; top registers at 459.5 ps, slices at 154.3 + 364.6 ps
+
+The top's registers come 62 ps earlier on the estimate than on row top-42
+(521.7 ps), since the estimate is now closer to the routed wires. After the
+tree's repair setup was +9.5 ps and hold +8.1 ps (row top-50).
+
+The first global route needed 20 rounds of overflow removal (24 on row
+top-47) and left no overflow, at 529,169 um of wire. Repair at the global
+route took setup from -121.3 ps to +11.2 ps at SS, with hold at +9.3 ps (SS)
+and +4.0 ps (FF), and no overflow after its incremental route (row top-51;
+row top-47 read -61.2 ps and +8.6 ps). The trial of the row cut alone, with
+the tree on M5's estimate, had taken all 40 rounds of its first global route
+and left 51 overflows; its setup of -586.8 ps was before repair, whose first
+pass reached +10.7 ps before that run was stopped.
+
+The detailed route ended at 0 markers after eight iterations (15,067, 2,974,
+2,158, 127, 16, 6, 6, 0) in 35.7 minutes at a peak of 18.0 GB. The flow's
+extraction (row top-52):
+
+.. code-block:: text
+
+   [INFO FLW-0070] route slow: setup WNS 8.5 ps, TNS 0.0 ps, hold WNS 3.9 ps
+   [INFO FLW-0070] route fast: setup WNS 204.6 ps, TNS 0.0 ps, hold WNS -3.1 ps
+
+The worst setup endpoints are input ports into the spill engine and the
+error event (``m_axi_rresp[1]`` into ``evt_axi_err_read``, +8.5 ps); the
+refill intake select, which led every list of row top-47, is at +17.3 ps.
+``sin_bytes[8]`` was again left open at ``u_slice0``'s pin, on a different
+placement, and so was ``net3690``; the route repair routes both again.
+
+The move off the router's markers
+=================================
+
+The route repair (slew, setup and hold, commit ``9668651``) read 344 slew
+misses and 2 capacitance misses on the routed top, resized 169 cells and
+added 50 buffers, added 202 hold buffers for 221 hold misses at FF, and
+changed 423 cells; 866 nets were routed again, ``sin_bytes[8]`` and
+``net3690`` among them as open nets. Its detailed route ended at 22 router
+markers. The move of 18 changed cells off them and the first reroute of the
+marker nets, in the same session, left 41 nets at markers, where the
+seventh slice's ECO had cleared its markers only in a session of its own
+(record "Kit-update ECO of the second routed slice", section "The move in a
+session of its own"). That run was stopped there (one hour and twenty
+minutes in, with 23 markers in the router's last report), and the top's
+repair now ends its first session after the detailed route
+(``route_markers_session`` in the top's repair settings): ``route_repair.tcl``
+keeps the routed database and the changed cells, and ``route_markers.tcl``
+moves them with a global route of the whole block in a fresh session, with
+the same retries after DRT-1231 (commit ``9480ef8``).

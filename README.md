@@ -65,23 +65,34 @@ a router marker, 286 pins exceed the slew limit at SS, the port registers
 spread to 73.6 ps from their mean against 55.6 ps once routed, and the VSS
 rail of the channels' top row reaches the grid only in the column (34.2%
 of drop). The route repair now routes open nets again and fails on any
-left, and repairs slew first; that repair was still in its detailed routes
-(16 router markers after its first move off them) when these figures were
-taken.
+left, and repairs slew first.
+
+A new top addresses the three classes that the route repair cannot reach
+(record "Top without the channel row under the north slices", run rows
+top-50 to top-53, flow of commit `9480ef8`): the floorplan cuts the channel
+row whose VSS rail the grid could not reach, the tree is built on M6 and
+M7 wire RC, where the top routes its clock, instead of M5's, and the slice
+trunk's chain stages are BUFx12f. Its global route left no overflow after
+20 rounds with setup +11.2 ps after repair, and its detailed route ended at
+0 markers with setup +8.5 ps and hold -3.1 ps at FF before the repair on
+the routed database. That repair now moves its cells off the router's
+markers in a session of its own; it was in that session, at two M2 shorts,
+when these figures were taken, so the new top has no sign-off yet and the
+top's sign-off figures below are still those of row top-49.
 
 The kit-update ECO of the slice reads SIGNOFF PASS under its own
-configuration with 30 checks passed on the sixth slice's frozen database
-(record "Kit-update ECO of the second routed slice", section "The ECO on the
-sixth routed slice"): every banned cell replaced, setup +8.7 ps and hold
-+9.1 ps with the derived kit's RC. On the seventh slice, the one signed off
-now, the ECO reaches +14.2 ps after its route, but its route repair ends at
-two M2 shorts beside cells that the ban split. The two clock nets that an
-earlier run of it left without wires were traced to the incremental global
-route after a detailed route in the same session, which removes the wires of
-every net whose pin access it redoes and routes only those whose pins moved;
-the ECO's move off the router's markers now takes a global route of the whole
-block instead (same record, section "The ECO on the seventh routed slice").
-It has no finished database or sign-off, and the top's ECO has not run.
+configuration on the seventh slice, the one signed off: the whole
+`signoff run signoff/raq_slice_eco.toml --record` reads 30 checks passed
+(record "Kit-update ECO of the second routed slice", section "The move in a
+session of its own"). All 1,899 banned instances are replaced, setup is
++1.9 ps at SS and hold +8.4 ps with the derived kit's RC, and the ECO's own
+checks pass on its final database. Its route repair now moves cells off the
+router's markers in a session of its own: the two M2 shorts that outlasted
+every move in the repair's own session cleared there. The top's ECO ran for
+the first time, on the database of run row top-49 (record "First run of the
+top's ECO"): ban and repair reached +10.4 ps at its estimate, and its
+detailed route was stopped by the out-of-memory killer; it has no finished
+database.
 
 The slice's figures come from its seventh pass, built with the flow of commit
 `90eac1d` and signed off with `--record` at that commit; the slice ECO's from
@@ -115,7 +126,8 @@ seventh slice's views. Timing rests on typical-only SRAM views.
 | power at full load (TT) | slice 19.35 mW (seventh pass); top 94.5 mW with four slices (row top-49) | whole `signoff run` of each level |
 | no control output unknown after reset | slice passes (seventh pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
 | scan shift through every chain | slice 8 of 8 chains (seventh pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
-| kit-update ECO of the slice signed off, no banned cell left | sixth slice's ECO: SIGNOFF PASS with 30 checks, setup +8.7 ps and hold +9.1 ps with the derived kit's RC, no banned instance; scan shift 8 of 8, reset-x and SLVT 13.1% on its final database (on the seventh slice: stopped in its route repair, open) | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
+| kit-update ECO of the slice signed off, no banned cell left | seventh slice's ECO: SIGNOFF PASS with 30 checks, setup +1.9 ps at SS and hold +8.4 ps with the derived kit's RC, none of 1,899 banned instances left; scan shift 8 of 8, reset-x and SLVT 11.1% on its final database | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
+| kit-update ECO of the top | first run on row top-49's database: new RC -22.3 ps, +10.4 ps after repair at its estimate; stopped in its detailed route (open) | run record "First run of the top's ECO" |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
 | idle standard-cell power at most 15% of full load | 13.6% (second pass, both levels flat) | `make idle-power CHECK_STAGE=final` |
 
@@ -148,21 +160,20 @@ figure and cause. In short:
   mutants) argues that three of the slice's change no port of the tile, and
   gives the cases no bench run reaches for the other two.
 - Kit-update ECO: its `[frozen]` tables keep ports, pins, pin order,
-  outline, placement and the clock tree with no exceptions. On the sixth
+  outline, placement and the clock tree with no exceptions. On the seventh
   slice its sign-off passes (30 checks, `--record`). Its route repair holds
   the nets whose routes run well over their placement estimate out of setup
   repair: a touched net loses its extracted parasitics for an estimate that
   does not see the route round a data macro, and on the fifth slice that
-  turned +11.0 ps at the estimate into -40.1 ps extracted. The ECO of the
-  seventh slice, the one signed off now, stops in its route repair (below);
-  the top's ECO has not run, so its `[frozen]` table is untried.
+  turned +11.0 ps at the estimate into -40.1 ps extracted. Sign-off reads
+  the ECO'd slice's setup 12.4 ps under the ECO's own final figure, not
+  looked into. The top's ECO has run only up to its detailed route, on the
+  database of run row top-49, so its `[frozen]` table is untried; its route
+  of every net left 34 overflows after 40 rounds.
 - The top's clock tree: at the tree the port groups' means lie from 477.9 to
   511.1 ps at SS (placement estimates), routed from 431.7 (the refill
   staging write data) to 508.5 ps (the egress slot lines). The tree's wire
   estimate does not hold once the clock is routed on M6 and M7.
-- Kit-update ECO of the seventh slice: stopped in its route repair at two
-  M2 shorts that survive the move off the router's markers in any session
-  whose router has already routed; what keeps them is not traced.
 - Not run: `make signoff` from a clean checkout end to end; the whole sign-off
   of the top with the route repair of commit `9668651`; idle power, scan
   shift and reset-x on the routed top since the second pass.
