@@ -96,7 +96,9 @@ database.
 
 The slice's figures come from its seventh pass, built with the flow of commit
 `90eac1d` and signed off with `--record` at that commit; the slice ECO's from
-its run on the sixth slice with the ECO scripts of commit `c82d628`; the top's
+its run on the seventh slice (first sessions with the ECO scripts of commit
+`9d65d56`, route repair and the rest with those of `458d39b`), signed off
+with `--record` at commit `458d39b`; the top's
 from the whole sign-off run (without `--record`) and the own checks on its
 database of run row top-49, built with the flow of commit `88fd4d9` on the
 seventh slice's views. Timing rests on typical-only SRAM views.
@@ -174,9 +176,9 @@ figure and cause. In short:
   511.1 ps at SS (placement estimates), routed from 431.7 (the refill
   staging write data) to 508.5 ps (the egress slot lines). The tree's wire
   estimate does not hold once the clock is routed on M6 and M7.
-- Not run: `make signoff` from a clean checkout end to end; the whole sign-off
-  of the top with the route repair of commit `9668651`; idle power, scan
-  shift and reset-x on the routed top since the second pass.
+- Not run: `make signoff` from a clean checkout end to end; a sign-off of
+  the new top (rows top-50 to top-53); idle power, scan shift and reset-x on
+  the routed top since the second pass.
 
 ## Tools
 
