@@ -117,3 +117,11 @@ repair now ends its first session after the detailed route
 keeps the routed database and the changed cells, and ``route_markers.tcl``
 moves them with a global route of the whole block in a fresh session, with
 the same retries after DRT-1231 (commit ``9480ef8``).
+
+``doc/layout_top.png`` now shows the detailed route's database of row
+top-52 with the seventh slice's final database, drawn by
+``scripts/layout_picture.py`` outside make (``openroad -python
+scripts/layout_picture.py build/raq_top/route.odb ...``); the picture of
+row top-49 that the record "Top routes on the upper layers" describes is in
+that file's history. The cut row shows as the thin gap along the top edge
+of the west and east channels under the north slices.
