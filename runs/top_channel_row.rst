@@ -123,5 +123,5 @@ top-52 with the seventh slice's final database, drawn by
 ``scripts/layout_picture.py`` outside make (``openroad -python
 scripts/layout_picture.py build/raq_top/route.odb ...``); the picture of
 row top-49 that the record "Top routes on the upper layers" describes is in
-that file's history. The cut row shows as the thin gap along the top edge
-of the west and east channels under the north slices.
+that file's history. The cut row (0.27 um) is below the picture's
+resolution.
