@@ -125,3 +125,42 @@ scripts/layout_picture.py build/raq_top/route.odb ...``); the picture of
 row top-49 that the record "Top routes on the upper layers" describes is in
 that file's history. The cut row (0.27 um) is below the picture's
 resolution.
+
+The fresh session (``route_markers.tcl``, started at 07:17) read 423 changed
+cells and the 22 markers, moved the same 18 cells as the repair's own
+session had, gave their nets a global route of the whole block and routed
+them: 1,399 violations in the first iteration, 62, then 12, and 2 from the
+sixth iteration on, both M2 shorts between nets that no moved cell holds:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:_08686_ net:net4402
+   	bbox = (209.2090, 131.0220) - (209.3270, 131.0400) on Layer M2
+   violation type: Short
+   	srcs: net:_00588_ net:net3658
+   	bbox = (211.4770, 122.6880) - (211.5590, 122.7060) on Layer M2
+
+Two reroutes of those four nets ended at the same two shorts. The second
+move (``wire10030`` and ``wire10054``, with four free sites either side)
+kept both at the same places and added a third beside the moved
+``wire10054`` (``net5641`` against ``net10041`` at (211.93, 122.89) um). The
+two reroutes after it were running when this record was written, about two
+hours and twenty minutes after the repair started, so row top-53 has no
+figures yet, and neither the finished database nor a sign-off of the new
+top exists.
+
+Not done
+========
+
+- The end of the repair on the routed database (its last reroutes, the
+  extraction and the check for open nets), the finished database, the GDS
+  and the sign-off of the new top; with them, whether the row cut, the
+  clock wire RC and the trunk stages remove the VSS drop, the port skew and
+  the clock slew that row top-49 read.
+- Why two M2 shorts between unchanged nets keep their places through every
+  move and reroute, here and on the seventh slice's ECO in the repair's own
+  session; not traced.
+- Why ``sin_bytes[8]`` is left open at ``u_slice0``'s pin on two different
+  placements, while the same pin of the other three slices is reached;
+  not traced.

@@ -78,9 +78,13 @@ trunk's chain stages are BUFx12f. Its global route left no overflow after
 20 rounds with setup +11.2 ps after repair, and its detailed route ended at
 0 markers with setup +8.5 ps and hold -3.1 ps at FF before the repair on
 the routed database. That repair now moves its cells off the router's
-markers in a session of its own; it was in that session, at two M2 shorts,
-when these figures were taken, so the new top has no sign-off yet and the
-top's sign-off figures below are still those of row top-49.
+markers in a session of its own, where the route after the first move
+ended at two M2 shorts between nets that no moved cell holds (22 markers
+before the move; the move in the repair's own session had left 41 nets at
+markers). A second move kept both at their places; its reroutes were
+running when these figures were taken, so the new top has no finished
+database or sign-off yet, and the top's sign-off figures below are still
+those of row top-49.
 
 The kit-update ECO of the slice reads SIGNOFF PASS under its own
 configuration on the seventh slice, the one signed off: the whole
