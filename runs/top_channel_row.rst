@@ -129,8 +129,8 @@ resolution.
 The fresh session (``route_markers.tcl``, started at 07:17) read 423 changed
 cells and the 22 markers, moved the same 18 cells as the repair's own
 session had, gave their nets a global route of the whole block and routed
-them: 1,399 violations in the first iteration, 62, then 12, and 2 from the
-sixth iteration on, both M2 shorts between nets that no moved cell holds:
+them: 1,399, 62, 23, 12, 12 violations in the first five iterations and 2
+from the sixth to the ninth, both M2 shorts between nets that no moved cell holds:
 
 .. code-block:: text
 
