@@ -427,7 +427,10 @@ both the slices and the root of the top's tree. A chain of buffers in front
 of the earlier of the two makes the top's registers arrive when the slices'
 registers do, the slice's latency being the mean of its views' clock tree
 paths. The wire from the port to that buffer is common to both, so only the
-trees behind it see the 5% derates apart.
+trees behind it see the 5% derates apart. The top's clock nets are routed on M6
+and M7, and its tree is built and measured on their wire resistance and
+capacitance. The chain stages are BUFx12f, the tree's root buffer, since the
+last of them drives the four slice clock pins across the middle column.
 
 ==================================================== ======= ======= ======= ==========
 figure (slice, sixth pass, whole sign-off run)       SS      TT      FF      limit
@@ -473,7 +476,10 @@ apart. M9 runs north to south on a 10 um pitch. M8 runs east to west and is
 laid from the floorplan: one pair is centred on the middle of each slice row,
 an even number of pitches of about 10 um apart (9.45 um on the present
 outline), so that one more pair falls in the middle of the channel, and a
-last pair covers the rows between the north slices and the north edge. The
+last pair covers the rows between the north slices and the north edge. No
+top row ends less than a row's height below a north slice: the top's M5
+straps stop short of a slice's obstruction, so such a row's outer rail would
+reach the grid only where the column's straps cross it. The
 stacks from M5 to M8 have eight via rows at a 78 nm pitch, which keeps their
 M6 pads 0.6 um tall, under the kit's 640 nm. Pins on the north and south
 edges skip the tracks within 0.1 um of a top M5 strap.
