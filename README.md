@@ -71,7 +71,8 @@ left, and repairs slew first.
 
 A new top addresses the three classes that the route repair cannot reach
 (record "Top without the channel row under the north slices", run rows
-top-50 to top-53, flow of commit `9480ef8`): the floorplan cuts the channel
+top-50 to top-53, flow of commit `fd2a5cc` up to the detailed route and
+the route repair of commit `9480ef8`): the floorplan cuts the channel
 row whose VSS rail the grid could not reach, the tree is built on M6 and
 M7 wire RC, where the top routes its clock, instead of M5's, and the slice
 trunk's chain stages are BUFx12f. Its global route left no overflow after
