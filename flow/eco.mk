@@ -299,10 +299,10 @@ handoff-raq_slice:
 handoff-raq_top:
 	$(call handoff_top,$(ECO_FROZEN)/raq_top,$(HANDOFF)/raq_top,$(ECO_FROZEN)/raq_slice)
 
-handoff-raq_slice_eco: eco-slice eco-slice-views eco-gds
+handoff-raq_slice_eco: eco-slice eco-slice-views $(ECO_SLICE)/final.gds
 	$(call handoff_slice,$(ECO_SLICE),$(HANDOFF)/raq_slice_eco)
 
-handoff-raq_top_eco: eco-top eco-gds
+handoff-raq_top_eco: eco-top $(ECO_TOP)/final.gds
 	$(call handoff_top,$(ECO_TOP),$(HANDOFF)/raq_top_eco,$(ECO_SLICE))
 
 # Sign-off of both ECOs, after the frozen levels in make signoff. The slice's run comes first,

@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 set moved [move_cells_at_markers $new_cells $guide $drc $::env(ROUTE_ITERATIONS)]
-reroute_marker_nets $guide $drc $::env(ROUTE_ITERATIONS)
+reroute_marker_region $guide $drc $::env(ROUTE_ITERATIONS)
 set markers [marker_count $drc]
 note "$moved ECO cells moved off the router's markers, $markers router markers"
 check_routed "the route repair"

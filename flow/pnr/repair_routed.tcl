@@ -214,22 +214,77 @@ proc marker_count {report} {
   return $count
 }
 
-# Nets at the router's last markers lose their wires and are routed again, at most twice. On the
-# fourth slice the repair's route of 157 nets ended at three end-of-line markers between two nets.
-proc reroute_marker_nets {guide_file drc_report iterations {rounds 2}} {
+# Signal nets with a wire within a window, for the reroute of a marker's neighbourhood
+proc nets_in_window {x1 y1 x2 y2} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= $rounds} {incr round} {
-    set nets [marker_nets $drc_report]
-    if {[llength $nets] == 0} break
-    foreach name $nets {
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set names {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    # A wire keeps near its pins; a net whose pins are 20 um off is not read shape by shape
+    set pins [$net getTermBBox]
+    if {[$pins xMax] + $reach < $x1 || [$pins xMin] - $reach > $x2
+        || [$pins yMax] + $reach < $y1 || [$pins yMin] - $reach > $y2} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2
+            && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# Nets at the router's last markers lose their wires, and so does every signal net with a wire
+# within a margin of a marker; all of them get guides from a global route of their own and are
+# routed again, once per margin while markers are left. On the new top two M2 shorts between
+# nets that no changed cell holds (_08686_ and net4402 in the egress slot lines) kept their
+# places through two reroutes of the marker nets alone: those reroutes read the earlier guides,
+# and the 63 other nets with wires in a 1.1 by 1.0 um window round the short kept their wires
+# and had no guides, so the router could not move them. Clock nets keep their wires.
+proc reroute_marker_region {guide_file drc_report iterations {margins {0.5 1.0}}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  foreach margin $margins {
+    set boxes [marker_boxes $drc_report]
+    if {[llength $boxes] == 0} break
+    set reach [expr {round($margin * $units)}]
+    set names [marker_nets $drc_report]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      lappend names {*}[nets_in_window [expr {$x1 - $reach}] [expr {$y1 - $reach}] \
+                          [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    }
+    set cleared 0
+    foreach name [lsort -unique $names] {
       set net [$block findNet $name]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
     }
-    utl::warn FLW 93 "[llength $nets] nets at the router's markers lose their wires: [lrange $nets 0 9]"
+    utl::warn FLW 93 "$cleared nets within $margin um of [llength $boxes] router markers lose their wires: [lrange [lsort -unique $names] 0 9]"
+    if {$cleared == 0} {
+      utl::error FLW 107 "no routed net at the router's markers in $drc_report"
+    }
+    global_route -allow_congestion -critical_nets_percentage 0 \
+      -congestion_iterations $::congestion_iterations -guide_file $guide_file
     guide_unrouted_nets $guide_file
-    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    route_with_retry $guide_file $drc_report $iterations
   }
 }
 
@@ -324,14 +379,14 @@ proc move_cells_at_markers {changed guide_file drc_report iterations {padding 0}
 # database is written, extracted, reported, and fails on any net left open
 proc finish_route_repair {changed guide drc iterations} {
   set moved [move_cells_at_markers $changed $guide $drc $iterations]
-  reroute_marker_nets $guide $drc $iterations
+  reroute_marker_region $guide $drc $iterations
 
   # A cell that keeps its markers after the move goes once more, to a place with four free sites
   # on either side: on the top of row top-49 a hold buffer moved into the dense ingress entries
   # kept two M2 shorts with its neighbours' wires through both reroutes
   if {[marker_count $drc] > 0} {
     incr moved [move_cells_at_markers $changed $guide $drc $iterations 4]
-    reroute_marker_nets $guide $drc $iterations
+    reroute_marker_region $guide $drc $iterations
   }
   utl::info FLW 96 "$moved changed cells moved off the router's markers, [marker_count $drc] router markers"
 
