@@ -18,3 +18,6 @@ set route_repair_setup_options {-skip_buffer_removal -skip_buffering -skip_gate_
 # row top-52 the first move in the repair's own session left 41 nets at markers, from 22, where the
 # seventh slice's ECO cleared its two in a fresh session
 set route_markers_session 1
+# Nets whose M1 or M2 wires cross a changed cell route again with the changed nets: on the top
+# of row top-52 two moved buffers kept M2 shorts under such wires through every move and reroute
+set route_repair_clear_over_changed 1

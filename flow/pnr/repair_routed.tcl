@@ -131,6 +131,76 @@ proc destroy_changed_wires {states pin_lists} {
   return [list [dict size $changed] $rerouted]
 }
 
+# Signal nets that keep their wires but run M1 or M2 shapes, or vias to M1 or M2, over a changed
+# cell lose their wires too, and route again from their guides. On the top of row top-52 the
+# repair's route left 20 M2 shorts at its changed cells, and the moves that followed put two
+# buffers under the M2 wires of nets that no changed cell holds (net4402's jog at y 131.031 um
+# over the input of wire10030, net3658's 15 um M2 wire over that of wire10054); the router kept
+# those wires, which have no guides, and each short stood at the same place through every move
+# and reroute after it. Clock nets keep their wires. Returns the number of nets.
+proc destroy_wires_over_cells {states} {
+  set block [ord::get_db_block]
+  set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set cells [dict create]
+  foreach name [dict keys [changed_cells $states]] {
+    set box [[$block findInst $name] getBBox]
+    set b [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+        dict lappend cells $i,$j $b
+      }
+    }
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set i [expr {$x1 / $bin}]} {!$hit && $i <= $x2 / $bin} {incr i} {
+          for {set j [expr {$y1 / $bin}]} {!$hit && $j <= $y2 / $bin} {incr j} {
+            if {![dict exists $cells $i,$j]} continue
+            foreach b [dict get $cells $i,$j] {
+              lassign $b cx1 cy1 cx2 cy2
+              if {$x2 > $cx1 && $x1 < $cx2 && $y2 > $cy1 && $y1 < $cy2} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+        if {$hit} break
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 # Nets that keep their wires lose their guides, so that track assignment and the router's first
 # passes take only the nets that are routed again (21,000 track wires instead of 311,000)
 proc guide_unrouted_nets {guide_file} {

@@ -70,6 +70,9 @@ repair_steps $route_repair_steps $setup_margin $route_hold_margin 10 $setup_opti
 legalize_changed_cells $cells_before 1
 lassign [destroy_changed_wires $cells_before $pins_before] changed rerouted
 utl::info FLW 91 "$changed cells new, resized or moved, $rerouted nets to route again"
+if {[info exists route_repair_clear_over_changed] && $route_repair_clear_over_changed} {
+  utl::info FLW 108 "[destroy_wires_over_cells $cells_before] more nets with wires over the changed cells route again"
+}
 foreach net $open_before {
   utl::warn FLW 101 "[$net getName] was left open by the router and is routed again"
   if {[$net getWire] ne "NULL"} {
