@@ -39,9 +39,10 @@ endef
 # markers in a session of its own, route_repair.tcl leaves route_repair_dr.odb for
 # route_markers.tcl, which otherwise ends at once
 define route_repair_stage
-	@rm -f build/$(1)/route_repair_dr.odb build/$(1)/route_repaired.odb
+	@rm -f build/$(1)/route_repair_dr.odb build/$(1)/route_repaired.odb build/$(1)/route_repair_open.txt
 	$(call routed_sessions,$(1),$(2),route_repair)
 	$(call routed_sessions,$(1),$(2),route_markers)
+	$(call routed_sessions,$(1),$(2),route_opens)
 	@test -f build/$(1)/route_repaired.odb || { echo "route_repair of $(1) wrote no route_repaired.odb"; exit 1; }
 
 endef
@@ -183,7 +184,7 @@ build/raq_slice/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_slice/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_opens.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl)
 
 build/raq_slice/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)
@@ -198,7 +199,7 @@ build/raq_top/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_top/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_opens.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl)
 
 build/raq_top/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)

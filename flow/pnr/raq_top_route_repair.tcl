@@ -21,3 +21,6 @@ set route_markers_session 1
 # Nets whose M1 or M2 wires cross a changed cell route again with the changed nets: on the top
 # of row top-52 two moved buffers kept M2 shorts under such wires through every move and reroute
 set route_repair_clear_over_changed 1
+# Nets left open after the repair route again with their pins' neighbourhood in a session of
+# their own (route_opens.tcl): sin_bytes[8] stayed open at u_slice0 on rows top-49 and top-53
+set route_opens_session 1

@@ -459,7 +459,13 @@ proc finish_route_repair {changed guide drc iterations} {
     reroute_marker_region $guide $drc $iterations
   }
   utl::info FLW 96 "$moved changed cells moved off the router's markers, [marker_count $drc] router markers"
+  write_route_repaired
+}
 
+# The repaired database is written, extracted and reported. A net left open fails the stage,
+# unless the level routes such nets again in a session of its own (route_opens_session,
+# route_opens.tcl), which then reads their names from route_repair_open.txt.
+proc write_route_repaired {{open_session 1}} {
   write_db $::env(BUILD)/route_repaired.odb
 
   # Repaired timing with the SDC as read
@@ -470,9 +476,56 @@ proc finish_route_repair {changed guide drc iterations} {
   report_corner_slack route_repaired
   report_violating_endpoints route_repaired
   set open_after [open_nets]
+  set names [lmap net $open_after {$net getName}]
   if {[llength $open_after] > 0} {
-    file delete $::env(BUILD)/route_repaired.odb
-    utl::error FLW 102 "[llength $open_after] nets open after the route repair: [lmap net $open_after {$net getName}]"
+    if {$open_session && [info exists ::route_opens_session] && $::route_opens_session} {
+      set file [open $::env(BUILD)/route_repair_open.txt w]
+      puts $file [join $names \n]
+      close $file
+      utl::warn FLW 109 "[llength $open_after] nets open after the route repair, routed again in the next session: $names"
+    } else {
+      file delete $::env(BUILD)/route_repaired.odb
+      utl::error FLW 102 "[llength $open_after] nets open after the route repair: $names"
+    }
   }
   report_design_area
+}
+
+# Nets left open by the route repair lose their wires, and so does every signal net with a wire
+# within a margin of any of their pins; all of them get guides from a global route of their own
+# and are routed again. On the top of row top-53 sin_bytes[8] stayed open at u_slice0's M4 pin
+# through the repair's route: the pin ends at the slice's edge inside the slice's obstruction, so
+# its only exit is the M4 track eastwards, and 0.1 um east of the pin net3683 kept a via to M3 whose
+# M4 pad stands 0.019 um from that track. Clock nets keep their wires.
+proc reroute_open_pins {nets guide_file drc_report iterations margin} {
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    foreach box $boxes {
+      lappend names {*}[nets_in_window [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  set cleared 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::warn FLW 110 "$cleared nets within $margin um of the pins of [llength $nets] open nets lose their wires"
+  global_route -allow_congestion -critical_nets_percentage 0 \
+    -congestion_iterations $::congestion_iterations -guide_file $guide_file
+  guide_unrouted_nets $guide_file
+  route_with_retry $guide_file $drc_report $iterations
 }
