@@ -150,6 +150,97 @@ hours and twenty minutes after the repair started, so row top-53 has no
 figures yet, and neither the finished database nor a sign-off of the new
 top exists.
 
+The neighbourhood of the markers
+===============================
+
+The two reroutes of the marker nets read the guides of the move's global
+route, and every other net kept its wires without guides, so the router
+could move only the four nets at the shorts. The reroute now clears every
+signal net with a wire within a margin of each marker left (0.5 um, then
+1.0 um), gives them a global route of their own and routes them (commit
+``e143772``). A probe of the database that the repair's own session keeps
+(``route_repair_dr.odb``, read outside make) counted 63 such nets within
+0.5 um of the first short, among them ``sin_data`` broadcasts and the
+egress slot lines.
+
+The repair ran again on the same routed database and thread count, and its
+own session repeated its route exactly (11,889, 559, 201 violations in the
+first iterations, 22 markers). In the fresh session the same move of 18
+cells ended at the same two shorts, and the reroute of 121 nets within
+0.5 um (5,262, 160, 65, 11, 11, 2, 2, 2, 2 violations) and of 210 within
+1.0 um both ended at them again, at the same boxes. The run was stopped in
+the second move.
+
+Wires over the changed cells
+============================
+
+The repair's own session shows where the two shorts come from. There,
+``net4402`` runs an M2 jog at y = 131.031 um from x = 209.088 to 209.646 um
+between two of its M3 wires, and ``net3658`` a 15 um M2 wire at
+y = 122.697 um from x = 197.712 to 212.634 um. The move legalizes
+``wire10030`` at (209.196, 130.950) um and ``wire10054`` at
+(211.464, 122.580) um, and each short box starts 0.005 um west of its
+buffer's input pin (the M1 bars at x = 209.214 and 211.482 um), on that M2
+track: the input's access lands on the other net's M2 wire. The route after
+the repair keeps every wire that the repair did not touch, and those wires
+have no guides, so an unchanged net whose M2 runs over a new or moved
+cell's pin cannot make room for its access. Why the two wires came back on
+the same tracks after the neighbourhood reroute had cleared them was not
+traced.
+
+The top's repair now also clears every signal net with an M1 or M2 shape,
+or a via to either, over a changed cell, before its route (commit
+``8dcd5e9``, ``route_repair_clear_over_changed`` in the top's repair
+settings; the slice's repair is unchanged). The probe cleared 1,573 nets on
+the kept database in 4 s; in the repair's session, where the changed nets
+had already lost their wires, 707 more nets were routed with its 866. Its
+route ended at 0 markers (18,619, 832, 412, 25, 8, 4, 4, 0 violations) in
+31.5 minutes at a peak of 18.9 GB, so the fresh session moved no cell. Its
+extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0070] route_repaired slow: setup WNS -8.2 ps, TNS -8.2 ps, hold WNS 16.1 ps
+   [INFO FLW-0070] route_repaired fast: setup WNS 207.6 ps, TNS 0.0 ps, hold WNS 9.9 ps
+   [INFO FLW-0071] route_repaired: 1 endpoints below 0 in setup, 0 in hold
+
+The one setup miss is ``out_data[18]`` from ``u_egress_merge.read_slot_reg``
+(the egress output select, whose net crosses the egress slots' cells and so
+was routed again); the routed database before the repair had read +8.5 ps
+at SS and -3.1 ps of hold at FF. ``sin_bytes[8]`` was open again at
+``u_slice0`` (FLW-102), although the repair had routed it again.
+
+The open slice pin
+==================
+
+The slice's pin ``sin_bytes[8]`` is an M4 shape of 0.24 by 0.024 um that
+ends at the slice's east edge, and the slice's abstract carries an
+obstruction on M3, M4 and M5 over the whole slice, the pin included. The
+pin's only exit is therefore its M4 track (y = 163.692 um for ``u_slice0``)
+eastwards, out of the slice. On the kept database that track is free from
+the slice's edge to x = 153.84 um, where the net's route along the channel
+stops, but ``net3683`` runs M4 on the next track (y = 163.740 um) from
+x = 146.193 um and drops to M3 there through a via whose M4 pad
+(146.185 to 146.225 um, down to y = 163.723 um) stands 0.019 um from the
+pin's track, under M4's spacing of 0.024 um. The router routes a net that
+lost its wires among neighbours that keep theirs, and left the pin open
+without a marker; the other three slices' copies of the pin, reached on
+every pass, were not probed.
+
+Nets that the repair leaves open are now routed again in a session of
+their own (``route_opens.tcl``, commit ``2f26350``, ``route_opens_session``
+in the top's repair settings): the repair writes their names after the
+extraction that finds them, and the new session clears every signal net
+with a wire within 1 um of any of their pins, gives them a global route of
+their own, routes them, and fails the stage on any net still open. On the
+top it cleared 223 nets around the five pins of ``sin_bytes[8]``.
+
+The fresh session and the open-net session of this pass ran by hand with
+the commands and settings that make's ``routed_sessions`` gives them, on
+the database that the repair's own session wrote with the flow of commit
+``8dcd5e9``, whose script that session runs unchanged at commit
+``2f26350``; the finishing stage and the GDS ran under make.
+
 Not done
 ========
 
