@@ -224,11 +224,13 @@ included.
 =========== ======= ================= =========================================
 level       limit   measured          run
 =========== ======= ================= =========================================
-slice       1%      0.31% (2.17 mV)   sign-off's whole run of the fourth slice
-top         2%      1.39% on VDD,     ``--only ir`` on the second routed top with
-                    1.52% on VSS      the committed grid, each slice at 19.3 mW
-                                      (record "Top power grid"); no routed top
-                                      has it yet
+slice       1%      0.14% on VDD,     sign-off's whole run of the seventh slice
+                    0.13% on VSS
+top         2%      1.23% on VDD,     sign-off's whole run on the routed top of
+                    1.40% on VSS      run row top-53, each slice at 19.35 mW
+                                      (record "Top without the channel row
+                                      under the north slices"); that top is
+                                      not signed off
 =========== ======= ================= =========================================
 
 For the analysis each ``fakeram_256x128`` or ``fakeram7_64x256`` counts
@@ -345,10 +347,10 @@ capacitance is 1.1 times the kit's (``make kit-update``). ``make
 banned-cells`` checks that its netlists hold no banned cell, every cell that
 the ECO adds, replaces or resizes carries the prefix ``eco_``, and the ECO
 stops if the outline, a pin, a macro or the power grid differs from the
-frozen database. The ECO's views have not been built yet: its first run on
-the slice stopped in detailed routing (run record "Kit-update ECO of the
-second routed slice"). The frozen views of both levels were built with
-``make handoff-raq_slice handoff-raq_top``.
+frozen database. The slice's views before and after the ECO were built with ``make
+handoff-raq_slice handoff-raq_slice_eco`` from the seventh slice's final
+database and its ECO's (outside CI); the top's are not built, since the top
+has no signed-off database and its ECO no finished one.
 
 ============================== ===================================================
 make target                    builds

@@ -131,6 +131,7 @@ top-49    raq_top   top routes on the routed      +12.7      0.0        +10.0  -
 top-50    raq_top   top without the   tree        9.5        0.0        +8.1   --         --    77,996
 top-51    raq_top   top without the   groute      11.2       0.0        +4.0   0          --    78,080
 top-52    raq_top   top without the   routed      8.5        0.0        -3.1   --         0     78,080
+top-53    raq_top   top without the   routed      -8.5       -8.5       +9.9   --         3     78,113
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -223,4 +224,5 @@ channel row under the north slices", from the floorplan on with the row cut,
 the tree on M6 and M7 wire RC and the trunk at BUFx12f; the hold of top-50 is
 the tree stage's report after its repair, of top-51 and top-52 the fast
 corner, and top-53 is the repair on the routed database of top-52 with the
-move off the markers in a session of its own.
+nets over its changed cells routed again and the open net's neighbourhood
+routed in a session of its own (its DRC is the router's markers).

@@ -241,17 +241,91 @@ the database that the repair's own session wrote with the flow of commit
 ``8dcd5e9``, whose script that session runs unchanged at commit
 ``2f26350``; the finishing stage and the GDS ran under make.
 
+Row top-53 and its sign-off
+===========================
+
+The open-net session cleared 223 nets within 1 um of the five pins of
+``sin_bytes[8]`` (7,755, 98, 21, 21, 3, 3, 3, 3 violations), and its route
+left three end-of-line keep-out markers on M4 between ``_08732_`` and
+``_08753_`` at (175.53, 130.03) um, where their two via stacks' M4 pads end
+0.072 um apart on one track. That geometry is already in the database that
+the fresh session wrote, whose route had read 0 markers; the reroutes of 64
+nets within 0.5 um and 119 within 1.0 um kept the three markers at the same
+box. ``sin_bytes[8]`` is connected now. The extraction after it (row top-53;
+the finishing stage reads the same figures):
+
+.. code-block:: text
+
+   [INFO FLW-0113] 3 router markers after the route of the open nets
+   [INFO FLW-0070] route_repaired slow: setup WNS -8.5 ps, TNS -8.5 ps, hold WNS 16.1 ps
+   [INFO FLW-0070] route_repaired fast: setup WNS 207.2 ps, TNS 0.0 ps, hold WNS 9.9 ps
+   Design area 78113 um^2 89% utilization.
+
+The whole ``signoff run signoff/raq_top.toml -j 8`` on its final database
+(without ``--record``, out of a worktree at commit ``2f26350``; 1,873 s for
+the deck DRC, the longest check):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1873 s
+   PASS  power        4 of 4 items passed, 478 s
+   PASS  gatesim      24 of 24 items passed, 776 s
+   PASS  mutants      2 of 2 items passed, 1778 s
+   FAIL  routing      6 of 7 items passed, 518 s
+   FAIL  lvs          7 of 8 items passed, 643 s
+   FAIL  ir           2 of 3 items passed, 676 s
+   FAIL  parasitics   3 of 4 items passed, 112 s
+   FAIL  slack        35 of 42 items passed, 113 s
+           fail output_setup/func/SS: -0.057201 ns (at least 0), u_egress_merge.read_slot_reg/QN to out_data[18]; 7 of 805 endpoints miss, by 0.08472 ns in all
+           fail hold/func/SS: -0.00348 ns (at least 0), in_data[102] to u_ingress.entry[402]_reg/D; 6 of 11913 endpoints miss, by 0.01314 ns in all
+   OPEN  electrical   1 of 13 items passed, 112 s
+           fail slew/func/SS: 72 pins over; worst _26767_/Y 0.5134 ns (at most 0.32)
+   OPEN  clocks       13 of 16 items passed, 680 s
+           fail port_skew/func/SS/clk_core: 0.071002 ns (at most 0.05555), stage_wdata[236]_reg/CLK at 0.3987, mean 0.4697; 275 of 2500 port registers over
+           fail slew/func/TT: 64.503 ps (at most 60), m_axi_awaddr[59]_reg/CLK; 13 of 5001 pins over
+   SIGNOFF FAIL raq_top (not signed off): 21 passed; failed: routing, ir, lvs, parasitics, slack; open: clocks, electrical, goals, record
+
+Routing, LVS, IR drop and parasitics fail only because their pending rows
+from row top-49 no longer match a miss ("nothing fails under the pending
+row ... remove the row"), and the rows are removed: no net is open, no short
+is left, the deck DRC passes (on its 184 windows), and the static drop is
+1.23% on VDD and 1.40% on VSS (8.6 and 9.8 mV, at the slices) against 2%,
+where row top-49 read 34.2% on VSS. Whether one of the deck's 184 windows
+holds the router's three end-of-line markers was not looked up. Power is
+94.1 mW at TT; mutants 30 of 30 and 19 of 20. Setup at SS moved from +15.1
+ps (row top-49) to -57.2 ps. Sign-off's worst path, ``out_data[18]`` from
+the egress output select ``u_egress_merge.read_slot_reg``, runs through the
+43.4 fF wire from the repair's buffer ``wire10044`` to ``wire119``, whose
+input reaches 0.41 ns of slew and whose stage takes 208 ps; the other six
+output misses (``m_axi_wdata[179]`` at -8.0 ps, ``out_data[253]`` at -3.5
+ps and four more) are under 10 ps. The flow's own timing of the same
+database reads -8.5 ps at that endpoint, and the two were not compared.
+Before the repair the routed top read +8.5 ps at SS (row top-52); which of
+the repair's routes lengthened that wire was not traced.
+
+The project's own checks on the same database, with the seventh slice's
+final views (``make CHECK_STAGE=final`` in that worktree): flat timing
+fails (setup -2.1 ps at SS from ``read_slot_reg`` to ``out_data[18]``, hold
+-8.6 ps at SS and -5.8 ps at FF in shift from ``in_data[102]``), clock slew
+fails (99 clock pins over 60 ps at SS and 76 at FF, worst 118.0 ps at the
+spill engine's ``g_beat[0]`` leaf buffers, 105.0 ps at each slice's
+``clkbuf_leaf_100_clk_regs``), utilization reads 48.2% of the column and
+channels against 54%, and SLVT share (4.4%), scan shift (40 of 40 chains)
+and reset-x pass.
+
 Not done
 ========
 
-- The end of the repair on the routed database (its last reroutes, the
-  extraction and the check for open nets), the finished database, the GDS
-  and the sign-off of the new top; with them, whether the row cut, the
-  clock wire RC and the trunk stages remove the VSS drop, the port skew and
-  the clock slew that row top-49 read.
-- Why two M2 shorts between unchanged nets keep their places through every
-  move and reroute, here and on the seventh slice's ECO in the repair's own
-  session; not traced.
-- Why ``sin_bytes[8]`` is left open at ``u_slice0``'s pin on two different
-  placements, while the same pin of the other three slices is reached;
-  not traced.
+- Setup at the egress output (-57.2 ps at SS on ``out_data[18]``, 7
+  endpoints), hold at the ingress inputs (-3.5 ps), 72 slew misses and the
+  port registers' skew (71.0 ps against 55.6) on row top-53: a repair on the
+  routed database after the route of the open net, as a stage of its own,
+  has not been written. Clearing only the nets over the changed cells' pins
+  instead of their whole cells, which would take fewer nets off their
+  routes, was not tried.
+- Why ``net4402`` and ``net3658`` came back on the same M2 tracks after the
+  neighbourhood reroute had cleared them, and why the router's route ended
+  at 0 markers with the three end-of-line pads at (175.53, 130.03) um in
+  place; not traced.
+- The sign-off's setup (-57.2 ps) against the flow's own timing of the same
+  database (-8.5 ps); not compared.

@@ -72,20 +72,34 @@ left, and repairs slew first.
 A new top addresses the three classes that the route repair cannot reach
 (record "Top without the channel row under the north slices", run rows
 top-50 to top-53, flow of commit `fd2a5cc` up to the detailed route and
-the route repair of commit `9480ef8`): the floorplan cuts the channel
+the route repair of commit `2f26350`): the floorplan cuts the channel
 row whose VSS rail the grid could not reach, the tree is built on M6 and
 M7 wire RC, where the top routes its clock, instead of M5's, and the slice
-trunk's chain stages are BUFx12f. Its global route left no overflow after
-20 rounds with setup +11.2 ps after repair, and its detailed route ended at
-0 markers with setup +8.5 ps and hold -3.1 ps at FF before the repair on
-the routed database. That repair now moves its cells off the router's
-markers in a session of its own, where the route after the first move
-ended at two M2 shorts between nets that no moved cell holds (22 markers
-before the move; the move in the repair's own session had left 41 nets at
-markers). A second move kept both at their places; its reroutes were
-running when these figures were taken, so the new top has no finished
-database or sign-off yet, and the top's sign-off figures below are still
-those of row top-49.
+trunk's chain stages are BUFx12f. In its whole sign-off run (without
+`--record`, run row top-53) the IR drop (1.23% VDD, 1.40% VSS), routing
+(no open net, no short) and LVS find no miss, and fail only on their
+pending rows from row top-49, which are now removed; the deck DRC, power,
+grid, equivalence, gate-level bench and mutant checks pass. It is still
+not signed off: the
+egress output `out_data[18]` misses setup by 57.2 ps at SS (7 of 805 output
+endpoints), inputs `in_data` into the ingress entries miss hold by up to
+3.5 ps (6 endpoints), 72 pins exceed the slew limit at SS (286 on row
+top-49), the port registers spread to 71.0 ps from their mean against 55.6
+(275 of 2,500 over), and 13 clock pins reach 64.5 ps of slew at TT.
+
+Two flow faults were found and fixed on the way. The repair's route keeps
+every unchanged wire without a guide, so an unchanged net whose M2 wire
+runs over a new or moved cell's pin cannot make room for its access: two
+M2 shorts under moved buffers kept their places through every move and
+reroute, and the top's repair now routes such nets again with the changed
+ones (22 markers after its route before, 0 now). A slice pin that the
+router left open with no marker (`sin_bytes[8]`, rows top-49 and top-53)
+had its only exit blocked by a neighbour's via 0.1 um away; nets left open
+now route again with every net within 1 um of their pins, in a session of
+their own. Before the repair the routed top read +8.5 ps of setup at SS;
+the worst output path now runs through a 43 fF wire behind one of the
+repair's buffers, and which of the repair's routes lengthened it was not
+traced.
 
 The kit-update ECO of the slice reads SIGNOFF PASS under its own
 configuration on the seventh slice, the one signed off: the whole
@@ -108,33 +122,37 @@ its run on the seventh slice (first sessions with the ECO scripts of commit
 with `--record` at commit `458d39b`; the top's
 from the whole sign-off run (without `--record`) and the own checks on its
 database of run row top-49, built with the flow of commit `88fd4d9` on the
-seventh slice's views. Timing rests on typical-only SRAM views.
+seventh slice's views; the new top's from the whole sign-off run (without
+`--record`) and the own checks on its database of run row top-53, built
+with the flow of commit `2f26350` (the repair's last two sessions run by
+hand with make's settings, record "Top without the channel row under the
+north slices") on the same views. Timing rests on typical-only SRAM views.
 
 | target (the specification's) | measured | run |
 |---|---|---|
 | throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, about 9 s together | `make bench` |
-| bench on the synthesized and final netlists | slice 24 of 24 (seventh pass); top 24 of 24 (row top-49) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | slice 28 and 18 (seventh pass), top 30 and 19 (row top-49) | whole `signoff run` of each level |
+| bench on the synthesized and final netlists | slice 24 of 24 (seventh pass); top 24 of 24 (row top-53) | `signoff run --only gatesim` |
+| mutants, 26 of 30 and 14 of 20 | slice 28 and 18 (seventh pass), top 30 and 19 (row top-53) | whole `signoff run` of each level |
 | coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
-| RTL and final netlist match | slice passes, every point proved (seventh pass); top passes, 5 of 17,755 points on 20,000 random cycles (row top-49) | whole `signoff run` |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +4.5 ps (seventh pass); top +15.1 ps (row top-49) | whole `signoff run` of each level |
-| hold at every corner | slice +5.8 ps at FF, +9.4 ps at TT, +12.9 ps at SS (seventh pass); top +10.0 ps at FF, +14.1 ps at TT, +17.8 ps at SS (row top-49) | whole `signoff run` of each level |
-| registers on port paths within 55.6 ps of their mean | slice 52.7 ps at SS, 0 of 904 over (seventh pass); top 73.6 ps at SS, 335 of 2,500 over (row top-49, open) | whole `signoff run` |
-| clock-pin slew at most 60 ps | slice 43.9 ps at TT (seventh pass); top 155.4 ps at one register at TT in sign-off, 82 tree pins over at SS in the own check (row top-49, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
-| slew at most 320 ps, buffers at the ports | slice 0 pins over (worst 311.1 ps), every port behind a buffer (seventh pass); top 286 pins over at SS (row top-49, open) | whole `signoff run` |
-| flat timing across the hierarchy | row top-49: setup -76.5 ps at SS (`m_axi_wready`, a port register clocked early), hold -11.3 ps at SS and -7.1 ps at FF (`m_axi_awcache[0]`), one open net (open) | `make flat-timing CHECK_STAGE=final` (run outside make on those views) |
-| routed DRC-clean | slice: routing, deck DRC and LVS pass (seventh pass); top 0 deck markers and no short, one open net (row top-49, open) | whole `signoff run` |
-| utilization, 52% slice and 54% top at start | slice 51.3% at placement (fourth pass), 55.9% routed (seventh pass, `make utilization-slice CHECK_STAGE=final`); top 42.2% at placement of the fourth pass (open) | `make check-floorplan-slice`, floorplan check of the top |
+| RTL and final netlist match | slice passes, every point proved (seventh pass); top passes (row top-53) | whole `signoff run` |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +4.5 ps (seventh pass); top -57.2 ps at `out_data[18]`, 7 of 805 outputs (row top-53, open; +15.1 ps on row top-49) | whole `signoff run` of each level |
+| hold at every corner | slice +5.8 ps at FF, +9.4 ps at TT, +12.9 ps at SS (seventh pass); top -1.1 ps at FF, -0.1 ps at TT, -3.5 ps at SS on `in_data` inputs (row top-53, open; +10.0 ps at FF on row top-49) | whole `signoff run` of each level |
+| registers on port paths within 55.6 ps of their mean | slice 52.7 ps at SS, 0 of 904 over (seventh pass); top 71.0 ps at SS, 275 of 2,500 over (row top-53, open) | whole `signoff run` |
+| clock-pin slew at most 60 ps | slice 43.9 ps at TT (seventh pass); top 64.5 ps at TT in sign-off (13 pins), 99 tree pins over at SS in the own check, worst 118.0 ps (row top-53, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| slew at most 320 ps, buffers at the ports | slice 0 pins over (worst 311.1 ps), every port behind a buffer (seventh pass); top 72 pins over at SS and one capacitance miss (row top-53, open) | whole `signoff run` |
+| flat timing across the hierarchy | row top-53: setup -2.1 ps at SS (`out_data[18]`), hold -8.6 ps at SS and -5.8 ps at FF in shift (`in_data[102]`) (open) | `make flat-timing CHECK_STAGE=final` |
+| routed DRC-clean | slice: routing, deck DRC and LVS pass (seventh pass); top: routing, deck DRC and LVS pass, no open net (row top-53) | whole `signoff run` |
+| utilization, 52% slice and 54% top at start | slice 51.3% at placement (fourth pass), 55.9% routed (seventh pass, `make utilization-slice CHECK_STAGE=final`); top 42.2% at placement of the fourth pass, 48.2% routed (row top-53) (open) | `make check-floorplan-slice`, floorplan check of the top |
 | die area, goals 17,800 and 83,000 um² | slice 17,715 um²; top 88,213 um² in the fourth pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
-| cells and SRAMs as placed, about 111,000 and 23 | 126,957 cells in the tile with its four slices, and 23 SRAMs (row top-49) | whole `signoff run` of the top |
+| cells and SRAMs as placed, about 111,000 and 23 | 126,957 cells in the tile with its four slices, and 23 SRAMs (row top-53) | whole `signoff run` of the top |
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
-| SLVT at most 28% of cells | slice 10.3% (seventh pass); top 4.6% (second pass) | `make slvt-share CHECK_STAGE=final` |
-| static IR drop 1% slice, 2% top, 3% in all | slice 0.14% VDD, 0.13% VSS (seventh pass); top 1.23% VDD, 34.2% VSS on the channels' top row (row top-49, open) | whole `signoff run` |
-| power at full load (TT) | slice 19.35 mW (seventh pass); top 94.5 mW with four slices (row top-49) | whole `signoff run` of each level |
-| no control output unknown after reset | slice passes (seventh pass); top passes (second pass) | `make reset-x CHECK_STAGE=final` |
-| scan shift through every chain | slice 8 of 8 chains (seventh pass); top 40 of 40 (second pass) | `make scan-shift CHECK_STAGE=final` |
+| SLVT at most 28% of cells | slice 10.3% (seventh pass); top 4.4% (row top-53) | `make slvt-share CHECK_STAGE=final` |
+| static IR drop 1% slice, 2% top, 3% in all | slice 0.14% VDD, 0.13% VSS (seventh pass); top 1.23% VDD, 1.40% VSS (row top-53) | whole `signoff run` |
+| power at full load (TT) | slice 19.35 mW (seventh pass); top 94.1 mW with four slices (row top-53) | whole `signoff run` of each level |
+| no control output unknown after reset | slice passes (seventh pass); top passes (row top-53) | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains (seventh pass); top 40 of 40 (row top-53) | `make scan-shift CHECK_STAGE=final` |
 | kit-update ECO of the slice signed off, no banned cell left | seventh slice's ECO: SIGNOFF PASS with 30 checks, setup +1.9 ps at SS and hold +8.4 ps with the derived kit's RC, none of 1,899 banned instances left; scan shift 8 of 8, reset-x and SLVT 11.1% on its final database | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
 | kit-update ECO of the top | first run on row top-49's database: new RC -22.3 ps, +10.4 ps after repair at its estimate; stopped in its detailed route (open) | run record "First run of the top's ECO" |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
@@ -148,13 +166,20 @@ on the seventh pass's final database.
 Misses under the three-attempt rule stand in `signoff/pending` with their
 figure and cause. In short:
 
-- Top, routed on the seventh slice's views (row top-49): one open net, 286
-  slew misses at SS and the port registers' skew once routed (73.6 ps at SS
-  against 55.6), with the flat check's setup miss of -76.5 ps on a port
-  register clocked early and 82 clock-tree pins over 60 ps of slew; the VSS
-  rail of the channels' top row (34.2% of drop), which needs that row cut
-  under the north slices, a floorplan change that moves every placement
-  after it. Each stands in the pending list with its figure and cause.
+- Top, routed on the seventh slice's views (row top-53, the new top): setup
+  at the outputs (-57.2 ps at SS on `out_data[18]`, through a repair
+  buffer's 43 fF wire; 7 of 805 outputs), hold at the `in_data` inputs
+  (-3.5 ps), 72 slew misses at SS and one capacitance miss, the port
+  registers' skew (71.0 ps at SS against 55.6) and clock-pin slew (64.5 ps
+  at TT in sign-off; 99 tree pins over 60 ps at SS in the own check, worst
+  118.0 ps at the spill engine's beat gate leaves), and the flat check's
+  setup (-2.1 ps) and hold (-8.6 ps) misses. The repair's route now takes
+  more nets again than before (those over its changed cells and round the
+  open pin), and a repair after that route, as a stage of its own, is not
+  written yet. The router's own last report lists three end-of-line
+  markers between two via stacks; the deck DRC, which ran on 184 of the
+  die's 918 windows, reported none. Electrical, clocks and the two own checks stand in
+  the pending list; setup and hold at the ports are new misses with no row.
 - Top outline and utilization: 88,213 um² against 83,000 and 42.2% against
   54%. The channels are 11.88 um, the widest allowed, because at 5.40 um the
   slices' line data overflowed at the centre (trials T12 to T15), and smaller
@@ -183,9 +208,11 @@ figure and cause. In short:
   511.1 ps at SS (placement estimates), routed from 431.7 (the refill
   staging write data) to 508.5 ps (the egress slot lines). The tree's wire
   estimate does not hold once the clock is routed on M6 and M7.
-- Not run: `make signoff` from a clean checkout end to end; a sign-off of
-  the new top (rows top-50 to top-53); idle power, scan shift and reset-x on
-  the routed top since the second pass.
+- Not run: `make signoff` from a clean checkout end to end; idle power on
+  the routed top since the second pass (its run on row top-53 was still
+  going when these figures were taken); the top's hand-off views. The
+  integration notes still give the second routed pass's outline, pins and
+  clock figures, apart from the IR-drop table and the views.
 
 ## Tools
 
