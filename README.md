@@ -14,13 +14,12 @@ data macros face each other across the line strip at the north end of the port s
 west SRAMs stand at the west edge, every pin stands in the south-east corner, and cells are
 coloured by unit where synthesis kept their names.*
 
-![Routed top, run row top-52](doc/layout_top.png)
+![Routed top, run row top-53](doc/layout_top.png)
 
-*The routed top of run row top-52 (336.5 x 262.2 um), before its repair on the routed database,
-drawn by `scripts/layout_picture.py` from its detailed route's database and the seventh slice's
-final database (run outside make): four slices around the middle column, the refill staging
-SRAM at its north end and the spill index at its south end, ingress along the west channel and
-egress along the east channel.*
+*The routed top of run row top-53 (336.5 x 262.2 um), drawn from its final database and the
+seventh slice's with the commands of `make picture PICTURE_STAGE=final` (run by hand): four
+slices around the middle column, the refill staging SRAM at its north end and the spill index
+at its south end, ingress along the west channel and egress along the east channel.*
 
 ## Status
 
