@@ -310,8 +310,9 @@ fails (setup -2.1 ps at SS from ``read_slot_reg`` to ``out_data[18]``, hold
 fails (99 clock pins over 60 ps at SS and 76 at FF, worst 118.0 ps at the
 spill engine's ``g_beat[0]`` leaf buffers, 105.0 ps at each slice's
 ``clkbuf_leaf_100_clk_regs``), utilization reads 48.2% of the column and
-channels against 54%, and SLVT share (4.4%), scan shift (40 of 40 chains)
-and reset-x pass.
+channels against 54%, and SLVT share (4.4%), scan shift (40 of 40 chains),
+reset-x and idle power (3.794 of 34.112 mW of standard-cell power, 11.1%
+against 15%) pass.
 
 Not done
 ========

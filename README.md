@@ -155,7 +155,7 @@ north slices") on the same views. Timing rests on typical-only SRAM views.
 | kit-update ECO of the slice signed off, no banned cell left | seventh slice's ECO: SIGNOFF PASS with 30 checks, setup +1.9 ps at SS and hold +8.4 ps with the derived kit's RC, none of 1,899 banned instances left; scan shift 8 of 8, reset-x and SLVT 11.1% on its final database | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
 | kit-update ECO of the top | first run on row top-49's database: new RC -22.3 ps, +10.4 ps after repair at its estimate; stopped in its detailed route (open) | run record "First run of the top's ECO" |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
-| idle standard-cell power at most 15% of full load | 13.6% (second pass, both levels flat) | `make idle-power CHECK_STAGE=final` |
+| idle standard-cell power at most 15% of full load | 11.1% (row top-53 with the seventh slice, flat: 3.794 of 34.112 mW) | `make idle-power CHECK_STAGE=final` |
 
 The slice's own checks (scan shift, reset-x, SLVT share, utilization) pass
 on the seventh pass's final database.
@@ -207,9 +207,8 @@ figure and cause. In short:
   511.1 ps at SS (placement estimates), routed from 431.7 (the refill
   staging write data) to 508.5 ps (the egress slot lines). The tree's wire
   estimate does not hold once the clock is routed on M6 and M7.
-- Not run: `make signoff` from a clean checkout end to end; idle power on
-  the routed top since the second pass (its run on row top-53 was still
-  going when these figures were taken); the top's hand-off views. The
+- Not run: `make signoff` from a clean checkout end to end; the top's
+  hand-off views. The
   integration notes still give the second routed pass's outline, pins and
   clock figures, apart from the IR-drop table and the views.
 
