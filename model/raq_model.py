@@ -77,10 +77,6 @@ class RaqModel:
     def end_core_reset(self):
         self.in_reset = False
 
-    def spill_active(self):
-        base = (self.registers[0x014] << 32) | self.registers[0x010]
-        return bool(self.registers[0x004] & 2) and base != 0
-
     # Ingress: one whole segment taken on in_
     def arrive(self, cycle, flow, seq, nbytes, nlines, retransmission=False, full=False):
         state = self.flows[flow]
@@ -100,8 +96,6 @@ class RaqModel:
         elif full:
             if offset == 0:
                 raise ModelError(f"flow {flow} seq {seq} was dropped for want of pairs, but it fills the head")
-            if self.spill_active():
-                raise ModelError(f"flow {flow} seq {seq} was dropped for want of pairs with spilling active")
             decision = "full"
         else:
             decision = "accept"

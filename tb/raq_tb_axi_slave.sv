@@ -207,6 +207,7 @@ module raq_tb_axi_slave
     wlast_seen[aw.addr] = cycle;
     axi_writes++;
     spill_seen[key_of(flow, seq)] = cycle;
+    release_pairs(key_of(flow, seq));
   endfunction
 
   function automatic void take_read(logic [3:0] id, longint unsigned addr);

@@ -72,6 +72,7 @@ package raq_tb_pkg;
     bit maybe;
     bit err;
     longint t_in;
+    int held;
   } expect_t;
 
   // Run state
@@ -132,6 +133,21 @@ package raq_tb_pkg;
   longint wlast_seen[longint unsigned];
   longint ar_seen[longint unsigned];
   int aw_count = 0;
+
+  // Stored segments of each slice in arrival order, kept while the spill age watch is on
+  bit age_watch = 0;
+  longint resident[SLICES][$];
+
+  // Segments that a retransmission showed to have been dropped for want of pairs
+  bit dropped_full[longint];
+
+  // Pairs that a slice may hold: a segment counts from its acceptance until it leaves on egress, is
+  // discarded by a re-arm or has its spill written. The count is taken at the last line, so it can miss
+  // a few releases since the decision and the promises of the segments behind. A drop for want of pairs
+  // is wrong when the count leaves DROP_MARGIN pairs beyond the reserve free.
+  localparam int DROP_MARGIN = 16;
+  int slice_held[SLICES];
+  int holding[longint];
 
   function automatic void fail(string message);
     errors++;
@@ -256,6 +272,12 @@ package raq_tb_pkg;
     for (int c = 0; c < COUNTERS; c++) begin
       exp_cnt[c] = 0;
     end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      resident[slice].delete();
+      slice_held[slice] = 0;
+    end
+    dropped_full.delete();
+    holding.delete();
   endfunction
 
   function automatic string seg_name(logic [8:0] flow, logic [23:0] seq);
@@ -304,11 +326,38 @@ package raq_tb_pkg;
     e.maybe = rearm_open[f];
     e.err = 0;
     e.t_in = cycle;
+    e.held = slice_held[slice_of(s.flow)];
+    holding[key_of(s.flow, s.seq)] = (expected_lines + 1) / 2;
+    slice_held[slice_of(s.flow)] += (expected_lines + 1) / 2;
     expected[key_of(s.flow, s.seq)] = e;
     model_bits[f][offset[SLOT_BITS-1:0]] = 1'b1;
+    if (age_watch && offset != 0) begin
+      resident[slice_of(s.flow)].push_back(key_of(s.flow, s.seq));
+    end
     while (model_bits[f][0]) begin
+      if (age_watch) begin
+        forget_resident(key_of(s.flow, model_next[f]));
+      end
       model_bits[f] = model_bits[f] >> 1;
       model_next[f] = model_next[f] + 24'd1;
+    end
+  endfunction
+
+  function automatic void release_pairs(longint k);
+    if (holding.exists(k)) begin
+      slice_held[slice_of(9'(k >> 24))] -= holding[k];
+      holding.delete(k);
+    end
+  endfunction
+
+  function automatic void forget_resident(longint k);
+    int slice;
+    slice = slice_of(9'(k >> 24));
+    foreach (resident[slice][i]) begin
+      if (resident[slice][i] == k) begin
+        resident[slice].delete(i);
+        return;
+      end
     end
   endfunction
 
@@ -326,6 +375,7 @@ package raq_tb_pkg;
           fail($sformatf("%s was queued before the re-arm and never left", seg_name(9'(f), s)));
         end
         expected.delete(k);
+        release_pairs(k);
       end
       s = s + 24'd1;
     end
@@ -358,6 +408,7 @@ package raq_tb_pkg;
     end
     e = expected[k];
     expected.delete(k);
+    release_pairs(k);
     out_next[f] = seq + 24'd1;
     if (e.err != err) begin
       fail($sformatf("egress: %s has out_err %0d, expected %0d", seg_name(flow, seq), err, e.err));
@@ -394,6 +445,10 @@ package raq_tb_pkg;
       s = model_next[f] + 24'(d);
       if (model_bits[f][d]) begin
         expected.delete(key_of(9'(f), s));
+        release_pairs(key_of(9'(f), s));
+        if (age_watch) begin
+          forget_resident(key_of(9'(f), s));
+        end
       end
     end
     if (out_next[f] == model_next[f]) begin
@@ -418,6 +473,11 @@ package raq_tb_pkg;
       return;
     end
     exp_cnt[CNT_DROP_FULL]++;
+    dropped_full[k] = 1;
+    if (expected[k].held + (lines_of(int'(expected[k].bytes)) + 1) / 2 + DROP_MARGIN <= PAIRS - RESERVE_PAIRS) begin
+      fail($sformatf("%s was dropped for want of pairs with at most %0d pairs held in its slice",
+                     seg_name(flow, seq), expected[k].held));
+    end
     s.flow = flow;
     s.seq = seq;
     s.bytes = expected[k].bytes;
