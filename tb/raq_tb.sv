@@ -244,24 +244,17 @@ module raq_tb;
   bit enable_allowed = 0;
   int core_reset_cycles = 0;
 
-  // Segments taken, with the cycles of their first and last lines, and the cycles in which a line was
-  // offered and not taken
+  // Segments taken, with the place of their first line among the lines taken
   typedef struct {
     longint key;
-    longint first_line;
-    longint last_line;
+    int first_index;
     int pairs;
   } arrival_t;
 
   bit arrival_log_on = 0;
   arrival_t arrival_log[$];
-  longint hold_log[$];
-
-  always @(posedge clk_core) begin
-    if (arrival_log_on && in_valid && !in_ready) begin
-      hold_log.push_back(cycle);
-    end
-  end
+  longint line_log[$];
+  int first_line_index = 0;
 
   // One gap of split_cycles inside the next segment sent, before its line split_line
   int split_line = 0;
@@ -279,6 +272,10 @@ module raq_tb;
     end else if (offered && in_ready) begin
       if (line_index == 0) begin
         first_line_cycle = cycle;
+        first_line_index = line_log.size();
+      end
+      if (arrival_log_on) begin
+        line_log.push_back(cycle);
       end
       last_in_cycle = cycle;
       lines_in++;
@@ -289,8 +286,7 @@ module raq_tb;
         if (arrival_log_on) begin
           arrival_t a;
           a.key = key_of(current.flow, current.seq);
-          a.first_line = first_line_cycle;
-          a.last_line = cycle;
+          a.first_index = first_line_index;
           a.pairs = (current.lines + 1) / 2;
           arrival_log.push_back(a);
         end
@@ -992,6 +988,7 @@ module raq_tb;
     axi_reads = 0;
     axi_read_errors = 0;
     spill_seen.delete();
+    spill_ack_after.delete();
     holes_flow.delete();
     holes_seq.delete();
     for (int f = 0; f < FLOWS; f++) begin
@@ -2336,33 +2333,33 @@ module raq_tb;
   endtask
 
   // Out-of-order segments of 24 flows of slice 2, about 400 pairs, arrive back to back while the host
-  // takes write data in 40% of cycles, so the spills fall behind. SPILL_EN is cleared once in_ready has
-  // been low for two cycles with a line offered, the given number of times, and nothing more is offered
-  // but the segment on the wire and later the missing heads. No spill can free a pair from then on, so
-  // the segment on the wire and the heads must enter on the pairs that no stored segment may take.
-  task automatic spill_clear(int hold);
+  // takes write data in 40% of cycles, so the spills fall behind, or while it takes none until SPILL_EN
+  // is cleared. SPILL_EN is cleared once in_ready has been low for two cycles with a line offered, the
+  // given number of times, and nothing more is offered but the segment on the wire and later the missing
+  // heads. No spill can free a pair from then on, so the segment on the wire and the heads must enter on
+  // the pairs that no stored segment may take.
+  task automatic spill_clear(int hold, bit stall_writes);
     logic [8:0] flows [24];
     int pairs;
     int low_cycles;
     int holds;
-    bit held;
+    string how;
     longint cleared;
     longint heads_start;
     int worst;
     int drops;
-    int checked;
-    int next_hold;
     reset_pulse(1, 1);
     start(1, 16, 32);
     out_stall_pct = 0;
     axi_aw_ready_pct = 100;
     axi_w_ready_pct = 40;
+    axi_hold_w = stall_writes;
     axi_b_latency = 4;
     axi_reorder = 0;
     axi_interleave = 0;
     axi_r_gap_pct = 0;
     arrival_log.delete();
-    hold_log.delete();
+    line_log.delete();
     arrival_log_on = 1;
 
     // heads missing
@@ -2378,17 +2375,23 @@ module raq_tb;
       pairs += (lines_of(bytes) + 1) / 2;
     end
 
-    // SPILL_EN cleared behind the segment on the wire
+    // SPILL_EN cleared behind the segment on the wire, at the latest once in_ready has stayed low for
+    // 1000 cycles
     low_cycles = 0;
     holds = 0;
-    while (holds < hold && !driver_idle()) begin
+    while (holds < hold && low_cycles < 1000 && !driver_idle()) begin
       @(posedge clk_core);
       low_cycles = (in_valid && !in_ready) ? low_cycles + 1 : 0;
       if (low_cycles == 2) begin
         holds++;
       end
     end
-    held = holds == hold;
+    how = holds == hold ? $sformatf("at hold %0d of in_ready with a line offered", hold)
+        : low_cycles >= 1000 ? $sformatf("after in_ready stayed low for 1000 cycles at hold %0d", holds)
+        : "after the last segment";
+    if (stall_writes) begin
+      how = {how, " with W held until then"};
+    end
     while (send_queue.size() > 0) begin
       send_t unsent;
       unsent = send_queue.pop_back();
@@ -2397,9 +2400,8 @@ module raq_tb;
     reg_write(REG_CTRL, 32'h1);
     cleared = cycle;
     $display("TRACE CFG %0d spill 0", cycle);
-    note($sformatf("SPILL_EN cleared %s, %s on the wire",
-                   held ? $sformatf("at hold %0d of in_ready with a line offered", hold) : "after the last segment",
-                   sending ? seg_name(current.flow, current.seq) : "nothing"));
+    axi_hold_w = 0;
+    note($sformatf("SPILL_EN cleared %s, %s on the wire", how, sending ? seg_name(current.flow, current.seq) : "nothing"));
 
     // the segment on the wire enters without a spill
     while (!driver_idle() && cycle - cleared < 4000) begin
@@ -2434,29 +2436,25 @@ module raq_tb;
     retransmit_stuck();
     drain(40000);
 
-    // Pairs in use when each kept segment was decided: every earlier kept segment of the slice whose
-    // spill had not been written. The decision comes a few cycles after the first line, and the
-    // acknowledgement up to three beats before the last W beat, so a last beat up to 24 cycles after the
-    // first line counts as freeing its pairs and the figure can only be low. A segment that met a hold
-    // at the input, up to four cycles after its last line, may have been decided much later, so it is
-    // left out.
+    // Pairs in use when each kept segment was decided, which counts every earlier kept segment of the
+    // slice unless its spill may have been acknowledged. A segment's header enters the slice before the
+    // input takes the fourth line behind it, and its decision follows within eight cycles. The figure
+    // can only be low.
     worst = 0;
     drops = 0;
-    checked = 0;
-    next_hold = 0;
     foreach (arrival_log[i]) begin
-      while (next_hold < hold_log.size() && hold_log[next_hold] < arrival_log[i].first_line) begin
-        next_hold++;
-      end
       if (dropped_full.exists(arrival_log[i].key)) begin
         drops++;
-      end else if (next_hold >= hold_log.size() || hold_log[next_hold] > arrival_log[i].last_line + 4) begin
+      end else begin
         int used;
-        checked++;
+        int behind;
+        longint decided;
+        behind = arrival_log[i].first_index + INGRESS_LINES + 1;
+        decided = behind < line_log.size() ? line_log[behind] + 8 : cycle;
         used = arrival_log[i].pairs;
         for (int j = 0; j < i; j++) begin
           if (!dropped_full.exists(arrival_log[j].key)
-              && !(spill_seen.exists(arrival_log[j].key) && spill_seen[arrival_log[j].key] <= arrival_log[i].first_line + 24)) begin
+              && !(spill_ack_after.exists(arrival_log[j].key) && spill_ack_after[arrival_log[j].key] <= decided)) begin
             used += arrival_log[j].pairs;
           end
         end
@@ -2469,14 +2467,18 @@ module raq_tb;
         end
       end
     end
-    note($sformatf("SPILL_EN cleared: %0d segments dropped for want of pairs, %0d of %0d kept ones checked, at least %0d pairs in use at the fullest",
-                   drops, checked, arrival_log.size() - drops, worst));
+    note($sformatf("SPILL_EN cleared: %0d segments dropped for want of pairs, at least %0d pairs in use at the fullest store",
+                   drops, worst));
     axi_w_ready_pct = 100;
   endtask
 
   task automatic spill_clear_rounds();
     for (int hold = 1; hold <= 8; hold++) begin
-      spill_clear(hold);
+      spill_clear(hold, 0);
+      check_counters();
+    end
+    for (int hold = 1; hold <= 2; hold++) begin
+      spill_clear(hold, 1);
       check_counters();
     end
   endtask

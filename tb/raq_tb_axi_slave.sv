@@ -207,6 +207,7 @@ module raq_tb_axi_slave
     wlast_seen[aw.addr] = cycle;
     axi_writes++;
     spill_seen[key_of(flow, seq)] = cycle;
+    spill_ack_after[key_of(flow, seq)] = w_beats_matched > 3 ? w_beat_cycles[w_beats_matched - 4] : 0;
     release_pairs(key_of(flow, seq));
   endfunction
 
@@ -298,6 +299,8 @@ module raq_tb_axi_slave
       end
       aw_queue.delete();
       w_queue.delete();
+      w_beat_cycles.delete();
+      w_beats_matched = 0;
       b_queue.delete();
       r_queue.delete();
       writing.delete();
@@ -385,10 +388,12 @@ module raq_tb_axi_slave
         w.strb = wstrb;
         w.last = wlast;
         w_queue.push_back(w);
+        w_beat_cycles.push_back(cycle);
       end
       while (aw_queue.size() > 0 && w_queue.size() > 0) begin
         beat_t w;
         w = w_queue.pop_front();
+        w_beats_matched++;
         burst.push_back(w);
         if (w.last != (burst.size() == aw_queue[0].len + 1)) begin
           fail($sformatf("AXI W: wlast %0d on beat %0d of a burst with awlen %0d", w.last, burst.size() - 1, aw_queue[0].len));

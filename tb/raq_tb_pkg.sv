@@ -141,6 +141,13 @@ package raq_tb_pkg;
   // Segments that a retransmission showed to have been dropped for want of pairs
   bit dropped_full[longint];
 
+  // Cycles of the W beats taken since the core reset, and for each spill written the cycle of the beat
+  // three ahead of its last. The spill engine queues three beats, so the slice sees the acknowledgement
+  // of a spill only after that beat.
+  longint w_beat_cycles[$];
+  int w_beats_matched = 0;
+  longint spill_ack_after[longint];
+
   // Pairs that a slice may hold: a segment counts from its acceptance until it leaves on egress, is
   // discarded by a re-arm or has its spill written. The count is taken at the last line, so it can miss
   // a few releases since the decision and the promises of the segments behind. A drop for want of pairs
