@@ -101,8 +101,8 @@ margin, and a low one leaves a choice open.
        the slice drops everything until reset.
      - high
      - Four pairs are kept for d = 0. A d > 0 arrival that would take them
-       waits for a spill or is dropped. A d = 0 arrival that finds them in use
-       holds the input.
+       is dropped and counted in ``CNT_DROP_FULL``, with spilling on or off.
+       A d = 0 arrival that finds them in use holds the input.
      - bench run test=full (that case with the four drops it gives, then
        the 64 gap fillers, then random reordering under pressure with spill
        disabled and enabled)

@@ -820,9 +820,14 @@ their names in synthesis, see the pending list), the slice's setup on the
 write-through select into the output register, and the first spill after a
 pause, which may take a younger segment than the oldest resident one.
 
-The last of these has since been fixed in the segment index, on the failing
-case of bench run spill. A victim candidate now counts only while its entry
-is resident, a pass that lost a candidate names no victim, a stored victim
-whose entry leaves the resident state is given up, and a held search keeps
-nothing and starts again from its first group, so the ages it compares are
-always taken within one pass.
+The segment index now takes the oldest resident segment at every spill. A
+victim candidate counts only while its entry is resident, a pass that lost a
+candidate names no victim, a stored victim whose entry leaves the resident
+state is given up, and a held search keeps nothing and starts again from its
+first group. Every age that the search holds grows with each insert, so ages
+sampled in different cycles of a pass compare as if read together. The
+8-bit arrival stamps are read modulo 256, so an entry is marked old once 128
+to 255 later segments have been stored, and an old entry counts as older
+than every entry that is not. Old entries are taken among themselves in no
+set order, so two segments that have each stayed resident through more than
+128 later arrivals may be spilled in either order.

@@ -24,7 +24,6 @@ module raq_hole_tracker
   input  logic [SEQ_BITS-1:0]        c3_next_seq,
   input  logic [WINDOW-1:0]          c3_bitmap,
   input  logic                       reserve_low,
-  input  logic                       spill_en,
 
   // New context for the write buffer
   output logic                       result_write,
@@ -105,7 +104,7 @@ module raq_hole_tracker
 
   assign map = MAP_BITS'(c3_bitmap);
   assign seen = map[offset_low];
-  assign refuse = reserve_low & ~spill_en;
+  assign refuse = reserve_low;
 
   always_comb begin
     marked = c3_bitmap;

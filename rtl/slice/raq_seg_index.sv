@@ -71,7 +71,9 @@ module raq_seg_index
   logic [LOCAL_FLOW_BITS-1:0] tag_flow [PAIRS];
   logic [SLOT_BITS-1:0]       tag_slot [PAIRS];
   logic [STAMP_BITS-1:0]      stamp [PAIRS];
+  logic [PAIRS-1:0]           old;
   logic [STAMP_BITS-1:0]      stamp_now;
+  logic                       half_turn;
   logic [PAIR_BITS-1:0]       victim_entry;
 
   // Tag match
@@ -159,6 +161,12 @@ module raq_seg_index
     end
   end
 
+  // Stamps are read modulo their range. An entry stamped in the half of the range before the one
+  // now ending is marked old when the next half begins, before its stamp could be read as young.
+  // An old entry counts as older than every entry that is not, and old entries are taken among
+  // themselves in no set order.
+  assign half_turn = insert & (stamp_now[STAMP_BITS-2:0] == '1);
+
   // One set of registers of its own for each entry, so that synthesis keeps 128 entries and
   // cannot take the arrays for memories and widen them (the two-bit states came out as two
   // words of 128 bits, whose flops the RTL comparison could not pair)
@@ -167,6 +175,7 @@ module raq_seg_index
     logic [LOCAL_FLOW_BITS-1:0] flow_q;
     logic [SLOT_BITS-1:0]       slot_q;
     logic [STAMP_BITS-1:0]      stamp_q;
+    logic                       old_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -184,10 +193,19 @@ module raq_seg_index
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (insert && insert_entry == PAIR_BITS'(e)) begin
+        old_q <= 1'b0;
+      end else if (half_turn && stamp_q[STAMP_BITS-1] != stamp_now[STAMP_BITS-1]) begin
+        old_q <= 1'b1;
+      end
+    end
+
     assign state[e] = state_q;
     assign tag_flow[e] = flow_q;
     assign tag_slot[e] = slot_q;
     assign stamp[e] = stamp_q;
+    assign old[e] = old_q;
   end
 
   // Victim search stage 1, ages of one group
@@ -195,7 +213,7 @@ module raq_seg_index
   logic                  s1_valid;
   logic                  s1_last;
   logic                  s1_ok [SCAN_WIDTH];
-  logic [STAMP_BITS-1:0] s1_age [SCAN_WIDTH];
+  logic [AGE_BITS-1:0]   s1_age [SCAN_WIDTH];
   logic [GROUP_BITS-1:0] s1_group;
 
   always_ff @(posedge clk) begin
@@ -217,27 +235,31 @@ module raq_seg_index
   // Entries regrouped so that one group is selected by the group number alone
   logic [SCAN_WIDTH*STAMP_BITS-1:0] group_stamp [SCAN_GROUPS];
   logic [SCAN_WIDTH-1:0]            group_ok [SCAN_GROUPS];
+  logic [SCAN_WIDTH-1:0]            group_old [SCAN_GROUPS];
   logic [SCAN_WIDTH*STAMP_BITS-1:0] scan_stamp;
   logic [SCAN_WIDTH-1:0]            scan_ok;
+  logic [SCAN_WIDTH-1:0]            scan_old;
 
   always_comb begin
     for (int g = 0; g < SCAN_GROUPS; g++) begin
       for (int i = 0; i < SCAN_WIDTH; i++) begin
         group_stamp[g][i*STAMP_BITS +: STAMP_BITS] = stamp[g * SCAN_WIDTH + i];
         group_ok[g][i] = resident[g * SCAN_WIDTH + i];
+        group_old[g][i] = old[g * SCAN_WIDTH + i];
       end
     end
   end
 
   assign scan_stamp = group_stamp[scan_group];
   assign scan_ok = group_ok[scan_group];
+  assign scan_old = group_old[scan_group];
 
   always_ff @(posedge clk) begin
     if (scan_en) begin
       s1_group <= scan_group;
       for (int i = 0; i < SCAN_WIDTH; i++) begin
         s1_ok[i] <= scan_ok[i];
-        s1_age[i] <= stamp_now - scan_stamp[i*STAMP_BITS +: STAMP_BITS];
+        s1_age[i] <= grown({scan_old[i], stamp_now - scan_stamp[i*STAMP_BITS +: STAMP_BITS]});
       end
     end
   end
@@ -246,7 +268,7 @@ module raq_seg_index
   logic                  s2_valid;
   logic                  s2_last;
   logic                  s2_ok [2];
-  logic [STAMP_BITS-1:0] s2_age [2];
+  logic [AGE_BITS-1:0]   s2_age [2];
   logic [GROUP_BITS-1:0] s2_group;
   logic [1:0]            s2_pick [2];
   logic [PAIR_BITS-1:0]  s2_entry [2];
@@ -272,8 +294,8 @@ module raq_seg_index
       for (int h = 0; h < 2; h++) begin
         logic                  ok_a;
         logic                  ok_b;
-        logic [STAMP_BITS-1:0] age_a;
-        logic [STAMP_BITS-1:0] age_b;
+        logic [AGE_BITS-1:0]   age_a;
+        logic [AGE_BITS-1:0]   age_b;
         logic [1:0]            pick_a;
         logic [1:0]            pick_b;
         pick_a = older(s1_ok[4*h], s1_age[4*h], s1_ok[4*h+1], s1_age[4*h+1]) ? 2'd0 : 2'd1;
@@ -284,11 +306,11 @@ module raq_seg_index
         age_b = s1_age[4*h + int'(pick_b)];
         if (older(ok_a, age_a, ok_b, age_b)) begin
           s2_ok[h] <= ok_a;
-          s2_age[h] <= age_a;
+          s2_age[h] <= grown(age_a);
           s2_pick[h] <= pick_a;
         end else begin
           s2_ok[h] <= ok_b;
-          s2_age[h] <= age_b;
+          s2_age[h] <= grown(age_b);
           s2_pick[h] <= pick_b;
         end
       end
@@ -297,21 +319,21 @@ module raq_seg_index
 
   // Stage 3, running oldest of the pass
   logic                  best_ok;
-  logic [STAMP_BITS-1:0] best_age;
+  logic [AGE_BITS-1:0]   best_age;
   logic [PAIR_BITS-1:0]  best_entry;
   logic                  pair_ok;
-  logic [STAMP_BITS-1:0] pair_age;
+  logic [AGE_BITS-1:0]   pair_age;
   logic [PAIR_BITS-1:0]  pair_entry;
   logic                  new_ok;
-  logic [STAMP_BITS-1:0] new_age;
+  logic [AGE_BITS-1:0]   new_age;
   logic [PAIR_BITS-1:0]  new_entry;
 
   // A candidate counts only while its entry is still resident: an entry claimed or taken after it
   // was sampled, and perhaps freed and given to a younger segment since, drops out. A pass that
   // dropped a candidate has lost the runners-up behind it, so it names no victim and the next
-  // pass decides. A held search keeps nothing and starts again from the first group, because the
-  // ages it kept were taken before the hold and every later arrival has aged the other entries
-  // since. A stored victim whose entry has left the resident state is given up, so that the scan
+  // pass decides. Every age held in the search grows with each insert, so ages sampled in
+  // different cycles of a pass compare as if read together. A held search keeps nothing and starts
+  // again from the first group. A stored victim whose entry has left the resident state is given up, so that the scan
   // starts again and the next take is the oldest segment still resident.
   logic s2_live [2];
   logic best_live;
@@ -360,12 +382,12 @@ module raq_seg_index
           best_ok <= 1'b0;
         end else begin
           best_ok <= new_ok;
-          best_age <= new_age;
           best_entry <= new_entry;
         end
       end else if (!best_live || !scan_en) begin
         best_ok <= 1'b0;
       end
+      best_age <= grown((s2_valid && !s2_last) ? new_age : best_age);
       if (s2_valid && s2_last) begin
         victim_valid <= new_ok & ~(pass_void | drop);
         victim_entry <= new_entry;
@@ -387,9 +409,14 @@ module raq_seg_index
   assign active = insert | s1_valid | s2_valid;
 
   // Entry a is the better victim if it is resident and older than b, or b is not resident
-  function automatic logic older(input logic ok_a, input logic [STAMP_BITS-1:0] age_a,
-                                 input logic ok_b, input logic [STAMP_BITS-1:0] age_b);
+  function automatic logic older(input logic ok_a, input logic [AGE_BITS-1:0] age_a,
+                                 input logic ok_b, input logic [AGE_BITS-1:0] age_b);
     return ok_a & (~ok_b | (age_a >= age_b));
+  endfunction
+
+  // Age one insert later, held at its largest value
+  function automatic logic [AGE_BITS-1:0] grown(input logic [AGE_BITS-1:0] age);
+    return (insert && (age != '1)) ? age + AGE_BITS'(1) : age;
   endfunction
 
   // Assertions

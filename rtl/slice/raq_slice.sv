@@ -417,7 +417,6 @@ module raq_slice
     .c3_next_seq       (c3_next_seq),
     .c3_bitmap         (c3_bitmap),
     .reserve_low       (reserve_low),
-    .spill_en          (spill_en),
     .result_write      (result_write),
     .result_next_seq   (result_next_seq),
     .result_bitmap     (result_bitmap),
