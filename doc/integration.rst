@@ -145,7 +145,8 @@ of its own for them. Both clocks must run, for at least two cycles each,
 while either reset is asserted. The minimum lengths are 16 ``clk_core`` and
 8 ``clk_fab`` cycles for either reset, and the port behaviour during each
 reset is given in the portumna-raq interface, section Resets. The two resets
-may be asserted and released in any order.
+may be asserted and released in any order. Outside reset, ``clk_fab`` may stop
+while no register access is under way.
 
 Every valid and ready output, ``ahb_hresp`` and ``ahb_hreadyout`` come
 straight from flops and take their reset values at the first edge of their

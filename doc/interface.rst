@@ -72,10 +72,12 @@ A segment's lines are sent back to back or with gaps, never interleaved with
 another segment's lines. A segment whose line count does not match
 ``in_bytes``, or whose byte count lies outside 64 to 256, is a protocol error
 of the sender. Such a segment is dropped and counted in ``CNT_DROP_FMT``.
+An out-of-order segment that would leave fewer than four line pairs free is
+dropped and counted in ``CNT_DROP_FULL``, whether spilling is on or not.
 
 ``in_ready`` is low while ``rst_core_n`` is asserted, during the flow-context
-initialisation after it (about 140 cycles), and while ``CTRL.ENABLE`` is
-zero. It also falls while the slice that the next segment goes to holds its
+initialisation after it (``in_ready`` can rise 136 ``clk_core`` cycles after
+``rst_core_n`` rises), and while ``CTRL.ENABLE`` is zero. It also falls while the slice that the next segment goes to holds its
 input: for an arrival whose {flow, slot} still belongs to a segment that has
 not left the slice, where a spilled segment has left once its refill
 placeholder is in the slice's output buffer (the arrival's lines may already sit in the top's ingress registers,
@@ -109,9 +111,10 @@ inside a segment.
 
 An error line has ``out_sop``, ``out_eop`` and ``out_err`` high, the flow and
 sequence number of the lost segment, ``out_bytes`` zero and ``out_data``
-zero. It is sent for a spilled segment that could not be read back: an AXI
-read or write error on its host slot, a beat-0 header in host memory that does
-not match the request, or a refill of a slot whose spill index bit is clear.
+zero. It is sent for a spilled segment that could not be read back: a write
+error on its host slot, a read error on any of the slot's nine beats, a beat-0
+header in host memory that does not match the request, or a refill of a slot
+whose spill index bit is clear.
 
 Host memory master (north edge, ``clk_core``)
 ---------------------------------------------
@@ -212,11 +215,12 @@ A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``htrans[1]`` are
 high. The slave inserts wait states while the access crosses to
 ``clk_core`` and back, at most 32 ``clk_fab`` cycles of ``ahb_hreadyout`` low
 for one access. A status read by ``FLOW_CMD`` ends within 150 ``clk_core``
-cycles when no segment ahead of it is held for slot reuse. A read of an unmapped address, a write to a read-only
-or unmapped address, a transfer with ``hsize`` other than 2 or an address
-not aligned to 4 bytes, a write to ``FLOW_CMD`` with an OP other than 0 or 1,
-and any access
-while the core domain is in reset end with a two-cycle ERROR response
+cycles when no segment ahead of it is held for slot reuse, and pauses of the
+sender inside the segment ahead add their length. A read of an unmapped
+address, a write to a read-only or unmapped address, a transfer with
+``hsize`` other than 2 or an address not aligned to 4 bytes, a write to
+``FLOW_CMD`` with an OP other than 0 or 1, and any access while the core
+domain is in reset end with a two-cycle ERROR response
 (``hreadyout`` low with ``hresp`` high, then both high). Such a write changes
 nothing.
 
@@ -233,9 +237,13 @@ offset name              access reset        fields
 0x004  ``CTRL``          RW     0x00000000   [0] ENABLE: ingress open; [1] SPILL_EN
 0x008  ``STATUS``        RO     --           [0] INIT_DONE: all slices initialised;
                                              [1] CMD_BUSY; [7:4] slice s initialised;
-                                             [11:8] slice s idle
+                                             [11:8] slice s idle: nothing resident, queued,
+                                             spilling or requested, and none of its
+                                             segments in host memory
 0x00C  ``WATERMARK``     RW     0x00002010   [7:0] LOW, in free line pairs;
-                                             [15:8] HIGH, in free line pairs
+                                             [15:8] HIGH, in free line pairs. No spill
+                                             starts once the free line pairs reach
+                                             HIGH, and spills under way then complete
 0x010  ``SPILL_BASE_LO`` RW     0x00000000   [31:9] address bits 31:9; [8:0] read 0
 0x014  ``SPILL_BASE_HI`` RW     0x00000000   address bits 63:32
 0x018  ``AXI_ATTR``      RW     0x00000033   [3:0] AWCACHE; [7:4] ARCACHE;
@@ -253,7 +261,9 @@ offset name              access reset        fields
 0x050  ``CNT_DROP_WIN``  RC     0            segments at or beyond the window end
 0x054  ``CNT_DROP_FULL`` RC     0            segments dropped for want of line pairs
 0x058  ``CNT_DROP_FMT``  RC     0            segments with a bad byte count or line count
-0x05C  ``CNT_SPILL``     RC     0            segments written to host memory
+0x05C  ``CNT_SPILL``     RC     0            segments sent to host memory, counted when
+                                             the spill's last line is taken, whatever
+                                             the write response
 0x060  ``CNT_REFILL``    RC     0            segments read back from host memory and sent
                                              as data
 0x064  ``CNT_ERR``       RC     0            error lines sent
@@ -262,12 +272,14 @@ offset name              access reset        fields
                                              carries one
 ====== ================= ====== ============ ================================================
 
-At rest, with no re-arm since the counters were cleared, ``CNT_SEG_IN``
-equals ``CNT_SEG_OUT`` plus the five drop counters.
+A write to an RC counter ends OKAY and clears it, and a read does not clear
+it. The counters wrap at 2^32. A write that meets an increment in the same
+``clk_core`` cycle clears the counter, and that cycle's increment is lost.
 
-RC counters are read-only and cleared by any write. They wrap at 2^32. A
-write that meets an increment in the same ``clk_core`` cycle clears the
-counter, and that cycle's increment is lost.
+With nothing held in the tile, ``CNT_SEG_IN`` equals ``CNT_SEG_OUT`` plus the
+five drop counters, provided the counters were all last cleared while nothing
+was held and no segment arrived, and no re-arm has come since. A segment that
+waits for a hole is counted in ``CNT_SEG_IN`` only.
 
 Spilling is active when ``CTRL.SPILL_EN`` is one and ``SPILL_BASE`` is not
 zero. ``WATERMARK`` is read by the slices as a level. LOW must be at least 16
@@ -284,22 +296,27 @@ was after the command, with DONE set. A write to ``FLOW_CMD`` while
 ``CMD_BUSY`` is high ends with an ERROR response and starts nothing.
 
 A status read takes the flow's context through the slice's context pipeline
-between two segments, so it sees every segment accepted before it and none
-accepted after it. It waits for the slice input to fall quiet, which takes one
-8-line segment and the pipeline (under 40 cycles) unless the segment ahead of
-it is held for slot reuse. A re-arm takes at least 256 ``clk_core`` cycles,
-because the flush makes full passes over the flow's slots.
+between two segments. It sees every segment whose last line was accepted at
+``in_`` before the address phase of the ``FLOW_CMD`` write, and a segment
+accepted later may fall on either side of it. It waits for the slice input to
+fall quiet, which takes one 8-line segment and the pipeline (under 40 cycles)
+unless the segment ahead of it is held for slot reuse. Pauses of the sender
+inside the segment ahead add their length. A re-arm takes at least
+2 x ``WINDOW`` ``clk_core`` cycles (128 at ``WINDOW`` = 64), because the flush
+passes over the flow's slots, two cycles a slot, until a pass finds none of
+its segments.
 
 A re-arm is a flush of the flow followed by a new start at ``FLOW_SEQ``.
 The slice stops accepting the flow's segments, lets every drain job already
 queued for the flow finish, frees every resident segment of the flow that no
 job holds, waits for every spill of the flow to be acknowledged, has the top
-clear the flow's spill index word once no spill write of the tile is
-outstanding, and then loads ``next_seq`` from
-``FLOW_SEQ`` with an empty window. Segments of the flow that arrive while the
-re-arm is under way are held at the input, not dropped, and are judged
-against the new ``next_seq``. Segments of other flows of the same slice are
-held too, so a re-arm costs the slice its input for its duration.
+clear the flow's spill index word once the tile's spill writes outstanding at
+that point have been answered, and then loads ``next_seq`` from ``FLOW_SEQ``
+with an empty window. New spills of the tile wait for the clear. Segments of
+the flow that arrive while the re-arm is under way are held at the input, not
+dropped, and are judged against the new ``next_seq``. Segments of other flows
+of the same slice are held too, so a re-arm costs the slice its input for its
+duration.
 
 Where requests meet
 -------------------
@@ -364,9 +381,9 @@ During ``rst_fab_n``, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY, and
 the core domain runs on. A register access that was under way is abandoned;
 a write either took full effect or none.
 
-After ``rst_core_n`` rises, the first register access ends normally once the
-reset state has crossed into ``clk_fab`` (a few cycles); one made earlier
-ends with ERROR. ``in_ready`` rises when initialisation ends and
+A register access whose address phase is at the fourth rising edge of
+``clk_fab`` after ``rst_core_n`` rises, or later, ends normally. One made
+earlier may end with ERROR. ``in_ready`` rises when initialisation ends and
 ``CTRL.ENABLE`` is set.
 
 Slice ports (``raq_slice``)

@@ -647,12 +647,15 @@ bound                        value
 ============================ ===================================================
 AHB wait                     ``ahb_hreadyout`` low for at most 32 ``clk_fab``
                              cycles in one access
-status read                  ended within 150 ``clk_core`` cycles
+status read                  ended within 150 ``clk_core`` cycles when no
+                             segment ahead is held for slot reuse, plus the
+                             sender's pauses inside the segment ahead
 ============================ ===================================================
 
 An access crosses the bridge twice, through two synchronizer stages each way,
 which is far below the first bound. A status read waits for at most one
-8-line segment and the context pipeline, well within the second.
+8-line segment and the context pipeline, well within the second. Pauses of
+the sender inside that segment add their length.
 
 Scan shift, the four-state reset simulation, flat timing, utilization and
 channel widths, the SLVT share, idle against full-load power and clock slew
