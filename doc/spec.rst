@@ -640,7 +640,9 @@ runs are workload, latency, window, spill, refill, axi_faults, flow_cmd,
 regs, full, reset, and random with seeds 1 and 2. On the first complete RTL
 the workload run measured 230.4 Gb/s in and 230.3 Gb/s out, and it gives the
 activity for power. The slices are also checked by a bench of their own. The
-bench holds the design to these bounds.
+bench holds the design to the first of these bounds in every access, and to
+the second for a status read under line-rate 64-byte traffic in run
+flow_cmd.
 
 ============================ ===================================================
 bound                        value
