@@ -59,12 +59,12 @@ arrival held for a spilled segment not yet read back, and a re-arm that
 discards a spilled segment and waits for a write response.
 
 It leaves out further flows and slices, the merge's round robin, AXI errors,
-duplicates, late and out-of-window arrivals, drops with spilling disabled,
-the watermarks and the oldest-stamp search (any resident segment may be
-spilled at any time), the lines of a segment (a segment moves as one
-message), and sequence number wrap. With one flow
-the pair reserve never binds, because the window hold stops an arrival first,
-so the reserve is checked in the pipeline model. ``make model`` also runs the
+duplicates, late and out-of-window arrivals, operation with spilling
+disabled, the watermarks and the oldest-stamp search (any resident segment
+may be spilled at any time), the lines of a segment (a segment moves as one
+message), and sequence number wrap. With one flow no arrival ever reaches the pair reserve,
+because the window hold stops it first. The model asserts this, and the drop
+at the reserve is checked in the pipeline model. ``make model`` also runs the
 model at a window of three with four segments and three pairs.
 
 Pipeline model
@@ -73,9 +73,9 @@ Pipeline model
 ``murphi/slice_pipeline.m`` advances the slice one ``clk_core`` cycle per
 rule. Two flows of two segments each share three pairs with one in reserve,
 every segment has two lines (one pair), and flow 0 may be re-armed once. A
-status read may be issued once on either flow. The top is reduced to one
-event per cycle: take the output buffer, pulse one acknowledge, or complete
-the staged refill.
+status read may be issued once on either flow. A segment dropped at the
+reserve is offered again later. The top is reduced to one event per cycle:
+take the output buffer, pulse one acknowledge, or complete the staged refill.
 
 The pipeline follows the latency plan of the specification. A header sits in
 the input flops while its context read is issued (cycle 3), the read data is
@@ -93,41 +93,46 @@ modelled as described under Decisions.
 
 Each decision is compared with a reference that applies the arrivals
 atomically in the order the input accepted them, and so is each status read.
+The reference takes an arrival in the cycle in which the pipeline decides it,
+because whether it is dropped depends on the pairs free in that cycle.
 Ownership, order and data are checked as in the message model, and the
 pipeline model also asserts that the write buffer and the drain job queue
 (three jobs) never overflow. Deadlock is checked by stuttering. A state in
 which every cycle leads back to itself is an error unless it is at rest.
-Rumur's liveness pass would take about six minutes on this state space. The
-collisions it must reach are a stale read corrected from the output register,
+Rumur's liveness pass is left out of ``make model`` because it is slow here.
+One run outside the target, with rest reachable from every state as the
+property, passed in 13 minutes on the same 1,702,260 states. The model must
+reach these collisions: a stale read corrected from the output register,
 a posted write waiting in the write buffer, a copy kept and a copy discarded,
-an arrival that takes the reserve, a status read right behind a segment of
+an arrival dropped at the reserve, a status read right behind a segment of
 its flow, a drain waiting for a spill acknowledge, a refill request, a spill
 of a segment in a queued job, and a re-arm that frees a resident segment.
 
 It leaves out segments longer than two lines, the refill look-ahead (the
 drain requests a refill when it reaches the segment), the reuse of a slot
 within one start of a flow (so the arrival hold is not exercised), the top's
-spill index and AXI, watermarks, drops, the bound on a status read's wait,
-clock gating and resets.
+spill index and AXI, watermarks, late, duplicate and out-of-window arrivals,
+the bound on a status read's wait, clock gating and resets.
 
 Results
 =======
 
-Run by ``make model`` on the shared build machine, four threads per verifier.
-The liveness pass takes most of the wider message model's time.
+From one run of ``make model`` on the shared build machine with the drop at
+the reserve in the pipeline model, four threads per verifier. The liveness
+pass takes most of the wider message model's time.
 
 ====================== =============================================== ========= ====== ======
 run                    size                                            states    time   result
 ====================== =============================================== ========= ====== ======
 spill_protocol         1 flow, window 2, 3 + 3 segments, 2 pairs          56,981 1 s    pass
-spill_protocol_window3 1 flow, window 3, 4 + 4 segments, 3 pairs       3,787,888 72 s   pass
-slice_pipeline         2 flows, window 2, 2 segments per flow, 3 pairs 1,542,040 52 s   pass
+spill_protocol_window3 1 flow, window 3, 4 + 4 segments, 3 pairs       3,787,888 91 s   pass
+slice_pipeline         2 flows, window 2, 2 segments per flow, 3 pairs 1,702,260 73 s   pass
 ====================== =============================================== ========= ====== ======
 
 Each design rule in the cases below is a constant in its model. ``make
 model`` switches each one off in turn and requires a counterexample, and all
-eleven give one, each within a few seconds. The whole target takes about
-three minutes.
+eleven give one, each within a few seconds. The whole target took about
+five minutes.
 
 Cases
 =====
@@ -242,10 +247,13 @@ The specification left these open, and the models assume the following.
   last beat. A clear bit there makes an error line.
 - Staging is freed in request order, once the placeholder has been taken and
   the clear written.
-- A pair is taken at a segment's first line, before its offset is known. The
-  reserve is charged at the decision, and a d > 0 arrival that has left
-  fewer than the reserve free holds ``sin_ready`` low until a spill or the
-  drain restores it. The input takes a header only when a pair is free.
+- A pair is taken at a segment's first line, before its offset is known. A
+  header that finds no pair free holds ``sin_ready`` low until the drain or
+  a spill acknowledge frees one. The reserve is checked at the decision. An
+  arrival behind the head (d > 0) that leaves fewer than the reserve free is
+  dropped (``DECIDE_FULL``, counted in ``CNT_DROP_FULL``) and its pair is
+  freed, whether spilling is enabled or not. Only a d = 0 arrival can keep
+  one of the last pairs.
 - The write-through copy starts on any header that finds the output buffer
   empty, the drain idle and no job queued, because the flow's state is not
   known before the context read.

@@ -21,7 +21,7 @@ murphi-spill:
 	  WINDOW=3 SEGMENTS=4 PAIRS=3
 
 # Deadlock is checked by stuttering here, because Rumur's liveness pass on
-# this state space takes about six minutes.
+# this state space takes about 13 minutes.
 murphi-pipeline:
 	$(MURPHI_RUN) $(MURPHI_PIPELINE) $(MURPHI_BUILD) slice_pipeline pass stuttering
 

@@ -141,7 +141,6 @@ var
   output: Result;
   write_buffer: Result;
   contexts: array [FlowT] of Context;
-  stall: boolean;
 
   -- segment index, pairs, drain jobs, output buffer
   entries: array [EntryT] of Entry;
@@ -226,13 +225,23 @@ begin
   return forall slot: SlotT do !c.bits[slot] endforall;
 end;
 
+-- Drop at the reserve: an arrival behind the head that leaves fewer than
+-- the reserve free
+function refused(c: Context; seq: SeqT; free: CountT): boolean;
+begin
+  return seq != c.next_seq & free < RESERVE;
+end;
+
 -- Arrival decision: the bitmap is held by absolute slot
-function decide(c: Context; seq: SeqT): Context;
+function decide(c: Context; seq: SeqT; free: CountT): Context;
 var n: Context;
 begin
   n := c;
   assert seq >= c.next_seq & seq < c.next_seq + WINDOW "segment judged outside the window";
   assert !c.bits[slot_of(seq)] "segment judged a duplicate";
+  if refused(c, seq, free) then
+    return n;
+  endif;
   n.bits[slot_of(seq)] := true;
   while n.bits[slot_of(n.next_seq)] do
     n.bits[slot_of(n.next_seq)] := false;
@@ -415,7 +424,6 @@ begin
   undefine line2_entry;
   clear_result(output);
   clear_result(write_buffer);
-  stall := false;
 
   for e: EntryT do
     entries[e].state := FREE;
@@ -462,7 +470,7 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
     found: EntryFindT;
     drain_takes_buffer: boolean;
     keep_copy: boolean;
-    reserve_taken: boolean;
+    drop: boolean;
     run: RunT;
     e: EntryFindT;
     acked: EntryFindT;
@@ -475,7 +483,6 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
     context_busy := head.valid;
     data_busy := (head.valid & head.kind = SEGMENT) | line2;
     drain_takes_buffer := false;
-    reserve_taken := false;
     acked := PAIRS;
     flushing := false;
 
@@ -663,8 +670,10 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
 
       switch compute.kind
       case SEGMENT:
-        decided := decide(bypassed, compute.seq);
-        assert same_context(decided, compute.expect) "context decision differs from the arrival order";
+        drop := refused(bypassed, compute.seq, start_free);
+        decided := decide(bypassed, compute.seq, start_free);
+        reference[compute.flow] := decide(reference[compute.flow], compute.seq, start_free);
+        assert same_context(decided, reference[compute.flow]) "context decision differs from the arrival order";
         run := decided.next_seq - bypassed.next_seq;
 
         keep_copy := false;
@@ -680,7 +689,15 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
           endif;
         endif;
 
-        if keep_copy then
+        if drop then
+          -- A dropped segment is sent again, unless a re-arm has since
+          -- discarded the start it belongs to.
+          cover "arrival dropped at the reserve" true;
+          if entries[compute.entry].data.epoch = send_epoch[compute.flow] then
+            sent[compute.flow][compute.seq - base[compute.flow]] := false;
+          endif;
+          free_entry(compute.entry);
+        elsif keep_copy then
           free_entry(compute.entry);
           if run > 1 then
             push_job(compute.flow, compute.seq + 1, run - 1);
@@ -692,18 +709,12 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
           endif;
         endif;
 
-        -- a d > 0 arrival that took the reserve holds the input
-        if run = 0 & start_free < RESERVE then
-          reserve_taken := true;
-          cover "arrival took the reserve" true;
-        endif;
-
         output.valid := true;
         output.pending := true;
         output.flow := compute.flow;
         output.context := decided;
       case STATUS:
-        assert same_context(bypassed, compute.expect) "status read differs from the arrival order";
+        assert same_context(bypassed, reference[compute.flow]) "status read differs from the arrival order";
         cover "status read right behind a segment of its flow"
           start_output.valid & start_output.flow = compute.flow
           & !same_context(start_output.context, compute.read);
@@ -724,8 +735,6 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
         undefine command.injected;
       endswitch;
     endif;
-
-    stall := reserve_taken | (stall & free_pairs() < RESERVE);
 
     -- Data lines into the pair and the write-through copy
 
@@ -790,9 +799,8 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
         head.valid := true;
         head.kind := STATUS;
         head.flow := command.flow;
-        head.expect := reference[command.flow];
       elsif offer_kind(offer) = OFFER_SEGMENT & !(command.valid & !command.injected)
-            & !stall & start_free > 0 then
+            & start_free > 0 then
         e := find_free();
         sent[offer_flow(offer)][offer_offset(offer)] := true;
         entries[e].state := ARRIVING;
@@ -807,8 +815,6 @@ ruleset offer: OfferT; event: TopEvent; victim: VictimT do
         head.flow := offer_flow(offer);
         head.seq := entries[e].seq;
         head.entry := e;
-        reference[head.flow] := decide(reference[head.flow], head.seq);
-        head.expect := reference[head.flow];
 
         -- write-through copy into an idle output buffer
         head.copy := false;

@@ -254,14 +254,6 @@ begin
   return false;
 end;
 
-function pairs_for(seq: SeqT): boolean;
-begin
-  if seq = next_seq then
-    return free_pairs() > 0;
-  endif;
-  return free_pairs() > RESERVE;
-end;
-
 startstate
 begin
   send_epoch := 0;
@@ -338,10 +330,15 @@ end;
 -- Slice: arrival, window and drain jobs
 
 rule "slice accepts segment"
-  in_valid & rearm = REARM_IDLE & !slot_busy(in_seq) & pairs_for(in_seq)
+  in_valid & rearm = REARM_IDLE & !slot_busy(in_seq) & free_pairs() > 0
 ==>
 var e: EntryFindT;
 begin
+  -- An arrival behind the head that would leave fewer than the reserve free
+  -- is dropped. The window hold keeps one flow from getting there, and the
+  -- drop is modelled in the pipeline model.
+  assert in_seq = next_seq | free_pairs() > RESERVE "arrival behind the head reached the reserve";
+
   e := find_free();
   entries[e].state := RESIDENT;
   entries[e].slot := slot_of(in_seq);
