@@ -69,7 +69,7 @@
       "+test=latency",
       "+test=window",
       "+test=spill",
-      "+test=refill",
+      "+test=host_idle,refill",
       "+test=axi_faults",
       "+test=flow_cmd",
       "+test=regs",

@@ -259,12 +259,29 @@ class RaqModel:
         elif addr == 0x028:
             self.check_result(data)
             return
+        elif addr == 0x008:
+            self.check_idle(cycle, data)
+            return
         elif addr in self.registers and addr != 0x008:
             want = [self.registers[addr]] + self.uncertain.get(addr, [])
         else:
             return
         if data not in want:
             raise ModelError(f"{reg[0]} reads {data:08x}, expected {' or '.join(f'{v:08x}' for v in want)}")
+
+    # A slice reads idle in STATUS only with none of its segments held behind a hole, on chip or in host
+    # memory. Segments that arrived while the read may already have been served, that a re-arm may take,
+    # or whose spill write failed are left out.
+    def check_idle(self, cycle, value):
+        for slice_index in range(SLICES):
+            if not (value >> (8 + slice_index)) & 1:
+                continue
+            for flow in range(slice_index, FLOWS, SLICES):
+                state = self.flows[flow]
+                for seq, (_, maybe, arrived) in state.resident.items():
+                    if not maybe and seq not in state.errors and arrived < cycle - 2 * ACCESS_CYCLES:
+                        raise ModelError(f"STATUS {value:08x} shows slice {slice_index} idle while flow {flow} "
+                                         f"seq {seq} is held")
 
     # A transfer put on the bus in the two clk_fab cycles after rst_fab_n rises is not taken
     def early_access(self, write, addr, error):

@@ -2990,6 +2990,112 @@ module raq_tb;
     check_counters();
   endtask
 
+  // Slice idle in STATUS
+  int host_idle_polls = 0;
+
+  task automatic wait_slice_idle(int slice, int limit, output bit seen);
+    longint begin_cycle;
+    logic [31:0] status;
+    begin_cycle = cycle;
+    seen = 0;
+    host_idle_polls = 0;
+    while (!seen && cycle - begin_cycle < limit) begin
+      reg_read(REG_STATUS, status);
+      host_idle_polls++;
+      seen = status[8 + slice];
+    end
+  endtask
+
+  task automatic expect_host_busy(int slice, int in_host, string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[8 + slice]) begin
+      fail($sformatf("STATUS %h reads slice %0d idle with %0d of its segments in host memory (%s)", status, slice,
+                     in_host, what));
+    end
+  endtask
+
+  // STATUS idle while segments sit in host memory. Eight flows of slice 1 get seq 1 to 6 and, 500 cycles
+  // later, eight more flows seq 1 to 3, all of 256 bytes, so the slice spills every one of the older 48.
+  // Once the younger flows have drained, all the slice holds is in host memory and it must not read idle,
+  // because software changes SPILL_BASE only once every slice does.
+  task automatic test_host_idle();
+    logic [8:0] older [8];
+    logic [8:0] younger [8];
+    logic [8:0] single;
+    int in_host;
+    bit seen;
+    watchdog_cycles = 60000;
+    start(1, 16, 64);
+
+    // 48 older segments, then 24 younger ones that take the slice below LOW
+    for (int f = 0; f < 8; f++) begin
+      older[f] = flow_id(1, f);
+      younger[f] = flow_id(1, 8 + f);
+      for (int s = 1; s <= 6; s++) begin
+        send(older[f], 24'(s), 256);
+      end
+    end
+    wait_sent();
+    wait_cycles(500);
+    for (int f = 0; f < 8; f++) begin
+      for (int s = 1; s <= 3; s++) begin
+        send(younger[f], 24'(s), 256);
+      end
+    end
+    wait_sent();
+    wait_quiet_but(72);
+
+    // the younger flows drain, and the older 48 stay in host memory
+    for (int f = 0; f < 8; f++) begin
+      send(younger[f], 24'd0, 64);
+    end
+    wait_quiet_but(48);
+    in_host = 0;
+    for (int f = 0; f < 8; f++) begin
+      for (int s = 1; s <= 6; s++) begin
+        in_host += int'(spill_seen.exists(key_of(older[f], 24'(s))));
+      end
+    end
+    if (in_host != 48) begin
+      fail($sformatf("bench: %0d of the 48 older segments were spilled, expected all", in_host));
+    end
+    expect_host_busy(1, in_host, "after the younger flows drained");
+
+    // The start-up procedure for a new base: SPILL_EN clear, then wait for every slice idle. The slice
+    // must stay busy, and if it does read idle the new base loses the spilled segments.
+    reg_write(REG_CTRL, 32'h1);
+    wait_slice_idle(1, 2000, seen);
+    if (seen) begin
+      fail($sformatf("STATUS reads slice 1 idle after %0d polls with %0d of its segments in host memory",
+                     host_idle_polls, in_host));
+      reg_write(REG_SPILL_BASE_LO, 32'h5600_0000);
+      reg_write(REG_CTRL, 32'h3);
+    end
+    for (int f = 0; f < 8; f++) begin
+      send(older[f], 24'd0, 64);
+    end
+    drain();
+
+    // a new base once the slice is idle, then a single segment left in host memory
+    reg_write(REG_SPILL_BASE_LO, 32'h5600_0000);
+    reg_write(REG_CTRL, 32'h3);
+    single = flow_id(1, 20);
+    send(single, 24'd1, 256);
+    force_spill(single, 24'd1);
+    fill_holes();
+    wait_quiet_but(1);
+    expect_host_busy(1, 1, "a single segment");
+    reg_write(REG_CTRL, 32'h1);
+    wait_slice_idle(1, 600, seen);
+    if (seen) begin
+      fail("STATUS reads slice 1 idle with a single segment in host memory");
+    end
+    send(single, 24'd0, 64);
+    drain();
+    check_counters();
+  endtask
+
   // Random mix of everything, on a seed
   task automatic test_random();
     watchdog_cycles = 20000;
@@ -3035,10 +3141,12 @@ module raq_tb;
     check_counters();
   endtask
 
-  // Watchdog
+  // Watchdog, counted from the start of each test
+  longint test_start_cycle = 0;
+
   always @(posedge clk_core) begin
-    if (cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    if (cycle - test_start_cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test still going after %0d cycles", watchdog_cycles));
       finish_run();
     end
   end
@@ -3056,6 +3164,7 @@ module raq_tb;
 
   initial begin
     string test;
+    string tests [$];
     int unsigned seed_value;
     for (int f = 0; f < FLOWS; f++) begin
       next_send[f] = '0;
@@ -3082,20 +3191,39 @@ module raq_tb;
     checking = 1;
     reset_pulse(1, 1);
 
-    case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "window": test_window();
-      "spill": test_spill();
-      "axi_faults": test_axi_faults();
-      "full": test_full();
-      "regs": test_regs();
-      "reset": test_reset();
-      "refill": test_refill();
-      "flow_cmd": test_flow_cmd();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // A run may name several tests, separated by commas, each after a reset of both domains
+    tests.delete();
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          tests.push_back(test.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        reset_pulse(1, 1);
+      end
+      test_start_cycle = cycle;
+      case (tests[i])
+        "workload": test_workload();
+        "latency": test_latency();
+        "window": test_window();
+        "spill": test_spill();
+        "axi_faults": test_axi_faults();
+        "full": test_full();
+        "regs": test_regs();
+        "reset": test_reset();
+        "refill": test_refill();
+        "flow_cmd": test_flow_cmd();
+        "random": test_random();
+        "host_idle": test_host_idle();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     finish_run();
   end
 

@@ -3,6 +3,8 @@
 // it in the next and writes it in the third. A read may go ahead while the other macro is written, and
 // an operation whose word is in the write stage takes the new word from there instead of the macro.
 // The word clear of a re-arm waits until no spill write is outstanding, and holds new spills meanwhile.
+// Both macros are cleared after reset, so a count of each slice's words with a bit set tells exactly
+// whether any of its segments is in host memory.
 module raq_spill_index
   import raq_pkg::*;
 #(
@@ -39,6 +41,9 @@ module raq_spill_index
   input  logic [SLICES-1:0]                      rfl_clear_valid,
   input  logic [SLICES-1:0][LOCAL_FLOW_BITS-1:0] rfl_clear_flow,
   output logic [SLICES-1:0]                      rfl_clear_done,
+
+  // no index bit of the slice is set
+  output logic [SLICES-1:0]                      host_empty,
 
   // index macros
   output logic [1:0]                             ram_ce,
@@ -91,6 +96,15 @@ module raq_spill_index
   logic [WORD_BITS-1:0] write_word;
   logic [63:0]          write_data;
   logic                 write_clk;
+  logic                 write_was_set;
+  logic                 write_is_set;
+
+  // Macro clear after reset
+  logic                 init_active;
+  logic [7:0]           init_addr;
+
+  // Words with a bit set, for each slice
+  logic [SLICES-1:0][LOCAL_FLOW_BITS:0] set_words;
 
   // Word clear requests. One at a time is taken into the wait register, and it issues once the spill
   // engine's write table is empty, because a re-armed flow could otherwise spill to a host slot whose
@@ -136,9 +150,9 @@ module raq_spill_index
     end
   end
 
-  // Issue: a read waits only while its own macro is being written
+  // Issue: a read waits only while its own macro is being written, and nothing issues before the clear
   assign issue_fire = issue_valid && !(write_valid && write_word[WORD_BITS-1] == issue_word[WORD_BITS-1]);
-  assign issue_load = !issue_valid || issue_fire;
+  assign issue_load = (!issue_valid || issue_fire) && !init_active;
 
   always_comb begin
     wipe_take = '0;
@@ -184,16 +198,29 @@ module raq_spill_index
     end
   end
 
-  // Macro ports: the write stage has the port, a read takes it otherwise
-  always_comb begin
-    for (int m = 0; m < 2; m++) begin
-      ram_we[m] = write_valid && write_word[WORD_BITS-1] == 1'(m);
-      ram_ce[m] = ram_we[m] || (issue_fire && issue_word[WORD_BITS-1] == 1'(m));
-      ram_addr[m] = ram_we[m] ? write_word[7:0] : issue_word[7:0];
+  // Macro clear, one word of each macro a cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_addr <= '0;
+    end else if (init_active) begin
+      init_addr <= init_addr + 8'd1;
+      if (init_addr == 8'hff) begin
+        init_active <= 1'b0;
+      end
     end
   end
 
-  assign ram_wdata = write_data;
+  // Macro ports: the clear or the write stage has the port, a read takes it otherwise
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      ram_we[m] = init_active || (write_valid && write_word[WORD_BITS-1] == 1'(m));
+      ram_ce[m] = ram_we[m] || (issue_fire && issue_word[WORD_BITS-1] == 1'(m));
+      ram_addr[m] = init_active ? init_addr : ram_we[m] ? write_word[7:0] : issue_word[7:0];
+    end
+  end
+
+  assign ram_wdata = write_data & {64{!init_active}};
 
   // Modify, with the bypass from the write stage. The operation in the modify stage when this one
   // fires is the one it will find in the write stage, so the word compare is made here, a cycle
@@ -270,6 +297,29 @@ module raq_spill_index
     if (modify_valid) begin
       refill_done_tag <= modify_tag;
       refill_done_set <= |(old_word & slot_mask);
+      write_was_set <= |old_word;
+    end
+  end
+
+  // Words with a bit set: an operation that takes a word of the slice from zero counts up, one that
+  // takes it to zero counts down
+  assign write_is_set = |write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_words <= '0;
+    end else if (write_valid && write_is_set != write_was_set) begin
+      if (write_is_set) begin
+        set_words[write_word[WORD_BITS-1 -: 2]] <= set_words[write_word[WORD_BITS-1 -: 2]] + 1'b1;
+      end else begin
+        set_words[write_word[WORD_BITS-1 -: 2]] <= set_words[write_word[WORD_BITS-1 -: 2]] - 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      host_empty[s] = set_words[s] == '0;
     end
   end
 
@@ -282,5 +332,8 @@ module raq_spill_index
                    issue_fire && modify_valid && modify_word == issue_word |=> modify_bypass);
   // A word clear issues only with none of its flow's writes outstanding
   assert property (@(posedge clk) disable iff (!rst_n) |wipe_take |-> !wipe_blocked);
+  // A slice's count of set words never goes below zero
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   write_valid && write_was_set && !write_is_set |-> set_words[write_word[WORD_BITS-1 -: 2]] != '0);
 
 endmodule

@@ -133,6 +133,7 @@ module raq_top
   logic [SLICES-1:0][31:0]                reg_rsp_data;
   logic [SLICES-1:0]                      reg_init_done;
   logic [SLICES-1:0]                      reg_idle;
+  logic [SLICES-1:0]                      host_empty;
   logic                                   cfg_spill_en;
   logic [7:0]                             cfg_low_wm;
   logic [7:0]                             cfg_high_wm;
@@ -452,6 +453,7 @@ module raq_top
     .rfl_clear_valid (rfl_clear_valid),
     .rfl_clear_flow  (rfl_clear_flow),
     .rfl_clear_done  (rfl_clear_done),
+    .host_empty      (host_empty),
     .ram_ce          (index_ce),
     .ram_we          (index_we),
     .ram_addr        (index_addr),
@@ -533,7 +535,7 @@ module raq_top
     .access_rdata         (reg_access_rdata),
     .access_error         (reg_access_error),
     .reg_init_done        (reg_init_done),
-    .reg_idle             (reg_idle),
+    .reg_idle             (reg_idle & host_empty),
     .reg_req_valid        (reg_req_valid),
     .reg_req_op           (reg_req_op),
     .reg_req_flow         (reg_req_flow),
