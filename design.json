@@ -74,7 +74,7 @@
       "+test=flow_cmd",
       "+test=regs",
       "+test=full",
-      "+test=reset",
+      "+test=bridge_reset,reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -108,7 +108,7 @@ reason = "address, data and direction of an access, held by the AHB slave from b
 [[crossing]]
 scheme = "qualified"
 from = ["ahb_access_rdata[*]_reg", "u_reg_bridge.error_q_reg"]
-reason = "read data and error of an access, captured in clk_core before the acknowledge rises and held until the next request"
+reason = "read data and error of an access, loaded in clk_core at the edge that raises the acknowledge and never while the core is in reset, so they hold from before the acknowledge crosses until the next access reaches the core"
 
 # Scan
 [[inserted]]

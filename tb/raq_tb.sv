@@ -3096,6 +3096,74 @@ module raq_tb;
     check_counters();
   endtask
 
+  // Register bridge under a core reset. A refused FLOW_CMD write, and a read of CTRL, with rst_core_n
+  // asserted at sub-cycle offsets after the address phase, each offset from a fresh start. The write must
+  // end with ERROR, and the read with ERROR or with OKAY and the value that the core served.
+  task automatic test_bridge_reset();
+    logic [8:0] busy_flow;
+    logic [8:0] other_flow;
+    int okay_count;
+    string what;
+    watchdog_cycles = 150000;
+    busy_flow = flow_id(0, 5);
+    other_flow = flow_id(1, 7);
+    for (int kind = 0; kind < 2; kind++) begin
+      okay_count = 0;
+      for (int step = 0; step < 60; step++) begin
+        real offset;
+        offset = 2.0 + 0.4 * real'(step);
+        wait_init();
+        start(0);
+        if (kind == 0) begin
+          // one drain job of ten segments held behind egress keeps a re-arm of its flow busy
+          out_hold = 1;
+          for (int s = 1; s <= 9; s++) begin
+            send(busy_flow, 24'(s), 256);
+          end
+          send(busy_flow, 24'd0, 256);
+          wait_sent();
+          wait_cycles(60);
+          reg_write(REG_FLOW_SEQ, 32'd100);
+          reg_write(REG_FLOW_CMD, 32'h1000 | 32'(busy_flow));
+          reg_expect(REG_STATUS, 32'h2, 32'h2);
+          what = "refused FLOW_CMD write";
+        end else begin
+          what = "read of CTRL";
+        end
+        ahb_ops.delete();
+        ahb_ops.push_back(kind == 0 ? ahb_op(1, REG_FLOW_CMD, 32'(other_flow)) : ahb_op(0, REG_CTRL));
+        fork
+          ahb_sequence();
+          begin
+            @(posedge clk_fab iff (ahb_hsel && ahb_htrans[1] && ahb_hready));
+            #(offset);
+            reset_pulse(1, 0);
+          end
+        join
+        out_hold = 0;
+        if (!ahb_ops[0].done) begin
+          fail($sformatf("%s with rst_core_n %.1f ns after its address phase did not complete", what, offset));
+        end else if (kind == 0 && !ahb_ops[0].error) begin
+          fail($sformatf("%s with rst_core_n %.1f ns after its address phase ended OKAY", what, offset));
+        end else if (kind == 1 && !ahb_ops[0].error && ahb_ops[0].rdata != 32'h1) begin
+          fail($sformatf("%s with rst_core_n %.1f ns after its address phase ended OKAY with %h, expected 1",
+                         what, offset, ahb_ops[0].rdata));
+        end
+        okay_count += int'(!ahb_ops[0].error);
+      end
+      note($sformatf("%s: %0d of 60 offsets ended OKAY", what, okay_count));
+    end
+
+    // traffic and registers as usual afterwards
+    wait_init();
+    start(0);
+    for (int i = 0; i < 16; i++) begin
+      send_next(flow_id(i % 4, i), range(64, 256));
+    end
+    drain();
+    check_counters();
+  endtask
+
   // Random mix of everything, on a seed
   task automatic test_random();
     watchdog_cycles = 20000;
@@ -3221,6 +3289,7 @@ module raq_tb;
         "flow_cmd": test_flow_cmd();
         "random": test_random();
         "host_idle": test_host_idle();
+        "bridge_reset": test_bridge_reset();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end

@@ -2,7 +2,8 @@
 // fabric side raises the request only while it sees the acknowledge low, and the core side drops the
 // acknowledge whenever it sees the request low, so neither reset can leave a stale acknowledge behind.
 // The core reset state is synchronized into clk_fab: an access that finds the core in reset, or sees it
-// enter reset while waiting, ends with an error and drops its request.
+// enter reset while waiting, ends with an error and drops its request. The reply registers are loaded
+// with the acknowledge and hold through a core reset until the next access.
 module raq_reg_bridge (
   input  logic        clk_fab,
   input  logic        fab_rst_n,
@@ -108,8 +109,11 @@ module raq_reg_bridge (
     end
   end
 
+  // The reply is taken only outside reset. In reset the acknowledge is low while the request may still
+  // be up, and the fabric side can still see the acknowledge of the access that was served, so a reload
+  // here would end that access with the reset values instead of the core's reply.
   always_ff @(posedge clk_core) begin
-    if (core_access) begin
+    if (core_access && core_rst_n) begin
       rdata_q <= core_rdata;
       error_q <= core_error;
     end
