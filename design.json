@@ -69,12 +69,12 @@
       "+test=latency",
       "+test=window",
       "+test=spill",
-      "+test=refill",
+      "+test=host_idle,refill",
       "+test=axi_faults",
       "+test=flow_cmd",
       "+test=regs",
       "+test=full",
-      "+test=reset",
+      "+test=bridge_reset,reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]
