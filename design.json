@@ -68,13 +68,13 @@
       "+test=workload",
       "+test=latency",
       "+test=window",
-      "+test=spill",
-      "+test=refill",
+      "+test=spill,victim_age",
+      "+test=host_idle,refill",
       "+test=axi_faults",
       "+test=flow_cmd",
       "+test=regs",
-      "+test=full",
-      "+test=reset",
+      "+test=full,spill_clear",
+      "+test=bridge_reset,reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

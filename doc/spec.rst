@@ -640,19 +640,24 @@ runs are workload, latency, window, spill, refill, axi_faults, flow_cmd,
 regs, full, reset, and random with seeds 1 and 2. On the first complete RTL
 the workload run measured 230.4 Gb/s in and 230.3 Gb/s out, and it gives the
 activity for power. The slices are also checked by a bench of their own. The
-bench holds the design to these bounds.
+bench holds the design to the first of these bounds in every access, and to
+the second for a status read under line-rate 64-byte traffic in run
+flow_cmd.
 
 ============================ ===================================================
 bound                        value
 ============================ ===================================================
 AHB wait                     ``ahb_hreadyout`` low for at most 32 ``clk_fab``
                              cycles in one access
-status read                  ended within 150 ``clk_core`` cycles
+status read                  ended within 150 ``clk_core`` cycles when no
+                             segment ahead is held for slot reuse, plus the
+                             sender's pauses inside the segment ahead
 ============================ ===================================================
 
 An access crosses the bridge twice, through two synchronizer stages each way,
 which is far below the first bound. A status read waits for at most one
-8-line segment and the context pipeline, well within the second.
+8-line segment and the context pipeline, well within the second. Pauses of
+the sender inside that segment add their length.
 
 Scan shift, the four-state reset simulation, flat timing, utilization and
 channel widths, the SLVT share, idle against full-load power and clock slew
@@ -820,9 +825,14 @@ their names in synthesis, see the pending list), the slice's setup on the
 write-through select into the output register, and the first spill after a
 pause, which may take a younger segment than the oldest resident one.
 
-The last of these has since been fixed in the segment index, on the failing
-case of bench run spill. A victim candidate now counts only while its entry
-is resident, a pass that lost a candidate names no victim, a stored victim
-whose entry leaves the resident state is given up, and a held search keeps
-nothing and starts again from its first group, so the ages it compares are
-always taken within one pass.
+The segment index now takes the oldest resident segment at every spill. A
+victim candidate counts only while its entry is resident, a pass that lost a
+candidate names no victim, a stored victim whose entry leaves the resident
+state is given up, and a held search keeps nothing and starts again from its
+first group. Every age that the search holds grows with each insert, so ages
+sampled in different cycles of a pass compare as if read together. The
+8-bit arrival stamps are read modulo 256, so an entry is marked old once 128
+to 255 later segments have been stored, and an old entry counts as older
+than every entry that is not. Old entries are taken among themselves in no
+set order, so two segments that have each stayed resident through more than
+128 later arrivals may be spilled in either order.
