@@ -1152,73 +1152,53 @@ module raq_tb;
 
   // Tests
 
-  // Sustained load at line rate over four slices, then an idle tail
+  // Sustained load at line rate, then an idle tail. Every segment is the next in sequence of a flow
+  // drawn uniformly from all FLOWS, so runs of segments to one slice come as often as the flow IDs
+  // give them. Throughput is taken over a fixed window after a warm-up.
   task automatic test_workload();
-    logic [8:0] flows [SLICES][8];
-    bit deferred [FLOWS];
-    send_t held [FLOWS];
     longint window_start;
     int lines_in_start;
     int lines_out_start;
-    longint window = 20000;
-    int turn;
+    int warmup = 3000;
+    int window = 40000;
+    int min_bytes = 64;
+    int max_bytes = 256;
     real ingress_gbps;
     real egress_gbps;
-    watchdog_cycles = 40000;
+    void'($value$plusargs("min_bytes=%d", min_bytes));
+    void'($value$plusargs("max_bytes=%d", max_bytes));
+    watchdog_cycles = longint'(warmup + window) + 6000;
     start(0);
-    for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < 8; i++) begin
-        flows[s][i] = flow_id(s, 8 * i + s);
-      end
-    end
-    for (int f = 0; f < FLOWS; f++) begin
-      deferred[f] = 0;
-    end
-    turn = 0;
     window_start = 0;
     lines_in_start = 0;
     lines_out_start = 0;
     fork
       begin
-        wait_cycles(3000);
+        wait_cycles(warmup);
         window_start = cycle;
         lines_in_start = lines_in;
         lines_out_start = lines_out;
         $display("FIGURE load_start_ns %0.1f", $realtime);
-        wait_cycles(int'(window));
+        wait_cycles(window);
         ingress_gbps = 256.0 * real'(lines_in - lines_in_start) / (real'(window) * period_ns);
         egress_gbps = 256.0 * real'(lines_out - lines_out_start) / (real'(window) * period_ns);
         $display("FIGURE load_end_ns %0.1f", $realtime);
+        note($sformatf("window of %0d cycles after %0d: lines in flight %0d at its start, %0d at its end",
+                       window, warmup, lines_in_start - lines_out_start, lines_in - lines_out));
       end
       begin
         while (window_start == 0 || cycle < window_start + window + 200) begin
           if (send_queue.size() < 8) begin
-            logic [8:0] flow;
-            flow = flows[turn % SLICES][range(0, 7)];
-            turn++;
-            if (deferred[flow]) begin
-              send_queue.push_back(held[flow]);
-              deferred[flow] = 0;
-            end else if (chance(10)) begin
-              held[flow] = make_segment(flow, next_send[flow], range(64, 256));
-              deferred[flow] = 1;
-              send(flow, next_send[flow] + 24'd1, range(64, 256));
-              next_send[flow] = next_send[flow] + 24'd2;
-            end else begin
-              send_next(flow, range(64, 256));
-            end
+            send_next(9'(range(0, FLOWS - 1)), range(min_bytes, max_bytes));
           end else begin
             @(posedge clk_core);
           end
         end
       end
     join
-    for (int f = 0; f < FLOWS; f++) begin
-      if (deferred[f]) begin
-        send_queue.push_back(held[f]);
-      end
-    end
     drain();
+    note($sformatf("random flows over all %0d, %0d to %0d bytes, in sequence, out_ready high, no spill",
+                   FLOWS, min_bytes, max_bytes));
     $display("FIGURE ingress_gbps %0.1f", ingress_gbps);
     $display("FIGURE egress_gbps %0.1f", egress_gbps);
     note($sformatf("%0d segments in, %0d out", segments_in, segments_out));
