@@ -558,8 +558,12 @@ module raq_drain
             link_state <= LINK_TAKE0;
           end
         end
+        // A drained segment of one pair needs nothing from the second word, because its flow
+        // comes from the job, so it skips that word and is ready a cycle sooner
         LINK_TAKE0: begin
-          if (link_read) begin
+          if (link_kind == READ_DRAIN && link_need == NEED_BITS'(1)) begin
+            link_state <= LINK_READY;
+          end else if (link_read) begin
             link_state <= LINK_TAKE1;
           end else begin
             link_state <= LINK_READ1;

@@ -10,8 +10,8 @@ package raq_slice_pkg;
   localparam int AVAIL_BITS = PAIR_BITS + 1;
 
   // Drain job queue and look-ahead
-  localparam int JOBS = 8;
-  localparam int JOB_BITS = 3;
+  localparam int JOBS = 16;
+  localparam int JOB_BITS = 4;
   localparam int COUNT_BITS = $clog2(WINDOW + 1);
   localparam int AHEAD_DEPTH = 8;
   localparam int AHEAD_BITS = 3;

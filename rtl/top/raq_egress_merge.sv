@@ -21,6 +21,11 @@ module raq_egress_merge
   input  logic [SLICES-1:0][SEQ_BITS-1:0]        sout_seq,
   input  logic [SLICES-1:0][BYTES_BITS-1:0]      sout_bytes,
 
+  // segments entering and leaving each slice other than by the merge
+  input  logic [SLICES-1:0]                      seg_steered,
+  input  logic [SLICES-1:0]                      seg_gone,
+  input  logic [SLICES-1:0]                      slice_idle,
+
   // spill engine
   output logic [SLICES-1:0]                      spill_offer,
   input  logic [SLICES-1:0]                      spill_ready_next,
@@ -54,6 +59,8 @@ module raq_egress_merge
   output logic                                   evt_refill,
   output logic                                   evt_err
 );
+
+  localparam int BACKLOG_BITS = 5;
 
   typedef struct packed {
     logic                  err;
@@ -169,6 +176,56 @@ module raq_egress_merge
     end
   end
 
+  // Backlog of each slice in segments, counted from its input and the merge's grants. The merge
+  // serves the fullest slice first when it offers, because in round robin a slice's backlog takes
+  // a walk without drift under random flows and soon reaches its job limit, which stops ingress
+  // for every slice. The counts only steer the grant, so drops, spills and discards need only keep
+  // them roughly right, and an idle slice clears its count. Grants are counted a cycle late to
+  // keep the counters off the grant path.
+  logic [SLICES-1:0][BACKLOG_BITS-1:0] backlog;
+  logic [SLICES-1:0]                   drained;
+  logic [1:0]                          fullest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        drained[s] <= grant && eligible_slice == 2'(s) && offer_kind[s] == KIND_DRAIN;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backlog <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        logic gone;
+        gone = drained[s] || seg_gone[s];
+        if (slice_idle[s] && !seg_steered[s]) begin
+          backlog[s] <= '0;
+        end else if (seg_steered[s] && !gone && backlog[s] != '1) begin
+          backlog[s] <= backlog[s] + BACKLOG_BITS'(1);
+        end else if (!seg_steered[s] && gone && backlog[s] != '0) begin
+          backlog[s] <= backlog[s] - BACKLOG_BITS'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [1:0] low_pick;
+    logic [1:0] high_pick;
+    low_pick = backlog[1] > backlog[0] ? 2'd1 : 2'd0;
+    high_pick = backlog[3] > backlog[2] ? 2'd3 : 2'd2;
+    if (!rst_n) begin
+      fullest <= '0;
+    end else begin
+      fullest <= backlog[high_pick] > backlog[low_pick] ? high_pick : low_pick;
+    end
+  end
+
   // Grant: round robin over slices that offer a drained segment or a placeholder whose staged segment
   // is complete
   always_comb begin
@@ -182,6 +239,9 @@ module raq_egress_merge
       if (eligible[2'(grant_pointer + 2'(i))]) begin
         eligible_slice = 2'(grant_pointer + 2'(i));
       end
+    end
+    if (eligible[fullest]) begin
+      eligible_slice = fullest;
     end
     eligible_lines = offer_bytes[eligible_slice][8:5] + 4'(|offer_bytes[eligible_slice][4:0]);
   end

@@ -27,7 +27,8 @@ module raq_ingress
   output logic                       sin_eop,
   output logic [LOCAL_FLOW_BITS-1:0] sin_flow,
   output logic [SEQ_BITS-1:0]        sin_seq,
-  output logic [BYTES_BITS-1:0]      sin_bytes
+  output logic [BYTES_BITS-1:0]      sin_bytes,
+  output logic [SLICES-1:0]          seg_steered
 );
 
   typedef struct packed {
@@ -150,6 +151,15 @@ module raq_ingress
     sin_flow <= head_line.flow[FLOW_BITS-1:2];
     sin_seq <= head_line.seq;
     sin_bytes <= head_line.bytes;
+  end
+
+  // Segments taken by each slice, for the egress merge's backlog counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_steered <= '0;
+    end else begin
+      seg_steered <= sin_valid & sin_ready & {SLICES{sin_sop}};
+    end
   end
 
   // Protocol checks

@@ -248,6 +248,11 @@ module raq_top
   assign scan_out[7:0] = '0;
 
   // Ingress
+  logic [SLICES-1:0] seg_steered;
+  logic [SLICES-1:0] seg_gone;
+
+  assign seg_gone = evt_drop_late | evt_drop_dup | evt_drop_win | evt_drop_full | evt_drop_fmt | evt_spill;
+
   raq_ingress u_ingress (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
@@ -268,7 +273,8 @@ module raq_top
     .sin_eop   (sin_eop),
     .sin_flow  (sin_flow),
     .sin_seq   (sin_seq),
-    .sin_bytes (sin_bytes)
+    .sin_bytes (sin_bytes),
+    .seg_steered (seg_steered)
   );
 
   // Egress
@@ -285,6 +291,9 @@ module raq_top
     .sout_flow           (sout_flow),
     .sout_seq            (sout_seq),
     .sout_bytes          (sout_bytes),
+    .seg_steered         (seg_steered),
+    .seg_gone            (seg_gone),
+    .slice_idle          (reg_idle),
     .spill_offer         (spill_offer),
     .spill_ready_next    (spill_ready_next),
     .stage_valid         (stage_valid),
