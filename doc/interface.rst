@@ -330,7 +330,8 @@ segment and re-arm on one flow                    segments in drain jobs queued 
                                                   leave; resident ones behind a gap are discarded
                                                   uncounted; later ones are judged against
                                                   ``FLOW_SEQ``
-two slices want the merge                         round robin by segment over slices 0 to 3
+two slices want the merge                         the slice with more segments waiting first, else
+                                                  round robin by segment over slices 0 to 3
 refill data and a slice's own drained segment     order within the flow decides; a placeholder waits
                                                   for its staged data, and the merge serves the other
                                                   slices meanwhile

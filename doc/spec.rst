@@ -40,7 +40,7 @@ line                                       32 bytes (256 bits)
 lines per segment                          2 to 8
 line pairs per slice                       128 (8 KB of data)
 pairs reserved for in-sequence arrivals    4
-drain jobs queued per slice                8
+drain jobs queued per slice                16
 refill look-ahead entries per slice        8
 unacknowledged spills per slice            4
 AXI writes outstanding                     16, one per ``AWID``
@@ -59,7 +59,7 @@ unit                  level job
 ``raq_drain``         slice job queue, refill look-ahead, output buffer, spill reads
 ``raq_slice_regs``    slice flow commands, status, event pulses
 ``raq_ingress``       top   west-edge register, steering to the slices
-``raq_egress_merge``  top   round robin, refill substitution, east output slots
+``raq_egress_merge``  top   slice backlogs, grant, refill substitution, east output slots
 ``raq_spill_engine``  top   AXI AW, W and B, outstanding write table
 ``raq_refill_engine`` top   AXI AR and R, staging credit, header check
 ``raq_spill_index``   top   every read-modify-write of the spill index
@@ -92,6 +92,21 @@ Ingress is one stream, so a slice that holds its input also holds
 ``in_ready`` for the other slices until the line at the head has gone in. The
 slices are sized so that this happens only under buffer pressure, on slot
 reuse and during flow commands.
+
+A parser in front of the tile spreads flow IDs evenly, but random flows often
+give one slice two or three segments in a row, which strict rotation over
+the slices never does. A slice takes a segment only while its drain job queue
+has a free place, and a job stays queued from the segment's first line until
+the segment is read into the output buffer. With the merge in plain round
+robin, a busy slice's backlog takes a walk without drift, soon reaches the
+queue's limit and stops ingress for all four slices (8 jobs gave 226.0 Gb/s
+in and 226.1 out). The merge therefore counts each slice's backlog in
+segments, from the segments steered into it and the grants, drops and spills
+that take them out, and grants the slice with the largest backlog first when
+it offers, and round robin otherwise. The counts only order the grants. Each
+slice queues 16 jobs, and a drained segment of one line pair skips the link
+word that holds its other pairs, so its link stage takes four cycles instead
+of five.
 
 On the way out, ``raq_egress_merge`` writes the lines into two output slots
 in turn, and the slot on the port drives ``out_``. A line enters the slot
@@ -637,9 +652,11 @@ frees in the same cycle. Each counterexample is to become a bench case.
 The self-checking top-level testbench is written from this specification and
 the portumna-raq interface, against the Python reference model. Its twelve
 runs are workload, latency, window, spill, refill, axi_faults, flow_cmd,
-regs, full, reset, and random with seeds 1 and 2. On the first complete RTL
-the workload run measured 230.4 Gb/s in and 230.3 Gb/s out, and it gives the
-activity for power. The slices are also checked by a bench of their own. The
+regs, full, reset, and random with seeds 1 and 2. The workload run measures
+throughput with in-sequence segments of 64 to 256 bytes back to back, each
+from a flow drawn uniformly at random from all 512, ``out_ready`` held high
+and spilling off, over 40,000 ``clk_core`` cycles after 3,000 of warm-up,
+and it gives the activity for power. The slices are also checked by a bench of their own. The
 bench holds the design to the first of these bounds in every access, and to
 the second for a status read under line-rate 64-byte traffic in run
 flow_cmd.
