@@ -3363,22 +3363,26 @@ module raq_tb;
     watchdog_cycles = 60000;
     start(1, 16, 64);
 
-    // 48 older segments, then 24 younger ones that take the slice below LOW
+    // 48 older segments, then 24 younger ones that take the slice below LOW. Each is sent once the
+    // one before it has gone in and the spills have had time to keep up, since an out-of-order
+    // segment that would take the reserve is dropped.
     for (int f = 0; f < 8; f++) begin
       older[f] = flow_id(1, f);
       younger[f] = flow_id(1, 8 + f);
       for (int s = 1; s <= 6; s++) begin
         send(older[f], 24'(s), 256);
+        wait_sent();
+        wait_cycles(40);
       end
     end
-    wait_sent();
     wait_cycles(500);
     for (int f = 0; f < 8; f++) begin
       for (int s = 1; s <= 3; s++) begin
         send(younger[f], 24'(s), 256);
+        wait_sent();
+        wait_cycles(40);
       end
     end
-    wait_sent();
     wait_quiet_but(72);
 
     // the younger flows drain, and the older 48 stay in host memory
