@@ -105,7 +105,8 @@ margin, and a low one leaves a choice open.
        A d = 0 arrival that finds them in use holds the input.
      - bench run test=full (that case with the four drops it gives, then
        the 64 gap fillers, then random reordering under pressure with spill
-       disabled and enabled)
+       disabled and enabled), and test=spill_clear (``SPILL_EN`` cleared
+       behind a full slice, no segment stored into the reserve)
    * - R8
      - An AHB access during ``rst_core_n`` is never acknowledged and hangs the
        bus. After ``rst_fab_n`` pulsed just after the core acknowledged, the

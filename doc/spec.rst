@@ -651,8 +651,10 @@ frees in the same cycle. Each counterexample is to become a bench case.
 
 The self-checking top-level testbench is written from this specification and
 the portumna-raq interface, against the Python reference model. Its twelve
-runs are workload, latency, window, spill, refill, axi_faults, flow_cmd,
-regs, full, reset, and random with seeds 1 and 2. The workload run measures
+runs are workload, latency, window, spill with victim_age, host_idle with
+refill, axi_faults, flow_cmd, regs, full with spill_clear, bridge_reset with
+reset, and random with seeds 1 and 2. A run that names two tests resets both
+clock domains between them, because sign-off takes at most twelve runs. The workload run measures
 throughput with in-sequence segments of 64 to 256 bytes back to back, each
 from a flow drawn uniformly at random from all 512, ``out_ready`` held high
 and spilling off, over 40,000 ``clk_core`` cycles after 3,000 of warm-up,
