@@ -301,6 +301,14 @@ module raq_tb;
     end else if (!offered) begin
       if (!sending && send_queue.size() > 0) begin
         current = send_queue.pop_front();
+        // A copy of a segment that has not left carries that segment's content, as a sender's
+        // retransmission would, since the slice may have dropped the first for want of pairs
+        if (!current.retx && current.bytes >= 64 && current.bytes <= 256
+            && expected.exists(key_of(current.flow, current.seq))) begin
+          current.bytes = expected[key_of(current.flow, current.seq)].bytes;
+          current.lines = lines_of(int'(current.bytes));
+          current.tag = expected[key_of(current.flow, current.seq)].tag;
+        end
         sending = 1;
         line_index = 0;
         gap_left = current.gap;
@@ -928,6 +936,27 @@ module raq_tb;
     for (int c = 0; c < COUNTERS; c++) begin
       want[c] = exp_cnt[c];
     end
+    // Each copy in doubt may move one count between the late, duplicate and full drops, whose sum
+    // stays exact
+    if (copies_in_doubt > 0) begin
+      logic [31:0] late;
+      logic [31:0] dup;
+      logic [31:0] full;
+      int moved;
+      reg_read(REG_CNT_BASE + 12'(4 * CNT_DROP_LATE), late);
+      reg_read(REG_CNT_BASE + 12'(4 * CNT_DROP_DUP), dup);
+      reg_read(REG_CNT_BASE + 12'(4 * CNT_DROP_FULL), full);
+      moved = int'(late > want[CNT_DROP_LATE] ? late - want[CNT_DROP_LATE] : want[CNT_DROP_LATE] - late)
+            + int'(dup > want[CNT_DROP_DUP] ? dup - want[CNT_DROP_DUP] : want[CNT_DROP_DUP] - dup)
+            + int'(full > want[CNT_DROP_FULL] ? full - want[CNT_DROP_FULL] : want[CNT_DROP_FULL] - full);
+      if (late + dup + full == want[CNT_DROP_LATE] + want[CNT_DROP_DUP] + want[CNT_DROP_FULL]
+          && moved <= 2 * int'(copies_in_doubt)) begin
+        note($sformatf("counters: %0d of %0d copies in doubt judged otherwise", moved / 2, copies_in_doubt));
+        want[CNT_DROP_LATE] = late;
+        want[CNT_DROP_DUP] = dup;
+        want[CNT_DROP_FULL] = full;
+      end
+    end
     // a refill that ends as an error line is not counted as read back
     want[CNT_SPILL] = axi_writes;
     want[CNT_REFILL] = axi_reads - axi_read_errors;
@@ -961,6 +990,7 @@ module raq_tb;
       reg_write(REG_CNT_BASE + 12'(4 * c), 32'hffff_ffff);
       exp_cnt[c] = 0;
     end
+    copies_in_doubt = 0;
     axi_writes = 0;
     axi_reads = 0;
     axi_read_errors = 0;
@@ -1966,22 +1996,36 @@ module raq_tb;
   task automatic test_victim_age();
     watchdog_cycles = 40000;
     victim_in_pass();
-    victim_after_wrap();
+    foreach (wrap_positions[i]) begin
+      victim_after_wrap(wrap_positions[i]);
+    end
     check_counters();
   endtask
 
   // A one-pair segment stays stored while 242 one-pair segments of other flows are stored and discarded
   // by re-arms, 80 at a time so that the slice stays above HIGH, and 28 fillers then take the slice
   // below LOW. More than 256 arrivals have passed the first segment, which must still be spilled first.
-  task automatic victim_after_wrap();
+  // The first segment is placed on pair position, behind segments that are then discarded, so the
+  // wrap is seen on entries across the index
+  int wrap_positions [4] = '{0, 41, 82, 123};
+
+  task automatic victim_after_wrap(int position);
     logic [8:0] first;
     int stored;
     int writes;
     reset_pulse(1, 1);
-    start(1, 16, 32);
+    start(0);
     age_watch = 1;
     first = flow_id(1, 30);
+    for (int n = 0; n < position; n++) begin
+      send(flow_id(1, 20 + n / 60), 24'(1 + n % 60), 64);
+    end
     send(first, 24'd1, 64);
+    wait_sent();
+    for (int k = 0; k * 60 < position; k++) begin
+      rearm(flow_id(1, 20 + k), 24'd64);
+    end
+    start(1, 16, 32);
 
     // batches of two flows of 40 segments, discarded
     stored = 0;

@@ -96,6 +96,9 @@ package raq_tb_pkg;
   logic [23:0] rearm_seq[FLOWS];
   logic [23:0] old_end[FLOWS];
   int unsigned exp_cnt[COUNTERS];
+  // Copies judged late or duplicate while their segment had not left. The slice may have dropped
+  // that segment for want of pairs, which the ports do not show, and then judged the copy otherwise.
+  int unsigned copies_in_doubt = 0;
   int unsigned tag_count = 0;
   int segments_in = 0;
   int segments_out = 0;
@@ -279,6 +282,7 @@ package raq_tb_pkg;
     for (int c = 0; c < COUNTERS; c++) begin
       exp_cnt[c] = 0;
     end
+    copies_in_doubt = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       resident[slice].delete();
       slice_held[slice] = 0;
@@ -315,6 +319,7 @@ package raq_tb_pkg;
     offset = s.seq - model_next[f];
     if (offset >= 24'(HALF_SEQ)) begin
       exp_cnt[CNT_DROP_LATE]++;
+      copies_in_doubt += int'(expected.exists(key_of(s.flow, s.seq)));
       return;
     end
     if (offset >= 24'(WINDOW)) begin
@@ -323,6 +328,7 @@ package raq_tb_pkg;
     end
     if (model_bits[f][offset[SLOT_BITS-1:0]]) begin
       exp_cnt[CNT_DROP_DUP]++;
+      copies_in_doubt += int'(expected.exists(key_of(s.flow, s.seq)));
       return;
     end
     if (expected.exists(key_of(s.flow, s.seq))) begin
