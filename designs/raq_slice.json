@@ -26,7 +26,7 @@
     "data": [],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload", "+test=latency", "+test=window", "+test=spill", "+test=refill", "+test=axi_faults", "+test=flow_cmd", "+test=regs", "+test=full", "+test=reset", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=window", "+test=spill,victim_age", "+test=host_idle,refill", "+test=axi_faults", "+test=flow_cmd", "+test=regs", "+test=full,spill_clear", "+test=bridge_reset,reset", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/raq_model.py",
