@@ -1303,6 +1303,9 @@ module raq_tb;
                    FLOWS, min_bytes, max_bytes));
     $display("FIGURE ingress_gbps %0.1f", ingress_gbps);
     $display("FIGURE egress_gbps %0.1f", egress_gbps);
+    if (ingress_gbps < 230.0 || egress_gbps < 230.0) begin
+      fail($sformatf("throughput %0.1f Gb/s in and %0.1f out, under the 230 of the target", ingress_gbps, egress_gbps));
+    end
     note($sformatf("%0d segments in, %0d out", segments_in, segments_out));
     check_counters();
 
