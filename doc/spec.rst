@@ -688,19 +688,14 @@ Surviving mutants
 
 The mutant checks of ``signoff`` leave a few survivors that no bench run
 catches. Mutants are named by their place and change, since their numbers
-move with the RTL. The figures here come from the runs ``signoff run
-signoff/raq_slice.toml --only lock,design,bench,mutants,coverage`` and the
-same for ``signoff/raq_top.toml``, at commit ``c0bc46e``. Both pass the bars
-of 26 of 30 mutants over all modules and 14 of 20 in control logic. The
-draws on later RTL (the slice's fifth pass, in its whole sign-off run, and
-the top with the egress output slots and again with the spill engine's write
-data queue of three beats, ``signoff run --only design,mutants,coverage``, and
-the slice's seventh pass in its whole sign-off run) give the same counts caught
-and the same survivors.
+move with the RTL. The figures here come from the present RTL: the slice's
+from its eighth pass's whole sign-off run, the top's from ``signoff run
+signoff/raq_top.toml --only design,bench,mutants`` at commit ``1e80383``.
+Both pass the bars of 26 of 30 mutants over all modules and 14 of 20 in
+control logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 28 40
 
    * - level
      - all modules caught
@@ -708,13 +703,19 @@ and the same survivors.
      - survivors
    * - slice
      - 28 of 30
-     - 18 of 20, and 2 proved equivalent
+     - 18 of 20
      - ``write_pending`` and ``spill_acked`` (all), ``READ_SPILL`` and
        ``link_state != LINK_IDLE`` (control)
    * - top
-     - 30 of 30, and 2 set aside
-     - 19 of 20, and 1 proved equivalent
-     - ``ahead_wait`` in ``u_slice1`` (control)
+     - 28 of 30, and 2 set aside
+     - 19 of 20
+     - ``load`` in the line allocator's free map and the merge's backlog
+       count of slice 2 (all), the index's ``empty`` term (control); the
+       first and the last in ``u_slice2``
+
+The top's three are not yet answered by a test. The backlog count only
+orders the merge's grants, and the workload run now fails under 230 Gb/s,
+which may catch it in a later draw.
 
 Since the index keeps the registers of each entry apart (``g_entry``), a
 mutant can sit on one entry of one slice. The first draws on that RTL gave

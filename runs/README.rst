@@ -79,6 +79,10 @@ slice-58  raq_slice sixth routed      groute      13.2       0.0        +6.4   0
 slice-59  raq_slice seventh routed    groute      -38.6      -210.5     +8.6   63         --    9,742
 slice-60  raq_slice seventh routed    routed      -39.7      -202.1     +5.4   --         0     9,742
 slice-61  raq_slice seventh routed    route rep.  18.3       0.0        +5.8   --         0     9,743
+slice-62  raq_slice RTL mends after   placement   107.1      0.0        --     --         --    9,443
+slice-63  raq_slice RTL mends after   groute      -18.7      -67.4      -7.3   0          --    --
+slice-64  raq_slice RTL mends after   routed      -40.0      -204.1     -0.9   --         0     --
+slice-65  raq_slice RTL mends after   route rep.  12.0       0.0        +5.3   --         0     10,327
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -210,7 +214,9 @@ check counts none). Row slice-58 is the probe with registers kept out of
 memory read ports in synthesis, stopped after its global route. Rows slice-59 to
 slice-61 are the seventh pass (record "Seventh routed slice"): the overflow of
 slice-59 is that of the repair's incremental route (the first global route had
-none), and its hold the worse corner after repair. Rows top-35 to top-37 are in the record "Top on the write
+none), and its hold the worse corner after repair. Rows slice-62 to slice-65 are the eighth pass, on the
+mended RTL (record "RTL mends after verification, and random-flow
+traffic"); their hold is the fast corner's. Rows top-35 to top-37 are in the record "Top on the write
 queue and the sixth slice", on the sixth slice's views; the hold of top-36 is
 the tree stage's report after its repair, and of top-37 at SS. Row top-38 is
 that global route routed in detail, with the flow's extraction (record "Top

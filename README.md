@@ -7,9 +7,9 @@ host memory over an AXI4 master and reads it back in turn. Registers sit behind
 an AHB-Lite slave on a separate fabric clock. It is implemented on ASAP7 for a
 900 MHz core clock with our own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed slice of the seventh pass](doc/layout_slice.png)
+![Routed slice of the eighth pass](doc/layout_slice.png)
 
-*The seventh routed slice (145.8 x 121.5 um) from `make picture-slice PICTURE_STAGE=final`: the two
+*The eighth routed slice (145.8 x 121.5 um), on the mended RTL, from `make picture-slice PICTURE_STAGE=final`: the two
 data macros face each other across the line strip at the north end of the port side, the three
 west SRAMs stand at the west edge, every pin stands in the south-east corner, and cells are
 coloured by unit where synthesis kept their names.*
@@ -23,118 +23,59 @@ at its south end, ingress along the west channel and egress along the east chann
 
 ## Status
 
-The slice, `raq_slice`, is **signed off**: the whole `signoff run --record`
-of its seventh routed pass reads SIGNOFF PASS with 28 checks passed, and a
-second whole run on the same database, which compares its figures with the
-recorded ones, reads SIGNOFF PASS with 29 (run record "Seventh routed slice",
-flow of commit `90eac1d`). The tile,
-`raq_top`, is **not signed off**. The RTL was frozen at commit `8c11745`
-(specification, section RTL freeze); since then it has changed nine times,
-each for a reason from a report or a failing test: the slice's line buffer
-and the index's entries as registers of their own and the victim search's
-candidates without a constant bit (the `rtl` comparison), the spill victim
-search (bench case "stale victim"), the spill engine's write data queue,
-first of two and then of three beats, and the egress merge's output slots
-(the top's setup misses on `m_axi_wready` and `out_ready`), the slice's line
-buffer data select (the fifth slice's setup miss into `sout_data`), and the
-drain's second segment place, whose sent count and copy flag are now written
-as the zeros they always hold (the sixth slice's `rtl` miss).
+Neither level of the present RTL is signed off. Verification against the
+documents found four defects, mended in the RTL with a bench test each
+(run record "RTL mends after verification, and random-flow traffic"): an
+out-of-order segment took the slice's in-sequence reserve while spilling was
+active, so clearing `SPILL_EN` could close the ingress for good; a slice read
+idle in `STATUS` while its segments waited in host memory; the register
+bridge loaded its reply again during a core reset; and the spill victim
+search could pass over the oldest resident segment. The throughput target
+is now measured with each segment's flow drawn at random, where the slices
+strictly in turn had hidden a loss to 226.0 Gb/s. The egress merge now
+grants the slice with the largest backlog first, each slice queues 16 drain
+jobs, and the tile carries 230.4 Gb/s in and 230.2 out. The RTL changed at
+commits `132ec79`, `3834d0c`, `c8ffe0c` and `dc22ed9`.
 
-The sixth slice's `rtl` miss had two causes in synthesis: it removed those
-four always-zero registers as constants, which the comparison read as free
-registers of the RTL, and it merged twelve registers into memory read ports,
-where they lost their names and the comparison paired neither them nor the
-drain's link state behind them. The seventh pass writes the registers as
-constants in the RTL and synthesizes with `-nordff`. Its margins are thin:
-setup +4.5 ps at SS on the `sout_ready` input, hold +5.8 ps at FF, and port
-registers 52.7 ps from their mean against 55.6.
+The layouts built before those changes, from the RTL of commit `c3bb7a4`,
+are the last ones with sign-off results, and no longer match the RTL: the
+seventh slice (SIGNOFF PASS, run record "Seventh routed slice", flow of
+commit `90eac1d`), its kit-update ECO (SIGNOFF PASS, run record "Kit-update
+ECO of the second routed slice"), and the top of run row top-57 (SIGNOFF
+OPEN with 26 checks passed, open only on pending rows; run record "Top
+budgets as sign-off reads them, and the closure round"). The layout
+figures in the table below are theirs unless a row names the eighth slice.
 
-The top's latest whole sign-off run, on run row top-57 (record "Top budgets
-as sign-off reads them, and the closure round", flow of commit `1e1a814` on
-the seventh slice's views and GDS, without `--record`), reads **SIGNOFF
-OPEN** with 26 checks passed: everything that fails stands in the pending
-list, so the top is still **not signed off**. Its timing passes in every mode
-and corner (setup +7.6 ps at SS, hold +5.9 ps at SS, +4.6 ps at FF), the port
-registers now lie within 52.8 ps of their mean at SS (limit 55.6; 70.1 ps on
-row top-56), and routing, LVS, the deck DRC, IR drop, power, the gate-level
-bench, equivalence and the mutants pass. Open: 13 clock pins at up to
-64.6 ps of slew at TT (the spill engine's address registers at the far end
-of one leaf net), 51 pins over the slew limit at SS and one capacitance miss,
-and the die area goal (88,213 against 83,000 um²).
+The eighth slice is the first layout of the present RTL (slice flow of
+commit `c3bb7a4`, unchanged since, run row slice-65). Its whole
+`signoff run --record` reads **SIGNOFF FAIL** with 27 checks passed and one
+failed, clocks: the port registers lie 66.4 ps from their mean at SS
+(limit 55.6, 27 of 905 over) and 47 clock pins reach 110.8 ps of slew at TT
+(limit 60), on leaf nets behind the segment index's clock gates, whose
+flops placement spreads over up to 51 by 40 um. Setup is +15.9 ps at SS,
+hold +5.3 ps, and routing, LVS, DRC, IR drop, the gate-level bench,
+equivalence and the mutants pass. The top of the present RTL had reached
+its global route when this README was written, and both kit-update ECOs
+wait for a slice that passes. The scripts of the earlier top ECO runs stay
+in `flow/eco/` and run at commit `c3bb7a4`.
 
-The route repair, the ECO and the finishing stage read the SDC after their
-parasitics now, as sign-off does. The SDC counts every port budget from the
-register nearest the mean clock arrival, which sign-off's `at_mean_arrival`
-picks from the parasitics loaded when the SDC is read; the flow read the SDC
-first and so counted the top's output budgets from a register 46.6 ps later
-than sign-off's (row top-53: the flow read -8.5 ps at `out_data[18]`,
-sign-off -57.2 ps). With sign-off's budgets the route repair of the routed
-top (row top-54) met hold and left setup at -20.4 ps on four outputs, where
-a buffer that it added drove a net that the route took over 123 um with
-detours. A closure round of the same repair on the repaired database (row
-top-55) mended that path, and the open slice pin's neighbourhood route that
-followed it took the write data muxes' nets to -22.7 ps; a last stage swaps
-the threshold voltage of the cells on such paths, which changes no wire (17
-swaps, row top-56). The same stage first swaps the threshold voltage of
-clock buffers by the level's rules, taken back where hold would fall under
-half its margin: 68 swaps bring the late egress slot lines earlier and the
-early staging write data later (row top-57). Each round's reroutes of nets that it did not time are
-what leaves the last misses, slew among them. The top's three router
-markers (end-of-line keep-out on M4 under `u_slice0`'s south edge) outlast
-two neighbourhood reroutes; the deck DRC, on 184 of the die's 918 windows,
-passes.
-
-The kit-update ECO of the slice reads SIGNOFF PASS under its own
-configuration on the seventh slice, the one signed off: the whole
-`signoff run signoff/raq_slice_eco.toml --record` reads 30 checks passed
-(record "Kit-update ECO of the second routed slice", section "The move in a
-session of its own"). All 1,899 banned instances are replaced, setup is
-+1.9 ps at SS and hold +8.4 ps with the derived kit's RC, and the ECO's own
-checks pass on its final database. Its route repair now moves cells off the
-router's markers in a session of its own: the two M2 shorts that outlasted
-every move in the repair's own session cleared there. The top's ECO ran for
-the first time on the database of run row top-49 (record "First run of the
-top's ECO"), where its detailed route was stopped by the out-of-memory
-killer, and ran again on row top-56's (same record, section "Second run,
-on row top-56"): the derived kit's RC took setup at SS to -2.6 ps, and ban
-and repair reached +11.2 ps and hold +10.0 ps at its estimate, but its route
-of every net left 83 overflows and read -460.0 ps once routed (the egress
-merge's paths), and its route repair stopped on a held net (ODB-0373). The
-top's ECO now routes only the nets that it changes, and its setup repair
-takes the top's own options. A start with both on row top-57's database
-(new RC -11.0 ps at SS from +5.9 ps, +13.9 ps after ban and repair at its
-estimate) was in its incremental global route when this README was written,
-so the top's ECO has no finished database yet.
-
-The slice's figures come from its seventh pass, built with the flow of commit
-`90eac1d` and signed off with `--record` at that commit; the slice ECO's from
-its run on the seventh slice (first sessions with the ECO scripts of commit
-`9d65d56`, route repair and the rest with those of `458d39b`), signed off
-with `--record` at commit `458d39b`; the top's from the whole sign-off run
-(without `--record`) and the own checks on its database of run row top-57:
-floorplan to detailed route with the flow of commit `fd2a5cc` (rows top-50
-to top-52), the route repair at commit `40bc17c` and its closure round at
-`6b2a57d` (the same repair scripts), and the threshold-voltage swaps and the
-finishing stage at commit `1e1a814`, on the seventh
-slice's views. The slices' route repair and ECO keep the SDC ahead of their
-parasitics (`routed_sdc_after_parasitics` is set for the top alone), so the
-seventh slice's stages are as built and were not run again; the finishing
-stage's change only moves its timing report. Timing rests on typical-only
-SRAM views.
+Bench, model, mutant and coverage figures below come from the present RTL
+(bench and coverage at commit `0c20e2f`, mutants at `1e80383` and in the
+eighth slice's sign-off). Timing rests on typical-only SRAM views.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput in and out, at least 230 Gb/s | 230.4 in, 230.2 out | bench run `test=workload` |
+| throughput in and out, at least 230 Gb/s, flows spread evenly | 230.4 in, 230.2 out, each segment's flow drawn uniformly from all 512 (226.0 and 226.1 before the merge and job queue change) | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
-| bench runs pass | 12 of 12, about 9 s together | `make bench` |
+| bench runs pass | 12 of 12, 15.7 s together | `make bench` |
 | bench on the synthesized and final netlists | slice 24 of 24 (seventh pass); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | slice 28 and 18 (seventh pass), top 30 and 19 (row top-57) | whole `signoff run` of each level |
-| coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.0% | `signoff run --only coverage` (in CI) |
+| mutants, 26 of 30 and 14 of 20 | present RTL: slice 28 and 18 (eighth pass's sign-off), top 28 and 19 with 2 set aside (`signoff run --only design,bench,mutants` at commit `1e80383`) | whole `signoff run`, `signoff run --only mutants` |
+| coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.2% (commit `0c20e2f`) | `signoff run --only coverage` (in CI) |
 | RTL and final netlist match | slice passes, every point proved (seventh pass); top passes (row top-57) | whole `signoff run` |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +4.5 ps (seventh pass); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
-| hold at every corner | slice +5.8 ps at FF, +9.4 ps at TT, +12.9 ps at SS (seventh pass); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
-| registers on port paths within 55.6 ps of their mean | slice 52.7 ps at SS, 0 of 904 over (seventh pass); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
-| clock-pin slew at most 60 ps | slice 43.9 ps at TT (seventh pass); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +15.9 ps (eighth pass), +4.5 ps (seventh pass); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
+| hold at every corner | slice +5.3 ps (eighth pass); +5.8 ps at FF, +9.4 ps at TT, +12.9 ps at SS (seventh pass); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
+| registers on port paths within 55.6 ps of their mean | slice 66.4 ps at SS, 27 of 905 over (eighth pass, open), 52.7 ps at SS, 0 of 904 over (seventh pass); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
+| clock-pin slew at most 60 ps | slice 110.8 ps at TT, 47 pins over (eighth pass, open), 43.9 ps at TT (seventh pass); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
 | slew at most 320 ps, buffers at the ports | slice 0 pins over (worst 311.1 ps), every port behind a buffer (seventh pass); top 51 pins over at SS and one capacitance miss, every port behind a buffer (row top-57, open) | whole `signoff run` |
 | flat timing across the hierarchy | row top-57: setup +9.2 ps at SS, hold +2.2 ps at FF in shift | `make flat-timing CHECK_STAGE=final` |
 | routed DRC-clean | slice: routing, deck DRC and LVS pass (seventh pass); top: routing, deck DRC and LVS pass, no open net, 3 router markers left (row top-57) | whole `signoff run` |
@@ -144,7 +85,7 @@ SRAM views.
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
 | SLVT at most 28% of cells | slice 10.3% (seventh pass); top 4.7% (row top-57) | `make slvt-share CHECK_STAGE=final` |
 | static IR drop 1% slice, 2% top, 3% in all | slice 0.14% VDD, 0.13% VSS (seventh pass); top 1.23% VDD, 1.40% VSS (row top-57) | whole `signoff run` |
-| power at full load (TT) | slice 19.35 mW (seventh pass); top 94.1 mW with four slices (row top-57) | whole `signoff run` of each level |
+| power at full load (TT) | slice 19.76 mW (eighth pass), 19.35 mW (seventh pass); top 94.1 mW with four slices (row top-57) | whole `signoff run` of each level |
 | no control output unknown after reset | slice passes (seventh pass); top passes (row top-57) | `make reset-x CHECK_STAGE=final` |
 | scan shift through every chain | slice 8 of 8 chains (seventh pass); top 40 of 40 (row top-57) | `make scan-shift CHECK_STAGE=final` |
 | kit-update ECO of the slice signed off, no banned cell left | seventh slice's ECO: SIGNOFF PASS with 30 checks, setup +1.9 ps at SS and hold +8.4 ps with the derived kit's RC, none of 1,899 banned instances left; scan shift 8 of 8, reset-x and SLVT 11.1% on its final database | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
@@ -160,6 +101,32 @@ on the seventh pass's final database.
 Misses under the three-attempt rule stand in `signoff/pending` with their
 figure and cause. In short:
 
+- Present RTL, not laid out to sign-off: the eighth slice fails clocks
+  (port registers 66.4 ps from their mean at SS, 110.8 ps of clock-pin slew
+  at TT on the index gates' leaf nets); one tree trial with a smaller
+  cluster diameter changed nothing, and the fix is not yet found. The top
+  on the eighth slice's views was in its route repair at this writing; the
+  kit-update ECOs, hand-off views and `make signoff` end to end are not run
+  on this RTL.
+- Spill victims: a segment resident through 128 to 255 later stores is
+  marked old and taken before every other, but old segments among
+  themselves are taken in no set order. No bench case holds two old
+  segments at once.
+- Reserve: with spilling on, out-of-order segments that arrive faster than
+  the spills free pairs are now dropped (`CNT_DROP_FULL`) where the input
+  was held before. The bench sends a dropped head again after 300 quiet
+  cycles, and a copy judged late or duplicate while its segment had not
+  left may trade one count between the late, duplicate and full drops,
+  since the ports do not show which copy the slice kept.
+- Throughput: 230.4 Gb/s in and 230.2 out over 40,000 cycles, with the
+  lines in flight growing by 24 to 80 over the window, so a longer run
+  would settle at the egress figure (230.0 to 230.3); 256-byte segments
+  read 230.1 out. Every slice now queues 16 drain jobs, which takes its
+  flops from 7,537 to 7,996 against the plan's 7,600.
+- The top's RTL as Yosys reads it (the mutant check's model) sends the
+  first segment of random seed 2 one cycle earlier than Verilator's reading
+  of the RTL (cycle 282 against 283); the cause was not found, and both
+  pass every run.
 - Top, routed on the seventh slice's views (row top-57): clock-pin slew
   (64.6 ps at TT in sign-off at the spill engine's address registers, the
   far end of one 15-load leaf net, where an SL driver took it only to 63.4
@@ -180,11 +147,13 @@ figure and cause. In short:
 - Clock insertion in the slice is 381 ps at SS (the port registers' mean,
   seventh pass) against an aim of about 250 ps (specification, section Clock
   trees).
-- Mutants that survive the bench: slice 3 and 18 (all), 104 and 108
-  (control); top 110 (control, the drain's look-ahead wait held low), listed
-  by `signoff run --only mutants`. The specification (section Surviving
-  mutants) argues that three of the slice's change no port of the tile, and
-  gives the cases no bench run reaches for the other two.
+- Mutants that survive the bench on the present RTL: slice 3 and 19 (all),
+  103 and 108 (control), the four that the specification (section
+  Surviving mutants) discusses; top 9 (the line allocator's load term in
+  `u_slice2`) and 18 (the merge's backlog count of slice 2, drawn before the
+  workload run failed under 230 Gb/s), and 93 (control, the index's empty
+  term in `u_slice2`), listed by `signoff run --only mutants` at commit
+  `1e80383`. The top's three are not yet answered by a test.
 - Kit-update ECO: its `[frozen]` tables keep ports, pins, pin order,
   outline, placement and the clock tree with no exceptions. On the seventh
   slice its sign-off passes (30 checks, `--record`). Its route repair holds
