@@ -689,8 +689,8 @@ Surviving mutants
 The mutant checks of ``signoff`` leave a few survivors that no bench run
 catches. Mutants are named by their place and change, since their numbers
 move with the RTL. The figures here come from the present RTL: the slice's
-from its eighth pass's whole sign-off run, the top's from ``signoff run
-signoff/raq_top.toml --only design,bench,mutants`` at commit ``1e80383``.
+from its eighth pass's whole sign-off run, the top's from ``make ci`` at
+commit ``55600f6``.
 Both pass the bars of 26 of 30 mutants over all modules and 14 of 20 in
 control logic.
 
@@ -707,15 +707,12 @@ control logic.
      - ``write_pending`` and ``spill_acked`` (all), ``READ_SPILL`` and
        ``link_state != LINK_IDLE`` (control)
    * - top
-     - 28 of 30, and 2 set aside
+     - 29 of 30
      - 19 of 20
-     - ``load`` in the line allocator's free map and the merge's backlog
-       count of slice 2 (all), the index's ``empty`` term (control); the
-       first and the last in ``u_slice2``
+     - ``load`` in the line allocator's free map (all) and the index's
+       ``empty`` term (control), both in ``u_slice2``
 
-The top's three are not yet answered by a test. The backlog count only
-orders the merge's grants, and the workload run now fails under 230 Gb/s,
-which may catch it in a later draw.
+The top's two are not yet answered by a test.
 
 Since the index keeps the registers of each entry apart (``g_entry``), a
 mutant can sit on one entry of one slice. The first draws on that RTL gave

@@ -69,7 +69,7 @@ eighth slice's sign-off). Timing rests on typical-only SRAM views.
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, 15.7 s together | `make bench` |
 | bench on the synthesized and final netlists | slice 24 of 24 (seventh pass); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | present RTL: slice 28 and 18 (eighth pass's sign-off), top 28 and 19 with 2 set aside (`signoff run --only design,bench,mutants` at commit `1e80383`) | whole `signoff run`, `signoff run --only mutants` |
+| mutants, 26 of 30 and 14 of 20 | present RTL: slice 28 and 18 (eighth pass's sign-off), top 29 and 19 (`make ci` at commit `55600f6`) | whole `signoff run`, `signoff run --only mutants` |
 | coverage, 90% of lines and branches | slice 100% and 99.2%, top 99.9% and 99.2% (commit `0c20e2f`) | `signoff run --only coverage` (in CI) |
 | RTL and final netlist match | slice passes, every point proved (seventh pass); top passes (row top-57) | whole `signoff run` |
 | `clk_core` 900 MHz at SS, 5% OCV, setup | slice +15.9 ps (eighth pass), +4.5 ps (seventh pass); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
@@ -150,10 +150,9 @@ figure and cause. In short:
 - Mutants that survive the bench on the present RTL: slice 3 and 19 (all),
   103 and 108 (control), the four that the specification (section
   Surviving mutants) discusses; top 9 (the line allocator's load term in
-  `u_slice2`) and 18 (the merge's backlog count of slice 2, drawn before the
-  workload run failed under 230 Gb/s), and 93 (control, the index's empty
-  term in `u_slice2`), listed by `signoff run --only mutants` at commit
-  `1e80383`. The top's three are not yet answered by a test.
+  `u_slice2`) and 93 (control, the index's empty term in `u_slice2`),
+  listed by `make ci` at commit `55600f6`. The top's two are not yet
+  answered by a test.
 - Kit-update ECO: its `[frozen]` tables keep ports, pins, pin order,
   outline, placement and the clock tree with no exceptions. On the seventh
   slice its sign-off passes (30 checks, `--record`). Its route repair holds
