@@ -54,8 +54,8 @@ failed, clocks: the port registers lie 66.4 ps from their mean at SS
 (limit 60), on leaf nets behind the segment index's clock gates, whose
 flops placement spreads over up to 51 by 40 um. Setup is +15.9 ps at SS,
 hold +5.3 ps, and routing, LVS, DRC, IR drop, the gate-level bench,
-equivalence and the mutants pass. The top of the present RTL had reached
-its global route when this README was written, and both kit-update ECOs
+equivalence and the mutants pass. The top of the present RTL was in its
+detailed route when this README was written, and both kit-update ECOs
 wait for a slice that passes. The scripts of the earlier top ECO runs stay
 in `flow/eco/` and run at commit `c3bb7a4`.
 
@@ -105,7 +105,8 @@ figure and cause. In short:
   (port registers 66.4 ps from their mean at SS, 110.8 ps of clock-pin slew
   at TT on the index gates' leaf nets); one tree trial with a smaller
   cluster diameter changed nothing, and the fix is not yet found. The top
-  on the eighth slice's views was in its route repair at this writing; the
+  on the eighth slice's views was in its detailed route at this writing
+  (setup -32.1 ps at SS after the global route's repair); the
   kit-update ECOs, hand-off views and `make signoff` end to end are not run
   on this RTL.
 - Spill victims: a segment resident through 128 to 255 later stores is
