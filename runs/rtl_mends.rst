@@ -158,5 +158,9 @@ grew in routing and repair. A tree trial with
 ``-sink_clustering_max_diameter 20`` on the same placement changed nothing
 that matters (clock nets with a sink half-perimeter over 60 um: 101 before,
 103 after), since a gate's few sinks form one cluster whatever the
-diameter. The clocks miss is open. The top and both kit-update ECOs wait
+diameter. A second trial cut each clock net whose sinks spanned more than
+40 um (half perimeter) in two halves, each behind a BUFx4 at its centre (146
+nets): at the tree stage, with placement estimates, the worst clock-pin
+slew rose from 72.4 ps (31 pins over 60) to 82.1 ps (95 over), so it was
+not taken into the flow. The clocks miss is open. The top and both kit-update ECOs wait
 for a slice that passes.

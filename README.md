@@ -103,8 +103,9 @@ figure and cause. In short:
 
 - Present RTL, not laid out to sign-off: the eighth slice fails clocks
   (port registers 66.4 ps from their mean at SS, 110.8 ps of clock-pin slew
-  at TT on the index gates' leaf nets); one tree trial with a smaller
-  cluster diameter changed nothing, and the fix is not yet found. The top
+  at TT on the index gates' leaf nets); two tree trials (a smaller cluster
+  diameter, and wide leaf nets cut in two behind buffers) did not help,
+  and the fix is not yet found. The top
   on the eighth slice's views was in its detailed route at this writing
   (setup -32.1 ps at SS after the global route's repair); the
   kit-update ECOs, hand-off views and `make signoff` end to end are not run
