@@ -6,6 +6,7 @@ set root_gate ""
 # stage in front of the four slices' clock pins gave them 135 ps of slew at SS against the SDC's
 # 60 ps
 set trunk_buffer BUFx12f_ASAP7_75t_L
+set max_chain_stages 12
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_options {-dont_use_dummy_load}

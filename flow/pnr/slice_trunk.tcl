@@ -98,7 +98,21 @@ proc add_stage {loads} {
   lappend chain $stage
 }
 
-# A first stage on the early branch, then as many more as the gap takes at that stage's delay
+proc remove_stage {loads} {
+  global chain chain_end
+  set stage [lindex $chain end]
+  set net [[$stage findITerm Y] getNet]
+  set chain_end [[$stage findITerm A] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  set chain [lrange $chain 0 end-1]
+}
+
+# A first stage on the early branch gives the stage delay
 lassign [chain_arrivals] top_before slice_before
 set gap [expr {$slice_before + $slice_latency - $top_before}]
 if {$gap >= 0} {
@@ -112,27 +126,33 @@ add_stage $loads
 lassign [chain_arrivals] top_after slice_after
 set stage_delay [expr {$gap >= 0 ? $top_after - $top_before : $slice_after - $slice_before}]
 set stage_delay [expr {max($stage_delay, 1.0)}]
-set stages [expr {int(round(abs($gap) / $stage_delay))}]
 
-# A gap under half a stage takes no stage. On the top of the output slots the one stage of
-# 71.7 ps went in front of the slices for a gap of about 19 ps, and left them 53 ps behind the
-# top's registers.
-if {$stages == 0} {
-  set stage [lindex $chain 0]
-  set stage_net [[$stage findITerm Y] getNet]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $split_net
+# The count then follows the stages' mean delay as measured with the whole chain in place, at
+# most twice. A gap under half a stage takes no stage: on the top of the output slots the one
+# stage of 71.7 ps went in front of the slices for a gap of about 19 ps, and left them 53 ps
+# behind the top's registers. The first stage alone can read well under its delay: on a trial
+# of the top on the ninth slice's outline it read under 1 ps, and the nine stages that followed
+# put the top's registers 121.5 ps after the slices'.
+set stages [expr {min(int(round(abs($gap) / $stage_delay)), $max_chain_stages)}]
+for {set round 0} {1} {incr round} {
+  while {[llength $chain] < $stages} {
+    add_stage $loads
   }
-  odb::dbInst_destroy $stage
-  odb::dbNet_destroy $stage_net
-  set chain {}
-  set chain_end $split_net
+  while {[llength $chain] > $stages} {
+    remove_stage $loads
+  }
+  lassign [chain_arrivals] top_mean slice_arrival
+  if {$round == 2 || $stages == 0} break
+  set left [expr {$slice_arrival + $slice_latency - $top_mean}]
+  if {$gap < 0} {
+    set left [expr {-$left}]
+  }
+  set stage_delay [expr {($gap >= 0 ? $top_mean - $top_before : $slice_arrival - $slice_before) / $stages}]
+  if {$stage_delay < 1.0} break
+  set next [expr {min(max($stages + int(round($left / $stage_delay)), 0), $max_chain_stages)}]
+  if {$next == $stages} break
+  set stages $next
 }
-for {set i 1} {$i < $stages} {incr i} {
-  add_stage $loads
-}
-lassign [chain_arrivals] top_mean slice_arrival
 utl::info FLW 55 [format "slice trunk: %d chain stages of %.1f ps before the %s; top registers at %.1f ps, slices at %.1f + %.1f ps" \
   [llength $chain] $stage_delay $early $top_mean $slice_arrival $slice_latency]
 
