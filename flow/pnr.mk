@@ -244,13 +244,14 @@ early-top-place: build/raq_top/place.odb
 	$(SIGNOFF) run signoff/raq_top.toml --early build/raq_top/place.odb --out build/so_top_place_early
 
 # Clock tree, routing and GDS: both timing corners are loaded from the tree on
-.PHONY: cts-slice groute-slice route-slice route-repair-slice finish-slice gds-slice final-slice
+.PHONY: cts-slice groute-slice route-slice route-repair-slice closure-slice finish-slice gds-slice final-slice
 .PHONY: cts-top groute-top route-top route-repair-top closure-top finish-top gds-top final-top
 
 cts-slice: build/raq_slice/cts.odb
 groute-slice: build/raq_slice/global_route.odb
 route-slice: build/raq_slice/route.odb
 route-repair-slice: build/raq_slice/route_repaired.odb
+closure-slice: build/raq_slice/closure/route_repaired.odb
 finish-slice: build/raq_slice/final.odb
 gds-slice: build/raq_slice/final.gds
 final-slice: gds-slice
@@ -278,9 +279,19 @@ build/raq_slice/route_repaired.odb: build/raq_slice/route.odb build/raq_slice/ro
 	$(call pnr_stage,raq_slice,route_extract,extract,DB=route)
 	$(call route_repair_stage,raq_slice)
 
+# The slice's closure round, as the top's below. On the ninth slice the repair's reroute left
+# one scan path at -5.1 ps of hold at FF (sout_data[99]_reg into u_drain.g_out[7].pick[2]_reg/SI)
+# that the routed database before it did not have.
+SLICE_CLOSURE := build/raq_slice/closure
+build/raq_slice/closure/route_repaired.odb: build/raq_slice/route_repaired.odb build/raq_slice/route_repair.inputs
+	@mkdir -p $(SLICE_CLOSURE)
+	@ln -sfn ../route_repaired.odb $(SLICE_CLOSURE)/route.odb
+	@ln -sfn ../route_repaired.slow.spef $(SLICE_CLOSURE)/route.slow.spef
+	$(call route_repair_stage,raq_slice,,$(SLICE_CLOSURE))
+
 build/raq_slice/final.odb build/raq_slice/final.def build/raq_slice/final.v build/raq_slice/final.slow.spef &: \
-  build/raq_slice/route_repaired.odb build/raq_slice/finish.inputs
-	$(call pnr_stage,raq_slice,finish,finish)
+  build/raq_slice/closure/route_repaired.odb build/raq_slice/finish.inputs
+	$(call pnr_stage,raq_slice,finish,finish,REPAIRED_DB=$(SLICE_CLOSURE)/route_repaired.odb)
 
 build/raq_top/cts.odb: build/raq_top/place.odb build/raq_top/cts.inputs $(SLICE_VIEW_FILES)
 	$(call pnr_stage,raq_top,cts,cts,$(TOP_VIEWS))

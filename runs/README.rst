@@ -152,6 +152,10 @@ top-54    raq_top   top budgets as    routed      -22.0      -39.5      +9.2   -
 top-55    raq_top   top budgets as    routed      -22.7      -55.7      +8.4   --         3     78,115
 top-56    raq_top   top budgets as    routed      +10.9      0.0        +8.4   --         3     78,115
 top-57    raq_top   top budgets as    routed      +5.9       0.0        +4.3   --         3     78,115
+top-58    raq_top   top on the ninth  tree        --         --         --     --         --    82,278
+top-59    raq_top   top on the ninth  groute      12.0       0.0        -79.7  --         --    82,490
+top-60    raq_top   top on the ninth  tree        10.7       0.0        +9.1   --         --    82,269
+top-61    raq_top   top on the ninth  groute      6.3        0.0        -3.0   --         --    82,366
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -265,3 +269,7 @@ buffers' swaps ahead of them; their figures are the finishing stage's report on 
 final database, whose budgets are read as sign-off reads them, and their
 DRC is the router's markers. Row top-53's -8.5 ps is the flow's reading with
 the budgets read before the parasitics (sign-off read -57.2 ps).
+Rows top-58 to top-61 are in the record "Top on the ninth slice": top-58
+and top-59 the trial on the ninth slice's placed outline with the eighth
+slice's timing views (hold of top-59 at FF, off by the trunk's 121.5 ps),
+top-60 and top-61 the run on the ninth slice's final views.

@@ -1,0 +1,59 @@
+===========================
+Top on the ninth slice
+===========================
+
+The ninth slice is 154.44 um wide (record "Ninth slice", section Outline),
+so the top's floorplan moves its slices and channels with it. Nothing else
+in the top's flow changed for this pass apart from the slice trunk below.
+
+Trial on the widened outline
+============================
+
+To see the floorplan and the global route before the slice was routed, we
+ran the top on the slice's abstract from its placement (the new outline and
+pins) with the eighth slice's timing views in place of the ninth's. A view
+written from the placed slice is of no use to the tree stage: its clock
+tree paths read 8,471 to 10,780 ps at SS, because the slice's clock net
+has no tree yet, and the trunk then put 5,031 chain stages in front of the
+top's tree, which legalization could not place (DPL-0036).
+
+With the eighth slice's views the trial went through the global route
+(run rows top-58 and top-59). The trunk read its first stage at under
+1 ps and built nine, which put the top's registers at 613.4 ps against the
+slices' 491.9 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0055] slice trunk: 9 chain stages of 1.0 ps before the top; top registers at 613.4 ps, slices at 123.6 + 368.3 ps
+   [INFO FLW-0070] global_route slow: setup WNS 12.0 ps, TNS 0.0 ps, hold WNS -43.3 ps
+   [INFO FLW-0070] global_route fast: setup WNS 157.1 ps, TNS 0.0 ps, hold WNS -79.7 ps
+
+A probe on the trial's tree database took the stages off one at a time and
+read the top's mean 16.4 to 17.5 ps earlier for each, so each stage works
+and only the first reading was wrong. The trunk now counts its stages from
+the mean delay of the stages in place, measured again with the whole chain
+built and corrected up to twice, with at most 12 stages
+(``slice_trunk.tcl``, ``max_chain_stages``).
+
+The hold misses of the trial are those of the trunk's 121.5 ps between the
+top's registers and the slices, and its views are not the slice's, so the
+trial says nothing about hold at the top beyond that. The floorplan,
+placement and tree legalized, and the global route's repair left setup at
++12.0 ps at SS (``u_refill_engine.intake_valid[2]`` into a slot's sequence
+register).
+
+Run on the ninth slice's views
+==============================
+
+From the ninth slice's final views the trunk built no chain stage, since
+the gap was under half of a 28.9 ps stage:
+
+.. code-block:: text
+
+   [INFO FLW-0055] slice trunk: 0 chain stages of 28.9 ps before the slices; top registers at 498.8 ps, slices at 125.0 + 359.8 ps
+
+The tree read +10.7 ps of setup and +9.1 ps of hold (run row top-60). The
+global route read -98.6 ps of setup at SS before repair and +6.3 ps after
+it (``u_spill_engine.read_at[2]`` into ``m_axi_wdata[171]``), with hold
++3.5 ps at SS and -3.0 ps at FF, 560,605 um of wire (run row top-61). Its
+detailed route was running when this record was written.

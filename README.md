@@ -68,8 +68,22 @@ core against the specification's 52% (CI's floorplan check allows 56%). The
 slice is now 154.44 um wide (was 145.80), 54.8% at placement, with its die
 area over the outline goal on the pending list. From that placement its
 global route has no overflow and reads -5.2 ps of setup at SS and +0.7 ps
-of hold at FF after repair (run row slice-77); its detailed route was
-running at this writing.
+of hold at FF after repair (run row slice-77). Routed (53 minutes, no
+violation left) and repaired, it read +12.8 ps of setup at SS and -5.1 ps
+of hold at FF in the flow. Its whole sign-off run on that database (flow of
+commit `dbcd2e2` with the files of `234b54d`) read **SIGNOFF FAIL**: clocks,
+routing, LVS, deck DRC, IR, power, bench and coverage pass; slack fails on
+one scan path at FF (-5.1 ps, `sout_data[99]_reg` into
+`u_drain.g_out[7].pick[2]_reg/SI`); the register check fails with 980 of
+7,735 registers' next states differing from the RTL (`u_index.best_age`
+and more; equivalence passes; not looked into); record fails against the
+eighth slice's figures; the die-area goal is open. The slice now has a
+closure round like the top's (`make closure-slice`), which on that
+database put two hold buffers in and read +5.2 ps at FF; its finish, views
+and a new sign-off run are not done. The top on the ninth slice's views
+(run record "Top on the ninth slice") read +6.3 ps of setup at SS and
+-3.0 ps of hold at FF after its global route's repair; its detailed route
+was running at this writing.
 
 Bench, model, mutant and coverage figures below come from the present RTL
 where they name commit `255ae9e`; timing rests on typical-only SRAM views.
