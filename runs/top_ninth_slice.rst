@@ -30,7 +30,7 @@ slices' 491.9 ps:
 
 A probe on the trial's tree database took the stages off one at a time and
 read the top's mean 16.4 to 17.5 ps earlier for each, so each stage works
-and only the first reading was wrong. The trunk now counts its stages from
+and only the first reading was wrong. The trunk now counts its stages (commit `065e7ac`) from
 the mean delay of the stages in place, measured again with the whole chain
 built and corrected up to twice, with at most 12 stages
 (``slice_trunk.tcl``, ``max_chain_stages``).

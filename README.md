@@ -70,8 +70,8 @@ area over the outline goal on the pending list. From that placement its
 global route has no overflow and reads -5.2 ps of setup at SS and +0.7 ps
 of hold at FF after repair (run row slice-77). Routed (53 minutes, no
 violation left) and repaired, it read +12.8 ps of setup at SS and -5.1 ps
-of hold at FF in the flow. Its whole sign-off run on that database (flow of
-commit `dbcd2e2` with the files of `234b54d`) read **SIGNOFF FAIL**: clocks,
+of hold at FF in the flow. Its whole sign-off run on that database (files of
+commit `234b54d`) read **SIGNOFF FAIL**: clocks,
 routing, LVS, deck DRC, IR, power, bench and coverage pass; slack fails on
 one scan path at FF (-5.1 ps, `sout_data[99]_reg` into
 `u_drain.g_out[7].pick[2]_reg/SI`); the register check fails with 980 of
