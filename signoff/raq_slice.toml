@@ -56,6 +56,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched and the test enables of the synthesized clock gates are joined to scan_en after placement; the RTL ties scan_out low"
 
+# Registers that synthesis merges
+[[retimed]]
+registers = ["u_index.freed"]
+reason = "synthesis merges it with u_drain.entry_freed_before: both take free_valid & free_grant each cycle and are cleared by rst_n, so the netlist keeps one flop for the two"
+
 # Reply bits that the top fills
 [[allow]]
 what = "constant_output"
