@@ -95,6 +95,9 @@ slice-74  raq_slice ninth slice       groute      -716.8     -75,923.8  -504.7 2
 slice-75  raq_slice ninth slice       placement   77.1       0.0        --     --         --    10,124
 slice-76  raq_slice ninth slice       tree        8.5        --         +4.7   --         --    10,933
 slice-77  raq_slice ninth slice       groute      -5.2       -5.5       +0.7   0          --    10,973
+slice-78  raq_slice ninth slice       routed      -33.1      -63.3      +2.2   --         0     10,973
+slice-79  raq_slice ninth slice       routed      12.8       0.0        -5.1   --         0     10,974
+slice-80  raq_slice ninth slice       routed      12.8       0.0        +5.2   --         0     10,974
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -232,7 +235,7 @@ slice-61 are the seventh pass (record "Seventh routed slice"): the overflow of
 slice-59 is that of the repair's incremental route (the first global route had
 none), and its hold the worse corner after repair. Rows slice-62 to slice-65 are the eighth pass, on the
 mended RTL (record "RTL mends after verification, and random-flow
-traffic"); their hold is the fast corner's. Rows slice-66 to slice-75 are in the record
+traffic"); their hold is the fast corner's. Rows slice-66 to slice-80 are in the record
 "Ninth slice": slice-66 to slice-68 the trial of the tree changes on the
 eighth slice's placement (slice-67 after the global route's repair, hold at
 FF; slice-68 its route read with the flow's own extraction at SS, not
@@ -240,8 +243,9 @@ repaired); slice-69 to slice-71 the first placement of the ranked index
 (slice-71 before repair, stopped); slice-72 to slice-74 the ranks released
 from a register (slice-74 before repair, its overflow that of the first
 route, stopped); slice-75 to slice-77 the widened outline (slice-77 after
-the global route's repair, hold at FF), whose detailed route was running at
-this writing. Rows top-35 to top-37 are in the record "Top on the write
+the global route's repair, hold at FF); slice-78 to slice-80 its detailed
+route with the flow's extraction (slice-78), the route repair (slice-79) and
+the closure round (slice-80), hold at FF. Rows top-35 to top-37 are in the record "Top on the write
 queue and the sixth slice", on the sixth slice's views; the hold of top-36 is
 the tree stage's report after its repair, and of top-37 at SS. Row top-38 is
 that global route routed in detail, with the flow's extraction (record "Top

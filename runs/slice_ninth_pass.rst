@@ -96,5 +96,59 @@ reads 54.8% and +77.1 ps, and its tree +8.5 ps, hold +4.7 ps, 10,933 um²
 resources used, 36.3%), read -324.4 ps before repair (the freed rank into
 ``g_entry[23]``, an entry's rank into itself, the data macros' clock gate
 enable and addresses) and -5.2 ps of setup (TNS -5.5 ps) with +0.7 ps of
-hold at FF after it, 10,973 um². Its detailed route was running when this
-record was written.
+hold at FF after it, 10,973 um² (run row slice-77).
+
+Routed, repaired and signed off
+===============================
+
+The detailed route took 53 minutes at eight threads and ended with no
+marker (17,980, 3,089, 2,307, 45, 7, 7 and 0 over its rounds), 345,297 um
+of wire. Extracted, it read -33.1 ps of setup at SS (TNS -63.3 ps) and
++2.2 ps of hold at FF (run row slice-78). The route repair put in 10 slew
+buffers and 2 hold buffers and resized 8 cells, for +12.8 ps at SS, but
+its reroute left a scan path at FF at -5.1 ps (``sout_data[99]_reg`` into
+``u_drain.g_out[7].pick[2]_reg/SI``, run row slice-79). The slice now has a
+closure round on the repaired database as the top has (``make
+closure-slice``): two more hold buffers and four nets rerouted, +12.8 ps
+at SS and +5.2 ps at FF (run row slice-80), and the finishing stage reads
+its database.
+
+The first whole sign-off run, on the repaired database, read SIGNOFF FAIL
+on that scan path and on the register check, which found 980 of 7,735
+registers' next states apart from the RTL, every one of them through
+``u_index.freed``. Synthesis keeps one flop for that register and
+``u_drain.entry_freed_before``, since both load ``free_valid & free_grant``
+and clear at reset, and the check found no partner for the index's copy.
+The slice's sign-off configuration now lists ``u_index.freed`` as merged by
+synthesis. The check then passes, but notes that the 910 registers behind
+it (the ranks, ``best_age``, ``freed_rank``) never changed in its 20,000
+random cycles, so their match with the RTL rests on the equivalence check
+(final netlist against synthesis) and on the bench on the final netlist
+(``gatesim``, 24 of 24), not on the register check.
+
+The run on the closure round's final database (flow of commit
+``56bac0c``) passed 27 checks; it failed only on record, whose figures
+were those of the eighth slice, and the die-area goal is open:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1122 s
+   PASS  clocks       10 of 10 items passed, 1747 s
+   PASS  rtl          7 of 7 items passed, 2863 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   FAIL  record       11 of 21 items passed, 0 s
+
+============================== ===================
+figure                         ninth slice, final
+============================== ===================
+setup at SS (func)             +12.8 ps
+hold at FF / TT / SS           +5.2 / +8.5 / +14.9 ps
+clock skew, port skew          70.7 ps, 36.7 ps
+clock-pin slew                 33.7 ps
+power at full load (TT)        21.58 mW
+IR drop                        0.22%
+wire                           345,207 um
+placed cells, utilization      47,384, 59.4%
+mutants (all, control)         86.7%, 85.0%
+coverage (lines, branches)     99.8%, 99.0%
+============================== ===================
