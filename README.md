@@ -7,9 +7,9 @@ host memory over an AXI4 master and reads it back in turn. Registers sit behind
 an AHB-Lite slave on a separate fabric clock. It is implemented on ASAP7 for a
 900 MHz core clock with our own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed slice of the eighth pass](doc/layout_slice.png)
+![Routed ninth slice](doc/layout_slice.png)
 
-*The eighth routed slice (145.8 x 121.5 um), on the mended RTL, from `make picture-slice PICTURE_STAGE=final`: the two
+*The ninth routed slice (154.44 x 121.50 um), on the present RTL, from `make picture-slice PICTURE_STAGE=final`: the two
 data macros face each other across the line strip at the north end of the port side, the three
 west SRAMs stand at the west edge, every pin stands in the south-east corner, and cells are
 coloured by unit where synthesis kept their names.*
@@ -40,50 +40,38 @@ each slice queues 16 drain jobs, and the tile carries 230.4 Gb/s in and
 230.2 out. The RTL changed at commits `132ec79`, `3834d0c`, `c8ffe0c`,
 `dc22ed9`, `cfba27f` and `255ae9e`.
 
-The layouts built before those changes, from the RTL of commit `c3bb7a4`,
-are the last ones with sign-off results, and no longer match the RTL: the
-seventh slice (SIGNOFF PASS, run record "Seventh routed slice", flow of
-commit `90eac1d`), its kit-update ECO (SIGNOFF PASS, run record "Kit-update
-ECO of the second routed slice"), and the top of run row top-57 (SIGNOFF
-OPEN with 26 checks passed, open only on pending rows; run record "Top
-budgets as sign-off reads them, and the closure round"). The layout
-figures in the table below are theirs unless a row names a later pass.
+The ninth slice is the layout of the present RTL (run record "Ninth
+slice", flow of commit `56bac0c`, run rows slice-75 to slice-80). It is
+154.44 x 121.50 um, routed in detail with no marker left, repaired on the
+routed database and given a closure round, which read +12.8 ps of setup at
+SS and +5.2 ps of hold at FF in the flow. Its whole sign-off run on that
+final database, with `--record`, read **SIGNOFF OPEN**: 27 checks pass and
+only the die-area goal stays open, in the pending list (18,764 um² against
+17,800). The register check pairs every register with the RTL once
+`u_index.freed`, which synthesis merges with `u_drain.entry_freed_before`,
+is listed as merged; the index's ranks behind it never changed in that
+check's random cycles, so their match with the RTL rests on the
+equivalence check and the bench on the final netlist. The slice's
+kit-update ECO on that database was running at this writing (its route of
+every net took 2.5 hours at four threads); it has no sign-off yet.
 
-The eighth slice (RTL of commit `dc22ed9`, slice flow of commit `c3bb7a4`,
-run row slice-65) read **SIGNOFF FAIL** on clocks alone: port registers
-66.4 ps from their mean at SS (limit 55.6) behind a tree buffer west of
-`u_data_lo` whose leaves stood in the line strip, and 110.8 ps of clock-pin
-slew at TT (limit 60) on the leaf nets of index clock gates whose flops
-placement spread apart. The slice's tree stage now cuts such gates by place,
-gives loads across a macro a copy of their tree buffer on their own side,
-and moves a lone buffer with a long input wire to the middle of its chain
-(commits `7a439df` and `870710e`; run record "Ninth slice"). A trial routed
-from the eighth slice's placement with the first form of those changes
-read 40.1 ps of worst register clock-pin slew at SS in the flow's own
-extraction, and still 59.8 ps from the port registers' mean behind the
-same buffer, which the second form copies. The ninth slice, the first of
-the ranked index, overflowed its global route over `u_data_lo` and read
--716.8 ps of setup before repair, and its placement filled 58.1% of the
-core against the specification's 52% (CI's floorplan check allows 56%). The
-slice is now 154.44 um wide (was 145.80), 54.8% at placement, with its die
-area over the outline goal on the pending list. From that placement its
-global route has no overflow and reads -5.2 ps of setup at SS and +0.7 ps
-of hold at FF after repair (run row slice-77). Routed (53 minutes, no
-violation left) and repaired, it read +12.8 ps of setup at SS and -5.1 ps
-of hold at FF in the flow. Its whole sign-off run on that database (files of
-commit `234b54d`) read **SIGNOFF FAIL**: clocks,
-routing, LVS, deck DRC, IR, power, bench and coverage pass; slack fails on
-one scan path at FF (-5.1 ps, `sout_data[99]_reg` into
-`u_drain.g_out[7].pick[2]_reg/SI`); the register check fails with 980 of
-7,735 registers' next states differing from the RTL (`u_index.best_age`
-and more; equivalence passes; not looked into); record fails against the
-eighth slice's figures; the die-area goal is open. The slice now has a
-closure round like the top's (`make closure-slice`), which on that
-database put two hold buffers in and read +5.2 ps at FF; its finish, views
-and a new sign-off run are not done. The top on the ninth slice's views
-(run record "Top on the ninth slice") read +6.3 ps of setup at SS and
--3.0 ps of hold at FF after its global route's repair; its detailed route
-was running at this writing.
+The top on the ninth slice's views (run record "Top on the ninth slice")
+routed in detail with no violation and read -3.4 ps of setup at SS and
+-1.3 ps of hold in the flow's extraction before its route repair, which
+was running at this writing. Its closure round, finish, sign-off and
+kit-update ECO are not done, so neither level is signed off and the tile
+has no layout of the present RTL.
+
+The layouts built before the RTL changes, from the RTL of commit
+`c3bb7a4`, no longer match the RTL: the seventh slice (SIGNOFF PASS, run
+record "Seventh routed slice", flow of commit `90eac1d`), its kit-update
+ECO (SIGNOFF PASS, run record "Kit-update ECO of the second routed slice")
+and the top of run row top-57 (SIGNOFF OPEN with 26 checks passed, open
+only on pending rows; run record "Top budgets as sign-off reads them, and
+the closure round"). Every ECO script in the tree runs on the present
+flow; the figures of those earlier ECOs are of commit `c3bb7a4`. In the
+table below the slice's layout figures are the ninth slice's; the top's
+are row top-57's.
 
 Bench, model, mutant and coverage figures below come from the present RTL
 where they name commit `255ae9e`; timing rests on typical-only SRAM views.
@@ -93,46 +81,45 @@ where they name commit `255ae9e`; timing rests on typical-only SRAM views.
 | throughput in and out, at least 230 Gb/s, flows spread evenly | 230.4 in, 230.2 out, each segment's flow drawn uniformly from all 512 (226.0 and 226.1 before the merge and job queue change) | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, 16.3 s together (commit `255ae9e`) | `make bench` |
-| bench on the synthesized and final netlists | slice 24 of 24 (seventh pass); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | present RTL: slice 26 and 17, top 29 and 18 (`make ci` at commit `255ae9e`) | whole `signoff run`, `signoff run --only mutants` |
+| bench on the synthesized and final netlists | slice 24 of 24 (ninth slice); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
+| mutants, 26 of 30 and 14 of 20 | present RTL: slice 26 and 17 (86.7% and 85.0% in the ninth slice's sign-off run), top 29 and 18 (`make ci` at commit `255ae9e`) | whole `signoff run`, `signoff run --only mutants` |
 | coverage, 90% of lines and branches | slice 99.8% and 99.0%, top 99.8% and 99.1% (commit `255ae9e`; the two lines never reached are the index's rank-overflow assertion, which no run trips) | `signoff run --only coverage` (in CI) |
-| RTL and final netlist match | slice passes, every point proved (seventh pass); top passes (row top-57) | whole `signoff run` |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +15.9 ps (eighth pass), +4.5 ps (seventh pass); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
-| hold at every corner | slice +5.3 ps (eighth pass); +5.8 ps at FF, +9.4 ps at TT, +12.9 ps at SS (seventh pass); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
-| registers on port paths within 55.6 ps of their mean | slice 66.4 ps at SS, 27 of 905 over (eighth pass, open), 52.7 ps at SS, 0 of 904 over (seventh pass); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
-| clock-pin slew at most 60 ps | slice 110.8 ps at TT, 47 pins over (eighth pass, open), 43.9 ps at TT (seventh pass); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
-| slew at most 320 ps, buffers at the ports | slice 0 pins over (worst 311.1 ps), every port behind a buffer (seventh pass); top 51 pins over at SS and one capacitance miss, every port behind a buffer (row top-57, open) | whole `signoff run` |
+| RTL and final netlist match | slice passes with `u_index.freed` listed as merged by synthesis, 983 of 24,032 compare points on random cycles, in which the 910 registers behind it never changed (ninth slice); top passes (row top-57) | whole `signoff run` |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +12.8 ps (ninth slice); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
+| hold at every corner | slice +5.2 ps at FF, +8.5 ps at TT, +14.9 ps at SS (ninth slice); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
+| registers on port paths within 55.6 ps of their mean | slice 36.7 ps at SS, the clocks check passes (ninth slice); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
+| clock-pin slew at most 60 ps | slice 33.7 ps (ninth slice); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| slew at most 320 ps, buffers at the ports | slice: the electrical check passes, every port behind a buffer (ninth slice); top 51 pins over at SS and one capacitance miss, every port behind a buffer (row top-57, open) | whole `signoff run` |
 | flat timing across the hierarchy | row top-57: setup +9.2 ps at SS, hold +2.2 ps at FF in shift | `make flat-timing CHECK_STAGE=final` |
-| routed DRC-clean | slice: routing, deck DRC and LVS pass (seventh pass); top: routing, deck DRC and LVS pass, no open net, 3 router markers left (row top-57) | whole `signoff run` |
-| utilization, 52% slice and 54% top at start | slice 54.8% at placement of the present RTL in the 154.44 um outline (58.1% in the 145.80 um one), 55.9% routed (seventh pass, `make utilization-slice CHECK_STAGE=final`); top 42.2% at placement of the fourth pass, 48.2% routed (row top-57) (open) | `make check-floorplan-slice`, floorplan check of the top |
+| routed DRC-clean | slice: routing, deck DRC and LVS pass, 0 router markers (ninth slice); top: routing, deck DRC and LVS pass, no open net, 3 router markers left (row top-57) | whole `signoff run` |
+| utilization, 52% slice and 54% top at start | slice 54.8% at placement of the present RTL in the 154.44 um outline (58.1% in the 145.80 um one), 59.4% routed (ninth slice, sign-off's placement figure); top 42.2% at placement of the fourth pass, 48.2% routed (row top-57) (open) | `make check-floorplan-slice`, floorplan check of the top |
 | die area, goals 17,800 and 83,000 um² | slice 18,764 um² in the present outline (open; 17,715 um² to the eighth pass); top 88,213 um² in the fourth pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
 | cells and SRAMs as placed, about 111,000 and 23 | 126,957 cells in the tile with its four slices, and 23 SRAMs (row top-57) | whole `signoff run` of the top |
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
-| SLVT at most 28% of cells | slice 10.3% (seventh pass); top 4.7% (row top-57) | `make slvt-share CHECK_STAGE=final` |
-| static IR drop 1% slice, 2% top, 3% in all | slice 0.14% VDD, 0.13% VSS (seventh pass); top 1.23% VDD, 1.40% VSS (row top-57) | whole `signoff run` |
-| power at full load (TT) | slice 19.76 mW (eighth pass), 19.35 mW (seventh pass); top 94.1 mW with four slices (row top-57) | whole `signoff run` of each level |
-| no control output unknown after reset | slice passes (seventh pass); top passes (row top-57) | `make reset-x CHECK_STAGE=final` |
-| scan shift through every chain | slice 8 of 8 chains (seventh pass); top 40 of 40 (row top-57) | `make scan-shift CHECK_STAGE=final` |
+| SLVT at most 28% of cells | slice 9.9% (ninth slice); top 4.7% (row top-57) | `make slvt-share CHECK_STAGE=final` |
+| static IR drop 1% slice, 2% top, 3% in all | slice 0.22% (ninth slice); top 1.23% VDD, 1.40% VSS (row top-57) | whole `signoff run` |
+| power at full load (TT) | slice 21.58 mW (ninth slice); top 94.1 mW with four slices (row top-57) | whole `signoff run` of each level |
+| no control output unknown after reset | slice passes (ninth slice); top passes (row top-57) | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains (ninth slice); top 40 of 40 (row top-57) | `make scan-shift CHECK_STAGE=final` |
 | kit-update ECO of the slice signed off, no banned cell left | seventh slice's ECO: SIGNOFF PASS with 30 checks, setup +1.9 ps at SS and hold +8.4 ps with the derived kit's RC, none of 1,899 banned instances left; scan shift 8 of 8, reset-x and SLVT 11.1% on its final database | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
 | kit-update ECO of the top | on row top-56's database: new RC -2.6 ps at SS, +11.2 ps after ban and repair at its estimate, its route of every net -460.0 ps; on row top-57's: new RC -11.0 ps, +13.9 ps after repair, the route of the changed nets not finished (open) | run record "First run of the top's ECO" |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
 | idle standard-cell power at most 15% of full load | 11.1% (row top-57 with the seventh slice, flat: 3.801 of 34.158 mW) | `make idle-power CHECK_STAGE=final` |
 
 The slice's own checks (scan shift, reset-x, SLVT share, utilization) pass
-on the seventh pass's final database.
+on the ninth slice's final database (`make scan-shift-slice reset-x-slice
+slvt-share-slice utilization-slice CHECK_STAGE=final`, flow of commit
+`56bac0c`).
 
 ## Open items
 
 Misses under the three-attempt rule stand in `signoff/pending` with their
 figure and cause. In short:
 
-- Present RTL, not laid out to sign-off: the ninth slice (the ranked
-  index) is the only layout begun on it (see Status); the top, both
-  kit-update ECOs, hand-off views and `make signoff` end to end are not
-  run on this RTL. The top on the eighth slice's views stopped in its
-  detailed route (setup -32.1 ps at SS after the global route's repair, at
-  `u_egress_merge.read_slot_reg` into `out_data`), and those views no longer
-  match the slice.
+- Present RTL, not signed off: the ninth slice reads SIGNOFF OPEN on the
+  die-area goal alone; its kit-update ECO, the top's route repair, closure
+  round, finish and sign-off, the top's ECO, the hand-off views and `make
+  signoff` end to end are not finished on this RTL (see Status).
 - Arrival ranks cost the slice 8,000 cells at synthesis (41,733 against
   33,915 with 8-bit stamps) and raise its SLVT share there from 17.3% to
   25.4%; each entry compares its rank with the released entry's.
