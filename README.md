@@ -93,7 +93,7 @@ where they name commit `255ae9e`; timing rests on typical-only SRAM views.
 | flat timing across the hierarchy | row top-57: setup +9.2 ps at SS, hold +2.2 ps at FF in shift | `make flat-timing CHECK_STAGE=final` |
 | routed DRC-clean | slice: routing, deck DRC and LVS pass, 0 router markers (ninth slice); top: routing, deck DRC and LVS pass, no open net, 3 router markers left (row top-57) | whole `signoff run` |
 | utilization, 52% slice and 54% top at start | slice 54.8% at placement of the present RTL in the 154.44 um outline (58.1% in the 145.80 um one), 59.4% routed (ninth slice, sign-off's placement figure); top 42.2% at placement of the fourth pass, 48.2% routed (row top-57) (open) | `make check-floorplan-slice`, floorplan check of the top |
-| die area, goals 17,800 and 83,000 um² | slice 18,764 um² in the present outline (open; 17,715 um² to the eighth pass); top 88,213 um² in the fourth pass's outline (open) | whole `signoff run` (slice), floorplan check (top) |
+| die area, goals 17,800 and 83,000 um² | slice 18,764 um² in the present outline (open; 17,715 um² to the eighth pass); top 92,743 um² in the present outline around the wider slices, 88,213 um² in the fourth pass's (open) | whole `signoff run` (slice), floorplan check (top) |
 | cells and SRAMs as placed, about 111,000 and 23 | 126,957 cells in the tile with its four slices, and 23 SRAMs (row top-57) | whole `signoff run` of the top |
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
 | SLVT at most 28% of cells | slice 9.9% (ninth slice); top 4.7% (row top-57) | `make slvt-share CHECK_STAGE=final` |
