@@ -159,6 +159,7 @@ top-58    raq_top   top on the ninth  tree        --         --         --     -
 top-59    raq_top   top on the ninth  groute      12.0       0.0        -79.7  --         --    82,490
 top-60    raq_top   top on the ninth  tree        10.7       0.0        +9.1   --         --    82,269
 top-61    raq_top   top on the ninth  groute      6.3        0.0        -3.0   --         --    82,366
+top-62    raq_top   top on the ninth  routed      -3.4       -3.4       -1.3   --         0     82,366
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -276,4 +277,6 @@ the budgets read before the parasitics (sign-off read -57.2 ps).
 Rows top-58 to top-61 are in the record "Top on the ninth slice": top-58
 and top-59 the trial on the ninth slice's placed outline with the eighth
 slice's timing views (hold of top-59 at FF, off by the trunk's 121.5 ps),
-top-60 and top-61 the run on the ninth slice's final views.
+top-60 and top-61 the run on the ninth slice's final views, and top-62 its
+detailed route with the flow's extraction (hold the worse of SS and FF),
+run again from the tree on the views of the slice's closure round.

@@ -55,5 +55,23 @@ the gap was under half of a 28.9 ps stage:
 The tree read +10.7 ps of setup and +9.1 ps of hold (run row top-60). The
 global route read -98.6 ps of setup at SS before repair and +6.3 ps after
 it (``u_spill_engine.read_at[2]`` into ``m_axi_wdata[171]``), with hold
-+3.5 ps at SS and -3.0 ps at FF, 560,605 um of wire (run row top-61). Its
-detailed route was running when this record was written.
++3.5 ps at SS and -3.0 ps at FF, 560,605 um of wire (run row top-61).
+
+Detailed route and route repair
+===============================
+
+The slice's closure round changed its final database (two hold buffers),
+so its views were written again and the top ran again from its tree, with
+the same trunk, tree and global-route figures as above. The detailed route
+took 84 minutes at eight threads and ended with no violation (16,041,
+3,373, 2,419, 120 and 0 over its rounds), 491,164 um of wire. With the
+flow's extraction it read -3.4 ps of setup at SS (TNS -3.4 ps), -1.3 ps of
+hold at SS and +0.7 ps at FF (run row top-62).
+
+The route repair's first session found 305 slew misses (150 cells resized,
+37 buffers) and 71 hold endpoints (71 hold buffers), and routed 518 nets
+again with 413 more over the changed cells; its detailed route stopped in
+pin access at ``m_axi_awaddr[12]_reg/SE`` as on the earlier run, and the
+second session at ``u_regs.count[302]_reg/SI``. The third session was
+running when this record was written, so the route repair, the closure
+round, the finish and the top's sign-off have no figures yet.
