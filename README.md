@@ -52,13 +52,16 @@ only the die-area goal stays open, in the pending list (18,764 um² against
 is listed as merged; the index's ranks behind it never changed in that
 check's random cycles, so their match with the RTL rests on the
 equivalence check and the bench on the final netlist. The slice's
-kit-update ECO on that database was running at this writing (its route of
-every net took 2.5 hours at four threads); it has no sign-off yet.
+kit-update ECO on that database routed every net again (2.5 hours at four
+threads, +10.1 ps of setup at SS after its ban and repair, before the
+route); its route repair ran out of memory beside the other runs and was
+running again at this writing, so it has no sign-off yet.
 
 The top on the ninth slice's views (run record "Top on the ninth slice")
 routed in detail with no violation and read -3.4 ps of setup at SS and
--1.3 ps of hold in the flow's extraction before its route repair, which
-was running at this writing. Its closure round, finish, sign-off and
+-1.3 ps of hold in the flow's extraction before its route repair, whose
+detailed route stopped twice in pin access and finished in its third
+session; its marker session was running at this writing. Its closure round, finish, sign-off and
 kit-update ECO are not done, so neither level is signed off and the tile
 has no layout of the present RTL.
 
