@@ -72,6 +72,8 @@ The route repair's first session found 305 slew misses (150 cells resized,
 37 buffers) and 71 hold endpoints (71 hold buffers), and routed 518 nets
 again with 413 more over the changed cells; its detailed route stopped in
 pin access at ``m_axi_awaddr[12]_reg/SE`` as on the earlier run, and the
-second session at ``u_regs.count[302]_reg/SI``. The third session was
-running when this record was written, so the route repair, the closure
-round, the finish and the top's sign-off have no figures yet.
+second session at ``u_regs.count[302]_reg/SI``. The third session's
+detailed route finished with four router markers, and the session that
+moves off them was running when this record was written, so the route
+repair, the closure round, the finish and the top's sign-off have no
+figures yet.
