@@ -1994,11 +1994,14 @@ module raq_tb;
     drain();
   endtask
 
-  // Spill victims against arrival order: a search that runs while its first arrival is inserted, a
-  // segment that stays stored while more than 256 later ones arrive, and two segments that both stay
-  // stored through more than 128 later ones
+  // Spill victims against arrival order: ranks after the index has churned, a search that runs while
+  // its first arrival is inserted, a segment that stays stored while more than 256 later ones arrive,
+  // and two segments that both stay stored through more than 128 later ones
   task automatic test_victim_age();
-    watchdog_cycles = 120000;
+    watchdog_cycles = 150000;
+    for (int episode = 0; episode < 8; episode++) begin
+      victims_after_churn(episode);
+    end
     victim_in_pass();
     foreach (wrap_positions[i]) begin
       victim_after_wrap(wrap_positions[i]);
@@ -2007,6 +2010,94 @@ module raq_tb;
       victims_both_long(slice);
     end
     check_counters();
+  endtask
+
+  // Each episode churns the index while one-pair keepers are stored between in-sequence segments of
+  // the same slices, with the egress stalled in most cycles, so that entries wait claimed for the drain
+  // while later segments are inserted. Spilling is then switched on, and younger one-pair segments keep
+  // each slice below LOW until every keeper has been spilled, each spill taking the oldest one left. The
+  // reset of the next episode discards the stored and spilled segments, since refills are judged
+  // elsewhere and would double the run.
+  task automatic victims_after_churn(int episode);
+    longint keepers [SLICES][$];
+    int writes;
+    int aw_last;
+    longint since;
+    bit spilled;
+    reset_pulse(1, 1);
+    start(0);
+    age_watch = 1;
+    out_stall_pct = 80;
+
+    // Churn with keepers. An out-of-order segment that would take the reserve is dropped and would
+    // stay on the age watch's list, so no slice is given more while it holds over 100 pairs.
+    for (int round = 0; round < 32; round++) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        while (slice_held[slice] > 100) begin
+          @(posedge clk_core);
+        end
+        for (int n = 0; n < 2; n++) begin
+          send_next(flow_id(slice, (2 * round + n) % 16), chance(25) ? 64 * range(2, 4) : 64);
+        end
+        repeat (2) begin
+          logic [8:0] flow;
+          flow = flow_id(slice, 64 + filler_turn[slice]);
+          keepers[slice].push_back(key_of(flow, next_send[flow] + 24'd1));
+          send_filler(slice, 64);
+        end
+      end
+      wait_sent();
+    end
+    out_stall_pct = 0;
+    wait_quiet_but(keepers[0].size() * SLICES);
+
+    // Spilling through every keeper. Spills go on until 64 pairs are free, so 72 younger segments
+    // take out the 64 keepers and the 8 oldest of themselves.
+    reg_write(REG_WATERMARK, 32'h0000_4030);
+    reg_write(REG_SPILL_BASE_LO, 32'h3400_0000);
+    reg_write(REG_SPILL_BASE_HI, 32'h0000_0012);
+    reg_write(REG_CTRL, 32'h3);
+    $display("TRACE CFG %0d spill 1", cycle);
+    writes = axi_writes;
+    repeat (72) begin
+      for (int slice = 0; slice < SLICES; slice++) begin
+        while (slice_held[slice] > 112) begin
+          @(posedge clk_core);
+        end
+        send_filler(slice, 64);
+      end
+    end
+    wait_sent();
+    since = cycle;
+    spilled = 0;
+    while (!spilled && cycle - since < 20000) begin
+      @(posedge clk_core);
+      spilled = 1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        spilled &= spill_seen.exists(keepers[slice][$]);
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      foreach (keepers[slice][i]) begin
+        if (!spill_seen.exists(keepers[slice][i])) begin
+          fail($sformatf("victims after churn: keeper %s of slice %0d was not spilled",
+                         seg_name(9'(keepers[slice][i] >> 24), 24'(keepers[slice][i])), slice));
+        end
+      end
+    end
+    age_watch = 0;
+
+    // spills ended
+    since = cycle;
+    aw_last = aw_count;
+    while (cycle - since < 200 || axi_outstanding > 0) begin
+      @(posedge clk_core);
+      if (aw_count != aw_last) begin
+        aw_last = aw_count;
+        since = cycle;
+      end
+    end
+    note($sformatf("churn episode %0d: %0d spills", episode, axi_writes - writes));
   endtask
 
   // Stores of one-pair segments of other flows of the slice, discarded by re-arms, 80 at a time so
