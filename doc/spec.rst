@@ -692,9 +692,10 @@ Surviving mutants
 
 The mutant checks of ``signoff`` leave a few survivors that no bench run
 catches. Mutants are named by their place and change, since their numbers
-move with the RTL. The figures here come from ``make ci`` on the present
-RTL (commit ``255ae9e``). Both pass the bars of 26 of 30 mutants over all
-modules and 14 of 20 in control logic.
+move with the RTL. The figures here come from ``signoff run --only
+bench,mutants`` on the present RTL (commit ``255ae9e``) with the present
+bench. Both pass the bars of 26 of 30 mutants over all modules and 14 of 20
+in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -704,21 +705,28 @@ modules and 14 of 20 in control logic.
      - control logic caught
      - survivors
    * - slice
-     - 26 of 30
-     - 17 of 20
-     - ``write_pending``, ``spill_acked``, an entry's rank update keyed to
-       an inverted state bit, and a rank cleared by other entries' inserts
-       (all); ``READ_SPILL``, ``link_state != LINK_IDLE`` and the released
-       rank loaded without a free (control)
+     - 28 of 30
+     - 18 of 20
+     - ``write_pending`` and ``spill_acked`` (all); ``READ_SPILL`` and
+       ``link_state != LINK_IDLE`` (control)
    * - top
      - 29 of 30
-     - 18 of 20
-     - ``load`` in the line allocator's free map (all), the index's
-       ``empty`` term and an entry's rank update keyed to an inverted state
-       (control); all but the last in ``u_slice2``, that one in ``u_slice0``
+     - 19 of 20
+     - ``load`` in the line allocator's free map (all) and the index's
+       ``empty`` term (control), both in ``u_slice2``
 
-The top's three and the slice's three on the index's ranks are not yet
-answered by a test.
+The draw also holds four mutants of the index's arrival ranks, which only
+the churn case of the victim run catches: an entry's rank update keyed to
+an inverted state bit (slice, and top in ``u_slice0``), a rank cleared by
+every other entry's insert (slice) and the released rank loaded without a
+free (slice control). In each of eight episodes the case stores 64
+one-pair out-of-order segments in every slice between in-sequence ones,
+with the egress stalled in 80% of cycles, so that entries wait for the
+drain while later segments are inserted and others are released. Spilling
+is then switched on, and 72 younger one-pair segments a slice keep every
+slice below LOW until all 64 have been spilled, each spill taking the
+oldest stored segment. Applied by hand to a copy of the RTL, each of the
+four mutants fails the run (9 to 465 errors) and the RTL passes it.
 
 Since the index keeps the registers of each entry apart (``g_entry``), a
 mutant can sit on one entry of one slice. The first draws on that RTL gave

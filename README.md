@@ -23,69 +23,54 @@ at its south end, ingress along the west channel and egress along the east chann
 
 ## Status
 
-Neither level of the present RTL is signed off, and the present RTL has no
-layout yet. Verification against the documents found defects, each mended
-in the RTL with a bench test (run record "RTL mends after verification, and
-random-flow traffic"): an out-of-order segment took the slice's in-sequence
-reserve while spilling was active, so clearing `SPILL_EN` could close the
-ingress for good; a slice read idle in `STATUS` while its segments waited
-in host memory; the register bridge loaded its reply again during a core
-reset; and the spill victim search could pass over the oldest resident
-segment, also where two segments had each stayed through more than 128
-later stores. The segment index now keeps each entry's exact arrival rank
-(the number of stored entries that arrived after it) in place of 8-bit
-stamps. The throughput target is measured with each segment's flow drawn at
-random; the egress merge grants the slice with the largest backlog first,
-each slice queues 16 drain jobs, and the tile carries 230.4 Gb/s in and
-230.2 out. The RTL changed at commits `132ec79`, `3834d0c`, `c8ffe0c`,
-`dc22ed9`, `cfba27f` and `255ae9e`.
+The last finished layouts of the tile are of the RTL of commit `c3bb7a4`:
+the seventh slice (SIGNOFF PASS, run record "Seventh routed slice", flow of
+commit `90eac1d`), its kit-update ECO (SIGNOFF PASS, run record "Kit-update
+ECO of the second routed slice") and the top of run row top-57 (SIGNOFF
+OPEN, open only on rows of the pending list, run record "Top budgets as
+sign-off reads them, and the closure round"). That RTL has four defects,
+and every one of them is in those layouts:
 
-The ninth slice is the layout of the present RTL (run record "Ninth
-slice", flow of commit `56bac0c`, run rows slice-75 to slice-80). It is
-154.44 x 121.50 um, routed in detail with no marker left, repaired on the
-routed database and given a closure round, which read +12.8 ps of setup at
-SS and +5.2 ps of hold at FF in the flow. Its whole sign-off run on that
-final database, with `--record`, read **SIGNOFF OPEN**: 27 checks pass and
-only the die-area goal stays open, in the pending list (18,764 um² against
-17,800). The register check pairs every register with the RTL once
-`u_index.freed`, which synthesis merges with `u_drain.entry_freed_before`,
-is listed as merged; the index's ranks behind it never changed in that
-check's random cycles, so their match with the RTL rests on the
-equivalence check and the bench on the final netlist. The slice's
-kit-update ECO on that database routed every net again (2.5 hours at four
-threads, +10.1 ps of setup at SS after its ban and repair, before the
-route); its route repair ran out of memory beside the other runs and was
-running again at this writing, so it has no sign-off yet.
+| defect in the RTL of `c3bb7a4` | effect | mended at |
+|---|---|---|
+| an out-of-order segment could take the slice's in-sequence reserve while spilling was active | clearing `SPILL_EN` then closed the ingress for good | `132ec79` |
+| `STATUS` read a slice idle while its segments waited in host memory | the documented `SPILL_BASE` change lost those segments | `3834d0c` |
+| the register bridge loaded its reply again during a core reset | a refused `FLOW_CMD` write could end OKAY, a read could return the reset value | `c8ffe0c` |
+| the spill victim search could pass over the oldest resident segment | spills out of arrival order | `132ec79`, `cfba27f`, `255ae9e` |
 
-The top on the ninth slice's views (run record "Top on the ninth slice")
-routed in detail with no violation and read -3.4 ps of setup at SS and
--1.3 ps of hold in the flow's extraction before its route repair, whose
-detailed route stopped twice in pin access and finished in its third
-session; its marker session was running at this writing. Its closure round, finish, sign-off and
-kit-update ECO are not done, so neither level is signed off and the tile
-has no layout of the present RTL.
+That RTL also has the older egress merge, so its finished top carries
+226.0 Gb/s in and 226.1 out with each segment's flow drawn at random, below
+the 230 Gb/s target (pending list).
 
-The layouts built before the RTL changes, from the RTL of commit
-`c3bb7a4`, no longer match the RTL: the seventh slice (SIGNOFF PASS, run
-record "Seventh routed slice", flow of commit `90eac1d`), its kit-update
-ECO (SIGNOFF PASS, run record "Kit-update ECO of the second routed slice")
-and the top of run row top-57 (SIGNOFF OPEN with 26 checks passed, open
-only on pending rows; run record "Top budgets as sign-off reads them, and
-the closure round"). Every ECO script in the tree runs on the present
-flow; the figures of those earlier ECOs are of commit `c3bb7a4`. In the
-table below the slice's layout figures are the ninth slice's; the top's
-are row top-57's.
+The present RTL (commit `255ae9e`, unchanged since) mends the four defects,
+each with a bench test (run record "RTL mends after verification, and
+random-flow traffic"). Its egress merge grants the slice with the largest
+backlog first and each slice queues 16 drain jobs (commit `dc22ed9`), so
+the RTL carries 230.4 Gb/s in and 230.2 out with random flows. The segment
+index keeps each entry's exact arrival rank in place of 8-bit stamps.
+
+The present RTL has no finished layout of the tile. Its slice layout is the
+ninth slice (run record "Ninth slice", flow of commit `56bac0c`, run rows
+slice-75 to slice-80), 154.44 x 121.50 um, whose whole sign-off run reads
+**SIGNOFF OPEN**, with only the die-area goal open (pending list, 18,764 um²
+against 17,800). The slice's kit-update ECO, the top on the ninth slice's
+views (run record "Top on the ninth slice"), the top's ECO and the hand-off
+views of this RTL are not finished, so neither the tile nor either ECO of
+this RTL is signed off.
+
+In the table below the slice's layout figures are the ninth slice's (present
+RTL) and the top's are row top-57's (RTL of `c3bb7a4`).
 
 Bench, model, mutant and coverage figures below come from the present RTL
 where they name commit `255ae9e`; timing rests on typical-only SRAM views.
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| throughput in and out, at least 230 Gb/s, flows spread evenly | 230.4 in, 230.2 out, each segment's flow drawn uniformly from all 512 (226.0 and 226.1 before the merge and job queue change) | bench run `test=workload` |
+| throughput in and out, at least 230 Gb/s, flows spread evenly | present RTL, which has no finished layout: 230.4 in, 230.2 out, each segment's flow drawn uniformly from all 512; finished top of row top-57 (RTL of `c3bb7a4`): 226.0 in, 226.1 out, below the target (open) | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
-| bench runs pass | 12 of 12, 16.3 s together (commit `255ae9e`) | `make bench` |
+| bench runs pass | 12 of 12, 15.6 s together at four threads (commit `501942b`) | `make bench` |
 | bench on the synthesized and final netlists | slice 24 of 24 (ninth slice); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | present RTL: slice 26 and 17 (86.7% and 85.0% in the ninth slice's sign-off run), top 29 and 18 (`make ci` at commit `255ae9e`) | whole `signoff run`, `signoff run --only mutants` |
+| mutants, 26 of 30 and 14 of 20 | present RTL and bench: slice 28 and 18, top 29 and 19 (commit `501942b`) | `signoff run --only bench,mutants` |
 | coverage, 90% of lines and branches | slice 99.8% and 99.0%, top 99.8% and 99.1% (commit `255ae9e`; the two lines never reached are the index's rank-overflow assertion, which no run trips) | `signoff run --only coverage` (in CI) |
 | RTL and final netlist match | slice passes with `u_index.freed` listed as merged by synthesis, 983 of 24,032 compare points on random cycles, in which the 910 registers behind it never changed (ninth slice); top passes (row top-57) | whole `signoff run` |
 | `clk_core` 900 MHz at SS, 5% OCV, setup | slice +12.8 ps (ninth slice); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
@@ -120,20 +105,26 @@ Misses under the three-attempt rule stand in `signoff/pending` with their
 figure and cause. In short:
 
 - Present RTL, not signed off: the ninth slice reads SIGNOFF OPEN on the
-  die-area goal alone; its kit-update ECO, the top's route repair, closure
-  round, finish and sign-off, the top's ECO, the hand-off views and `make
-  signoff` end to end are not finished on this RTL (see Status).
-- Arrival ranks cost the slice 8,000 cells at synthesis (41,733 against
-  33,915 with 8-bit stamps) and raise its SLVT share there from 17.3% to
-  25.4%; each entry compares its rank with the released entry's.
+  die-area goal alone; its kit-update ECO, the top's layout and sign-off,
+  the top's ECO, the hand-off views and `make signoff` end to end are not
+  finished on this RTL (see Status). The finished layouts are of the RTL of
+  `c3bb7a4` and hold the four defects listed there.
+- Arrival ranks cost the slice 7,818 cells at synthesis (41,733 against
+  33,915 with 8-bit stamps); each entry compares its rank with the
+  released entry's. The synthesized slice is 17.5% SLVT.
 - Reserve: with spilling on, out-of-order segments that arrive faster than
   the spills free pairs are now dropped (`CNT_DROP_FULL`) where the input
   was held before. The bench sends a dropped head again after 300 quiet
   cycles, and a copy judged late or duplicate while its segment had not
   left may trade one count between the late, duplicate and full drops,
   since the ports do not show which copy the slice kept.
-- Throughput: 230.4 Gb/s in and 230.2 out over 40,000 cycles, with the
-  lines in flight growing by 24 to 80 over the window, so a longer run
+- Throughput: the finished top (row top-57, RTL of `c3bb7a4`) carries
+  226.0 Gb/s in and 226.1 out with random flows, below the 230 Gb/s
+  target. In that RTL the egress merge serves the slices in plain round
+  robin and each slice queues eight drain jobs, so a busy slice fills its
+  job queue and holds the one ingress stream for all four. The present RTL, which has no
+  finished layout, carries 230.4 in and 230.2 out over 40,000 cycles, with
+  the lines in flight growing by 24 to 80 over the window, so a longer run
   would settle at the egress figure (230.0 to 230.3); 256-byte segments
   read 230.1 out. Every slice now queues 16 drain jobs, which takes its
   flops from 7,537 to 7,996 against the plan's 7,600.
@@ -161,16 +152,10 @@ figure and cause. In short:
 - Clock insertion in the slice is 381 ps at SS (the port registers' mean,
   seventh pass) against an aim of about 250 ps (specification, section Clock
   trees).
-- Mutants that survive the bench on the present RTL (`make ci` at commit
-  `255ae9e`): slice 0, 3, 19 and 20 (all) and 90, 104 and 109 (control);
-  top 9 and 93 (as before) and 102. Four are new and sit in the index's
-  ranks: an entry's rank update keyed to a wrong state bit (slice 0, top
-  102), a rank cleared by every other entry's insert (slice 19), and the
-  released rank loaded in the wrong cycles (slice 90). No bench run puts
-  the oldest resident segment on those entries with spills under way while
-  other entries drain, so they are not yet answered by a test. The earlier
-  ones are those that the specification (section Surviving mutants)
-  discusses and the top's two in `u_slice2`.
+- Mutants that survive the bench on the present RTL (`signoff run --only
+  bench,mutants` at commit `501942b`): slice 3 and 20 (all) and 104 and
+  109 (control), top 9 and 93, in `u_slice2`. The specification (section
+  Surviving mutants) discusses each.
 - Kit-update ECO: its `[frozen]` tables keep ports, pins, pin order,
   outline, placement and the clock tree with no exceptions. On the seventh
   slice its sign-off passes (30 checks, `--record`). Its route repair holds
