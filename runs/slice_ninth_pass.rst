@@ -152,3 +152,28 @@ placed cells, utilization      47,384, 59.4%
 mutants (all, control)         86.7%, 85.0%
 coverage (lines, branches)     99.8%, 99.0%
 ============================== ===================
+
+The flow run again on a new build machine
+=========================================
+
+The build folder was lost with its machine, so the slice was run again
+from synthesis with ``make pnr-slice THREADS=8`` on the flow of commit
+``56bac0c``. Every stage gave the figures above (placement +77.1 ps, global
+route -5.2 ps and +0.7 ps, detailed route 17,980 markers in its first
+round and none at its end, -33.1 ps extracted, final +12.8 ps and +5.2 ps),
+so the run repeats at eight threads. It took 72 minutes from synthesis to
+the views, the detailed route 26 of them.
+
+Its whole sign-off run with ``--record`` (signoff 1.6d) read SIGNOFF OPEN
+with 27 checks passing and only the die-area goal open, and wrote the same
+figures to the record. The register check now proves every register's
+next state equal to the RTL (7,736 of 7,736, and 392 of 392 outputs), where
+the earlier run compared on random cycles in which the ranks never
+changed:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 2111 s
+   PASS  mutants      2 of 2 items passed, 2338 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   SIGNOFF OPEN raq_slice (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record

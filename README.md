@@ -72,7 +72,7 @@ where they name commit `255ae9e`; timing rests on typical-only SRAM views.
 | bench on the synthesized and final netlists | slice 24 of 24 (ninth slice); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
 | mutants, 26 of 30 and 14 of 20 | present RTL and bench: slice 28 and 18, top 29 and 19 (commit `501942b`) | `signoff run --only bench,mutants` |
 | coverage, 90% of lines and branches | slice 99.8% and 99.0%, top 99.8% and 99.1% (commit `255ae9e`; the two lines never reached are the index's rank-overflow assertion, which no run trips) | `signoff run --only coverage` (in CI) |
-| RTL and final netlist match | slice passes with `u_index.freed` listed as merged by synthesis, 983 of 24,032 compare points on random cycles, in which the 910 registers behind it never changed (ninth slice); top passes (row top-57) | whole `signoff run` |
+| RTL and final netlist match | slice: 392 of 392 outputs and 7,736 of 7,736 registers' next states proved equal to the RTL, with `u_index.freed` listed as merged by synthesis (ninth slice, sign-off run of this writing); top passes (row top-57) | whole `signoff run` |
 | `clk_core` 900 MHz at SS, 5% OCV, setup | slice +12.8 ps (ninth slice); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
 | hold at every corner | slice +5.2 ps at FF, +8.5 ps at TT, +14.9 ps at SS (ninth slice); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
 | registers on port paths within 55.6 ps of their mean | slice 36.7 ps at SS, the clocks check passes (ninth slice); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
