@@ -56,7 +56,11 @@ slice-75 to slice-80), 154.44 x 121.50 um, whose whole sign-off run reads
 against 17,800). The slice's kit-update ECO, the top on the ninth slice's
 views (run record "Top on the ninth slice"), the top's ECO and the hand-off
 views of this RTL are not finished, so neither the tile nor either ECO of
-this RTL is signed off.
+this RTL is signed off. At this writing the slice's ECO has a final
+database that reads -6.0 ps of setup at SS with one router marker and no
+banned cell (run record "Kit-update ECO of the second routed slice",
+section "ECO of the ninth slice"), not signed off, and the top on the
+ninth slice's views is in the closure round of its route repair.
 
 In the table below the slice's layout figures are the ninth slice's (present
 RTL) and the top's are row top-57's (RTL of `c3bb7a4`).
