@@ -19,9 +19,11 @@ endef
 # Sessions of one script of the repair on the routed database, again with each pin that stopped
 # the router in pin access (DRT-1231 ends the session) listed for its net to be routed again, at
 # most three sessions: $(1) level, $(2) extra settings, $(3) script and log name, $(4) the
-# stage's folder (build/$(1) if empty)
+# stage's folder (build/$(1) if empty), $(5) a list of pins known to stop it, which the first
+# session already takes
 define routed_sessions
 	@rm -f $(or $(4),build/$(1))/$(3)_clear.txt
+	$(if $(5),@sed -e '/^#/d' -e '/^$$/d' $(5) > $(or $(4),build/$(1))/$(3)_clear.txt)
 	@for attempt in 1 2 3; do \
 	  echo "$(3) of $(1), session $$attempt, log in $(or $(4),build/$(1))/$(3).log"; \
 	  LEVEL=$(1) BUILD=$(or $(4),build/$(1)) NETLIST=build/$(1)/synth.v SDC=constraints/$(1).func.sdc \
@@ -39,10 +41,11 @@ endef
 # The repair on the routed database; where the level moves the changed cells off the router's
 # markers in a session of its own, route_repair.tcl leaves route_repair_dr.odb for
 # route_markers.tcl, which otherwise ends at once. $(3) is the stage's folder, which holds its
-# route.odb and route.slow.spef (build/$(1) if empty).
+# route.odb and route.slow.spef (build/$(1) if empty); $(4) lists the pins known to stop the
+# repair's detailed route in pin access.
 define route_repair_stage
 	@rm -f $(addprefix $(or $(3),build/$(1))/,route_repair_dr.odb route_repaired.odb route_repair_open.txt)
-	$(call routed_sessions,$(1),$(2),route_repair,$(3))
+	$(call routed_sessions,$(1),$(2),route_repair,$(3),$(4))
 	$(call routed_sessions,$(1),$(2),route_markers,$(3))
 	$(call routed_sessions,$(1),$(2),route_opens,$(3))
 	@test -f $(or $(3),build/$(1))/route_repaired.odb || { echo "route_repair of $(1) wrote no route_repaired.odb"; exit 1; }
@@ -201,7 +204,7 @@ build/raq_top/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_top/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_opens.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_opens.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_top_route_repair.tcl flow/pnr/corners.tcl $(TOP_ROUTE_CLEAR))
 
 build/raq_top/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)
@@ -302,9 +305,12 @@ build/raq_top/global_route.odb: build/raq_top/cts.odb build/raq_top/global_route
 build/raq_top/route.odb: build/raq_top/global_route.odb build/raq_top/detail_route.inputs
 	$(call pnr_stage,raq_top,detail_route,detail_route,$(TOP_VIEWS))
 
+# Pins that stopped the top's route repair in pin access on the same netlist and views, one
+# session each, taken by its first session
+TOP_ROUTE_CLEAR := flow/pnr/raq_top_route_repair_clear.txt
 build/raq_top/route_repaired.odb: build/raq_top/route.odb build/raq_top/route_repair.inputs
 	$(call pnr_stage,raq_top,route_extract,extract,DB=route $(TOP_VIEWS))
-	$(call route_repair_stage,raq_top,$(TOP_VIEWS))
+	$(call route_repair_stage,raq_top,$(TOP_VIEWS),,$(TOP_ROUTE_CLEAR))
 
 # The top's closure round: the same repair once more, on the repaired database with the
 # parasitics that its last session extracted, for the misses that the repair's own routes left.

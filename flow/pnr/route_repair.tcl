@@ -96,14 +96,20 @@ global_route -end_incremental -allow_congestion -verbose \
 guide_unrouted_nets $guide
 
 # Pins that stopped an earlier session of this stage in pin access (DRT-1231, which ends the
-# session from inside the router) lose their nets' wires, so that the router takes them again.
-# The session before repeats the same repair, since the thread count is fixed.
+# session from inside the router), or that the level lists as known to stop it, lose their nets'
+# wires, so that the router takes them again. The session before repeats the same repair, since
+# the thread count is fixed.
 set clear_file $::env(BUILD)/route_repair_clear.txt
 if {[file exists $clear_file]} {
   set file [open $clear_file]
   foreach pin [split [string trim [read $file]] \n] {
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      # A list written by hand may give a bit of a register's name without its escapes
+      set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+    }
     if {$inst eq "NULL"} {
       utl::error FLW 97 "no instance for pin $pin"
     }
