@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 
 KIT_UPDATE := build/kit_update
 ECO_TRIAL := build/eco_trial
-ECO_THREADS := $(shell t=$(THREADS); echo $$(( t < 4 ? t : 4 )))
+ECO_THREADS := $(shell t=$(THREADS); echo $$(( t < 6 ? t : 6 )))
 
 # The trial reads a level's database as it stands and never rebuilds it. It starts from the
 # routed database, and ECO_STAGE=cts runs it on the tree's database instead.
@@ -142,7 +142,8 @@ endef
 # The ECO of each level runs as five sessions: ban, repair and route of the frozen database
 # (eco.tcl, to routed.odb), extraction of the routed wires, repair on the routed database and its
 # detailed route (route_repair.tcl, to route_repair_dr.odb), the move off the router's markers
-# (route_markers.tcl, to route_repaired.odb), and fill with the final views and report (finish.tcl)
+# (route_markers.tcl, to route_repaired.odb), and fill with the final views and report (finish.tcl).
+# The slice repeats the extraction, the repair and the move once more as its closure round.
 ECO_SETTINGS = FROZEN_SPEF=$(ECO_FROZEN)/$(1)/final.slow.spef RC_SPEF=$(2)/frozen_new_rc.spef \
   REROUTE=$(if $(filter raq_top,$(1)),$(ECO_TOP_REROUTE),$(ECO_REROUTE))
 
@@ -164,8 +165,25 @@ $(ECO_SLICE)/route_repaired.odb: $(ECO_SLICE)/routed.slow.spef flow/eco/route_re
 	$(call eco_session,raq_slice,$(ECO_SLICE),route_repair,$(ECO_SLICE)/routed.odb,SPEF=$<,$(ECO_SLICE)/route_repair_dr.odb)
 	$(call eco_session,raq_slice,$(ECO_SLICE),route_markers,$(ECO_SLICE)/route_repair_dr.odb)
 
-$(ECO_SLICE)/final.odb: $(ECO_SLICE)/route_repaired.odb flow/eco/finish.tcl flow/pnr/raq_slice_route_repair.tcl
-	$(call eco_session,raq_slice,$(ECO_SLICE),finish,$<)
+# The slice's closure round: the same repair once more, on the repaired database with the derived
+# rules' extraction of it, in a folder of its own, as the flow's closure round does. On the ninth
+# slice's ECO the repair read +10.1 ps of setup at SS, with the nets that it changed estimated, and
+# the finishing stage's extraction read -6.0 ps (run record "Kit-update ECO of the second routed
+# slice", section "ECO of the ninth slice").
+ECO_SLICE_CLOSURE := $(ECO_SLICE)/closure
+
+$(ECO_SLICE_CLOSURE)/routed.slow.spef: $(ECO_SLICE)/route_repaired.odb
+	$(call eco_extract,$<,$@,$(ECO_SLICE_CLOSURE)/routed_extract.log)
+
+$(ECO_SLICE_CLOSURE)/route_repaired.odb: $(ECO_SLICE_CLOSURE)/routed.slow.spef flow/eco/route_repair.tcl \
+  flow/eco/route_markers.tcl flow/eco/route_procs.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl \
+  flow/pnr/raq_slice_route_repair.tcl
+	@cp $(ECO_SLICE)/eco_figures.tcl $(ECO_SLICE_CLOSURE)/eco_figures.tcl
+	$(call eco_session,raq_slice,$(ECO_SLICE_CLOSURE),route_repair,$(ECO_SLICE)/route_repaired.odb,SPEF=$< CLOSURE=1,$(ECO_SLICE_CLOSURE)/route_repair_dr.odb)
+	$(call eco_session,raq_slice,$(ECO_SLICE_CLOSURE),route_markers,$(ECO_SLICE_CLOSURE)/route_repair_dr.odb)
+
+$(ECO_SLICE)/final.odb: $(ECO_SLICE_CLOSURE)/route_repaired.odb flow/eco/finish.tcl flow/pnr/raq_slice_route_repair.tcl
+	$(call eco_session,raq_slice,$(ECO_SLICE),finish,$<,CLOSURE_DIR=$(ECO_SLICE_CLOSURE))
 	@cat $(ECO_SLICE)/eco.rpt
 
 # The top's ECO times the slices by the ECO'd slice's views

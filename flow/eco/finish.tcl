@@ -5,6 +5,14 @@ set figures $out/finish_figures.tcl
 file delete $out/final.odb $out/eco.rpt $out/start_cells_changed.txt $figures
 source $out/eco_figures.tcl
 source $out/route_repair_figures.tcl
+# A level with a closure round (CLOSURE_DIR) adds that round's rows and report lines
+if {[info exists ::env(CLOSURE_DIR)]} {
+  set closure_figures $::env(CLOSURE_DIR)/route_repair_figures.tcl
+  if {![file exists $closure_figures]} {
+    utl::error FLW 111 "no closure round figures in $closure_figures"
+  }
+  source $closure_figures
+}
 
 note "finish on $::env(DB)"
 open_database $::env(DB) later

@@ -38,7 +38,13 @@ set figures $out/route_repair_figures.tcl
 file delete $out/route_repair_dr.odb $out/route_repaired.odb $out/final.odb $figures
 source $out/eco_figures.tcl
 
-note "route repair on $::env(DB)"
+# The closure round (CLOSURE=1) is this repair once more, on the repaired and routed database with
+# the parasitics extracted from it, in a folder of its own; its rows are named apart
+set closure [expr {[info exists ::env(CLOSURE)] && $::env(CLOSURE)}]
+lassign [expr {$closure ? {repaired closure "closure round"} : {routed route_repair "route repair"}}] \
+  routed_row repair_row round_name
+
+note "$round_name on $::env(DB)"
 # Derived layer RC for the nets that repair changes. They are estimated from placement, and the
 # derived rules' extraction replaces that estimate on every net until repair changes it. Without
 # an estimate, repair times its nets by wire load models (EST-0027), which carry no wire: on the
@@ -55,9 +61,9 @@ open_database $::env(DB) {
 }
 remove_fillers
 set clock_wires [clock_nets]
-measure routed
+measure $routed_row
 set ::env(BUILD) $out
-report_worst_paths routed 10
+report_worst_paths $routed_row 10
 
 if {!$route_repair} {
   note "no repair on the routed database of $::env(LEVEL)"
@@ -180,7 +186,7 @@ if {"hold" in $route_repair_steps} {
   repair_hold $route_hold_margin
 }
 check_banned "route repair"
-measure route_repair
+measure $repair_row
 
 # New cells keep a site from their neighbours. On the fourth slice's ECO both router markers
 # that outlasted two reroutes were shorts at the pins of new cells abutting others.
@@ -203,7 +209,7 @@ note "detailed route done, $retries routes again after DRT-1231, [marker_count $
 # session whose router had routed before, and cleared in one that had only run pin access.
 keep set ::route_repair_routed 1
 keep set ::masters_before $masters_before
-keep set ::route_repair_summary "route repair ([join $route_repair_steps {, }]): [llength $held_nets] nets held\
+keep set ::route_repair_summary "$round_name ([join $route_repair_steps {, }]): [llength $held_nets] nets held\
   out of setup repair, $detour_buffers of them buffered for slew, $changed cells new, resized or moved,\
   $rerouted nets routed again"
 keep set ::start_cells_moved_count [llength $start_cells_moved]
