@@ -177,3 +177,12 @@ changed:
    PASS  mutants      2 of 2 items passed, 2338 s
    OPEN  goals        0 of 1 items passed, 0 s
    SIGNOFF OPEN raq_slice (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The build folder was lost with its machine once more, and ``make
+pnr-slice THREADS=8`` on the flow of commit ``909b1e5`` (the slice's
+stages unchanged since ``56bac0c``) again gave every figure above: global
+route -324.4 ps before repair and -5.2 ps and +0.7 ps after it, detailed
+route at 0 markers, -33.1 ps extracted, route repair and closure round
++12.8 ps at SS and +5.2 ps at FF. That machine was slower: 152 minutes from
+synthesis to the views, 51 of them in the detailed route, with a CI run
+beside the first hour.

@@ -77,3 +77,33 @@ detailed route finished with four router markers, and the session that
 moves off them was running when this record was written, so the route
 repair, the closure round, the finish and the top's sign-off have no
 figures yet.
+
+Run again on a new build machine
+================================
+
+The build folder was lost with its machine. The slice was run again from
+synthesis and repeated every figure (record "Ninth slice"), and ``make
+pnr-top THREADS=8`` ran the top from synthesis on its views, on the flow of
+commit ``909b1e5`` with one change: the two pins that stopped the route
+repair's detailed route in pin access above are now listed in
+``flow/pnr/raq_top_route_repair_clear.txt``, and the first session of the
+repair takes their nets' wires off, as the third session did before.
+
+Every figure up to the route repair repeated: the trunk built no chain
+stage (top registers at 498.8 ps, slices at 125.0 + 359.8 ps), the tree
+read +10.7 ps and +9.1 ps, the global route -24.3 ps before its setup
+repair and +6.3 ps after it with -3.0 ps of hold at FF, and the detailed
+route ended with no violation (16,041, 3,373, 2,419, 120 and 0) and
+491,164 um of wire, -3.4 ps of setup at SS and -1.3 ps of hold in the
+flow's extraction, as on row top-62. From the floorplan to the end of the
+detailed route took 117 minutes at eight threads, 77 of them in the
+detailed route, beside the slice's ECO at six threads.
+
+The route repair's first session made the same repair (305 slew misses,
+150 cells resized and 37 buffers; 71 hold buffers for 71 endpoints; 258
+cells new, resized or moved, 518 nets routed again and 413 more over the
+changed cells), took the two listed pins' nets (``net6285`` and
+``_00561_``) off, and its detailed route went past pin access. That route
+was in its iterations when this record was written (13,699, 675 and 306
+violations after the first three), so the route repair, its closure round, the finishing stage and
+the top's sign-off have no figures yet.

@@ -56,11 +56,18 @@ slice-75 to slice-80), 154.44 x 121.50 um, whose whole sign-off run reads
 against 17,800). The slice's kit-update ECO, the top on the ninth slice's
 views (run record "Top on the ninth slice"), the top's ECO and the hand-off
 views of this RTL are not finished, so neither the tile nor either ECO of
-this RTL is signed off. At this writing the slice's ECO has a final
-database that reads -6.0 ps of setup at SS with one router marker and no
-banned cell (run record "Kit-update ECO of the second routed slice",
-section "ECO of the ninth slice"), not signed off, and the top on the
-ninth slice's views is in the closure round of its route repair.
+this RTL is signed off. The build of both was lost with its machine and
+run again from synthesis on the flow of commit `909b1e5`: the ninth slice
+repeated every figure, and the top on its views repeated every figure of
+run rows top-60 to top-62 (detailed route with no violation, -3.4 ps of
+setup at SS). At this writing the top is in the detailed route of its route
+repair, whose first session now takes the two pins that stopped it in pin
+access before, and the slice's ECO, which now ends its repair with a
+closure round (its finishing stage read -6.0 ps at SS without one), is in
+the same stage; neither has a final database or a sign-off run (run
+records "Top on the ninth slice" and "Kit-update ECO of the second routed
+slice", sections "Run again on a new build machine" and "The ninth slice's
+ECO again, with a closure round").
 
 In the table below the slice's layout figures are the ninth slice's (present
 RTL) and the top's are row top-57's (RTL of `c3bb7a4`).
@@ -166,8 +173,12 @@ figure and cause. In short:
   the nets whose routes run well over their placement estimate out of setup
   repair: a touched net loses its extracted parasitics for an estimate that
   does not see the route round a data macro, and on the fifth slice that
-  turned +11.0 ps at the estimate into -40.1 ps extracted. Sign-off reads
-  the ECO'd slice's setup 12.4 ps under the ECO's own final figure, not
+  turned +11.0 ps at the estimate into -40.1 ps extracted. On the ninth
+  slice the repair read +10.1 ps with its changed nets estimated and the
+  finishing stage -6.0 ps extracted, so the slice's ECO now repeats the
+  repair once on the extracted repaired database (a closure round), not
+  yet run to its end. On the seventh slice sign-off read the ECO'd slice's
+  setup 12.4 ps under the ECO's own final figure, not
   looked into; the slices' ECO sessions still read the SDC before their
   parasitics, the order that put the top's flow 48.7 ps off sign-off at one
   output, and whether that is the whole difference was not checked. The
