@@ -57,7 +57,7 @@ against 17,800). The slice's kit-update ECO, the top on the ninth slice's
 views (run record "Top on the ninth slice"), the top's ECO and the hand-off
 views of this RTL are not finished, so neither the tile nor either ECO of
 this RTL is signed off. The build of both was lost with its machine and
-run again from synthesis on the flow of commit `909b1e5`: the ninth slice
+run again from synthesis on the flow of commit `3da2b38`: the ninth slice
 repeated every figure, and the top on its views repeated every figure of
 run rows top-60 to top-62 (detailed route with no violation, -3.4 ps of
 setup at SS). At this writing the top is in the detailed route of its route
