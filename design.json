@@ -69,7 +69,7 @@
       "+test=latency",
       "+test=window",
       "+test=spill,victim_age",
-      "+test=host_idle,refill",
+      "+test=host_idle,refill,spill_carry",
       "+test=axi_faults",
       "+test=flow_cmd",
       "+test=regs",

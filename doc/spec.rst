@@ -656,8 +656,13 @@ frees in the same cycle. Each counterexample is to become a bench case.
 The self-checking top-level testbench is written from this specification and
 the portumna-raq interface, against the Python reference model. Its twelve
 runs are workload, latency, window, spill with victim_age, host_idle with
-refill, axi_faults, flow_cmd, regs, full with spill_clear, bridge_reset with
-reset, and random with seeds 1 and 2. A run that names two tests resets both
+refill and spill_carry, axi_faults, flow_cmd, regs, full with spill_clear,
+bridge_reset with reset, and random with seeds 1 and 2. spill_carry writes a
+``SPILL_BASE`` whose slot index field makes the add of the slot index carry
+for slices 2 and 3 and not for slices 0 and 1, with the carry running through
+both halves of the registered upper increment, and checks every spill and
+refill address against ``SPILL_BASE`` plus the key times 512; the other runs'
+bases never carry. A run that names several tests resets both
 clock domains between them, because sign-off takes at most twelve runs. The workload run measures
 throughput with in-sequence segments of 64 to 256 bytes back to back, each
 from a flow drawn uniformly at random from all 512, ``out_ready`` held high

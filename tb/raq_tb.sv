@@ -3291,6 +3291,60 @@ module raq_tb;
 
   // Refill: a long spilled job with slow reads while the other slices carry traffic, a job with a
   // spilled tail under stalled egress, and reads returning long after the slice went idle
+  // Slot addresses whose add of the slot index carries into the base's upper bits. SPILL_BASE is
+  // 0x1234_5fff_ff80_0000: its index field (bits 9 to 23) holds 0x4000, so the keys of slices 2
+  // and 3 carry out of it and those of slices 0 and 1 do not, and bits 24 to 43 are all ones, so
+  // the carry runs through both halves of the base's upper increment into bit 44. On each slice a
+  // run of ten segments of one flow waits behind a hole until its last segment is spilled, and the
+  // hole's fill takes the spilled segments back by refill. The AXI slave checks every AW and AR
+  // address against SPILL_BASE + key x 512; the test fails unless spills were written both with
+  // the carry and without it.
+  task automatic test_spill_carry();
+    int carried;
+    int plain;
+    longint first_cycle;
+    watchdog_cycles = 60000;
+    first_cycle = cycle;
+    wait_init();
+    reg_write(REG_WATERMARK, 32'h0000_1410);
+    reg_write(REG_SPILL_BASE_LO, 32'hff80_0000);
+    reg_write(REG_SPILL_BASE_HI, 32'h1234_5fff);
+    reg_write(REG_CTRL, 32'h3);
+    $display("TRACE CFG %0d spill 1", cycle);
+    for (int s = 0; s < SLICES; s++) begin
+      logic [8:0] a;
+      a = flow_id(s, 1);
+      for (int i = 1; i <= 10; i++) begin
+        send(a, 24'(i), 256);
+      end
+      next_send[a] = 24'd11;
+      force_spill(a, 24'd10, 20, 120);
+      send(a, 24'd0, 256);
+      wait_left(a, 24'd10);
+      fill_holes();
+      drain();
+    end
+    carried = 0;
+    plain = 0;
+    foreach (aw_seen[address]) begin
+      if (aw_seen[address] < first_cycle) begin
+        continue;
+      end
+      if (address[63:44] != spill_base[63:44]) begin
+        carried++;
+      end else if (address[63:24] == spill_base[63:24]) begin
+        plain++;
+      end
+    end
+    if (carried == 0 || plain == 0) begin
+      fail($sformatf("spill base carry: %0d spill writes with the index carry and %0d without, each needs one",
+                     carried, plain));
+    end else begin
+      note($sformatf("spill base carry: %0d spill writes with the index carry, %0d without", carried, plain));
+    end
+    check_counters();
+  endtask
+
   task automatic test_refill();
     logic [8:0] a;
     logic [8:0] d;
@@ -3822,6 +3876,7 @@ module raq_tb;
         "bridge_reset": test_bridge_reset();
         "spill_clear": test_spill_clear();
         "victim_age": test_victim_age();
+        "spill_carry": test_spill_carry();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
