@@ -183,13 +183,13 @@ build/raq_slice/cts.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/cts.tcl flow/pnr/clock_sides.tcl flow/pnr/clock_places.tcl flow/pnr/port_clocks.tcl flow/pnr/raq_slice_backend.tcl)
 
 build/raq_slice/global_route.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/global_route.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/global_route.tcl flow/pnr/corners.tcl flow/pnr/clock_slew.tcl)
 
 build/raq_slice/detail_route.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/detail_route.tcl)
 
 build/raq_slice/route_repair.inputs: pnr-fingerprint
-	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_opens.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl)
+	$(call stage_inputs,flow/pnr/extract.tcl flow/pnr/route_repair.tcl flow/pnr/route_markers.tcl flow/pnr/route_opens.tcl flow/pnr/route_whole.tcl flow/pnr/repair_routed.tcl flow/pnr/raq_slice_route_repair.tcl flow/pnr/corners.tcl flow/pnr/clock_slew.tcl)
 
 build/raq_slice/finish.inputs: pnr-fingerprint
 	$(call stage_inputs,flow/pnr/finish.tcl flow/pnr/corners.tcl)

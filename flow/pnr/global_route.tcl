@@ -48,6 +48,7 @@ estimate_parasitics -global_routing
 report_worst_paths global_route_unrepaired 10
 report_worst_slack -min -digits 1
 report_corner_slack global_route_unrepaired
+
 if {$groute_repair} {
   global_route -start_incremental -allow_congestion
   repair_design
@@ -75,6 +76,25 @@ if {$groute_repair && [info exists groute_setup_last] && $groute_setup_last} {
   global_route -end_incremental -allow_congestion -verbose \
     -guide_file $::env(BUILD)/route.guide
   estimate_parasitics -global_routing
+}
+
+# Clock-net slew to the level's target at the route's estimate (clock_slew.tcl), in ps. Each round
+# routes the changed nets again and estimates them from their new routes, since a repeater's nets
+# have no route before it. It comes after the timing repair: a cell that a script changes leaves the
+# estimator's parasitics invalid, and the resizer's next command stops on it (EST-0104, seen when
+# this repair came first); the routed repair sees the arrivals that it moves.
+if {[info exists clock_slew_targets] && [dict exists $clock_slew_targets global_route]} {
+  source flow/pnr/clock_slew.tcl
+  set target [dict get $clock_slew_targets global_route]
+  for {set round 0} {$round < 3 && [llength [clock_slew_over $target]] > 0} {incr round} {
+    global_route -start_incremental -allow_congestion
+    repair_clock_slew $target global_route
+    detailed_placement -max_displacement $legalize_displacement
+    global_route -end_incremental -allow_congestion -verbose -guide_file $::env(BUILD)/route.guide
+    estimate_parasitics -global_routing
+  }
+  utl::info FLW 185 [format "global_route: %d clock nets over %.0f ps after the clock repair" \
+    [llength [clock_slew_over $target]] $target]
 }
 
 report_worst_paths global_route 10

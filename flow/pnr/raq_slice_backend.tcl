@@ -29,6 +29,17 @@ set port_clock_buffer BUFx2_ASAP7_75t_L
 # Legalization after repair, in um as x and y (the placer's default of 0 is 500 sites and 100 rows)
 set legalize_displacement 0
 
+# Clock-net slew (clock_slew.tcl), in ps at the worst corner loaded, by stage. The SDC holds
+# every pin of the clock network to 60 ps at every corner. The ninth slice, whose stages had no
+# such repair, had 19 clock-network pins over it at SS on its finished layout, worst 91.3 ps at
+# clkbuf_regs_1_clk_core_far0/A and 88.3 ps at clkbuf_leaf_11_clk/A, which read 87.5 and 84.0 ps
+# at TT: a slew that hardly moves between corners is made by the wire, not by its driver. The targets
+# leave 10% for the difference between each stage's estimate and the extraction after it. The
+# repair starts at the global route: at the tree, with a target of 48 ps at the placement
+# estimate, it sized six drivers and added a repeater and a driver copy, and the global route's
+# setup repair on that tree then stopped in the router (GRT-0228, an edge's usage at 65535).
+set clock_slew_targets {global_route 54 route 54}
+
 # Routing
 set routing_adjustment 0.25
 

@@ -6,7 +6,7 @@
 # endpoint (sout_ready into a clock gate's enable), and setup and hold together left six pins
 # over the slew limit on the routed wires (337 ps at u_drain.g_out[3].from_wdata_reg/D).
 set route_repair 1
-set route_repair_steps {design setup hold}
+set route_repair_steps {clock design setup hold}
 # On the fifth pass a 10 ps margin took 94 hold buffers on the input ports' paths into the pin
 # corner, and the route of their 231 nets there went from 141 markers to 608 in its last four
 # iterations; the margin is 5 ps, which sign-off reads about 1.6 ps lower (fourth pass)

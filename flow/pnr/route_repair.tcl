@@ -76,6 +76,16 @@ global_route -start_incremental -allow_congestion
 set setup_options [expr {[info exists route_repair_setup_options] ? $route_repair_setup_options : {}}]
 repair_steps $route_repair_steps $setup_margin $route_hold_margin 10 $setup_options
 
+# The step "clock" sizes clock drivers and adds repeaters or driver copies to the level's target,
+# in ps, at the routed parasitics (clock_slew.tcl). It comes after the resizer's steps, since a cell
+# that a script changes leaves the estimator's parasitics invalid and the resizer's next command
+# stops on it (EST-0104, seen at the clock tree and the global route); the hold step of the next
+# round, on parasitics extracted after this one, sees the arrivals that it moves.
+if {"clock" in $route_repair_steps} {
+  source flow/pnr/clock_slew.tcl
+  repair_clock_slew [dict get $clock_slew_targets route] route_repair
+}
+
 # Only new and resized cells are legalized, a site from their neighbours
 legalize_changed_cells $cells_before 1
 lassign [destroy_changed_wires $cells_before $pins_before] changed rerouted
