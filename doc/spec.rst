@@ -689,8 +689,12 @@ the sender inside that segment add their length.
 
 Scan shift, the four-state reset simulation, flat timing, utilization and
 channel widths, the SLVT share, idle against full-load power and clock slew
-are measured by the project's own scripts, on the placed layout in CI and on
-the routed layout with ``make own-checks-final``.
+are measured by the project's own scripts, on the placed layout with ``make
+own-checks`` and on the routed layout with ``make own-checks-final``; CI runs
+none of them. Clock slew is judged at every pin of the clock network, tree
+buffers and clock gates included, against the SDC's clock-path limit, in
+each mode at the slow, typical and fast corners, for the slice alone with its
+own SDC and for the top flat with its slices.
 
 Surviving mutants
 -----------------

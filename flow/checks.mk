@@ -25,6 +25,7 @@ CHECK_JOBS ?= 2
 .PHONY: slvt-share slvt-share-slice slvt-share-top slvt-share-case
 
 .PHONY: flat-timing flat-timing-case clock-slew clock-slew-case idle-power idle-power-case
+.PHONY: clock-slew-top clock-slew-slice clock-slew-case-top clock-slew-case-slice
 .PHONY: utilization utilization-slice utilization-top utilization-case
 
 own-checks: scan-shift reset-x slvt-share flat-timing clock-slew utilization idle-power
@@ -136,15 +137,29 @@ flat-timing-case: $(FLAT_VIEWS)
 	$(call expect_failure,$(PYTHON) scripts/flat_timing.py $(FLAT_ARGUMENTS) --modes func --corners slow \
 	  --extra-sdc $(FLAT_CASE) --out $(CHECKS)/cases/flat_timing,$(CHECKS)/cases/flat_timing.txt,$(FLAT_CASE))
 
-# Clock-pin slew against the SDC's clock-path limit, each mode at each corner
-clock-slew: $(FLAT_VIEWS)
+# Slew at every pin of the clock network against the SDC's clock-path limit, each mode at each
+# corner: the top flat with its slices, and the slice alone with its own SDC
+clock-slew: clock-slew-slice clock-slew-top
+
+clock-slew-top: $(FLAT_VIEWS)
 	$(call own_check,raq_top,clock_slew,$(PYTHON) scripts/clock_slew.py $(FLAT_ARGUMENTS) --jobs $(CHECK_JOBS) \
 	  --out $(CHECKS)/raq_top/clock_slew)
 
+clock-slew-slice: $(call VIEW_FILES,$(CHECK_SLICE_VIEWS))
+	$(call own_check,raq_slice,clock_slew,$(PYTHON) scripts/clock_slew.py --slice $(CHECK_SLICE_VIEWS) \
+	  --threads $(CHECK_THREADS) --jobs $(CHECK_JOBS) --out $(CHECKS)/raq_slice/clock_slew)
+
 SLEW_CASE := tests/cases/own_clock_slew_limit.sdc
-clock-slew-case: $(FLAT_VIEWS)
+SLICE_SLEW_CASE := tests/cases/own_clock_slew_limit_slice.sdc
+clock-slew-case: clock-slew-case-top clock-slew-case-slice
+
+clock-slew-case-top: $(FLAT_VIEWS)
 	$(call expect_failure,$(PYTHON) scripts/clock_slew.py $(FLAT_ARGUMENTS) --modes func --corners slow \
 	  --extra-sdc $(SLEW_CASE) --out $(CHECKS)/cases/clock_slew,$(CHECKS)/cases/clock_slew.txt,$(SLEW_CASE))
+
+clock-slew-case-slice: $(call VIEW_FILES,$(CHECK_SLICE_VIEWS))
+	$(call expect_failure,$(PYTHON) scripts/clock_slew.py --slice $(CHECK_SLICE_VIEWS) --threads $(CHECK_THREADS) \
+	  --modes func --corners typical --extra-sdc $(SLICE_SLEW_CASE) --out $(CHECKS)/cases/clock_slew_slice,$(CHECKS)/cases/clock_slew_slice.txt,$(SLICE_SLEW_CASE))
 
 # Utilization of each level, and the top's channels and middle column
 utilization: utilization-slice utilization-top

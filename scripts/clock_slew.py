@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock-pin slew of raq_top with its slices, flat, against the SDC's clock-path limit, by scripts/clock_slew.tcl."""
+"""Slew at every pin of the clock network of raq_top with its slices, flat, or of raq_slice alone (no --top),
+against the SDC's clock-path limit, by scripts/clock_slew.tcl; each mode at each corner, typical included."""
 
 import os
 import sys
@@ -43,7 +44,8 @@ def session(arguments, mode, corner):
 
 
 def main():
-    arguments = options(__doc__)
+    arguments = options(__doc__, slice_alone=True, corners=("slow", "typical", "fast"))
+    level = "raq_top" if arguments.top else "raq_slice"
     started = time.time()
     failures = []
     notes = []
@@ -62,7 +64,7 @@ def main():
         notes.append(f"reports in {arguments.out}; total {time.time() - started:.0f} s")
     except CheckError as error:
         failures.append(f"run: {error}")
-    finish("CLOCK SLEW raq_top", failures, notes)
+    finish(f"CLOCK SLEW {level}", failures, notes)
 
 
 if __name__ == "__main__":

@@ -1,4 +1,5 @@
-# raq_top linked flat with its four slices, with parasitics and one mode's SDC, for the flat checks (sta)
+# raq_top linked flat with its four slices, or raq_slice alone, with parasitics and one mode's SDC, for
+# the flat checks (sta)
 
 # The kit's message list is written for openroad, whose suppress_message is suppress_msg here
 proc suppress_message {tool id} {
@@ -7,21 +8,31 @@ proc suppress_message {tool id} {
 source flow/pnr/libs.tcl
 read_kit_liberty
 
-# Netlists and parasitics; every copy of the slice takes the slice's SPEF
+# Netlists and parasitics; every copy of the slice takes the slice's SPEF. Without a top netlist
+# the slice is linked alone, with its own SDC.
+set ::level [expr {[info exists ::env(TOP_NETLIST)] ? "raq_top" : "raq_slice"}]
 puts "FLAT LINK START"
 read_verilog $::env(SLICE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design raq_top
+if {$::level eq "raq_top"} {
+  read_verilog $::env(TOP_NETLIST)
+}
+link_design $::level
 puts "FLAT LINK END"
-set slices [get_cells -quiet u_slice*]
-if {[llength $slices] != 4} {
-  puts "FLAT FAIL [llength $slices] slice instances, not 4"
-  exit 1
+if {$::level eq "raq_top"} {
+  set slices [get_cells -quiet u_slice*]
+  if {[llength $slices] != 4} {
+    puts "FLAT FAIL [llength $slices] slice instances, not 4"
+    exit 1
+  }
 }
 puts "FLAT SPEF START"
-read_spef $::env(TOP_SPEF)
-foreach slice $slices {
-  read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+if {$::level eq "raq_top"} {
+  read_spef $::env(TOP_SPEF)
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
+} else {
+  read_spef $::env(SLICE_SPEF)
 }
 puts "FLAT SPEF END"
 
@@ -77,7 +88,7 @@ interp alias {} ::set_max_transition {} ::sta::set_max_transition
 
 set ::clock_tree_built 1
 puts "FLAT SDC START"
-read_sdc constraints/raq_top.$::env(MODE).sdc
+read_sdc constraints/$::level.$::env(MODE).sdc
 if {[info exists ::env(EXTRA_SDC)]} {
   read_sdc $::env(EXTRA_SDC)
 }

@@ -17,19 +17,24 @@ SHOWN_PATHS = 3
 
 
 def views(prefix, corner):
-    return {"netlist": f"{prefix}.v", "spef": f"{prefix}.{corner}.spef"}
+    # The kit's extraction rules have one corner: the typical corner times the slow corner's SPEF
+    return {"netlist": f"{prefix}.v", "spef": f"{prefix}.{'slow' if corner == 'typical' else corner}.spef"}
 
 
 def run_session(arguments, mode, corner, script):
-    """One sta session of a flat check; returns its output lines and run time."""
-    top = views(arguments.top, corner)
+    """One sta session of a flat check; returns its output lines and run time. Without --top the
+    session times the slice alone, with the slice's own SDC."""
     block = views(arguments.slice, corner)
-    for path in (top["netlist"], top["spef"], block["netlist"], block["spef"]):
+    paths = [block["netlist"], block["spef"]]
+    environment = {"MODE": mode, "CORNER": corner, "SLICE_NETLIST": block["netlist"], "SLICE_SPEF": block["spef"]}
+    if arguments.top:
+        top = views(arguments.top, corner)
+        paths += [top["netlist"], top["spef"]]
+        environment.update({"TOP_NETLIST": top["netlist"], "TOP_SPEF": top["spef"]})
+    for path in paths:
         if not os.path.isfile(path):
             raise CheckError(f"run: {mode} {corner}: no file {path}")
     log = os.path.join(arguments.out, f"{mode}.{corner}.log")
-    environment = {"MODE": mode, "CORNER": corner, "TOP_NETLIST": top["netlist"], "TOP_SPEF": top["spef"],
-                   "SLICE_NETLIST": block["netlist"], "SLICE_SPEF": block["spef"]}
     if arguments.extra_sdc:
         environment["EXTRA_SDC"] = arguments.extra_sdc
     seconds = run(["sta", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", script], log,
@@ -120,13 +125,15 @@ def guarded(work, arguments, mode, corner):
         return [text if text.startswith("run: ") else f"run: {mode} {corner}: {text}"], {}, 0.0
 
 
-def options(description):
+def options(description, slice_alone=False, corners=CORNERS):
     parser = argparse.ArgumentParser(description=description)
-    parser.add_argument("--top", required=True, help="path of the top's views without .v or .CORNER.spef")
+    parser.add_argument("--top", required=not slice_alone,
+                        help="path of the top's views without .v or .CORNER.spef" +
+                             ("; without it the slice is judged alone" if slice_alone else ""))
     parser.add_argument("--slice", required=True, help="path of the slice's views without .v or .CORNER.spef")
     parser.add_argument("--out", required=True, help="scratch folder of this run")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
-    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--corners", nargs="+", default=list(corners))
     parser.add_argument("--extra-sdc", help="constraints read after the mode's own")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=1, help="sessions at once")
