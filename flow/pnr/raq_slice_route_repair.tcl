@@ -11,3 +11,7 @@ set route_repair_steps {clock design setup hold}
 # corner, and the route of their 231 nets there went from 141 markers to 608 in its last four
 # iterations; the margin is 5 ps, which sign-off reads about 1.6 ps lower (fourth pass)
 set route_hold_margin 5
+# Nets left open by the repair's route are routed again in a session of their own
+# (route_opens.tcl): the closure round on the slice with the clock-slew repair left three nets
+# without any wire and no router marker
+set route_opens_session 1

@@ -69,29 +69,43 @@ proc legalize_changed_cells {states {padding 0}} {
 }
 
 # Nets whose loads the extraction left without parasitics: the router can stop short of a pin
-# and count no marker (sin_bytes[8] at u_slice0 on the top of row top-48)
+# and count no marker (sin_bytes[8] at u_slice0 on the top of row top-48), or leave a net that it
+# had no guide for without any wire and count no marker either (three nets of the slice's closure
+# round, whose wires the round had removed, while the incremental global route routed only the
+# two nets of its new hold buffers). A driver without parasitics counts when its net has a load;
+# a net without loads needs none.
 proc open_nets {} {
   with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
   }
   set nets {}
-  set partial 0
+  set section ""
+  set counts [dict create]
   foreach line [split $annotation \n] {
-    if {[regexp {^Found ([0-9]+) partially unannotated drivers\.$} $line -> count]} {
-      set partial 1
+    if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section $kind
+      dict set counts $kind $count
+      dict set counts "$kind read" 0
       continue
     }
-    if {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+    if {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+      dict incr counts "$section read"
       set pin [get_pins -quiet $driver]
       set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $driver]]}]
+      if {$section eq "unannotated"} {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+        if {$loads == 0} continue
+      }
       lappend nets [sta::sta_to_db_net $net]
     }
   }
-  if {!$partial} {
-    utl::error FLW 99 "no count of partially annotated drivers in the parasitic annotation report"
-  }
-  if {[llength $nets] != $count} {
-    utl::error FLW 100 "$count partially annotated drivers reported, [llength $nets] read"
+  foreach kind {unannotated "partially unannotated"} {
+    if {![dict exists $counts $kind]} {
+      utl::error FLW 99 "no count of $kind drivers in the parasitic annotation report"
+    }
+    if {[dict get $counts "$kind read"] != [dict get $counts $kind]} {
+      utl::error FLW 100 "[dict get $counts $kind] $kind drivers reported, [dict get $counts "$kind read"] read"
+    }
   }
   return $nets
 }
