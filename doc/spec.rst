@@ -703,7 +703,7 @@ The mutant checks of ``signoff`` leave a few survivors that no bench run
 catches. Mutants are named by their place and change, since their numbers
 move with the RTL. The figures here come from ``signoff run --only
 bench,mutants`` on the present RTL (commit ``255ae9e``) with the present
-bench. Both pass the bars of 26 of 30 mutants over all modules and 14 of 20
+bench (the CI run on commit ``7e3a293``). Both pass the bars of 26 of 30 mutants over all modules and 14 of 20
 in control logic.
 
 .. list-table::

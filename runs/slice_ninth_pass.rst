@@ -186,3 +186,75 @@ route at 0 markers, -33.1 ps extracted, route repair and closure round
 +12.8 ps at SS and +5.2 ps at FF. That machine was slower: 152 minutes from
 synthesis to the views, 51 of them in the detailed route, with a CI run
 beside the first hour.
+
+Tenth slice: clock-network slew
+===============================
+
+The ninth slice's finished layout, built from a clean checkout of commit
+``bdf4780`` and judged pin by pin over its clock network against the SDC's
+clock-path limit (60 ps at every corner) by a check outside this
+repository, whose figures were not reproduced here, had 19 pins over it at
+SS in each mode and 3 at TT and FF, worst
+``clkbuf_regs_1_clk_core_far0/A`` at 91.3 ps and ``clkbuf_leaf_11_clk/A``
+at 88.3 ps (87.5 and 84.0 ps at TT). Its sign-off passed, and the
+project's clock slew check judged the slice only inside the flat top. A
+slew that hardly changes between corners is made by the wire, not by the
+driver.
+
+The tenth slice keeps the ninth slice's synthesis, floorplan, placement
+and tree (the same figures: placement +77.1 ps, tree +8.5 ps, hold
++4.7 ps) and adds the clock-net slew repair of ``flow/pnr/clock_slew.tcl``
+(flow of commit ``3cf8531``) at the global route and on the routed
+database, each to 54 ps at the worst corner loaded. At the global route,
+after the timing repair, it put repeaters on three wire-bound nets of the
+``clk_core`` trunk (the port buffer's net and the delay-chain nets
+``delaynet_6_clk_core``, whose leaf load ``clkbuf_leaf_11_clk`` read
+102.4 ps there, and ``delaynet_42_clk_core``), each south of the data
+macro that the wire goes round; took the root buffer of the
+``c3_bitmap`` gate's tree from BUFx12f to BUFx24 and then gave it a copy
+for 8 of its 16 loads; and took that gate from ICGx1 to ICGx3. No clock
+net was left over 54 ps, and the route's estimate read +8.2 ps at SS and
++2.0 ps of hold at FF (run row slice-81). A first trial ran the repair at
+the tree as well, at 48 ps on the placement estimate; the global route's
+setup repair on that tree stopped in the router (GRT-0228), so the repair
+starts at the global route. Run before the timing repair at the global
+route, or after an edit without a new estimate, the resizer's next command
+stops on parasitics that the script's edits left invalid (EST-0104), so
+the clock repair comes after the resizer at each stage.
+
+The detailed route took 61 minutes at eight threads, with a CI run beside
+it, and ended with no marker (18,200, 2,985, 2,280, 78, 8, 8 and 0),
+345,181 um of wire; extracted it read -37.6 ps at SS (TNS -58.5 ps) and
++1.8 ps of hold at FF (run row slice-82). The route repair changed 19
+cells and routed 35 nets again, its first session stopped in pin access
+at ``free_pairs[27]_reg/SE`` and ``u_drain.g_line[5].line_q[103]_reg/SE``
+and the second passed, with no marker; its clock step found no clock net
+over 54 ps on the extracted parasitics; +8.8 ps at SS and -8.4 ps of hold
+at FF (run row slice-83). The closure round put in two hold buffers and
+removed the wires of five nets, and read +15.2 ps and +5.4 ps with no
+router marker, but three of the five nets (``_20088_``, ``_20123_`` and
+``net4366``) had no wire at all: the round's incremental global route
+routed only the two new nets, the three had no guide, and the detailed
+router counted no marker for them. The flow's check for open nets took
+only drivers whose parasitics miss some loads, not drivers with none.
+The slice's own clock slew check on those final views found them
+(``parasitics``: a driver with loads and no parasitics) and read the clock
+network at worst 51.9 ps at SS, 46.2 ps at TT and 44.8 ps at FF in both
+modes, at ``clkbuf_2_1__f__40185_/A``.
+
+The open-net check now takes both (``open_nets`` in
+``flow/pnr/repair_routed.tcl``) and the slice routes the open nets in a
+session of its own (``route_opens_session``); read on that final
+database it named the three nets. The closure round ran again from the
+route repair's database, which had no net without a wire and is kept
+(``make -o build/raq_slice/route_repaired.odb``).
+
+Routed again, that session removed the wires of 760 nets within 1 um of
+the three nets' pins and routed them from a new global route; its
+detailed route stopped in pin access at
+``u_index.g_entry[106].flow_q[1]_reg/SI`` and
+``u_index.g_entry[109].flow_q[5]_reg/D``, and the second session, which
+takes those two pins' nets as well, removed the wires of 1,628 nets round
+five nets and was in its marker rounds (2 markers, then 32 after the
+reroute of their region) at this writing. The tenth slice has no final
+database with every net routed, no views and no sign-off run yet.

@@ -50,27 +50,26 @@ the RTL carries 230.4 Gb/s in and 230.2 out with random flows. The segment
 index keeps each entry's exact arrival rank in place of 8-bit stamps.
 
 The present RTL has no finished layout of the tile. Its slice layout is the
-ninth slice (run record "Ninth slice", flow of commit `56bac0c`, run rows
-slice-75 to slice-80), 154.44 x 121.50 um, whose whole sign-off run reads
-**SIGNOFF OPEN**, with only the die-area goal open (pending list, 18,764 um²
-against 17,800). The slice's kit-update ECO, the top on the ninth slice's
-views (run record "Top on the ninth slice"), the top's ECO and the hand-off
-views of this RTL are not finished, so neither the tile nor either ECO of
-this RTL is signed off. The build of both was lost with its machine and
-run again from synthesis on the flow of commit `3da2b38`: the ninth slice
-repeated every figure, and the top on its views repeated every figure of
-run rows top-60 to top-62 (detailed route with no violation, -3.4 ps of
-setup at SS). At this writing the top is in the detailed route of its route
-repair, whose first session now takes the two pins that stopped it in pin
-access before, and the slice's ECO, which now ends its repair with a
-closure round (its finishing stage read -6.0 ps at SS without one), is in
-the same stage; neither has a final database or a sign-off run (run
-records "Top on the ninth slice" and "Kit-update ECO of the second routed
-slice", sections "Run again on a new build machine" and "The ninth slice's
-ECO again, with a closure round").
+tenth slice (run record "Ninth slice", section "Tenth slice: clock-network
+slew", flow of commit `7b41247`, run rows slice-81 to slice-84), the ninth
+slice's floorplan, placement and tree with the clock-net slew repair from
+the global route on, 154.44 x 121.50 um. It has no final database and no sign-off run
+yet: its first finishing stage read +15.2 ps at SS and +5.4 ps of hold at
+FF, and every pin of its clock network at most 51.9 ps at SS, 46.2 at TT
+and 44.8 at FF in both modes (`make clock-slew-slice CHECK_STAGE=final`),
+but three nets of its closure round had no wire, and at this writing the
+closure round is routing them again (Open items). The ninth slice before
+it (run rows slice-75 to slice-80) read SIGNOFF OPEN on the die-area goal
+alone, but 19 pins of its clock network were over the SDC's 60 ps at SS
+(Known issues); its build was lost with its machine. The slice's kit-update ECO, the top, the top's ECO and the
+hand-off views of this RTL are not built on the tenth slice: their builds
+on the ninth slice's views were lost with their machine before they
+finished, and were not run again, so neither the tile nor either ECO of
+this RTL is signed off.
 
-In the table below the slice's layout figures are the ninth slice's (present
-RTL) and the top's are row top-57's (RTL of `c3bb7a4`).
+In the table below the slice's layout figures are the ninth slice's, the
+last slice of the present RTL with a whole sign-off run, unless a row names
+the tenth slice, and the top's are row top-57's (RTL of `c3bb7a4`).
 
 Bench, model, mutant and coverage figures below come from the present RTL
 where they name commit `255ae9e`; timing rests on typical-only SRAM views.
@@ -79,15 +78,15 @@ where they name commit `255ae9e`; timing rests on typical-only SRAM views.
 |---|---|---|
 | throughput in and out, at least 230 Gb/s, flows spread evenly | present RTL, which has no finished layout: 230.4 in, 230.2 out, each segment's flow drawn uniformly from all 512; finished top of row top-57 (RTL of `c3bb7a4`): 226.0 in, 226.1 out, below the target (open) | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
-| bench runs pass | 12 of 12, 15.6 s together at four threads (commit `501942b`) | `make bench` |
+| bench runs pass | 12 of 12, 26.8 s together at four threads on the present build machine (commit `9418ed5`, which adds the test spill_carry) | `make bench` |
 | bench on the synthesized and final netlists | slice 24 of 24 (ninth slice); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
-| mutants, 26 of 30 and 14 of 20 | present RTL and bench: slice 28 and 18, top 29 and 19 (commit `501942b`) | `signoff run --only bench,mutants` |
+| mutants, 26 of 30 and 14 of 20 | present RTL and bench: slice 28 and 18, top 29 and 19 (CI run on commit `7e3a293`) | `signoff run --only bench,mutants` |
 | coverage, 90% of lines and branches | slice 99.8% and 99.0%, top 99.8% and 99.1% (commit `255ae9e`; the two lines never reached are the index's rank-overflow assertion, which no run trips) | `signoff run --only coverage` (in CI) |
 | RTL and final netlist match | slice: 392 of 392 outputs and 7,736 of 7,736 registers' next states proved equal to the RTL, with `u_index.freed` listed as merged by synthesis (ninth slice, sign-off run of this writing); top passes (row top-57) | whole `signoff run` |
 | `clk_core` 900 MHz at SS, 5% OCV, setup | slice +12.8 ps (ninth slice); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
 | hold at every corner | slice +5.2 ps at FF, +8.5 ps at TT, +14.9 ps at SS (ninth slice); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
 | registers on port paths within 55.6 ps of their mean | slice 36.7 ps at SS, the clocks check passes (ninth slice); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
-| clock-pin slew at most 60 ps | slice 33.7 ps (ninth slice); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` |
+| clock-pin slew at most 60 ps | slice: register clock pins 33.7 ps (ninth slice, sign-off); every clock-network pin, against the SDC's 60 ps at every corner, 91.3 ps at SS with 19 pins over (ninth slice) and 51.9 ps at SS, 46.2 at TT, 44.8 at FF (tenth slice, first finishing stage, three nets unrouted); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` (slice alone: `make clock-slew-slice`) |
 | slew at most 320 ps, buffers at the ports | slice: the electrical check passes, every port behind a buffer (ninth slice); top 51 pins over at SS and one capacitance miss, every port behind a buffer (row top-57, open) | whole `signoff run` |
 | flat timing across the hierarchy | row top-57: setup +9.2 ps at SS, hold +2.2 ps at FF in shift | `make flat-timing CHECK_STAGE=final` |
 | routed DRC-clean | slice: routing, deck DRC and LVS pass, 0 router markers (ninth slice); top: routing, deck DRC and LVS pass, no open net, 3 router markers left (row top-57) | whole `signoff run` |
@@ -110,15 +109,42 @@ on the ninth slice's final database (`make scan-shift-slice reset-x-slice
 slvt-share-slice utilization-slice CHECK_STAGE=final`, flow of commit
 `56bac0c`).
 
+## Known issues
+
+Faults against the kit's rules or the project's own limits that the
+sign-off command does not show, under the names by which they were
+reported:
+
+- `raq_slice:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`: the SDC holds every
+  pin of the clock network to 60 ps at every corner. The ninth slice,
+  built from a clean checkout of commit `bdf4780` and judged by a check
+  outside this repository, had 19 pins over it at SS and 3 at TT and FF in
+  each mode, worst
+  `clkbuf_regs_1_clk_core_far0/A` at 91.3 ps and `clkbuf_leaf_11_clk/A` at
+  88.3 ps. The tenth slice repairs clock-net slew from the global route
+  on (54 ps at each stage's parasitics): its first finishing stage read at
+  most 51.9 ps at SS, 46.2 ps at TT and 44.8 ps at FF in both modes, but
+  with three nets unrouted; no final database of it with every net routed
+  has been judged yet, so these items stay open.
+
 ## Open items
 
 Misses under the three-attempt rule stand in `signoff/pending` with their
 figure and cause. In short:
 
-- Present RTL, not signed off: the ninth slice reads SIGNOFF OPEN on the
-  die-area goal alone; its kit-update ECO, the top's layout and sign-off,
-  the top's ECO, the hand-off views and `make signoff` end to end are not
-  finished on this RTL (see Status). The finished layouts are of the RTL of
+- Present RTL, not signed off: the tenth slice has no final database with
+  every net routed and no sign-off run. Its closure round's incremental
+  global route left three of the five nets whose wires it removed without
+  guide, and the detailed router left them without wire and without a
+  marker; the open-net check now counts such nets (commit `7b41247`), and
+  their route in a session of its own (route_opens) stopped once in pin
+  access at `u_index.g_entry[106].flow_q[1]_reg/SI` and
+  `u_index.g_entry[109].flow_q[5]_reg/D`, and its second session was
+  routing 1,628 nets round five open nets at this writing. The slice's
+  kit-update ECO, the top's layout and sign-off, the top's ECO, the
+  hand-off views and `make signoff` end to end are not built on the tenth
+  slice (see Status). The finished layouts are of the RTL of
   `c3bb7a4` and hold the four defects listed there.
 - Arrival ranks cost the slice 7,818 cells at synthesis (41,733 against
   33,915 with 8-bit stamps); each entry compares its rank with the
@@ -164,8 +190,8 @@ figure and cause. In short:
   seventh pass) against an aim of about 250 ps (specification, section Clock
   trees).
 - Mutants that survive the bench on the present RTL (`signoff run --only
-  bench,mutants` at commit `501942b`): slice 3 and 20 (all) and 104 and
-  109 (control), top 9 and 93, in `u_slice2`. The specification (section
+  bench,mutants` in the CI run on commit `7e3a293`): slice 3 and 20 (all)
+  and 104 and 109 (control), top 9 and 93, in `u_slice2`. The specification (section
   Surviving mutants) discusses each.
 - Kit-update ECO: its `[frozen]` tables keep ports, pins, pin order,
   outline, placement and the clock tree with no exceptions. On the seventh
