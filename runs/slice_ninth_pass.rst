@@ -255,6 +255,8 @@ detailed route stopped in pin access at
 ``u_index.g_entry[106].flow_q[1]_reg/SI`` and
 ``u_index.g_entry[109].flow_q[5]_reg/D``, and the second session, which
 takes those two pins' nets as well, removed the wires of 1,628 nets round
-five nets and was in its marker rounds (2 markers, then 32 after the
-reroute of their region) at this writing. The tenth slice has no final
+five nets; its route came down to 2 markers, and the reroute of their
+region then held at 74 markers over its last rounds at this writing, so
+clearing the neighbourhood of a 25-pin net's pins does not suit these
+nets. The tenth slice has no final
 database with every net routed, no views and no sign-off run yet.

@@ -140,8 +140,9 @@ figure and cause. In short:
   marker; the open-net check now counts such nets (commit `7b41247`), and
   their route in a session of its own (route_opens) stopped once in pin
   access at `u_index.g_entry[106].flow_q[1]_reg/SI` and
-  `u_index.g_entry[109].flow_q[5]_reg/D`, and its second session was
-  routing 1,628 nets round five open nets at this writing. The slice's
+  `u_index.g_entry[109].flow_q[5]_reg/D`, and its second session, which
+  removed the wires of 1,628 nets round five open nets, held at 74 router
+  markers at this writing; the route of those nets alone is not built. The slice's
   kit-update ECO, the top's layout and sign-off, the top's ECO, the
   hand-off views and `make signoff` end to end are not built on the tenth
   slice (see Status). The finished layouts are of the RTL of
