@@ -216,7 +216,11 @@ proc destroy_wires_over_cells {states} {
 }
 
 # Nets that keep their wires lose their guides, so that track assignment and the router's first
-# passes take only the nets that are routed again (21,000 track wires instead of 311,000)
+# passes take only the nets that are routed again (21,000 track wires instead of 311,000).
+# A net with pins to join that has neither wire nor guide after that gets a global route of its
+# own (guide_missing_nets): an incremental global route reroutes the nets whose pins or cells
+# changed, not every net whose wire a repair removed, and the router leaves a net without guide
+# with no wire and no marker.
 proc guide_unrouted_nets {guide_file} {
   read_guides $guide_file
   foreach net [[ord::get_db_block] getNets] {
@@ -224,6 +228,45 @@ proc guide_unrouted_nets {guide_file} {
       $net clearGuides
     }
   }
+  guide_missing_nets $guide_file
+}
+
+# The global route of the nets with pins to join and neither wire nor guide; their guides join
+# guide_file, which this writes when it is not there yet
+proc guide_missing_nets {guide_file} {
+  set block [ord::get_db_block]
+  set missing {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend missing $net
+  }
+  if {[llength $missing] == 0} {
+    return 0
+  }
+  set names [lmap net $missing {$net getName}]
+  utl::warn FLW 114 "[llength $missing] nets have neither wire nor guide and get a global route of their own: [lrange $names 0 9]"
+  foreach net $missing {
+    grt::add_net_to_route $net
+  }
+  set own_guide [file rootname $guide_file]_own.guide
+  global_route -allow_congestion -guide_file $own_guide
+  set joined [open $guide_file a]
+  set own [open $own_guide]
+  puts -nonewline $joined [read $own]
+  close $own
+  close $joined
+  read_guides $guide_file
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  set left [lmap net $missing {expr {[llength [$net getGuides]] == 0 ? [$net getName] : [continue]}}]
+  if {[llength $left] > 0} {
+    utl::error FLW 115 "[llength $left] of [llength $missing] nets still have no guide after their own global route: [lrange $left 0 9]"
+  }
+  return [llength $missing]
 }
 
 # The router can stop in pin access (DRT-1231) on a pin of a net that repair did not touch,

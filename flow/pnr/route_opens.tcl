@@ -1,7 +1,8 @@
-# Nets that the route repair left open are routed again with their pins' neighbourhood, in a
-# session of its own, for a level that asks for one (route_opens_session): the repair wrote the
-# names to route_repair_open.txt, after the extraction that found them, and a route after an
-# extraction in the same session reads the database's wires as rewritten.
+# Nets that the route repair left open are routed again, alone and then, where markers are
+# left, with their pins' neighbourhood, in a session of its own, for a level that asks for one
+# (route_opens_session): the repair wrote the names to route_repair_open.txt after the
+# extraction that found them, and a route after an extraction in the same session reads the
+# database's wires as rewritten.
 
 if {![file exists $::env(BUILD)/route_repair_open.txt]} {
   puts "route_opens: no net open after the route repair"
@@ -62,7 +63,26 @@ if {[file exists $clear_file]} {
   close $file
 }
 
-reroute_open_pins $open_nets $guide $drc $route_iterations 1.0
+# The open nets are routed alone first, on guides of their own; where the router leaves markers,
+# they and every net with a wire within a micron of their pins are routed again
+file delete $guide
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+foreach net $open_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+}
+guide_missing_nets $guide
+route_with_retry $guide $drc $route_iterations
+utl::info FLW 116 "[marker_count $drc] router markers after the route of the [llength $open_nets] open nets alone"
+if {[marker_count $drc] > 0} {
+  reroute_open_pins $open_nets $guide $drc $route_iterations 1.0
+}
 reroute_marker_region $guide $drc $route_iterations
 utl::info FLW 113 "[marker_count $drc] router markers after the route of the open nets"
 write_route_repaired 0
