@@ -101,6 +101,7 @@ slice-80  raq_slice ninth slice       routed      12.8       0.0        +5.2   -
 slice-81  raq_slice ninth slice       groute      8.2        0.0        +2.0   0          --    10,974
 slice-82  raq_slice ninth slice       routed      -37.6      -58.5      +1.8   --         0     10,974
 slice-83  raq_slice ninth slice       routed      8.8        0.0        -8.4   --         0     10,976
+slice-84  raq_slice ninth slice       routed      15.2       0.0        +5.3   --         0     10,976
 top-1     raq_top   top floorplan     global      --         --         --     --         --    --
 top-2     raq_top   top floorplan     placement   -31.2      -31.2      --     --         --    --
 top-3     raq_top   top floorplan     placement   -1.6       -4.0       --     --         --    77,287
@@ -249,11 +250,13 @@ from a register (slice-74 before repair, its overflow that of the first
 route, stopped); slice-75 to slice-77 the widened outline (slice-77 after
 the global route's repair, hold at FF); slice-78 to slice-80 its detailed
 route with the flow's extraction (slice-78), the route repair (slice-79) and
-the closure round (slice-80), hold at FF. Rows slice-81 to slice-83 are the
+the closure round (slice-80), hold at FF. Rows slice-81 to slice-84 are the
 tenth slice (section "Tenth slice: clock-network slew"), on the ninth
 slice's tree: the global route after its timing and clock-slew repair
 (slice-81), the detailed route with the flow's extraction (slice-82) and the
-route repair (slice-83), hold at FF. Rows top-35 to top-37 are in the record "Top on the write
+route repair (slice-83), and the closure round with its own global route of
+the nets that had neither wire nor guide (slice-84, the final database that
+sign-off passed but for the die-area goal), hold at FF. Rows top-35 to top-37 are in the record "Top on the write
 queue and the sixth slice", on the sixth slice's views; the hold of top-36 is
 the tree stage's report after its repair, and of top-37 at SS. Row top-38 is
 that global route routed in detail, with the flow's extraction (record "Top

@@ -6,18 +6,18 @@ raq_slice,bench_idle_start_ns,49209.9
 raq_slice,bench_ingress_gbps,230.4
 raq_slice,bench_load_end_ns,48027.8
 raq_slice,bench_load_start_ns,3547.8
-raq_slice,cell_area_um2,6999.95
+raq_slice,cell_area_um2,7001.45
 raq_slice,core_area_um2,18467.6
 raq_slice,die_area_um2,18764.5
 raq_slice,excepted_endpoints,0
 raq_slice,exceptions,2
-raq_slice,hold_slack_ns,0.005171
+raq_slice,hold_slack_ns,0.005318
 raq_slice,period_ns,1.111
-raq_slice,power_mw,21.5816
-raq_slice,setup_slack_ns,0.012781
+raq_slice,power_mw,21.5972
+raq_slice,setup_slack_ns,0.015208
 raq_slice,synth_cells,41733
 raq_slice,timed_endpoints,32912
-raq_slice,wire_length_um,345207
+raq_slice,wire_length_um,345083
 raq_slice_eco,bench_egress_gbps,230.2
 raq_slice_eco,bench_first_line_latency_cycles,13
 raq_slice_eco,bench_idle_end_ns,29739.9

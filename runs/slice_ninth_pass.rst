@@ -256,7 +256,57 @@ detailed route stopped in pin access at
 ``u_index.g_entry[109].flow_q[5]_reg/D``, and the second session, which
 takes those two pins' nets as well, removed the wires of 1,628 nets round
 five nets; its route came down to 2 markers, and the reroute of their
-region then held at 74 markers over its last rounds at this writing, so
-clearing the neighbourhood of a 25-pin net's pins does not suit these
-nets. The tenth slice has no final
-database with every net routed, no views and no sign-off run yet.
+region then held at 74 markers over its last rounds, and the run was
+stopped: clearing the neighbourhood of a 25-pin net's pins does not suit
+these nets.
+
+Own global route of the nets with neither wire nor guide
+---------------------------------------------------------
+
+The three nets needed a guide, not a cleared neighbourhood. The route
+repair now gives every net with two or more pins, no wire and no guide a
+global route of its own after the incremental one (``guide_missing_nets``
+in ``flow/pnr/repair_routed.tcl``, warning FLW-114 with the names) and
+stops (FLW-115) if one is still without guide; ``route_opens.tcl`` routes
+open nets alone on such guides before it falls back to their
+neighbourhood. On the closure round, run again from the kept route
+repair's database, FLW-114 named ``_20088_``, ``_20123_`` and ``net4366``,
+the detailed route went from 8 violations to none, and the round read
++15.2 ps of setup and +13.2 ps of hold at SS, +5.3 ps of hold at FF, no
+endpoint below zero, 10,976 um² (run row slice-84); the route_opens
+session found no net open.
+
+Run again on a new build machine, and sign-off
+----------------------------------------------
+
+The build folder was lost with its machine once more. ``make pnr-slice
+THREADS=8`` on commit ``36909ef`` ran the slice again from synthesis to
+its views in 166 minutes, 62 of them in the detailed route, with the top's
+synthesis beside its start and a CI run beside its detailed route, and
+repeated every figure above: the global
+route +8.2 ps and +2.0 ps, the detailed route to no marker (18,200, 2,985,
+2,280, 78, 8 and 0), the route repair's two sessions (the first stopped in
+pin access at the same two pins) at +8.8 ps and -8.4 ps, and the closure
+round, where FLW-114 named the same three nets, at +15.2 ps, +13.2 ps and
++5.3 ps with no marker. The final database's worst path is
+``u_drain.ahead_seq[1]_reg/QN`` into ``lookup_entry[0]_reg/D`` at
++15.2 ps; the slice's LEF is byte for byte the one that the top's
+floorplan read on the ninth slice.
+
+The project's clock slew check on the final views (``make clock-slew-slice
+CHECK_STAGE=final``) read all 11,342 pins of the clock network within the
+SDC's 60 ps in both modes, worst ``clkbuf_2_1__f__40185_/A`` at 51.9 ps at
+SS, 46.2 ps at TT and 44.8 ps at FF, and its faulted case
+(``make clock-slew-case-slice``) failed as it should. Scan shift (8 of 8
+chains), reset-x, SLVT share (9.9%) and utilization (59.4%) pass on the
+final database.
+
+The whole sign-off (``signoff run signoff/raq_slice.toml -j 7 --record``,
+beside the top's run at eight threads) read SIGNOFF OPEN on the die-area
+goal alone (18,764 um² against 17,800, pending list), with 27 checks
+passing: setup +15.2 ps at SS, hold +13.2 ps at SS, +8.6 ps at TT and
++5.3 ps at FF; register clock pins at most 32.5 ps (TT); port registers
+within 35.1 ps of their mean at SS; no slew or capacitance miss; 392 of
+392 outputs and 7,723 of 7,723 registers' next states proved equal to the
+synthesized netlist; 0 router markers and the deck DRC clean; static IR
+drop 0.19%; 21.60 mW at full load (TT); 345,083 um of wire.

@@ -7,9 +7,9 @@ host memory over an AXI4 master and reads it back in turn. Registers sit behind
 an AHB-Lite slave on a separate fabric clock. It is implemented on ASAP7 for a
 900 MHz core clock with our own Yosys and OpenROAD Tcl flow, driven by make.
 
-![Routed ninth slice](doc/layout_slice.png)
+![Routed tenth slice](doc/layout_slice.png)
 
-*The ninth routed slice (154.44 x 121.50 um), on the present RTL, from `make picture-slice PICTURE_STAGE=final`: the two
+*The tenth routed slice (154.44 x 121.50 um), on the present RTL, from `make picture-slice PICTURE_STAGE=final`: the two
 data macros face each other across the line strip at the north end of the port side, the three
 west SRAMs stand at the west edge, every pin stands in the south-east corner, and cells are
 coloured by unit where synthesis kept their names.*
@@ -49,27 +49,21 @@ backlog first and each slice queues 16 drain jobs (commit `dc22ed9`), so
 the RTL carries 230.4 Gb/s in and 230.2 out with random flows. The segment
 index keeps each entry's exact arrival rank in place of 8-bit stamps.
 
-The present RTL has no finished layout of the tile. Its slice layout is the
-tenth slice (run record "Ninth slice", section "Tenth slice: clock-network
-slew", flow of commit `7b41247`, run rows slice-81 to slice-84), the ninth
-slice's floorplan, placement and tree with the clock-net slew repair from
-the global route on, 154.44 x 121.50 um. It has no final database and no sign-off run
-yet: its first finishing stage read +15.2 ps at SS and +5.4 ps of hold at
-FF, and every pin of its clock network at most 51.9 ps at SS, 46.2 at TT
-and 44.8 at FF in both modes (`make clock-slew-slice CHECK_STAGE=final`),
-but three nets of its closure round had no wire, and at this writing the
-closure round is routing them again (Open items). The ninth slice before
-it (run rows slice-75 to slice-80) read SIGNOFF OPEN on the die-area goal
-alone, but 19 pins of its clock network were over the SDC's 60 ps at SS
-(Known issues); its build was lost with its machine. The slice's kit-update ECO, the top, the top's ECO and the
-hand-off views of this RTL are not built on the tenth slice: their builds
-on the ninth slice's views were lost with their machine before they
-finished, and were not run again, so neither the tile nor either ECO of
-this RTL is signed off.
+The present RTL has a finished slice and no finished top. The slice is
+the tenth slice (run record "Ninth slice", sections "Tenth slice:
+clock-network slew" to "Run again on a new build machine, and sign-off",
+flow of commit `36909ef`, run rows slice-81 to slice-84), 154.44 x 121.50
+um, built from synthesis to GDS and views by `make pnr-slice THREADS=8`.
+Its whole sign-off reads SIGNOFF OPEN on the die-area goal alone (pending
+list), with every other check passing, and every pin of its clock network
+is within the SDC's 60 ps at every corner in both modes. The top on the
+tenth slice's views, the slice's and the top's kit-update ECO and the
+hand-off views of this RTL are not finished (Open items), so the tile of
+this RTL is not signed off, and the last finished top is the one above,
+of the RTL of `c3bb7a4`, with the four defects in it.
 
-In the table below the slice's layout figures are the ninth slice's, the
-last slice of the present RTL with a whole sign-off run, unless a row names
-the tenth slice, and the top's are row top-57's (RTL of `c3bb7a4`).
+In the table below the slice's layout figures are the tenth slice's (sign-off
+run on commit `36909ef`), and the top's are row top-57's (RTL of `c3bb7a4`).
 
 Bench, model, mutant and coverage figures below come from the present RTL
 where they name commit `255ae9e`; timing rests on typical-only SRAM views.
@@ -79,35 +73,35 @@ where they name commit `255ae9e`; timing rests on typical-only SRAM views.
 | throughput in and out, at least 230 Gb/s, flows spread evenly | present RTL, which has no finished layout: 230.4 in, 230.2 out, each segment's flow drawn uniformly from all 512; finished top of row top-57 (RTL of `c3bb7a4`): 226.0 in, 226.1 out, below the target (open) | bench run `test=workload` |
 | first line latency, at most 13 cycles | 13 | bench run `test=latency` |
 | bench runs pass | 12 of 12, 26.8 s together at four threads on the present build machine (commit `9418ed5`, which adds the test spill_carry) | `make bench` |
-| bench on the synthesized and final netlists | slice 24 of 24 (ninth slice); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
+| bench on the synthesized and final netlists | slice 24 of 24 (tenth slice); top 24 of 24 (row top-57) | `signoff run --only gatesim` |
 | mutants, 26 of 30 and 14 of 20 | present RTL and bench: slice 28 and 18, top 29 and 19 (CI run on commit `7e3a293`) | `signoff run --only bench,mutants` |
 | coverage, 90% of lines and branches | slice 99.8% and 99.0%, top 99.8% and 99.1% (commit `255ae9e`; the two lines never reached are the index's rank-overflow assertion, which no run trips) | `signoff run --only coverage` (in CI) |
-| RTL and final netlist match | slice: 392 of 392 outputs and 7,736 of 7,736 registers' next states proved equal to the RTL, with `u_index.freed` listed as merged by synthesis (ninth slice, sign-off run of this writing); top passes (row top-57) | whole `signoff run` |
-| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +12.8 ps (ninth slice); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
-| hold at every corner | slice +5.2 ps at FF, +8.5 ps at TT, +14.9 ps at SS (ninth slice); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
-| registers on port paths within 55.6 ps of their mean | slice 36.7 ps at SS, the clocks check passes (ninth slice); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
-| clock-pin slew at most 60 ps | slice: register clock pins 33.7 ps (ninth slice, sign-off); every clock-network pin, against the SDC's 60 ps at every corner, 91.3 ps at SS with 19 pins over (ninth slice) and 51.9 ps at SS, 46.2 at TT, 44.8 at FF (tenth slice, first finishing stage, three nets unrouted); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` (slice alone: `make clock-slew-slice`) |
-| slew at most 320 ps, buffers at the ports | slice: the electrical check passes, every port behind a buffer (ninth slice); top 51 pins over at SS and one capacitance miss, every port behind a buffer (row top-57, open) | whole `signoff run` |
+| RTL and final netlist match | slice: 392 of 392 outputs and 7,736 of 7,736 registers' next states proved equal to the RTL, and 7,723 of 7,723 to the synthesized netlist (tenth slice); top passes (row top-57) | whole `signoff run` |
+| `clk_core` 900 MHz at SS, 5% OCV, setup | slice +15.2 ps (tenth slice); top +7.6 ps (row top-57; -57.2 ps on row top-53, whose repair read the budgets before its parasitics) | whole `signoff run` of each level |
+| hold at every corner | slice +5.3 ps at FF, +8.6 ps at TT, +13.2 ps at SS (tenth slice); top +4.6 ps at FF, +9.1 ps at TT, +5.9 ps at SS (row top-57) | whole `signoff run` of each level |
+| registers on port paths within 55.6 ps of their mean | slice 35.1 ps at SS, the clocks check passes (tenth slice); top 52.8 ps at SS, 45.7 at TT, 40.8 at FF, 0 of 2,500 over (row top-57; 70.1 ps on row top-56) | whole `signoff run` |
+| clock-pin slew at most 60 ps | slice: register clock pins 32.5 ps at TT (tenth slice, sign-off); every clock-network pin, against the SDC's 60 ps at every corner, 51.9 ps at SS, 46.2 at TT, 44.8 at FF in both modes, none over (tenth slice, final database); top 64.6 ps at TT in sign-off (13 pins), 104 tree pins over at SS in the own check, worst 118.2 ps (row top-57, open) | whole `signoff run`, `make clock-slew CHECK_STAGE=final` (slice alone: `make clock-slew-slice`) |
+| slew at most 320 ps, buffers at the ports | slice: the electrical check passes, every port behind a buffer (tenth slice); top 51 pins over at SS and one capacitance miss, every port behind a buffer (row top-57, open) | whole `signoff run` |
 | flat timing across the hierarchy | row top-57: setup +9.2 ps at SS, hold +2.2 ps at FF in shift | `make flat-timing CHECK_STAGE=final` |
-| routed DRC-clean | slice: routing, deck DRC and LVS pass, 0 router markers (ninth slice); top: routing, deck DRC and LVS pass, no open net, 3 router markers left (row top-57) | whole `signoff run` |
-| utilization, 52% slice and 54% top at start | slice 54.8% at placement of the present RTL in the 154.44 um outline (58.1% in the 145.80 um one), 59.4% routed (ninth slice, sign-off's placement figure); top 42.2% at placement of the fourth pass, 48.2% routed (row top-57) (open) | `make check-floorplan-slice`, floorplan check of the top |
+| routed DRC-clean | slice: routing, deck DRC and LVS pass, 0 router markers, 0 of 48,179 signal nets open (tenth slice); top: routing, deck DRC and LVS pass, no open net, 3 router markers left (row top-57) | whole `signoff run` |
+| utilization, 52% slice and 54% top at start | slice 54.8% at placement of the present RTL in the 154.44 um outline (58.1% in the 145.80 um one), 59.4% routed (tenth slice); top 42.2% at placement of the fourth pass, 48.2% routed (row top-57) (open) | `make check-floorplan-slice`, floorplan check of the top |
 | die area, goals 17,800 and 83,000 um² | slice 18,764 um² in the present outline (open; 17,715 um² to the eighth pass); top 92,743 um² in the present outline around the wider slices, 88,213 um² in the fourth pass's (open) | whole `signoff run` (slice), floorplan check (top) |
 | cells and SRAMs as placed, about 111,000 and 23 | 126,957 cells in the tile with its four slices, and 23 SRAMs (row top-57) | whole `signoff run` of the top |
 | channels at most 12 um | 11.88 um in the fourth pass's outline | floorplan check of the top |
-| SLVT at most 28% of cells | slice 9.9% (ninth slice); top 4.7% (row top-57) | `make slvt-share CHECK_STAGE=final` |
-| static IR drop 1% slice, 2% top, 3% in all | slice 0.22% (ninth slice); top 1.23% VDD, 1.40% VSS (row top-57) | whole `signoff run` |
-| power at full load (TT) | slice 21.58 mW (ninth slice); top 94.1 mW with four slices (row top-57) | whole `signoff run` of each level |
-| no control output unknown after reset | slice passes (ninth slice); top passes (row top-57) | `make reset-x CHECK_STAGE=final` |
-| scan shift through every chain | slice 8 of 8 chains (ninth slice); top 40 of 40 (row top-57) | `make scan-shift CHECK_STAGE=final` |
+| SLVT at most 28% of cells | slice 9.9% (tenth slice); top 4.7% (row top-57) | `make slvt-share CHECK_STAGE=final` |
+| static IR drop 1% slice, 2% top, 3% in all | slice 0.19% (tenth slice); top 1.23% VDD, 1.40% VSS (row top-57) | whole `signoff run` |
+| power at full load (TT) | slice 21.60 mW (tenth slice); top 94.1 mW with four slices (row top-57) | whole `signoff run` of each level |
+| no control output unknown after reset | slice passes (tenth slice); top passes (row top-57) | `make reset-x CHECK_STAGE=final` |
+| scan shift through every chain | slice 8 of 8 chains (tenth slice); top 40 of 40 (row top-57) | `make scan-shift CHECK_STAGE=final` |
 | kit-update ECO of the slice signed off, no banned cell left | seventh slice's ECO: SIGNOFF PASS with 30 checks, setup +1.9 ps at SS and hold +8.4 ps with the derived kit's RC, none of 1,899 banned instances left; scan shift 8 of 8, reset-x and SLVT 11.1% on its final database | `signoff run signoff/raq_slice_eco.toml --record`, `make banned-cells-slice-eco own-checks-slice-eco` |
 | kit-update ECO of the top | on row top-56's database: new RC -2.6 ps at SS, +11.2 ps after ban and repair at its estimate, its route of every net -460.0 ps; on row top-57's: new RC -11.0 ps, +13.9 ps after repair, the route of the changed nets not finished (open) | run record "First run of the top's ECO" |
 | trial ECO setup loss | 55 ps of worst slack, 94 ps at the worst endpoint (slice tree database); estimates | run record "Trial ECO of the kit update" |
 | idle standard-cell power at most 15% of full load | 11.1% (row top-57 with the seventh slice, flat: 3.801 of 34.158 mW) | `make idle-power CHECK_STAGE=final` |
 
-The slice's own checks (scan shift, reset-x, SLVT share, utilization) pass
-on the ninth slice's final database (`make scan-shift-slice reset-x-slice
-slvt-share-slice utilization-slice CHECK_STAGE=final`, flow of commit
-`56bac0c`).
+The slice's own checks (scan shift, reset-x, SLVT share, utilization and
+clock slew) pass on the tenth slice's final database (`make scan-shift-slice
+reset-x-slice slvt-share-slice utilization-slice clock-slew-slice
+CHECK_STAGE=final`, flow of commit `36909ef`).
 
 ## Known issues
 
@@ -115,38 +109,28 @@ Faults against the kit's rules or the project's own limits that the
 sign-off command does not show, under the names by which they were
 reported:
 
-- `raq_slice:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
-  `slew/shift/SS`, `slew/shift/TT`, `slew/shift/FF`: the SDC holds every
-  pin of the clock network to 60 ps at every corner. The ninth slice,
-  built from a clean checkout of commit `bdf4780` and judged by a check
-  outside this repository, had 19 pins over it at SS and 3 at TT and FF in
-  each mode, worst
-  `clkbuf_regs_1_clk_core_far0/A` at 91.3 ps and `clkbuf_leaf_11_clk/A` at
-  88.3 ps. The tenth slice repairs clock-net slew from the global route
-  on (54 ps at each stage's parasitics): its first finishing stage read at
-  most 51.9 ps at SS, 46.2 ps at TT and 44.8 ps at FF in both modes, but
-  with three nets unrouted; no final database of it with every net routed
-  has been judged yet, so these items stay open.
+- None is open on the present slice. `raq_slice:electrical:slew/func/SS`,
+  `slew/func/TT`, `slew/func/FF`, `slew/shift/SS`, `slew/shift/TT` and
+  `slew/shift/FF` (every pin of the clock network within the SDC's 60 ps at
+  every corner) were reported on the ninth slice, built from a clean
+  checkout of commit `bdf4780`: 19 pins over at SS and 3 at TT and FF in
+  each mode, worst `clkbuf_regs_1_clk_core_far0/A` at 91.3 ps. The tenth
+  slice repairs clock-net slew from the global route on, and its final
+  database reads every clock-network pin at most 51.9 ps at SS, 46.2 ps at
+  TT and 44.8 ps at FF in both modes (`make clock-slew-slice
+  CHECK_STAGE=final`). The top's clock slew is in the pending list.
 
 ## Open items
 
 Misses under the three-attempt rule stand in `signoff/pending` with their
 figure and cause. In short:
 
-- Present RTL, not signed off: the tenth slice has no final database with
-  every net routed and no sign-off run. Its closure round's incremental
-  global route left three of the five nets whose wires it removed without
-  guide, and the detailed router left them without wire and without a
-  marker; the open-net check now counts such nets (commit `7b41247`), and
-  their route in a session of its own (route_opens) stopped once in pin
-  access at `u_index.g_entry[106].flow_q[1]_reg/SI` and
-  `u_index.g_entry[109].flow_q[5]_reg/D`, and its second session, which
-  removed the wires of 1,628 nets round five open nets, held at 74 router
-  markers at this writing; the route of those nets alone is not built. The slice's
-  kit-update ECO, the top's layout and sign-off, the top's ECO, the
-  hand-off views and `make signoff` end to end are not built on the tenth
-  slice (see Status). The finished layouts are of the RTL of
-  `c3bb7a4` and hold the four defects listed there.
+- Present RTL, not signed off: the tenth slice is finished and reads
+  SIGNOFF OPEN on the die-area goal alone, but the top on its views is not
+  finished, nor are the slice's and the top's kit-update ECO, the hand-off
+  views of this RTL and `make signoff` end to end, so the tile of the
+  present RTL has no sign-off run. The finished top is of the RTL of
+  `c3bb7a4` and holds the four defects listed under Status.
 - Arrival ranks cost the slice 7,818 cells at synthesis (41,733 against
   33,915 with 8-bit stamps); each entry compares its rank with the
   released entry's. The synthesized slice is 17.5% SLVT.
