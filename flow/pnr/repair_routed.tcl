@@ -90,13 +90,22 @@ proc open_nets {} {
     }
     if {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
       dict incr counts "$section read"
+      # A port's net comes from the database, since the timer takes no port in get_nets
       set pin [get_pins -quiet $driver]
-      set net [expr {$pin ne "" ? [get_nets -of_objects $pin] : [get_nets -of_objects [get_ports $driver]]}]
+      if {$pin ne ""} {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      } else {
+        set bterm [[ord::get_db_block] findBTerm $driver]
+        if {$bterm eq "NULL"} {
+          utl::error FLW 117 "driver $driver in the parasitic annotation report is neither pin nor port"
+        }
+        set net [$bterm getNet]
+      }
       if {$section eq "unannotated"} {
-        set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
         if {$loads == 0} continue
       }
-      lappend nets [sta::sta_to_db_net $net]
+      lappend nets $net
     }
   }
   foreach kind {unannotated "partially unannotated"} {
