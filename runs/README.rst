@@ -164,6 +164,9 @@ top-59    raq_top   top on the ninth  groute      12.0       0.0        -79.7  -
 top-60    raq_top   top on the ninth  tree        10.7       0.0        +9.1   --         --    82,269
 top-61    raq_top   top on the ninth  groute      6.3        0.0        -3.0   --         --    82,366
 top-62    raq_top   top on the ninth  routed      -3.4       -3.4       -1.3   --         0     82,366
+top-63    raq_top   top on the tenth  tree        23.3       0.0        +9.4   --         --    82,259
+top-64    raq_top   top on the tenth  groute      12.0       0.0        -35.2  0          --    82,392
+top-65    raq_top   top on the tenth  routed      -27.9      -33.9      -29.4  --         0     82,392
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -290,3 +293,7 @@ slice's timing views (hold of top-59 at FF, off by the trunk's 121.5 ps),
 top-60 and top-61 the run on the ninth slice's final views, and top-62 its
 detailed route with the flow's extraction (hold the worse of SS and FF),
 run again from the tree on the views of the slice's closure round.
+Rows top-63 to top-65 are in the record "Top on the tenth slice", on the
+tenth slice's final views: the tree (hold at its own report), the global
+route after its repair and the detailed route with the flow's extraction
+(hold at FF).

@@ -128,9 +128,18 @@ figure and cause. In short:
 - Present RTL, not signed off: the tenth slice is finished and reads
   SIGNOFF OPEN on the die-area goal alone, but the top on its views is not
   finished, nor are the slice's and the top's kit-update ECO, the hand-off
-  views of this RTL and `make signoff` end to end, so the tile of the
-  present RTL has no sign-off run. The finished top is of the RTL of
-  `c3bb7a4` and holds the four defects listed under Status.
+  views after the ECO and `make signoff` end to end, so the tile of the
+  present RTL has no sign-off run. The top on the tenth slice's views (run
+  record "Top on the tenth slice", rows top-63 to top-65) read +12.0 ps
+  of setup at SS after the global route's repair, but -35.2 ps of hold at
+  FF on paths from the slices into the refill engine, which the hold
+  repair left within its setup margin. Its detailed route ended with no
+  violation and read -27.9 ps of setup at SS and -29.4 ps of hold at FF
+  (row top-65); the route repair, whose first session stopped on an unused
+  input port in its open-net check (mended at commit `3cfd6dc`), was
+  stopped in its second run before its detailed route ended, so the closure round, the finish
+  and the top's sign-off have no figures. The finished top is of
+  the RTL of `c3bb7a4` and holds the four defects listed under Status.
 - Arrival ranks cost the slice 7,818 cells at synthesis (41,733 against
   33,915 with 8-bit stamps); each entry compares its rank with the
   released entry's. The synthesized slice is 17.5% SLVT.
@@ -187,29 +196,39 @@ figure and cause. In short:
   turned +11.0 ps at the estimate into -40.1 ps extracted. On the ninth
   slice the repair read +10.1 ps with its changed nets estimated and the
   finishing stage -6.0 ps extracted, so the slice's ECO now repeats the
-  repair once on the extracted repaired database (a closure round), not
-  yet run to its end. On the seventh slice sign-off read the ECO'd slice's
+  repair once on the extracted repaired database (a closure round). On the
+  tenth slice the ECO's route repair read +10.3 ps at SS with 67 nets to
+  route again, and its detailed route ended with 2 router markers; the move
+  off them was stopped before it ended, so the closure round, the
+  finish and the ECO's sign-off have no figures (run record "Kit-update
+  ECO of the second routed slice", section "ECO of the tenth slice"). On the seventh slice sign-off read the ECO'd slice's
   setup 12.4 ps under the ECO's own final figure, not
   looked into; the slices' ECO sessions still read the SDC before their
   parasitics, the order that put the top's flow 48.7 ps off sign-off at one
   output, and whether that is the whole difference was not checked. The
   top's ECO has no finished database: on row top-56 its route of every net
   read -460.0 ps (83 overflows left), and the start on row top-57 that
-  routes only the changed nets was running at this writing, so its
+  routes only the changed nets was lost with its machine before it
+  finished, so its
   `[frozen]` table and its own checks (`make own-checks-top-eco`) are
   untried.
 - Not run: `make signoff` from a clean checkout end to end; the top ECO's
-  hand-off views, sign-off and own checks. The hand-off views of the frozen
-  slice and top were built (`make handoff-raq_slice handoff-raq_top`, outside
-  CI), and the integration notes give row top-57's outline, pins, clocks,
-  power, scan chains and views.
+  hand-off views, sign-off and own checks. The hand-off views of the tenth
+  slice before the ECO were written (`make handoff-raq_slice`, outside CI);
+  those of the ECO'd slice and of a top of the present RTL were not. The
+  integration notes give row top-57's outline, pins, clocks, power, scan
+  chains and views.
 - Flow weaknesses seen and left: the threshold-voltage stage keeps the
   reference register that the SDC picked before its clock moves, so it read
   setup 5 ps better than the finishing stage (10.9 against 5.9 ps on row
   top-57); the route repair's marker and open-net sessions log the repaired
   database's timing with the SDC read before any parasitics; the project's
   own scan shift and idle power checks failed once beside a sign-off run,
-  with their compiled benches missing, and passed when run again alone.
+  with their compiled benches missing, and passed when run again alone;
+  the top's slice trunk keeps a chain stage whose measured delay is
+  negative (on the tenth slice's views one stage of -7.5 ps, which leaves
+  the slices' registers 22.0 ps behind the top's where no stage would leave
+  15.7 ps, run record "Top on the tenth slice").
 
 ## Tools
 
