@@ -182,7 +182,25 @@ $(ECO_SLICE_CLOSURE)/route_repaired.odb: $(ECO_SLICE_CLOSURE)/routed.slow.spef f
 	$(call eco_session,raq_slice,$(ECO_SLICE_CLOSURE),route_repair,$(ECO_SLICE)/route_repaired.odb,SPEF=$< CLOSURE=1,$(ECO_SLICE_CLOSURE)/route_repair_dr.odb)
 	$(call eco_session,raq_slice,$(ECO_SLICE_CLOSURE),route_markers,$(ECO_SLICE_CLOSURE)/route_repair_dr.odb)
 
-$(ECO_SLICE)/final.odb: $(ECO_SLICE_CLOSURE)/route_repaired.odb flow/eco/finish.tcl flow/pnr/raq_slice_route_repair.tcl
+# The closure round's last setup misses by threshold-voltage swaps alone, as in the top's flow
+# (flow/pnr/vt_swap.tcl, which changes no wire and never takes a banned cell), on the derived
+# rules' extraction with the SDC read after it, as sign-off reads it. The slice's ECO sessions read
+# the SDC before their parasitics: on the tenth slice's ECO the finishing stage read +2.4 ps at SS
+# and sign-off -3.5 ps on the same path, rst_core_n into u_root_cg.u_icg/ENA (run record
+# "Kit-update ECO of the second routed slice", section "ECO of the tenth slice").
+$(ECO_SLICE_CLOSURE)/route_repaired.slow.spef: $(ECO_SLICE_CLOSURE)/route_repaired.odb
+	$(call eco_extract,$<,$@,$(ECO_SLICE_CLOSURE)/route_repaired_extract.log)
+
+$(ECO_SLICE_CLOSURE)/route_swapped.odb: $(ECO_SLICE_CLOSURE)/route_repaired.slow.spef flow/pnr/vt_swap.tcl \
+  flow/pnr/corners.tcl flow/pnr/raq_slice_route_repair.tcl
+	@echo "vt_swap of raq_slice on $(ECO_SLICE_CLOSURE)/route_repaired.odb, log in $(ECO_SLICE_CLOSURE)/vt_swap.log"
+	@LEVEL=raq_slice BUILD=$(ECO_SLICE_CLOSURE) SDC=constraints/raq_slice.func.sdc THREADS=$(ECO_THREADS) \
+	  BANNED=$(KIT_UPDATE)/banned_cells.txt $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) \
+	  -log $(ECO_SLICE_CLOSURE)/vt_swap.log flow/pnr/vt_swap.tcl > /dev/null \
+	  || { tail -n 20 $(ECO_SLICE_CLOSURE)/vt_swap.log; echo "vt_swap of the ECO'd slice failed"; exit 1; }
+	@grep -E 'FLW-0132' $(ECO_SLICE_CLOSURE)/vt_swap.log
+
+$(ECO_SLICE)/final.odb: $(ECO_SLICE_CLOSURE)/route_swapped.odb flow/eco/finish.tcl flow/pnr/raq_slice_route_repair.tcl
 	$(call eco_session,raq_slice,$(ECO_SLICE),finish,$<,CLOSURE_DIR=$(ECO_SLICE_CLOSURE))
 	@cat $(ECO_SLICE)/eco.rpt
 

@@ -12,6 +12,17 @@ if {[info exists ::env(CLOSURE_DIR)]} {
     utl::error FLW 111 "no closure round figures in $closure_figures"
   }
   source $closure_figures
+  # and the threshold-voltage swaps on the closure round's database, where the level makes them
+  set swaps_file $::env(CLOSURE_DIR)/vt_swaps.txt
+  if {[file exists $swaps_file]} {
+    set file [open $swaps_file]
+    set swap_count [llength [split [string trim [read $file]] \n]]
+    close $file
+    if {[file size $swaps_file] == 0} {
+      set swap_count 0
+    }
+    lappend report_lines "threshold-voltage swaps on the closure round's database: $swap_count ($swaps_file)"
+  }
 }
 
 note "finish on $::env(DB)"

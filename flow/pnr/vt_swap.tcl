@@ -37,6 +37,22 @@ proc worst_setup {} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]
 }
 
+# Cells that a kit update bans (BANNED, a cell name first on each line, as the ECO gives it) are
+# never a swap's target
+set banned_masters [dict create]
+if {[info exists ::env(BANNED)]} {
+  set file [open $::env(BANNED)]
+  foreach line [split [read $file] \n] {
+    if {[string trim $line] ne "" && ![string match "#*" $line]} {
+      dict set banned_masters [lindex $line 0] 1
+    }
+  }
+  close $file
+  if {[dict size $banned_masters] == 0} {
+    utl::error FLW 136 "no banned cell in $::env(BANNED)"
+  }
+}
+
 # The next faster flavour of a master, if the kit has one with the same outline and pins, and the
 # flow's repair may use it
 proc faster_master {master} {
@@ -45,6 +61,9 @@ proc faster_master {master} {
     return ""
   }
   set target "$stem[dict get {R L L SL} $flavour]"
+  if {[dict exists $::banned_masters $target]} {
+    return ""
+  }
   foreach pattern {*x1p*_ASAP7* *xp33*_ASAP7* SDF* ICG* HB*} {
     if {[string match $pattern $target]} {
       return ""
