@@ -12,10 +12,14 @@ needs around the tile and which views it receives.
 Every figure below names the run that gave it. Unless a row says otherwise,
 the figures come from the routed top of run row top-57 (flow of commit
 ``1e1a814``), the seventh routed slice (flow of commit ``90eac1d``) and
-sign-off's whole run of each. The top's run reads SIGNOFF OPEN: its
-clock-pin slew at TT, signal slew and die area stand open in the pending
-list, and it is not signed off. Timing and power figures rest
-on the fakeram macros' typical-only views and abstracts, and are estimates.
+sign-off's whole run of each; those layouts are of the RTL of commit
+``c3bb7a4``, which the present RTL mends (README, Status). The layout of the
+present RTL, the top of run row top-67 on the tenth slice, has a 353.75 x
+262.17 um die around 154.44 x 121.50 um slices, 103.5 mW at full load at TT
+and 1.44% (VDD) and 1.68% (VSS) of static drop in its sign-off run; the
+figures of these notes are not yet taken again from it. Timing and power
+figures rest on the fakeram macros' typical-only views and abstracts, and
+are estimates.
 
 Outline
 =======

@@ -167,6 +167,8 @@ top-62    raq_top   top on the ninth  routed      -3.4       -3.4       -1.3   -
 top-63    raq_top   top on the tenth  tree        23.3       0.0        +9.4   --         --    82,259
 top-64    raq_top   top on the tenth  groute      12.0       0.0        -35.2  0          --    82,392
 top-65    raq_top   top on the tenth  routed      -27.9      -33.9      -29.4  --         0     82,392
+top-66    raq_top   top on the tenth  routed      -4.9       -4.9       +9.1   --         0     82,423
+top-67    raq_top   top on the tenth  routed      +14.7      0.0        +7.9   --         0     82,424
 ========= ========= ================= =========== ========== ========== ====== ========== ===== ============
 
 Stage gplace is global placement and groute global route. Rows slice-19 to
@@ -296,4 +298,7 @@ run again from the tree on the views of the slice's closure round.
 Rows top-63 to top-65 are in the record "Top on the tenth slice", on the
 tenth slice's final views: the tree (hold at its own report), the global
 route after its repair and the detailed route with the flow's extraction
-(hold at FF).
+(hold at FF). Row top-66 is its route repair's repaired database as its
+closure round reads it (the SDC after the parasitics), top-67 the finishing
+stage's report on the final database after the closure round and the
+threshold-voltage swaps; their DRC is the router's markers.

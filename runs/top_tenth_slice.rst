@@ -86,6 +86,84 @@ was to route 752 nets again with 640 more over the changed cells, among them the
 nets of the three pins that had stopped earlier routes in pin access
 (``m_axi_awaddr[12]_reg/SE``, ``u_regs.count[302]_reg/SI`` and
 ``u_refill_engine.g_intake[2].flow[4]_reg/SE``). Its detailed route was
-stopped before it ended, so
-the route repair, the closure round, the threshold-voltage stage, the
-finish and the top's sign-off have no figures.
+stopped before it ended.
+
+Route repair to the finished top
+================================
+
+The third pin is now listed in ``flow/pnr/raq_top_route_repair_clear.txt``
+with the other two (commit ``5dc3fca``), so the first session takes
+its net off, and ``make -o build/raq_slice/route_repair.inputs pnr-top
+THREADS=8`` ran the route repair again from its extraction, beside the
+slice's ECO at six threads. Its one session made the repair above (338
+slew misses, 168 cells resized, 61 buffers in 176 nets; 142 hold endpoints,
+143 hold buffers; 374 cells changed, 752 nets routed again and 640 more
+over the changed cells) and took the three listed pins' nets off; its
+detailed route went past pin access and ended with 7 router markers
+(17,449, 816, 359, 29, 16, 16, then 7 over four rounds), 74 minutes from
+the extraction. The move off the markers took the 103 nets within 0.5 um
+of them off and routed them to no marker (3,979, 118, 43, 16, 14, 14, 0)
+in 61 minutes; the open-net session found no open net.
+
+The closure round read the repaired database at -4.9 ps of setup at SS
+(one endpoint) and +9.1 ps of hold at FF, with the SDC read after the
+parasitics (run row top-66). It resized 14 cells and added 4 buffers for
+145 slew misses and 7 hold buffers for 7 endpoints, changed 26 cells,
+routed 54 nets again with 78 more over the changed cells, gave 106 nets
+that had neither wire nor guide a global route of their own (FLW-114), and
+its detailed route ended with no marker (4,362, 203, 80, 19, 8, 8, 0) in
+59 minutes; 489,627 um of wire. The threshold-voltage stage read +12.8 ps
+and +9.9 ps before its swaps, made 66 clock-buffer swaps (the egress slot
+gates' 62 leaf buffers to SL among them; three rules taken back whole for
+hold under 5.0 ps) and no data-path swap, and read +12.8 ps of setup and
++7.9 ps of hold. The finishing stage read +14.7 ps of setup at SS
+(``in_data[158]`` into ``u_ingress.entry[158]_reg/D``) and +7.9 ps of hold
+at FF, 82,424 um2 of cells and macros (run row top-67). The route repair's
+extraction to the GDS took 3 hours 19 minutes at eight threads.
+
+The threshold-voltage stage ran on the script of commit ``1893e23``, which
+adds only a refusal of banned cells that the top does not use (no
+``BANNED`` given).
+
+Sign-off of row top-67
+======================
+
+The whole ``signoff run signoff/raq_top.toml -j 8 --record`` on row top-67's
+final database (beside the slice ECO's sign-off at four and six jobs) read
+SIGNOFF FAIL on one item alone: the pending row ``raq_top:record`` had
+nothing under it any more, since ``--record`` now writes the top's figures
+to ``runs/signoff.csv``; the row was removed, with the throughput row,
+which the finished top now meets (230.4 Gb/s in and 230.2 out). Open under
+pending rows: clocks, electrical, goals (die area, 92,744 um²) and levels
+(the slice's own run reads OPEN). Passed: 25 checks, among them setup
++10.9 ps at SS (+154.5 ps at TT, +215.1 ps at FF), hold +13.0 ps at SS,
++9.9 ps at TT and +7.9 ps at FF in both modes; routing (0 of 30,879 signal
+nets open, no router violation), LVS, the deck DRC on 195 of the die's 972
+windows; equivalence to the RTL (807 of 807 outputs, 5,098 of 5,103
+registers proved and the other five on 64 random runs of 20,000 cycles);
+gate-level bench 24 of 24; mutants 29 of 30 and 19 of 20; coverage 99.8%
+and 99.1%; IR drop 1.44% on VDD (10.1 mV at ``u_slice3``) and 1.68% on VSS
+(11.8 mV at ``output5962``); power 103.5 mW at TT on the workload; 173,113
+cells in the tile with its slices.
+
+The clocks check: the port registers lie 91.6 ps from their mean at SS
+(260 of 2,500 over 55.6 ps; ``u_spill_engine.beat_held[397]_reg`` at 381.4
+ps against 472.9 ps), 81.3 ps at TT and 80.1 ps at FF (the egress slot
+registers late there), and one register clock pin,
+``u_spill_engine.beat_held[824]_reg/CLK``, reads 63.5 ps at TT. The 864
+``beat_held`` registers arrive between 381 and 448 ps at SS, the ingress
+entries, egress slot lines and slice pin registers between 499 and 557 ps
+(sign-off's sink arrivals). The threshold-voltage stage's rules that slow
+the spill engine's beat-gate leaves and the refill beat gate's leaves to R
+were taken back whole (hold 1.6 and 4.1 ps under the 5.0 ps floor), where
+on row top-57 the same rules brought the port registers to 52.8 ps.
+
+The electrical check: 18 pins over 320 ps at SS in each mode, none at TT
+or FF, no capacitance miss. A probe on the final database with its SPEF
+(outside the flow) read the worst two, 384.3 ps at
+``u_egress_merge.slot_line[592]_reg/D`` and ``[291]``, on the net
+``u_egress_merge.into_east[291]`` (an AO221x2 at (174, 145) um with 33.7 fF
+of wire to two slot registers at (227, 128) um), and the others as ingress
+nets that each drive the same pin of all four slices (``sin_data``,
+``sin_seq``, ``cfg_low_wm``) from an INVx2, INVx3 or BUFx2 through 34 to
+54 fF of wire.
