@@ -302,3 +302,8 @@ route after its repair and the detailed route with the flow's extraction
 closure round reads it (the SDC after the parasitics), top-67 the finishing
 stage's report on the final database after the closure round and the
 threshold-voltage swaps; their DRC is the router's markers.
+
+``signoff.csv`` holds the figures that the latest ``signoff run --record`` of
+each configuration wrote, whatever its verdict: ``raq_slice`` from the tenth
+slice's run (SIGNOFF OPEN), ``raq_slice_eco`` from its ECO's last run
+(SIGNOFF FAIL on the ``rtl`` check), ``raq_top`` from row top-67's run.

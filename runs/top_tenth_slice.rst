@@ -167,3 +167,39 @@ of wire to two slot registers at (227, 128) um), and the others as ingress
 nets that each drive the same pin of all four slices (``sin_data``,
 ``sin_seq``, ``cfg_low_wm``) from an INVx2, INVx3 or BUFx2 through 34 to
 54 fF of wire.
+
+Own checks of row top-67
+========================
+
+``make -k -o build/raq_slice/route_repair.inputs scan-shift-top reset-x-top
+slvt-share-top flat-timing clock-slew-top utilization-top idle-power
+CHECK_STAGE=final THREADS=8`` on the final databases of row top-67 and the
+tenth slice (beside the sign-off runs):
+
+- scan shift: 40 of 40 chains shifted through, the slices' 32 among them;
+  reset-x passes (123 control outputs); SLVT 4.9% (1,396 of 28,222 cells).
+- flat timing fails: setup -9.5 ps at SS in func (TNS -20.7 ps),
+  ``in_data[158]`` into ``u_ingress.entry[158]_reg/D``, then ``in_data[162]``
+  (-6.5) and ``in_data[155]`` (-3.8); +225.3 ps at FF; hold +13.0 ps at SS
+  and +5.3 ps at FF; shift +175.3 ps and +13.0 ps at SS. Sign-off, which
+  times the slices by their views, reads the top +10.9 ps and the finishing
+  stage read this path +14.7 ps. Read flat, the registers' mean clock
+  arrival from which the SDC counts the port budgets takes in the slices'
+  registers, which the trunk leaves about 22 ps behind the top's; that this
+  is the whole difference was not checked.
+- clock slew fails: 77 clock-network pins over 60 ps at SS, 27 at TT and 19
+  at FF in each mode, worst ``clkbuf_leaf_0_clk_core/A`` at 173.5 ps (160.5
+  at TT, 154.7 at FF), ``clkbuf_leaf_12_clk_core/A`` at 167.2 ps,
+  ``clkbuf_leaf_91_clk_core_regs/A`` at 160.8 ps and the egress slot gates'
+  leaf inputs at 118 to 122 ps; ``clk_fab`` at most 42.1 ps. The top's flow
+  does not run the clock-net slew repair of the slice's global route.
+- utilization fails: 48.3% of the 15,255 um² column and channels against
+  the starting target of 54% (at least 50%); channels 11.88 um and column
+  44.28 um pass.
+- idle power passes: 4.020 mW idle against 43.204 mW at full load, 9.3%
+  (limit 15%), flat with the tenth slice's netlist.
+
+A second whole sign-off run after the record row's removal was stopped in
+its deck DRC to land within the time; its checks up to there (among them
+slack, electrical and clocks with the same figures, rtl and mutants) read
+as in the first run.
